@@ -1,0 +1,23 @@
+# Bank partition: limits from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 30000
+
+[limits]
+ir_drop_pct = 0.8
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Scan shift runs every clock at 25 MHz
+[[timing.clock]]
+name = "*"
+modes = ["scan_shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "*"
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.26]
