@@ -1,0 +1,21 @@
+// ============================================================================
+// mfe_clock_gate.sv
+// Latch-based clock gate with scan enable
+// ============================================================================
+
+module mfe_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  (* keep, dont_touch = "true" *)
+  sg13g2_slgcp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,34 @@
+// ============================================================================
+// sg13g2_cells.sv
+// Behavioural models of kit cells used in the RTL
+// ============================================================================
+
+// Only for the project's own simulations of the RTL; netlists use models
+// built from the kit's Liberty.
+
+module sg13g2_and2_1 (
+  input  logic A,
+  input  logic B,
+  output logic X
+);
+
+  assign X = A & B;
+
+endmodule
+
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) enable_latched = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
