@@ -1,0 +1,742 @@
+.. ==========================================================================
+.. specification.rst
+.. Architecture, floorplan, clocking and budgets
+.. ==========================================================================
+
+============================
+Kittiwake-MFE Specification
+============================
+
+1. Design
+=========
+
+Kittiwake-MFE (top module ``kittiwake_mfe``) is the memory front end of the
+microcontroller, built on IHP SG13G2 for a core clock of 115 MHz. Request
+beats enter on the west edge, each one passes through exactly one of four
+identical bank partitions (``mfe_bank``), and the responses leave in request
+order on the east edge. ``u_bank0`` and ``u_bank1`` hold the flash-cache
+channel and sit on the switched supply VDD_SW. ``u_bank2`` and ``u_bank3``
+hold the RAM channel and sit on VDD with the top. The bank is hardened once
+and placed four times, so the design is signed off at two levels.
+
+The behaviour at the ports and registers is given in Kittiwake-MFE
+Interface, and this document does not repeat it. Where the two differ, the
+interface specification holds.
+
+The units are listed below by level. Every unit is built at full size.
+
+=====================  =====  =====  =========================================
+Unit                   Level  Count  Function
+=====================  =====  =====  =========================================
+Request skid buffer    top    1      Registers the request channel, so that
+                                     ``req_ready`` comes from a flop
+Decode                 top    2      Window check, channel select, bank hash,
+                                     split at 32-byte boundaries and ROB
+                                     allocation (``u_decode_a``,
+                                     ``u_decode_b``)
+Decode comparator      top    1      Compares both decode copies in every
+                                     cycle
+Dispatch               top    1      Credit counter for each bank and a
+                                     dispatch register beside each bank's
+                                     west pins
+Response merge         top    1      16-entry reorder buffer (ROB) with a
+                                     write port for each bank and one local
+                                     port for error responses, head
+                                     retirement and output register
+APB bridge             top    1      ``apb_pclk`` side and a request and
+                                     acknowledge handshake into the core
+                                     domain
+Register file          top    1      Hash masks, error injection, syndromes,
+                                     BIST and power status
+BIST controller        top    1      Starts the bank BIST engines and
+                                     collects their results
+Power controller       top    1      VDD_SW sequences, isolation, reset of
+                                     the switched banks, completion of
+                                     entries that they owe
+Isolation clamps       top    2      AND gates on every output of ``u_bank0``
+                                     and ``u_bank1``
+Header queue           bank   1      ``HDR_DEPTH`` entries in flops, in order
+Write buffer           bank   1      Two 256x32 two-port macros, 256 beats
+                                     of 64 bits, circular
+Bank scheduler         bank   1      Issues reads, full writes and
+                                     read-modify-writes to the data and check
+                                     macros
+ECC                    bank   1      SEC-DED encoder and two decoder copies,
+                                     compared on every read beat
+BIST engine            bank   1      March C- on the bank's five macros
+                                     through their BIST ports
+=====================  =====  =====  =========================================
+
+Every bank output is active high and driven by a flop, so a clamp to zero
+gives the idle value.
+
+2. Pipeline
+===========
+
+2.1 Reads
+---------
+
+The read pipeline to an idle bank is listed below. Each stage is one
+register. Edge 0 is the rising edge of ``clk`` at which the request beat is
+accepted, and the latency is counted to the edge at which the response beat
+is taken.
+
+====  ================================================  ======================
+Edge  Register                                          Place
+====  ================================================  ======================
+0     Request skid buffer                               West column
+1     Decode result and dispatch register               West column, beside
+                                                        the bank
+2     Bank input register                               Bank, west edge
+3     Address and enables sampled by the data and       Bank, macro row
+      check macros
+4     Read data capture flops                           Bank, at the macro
+                                                        pins
+5     ECC decode and correction                         Bank, below the check
+                                                        macro
+6     Bank return register                              Bank, east edge
+7     ROB entry                                         East column
+8     Output register                                   East column, east
+                                                        edge
+9     Response beat taken                               Response port
+====  ================================================  ======================
+
+The idle read latency is therefore 9 cycles against the specification's
+limit of 11. The two spare cycles are kept for repeater registers on the
+long wires between the columns and the banks, and no other use of them is
+planned. The bank issues one access to its macros in each cycle, called its
+issue slot. A read beat issued in slot ``s`` reaches the bank return register
+at edge ``s + 3``.
+
+2.2 Writes
+----------
+
+Write data passes through the write buffer. The buffer's read port is used
+no earlier than one edge after its write port took the beat, because the
+two-port macro does not return a word in the cycle that writes it. A write
+completion then passes through the same three stages as a read beat issued
+in the write's last slot, so read beats and write completions leave the bank
+one a cycle in issue order and never compete for the return port. The write
+pipeline of a single beat to an idle bank is listed below.
+
+====  ===================================  ===================================
+Edge  Full write                           Partial write (RMW)
+====  ===================================  ===================================
+0     Request skid buffer                  Request skid buffer
+1     Decode and dispatch register         Decode and dispatch register
+2     Bank input register                  Bank input register
+3     Beat into the write buffer, header   Beat into the write buffer, header
+      into the queue                       into the queue
+4     Write buffer read port takes the     Write buffer read, and the data and
+      address                              check macros take the read of the
+                                           old granule (slot ``t``)
+5     Write data captured at the buffer's  Write data, old granule and check
+      pins                                 byte captured (``t + 1``)
+6     Data and check macros take the       Macros take the corrected, merged
+      encoded beat (last slot)             and encoded granule (``t + 2``)
+9     Completion in the bank return        Completion in the bank return
+      register                             register
+10    ROB entry                            ROB entry
+11    Output register                      Output register
+12    Response beat taken                  Response beat taken
+====  ===================================  ===================================
+
+A header leaves the queue, and its credit returns to the dispatch, after
+the last write buffer read of its piece. A read piece leaves the queue when
+its last beat issues.
+
+2.3 Read-modify-write
+---------------------
+
+A granule with some but not all of its strobes set is written by a
+read-modify-write (RMW). The old granule and its check byte are read in slot
+``t`` and captured at ``t + 1``. In the next cycle the old granule is
+corrected, the strobed bytes are merged in and a new check byte is encoded,
+and the result is written in slot ``t + 2``. The RMW therefore takes two of
+the bank's issue slots, and slot ``t + 1`` takes the next access in the
+queue. Because every write is bit-masked, a hazard exists only between two
+accesses to the same 32-bit granule, that is, the same bank row, data macro
+and half. A granule whose old data is uncorrectable is not written, and the
+write returns the UNCORRECTABLE status.
+
+An access to the same granule issued in slot ``t + 1`` would read the macro
+before the RMW has written it. It is handled as follows.
+
+=====================  =====================================================
+Access at ``t + 1``    Handling
+=====================  =====================================================
+Read or partial write  Takes the merged granule and check byte forwarded from
+                       the pending write, but only when the old granule was
+                       correctable (OKAY or CORRECTED). The forwarded granule
+                       is a new code word, so the access sees no error and
+                       logs no event.
+Read or partial write  Nothing is forwarded when the old granule was
+(old uncorrectable)    uncorrectable. The access reads the stored granule,
+                       which the RMW leaves unwritten, and reports
+                       UNCORRECTABLE too. Forwarding here would merge corrupt
+                       data under a fresh check byte and make it a valid code
+                       word.
+Full write             Written in slot ``t + 1`` as usual. The granule is then
+                       masked out of the RMW's write in slot ``t + 2``, so the
+                       younger data stands. The RMW still returns its
+                       response with the status of its old granule.
+=====================  =====================================================
+
+A stream of partial writes to one granule thus costs two slots each (the
+reads of two RMWs in ``t`` and ``t + 1``, their writes in ``t + 2`` and
+``t + 3``), and no access ever waits for a granule.
+
+2.4 Throughput
+--------------
+
+The block accepts one request beat in every cycle when the traffic is
+spread over the four banks. Each bank then receives a quarter of a beat per
+cycle on average. The use of a bank's issue slots at that rate is given
+below for each kind of beat.
+
+=======================  =============  =========================
+Beat                     Slots a beat   Share of the bank's slots
+=======================  =============  =========================
+Read                     1              25%
+Full write               1              25%
+Partial write (RMW)      2              50%
+=======================  =============  =========================
+
+No bank needs more than half of its slots, RMW included, and the rest
+absorbs short runs of beats that the hash sends to one bank. The write
+buffer ports, the ROB write ports and the response port each move at most
+one beat a cycle and are not limiting. Byte stores to one granule of one
+bank run at one every two cycles, the rate of that bank.
+
+3. Memories
+===========
+
+Each bank holds the five macros listed below, so the block holds 20. The
+clock-to-output figures are those of the kit's slow timing views (1.08 V,
+125 C).
+
+===============================  ========  =================  ===============  =======
+Macro                            Per bank  Use                Size (um)        Access
+===============================  ========  =================  ===============  =======
+RM_IHPSG13_2P_256x32_c2_bm_bist  2         Write buffer,      702.83 x 136.97  5.28 ns
+                                           bits 31:0 and
+                                           63:32
+RM_IHPSG13_1P_512x64_c2_bm_bist  2         Data, selected by  784.48 x 191.34  6.45 ns
+                                           address bit 3
+RM_IHPSG13_1P_512x32_c2_bm_bist  1         Check bytes, four  416.64 x 191.34  6.40 ns
+                                           to each 128-bit
+                                           row
+===============================  ========  =================  ===============  =======
+
+A bank holds 8 KB as 512 rows of 128 bits. The address map, the hash and the
+code are given in Kittiwake-MFE Interface, sections 4.1 to 4.3. All macro
+pins lie on the bottom edge of the macro on Metal2, and ``A_DLY`` and
+``B_DLY`` are tied high.
+
+The margin left for a read data bit between the data macro and its capture
+flop is derived below at the slow corner with the specification's 5%
+derate.
+
+===================================  ==========  ===========================
+Item                                 Value       Derivation
+===================================  ==========  ===========================
+Clock period                         8.695 ns    115 MHz
+Data macro access, derated           6.77 ns     6.45 ns x 1.05
+Setup uncertainty                    0.26 ns
+Left for wire and capture setup      1.66 ns     8.695 - 6.77 - 0.26
+Left for the wire                    about 1.5   after the capture flop's
+                                     ns          setup time
+===================================  ==========  ===========================
+
+No logic fits into that margin. Every read data bit is therefore captured by
+a flop placed at its macro pin, with nothing in between. The check macro
+(6.40 ns, 1.71 ns left) is treated alike. The capture flops load only in the
+cycle after a read, through a clock gate, and the decoder comparison and the
+error events are qualified by a read-valid bit that resets to 0. The unknown
+output of a macro that has not been read thus never reaches an output.
+
+The data and mask inputs of the macros need about 1.0 ns of hold at the slow
+corner, which costs about 500 delay cells a bank. BIST leaves patterns that
+are not code words, so the memories must be initialized by software after
+BIST (Kittiwake-MFE Interface, section 4.4).
+
+4. Clocks, modes and resets
+===========================
+
+4.1 Clocks
+----------
+
+The block has two clocks, listed below. The SDC gives each clock the name of
+its port in every mode.
+
+=====  ==============  ==========================  ===========  ===============
+Clock  Port            func, func_sw_off and bist  scan_shift   Reaches
+=====  ==============  ==========================  ===========  ===============
+Core   ``clk``         8.695 ns (115 MHz)          40 ns        Top and all
+                                                                banks
+APB    ``apb_pclk``    25 ns (40 MHz),             40 ns        APB bridge only
+                       asynchronous
+=====  ==============  ==========================  ===========  ===============
+
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns for every clock
+in every mode. The two clocks meet only in the APB bridge's handshake.
+
+``clk`` enters in the south band. Its trunk runs north through the west
+column, and a branch in each channel drives the bank above it at the middle
+of that bank's south edge. ``u_bank3`` is driven from the south band. Each
+bank is built with its own tree, and the top balances its registers against
+the clock pin latency of the bank's timing model.
+
+4.2 Modes
+---------
+
+The four modes are listed below. Their names are used in the SDC files and
+in the sign-off configuration.
+
+===============  ==============================  ============================
+Mode             Meaning                         Held by case analysis
+===============  ==============================  ============================
+``func``         Both supplies on, traffic on    ``scan_mode`` 0, ``scan_en``
+                 both channels                   0, bank ``bist_enable`` 0
+``func_sw_off``  VDD_SW off, clamps active, RAM  As ``func``, and the clamps'
+                 traffic only                    enable at 0 (isolated)
+``scan_shift``   Shift through every chain at    ``scan_mode`` 1, ``scan_en``
+                 25 MHz                          1
+``bist``         BIST engines drive the macros'  As ``func``, but bank
+                 BIST ports at 115 MHz           ``bist_enable`` 1
+===============  ==============================  ============================
+
+The clamp passes its input while its enable is high, so isolation is the
+enable at 0.
+
+4.3 Resets
+----------
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a two-flop synchronizer. ``rst_n`` resets the core domain, the
+register file and the banks included, and leaves the memory contents in
+place. ``apb_presetn`` resets only the APB side of the bridge, and a
+synchronized copy clears the core side of the handshake so that an APB reset
+never leaves half a transfer. What each reset does at the ports is given in
+Kittiwake-MFE Interface, section 9.
+
+The flops that drive the macro enables are reset synchronously. An
+asynchronous reset edge therefore never falls inside a macro's setup window,
+and a write in progress completes. The hash registers reset to zero, which
+interleaves the banks on address bit 5.
+
+The switched banks take their reset from the power controller as well as
+from ``rst_n``. In ``scan_mode`` every reset synchronizer is bypassed by
+``rst_n``, the isolation is forced off and the reset of the switched banks
+is ``rst_n`` alone. The power controller's flops can then shift with their
+chain without clamping another chain or clearing a bank.
+
+5. Power domains and power control
+==================================
+
+5.1 Domains
+-----------
+
+The UPF has the two domains listed below.
+
+==========  ========  ========================================================
+Domain      Supply    Contents
+==========  ========  ========================================================
+``PD_AON``  VDD       The top, ``u_bank2`` and ``u_bank3``
+``PD_SW``   VDD_SW    ``u_bank0`` and ``u_bank1``
+==========  ========  ========================================================
+
+Every output of a switched bank passes through an AND gate in the top,
+placed beside that bank's pins and instantiated through the clamp wrapper so
+that synthesis keeps it. The clamps' enable comes from a flop of the power
+controller. The kit has no power switch cell, and VDD_SW is switched by the
+board regulator.
+
+5.2 Controller states
+---------------------
+
+The power controller works from the levels of ``pwr_sw_off_req`` and
+``pwr_sw_good``, each sampled by a flop. Its reset state is Off. The states
+are listed below.
+
+===============  =========  ===========  =======  ===========================
+State            Isolation  Bank reset   Ack      Leaves for
+===============  =========  ===========  =======  ===========================
+Off              on         asserted     high     Reset hold, when
+                                                  ``pwr_sw_good`` is high and
+                                                  ``pwr_sw_off_req`` low
+Reset hold       on         asserted     high     Isolation hold after 16
+                                                  cycles, Off on a loss or an
+                                                  off request
+Isolation hold   on         released     high     On after 4 cycles, Off on a
+                                                  loss or an off request
+On               off        released     low      Drain on an off request,
+                                                  Loss on a supply loss
+Drain            off        released     low      Isolate when nothing is
+                                                  owed, Loss on a supply loss
+Isolate          on         released     low      Bank reset after one cycle
+Bank reset       on         asserted     low      Off after one cycle
+Loss             on         asserted     low      Off when every owed entry
+                                                  is completed
+===============  =========  ===========  =======  ===========================
+
+The flash-cache window is open only in On, while the loss flag is clear,
+``pwr_sw_off_req`` is low and no BIST runs on ``u_bank0`` or ``u_bank1``.
+An off request or a supply loss during Reset hold or Isolation hold returns
+the controller to Off, because the window has not opened and nothing can be
+owed.
+
+5.3 Off and on sequences
+------------------------
+
+The off sequence starts when ``pwr_sw_off_req`` is high in On. From the next
+cycle every new piece to the flash-cache window gets DECERR. In Drain the
+controller waits until both switched banks have returned all their credits
+and no ROB entry waits on them. It then asserts the isolation, the banks'
+reset and ``pwr_sw_off_ack`` in three successive cycles. The regulator may
+remove VDD_SW only after that.
+
+The on sequence starts in Off when ``pwr_sw_good`` is high and
+``pwr_sw_off_req`` is low. The controller holds the banks' reset for 16
+cycles, releases it, releases the isolation 4 cycles later and lowers
+``pwr_sw_off_ack``. Software then runs BIST on both flash-cache banks before
+it refills them.
+
+5.4 Supply loss
+---------------
+
+The loss sequence starts whenever ``pwr_sw_good`` is low while the switched
+banks are not isolated, whatever the level of the off request. It therefore
+also covers a loss during the planned drain. In the next cycle the
+controller asserts the isolation, sets the loss flag (``saf_power_loss``)
+and puts the switched banks in reset. Entries that a switched bank returned
+before the isolation keep their status. Every other ROB entry owed by a
+switched bank, including pieces still held in its dispatch register, is
+completed with DECERR over the local port. Each ROB entry records its bank
+for this purpose. The credit counters of both switched banks are then
+refilled, so RAM traffic never waits behind a lost response.
+
+When ``pwr_sw_good`` returns, the on sequence runs as usual, but the loss
+flag keeps the flash-cache window closed after it ends. Software must run
+BIST on ``u_bank0`` and ``u_bank1``, and the flag can be cleared through
+``PWR_CTRL`` only after both have passed since the on sequence ended
+(Kittiwake-MFE Interface, section 5.1). This keeps the flash controller
+from filling lines into banks that may have lost their contents or failed.
+
+5.5 After a core reset
+----------------------
+
+After ``rst_n`` the controller is in Off with the switched banks in reset.
+When VDD_SW is on and no off request is pending, it runs the on sequence at
+once, and ``req_ready`` stays low until the sequence ends, so that no
+flash-cache request reaches a bank that is still in reset. If the sequence
+returns to Off instead, ``req_ready`` rises then, with the flash-cache window
+closed. In every other case ``req_ready`` rises within 4 cycles.
+
+6. Floorplan
+============
+
+6.1 Regions
+-----------
+
+The outline is a rectangle twice as wide as tall. Data flows west to east
+through exactly one bank, so the four banks are stacked north to south as
+strips that span the width between a west column and an east column. The
+regions are listed below.
+
+================  =================  =========================================
+Region            Size               Contents
+================  =================  =========================================
+West column       180 um, full       Request pins, skid buffer, both decodes,
+                  height             dispatch registers, credit counters,
+                                     clamps on the credit returns
+``u_bank0``,      two northern       Flash-cache banks on VDD_SW, ``u_bank0``
+``u_bank1``       strips             against the north edge
+``u_bank2``,      two southern       RAM banks on VDD
+``u_bank3``       strips
+Channels          30 um (limit 40)   Clock branches, reset, scan enable, ROB
+                                     credit return and the local error port
+East column       300 um, full       Clamps on the returns, response merge
+                  height             and ROB, response pins
+South band        160 um, full       APB bridge, register file, BIST and
+                  width              power controllers, safety outputs, scan
+                                     and test pins, ``clk`` and ``rst_n``
+================  =================  =========================================
+
+The east column carries the four return buses of about 75 bits and the error
+events south to the register file, about 470 vertical nets at its middle.
+Kittiwake-MFE Design Review (DR-7) counted about 450 usable vertical tracks
+in 180 um, so 300 um gives about 750 and the nets take under two thirds of
+them.
+
+6.2 Bank strip
+--------------
+
+Each bank keeps its five macros in one row along its north edge, in R0, so
+that their pins face the logic below. From west to east the row holds write
+buffer 0, write buffer 1, data macro 0, the check macro and data macro 1.
+The ECC decoders then sit below the check macro, between the three macros
+that they read. The header queue lies under the write buffer and the return
+registers at the east end. The length of the row is derived below.
+
+==============================  ===============================  =============
+Part                            Derivation                       Length
+==============================  ===============================  =============
+Write buffer macros             2 x 702.83 um                    1,405.66 um
+Data macros                     2 x 784.48 um                    1,568.96 um
+Check macro                     416.64 um                        416.64 um
+Gaps                            4 x 30 um                        120.00 um
+Macro row                                                        3,511.26 um
+==============================  ===============================  =============
+
+The row is 191.34 um tall, set by the data and check macros.
+
+6.3 Pins
+--------
+
+Every bank uses one placement of pins. Dispatch, credit, configuration, BIST
+control and scan inputs lie on its west edge. Return, error events, BIST
+status and scan outputs lie on its east edge. ``clk`` lies at the middle of
+its south edge. The top's pins lie on the edges that section 7 gives for
+each interface.
+
+6.4 Size
+--------
+
+The macros of one bank take 0.572 mm2. Utilization is counted as standard
+cells and macros over the core area and is held at 53%. With the bank's
+cell area ``A_cells``, its core area, width ``w`` and height ``h`` follow
+from the outline, whose width ``W = w + 480 um`` (both columns) is twice its
+height ``H = 4h + 3 x 30 um + 160 um``.
+
+=================  =====================================  ====================
+Figure             Formula                                Estimate
+=================  =====================================  ====================
+Bank cell area     ``A_cells``, after clock tree and      0.42 mm2 (15,000
+                   repair                                 cells, 3,300 scan
+                                                          flops at 69 um2)
+Bank core area     ``A_core = (A_cells + 0.572) / 0.53``  1.87 mm2
+Bank core width    ``w = 10 + sqrt(100 + 8 A_core)``      3,880 um
+                   (um)
+Bank core height   ``h = A_core / w``                     482 um
+Outline            ``W = w + 480``, ``H = W / 2``         4,360 x 2,180 um
+Outline area       ``W x H``                              9.5 mm2
+=================  =====================================  ====================
+
+Every figure in this table is an estimate to be replaced by the trial
+synthesis. The outline is fixed when the RTL is frozen. At these estimates
+the macro row leaves 369 um of the bank's width free, and about 290 um of
+rows lie below it for the logic.
+
+6.5 Supply grid
+---------------
+
+Banks route Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1,
+with Metal5 straps across the macros' Metal4 supply pins. Their supply pins
+are TopMetal1 straps that reach the bank's north and south edges. The top
+routes to TopMetal1 and keeps TopMetal2 for its rails. The supply taps are
+listed below.
+
+=========  =====  ===========================================================
+Net        Taps   Place, on TopMetal2
+=========  =====  ===========================================================
+VDD        6      The four corners and the middle of the north and south
+                  edges
+VSS        6      The four corners and the middle of the north and south
+                  edges
+VDD_SW     4      North edge, at 1/8, 3/8, 5/8 and 7/8 of the width
+=========  =====  ===========================================================
+
+The top's TopMetal2 straps run north to south directly above the banks'
+TopMetal1 supply straps of the same net and join them with via arrays along
+their whole length. Over the switched banks these straps are VDD_SW, fed from
+a north bar that joins the four taps. Over the RAM banks they are VDD, fed
+from the south edge. Each bank is thereby fed as in its own IR analysis, and
+no bank's grid carries another bank's current.
+
+7. Port budgets
+===============
+
+The top's ports are timed by interface. The external delay of each
+interface and the time left inside the block are listed below. The time left
+is the period less the external delay and the setup uncertainty. Every input
+is driven by ``sg13g2_buf_4``, and every output drives 20 fF.
+
+==========  =====  ==============  ===============  ===========  =============
+Prefix      Edge   Clock           External delay   Left inside  Modes
+==========  =====  ==============  ===============  ===========  =============
+``req_``    West   ``clk``         3.9 ns           4.54 ns      func,
+                                                                 func_sw_off,
+                                                                 bist
+``rsp_``    East   ``clk``         4.35 ns          4.09 ns      as ``req_``
+``saf_``    South  ``clk``         4.35 ns (out)    4.09 ns      as ``req_``
+``pwr_``    South  ``clk``         4.35 ns          4.09 ns      as ``req_``
+``apb_``    South  ``apb_pclk``    12 ns            12.74 ns     as ``req_``
+``scan_``   South  ``clk``         12 ns            27.74 ns     scan_shift
+==========  =====  ==============  ===============  ===========  =============
+
+The asynchronous resets are bounded by the specification's maximum delay of
+8.695 ns and released through their synchronizers. The bank's ports are
+given in Kittiwake-MFE Interface, section 11. Every bank input comes from a
+flop beside the bank's pins and every bank output is a flop, so the paths
+between the levels carry only wire, repeaters and the clamps.
+
+8. Budgets
+==========
+
+8.1 Latency
+-----------
+
+The idle read latency is 9 cycles against the limit of 11 (section 2.1).
+Each repeater register that the layout needs on a west-to-east path adds one
+cycle, and at most two can be added.
+
+8.2 ROB round trip
+------------------
+
+The ROB has 16 entries, and the response port retires at most one entry a
+cycle. An entry that takes one port cycle must therefore return to the
+allocator within 16 cycles, or the ROB stalls the request port at one beat a
+cycle. The round trip is counted from the edge at which the
+request's first beat is accepted to the edge from which its freed entry
+counts again for acceptance. That edge comes 2 cycles after the response
+beat is taken, which is the entry's return from the east column to the west.
+
+A read of ``n`` beats takes ``n`` entries and ``n`` cycles of the response
+port, one cycle for each entry. A write of ``n`` beats takes one entry and
+``n`` cycles of the request port. A multi-beat write burst therefore cannot
+arrive once a cycle, and its entry may be held for ``16 n`` cycles. The round trip of each
+kind of request is listed below for idle banks, at one beat a cycle.
+
+==============================  =======  ========  ===========  ======  =====
+Request                         Entries  Allowed   Last slot    Taken   Round
+                                         (cycles)  (edge)       (edge)  trip
+==============================  =======  ========  ===========  ======  =====
+Single-beat read                1        16        3            9       11
+Read burst of 2 beats           2        16        4            10      12
+Read burst of 3 beats           3        16        5            11      13
+Read burst of 4 beats           4        16        6            12      14
+Single-beat full write          1        16        6            12      14
+Single-beat RMW write           1        16        6            12      14
+Full-write burst of 4 beats     1        64        9            15      17
+Partial-write burst of 4 beats  1        64        11           17      19
+Write burst of 4 beats, a       1        64        9 to 11      15 to   17 to
+piece in each bank                                              17      19
+==============================  =======  ========  ===========  ======  =====
+
+The figures follow from sections 2.1 and 2.2, with a response beat taken 6
+cycles after the slot that produced it. A read burst is one piece or two,
+and its beats issue in consecutive slots either way. Two pieces in two banks
+issue in parallel, and the later piece waits in the ROB. Two pieces in one
+bank are dispatched in successive cycles, so the second piece issues right
+behind the first. For a read burst the table gives the last beat, which is
+the longest held of its entries.
+
+A partial-write burst of four beats in one bank issues its slots in the
+order read 0, read 1, write 0, write 1, read 2, read 3, write 2, write 3,
+from edge 4 to edge 11. A burst with a piece in each bank finishes when its
+later piece does. With beats 2 and 3 in the second bank, that piece writes
+at edges 8 and 9 for full and partial writes alike. A split of one beat and
+three puts the RMWs of the three-beat piece in slots 5 to 11. Idle cycles
+between write beats lengthen the hold and the port time alike.
+
+A same-granule access in the slot after an RMW takes the forwarded granule
+and waits for nothing (section 2.3), so it keeps the figure of its kind.
+Byte stores to one granule of one bank cannot arrive once a cycle, because
+that bank serves one every two cycles. The ROB then fills and the request
+port runs at the bank's rate, so the bank and not the ROB sets the
+throughput.
+
+Every request kind that can arrive once a cycle stays within 16 cycles. The
+single-beat writes, at 14 cycles, set the margin. With both spare repeater
+stages in use they reach 16, the limit, and every other kind stays within
+its allowance.
+
+8.3 Write buffer
+----------------
+
+A header entry holds one piece, and a piece covers at most 32 bytes, which
+is four beats. A header leaves the queue only after the last write buffer
+read of its piece (section 2.2). The write buffer therefore never holds beats
+of more than ``HDR_DEPTH`` pieces, and its 256 beats suffice whenever
+``256 >= 4 x HDR_DEPTH``, that is, for ``HDR_DEPTH`` up to 64. The header
+credits alone then bound the buffer, which needs no credit of its own.
+
+8.4 Header queue and cells
+--------------------------
+
+``HDR_DEPTH`` moves the size of the bank more than any other parameter. The
+estimate is 48, and the trial synthesis sets it within 32 to 64 as the depth
+that brings the bank nearest to 15,000 cells. The cell estimates are 15,000
+a bank and 12,500 at the top, 72,500 in all.
+
+8.5 Static IR drop
+------------------
+
+The specification allows 2% static drop on each rail at 1.25 times the
+power of the sustained RMW workload. Static drop is the product of currents
+and fixed resistances, so it is linear in current and thus in power. Each
+level is held to 0.8% of the supply at the workload's power. The drops of
+the two levels add, to 1.6%, and at 1.25 times the power the total is
+1.25 x 1.6% = 2.0%. The drops add only if every bank is fed as its own
+analysis assumes, along the whole length of its supply straps, which the
+top's straps above every bank supply strap provide (section 6.5).
+
+8.6 Retirement loop
+-------------------
+
+``rsp_ready`` arrives 4.35 ns after the edge, which leaves about 4.0 ns of
+the period. It drives only the increment of the head pointer and the enable
+of the output register. The readiness and data of the next head are
+selected a cycle ahead, so the loop of ready check, advance, 16-way select
+and handshake closes in one cycle.
+
+9. Scan
+=======
+
+Scan is full scan with chains of at most 800 flops, and no chain crosses a
+clock domain or a power domain. Chains are planned at 700 flops or fewer, so
+that the header queue depth and repeater registers can still move them.
+Since the four banks are identical, their chains share scan inputs as a scan
+tree (Reducing Scan Shifts Using Configurations of Compatible and Folding
+Scan Trees, Section 2). Every bank chain receives the same pattern, and each
+is observed at a scan output of its own. The counts are derived below.
+
+=================  =====================================  ====================
+Figure             Formula                                Estimate
+=================  =====================================  ====================
+Bank flops         ``F_bank``                             3,300 to 4,200
+Bank chains        ``C_bank = ceil(F_bank / 700)``        6
+Top core flops     ``F_top``                              2,300 to 2,700
+Top core chains    ``C_top = ceil(F_top / 700)``          4
+APB chains         1                                      1
+Scan inputs        ``C_bank + C_top + 1``                 11
+Scan outputs       ``4 C_bank + C_top + 1``               29
+Shift cycles a     longest chain, at most 800, plus one   801
+load
+=================  =====================================  ====================
+
+The flop counts and chain counts are estimates to be replaced by the trial
+synthesis.
+
+10. Estimates
+=============
+
+The figures that depend on the trial synthesis are collected below. Each is
+the estimate on which this document is built, and each is replaced by the
+measured figure once the trial synthesis has run.
+
+=====================  ==========================  ==========================
+Figure                 Estimate                    Where derived
+=====================  ==========================  ==========================
+Cells a bank           15,000                      Section 8.4
+Cells at the top       12,500                      Section 8.4
+``HDR_DEPTH``          48                          Section 8.4
+Bank core              1.87 mm2, 3,880 x 482 um    Section 6.4
+Outline                4,360 x 2,180 um, 9.5 mm2   Section 6.4
+Scan chains            6 a bank, 4 core and 1 APB  Section 9
+                       at the top
+Scan ports             11 inputs, 29 outputs       Section 9
+Hold repair            about 500 delay cells a     Section 3
+                       bank
+=====================  ==========================  ==========================
