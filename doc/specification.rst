@@ -20,8 +20,8 @@ hold the RAM channel and sit on VDD with the top. The bank is hardened once
 and placed four times, so the design is signed off at two levels.
 
 The behaviour at the ports and registers is given in Kittiwake-MFE
-Interface, and this document does not repeat it. Where the two differ, the
-interface specification holds.
+Interface, which this document cites rather than repeats. Where the two
+differ, the interface specification holds.
 
 The units are listed below by level. Every unit is built at full size.
 
@@ -53,8 +53,8 @@ BIST controller        top    1      Starts the bank BIST engines and
 Power controller       top    1      VDD_SW sequences, isolation, reset of
                                      the switched banks, completion of
                                      entries that they owe
-Isolation clamps       top    2      AND gates on every output of ``u_bank0``
-                                     and ``u_bank1``
+Isolation clamps       top    2      One set of AND gates on every output of
+                                     ``u_bank0`` and one on ``u_bank1``
 Header queue           bank   1      ``HDR_DEPTH`` entries in flops, in order
 Write buffer           bank   1      Two 256x32 two-port macros, 256 beats
                                      of 64 bits, circular
@@ -104,9 +104,9 @@ Edge  Register                                          Place
 The idle read latency is therefore 9 cycles against the specification's
 limit of 11. The two spare cycles are kept for repeater registers on the
 long wires between the columns and the banks, and no other use of them is
-planned. The bank issues one access to its macros in each cycle, called its
-issue slot. A read beat issued in slot ``s`` reaches the bank return register
-at edge ``s + 3``.
+planned. The bank issues at most one access to its macros in each cycle,
+and each such cycle is an issue slot. A read beat issued in slot ``s``
+reaches the bank return register at edge ``s + 3``.
 
 2.2 Writes
 ----------
@@ -162,25 +162,28 @@ write returns the UNCORRECTABLE status.
 An access to the same granule issued in slot ``t + 1`` would read the macro
 before the RMW has written it. It is handled as follows.
 
-=====================  =====================================================
-Access at ``t + 1``    Handling
-=====================  =====================================================
-Read or partial write  Takes the merged granule and check byte forwarded from
-                       the pending write, but only when the old granule was
-                       correctable (OKAY or CORRECTED). The forwarded granule
-                       is a new code word, so the access sees no error and
-                       logs no event.
-Read or partial write  Nothing is forwarded when the old granule was
-(old uncorrectable)    uncorrectable. The access reads the stored granule,
-                       which the RMW leaves unwritten, and reports
-                       UNCORRECTABLE too. Forwarding here would merge corrupt
-                       data under a fresh check byte and make it a valid code
-                       word.
-Full write             Written in slot ``t + 1`` as usual. The granule is then
-                       masked out of the RMW's write in slot ``t + 2``, so the
-                       younger data stands. The RMW still returns its
-                       response with the status of its old granule.
-=====================  =====================================================
+======================  =============  =======================================
+Access at ``t + 1``     Old granule    Handling
+======================  =============  =======================================
+Read or partial write   correctable    Takes the merged granule and check byte
+                                       forwarded from the pending write. The
+                                       forwarded granule is a new code word,
+                                       so the access sees no error and logs no
+                                       event.
+Read or partial write   uncorrectable  Nothing is forwarded. The access reads
+                                       the stored granule, which the RMW
+                                       leaves unwritten, and reports
+                                       UNCORRECTABLE too. Forwarding here
+                                       would merge corrupt data under a fresh
+                                       check byte and make it a valid code
+                                       word.
+Full write              either         Written in slot ``t + 1`` as usual. The
+                                       granule is then masked out of the RMW's
+                                       write in slot ``t + 2``, so the younger
+                                       data stands. The RMW still returns its
+                                       response with the status of its old
+                                       granule.
+======================  =============  =======================================
 
 A stream of partial writes to one granule thus costs two slots each (the
 reads of two RMWs in ``t`` and ``t + 1``, their writes in ``t + 2`` and
@@ -237,16 +240,16 @@ The margin left for a read data bit between the data macro and its capture
 flop is derived below at the slow corner with the specification's 5%
 derate.
 
-===================================  ==========  ===========================
-Item                                 Value       Derivation
-===================================  ==========  ===========================
-Clock period                         8.695 ns    115 MHz
-Data macro access, derated           6.77 ns     6.45 ns x 1.05
+===================================  ============  =========================
+Item                                 Value         Derivation
+===================================  ============  =========================
+Clock period                         8.695 ns      115 MHz
+Data macro access, derated           6.77 ns       6.45 ns x 1.05
 Setup uncertainty                    0.26 ns
-Left for wire and capture setup      1.66 ns     8.695 - 6.77 - 0.26
-Left for the wire                    about 1.5   after the capture flop's
-                                     ns          setup time
-===================================  ==========  ===========================
+Left for wire and capture setup      1.66 ns       8.695 - 6.77 - 0.26
+Left for the wire                    about 1.5 ns  after the capture flop's
+                                                   setup time
+===================================  ============  =========================
 
 No logic fits into that margin. Every read data bit is therefore captured by
 a flop placed at its macro pin, with nothing in between. The check macro
@@ -444,24 +447,24 @@ through exactly one bank, so the four banks are stacked north to south as
 strips that span the width between a west column and an east column. The
 regions are listed below.
 
-================  =================  =========================================
-Region            Size               Contents
-================  =================  =========================================
-West column       180 um, full       Request pins, skid buffer, both decodes,
-                  height             dispatch registers, credit counters,
-                                     clamps on the credit returns
-``u_bank0``,      two northern       Flash-cache banks on VDD_SW, ``u_bank0``
-``u_bank1``       strips             against the north edge
-``u_bank2``,      two southern       RAM banks on VDD
-``u_bank3``       strips
-Channels          30 um (limit 40)   Clock branches, reset, scan enable, ROB
-                                     credit return and the local error port
-East column       300 um, full       Clamps on the returns, response merge
-                  height             and ROB, response pins
-South band        160 um, full       APB bridge, register file, BIST and
-                  width              power controllers, safety outputs, scan
-                                     and test pins, ``clk`` and ``rst_n``
-================  =================  =========================================
+==================  =================  =========================================
+Region              Size               Contents
+==================  =================  =========================================
+West column         180 um, full       Request pins, skid buffer, both decodes,
+                    height             dispatch registers, credit counters,
+                                       clamps on the credit returns
+Flash-cache banks   two northern       ``u_bank0`` and ``u_bank1`` on VDD_SW,
+                    strips             ``u_bank0`` against the north edge
+RAM banks           two southern       ``u_bank2`` and ``u_bank3`` on VDD
+                    strips
+Channels            30 um (limit 40)   Clock branches, reset, scan enable, ROB
+                                       credit return and the local error port
+East column         300 um, full       Clamps on the returns, response merge and
+                    height             ROB, response pins
+South band          160 um, full       APB bridge, register file, BIST and power
+                    width              controllers, safety outputs, scan and
+                                       test pins, ``clk`` and ``rst_n``
+==================  =================  =========================================
 
 The east column carries the four return buses of about 75 bits and the error
 events south to the register file, about 470 vertical nets at its middle.
@@ -575,8 +578,8 @@ Prefix      Edge   Clock           External delay   Left inside  Modes
 ``scan_``   South  ``clk``         12 ns            27.74 ns     scan_shift
 ==========  =====  ==============  ===============  ===========  =============
 
-The asynchronous resets are bounded by the specification's maximum delay of
-8.695 ns and released through their synchronizers. The bank's ports are
+Paths from the asynchronous resets and across the APB handshake are bounded
+by the specification's maximum delay of 8.695 ns. The bank's ports are
 given in Kittiwake-MFE Interface, section 11. Every bank input comes from a
 flop beside the bank's pins and every bank output is a flop, so the paths
 between the levels carry only wire, repeaters and the clamps.
@@ -597,16 +600,17 @@ cycle, and at most two can be added.
 The ROB has 16 entries, and the response port retires at most one entry a
 cycle. An entry that takes one port cycle must therefore return to the
 allocator within 16 cycles, or the ROB stalls the request port at one beat a
-cycle. The round trip is counted from the edge at which the
-request's first beat is accepted to the edge from which its freed entry
-counts again for acceptance. That edge comes 2 cycles after the response
-beat is taken, which is the entry's return from the east column to the west.
+cycle. The round trip is counted from the edge at which the request's first
+beat is accepted to the edge from which its freed entry counts again for
+acceptance. That edge comes 2 cycles after the response beat is taken, the
+time that the freed entry takes to travel from the east column to the west.
 
 A read of ``n`` beats takes ``n`` entries and ``n`` cycles of the response
 port, one cycle for each entry. A write of ``n`` beats takes one entry and
 ``n`` cycles of the request port. A multi-beat write burst therefore cannot
-arrive once a cycle, and its entry may be held for ``16 n`` cycles. The round trip of each
-kind of request is listed below for idle banks, at one beat a cycle.
+arrive once a cycle, and its entry may be held for ``16 n`` cycles. The round
+trip of each kind of request is listed below for idle banks, at one beat a
+cycle.
 
 ==============================  =======  ========  ===========  ======  =====
 Request                         Entries  Allowed   Last slot    Taken   Round
@@ -620,8 +624,8 @@ Single-beat full write          1        16        6            12      14
 Single-beat RMW write           1        16        6            12      14
 Full-write burst of 4 beats     1        64        9            15      17
 Partial-write burst of 4 beats  1        64        11           17      19
-Write burst of 4 beats, a       1        64        9 to 11      15 to   17 to
-piece in each bank                                              17      19
+Write burst of 4, two banks     1        64        9 to 11      15 to   17 to
+                                                                17      19
 ==============================  =======  ========  ===========  ======  =====
 
 The figures follow from sections 2.1 and 2.2, with a response beat taken 6
@@ -712,8 +716,7 @@ Top core chains    ``C_top = ceil(F_top / 700)``          4
 APB chains         1                                      1
 Scan inputs        ``C_bank + C_top + 1``                 11
 Scan outputs       ``4 C_bank + C_top + 1``               29
-Shift cycles a     longest chain, at most 800, plus one   801
-load
+Shift cycles       longest chain, at most 800, plus one   801
 =================  =====================================  ====================
 
 The flop counts and chain counts are estimates to be replaced by the trial
