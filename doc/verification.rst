@@ -123,8 +123,8 @@ Run           Case                       Checks
 ``edges``     ``partial_burst``          Four-beat partial-write bursts, in one bank
                                          and split over two
 ``random``    (one case)                 Random mix of reads, writes, strobes and
-                                         bursts over both windows, with random back-
-                                         pressure, hash and injection writes
+                                         bursts over both windows, with random
+                                         back-pressure, hash and injection writes
 ============  =========================  ============================================
 
 3. Figures
@@ -173,8 +173,8 @@ case of the testbench.
 The sign-off command does not judge flat timing across the hierarchy, the
 UPF, the isolation or the behaviour with a domain off. The project's own
 checks listed below cover these and the targets that the command does not
-measure. Each fails when it cannot run, and each has been seen to fail on a
-bad input.
+measure. None of them has run yet. Each must fail when it cannot run, and
+each must be seen to fail once on a bad input before its pass is trusted.
 
 ===========================  ==================================================  ============
 Check                        Passes when                                         Runs in
@@ -182,8 +182,9 @@ Check                        Passes when                                        
 Scan shift simulation        A pattern shifted in at 25 MHz leaves every chain   make signoff
                              at its own output after its length, with the power
                              controller's flops loaded with the isolating value
-Four-state reset simulation  No control output is unknown after reset, starting  make signoff
-                             from all flops unknown, with one RAM bank idle
+Four-state reset simulation  On the final netlist, started with every flop       make signoff
+                             unknown, no control output is unknown after reset,
+                             with one RAM bank idle
 Isolation simulation         On the final netlist, with the switched banks'      make signoff
                              outputs forced unknown under isolation while RAM
                              traffic runs, no always-on flop and no block
