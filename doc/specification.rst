@@ -369,25 +369,26 @@ Off              on         asserted     high     Reset hold, when
                                                   ``pwr_sw_good`` is high and
                                                   ``pwr_sw_off_req`` low
 Reset hold       on         asserted     high     Isolation hold after 16
-                                                  cycles, Off on a loss or an
-                                                  off request
-Isolation hold   on         released     high     On after 4 cycles, Off on a
-                                                  loss or an off request
+                                                  cycles, Off if the supply
+                                                  falls or off is requested
+Isolation hold   on         released     high     On after 4 cycles, Off if
+                                                  the supply falls or off is
+                                                  requested
 On               off        released     low      Drain on an off request,
-                                                  Loss on a supply loss
+                                                  Off on a supply loss
 Drain            off        released     low      Isolate when nothing is
-                                                  owed, Loss on a supply loss
+                                                  owed, On if the request is
+                                                  withdrawn, Off on a supply
+                                                  loss
 Isolate          on         released     low      Bank reset after one cycle
 Bank reset       on         asserted     low      Off after one cycle
-Loss             on         asserted     low      Off when every owed entry
-                                                  is completed
 ===============  =========  ===========  =======  ===========================
 
 The flash-cache window is open only in On, while the loss flag is clear,
 ``pwr_sw_off_req`` is low and no BIST runs on ``u_bank0`` or ``u_bank1``.
-An off request or a supply loss during Reset hold or Isolation hold returns
-the controller to Off, because the window has not opened and nothing can be
-owed.
+An off request, or ``pwr_sw_good`` falling, during Reset hold or Isolation
+hold returns the controller to Off without setting the loss flag, because
+the banks are still isolated and nothing can be owed.
 
 5.3 Off and on sequences
 ------------------------
@@ -411,13 +412,14 @@ it refills them.
 The loss sequence starts whenever ``pwr_sw_good`` is low while the switched
 banks are not isolated, whatever the level of the off request. It therefore
 also covers a loss during the planned drain. In the next cycle the
-controller asserts the isolation, sets the loss flag (``saf_power_loss``)
-and puts the switched banks in reset. Entries that a switched bank returned
-before the isolation keep their status. Every other ROB entry owed by a
-switched bank, including pieces still held in its dispatch register, is
-completed with DECERR over the local port. Each ROB entry records its bank
-for this purpose. The credit counters of both switched banks are then
-refilled, so RAM traffic never waits behind a lost response.
+controller returns to Off, which asserts the isolation, the banks' reset and
+``pwr_sw_off_ack`` at once, and sets the loss flag (``saf_power_loss``).
+Beats that a switched bank returned before the isolation keep their status.
+While the switched banks are isolated, every response beat still owed by
+them, including pieces held in the request path, is completed with DECERR
+by the response merge. Each ROB entry records its bank for this purpose.
+The credit counters of both switched banks are refilled, so RAM traffic
+never waits behind a lost response.
 
 When ``pwr_sw_good`` returns, the on sequence runs as usual, but the loss
 flag keeps the flash-cache window closed after it ends. Software must run
