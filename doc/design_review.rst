@@ -136,10 +136,10 @@ ID     Severity  Failing case                        Fix                        
 =====  ========  ==================================  ==================================  ==========================  =======
 R2-1   serious   An RMW reads a granule in slot      The granule is masked out of the    ``edges``, case             planned
                  ``t``, and a younger full write of  RMW's write in slot ``t + 2``. The  ``rmw_then_full``
-                 the same granule issues in ``t`` +  RMW still returns its response.
-                 1. The RMW's write in ``t + 2``
-                 puts the older merge back over the
-                 younger data.
+                 the same granule takes slot         RMW still returns its response.
+                 ``t + 1``. The RMW's write in
+                 ``t + 2`` puts the older merge
+                 back over the younger data.
 R2-2   serious   Forwarding from an RMW whose old    Forward only when the old granule   ``edges``, case             planned
                  granule is uncorrectable would      was correctable. Otherwise the      ``rmw_uncorrectable``
                  merge corrupt data under a fresh    next access reads the unwritten

@@ -58,7 +58,7 @@ Isolation clamps       top    2      One set of AND gates on every output of
 Header queue           bank   1      ``HDR_DEPTH`` entries in flops, in order
 Write buffer           bank   1      Two 256x32 two-port macros, 256 beats
                                      of 64 bits, circular
-Bank scheduler         bank   1      Issues reads, full writes and
+Bank scheduler         bank   1      Schedules reads, full writes and
                                      read-modify-writes to the data and check
                                      macros
 ECC                    bank   1      SEC-DED encoder and two decoder copies,
@@ -104,8 +104,8 @@ Edge  Register                                          Place
 The idle read latency is therefore 9 cycles against the specification's
 limit of 11. The two spare cycles are kept for repeater registers on the
 long wires between the columns and the banks, and no other use of them is
-planned. The bank issues at most one access to its macros in each cycle,
-and each such cycle is an issue slot. A read beat issued in slot ``s``
+planned. The bank starts at most one access to its macros in each cycle,
+and each such cycle is an access slot. A read beat started in slot ``s``
 reaches the bank return register at edge ``s + 3``.
 
 2.2 Writes
@@ -114,9 +114,9 @@ reaches the bank return register at edge ``s + 3``.
 Write data passes through the write buffer. The buffer's read port is used
 no earlier than one edge after its write port took the beat, because the
 two-port macro does not return a word in the cycle that writes it. A write
-completion then passes through the same three stages as a read beat issued
+completion then passes through the same three stages as a read beat started
 in the write's last slot, so read beats and write completions leave the bank
-one a cycle in issue order and never compete for the return port. The write
+one a cycle in slot order and never compete for the return port. The write
 pipeline of a single beat to an idle bank is listed below.
 
 ====  ===================================  ===================================
@@ -143,7 +143,7 @@ Edge  Full write                           Partial write (RMW)
 
 A header leaves the queue, and its credit returns to the dispatch, after
 the last write buffer read of its piece. A read piece leaves the queue when
-its last beat issues.
+its last beat is started.
 
 2.3 Read-modify-write
 ---------------------
@@ -153,13 +153,13 @@ read-modify-write (RMW). The old granule and its check byte are read in slot
 ``t`` and captured at ``t + 1``. In the next cycle the old granule is
 corrected, the strobed bytes are merged in and a new check byte is encoded,
 and the result is written in slot ``t + 2``. The RMW therefore takes two of
-the bank's issue slots, and slot ``t + 1`` takes the next access in the
+the bank's access slots, and slot ``t + 1`` takes the next access in the
 queue. Because every write is bit-masked, a hazard exists only between two
 accesses to the same 32-bit granule, that is, the same bank row, data macro
 and half. A granule whose old data is uncorrectable is not written, and the
 write returns the UNCORRECTABLE status.
 
-An access to the same granule issued in slot ``t + 1`` would read the macro
+An access to the same granule in slot ``t + 1`` would read the macro
 before the RMW has written it. It is handled as follows.
 
 ======================  =============  =======================================
@@ -194,7 +194,7 @@ reads of two RMWs in ``t`` and ``t + 1``, their writes in ``t + 2`` and
 
 The block accepts one request beat in every cycle when the traffic is
 spread over the four banks. Each bank then receives a quarter of a beat per
-cycle on average. The use of a bank's issue slots at that rate is given
+cycle on average. The use of a bank's access slots at that rate is given
 below for each kind of beat.
 
 =======================  =============  =========================
@@ -632,13 +632,13 @@ Write burst of 4, two banks     1        64        9 to 11      15 to   17 to
 
 The figures follow from sections 2.1 and 2.2, with a response beat taken 6
 cycles after the slot that produced it. A read burst is one piece or two,
-and its beats issue in consecutive slots either way. Two pieces in two banks
-issue in parallel, and the later piece waits in the ROB. Two pieces in one
-bank are dispatched in successive cycles, so the second piece issues right
+and its beats take consecutive slots either way. Two pieces in two banks
+proceed in parallel, and the later piece waits in the ROB. Two pieces in one
+bank are dispatched in successive cycles, so the second piece follows right
 behind the first. For a read burst the table gives the last beat, which is
 the longest held of its entries.
 
-A partial-write burst of four beats in one bank issues its slots in the
+A partial-write burst of four beats in one bank takes its slots in the
 order read 0, read 1, write 0, write 1, read 2, read 3, write 2, write 3,
 from edge 4 to edge 11. A burst with a piece in each bank finishes when its
 later piece does. With beats 2 and 3 in the second bank, that piece writes
