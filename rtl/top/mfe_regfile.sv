@@ -1,0 +1,268 @@
+// ============================================================================
+// mfe_regfile.sv
+// Configuration, status and safety registers
+// ============================================================================
+
+module mfe_regfile (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  input  logic            access_valid,
+  input  logic            access_write,
+  input  logic [9:0]      access_word,
+  input  logic [31:0]     access_wdata,
+  output logic [31:0]     access_rdata,
+  output logic            access_error,
+
+  input  logic [1:0]      channel_busy,
+
+  output logic [7:0]      hash_flash,
+  output logic [7:0]      hash_ram,
+  output logic [3:0]      inject_arm,
+  output logic            inject_addr,
+  output logic            inject_decoder,
+  output logic            inject_decode,
+  output logic [31:0]     inject_data,
+  output logic [7:0]      inject_check,
+
+  output logic [3:0]      bist_request,
+  input  logic [3:0]      bist_running,
+  input  logic [3:0]      bist_passed,
+  input  logic [3:0]      bist_done,
+  input  logic [3:0]      bist_fail,
+  input  logic [3:0][2:0] bist_fail_macro,
+  input  logic [3:0][8:0] bist_fail_addr,
+
+  input  logic            supply_good,
+  input  logic            off_request,
+  input  logic            off_ack,
+  input  logic            isolate,
+  input  logic            bank_reset,
+  input  logic            loss,
+  input  logic            on_ended,
+  input  logic            flash_open,
+  output logic            clear_loss,
+
+  input  logic [3:0]      evt_valid,
+  input  logic [3:0][1:0] evt_kind,
+  input  logic [3:0][8:0] evt_row,
+  input  logic [3:0]      evt_macro,
+  input  logic [3:0]      evt_half,
+  input  logic [3:0][7:0] evt_syndrome,
+  input  logic [3:0]      bank_mismatch,
+  input  logic            decode_mismatch,
+
+  output logic [3:0]      saf_bank_mismatch,
+  output logic            saf_ecc_corrected,
+  output logic            saf_ecc_uncorrectable
+);
+
+  // ==========================================================================
+  // Register map (word offsets)
+  // ==========================================================================
+
+  localparam logic [9:0] WordId         = 10'h000;
+  localparam logic [9:0] WordHashFlash  = 10'h001;
+  localparam logic [9:0] WordHashRam    = 10'h002;
+  localparam logic [9:0] WordInjCtrl    = 10'h003;
+  localparam logic [9:0] WordInjData    = 10'h004;
+  localparam logic [9:0] WordInjCheck   = 10'h005;
+  localparam logic [9:0] WordSafety     = 10'h006;
+  localparam logic [9:0] WordEccLog0    = 10'h008;
+  localparam logic [9:0] WordEccLog1    = 10'h009;
+  localparam logic [9:0] WordEccLog2    = 10'h00A;
+  localparam logic [9:0] WordEccLog3    = 10'h00B;
+  localparam logic [9:0] WordEccCount   = 10'h00C;
+  localparam logic [9:0] WordBistCtrl   = 10'h010;
+  localparam logic [9:0] WordBistStatus = 10'h011;
+  localparam logic [9:0] WordBistFail0  = 10'h012;
+  localparam logic [9:0] WordBistFail1  = 10'h013;
+  localparam logic [9:0] WordBistFail2  = 10'h014;
+  localparam logic [9:0] WordBistFail3  = 10'h015;
+  localparam logic [9:0] WordPwrStatus  = 10'h018;
+  localparam logic [9:0] WordPwrCtrl    = 10'h019;
+
+  localparam logic [31:0] IdValue = 32'h4B57_0100;
+
+  // ==========================================================================
+  // Access decode
+  // ==========================================================================
+
+  logic write;
+  logic listed;
+  logic refused;
+  logic hash_flash_refused;
+  logic hash_ram_refused;
+  logic bist_refused;
+  logic pwr_refused;
+  logic [3:0] bank_blocked;
+
+  assign write = access_valid & access_write;
+
+  always_comb begin
+    case (access_word)
+      WordId, WordHashFlash, WordHashRam, WordInjCtrl, WordInjData, WordInjCheck,
+      WordSafety, WordEccLog0, WordEccLog1, WordEccLog2, WordEccLog3, WordEccCount,
+      WordBistCtrl, WordBistStatus, WordBistFail0, WordBistFail1, WordBistFail2,
+      WordBistFail3, WordPwrStatus, WordPwrCtrl: listed = 1'b1;
+      default:                                   listed = 1'b0;
+    endcase
+  end
+
+  // Writes that change shared state are checked when they reach this domain
+  assign bank_blocked[0] = channel_busy[0] | bist_running[0] | isolate;
+  assign bank_blocked[1] = channel_busy[0] | bist_running[1] | isolate;
+  assign bank_blocked[2] = channel_busy[1] | bist_running[2];
+  assign bank_blocked[3] = channel_busy[1] | bist_running[3];
+
+  assign hash_flash_refused = (access_word == WordHashFlash) & channel_busy[0];
+  assign hash_ram_refused   = (access_word == WordHashRam) & channel_busy[1];
+  assign bist_refused       = (access_word == WordBistCtrl) & (|(access_wdata[3:0] & bank_blocked));
+  assign pwr_refused        = (access_word == WordPwrCtrl) & access_wdata[0]
+                            & ~(loss & on_ended & bist_passed[0] & bist_passed[1]);
+
+  assign refused      = access_write & (hash_flash_refused | hash_ram_refused | bist_refused | pwr_refused);
+  assign access_error = ~listed | refused;
+
+  logic accepted;
+
+  assign accepted = write & listed & ~refused;
+
+  assign bist_request = (accepted && access_word == WordBistCtrl) ? access_wdata[3:0] : 4'b0000;
+  assign clear_loss   = accepted & (access_word == WordPwrCtrl) & access_wdata[0];
+
+  // ==========================================================================
+  // Configuration registers
+  // ==========================================================================
+
+  logic [6:0]  inject_ctrl_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hash_flash    <= '0;
+      hash_ram      <= '0;
+      inject_ctrl_q <= '0;
+      inject_data   <= '0;
+      inject_check  <= '0;
+    end else if (accepted) begin
+      case (access_word)
+        WordHashFlash: hash_flash    <= access_wdata[13:6];
+        WordHashRam:   hash_ram      <= access_wdata[13:6];
+        WordInjCtrl:   inject_ctrl_q <= access_wdata[6:0];
+        WordInjData:   inject_data   <= access_wdata;
+        WordInjCheck:  inject_check  <= access_wdata[7:0];
+        default:       ;
+      endcase
+    end
+  end
+
+  assign inject_arm     = inject_ctrl_q[3:0];
+  assign inject_addr    = inject_ctrl_q[4];
+  assign inject_decoder = inject_ctrl_q[5];
+  assign inject_decode  = inject_ctrl_q[6];
+
+  // ==========================================================================
+  // Error events
+  // ==========================================================================
+
+  logic [3:0]  corrected;
+  logic [3:0]  uncorrectable;
+  logic [2:0]  corrected_count;
+  logic [2:0]  uncorrectable_count;
+
+  assign corrected     = evt_valid & {evt_kind[3] == 2'b01, evt_kind[2] == 2'b01,
+                                      evt_kind[1] == 2'b01, evt_kind[0] == 2'b01};
+  assign uncorrectable = evt_valid & {evt_kind[3][1], evt_kind[2][1], evt_kind[1][1], evt_kind[0][1]};
+
+  assign corrected_count     = 3'(corrected[0]) + 3'(corrected[1]) + 3'(corrected[2]) + 3'(corrected[3]);
+  assign uncorrectable_count = 3'(uncorrectable[0]) + 3'(uncorrectable[1])
+                             + 3'(uncorrectable[2]) + 3'(uncorrectable[3]);
+
+  logic [3:0][31:0] ecc_log_q;
+  logic [15:0]      corrected_total_q;
+  logic [15:0]      uncorrectable_total_q;
+  logic [16:0]      corrected_sum;
+  logic [16:0]      uncorrectable_sum;
+  logic             count_clear;
+
+  assign count_clear       = accepted & (access_word == WordEccCount);
+  assign corrected_sum     = {1'b0, count_clear ? 16'd0 : corrected_total_q} + 17'(corrected_count);
+  assign uncorrectable_sum = {1'b0, count_clear ? 16'd0 : uncorrectable_total_q} + 17'(uncorrectable_count);
+
+  // A new event wins over a clear in the same cycle, so that no event is lost
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ecc_log_q             <= '0;
+      corrected_total_q     <= '0;
+      uncorrectable_total_q <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (evt_valid[b]) begin
+          ecc_log_q[b] <= {1'b1, evt_kind[b], evt_macro[b], evt_half[b], 2'b00, evt_row[b], 8'h00, evt_syndrome[b]};
+        end else if (accepted && access_word == WordEccLog0 + 10'(b)) begin
+          ecc_log_q[b] <= '0;
+        end
+      end
+      corrected_total_q     <= corrected_sum[16] ? 16'hFFFF : corrected_sum[15:0];
+      uncorrectable_total_q <= uncorrectable_sum[16] ? 16'hFFFF : uncorrectable_sum[15:0];
+    end
+  end
+
+  // ==========================================================================
+  // Safety flags and outputs
+  // ==========================================================================
+
+  logic [6:0] safety_q;
+  logic [6:0] safety_set;
+  logic [6:0] safety_clear;
+
+  assign safety_set   = {|uncorrectable, |corrected, decode_mismatch, bank_mismatch};
+  assign safety_clear = (accepted && access_word == WordSafety) ? access_wdata[6:0] : 7'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      safety_q              <= '0;
+      saf_bank_mismatch     <= '0;
+      saf_ecc_corrected     <= 1'b0;
+      saf_ecc_uncorrectable <= 1'b0;
+    end else begin
+      safety_q              <= (safety_q & ~safety_clear) | safety_set;
+      saf_bank_mismatch     <= bank_mismatch;
+      saf_ecc_corrected     <= |corrected;
+      saf_ecc_uncorrectable <= |uncorrectable;
+    end
+  end
+
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+
+  logic window_open;
+
+  assign window_open = flash_open & ~off_request & ~bist_running[0] & ~bist_running[1];
+
+  always_comb begin
+    case (access_word)
+      WordId:         access_rdata = IdValue;
+      WordHashFlash:  access_rdata = {18'd0, hash_flash, 6'd0};
+      WordHashRam:    access_rdata = {18'd0, hash_ram, 6'd0};
+      WordInjCtrl:    access_rdata = {25'd0, inject_ctrl_q};
+      WordInjData:    access_rdata = inject_data;
+      WordInjCheck:   access_rdata = {24'd0, inject_check};
+      WordSafety:     access_rdata = {25'd0, safety_q};
+      WordEccLog0:    access_rdata = ecc_log_q[0];
+      WordEccLog1:    access_rdata = ecc_log_q[1];
+      WordEccLog2:    access_rdata = ecc_log_q[2];
+      WordEccLog3:    access_rdata = ecc_log_q[3];
+      WordEccCount:   access_rdata = {uncorrectable_total_q, corrected_total_q};
+      WordBistStatus: access_rdata = {4'd0, bist_passed, 4'd0, bist_fail, 4'd0, bist_done, 4'd0, bist_running};
+      WordBistFail0:  access_rdata = {bist_fail[0], 16'd0, bist_fail_macro[0], 3'd0, bist_fail_addr[0]};
+      WordBistFail1:  access_rdata = {bist_fail[1], 16'd0, bist_fail_macro[1], 3'd0, bist_fail_addr[1]};
+      WordBistFail2:  access_rdata = {bist_fail[2], 16'd0, bist_fail_macro[2], 3'd0, bist_fail_addr[2]};
+      WordBistFail3:  access_rdata = {bist_fail[3], 16'd0, bist_fail_macro[3], 3'd0, bist_fail_addr[3]};
+      WordPwrStatus:  access_rdata = {25'd0, window_open, loss, bank_reset, isolate, off_ack, off_request, supply_good};
+      default:        access_rdata = 32'd0;
+    endcase
+  end
+
+endmodule

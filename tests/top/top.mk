@@ -1,0 +1,33 @@
+# ============================================================================
+# top.mk
+# Smoke testbench of the top, built with Verilator
+# ============================================================================
+
+# Run from the repository root: make -f tests/top/top.mk top-smoke
+
+TOP_SMOKE_DIR     ?= build/top_rtl/smoke
+TOP_SMOKE_JOBS    ?= 3
+TOP_BANK_SOURCES  ?= $(sort $(wildcard rtl/bank/*.sv))
+TOP_MACRO_MODELS  ?=
+TOP_SMOKE_SOURCES := $(sort $(wildcard rtl/common/*.sv)) \
+                     $(sort $(wildcard sim/cells/*.sv)) \
+                     $(TOP_MACRO_MODELS) \
+                     $(TOP_BANK_SOURCES) \
+                     $(sort $(wildcard rtl/top/*.sv)) \
+                     tests/top/top_smoke_tb.sv
+
+.PHONY: top-smoke top-smoke-build
+
+top-smoke-build: $(TOP_SMOKE_DIR)/Vtop_smoke_tb
+
+$(TOP_SMOKE_DIR)/Vtop_smoke_tb: $(TOP_SMOKE_SOURCES)
+	@test -n "$(TOP_BANK_SOURCES)" || { echo "top.mk: no bank sources"; exit 1; }
+	verilator --binary --timing --timescale 1ns/1ps -j $(TOP_SMOKE_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module top_smoke_tb --Mdir $(TOP_SMOKE_DIR) -o Vtop_smoke_tb $(TOP_SMOKE_SOURCES) > $(TOP_SMOKE_DIR).build.log
+
+# The run passes only when it prints SMOKE PASS and no error line
+top-smoke: $(TOP_SMOKE_DIR)/Vtop_smoke_tb
+	$(TOP_SMOKE_DIR)/Vtop_smoke_tb +verilator+quiet > $(TOP_SMOKE_DIR)/smoke.log 2>&1; status=$$?; \
+	  cat $(TOP_SMOKE_DIR)/smoke.log; \
+	  test $$status -eq 0 && grep -qx "SMOKE PASS" $(TOP_SMOKE_DIR)/smoke.log && \
+	  ! grep -q "^ERROR\|SMOKE FAIL" $(TOP_SMOKE_DIR)/smoke.log

@@ -1,0 +1,519 @@
+// ============================================================================
+// top_smoke_tb.sv
+// Smoke testbench for the top's own logic
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module top_smoke_tb;
+
+  // ==========================================================================
+  // Clocks and ports
+  // ==========================================================================
+
+  localparam real ClockPeriod = 8.695;
+  localparam real ApbPeriod   = 25.0;
+
+  localparam logic [1:0] Okay   = 2'b00;
+  localparam logic [1:0] Decerr = 2'b11;
+
+  logic        clk = 1'b0;
+  logic        apb_pclk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        apb_presetn = 1'b0;
+
+  logic        req_valid = 1'b0;
+  logic        req_ready;
+  logic [31:0] req_addr = '0;
+  logic        req_write = 1'b0;
+  logic [1:0]  req_len = '0;
+  logic [3:0]  req_tag = '0;
+  logic [7:0]  req_strb = '0;
+  logic [63:0] req_wdata = '0;
+  logic        req_last = 1'b0;
+
+  logic        rsp_valid;
+  logic        rsp_ready = 1'b1;
+  logic [63:0] rsp_data;
+  logic [3:0]  rsp_tag;
+  logic [1:0]  rsp_status;
+  logic        rsp_last;
+  logic        rsp_write;
+
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  logic        saf_decode_mismatch;
+  logic [3:0]  saf_bank_mismatch;
+  logic        saf_ecc_corrected;
+  logic        saf_ecc_uncorrectable;
+  logic        saf_power_loss;
+  logic        pwr_sw_off_req = 1'b0;
+  logic        pwr_sw_good = 1'b0;
+  logic        pwr_sw_off_ack;
+  logic [28:0] scan_out;
+
+  always #(ClockPeriod / 2.0) clk = ~clk;
+  always #(ApbPeriod / 2.0) apb_pclk = ~apb_pclk;
+
+  kittiwake_mfe dut (
+    .req_valid             (req_valid),
+    .req_ready             (req_ready),
+    .req_addr              (req_addr),
+    .req_write             (req_write),
+    .req_len               (req_len),
+    .req_tag               (req_tag),
+    .req_strb              (req_strb),
+    .req_wdata             (req_wdata),
+    .req_last              (req_last),
+    .rsp_valid             (rsp_valid),
+    .rsp_ready             (rsp_ready),
+    .rsp_data              (rsp_data),
+    .rsp_tag               (rsp_tag),
+    .rsp_status            (rsp_status),
+    .rsp_last              (rsp_last),
+    .rsp_write             (rsp_write),
+    .apb_pclk              (apb_pclk),
+    .apb_presetn           (apb_presetn),
+    .apb_psel              (apb_psel),
+    .apb_penable           (apb_penable),
+    .apb_pwrite            (apb_pwrite),
+    .apb_paddr             (apb_paddr),
+    .apb_pwdata            (apb_pwdata),
+    .apb_prdata            (apb_prdata),
+    .apb_pready            (apb_pready),
+    .apb_pslverr           (apb_pslverr),
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .saf_decode_mismatch   (saf_decode_mismatch),
+    .saf_bank_mismatch     (saf_bank_mismatch),
+    .saf_ecc_corrected     (saf_ecc_corrected),
+    .saf_ecc_uncorrectable (saf_ecc_uncorrectable),
+    .saf_power_loss        (saf_power_loss),
+    .pwr_sw_off_req        (pwr_sw_off_req),
+    .pwr_sw_good           (pwr_sw_good),
+    .pwr_sw_off_ack        (pwr_sw_off_ack),
+    .scan_mode             (1'b0),
+    .scan_en               (1'b0),
+    .scan_in               (11'd0),
+    .scan_out              (scan_out)
+  );
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  class expect_t;
+    logic [63:0] data;
+    logic [3:0]  tag;
+    logic [1:0]  status;
+    logic        last;
+    logic        write;
+    int          not_before;
+  endclass
+
+  expect_t     expected[$];
+  logic [7:0]  memory [logic [31:0]];
+  int          errors = 0;
+  int          cycle = 0;
+  int          taken = 0;
+  int          last_taken_cycle = 0;
+  logic        flash_on = 1'b0;
+  logic        flash_loss = 1'b0;
+
+  int accepted_cycle;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (req_valid && req_ready) begin
+      accepted_cycle <= cycle;
+    end
+  end
+
+  initial begin
+    if ($test$plusargs("trace")) begin
+      $dumpfile("build/top_rtl/smoke/smoke.vcd");
+      $dumpvars(0, top_smoke_tb);
+    end
+  end
+
+  function automatic logic mapped_open(input logic [31:0] address);
+    if (address[31:14] == 18'h08000) begin
+      return 1'b1;
+    end
+    if (address[31:14] == 18'h04000) begin
+      return flash_on & ~flash_loss;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [63:0] read_double(input logic [31:0] address);
+    logic [63:0] value;
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] byte_address;
+      byte_address = {address[31:3], 3'(k)};
+      value[8*k +: 8] = memory.exists(byte_address) ? memory[byte_address] : 8'h00;
+    end
+    return value;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rsp_valid && rsp_ready) begin
+      expect_t entry;
+      if (expected.size() == 0) begin
+        $display("ERROR cycle %0d: response with nothing expected", cycle);
+        errors++;
+      end else begin
+        entry = expected.pop_front();
+        if (rsp_data !== entry.data || rsp_tag !== entry.tag || rsp_status !== entry.status
+            || rsp_last !== entry.last || rsp_write !== entry.write) begin
+          $display("ERROR cycle %0d: got data %h tag %h status %b last %b write %b, expected %h %h %b %b %b",
+                   cycle, rsp_data, rsp_tag, rsp_status, rsp_last, rsp_write,
+                   entry.data, entry.tag, entry.status, entry.last, entry.write);
+          errors++;
+        end
+        if (cycle < entry.not_before) begin
+          $display("ERROR cycle %0d: write response before its last beat", cycle);
+          errors++;
+        end
+      end
+      taken++;
+      last_taken_cycle = cycle;
+    end
+  end
+
+  // ==========================================================================
+  // Request driver
+  // ==========================================================================
+
+  task automatic tick();
+    @(posedge clk);
+    #0.1;
+  endtask
+
+  // Inputs change shortly after an edge, and handshakes are read from flops
+  // that sample them on the edge, to avoid races with the design.
+  logic handshake = 1'b0;
+  logic apb_done = 1'b0;
+  logic [31:0] apb_sampled_data;
+  logic        apb_sampled_error;
+
+  always @(posedge clk) begin
+    handshake <= req_valid & req_ready;
+  end
+
+  always @(posedge apb_pclk) begin
+    apb_done          <= apb_psel & apb_penable & apb_pready;
+    apb_sampled_data  <= apb_prdata;
+    apb_sampled_error <= apb_pslverr;
+  end
+
+  task automatic send_beat(input logic [31:0] address, input logic write, input logic [1:0] length,
+                           input logic [3:0] tag, input logic [7:0] strobes, input logic [63:0] data,
+                           input logic last);
+    req_valid = 1'b1;
+    req_addr  = address;
+    req_write = write;
+    req_len   = length;
+    req_tag   = tag;
+    req_strb  = strobes;
+    req_wdata = data;
+    req_last  = last;
+    do begin
+      tick();
+    end while (!handshake);
+    req_valid = 1'b0;
+  endtask
+
+  task automatic read(input logic [31:0] address, input logic [1:0] length, input logic [3:0] tag);
+    for (int k = 0; k <= int'(length); k++) begin
+      expect_t entry;
+      logic [31:0] beat_address;
+      entry = new();
+      beat_address = {address[31:3], 3'b000} + 32'(8 * k);
+      entry.tag        = tag;
+      entry.last       = k == int'(length);
+      entry.write      = 1'b0;
+      entry.not_before = 0;
+      if (mapped_open(beat_address)) begin
+        entry.data   = read_double(beat_address);
+        entry.status = Okay;
+      end else begin
+        entry.data   = '0;
+        entry.status = Decerr;
+      end
+      expected.push_back(entry);
+    end
+    send_beat(address, 1'b0, length, tag, 8'h00, 64'd0, 1'b1);
+  endtask
+
+  task automatic write(input logic [31:0] address, input logic [1:0] length, input logic [3:0] tag,
+                       input logic [7:0] strobes, input logic [63:0] seed, input int gap);
+    expect_t entry;
+    logic    any_error;
+    any_error = 1'b0;
+    entry = new();
+    entry.data       = '0;
+    entry.tag        = tag;
+    entry.last       = 1'b1;
+    entry.write      = 1'b1;
+    entry.status     = Okay;
+    entry.not_before = 0;
+    expected.push_back(entry);
+    for (int k = 0; k <= int'(length); k++) begin
+      logic [31:0] beat_address;
+      logic [63:0] data;
+      beat_address = {address[31:3], 3'b000} + 32'(8 * k);
+      data = seed + 64'(k) * 64'h0101_0101_0101_0101;
+      if (mapped_open(beat_address)) begin
+        for (int b = 0; b < 8; b++) begin
+          if (strobes[b]) begin
+            memory[beat_address + 32'(b)] = data[8*b +: 8];
+          end
+        end
+      end else begin
+        any_error = 1'b1;
+      end
+      send_beat(address, 1'b1, length, tag, strobes, data, k == int'(length));
+      repeat (gap) tick();
+    end
+    entry.status     = any_error ? Decerr : Okay;
+    entry.not_before = accepted_cycle + 1;
+  endtask
+
+  task automatic drain(input int limit);
+    int start;
+    start = cycle;
+    while (expected.size() != 0 && cycle - start < limit) begin
+      tick();
+    end
+    if (expected.size() != 0) begin
+      $display("ERROR cycle %0d: %0d responses missing", cycle, expected.size());
+      errors++;
+      expected.delete();
+    end
+  endtask
+
+  // ==========================================================================
+  // APB driver
+  // ==========================================================================
+
+  task automatic apb(input logic write, input logic [11:0] address, input logic [31:0] data,
+                     output logic [31:0] read_data, output logic error);
+    @(posedge apb_pclk);
+    #0.1;
+    apb_psel   = 1'b1;
+    apb_pwrite = write;
+    apb_paddr  = address;
+    apb_pwdata = data;
+    @(posedge apb_pclk);
+    #0.1;
+    apb_penable = 1'b1;
+    do begin
+      @(posedge apb_pclk);
+      #0.1;
+    end while (!apb_done);
+    read_data   = apb_sampled_data;
+    error       = apb_sampled_error;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_check(input logic write, input logic [11:0] address, input logic [31:0] data,
+                           input logic [31:0] mask, input logic [31:0] expect_data, input logic expect_error);
+    logic [31:0] read_data;
+    logic        error;
+    apb(write, address, data, read_data, error);
+    if (error !== expect_error || (!write && ((read_data & mask) !== expect_data))) begin
+      $display("ERROR APB %s %h: data %h error %b, expected %h error %b",
+               write ? "write" : "read", address, read_data, error, expect_data, expect_error);
+      errors++;
+    end
+  endtask
+
+  task automatic wait_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                               input int limit);
+    logic [31:0] read_data;
+    logic        error;
+    int          tries;
+    tries = 0;
+    do begin
+      apb(1'b0, address, 32'd0, read_data, error);
+      tries++;
+    end while ((read_data & mask) != value && tries < limit);
+    if ((read_data & mask) != value) begin
+      $display("ERROR register %h reads %h, waited for %h under %h", address, read_data, value, mask);
+      errors++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    int ready_cycle;
+    int start_cycle;
+
+    // Watchdog
+    fork
+      begin
+        #2ms;
+        $display("ERROR watchdog expired");
+        $display("SMOKE FAIL");
+        $finish;
+      end
+    join_none
+
+    // Reset with VDD_SW off: req_ready rises within 4 cycles
+    repeat (5) tick();
+    rst_n       = 1'b1;
+    apb_presetn = 1'b1;
+    start_cycle = cycle;
+    while (!req_ready && cycle - start_cycle < 20) begin
+      tick();
+    end
+    ready_cycle = cycle - start_cycle;
+    $display("INFO req_ready after %0d cycles", ready_cycle);
+    if (ready_cycle > 4) begin
+      $display("ERROR req_ready took %0d cycles", ready_cycle);
+      errors++;
+    end
+
+    // Registers
+    apb_check(1'b0, 12'h000, 32'd0, 32'hFFFF_FFFF, 32'h4B57_0100, 1'b0);
+    apb_check(1'b0, 12'h01C, 32'd0, 32'hFFFF_FFFF, 32'h0000_0000, 1'b1);
+    apb_check(1'b1, 12'h000, 32'd0, 32'hFFFF_FFFF, 32'h0000_0000, 1'b0);
+    apb_check(1'b1, 12'h008, 32'h0000_0140, 32'hFFFF_FFFF, 32'h0000_0000, 1'b0);
+    apb_check(1'b0, 12'h008, 32'd0, 32'hFFFF_FFFF, 32'h0000_0140, 1'b0);
+    apb_check(1'b0, 12'h060, 32'd0, 32'h0000_007F, 32'h0000_001C, 1'b0);
+
+    // RAM write and read back, through both RAM banks
+    write(32'h2000_0040, 2'd0, 4'h1, 8'hFF, 64'h1122_3344_5566_7788, 0);
+    write(32'h2000_0060, 2'd0, 4'h2, 8'hFF, 64'h99AA_BBCC_DDEE_FF00, 0);
+    read(32'h2000_0040, 2'd0, 4'h3);
+    read(32'h2000_0060, 2'd0, 4'h4);
+    drain(100);
+
+    // Idle read latency, port to port
+    repeat (5) tick();
+    read(32'h2000_0040, 2'd0, 4'h5);
+    start_cycle = accepted_cycle;
+    drain(100);
+    $display("FIGURE idle_read_latency_cycles %0d", last_taken_cycle - start_cycle);
+    if (last_taken_cycle - start_cycle != 9) begin
+      $display("ERROR idle read latency %0d", last_taken_cycle - start_cycle);
+      errors++;
+    end
+
+    // Partial strobes, split burst, unmapped and flash-while-off errors, in order
+    write(32'h2000_0048, 2'd3, 4'h6, 8'h0F, 64'h0A0B_0C0D_0E0F_1011, 0);
+    read(32'h2000_0050, 2'd3, 4'h7);
+    read(32'h3000_0000, 2'd1, 4'h8);
+    read(32'h1000_0000, 2'd0, 4'h9);
+    read(32'h2000_3FF0, 2'd3, 4'hA);
+    write(32'h0000_0100, 2'd3, 4'hB, 8'hFF, 64'h5555_0000_0000_0000, 3);
+    read(32'h2000_0048, 2'd3, 4'hC);
+    drain(200);
+
+    // Back to back stream across the RAM banks
+    for (int k = 0; k < 40; k++) begin
+      write(32'h2000_1000 + 32'(k * 8), 2'd0, 4'(k), 8'hFF, 64'(k) * 64'h0001_0002_0003_0004, 0);
+    end
+    for (int k = 0; k < 40; k++) begin
+      read(32'h2000_1000 + 32'(k * 8), 2'd0, 4'(k));
+    end
+    drain(400);
+
+    // Hash mask write refused while the channel is busy
+    tick();
+    rsp_ready = 1'b0;
+    read(32'h2000_0040, 2'd0, 4'hD);
+    apb_check(1'b1, 12'h008, 32'h0000_0000, 32'hFFFF_FFFF, 32'h0000_0000, 1'b1);
+    tick();
+    rsp_ready = 1'b1;
+    drain(100);
+    apb_check(1'b0, 12'h008, 32'd0, 32'hFFFF_FFFF, 32'h0000_0140, 1'b0);
+
+    // Power on: the flash-cache window opens after the on sequence
+    pwr_sw_good = 1'b1;
+    wait_register(12'h060, 32'h0000_007F, 32'h0000_0041, 20);
+    flash_on = 1'b1;
+    write(32'h1000_0100, 2'd1, 4'h1, 8'hFF, 64'hF00D_0000_0000_0001, 0);
+    read(32'h1000_0100, 2'd1, 4'h2);
+    read(32'h1000_3FF0, 2'd3, 4'h3);
+    drain(100);
+
+    // BIST on a RAM bank, which then holds no code words
+    apb_check(1'b1, 12'h040, 32'h0000_0004, 32'hFFFF_FFFF, 32'h0000_0000, 1'b0);
+    apb_check(1'b0, 12'h044, 32'd0, 32'h0000_000F, 32'h0000_0004, 1'b0);
+    wait_register(12'h044, 32'h0000_000F, 32'h0000_0000, 2000);
+    apb_check(1'b0, 12'h044, 32'd0, 32'h0F0F_0F0F, 32'h0400_0400, 1'b0);
+
+    // Supply loss with a flash-cache read outstanding
+    tick();
+    rsp_ready = 1'b0;
+    flash_loss = 1'b1;
+    read(32'h1000_0100, 2'd0, 4'h4);
+    pwr_sw_good = 1'b0;
+    read(32'h2000_0040, 2'd0, 4'h5);
+    repeat (10) tick();
+    tick();
+    rsp_ready = 1'b1;
+    drain(100);
+    if (!saf_power_loss) begin
+      $display("ERROR saf_power_loss not set after loss");
+      errors++;
+    end
+    read(32'h1000_0100, 2'd0, 4'h6);
+    drain(100);
+
+    // The loss flag is cleared only after the on sequence and BIST of both banks
+    apb_check(1'b1, 12'h064, 32'h0000_0001, 32'hFFFF_FFFF, 32'h0000_0000, 1'b1);
+    pwr_sw_good = 1'b1;
+    wait_register(12'h060, 32'h0000_001C, 32'h0000_0000, 20);
+    apb_check(1'b1, 12'h064, 32'h0000_0001, 32'hFFFF_FFFF, 32'h0000_0000, 1'b1);
+    apb_check(1'b1, 12'h040, 32'h0000_0003, 32'hFFFF_FFFF, 32'h0000_0000, 1'b0);
+    wait_register(12'h044, 32'h0000_000F, 32'h0000_0000, 2000);
+    apb_check(1'b1, 12'h064, 32'h0000_0001, 32'hFFFF_FFFF, 32'h0000_0000, 1'b0);
+    flash_loss = 1'b0;
+    write(32'h1000_0200, 2'd3, 4'h7, 8'hFF, 64'h0123_4567_89AB_CDEF, 0);
+    read(32'h1000_0200, 2'd3, 4'h8);
+    drain(100);
+
+    // Planned power off: acknowledge, then flash-cache requests get DECERR
+    pwr_sw_off_req = 1'b1;
+    wait_register(12'h060, 32'h0000_0004, 32'h0000_0004, 20);
+    flash_on = 1'b0;
+    read(32'h1000_0100, 2'd0, 4'h8);
+    read(32'h2000_0040, 2'd0, 4'h9);
+    drain(100);
+
+    if (saf_decode_mismatch !== 1'b0) begin
+      $display("ERROR decode mismatch raised");
+      errors++;
+    end
+    repeat (10) tick();
+    $display("INFO %0d response beats checked", taken);
+    if (errors == 0) begin
+      $display("SMOKE PASS");
+    end else begin
+      $display("SMOKE FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  always @(posedge clk) begin
+    if (saf_decode_mismatch) begin
+      $display("ERROR cycle %0d: decode copies disagree", cycle);
+      errors++;
+    end
+  end
+
+endmodule
