@@ -1,0 +1,43 @@
+# ============================================================================
+# tools.mk
+# Command lines of synthesis, layout, simulation and equivalence
+# ============================================================================
+
+TOOL_THREADS := 8
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(call synthesize,TOP,RTL,SDC,OUT,PARAMETERS,KEPT MODULES,BLACK BOXES,LIBS,LEFS)
+synthesize = mkdir -p $(4) && \
+	SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
+	SYNTH_PARAMS='$(5)' SYNTH_KEEP='$(6)' SYNTH_BLACKBOX='$(7)' \
+	SYNTH_LIBS='$(8)' SYNTH_LEFS='$(9)' SYNTH_TECH_LEF='$(TECH_LEF)' \
+	SYNTH_DONT_USE='$(DONT_USE_CELLS)' SYNTH_THREADS=$(TOOL_THREADS) \
+	gatesyn tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -30 $(4)/synth.log; exit 1; }
+
+# Reference of the RTL for the equivalence check
+# $(call reference,TOP,RTL,OUT FILE,LIBS,PARAMETERS,REMOVED PORTS)
+reference = gatesyn ref --top $(1) $(foreach lib,$(4),--lib $(lib)) \
+	$(foreach p,$(5),-G $(p)) $(foreach port,$(6),--remove-port $(port)) \
+	--threads $(TOOL_THREADS) -o $(3) $(2)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# $(call layout,SCRIPT,LOG) runs one stage script from the project root.
+layout = laypnr -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# $(call equivalence,FOLDER,JOB) runs in the job's own folder, whose inputs
+# lie one folder below it.
+equivalence = cd $(1) && eqcheck --config $(2) --threads $(TOOL_THREADS) > eqcheck.log 2>&1; \
+	status=$$?; tail -20 $(1)/eqcheck.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# $(call simulate,FILE LIST,TOP,SEED)
+simulate = poppy sim -f $(1) --top $(2) --seed $(3)
