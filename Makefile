@@ -1,0 +1,76 @@
+# ============================================================================
+# Makefile
+# Build of the bank partition and the top, by stage
+# ============================================================================
+
+include tools/tools.mk
+-include tb/tb.mk model/model.mk tests/bank/bank.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+PDK_ROOT   ?= /opt/pdk
+KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF   := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF   := $(PLATFORM)/lef/sg13g2_stdcell.lef
+SLOW_LIB   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIB   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TYP_LIB    := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+SRAMS      := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+              RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_LEFS  := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+SRAM_SLOW  := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+SRAM_FAST  := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+SRAM_TYP   := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+
+# Probe, power-domain and spare clock-gate cells stay out of synthesis and repair.
+DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+                  sg13g2_sdf* sg13g2_dll* sg13g2_dlh*
+
+export PDK_ROOT FLOW_HOME
+export FLOW_TECH_LEF  := $(TECH_LEF)
+export FLOW_CELL_LEF  := $(CELL_LEF)
+export FLOW_SLOW_LIBS := $(SLOW_LIB) $(SRAM_SLOW)
+export FLOW_SRAM_LEFS := $(SRAM_LEFS)
+export FLOW_DONT_USE  := $(DONT_USE_CELLS)
+
+BUILD := build
+
+# ----------------------------------------------------------------------------
+# Bank partition
+# ----------------------------------------------------------------------------
+BANK_RTL        ?= $(sort $(wildcard rtl/common/*.sv)) $(wildcard rtl/bank/*_pkg.sv) \
+                   $(sort $(filter-out %_pkg.sv,$(wildcard rtl/bank/*.sv)))
+BANK_DEPTH      ?= 48
+# Both decoder copies stay as modules of their own, so the netlist shows them.
+BANK_KEEP       ?= mfe_ecc_decoder
+BANK_SYNTH      := $(BUILD)/mfe_bank/synth
+BANK_NETLIST    := $(BANK_SYNTH)/mfe_bank.v
+BANK_SDC        := constraints/mfe_bank/func.sdc
+BANK_LAYOUT     := $(BUILD)/mfe_bank/layout
+
+.PHONY: bank-synth bank-floorplan bank-place bank-check bank-ci bank-depths
+
+bank-synth: $(BANK_NETLIST)
+$(BANK_NETLIST): $(BANK_RTL) constraints/mfe_bank/*.sdc tools/synth.tcl
+	$(call synthesize,mfe_bank,$(BANK_RTL),$(BANK_SDC),$(BANK_SYNTH),HDR_DEPTH $(BANK_DEPTH),$(BANK_KEEP),,$(SLOW_LIB) $(SRAM_SLOW),$(CELL_LEF) $(SRAM_LEFS))
+
+BANK_FLOW_ENV   = FLOW_OUT=$(BANK_LAYOUT) FLOW_NETLIST=$(BANK_NETLIST) FLOW_SDC=$(BANK_SDC)
+BANK_FLOW_LIB   := $(wildcard flow/lib/*.tcl) flow/mfe_bank/settings.tcl
+
+bank-floorplan: $(BANK_LAYOUT)/2_pdn.odb
+$(BANK_LAYOUT)/1_floorplan.odb: $(BANK_NETLIST) flow/mfe_bank/floorplan.tcl $(BANK_FLOW_LIB)
+	mkdir -p $(BANK_LAYOUT)
+	$(BANK_FLOW_ENV) $(call layout,flow/mfe_bank/floorplan.tcl,$(BANK_LAYOUT)/1_floorplan.log)
+
+$(BANK_LAYOUT)/2_pdn.odb: $(BANK_LAYOUT)/1_floorplan.odb flow/mfe_bank/pdn.tcl
+	$(BANK_FLOW_ENV) $(call layout,flow/mfe_bank/pdn.tcl,$(BANK_LAYOUT)/2_pdn.log)
+
+bank-place: $(BANK_LAYOUT)/3_place.odb
+$(BANK_LAYOUT)/3_place.odb: $(BANK_LAYOUT)/2_pdn.odb flow/mfe_bank/place.tcl
+	$(BANK_FLOW_ENV) $(call layout,flow/mfe_bank/place.tcl,$(BANK_LAYOUT)/3_place.log)

@@ -1,0 +1,70 @@
+# ============================================================================
+# settings.tcl
+# Bank partition settings by stage of the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set bank_utilization   0.53
+# Clock tree and hold repair still to come after placement
+set bank_later_growth  1.05
+set bank_row_height    3.78
+set bank_site_width    0.48
+
+# The top is twice as wide as tall with four banks stacked between its
+# columns, so a bank of height H is 8 H + 20 um wide (see the outline below).
+set top_west_column    180.0
+set top_east_column    300.0
+set top_south_band     160.0
+set top_channel        30.0
+
+# Macro row along the north edge, west to east, all R0
+set bank_macro_row {
+    RM_IHPSG13_2P_256x32_c2_bm_bist 0
+    RM_IHPSG13_2P_256x32_c2_bm_bist 1
+    RM_IHPSG13_1P_512x64_c2_bm_bist 0
+    RM_IHPSG13_1P_512x32_c2_bm_bist 0
+    RM_IHPSG13_1P_512x64_c2_bm_bist 1
+}
+set bank_macro_gap     30.0
+# Keep-outs: pin side for the escape of about 200 pins a macro, other sides
+set bank_halo_south    10.0
+set bank_halo_side     10.0
+# Room for port logic beside the row, and no row pieces in the gaps
+set bank_row_margin    60.0
+set bank_row_min_width 20.0
+
+# Pins by edge
+set bank_west_ports  {dsp_* crd_* cfg_* bist_enable bist_start rst_n scan_mode scan_en scan_in*}
+set bank_east_ports  {ret_* evt_* saf_* bist_busy bist_done bist_fail* scan_out*}
+set bank_clock_port  clk
+set bank_pin_layer_h Metal3
+set bank_pin_layer_v Metal2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set pdn_rail_width      0.44
+set pdn_top_width       2.2
+set pdn_top_pitch       75.6
+set pdn_top_offset      13.6
+# Macro straps cross the Metal4 supply pins in the lowest 38 um of each macro.
+set pdn_macro_m5_width  2.0
+set pdn_macro_m5_pitch  12.0
+set pdn_macro_m5_offset 4.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.62
+set place_signal_layers Metal2-Metal5
+set place_layer_adjust  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chain_count  6
+set scan_chain_limit  800
+set scan_column_um    40.0
+set scan_avoid_ends   {*stage1* *sync*stage1*}
