@@ -131,7 +131,6 @@ module kittiwake_mfe #(
   logic [7:0]  head_strb;
   logic [63:0] head_wdata;
   logic        head_closed;
-  logic        release_beat;
   logic [1:0]  skid_channel_busy;
   logic        skid_flash_owed;
 
@@ -140,7 +139,8 @@ module kittiwake_mfe #(
     .rst_n        (core_rst_n),
     .enable       (request_enable),
     .off_request  (off_request),
-    .release_beat (release_beat),
+    .rsp_valid    (rsp_valid),
+    .rsp_ready    (rsp_ready),
     .req_valid    (req_valid),
     .req_ready    (req_ready),
     .req_addr     (req_addr),
@@ -790,7 +790,6 @@ module kittiwake_mfe #(
     .rsp_status     (rsp_status),
     .rsp_last       (rsp_last),
     .rsp_write      (rsp_write),
-    .release_beat   (release_beat),
     .channel_busy   (rob_channel_busy),
     .flash_owed     (rob_flash_owed)
   );

@@ -9,7 +9,8 @@ module mfe_req_skid (
 
   input  logic        enable,
   input  logic        off_request,
-  input  logic        release_beat,
+  input  logic        rsp_valid,
+  input  logic        rsp_ready,
 
   input  logic        req_valid,
   output logic        req_ready,
@@ -142,11 +143,17 @@ module mfe_req_skid (
   // Response slot reservation
   // ==========================================================================
 
+  // A slot is held from the acceptance of its request to the taking of its
+  // response beat. rsp_ready arrives late from the east edge, so both next
+  // states are prepared and rsp_ready only selects between them.
   logic [4:0] reserved_q;
-  logic [4:0] reserved_next;
+  logic [4:0] reserved_kept;
+  logic [4:0] reserved_freed;
   logic [2:0] reserve;
   logic       expect_first_next;
-  logic       ready_next;
+  logic       ready_base;
+  logic       ready_kept;
+  logic       ready_freed;
 
   always_comb begin
     reserve = 3'd0;
@@ -155,11 +162,14 @@ module mfe_req_skid (
     end
   end
 
-  assign reserved_next     = reserved_q + {2'b00, reserve} - {4'b0000, release_beat};
+  assign reserved_kept     = reserved_q + {2'b00, reserve};
+  assign reserved_freed    = reserved_kept - {4'b0000, rsp_valid};
   assign expect_first_next = accept ? req_last : expect_first_q;
 
   // Later beats of a write burst hold no slot of their own
-  assign ready_next = enable & ~spare_valid_next & (~expect_first_next | (reserved_next <= 5'(SlotLimit)));
+  assign ready_base  = enable & ~spare_valid_next;
+  assign ready_kept  = ready_base & (~expect_first_next | (reserved_kept <= 5'(SlotLimit)));
+  assign ready_freed = ready_base & (~expect_first_next | (reserved_freed <= 5'(SlotLimit)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,9 +177,9 @@ module mfe_req_skid (
       expect_first_q <= 1'b1;
       req_ready      <= 1'b0;
     end else begin
-      reserved_q     <= reserved_next;
+      reserved_q     <= rsp_ready ? reserved_freed : reserved_kept;
       expect_first_q <= expect_first_next;
-      req_ready      <= ready_next;
+      req_ready      <= rsp_ready ? ready_freed : ready_kept;
     end
   end
 

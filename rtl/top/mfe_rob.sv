@@ -38,7 +38,6 @@ module mfe_rob (
   output logic            rsp_last,
   output logic            rsp_write,
 
-  output logic            release_beat,
   output logic [1:0]      channel_busy,
   output logic            flash_owed
 );
@@ -286,7 +285,6 @@ module mfe_rob (
       rsp_last      <= 1'b0;
       rsp_write     <= 1'b0;
       out_channel_q <= '0;
-      release_beat  <= 1'b0;
     end else begin
       if (alloc_valid_q) begin
         tail_q <= tail_q + {2'b00, alloc_count_q};
@@ -305,7 +303,6 @@ module mfe_rob (
         rsp_write     <= write_q[head_index];
         out_channel_q <= {ram_q[head_index], flash_q[head_index]};
       end
-      release_beat <= rsp_valid & rsp_ready;
     end
   end
 

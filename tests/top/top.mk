@@ -7,8 +7,14 @@
 
 TOP_SMOKE_DIR     ?= build/top_rtl/smoke
 TOP_SMOKE_JOBS    ?= 3
-TOP_BANK_SOURCES  ?= $(sort $(wildcard rtl/bank/*.sv))
-TOP_MACRO_MODELS  ?=
+TOP_BANK_SOURCES  ?= $(sort $(wildcard rtl/bank/*_pkg.sv)) \
+                     $(sort $(filter-out %_pkg.sv,$(wildcard rtl/bank/*.sv)))
+TOP_SRAM_MODELS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+TOP_MACRO_MODELS  ?= $(TOP_SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                     $(TOP_SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                     $(TOP_SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                     $(TOP_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                     $(TOP_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 TOP_SMOKE_SOURCES := $(sort $(wildcard rtl/common/*.sv)) \
                      $(sort $(wildcard sim/cells/*.sv)) \
                      $(TOP_MACRO_MODELS) \
@@ -22,7 +28,7 @@ top-smoke-build: $(TOP_SMOKE_DIR)/Vtop_smoke_tb
 
 $(TOP_SMOKE_DIR)/Vtop_smoke_tb: $(TOP_SMOKE_SOURCES)
 	@test -n "$(TOP_BANK_SOURCES)" || { echo "top.mk: no bank sources"; exit 1; }
-	verilator --binary --timing --timescale 1ns/1ps -j $(TOP_SMOKE_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps -j $(TOP_SMOKE_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  --top-module top_smoke_tb --Mdir $(TOP_SMOKE_DIR) -o Vtop_smoke_tb $(TOP_SMOKE_SOURCES) > $(TOP_SMOKE_DIR).build.log
 
 # The run passes only when it prints SMOKE PASS and no error line

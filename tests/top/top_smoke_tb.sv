@@ -115,6 +115,7 @@ module top_smoke_tb;
     logic [1:0]  status;
     logic        last;
     logic        write;
+    logic        unknown;
     int          not_before;
   endclass
 
@@ -128,11 +129,30 @@ module top_smoke_tb;
   logic        flash_loss = 1'b0;
 
   int accepted_cycle;
+  int outstanding = 0;
+  int accepted_beats = 0;
+  logic expect_first = 1'b1;
 
+  // Response slots held at the port: a read of n beats holds n, a write one
   always @(posedge clk) begin
-    cycle <= cycle + 1;
+    int change;
+    cycle  <= cycle + 1;
+    change = 0;
     if (req_valid && req_ready) begin
       accepted_cycle <= cycle;
+      accepted_beats <= accepted_beats + 1;
+      if (expect_first) begin
+        change = req_write ? 1 : int'(req_len) + 1;
+      end
+      expect_first <= req_last;
+    end
+    if (rsp_valid && rsp_ready) begin
+      change = change - 1;
+    end
+    outstanding <= outstanding + change;
+    if (outstanding + change > 16) begin
+      $display("ERROR cycle %0d: %0d response slots held", cycle, outstanding + change);
+      errors++;
     end
   end
 
@@ -153,6 +173,28 @@ module top_smoke_tb;
     return 1'b0;
   endfunction
 
+  // A granule never written whole holds no code word, so its reads are not
+  // predicted
+  function automatic logic granule_known(input logic [31:0] address);
+    for (int k = 0; k < 4; k++) begin
+      if (!memory.exists({address[31:2], 2'(k)})) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void forget_window(input logic [17:0] region);
+    logic [31:0] address;
+    if (memory.first(address)) begin
+      do begin
+        if (address[31:14] == region) begin
+          memory.delete(address);
+        end
+      end while (memory.next(address));
+    end
+  endfunction
+
   function automatic logic [63:0] read_double(input logic [31:0] address);
     logic [63:0] value;
     for (int k = 0; k < 8; k++) begin
@@ -171,8 +213,8 @@ module top_smoke_tb;
         errors++;
       end else begin
         entry = expected.pop_front();
-        if (rsp_data !== entry.data || rsp_tag !== entry.tag || rsp_status !== entry.status
-            || rsp_last !== entry.last || rsp_write !== entry.write) begin
+        if ((!entry.unknown && (rsp_data !== entry.data || rsp_status !== entry.status))
+            || rsp_tag !== entry.tag || rsp_last !== entry.last || rsp_write !== entry.write) begin
           $display("ERROR cycle %0d: got data %h tag %h status %b last %b write %b, expected %h %h %b %b %b",
                    cycle, rsp_data, rsp_tag, rsp_status, rsp_last, rsp_write,
                    entry.data, entry.tag, entry.status, entry.last, entry.write);
@@ -241,9 +283,11 @@ module top_smoke_tb;
       entry.last       = k == int'(length);
       entry.write      = 1'b0;
       entry.not_before = 0;
+      entry.unknown    = 1'b0;
       if (mapped_open(beat_address)) begin
-        entry.data   = read_double(beat_address);
-        entry.status = Okay;
+        entry.data    = read_double(beat_address);
+        entry.status  = Okay;
+        entry.unknown = ~granule_known(beat_address) | ~granule_known(beat_address + 32'd4);
       end else begin
         entry.data   = '0;
         entry.status = Decerr;
@@ -264,6 +308,7 @@ module top_smoke_tb;
     entry.last       = 1'b1;
     entry.write      = 1'b1;
     entry.status     = Okay;
+    entry.unknown    = 1'b0;
     entry.not_before = 0;
     expected.push_back(entry);
     for (int k = 0; k <= int'(length); k++) begin
@@ -272,9 +317,19 @@ module top_smoke_tb;
       beat_address = {address[31:3], 3'b000} + 32'(8 * k);
       data = seed + 64'(k) * 64'h0101_0101_0101_0101;
       if (mapped_open(beat_address)) begin
-        for (int b = 0; b < 8; b++) begin
-          if (strobes[b]) begin
-            memory[beat_address + 32'(b)] = data[8*b +: 8];
+        for (int g = 0; g < 2; g++) begin
+          logic [31:0] granule;
+          logic [3:0]  granule_strobes;
+          granule         = beat_address + 32'(4 * g);
+          granule_strobes = strobes[4*g +: 4];
+          if (granule_strobes != 4'h0 && granule_strobes != 4'hF && !granule_known(granule)) begin
+            entry.unknown = 1'b1;
+          end else begin
+            for (int b = 0; b < 4; b++) begin
+              if (granule_strobes[b]) begin
+                memory[granule + 32'(b)] = data[8*(4*g+b) +: 8];
+              end
+            end
           end
         end
       end else begin
@@ -431,6 +486,17 @@ module top_smoke_tb;
     end
     drain(400);
 
+    // Sustained single-beat writes and reads over both RAM banks
+    start_cycle = cycle;
+    for (int k = 0; k < 64; k++) begin
+      write(32'h2000_2000 + 32'(k * 32), 2'd0, 4'(k), 8'h0F, 64'(k) * 64'h0100_0300_0500_0700, 0);
+    end
+    for (int k = 0; k < 64; k++) begin
+      read(32'h2000_2000 + 32'(k * 32), 2'd0, 4'(k));
+    end
+    $display("FIGURE stream_cycles_per_128_beats %0d", cycle - start_cycle);
+    drain(400);
+
     // Hash mask write refused while the channel is busy
     tick();
     rsp_ready = 1'b0;
@@ -455,6 +521,7 @@ module top_smoke_tb;
     apb_check(1'b0, 12'h044, 32'd0, 32'h0000_000F, 32'h0000_0004, 1'b0);
     wait_register(12'h044, 32'h0000_000F, 32'h0000_0000, 2000);
     apb_check(1'b0, 12'h044, 32'd0, 32'h0F0F_0F0F, 32'h0400_0400, 1'b0);
+    forget_window(18'h08000);
 
     // Supply loss with a flash-cache read outstanding
     tick();
@@ -481,6 +548,7 @@ module top_smoke_tb;
     apb_check(1'b1, 12'h064, 32'h0000_0001, 32'hFFFF_FFFF, 32'h0000_0000, 1'b1);
     apb_check(1'b1, 12'h040, 32'h0000_0003, 32'hFFFF_FFFF, 32'h0000_0000, 1'b0);
     wait_register(12'h044, 32'h0000_000F, 32'h0000_0000, 2000);
+    forget_window(18'h04000);
     apb_check(1'b1, 12'h064, 32'h0000_0001, 32'hFFFF_FFFF, 32'h0000_0000, 1'b0);
     flash_loss = 1'b0;
     write(32'h1000_0200, 2'd3, 4'h7, 8'hFF, 64'h0123_4567_89AB_CDEF, 0);
