@@ -44,8 +44,10 @@ BUILD := build
 # ----------------------------------------------------------------------------
 # Bank partition
 # ----------------------------------------------------------------------------
-BANK_RTL        ?= $(sort $(wildcard rtl/common/*.sv)) $(wildcard rtl/bank/*_pkg.sv) \
-                   $(sort $(filter-out %_pkg.sv,$(wildcard rtl/bank/*.sv)))
+# Sources in the order of the design description, or of a scratch copy under
+# build until that is in place
+BANK_DESIGN     ?= $(firstword $(wildcard designs/mfe_bank.json) $(BUILD)/designs/mfe_bank.json)
+BANK_SOURCES    ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BANK_DESIGN))
 BANK_DEPTH      ?= 48
 # Both decoder copies stay as modules of their own, so the netlist shows them.
 BANK_KEEP       ?= mfe_ecc_decoder
@@ -57,8 +59,8 @@ BANK_LAYOUT     := $(BUILD)/mfe_bank/layout
 .PHONY: bank-synth bank-floorplan bank-place bank-check bank-ci bank-depths
 
 bank-synth: $(BANK_NETLIST)
-$(BANK_NETLIST): $(BANK_RTL) constraints/mfe_bank/*.sdc tools/synth.tcl
-	$(call synthesize,mfe_bank,$(BANK_RTL),$(BANK_SDC),$(BANK_SYNTH),HDR_DEPTH $(BANK_DEPTH),$(BANK_KEEP),,$(SLOW_LIB) $(SRAM_SLOW),$(CELL_LEF) $(SRAM_LEFS))
+$(BANK_NETLIST): $(BANK_SOURCES) constraints/mfe_bank/*.sdc tools/synth.tcl
+	$(call synthesize,mfe_bank,$(BANK_SOURCES),$(BANK_SDC),$(BANK_SYNTH),HDR_DEPTH $(BANK_DEPTH),$(BANK_KEEP),,$(SLOW_LIB) $(SRAM_SLOW),$(CELL_LEF) $(SRAM_LEFS))
 
 BANK_FLOW_ENV   = FLOW_OUT=$(BANK_LAYOUT) FLOW_NETLIST=$(BANK_NETLIST) FLOW_SDC=$(BANK_SDC)
 BANK_FLOW_LIB   := $(wildcard flow/lib/*.tcl) flow/mfe_bank/settings.tcl
@@ -74,3 +76,27 @@ $(BANK_LAYOUT)/2_pdn.odb: $(BANK_LAYOUT)/1_floorplan.odb flow/mfe_bank/pdn.tcl
 bank-place: $(BANK_LAYOUT)/3_place.odb
 $(BANK_LAYOUT)/3_place.odb: $(BANK_LAYOUT)/2_pdn.odb flow/mfe_bank/place.tcl
 	$(BANK_FLOW_ENV) $(call layout,flow/mfe_bank/place.tcl,$(BANK_LAYOUT)/3_place.log)
+
+# Trial synthesis over the header queue's range of depths
+BANK_DEPTHS := 32 48 64
+bank-depths: $(foreach d,$(BANK_DEPTHS),$(BUILD)/mfe_bank/depth_$(d)/mfe_bank.v)
+	@for d in $(BANK_DEPTHS); do \
+	  grep -h 'FLOW-040' $(BUILD)/mfe_bank/depth_$$d/synth.log | sed "s/^/HDR_DEPTH $$d: /"; \
+	done
+$(BUILD)/mfe_bank/depth_%/mfe_bank.v: $(BANK_SOURCES) constraints/mfe_bank/*.sdc tools/synth.tcl
+	$(call synthesize,mfe_bank,$(BANK_SOURCES),$(BANK_SDC),$(BUILD)/mfe_bank/depth_$*,HDR_DEPTH $*,$(BANK_KEEP),,$(SLOW_LIB) $(SRAM_SLOW),$(CELL_LEF) $(SRAM_LEFS))
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+OPENROAD ?= openroad
+BANK_CHECK_CASE := tests/cases/bank_floorplan_broken.tcl
+bank-check: $(BANK_LAYOUT)/3_place.def
+	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# The broken case must fail, so the check is seen to catch it.
+bank-check-case: $(BANK_LAYOUT)/3_place.def
+	@if CHECK_DEF=$< CHECK_CASE=$(BANK_CHECK_CASE) $(OPENROAD) -no_init -exit \
+	    scripts/check_floorplan.tcl > $(BANK_LAYOUT)/check_case.log 2>&1; then \
+	  cat $(BANK_LAYOUT)/check_case.log; echo "check passed a broken floorplan"; exit 1; \
+	else grep -E '^FAIL|passed,' $(BANK_LAYOUT)/check_case.log; fi

@@ -66,7 +66,11 @@ if {$width < $least_width} {
 puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2"
 puts "floorplan: core [format %.2f $width] x [format %.2f $height] um"
 
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site CoreSite
+# The rails stop short of the west and east edges, so the supply pins stay on
+# TopMetal1 alone.
+set die_width [expr {$width + 2 * $bank_core_inset}]
+initialize_floorplan -die_area "0 0 $die_width $height" \
+    -core_area "$bank_core_inset 0 [expr {$width + $bank_core_inset}] $height" -site CoreSite
 
 # Tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -86,7 +90,7 @@ foreach {master index} $bank_macro_row {
     }
     lappend row_masters [lindex $instances $index]
 }
-set x [expr {floor(($width - $row_length) / 2 / $bank_site_width) * $bank_site_width}]
+set x [expr {$bank_core_inset + floor(($width - $row_length) / 2 / $bank_site_width) * $bank_site_width}]
 
 set macro_boxes {}
 foreach inst $row_masters {
@@ -115,7 +119,7 @@ foreach box $macro_boxes {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-set clock_x [expr {round($width / 2 / 0.48) * 0.48}]
+set clock_x [expr {round($die_width / 2 / 0.48) * 0.48}]
 place_pin -pin_name $bank_clock_port -layer $bank_pin_layer_v \
     -location [list $clock_x 0.0] -pin_size {0.3 1.0} -force_to_die_boundary
 set_io_pin_constraint -pin_names [ports_matching $bank_west_ports] -region left:*

@@ -11,6 +11,7 @@ set bank_utilization   0.53
 set bank_later_growth  1.05
 set bank_row_height    3.78
 set bank_site_width    0.48
+set bank_core_inset    0.96
 
 # The top is twice as wide as tall with four banks stacked between its
 # columns, so a bank of height H is 8 H + 20 um wide (see the outline below).
