@@ -131,6 +131,7 @@ module kittiwake_mfe #(
   logic [7:0]  head_strb;
   logic [63:0] head_wdata;
   logic        head_closed;
+  logic        copy_a_head_pop;
   logic [1:0]  skid_channel_busy;
   logic        skid_flash_owed;
 
@@ -175,7 +176,6 @@ module kittiwake_mfe #(
   logic       flash_window_open;
   logic       ram_window_open;
   logic       inject_decode;
-  logic        copy_a_head_pop;
   logic        copy_a_step;
   logic [1:0]  copy_a_step_bank;
   logic        copy_a_issue_valid;
@@ -184,15 +184,12 @@ module kittiwake_mfe #(
   logic        copy_a_issue_last;
   logic [10:0] copy_a_issue_addr;
   logic [1:0]  copy_a_issue_beats;
-  logic [7:0]  copy_a_issue_strb;
-  logic [63:0] copy_a_issue_data;
   logic [3:0]  copy_a_issue_rob;
   logic        copy_a_alloc_valid;
   logic [3:0]  copy_a_alloc_rob;
   logic [2:0]  copy_a_alloc_count;
   logic        copy_a_alloc_write;
   logic        copy_a_alloc_split;
-  logic [3:0]  copy_a_alloc_tag;
   logic        copy_a_alloc_flash;
   logic        copy_a_alloc_ram;
   logic        copy_a_error_valid;
@@ -211,15 +208,12 @@ module kittiwake_mfe #(
   logic        copy_b_issue_last;
   logic [10:0] copy_b_issue_addr;
   logic [1:0]  copy_b_issue_beats;
-  logic [7:0]  copy_b_issue_strb;
-  logic [63:0] copy_b_issue_data;
   logic [3:0]  copy_b_issue_rob;
   logic        copy_b_alloc_valid;
   logic [3:0]  copy_b_alloc_rob;
   logic [2:0]  copy_b_alloc_count;
   logic        copy_b_alloc_write;
   logic        copy_b_alloc_split;
-  logic [3:0]  copy_b_alloc_tag;
   logic        copy_b_alloc_flash;
   logic        copy_b_alloc_ram;
   logic        copy_b_error_valid;
@@ -242,9 +236,6 @@ module kittiwake_mfe #(
     .head_addr      (head_addr),
     .head_write     (head_write),
     .head_len       (head_len),
-    .head_tag       (head_tag),
-    .head_strb      (head_strb),
-    .head_wdata     (head_wdata),
     .head_closed    (head_closed),
     .head_pop       (copy_a_head_pop),
     .hash_flash     (hash_flash),
@@ -261,15 +252,12 @@ module kittiwake_mfe #(
     .issue_last     (copy_a_issue_last),
     .issue_addr     (copy_a_issue_addr),
     .issue_beats    (copy_a_issue_beats),
-    .issue_strb     (copy_a_issue_strb),
-    .issue_data     (copy_a_issue_data),
     .issue_rob      (copy_a_issue_rob),
     .alloc_valid    (copy_a_alloc_valid),
     .alloc_rob      (copy_a_alloc_rob),
     .alloc_count    (copy_a_alloc_count),
     .alloc_write    (copy_a_alloc_write),
     .alloc_split    (copy_a_alloc_split),
-    .alloc_tag      (copy_a_alloc_tag),
     .alloc_flash    (copy_a_alloc_flash),
     .alloc_ram      (copy_a_alloc_ram),
     .error_valid    (copy_a_error_valid),
@@ -290,9 +278,6 @@ module kittiwake_mfe #(
     .head_addr      (head_addr),
     .head_write     (head_write),
     .head_len       (head_len),
-    .head_tag       (head_tag),
-    .head_strb      (head_strb),
-    .head_wdata     (head_wdata),
     .head_closed    (head_closed),
     .head_pop       (copy_b_head_pop),
     .hash_flash     (hash_flash),
@@ -309,15 +294,12 @@ module kittiwake_mfe #(
     .issue_last     (copy_b_issue_last),
     .issue_addr     (copy_b_issue_addr),
     .issue_beats    (copy_b_issue_beats),
-    .issue_strb     (copy_b_issue_strb),
-    .issue_data     (copy_b_issue_data),
     .issue_rob      (copy_b_issue_rob),
     .alloc_valid    (copy_b_alloc_valid),
     .alloc_rob      (copy_b_alloc_rob),
     .alloc_count    (copy_b_alloc_count),
     .alloc_write    (copy_b_alloc_write),
     .alloc_split    (copy_b_alloc_split),
-    .alloc_tag      (copy_b_alloc_tag),
     .alloc_flash    (copy_b_alloc_flash),
     .alloc_ram      (copy_b_alloc_ram),
     .error_valid    (copy_b_error_valid),
@@ -331,7 +313,7 @@ module kittiwake_mfe #(
 
   // Every output of both copies is compared
   mfe_decode_compare #(
-    .WIDTH (128)
+    .WIDTH (52)
   ) u_compare (
     .clk      (clk),
     .rst_n    (core_rst_n),
@@ -345,15 +327,12 @@ module kittiwake_mfe #(
                    copy_a_issue_last,
                    copy_a_issue_addr,
                    copy_a_issue_beats,
-                   copy_a_issue_strb,
-                   copy_a_issue_data,
                    copy_a_issue_rob,
                    copy_a_alloc_valid,
                    copy_a_alloc_rob,
                    copy_a_alloc_count,
                    copy_a_alloc_write,
                    copy_a_alloc_split,
-                   copy_a_alloc_tag,
                    copy_a_alloc_flash,
                    copy_a_alloc_ram,
                    copy_a_error_valid,
@@ -374,15 +353,12 @@ module kittiwake_mfe #(
                    copy_b_issue_last,
                    copy_b_issue_addr,
                    copy_b_issue_beats,
-                   copy_b_issue_strb,
-                   copy_b_issue_data,
                    copy_b_issue_rob,
                    copy_b_alloc_valid,
                    copy_b_alloc_rob,
                    copy_b_alloc_count,
                    copy_b_alloc_write,
                    copy_b_alloc_split,
-                   copy_b_alloc_tag,
                    copy_b_alloc_flash,
                    copy_b_alloc_ram,
                    copy_b_error_valid,
@@ -423,8 +399,8 @@ module kittiwake_mfe #(
     .issue_last  (copy_a_issue_last),
     .issue_addr  (copy_a_issue_addr),
     .issue_beats (copy_a_issue_beats),
-    .issue_strb  (copy_a_issue_strb),
-    .issue_data  (copy_a_issue_data),
+    .issue_strb  (head_strb),
+    .issue_data  (head_wdata),
     .issue_rob   (copy_a_issue_rob),
     .crd_return  (crd_return),
     .bank_held   ({2'b00, bank_reset, bank_reset}),
@@ -769,7 +745,7 @@ module kittiwake_mfe #(
     .alloc_count    (copy_a_alloc_count),
     .alloc_write    (copy_a_alloc_write),
     .alloc_split    (copy_a_alloc_split),
-    .alloc_tag      (copy_a_alloc_tag),
+    .alloc_tag      (head_tag),
     .alloc_flash    (copy_a_alloc_flash),
     .alloc_ram      (copy_a_alloc_ram),
     .error_valid    (copy_a_error_valid),

@@ -13,9 +13,6 @@ module mfe_decode (
   input  logic [28:0] head_addr,
   input  logic        head_write,
   input  logic [1:0]  head_len,
-  input  logic [3:0]  head_tag,
-  input  logic [7:0]  head_strb,
-  input  logic [63:0] head_wdata,
   input  logic        head_closed,
   output logic        head_pop,
 
@@ -35,8 +32,6 @@ module mfe_decode (
   output logic        issue_last,
   output logic [10:0] issue_addr,
   output logic [1:0]  issue_beats,
-  output logic [7:0]  issue_strb,
-  output logic [63:0] issue_data,
   output logic [3:0]  issue_rob,
 
   output logic        alloc_valid,
@@ -44,7 +39,6 @@ module mfe_decode (
   output logic [2:0]  alloc_count,
   output logic        alloc_write,
   output logic        alloc_split,
-  output logic [3:0]  alloc_tag,
   output logic        alloc_flash,
   output logic        alloc_ram,
 
@@ -202,8 +196,6 @@ module mfe_decode (
   assign issue_last  = piece_last;
   assign issue_addr  = piece_addr;
   assign issue_beats = 2'(piece_beats - 3'd1);
-  assign issue_strb  = head_strb;
-  assign issue_data  = head_wdata;
   assign issue_rob   = piece_rob;
 
   assign alloc_valid = step & ~busy_q;
@@ -211,7 +203,6 @@ module mfe_decode (
   assign alloc_count = head_write ? 3'd1 : beats;
   assign alloc_write = head_write;
   assign alloc_split = split;
-  assign alloc_tag   = head_tag;
   assign alloc_flash = flash0 | flash1;
   assign alloc_ram   = ram0 | ram1;
 

@@ -497,6 +497,24 @@ module top_smoke_tb;
     $display("FIGURE stream_cycles_per_128_beats %0d", cycle - start_cycle);
     drain(400);
 
+    // Decode injection: the second copy disagrees on every decoded beat
+    apb_check(1'b1, 12'h00C, 32'h0000_0040, 32'hFFFF_FFFF, 32'h0000_0000, 1'b0);
+    decode_injected = 1'b1;
+    mismatch_cycles = 0;
+    write(32'h2000_0300, 2'd1, 4'h1, 8'hFF, 64'hDEC0_DE00_0000_0001, 2);
+    read(32'h2000_0300, 2'd1, 4'h2);
+    read(32'h3000_0000, 2'd0, 4'h3);
+    drain(100);
+    repeat (3) tick();
+    if (mismatch_cycles != 4) begin
+      $display("ERROR %0d mismatch cycles for 4 decoded beats", mismatch_cycles);
+      errors++;
+    end
+    apb_check(1'b1, 12'h00C, 32'h0000_0000, 32'hFFFF_FFFF, 32'h0000_0000, 1'b0);
+    apb_check(1'b0, 12'h018, 32'h0000_0000, 32'h0000_0010, 32'h0000_0010, 1'b0);
+    apb_check(1'b1, 12'h018, 32'h0000_0010, 32'hFFFF_FFFF, 32'h0000_0000, 1'b0);
+    decode_injected = 1'b0;
+
     // Hash mask write refused while the channel is busy
     tick();
     rsp_ready = 1'b0;
@@ -577,10 +595,16 @@ module top_smoke_tb;
     $finish;
   end
 
+  logic decode_injected = 1'b0;
+  int   mismatch_cycles = 0;
+
   always @(posedge clk) begin
     if (saf_decode_mismatch) begin
-      $display("ERROR cycle %0d: decode copies disagree", cycle);
-      errors++;
+      mismatch_cycles++;
+      if (!decode_injected) begin
+        $display("ERROR cycle %0d: decode copies disagree", cycle);
+        errors++;
+      end
     end
   end
 
