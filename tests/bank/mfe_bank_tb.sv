@@ -455,11 +455,14 @@ module mfe_bank_tb;
     expect_return("written back", 4'd5, 1'b0, OKAY, 1'b1, model[at(SINGLE)]);
 
     // Two-bit injection: RMW, read and byte store in the next slot all fail
+    write_one(at(DOUBLE), 8'hFF, 64'hCAFE_F00D_DEAD_BEEF, 4'd5, 1'b0);
+    settle();
     inject(1'b1, 40'h00_0000_0003, 1'b0);
-    write_one(at(DOUBLE), 8'hFF, 64'hCAFE_F00D_DEAD_BEEF, 4'd6, 1'b0);
+    write_one(at(DOUBLE), 8'h0F, 64'hCAFE_F00D_DEAD_BEEF, 4'd6, 1'b0);
     settle();
     inject(1'b0, 40'd0, 1'b0);
     settle();
+    expect_return("double injection", 4'd5, 1'b1, OKAY, 1'b0, 64'd0);
     expect_return("double injection", 4'd6, 1'b1, OKAY, 1'b0, 64'd0);
     expect_no_event("double injection write");
     write_one(at(DOUBLE), 8'h01, 64'h0000_0000_0000_0011, 4'd7, 1'b0);
@@ -475,7 +478,7 @@ module mfe_bank_tb;
       expect_event("double", 2'b10, at(DOUBLE), 1'b0, 8'h0C);
     end
     read_piece(at(DOUBLE), 2'd0, 4'd11);
-    expect_return("granule left unwritten", 4'd11, 1'b0, UNCORRECTABLE, 1'b1, 64'hCAFE_F00E_DEAD_BEEC);
+    expect_return("granule left unwritten", 4'd11, 1'b0, UNCORRECTABLE, 1'b1, 64'hCAFE_F00D_DEAD_BEEC);
     settle();
     expect_event("double", 2'b10, at(DOUBLE), 1'b0, 8'h0C);
 
