@@ -139,7 +139,7 @@ module kittiwake_mfe #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .enable       (request_enable),
-    .off_request  (off_request),
+    .off_request  (pwr_sw_off_req),
     .rsp_valid    (rsp_valid),
     .rsp_ready    (rsp_ready),
     .req_valid    (req_valid),

@@ -75,6 +75,8 @@ module mfe_req_skid (
   assign touch_flash = (req_addr[31:14] == 18'h04000) | (next_region & (req_addr[31:14] == 18'h03FFF));
   assign touch_ram   = (req_addr[31:14] == 18'h08000) | (next_region & (req_addr[31:14] == 18'h07FFF));
 
+  // The off request is sampled with each beat, so that the window is judged
+  // as it stood at acceptance even when the decode is held up.
   assign incoming = {off_request,
                      touch_ram & expect_first_q,
                      touch_flash & expect_first_q,

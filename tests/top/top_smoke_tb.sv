@@ -573,12 +573,17 @@ module top_smoke_tb;
     read(32'h1000_0200, 2'd3, 4'h8);
     drain(100);
 
-    // Planned power off: acknowledge, then flash-cache requests get DECERR
+    // Planned power off with traffic: a read accepted before the request rose
+    // completes, one accepted after it gets DECERR
+    read(32'h1000_0200, 2'd1, 4'h8);
     pwr_sw_off_req = 1'b1;
-    wait_register(12'h060, 32'h0000_0004, 32'h0000_0004, 20);
     flash_on = 1'b0;
-    read(32'h1000_0100, 2'd0, 4'h8);
-    read(32'h2000_0040, 2'd0, 4'h9);
+    read(32'h1000_0200, 2'd0, 4'h9);
+    read(32'h2000_0040, 2'd0, 4'hA);
+    drain(100);
+    wait_register(12'h060, 32'h0000_007F, 32'h0000_001F, 20);
+    read(32'h1000_0100, 2'd0, 4'hB);
+    read(32'h2000_0040, 2'd0, 4'hC);
     drain(100);
 
     if (saf_decode_mismatch !== 1'b0) begin
