@@ -600,6 +600,27 @@ module top_smoke_tb;
     $finish;
   end
 
+  // The top's own control outputs are known from the first edge after reset.
+  // The ECC outputs are left out, because this bench reads granules that were
+  // never written, whose data the macro models give as unknown.
+  always @(posedge clk) begin
+    if (rst_n && $isunknown({req_ready, rsp_valid, saf_decode_mismatch, saf_power_loss, pwr_sw_off_ack})) begin
+      $display("ERROR cycle %0d: control output unknown", cycle);
+      errors++;
+    end
+    if (rsp_valid === 1'b1 && $isunknown({rsp_tag, rsp_status, rsp_last, rsp_write})) begin
+      $display("ERROR cycle %0d: response fields unknown", cycle);
+      errors++;
+    end
+  end
+
+  always @(posedge apb_pclk) begin
+    if (apb_presetn && $isunknown(apb_pready)) begin
+      $display("ERROR APB pready unknown");
+      errors++;
+    end
+  end
+
   logic decode_injected = 1'b0;
   int   mismatch_cycles = 0;
 
