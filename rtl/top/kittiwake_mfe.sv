@@ -76,10 +76,11 @@ module kittiwake_mfe #(
     .rst_out_n  (apb_rst_n)
   );
 
-  // In scan mode the switched banks take rst_n, so that the power
-  // controller's flops can shift without clearing a bank.
-  assign bank_rst_n[0] = scan_mode ? rst_n : (core_rst_n & ~bank_reset);
-  assign bank_rst_n[1] = scan_mode ? rst_n : (core_rst_n & ~bank_reset);
+  // The power controller's bank reset flop is set by the core reset, so it
+  // alone resets the switched banks. In scan mode they take rst_n instead,
+  // so that the controller's flops can shift without clearing a bank.
+  assign bank_rst_n[0] = scan_mode ? rst_n : ~bank_reset;
+  assign bank_rst_n[1] = scan_mode ? rst_n : ~bank_reset;
   assign bank_rst_n[2] = core_rst_n;
   assign bank_rst_n[3] = core_rst_n;
 
