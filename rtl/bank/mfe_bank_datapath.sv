@@ -134,7 +134,6 @@ module mfe_bank_datapath
   logic [1:0]  take_forward;
   logic [63:0] forward_data;
   logic [15:0] forward_check;
-  logic [1:0]  forward_ok;
   logic [15:0] syndrome_a;
   logic [15:0] syndrome_b;
   logic [3:0]  kind_a;
@@ -145,10 +144,13 @@ module mfe_bank_datapath
   assign raw_data  = capture_stage.address[0] ? data1_capture : data0_capture;
   assign raw_check = capture_stage.address[0] ? check_capture[31:16] : check_capture[15:0];
 
+  // An uncorrectable granule is forwarded as the old code word that is
+  // written back, so the access behind it fails exactly as its own read would
+  assign take_forward = capture_stage.forward;
+
   for (genvar half = 0; half < 2; half++) begin : g_forward
-    assign take_forward[half]            = capture_stage.forward[half] & forward_ok[half];
-    assign stored_data[32*half +: 32]    = take_forward[half] ? forward_data[32*half +: 32] : raw_data[32*half +: 32];
-    assign stored_check[8*half +: 8]     = take_forward[half] ? forward_check[8*half +: 8] : raw_check[8*half +: 8];
+    assign stored_data[32*half +: 32] = take_forward[half] ? forward_data[32*half +: 32] : raw_data[32*half +: 32];
+    assign stored_check[8*half +: 8]  = take_forward[half] ? forward_check[8*half +: 8] : raw_check[8*half +: 8];
   end
 
   // Both copies are kept apart in synthesis. Copy B also differs by its
@@ -210,6 +212,7 @@ module mfe_bank_datapath
   logic [63:0] stored_write_data;
   logic [15:0] stored_write_check;
   logic [1:0]  written;
+  logic [1:0]  keep_old;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_merge
     assign merged[8*lane +: 8] = capture_stage.strobe[lane] ? buffer_capture[8*lane +: 8] : corrected_a[8*lane +: 8];
@@ -229,13 +232,15 @@ module mfe_bank_datapath
       .check   (write_check[8*half +: 8])
     );
 
-    assign stored_write_data[32*half +: 32] = write_data[32*half +: 32] ^ inject_data;
-    assign stored_write_check[8*half +: 8]  = write_check[8*half +: 8] ^ inject_check;
-
-    // An uncorrectable old granule is left as it is
-    assign written[half] = issue.granule_write[half] & ~(issue.rmw_write & uncorrectable_partial[half]);
+    // An uncorrectable old granule gets its own code word back, unchanged.
+    // The bit mask then comes from the issue register alone, because a mask
+    // that waited for the decode would miss the macro's setup.
+    assign keep_old[half]                   = issue.rmw_write & uncorrectable_partial[half];
+    assign stored_write_data[32*half +: 32] = keep_old[half] ? stored_data[32*half +: 32] : write_data[32*half +: 32] ^ inject_data;
+    assign stored_write_check[8*half +: 8]  = keep_old[half] ? stored_check[8*half +: 8] : write_check[8*half +: 8] ^ inject_check;
   end
 
+  assign written     = issue.granule_write;
   assign data_wdata  = stored_write_data;
   assign data_bmask  = {{32{written[1]}}, {32{written[0]}}};
   assign check_wdata = {stored_write_check, stored_write_check};
@@ -246,14 +251,6 @@ module mfe_bank_datapath
     if (capture_stage.valid & capture_stage.rmw) begin
       forward_data  <= stored_write_data;
       forward_check <= stored_write_check;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      forward_ok <= 2'b00;
-    end else if (capture_stage.valid & capture_stage.rmw) begin
-      forward_ok <= ~uncorrectable_partial;
     end
   end
 

@@ -36,7 +36,6 @@ module mfe_bank_scheduler
 );
 
   logic        from_head;
-  logic        candidate_valid;
   logic        candidate_write;
   logic [10:0] candidate_base;
   logic [1:0]  candidate_beats;
@@ -52,6 +51,8 @@ module mfe_bank_scheduler
   logic        candidate_full_write;
   logic [1:0]  candidate_reads;
   logic        forced;
+  logic        head_ready;
+  logic        bypass_ready;
   logic        issue_ready;
   logic        same_location;
   logic [1:0]  forward;
@@ -67,7 +68,6 @@ module mfe_bank_scheduler
 
   // Candidate beat: queue head, or a read straight from the port
   assign from_head        = head_valid;
-  assign candidate_valid  = head_valid | (dsp_valid & ~dsp_write);
   assign candidate_write  = from_head & head.write;
   assign candidate_base   = from_head ? head.address : dsp_addr;
   assign candidate_beats  = from_head ? head.beats : dsp_beats;
@@ -90,9 +90,11 @@ module mfe_bank_scheduler
   assign candidate_full_write = candidate_write & ~(|granule_partial);
   assign candidate_reads      = candidate_write ? granule_partial : 2'b11;
 
-  // Slot rules
-  assign forced      = macro_stage.valid & macro_stage.rmw;
-  assign issue_ready = ~forced & candidate_valid & (~candidate_write | buffer_data_valid) & ~bist_select;
+  // Slot rules; the head's terms stay clear of the dispatch port
+  assign forced       = macro_stage.valid & macro_stage.rmw;
+  assign head_ready   = head_valid & ~forced & ~bist_select & (~head.write | buffer_data_valid);
+  assign bypass_ready = ~head_valid & dsp_valid & ~dsp_write & ~forced & ~bist_select;
+  assign issue_ready  = head_ready | bypass_ready;
 
   // Same-granule hazards against a RMW read in the issue register
   assign same_location = issue.valid & issue.rmw & (issue.address[10:3] == candidate_address[10:3]) & (issue.address[1:0] == candidate_address[1:0]);
@@ -150,8 +152,8 @@ module mfe_bank_scheduler
   end
 
   // Beat of the head piece
-  assign head_pop    = issue_ready & from_head & candidate_last;
-  assign bypass_done = issue_ready & ~from_head & candidate_last;
+  assign head_pop    = head_ready & (beat_index == head.beats);
+  assign bypass_done = bypass_ready & (dsp_beats == 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -165,7 +167,7 @@ module mfe_bank_scheduler
   // The buffer is read ahead at the next unissued beat. While a RMW read sits
   // in the issue register its beat is read again instead, so that the new data
   // arrives in the cycle of the merge; that cycle never issues a write beat.
-  assign consume             = issue_ready & candidate_write;
+  assign consume             = head_ready & head.write;
   assign pointer_next        = buffer_read_pointer + 8'(consume);
   assign rereading           = issue.valid & issue.rmw;
   assign prefetch            = ~rereading & ~bist_select & (pointer_next != buffer_write_pointer);
