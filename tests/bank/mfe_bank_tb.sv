@@ -135,6 +135,7 @@ module mfe_bank_tb;
   int      pieces;
   int      mismatches;
   int      last_return_cycle;
+  int      unknown_outputs;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -152,6 +153,11 @@ module mfe_bank_tb;
     end
     if (rst_n && saf_decoder_mismatch) begin
       mismatches++;
+    end
+
+    // Four-state runs only: no output may be unknown once reset has acted
+    if (rst_n && $isunknown({crd_return, bist_busy, bist_done, bist_fail, bist_fail_macro, bist_fail_addr, ret_valid, ret_rob, ret_write, ret_status, ret_data, evt_valid, evt_kind, evt_row, evt_macro, evt_half, evt_syndrome, saf_decoder_mismatch, scan_out})) begin
+      unknown_outputs++;
     end
   end
 
@@ -297,6 +303,7 @@ module mfe_bank_tb;
     credits            = 0;
     pieces             = 0;
     mismatches         = 0;
+    unknown_outputs    = 0;
     cycle              = 0;
     rst_n              = 1'b0;
     dsp_valid          = 1'b0;
@@ -534,6 +541,10 @@ module mfe_bank_tb;
     end
     bist_enable = 1'b0;
     idle(4);
+
+    if (unknown_outputs != 0) begin
+      fail($sformatf("outputs unknown in %0d cycles", unknown_outputs));
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");
