@@ -534,6 +534,27 @@ module top_smoke_tb;
     read(32'h1000_3FF0, 2'd3, 4'h3);
     drain(100);
 
+    // Byte stores spread over the four banks, one beat a cycle in steady state
+    begin
+      int first_cycle;
+      int first_beats;
+      for (int k = 0; k < 160; k++) begin
+        logic [31:0] address;
+        address = {k[0] ? 4'h2 : 4'h1, 14'd0, 5'(k >> 3), 9'd0} | 32'(k[1] ? 32'h20 : 32'h0) | 32'((k >> 2) & 1) * 32'h8;
+        if (k == 40) begin
+          first_cycle = cycle;
+          first_beats = accepted_beats;
+        end
+        write(address, 2'd0, 4'(k), 8'h01, 64'(k), 0);
+      end
+      $display("FIGURE store_beats_per_kcycle %0d", (accepted_beats - first_beats) * 1000 / (cycle - first_cycle));
+      if (cycle - first_cycle > accepted_beats - first_beats + 1) begin
+        $display("ERROR byte stores took %0d cycles for %0d beats", cycle - first_cycle, accepted_beats - first_beats);
+        errors++;
+      end
+      drain(200);
+    end
+
     // BIST on a RAM bank, which then holds no code words
     apb_check(1'b1, 12'h040, 32'h0000_0004, 32'hFFFF_FFFF, 32'h0000_0000, 1'b0);
     apb_check(1'b0, 12'h044, 32'd0, 32'h0000_000F, 32'h0000_0004, 1'b0);
