@@ -95,6 +95,7 @@ module kittiwake_mfe #(
   logic on_ended;
   logic on_end;
   logic power_flash_open;
+  logic power_window_open;
   logic request_enable;
   logic drain_idle;
   logic clear_loss;
@@ -115,6 +116,7 @@ module kittiwake_mfe #(
     .on_ended       (on_ended),
     .on_end         (on_end),
     .flash_open     (power_flash_open),
+    .window_open    (power_window_open),
     .request_enable (request_enable)
   );
 
@@ -841,7 +843,7 @@ module kittiwake_mfe #(
     .bank_reset            (bank_reset),
     .loss                  (loss),
     .on_ended              (on_ended),
-    .flash_open            (power_flash_open),
+    .window_open           (power_window_open),
     .clear_loss            (clear_loss),
     .evt_valid             (evt_valid),
     .evt_kind              (evt_kind),

@@ -22,6 +22,7 @@ module mfe_power_ctrl (
   output logic on_ended,
   output logic on_end,
   output logic flash_open,
+  output logic window_open,
   output logic request_enable
 );
 
@@ -172,6 +173,7 @@ module mfe_power_ctrl (
   assign loss           = loss_q;
   assign on_ended       = (state_q == StateOn) | (state_q == StateDrain);
   assign flash_open     = on_ended & ~loss_q;
+  assign window_open    = (state_q == StateOn) & ~loss_q & ~off_request_q;
   assign request_enable = started_q | on_end | ~power_up;
 
 endmodule

@@ -40,7 +40,7 @@ module mfe_regfile (
   input  logic            bank_reset,
   input  logic            loss,
   input  logic            on_ended,
-  input  logic            flash_open,
+  input  logic            window_open,
   output logic            clear_loss,
 
   input  logic [3:0]      evt_valid,
@@ -237,9 +237,9 @@ module mfe_regfile (
   // Read data
   // ==========================================================================
 
-  logic window_open;
+  logic flash_window;
 
-  assign window_open = flash_open & ~off_request & ~bist_running[0] & ~bist_running[1];
+  assign flash_window = window_open & ~bist_running[0] & ~bist_running[1];
 
   always_comb begin
     case (access_word)
@@ -260,7 +260,7 @@ module mfe_regfile (
       WordBistFail1:  access_rdata = {bist_fail[1], 16'd0, bist_fail_macro[1], 3'd0, bist_fail_addr[1]};
       WordBistFail2:  access_rdata = {bist_fail[2], 16'd0, bist_fail_macro[2], 3'd0, bist_fail_addr[2]};
       WordBistFail3:  access_rdata = {bist_fail[3], 16'd0, bist_fail_macro[3], 3'd0, bist_fail_addr[3]};
-      WordPwrStatus:  access_rdata = {25'd0, window_open, loss, bank_reset, isolate, off_ack, off_request, supply_good};
+      WordPwrStatus:  access_rdata = {25'd0, flash_window, loss, bank_reset, isolate, off_ack, off_request, supply_good};
       default:        access_rdata = 32'd0;
     endcase
   end
