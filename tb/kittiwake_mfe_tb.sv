@@ -128,7 +128,6 @@ module kittiwake_mfe_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
-    void'($urandom(seed));
   end
 
   initial begin
@@ -202,6 +201,8 @@ module kittiwake_mfe_tb;
   int decode_mismatch_pulses;
   int bank_mismatch_pulses [4];
   bit expect_mismatch_pulses;
+  int on_sequence_cycles;
+  bit held_read_done;
 
   // Window tracking
   bit bist_active [4];
@@ -312,9 +313,21 @@ module kittiwake_mfe_tb;
     end
   endtask
 
+  // A read of a granule never written gives unknown data in a four-state
+  // simulation, and the error outputs that follow it may be unknown too.
+  int unknown_accesses_seen;
+  int unknown_read_until;
+
   task automatic check_outputs();
-    if ($isunknown({req_ready, rsp_valid, saf_decode_mismatch, saf_bank_mismatch, saf_ecc_corrected,
-                    saf_ecc_uncorrectable, saf_power_loss, pwr_sw_off_ack})) begin
+    logic [5:0] error_outputs;
+    if (model.unknown_accesses != unknown_accesses_seen) begin
+      unknown_accesses_seen = model.unknown_accesses;
+      unknown_read_until = cycle + 40;
+    end
+    error_outputs = {saf_bank_mismatch, saf_ecc_corrected, saf_ecc_uncorrectable};
+    if (cycle <= unknown_read_until) error_outputs = '0;
+    if ($isunknown({req_ready, rsp_valid, saf_decode_mismatch, error_outputs, saf_power_loss,
+                    pwr_sw_off_ack})) begin
       fail($sformatf("unknown control output: req_ready %b rsp_valid %b saf %b %b %b %b %b ack %b",
                      req_ready, rsp_valid, saf_decode_mismatch, saf_bank_mismatch,
                      saf_ecc_corrected, saf_ecc_uncorrectable, saf_power_loss, pwr_sw_off_ack));
@@ -401,6 +414,21 @@ module kittiwake_mfe_tb;
   initial begin
     model = new();
     cycle = 0;
+    accepted_beats = 0;
+    response_beats = 0;
+    read_response_beats = 0;
+    max_outstanding = 0;
+    corrected_pulses = 0;
+    uncorrectable_pulses = 0;
+    decode_mismatch_pulses = 0;
+    last_progress = 0;
+    beat_index = 0;
+    request_beats = 0;
+    gap_left = 0;
+    held_read_done = 0;
+    on_sequence_cycles = 0;
+    unknown_accesses_seen = 0;
+    unknown_read_until = 0;
     presenting = 0;
     active = 0;
     beat_accepted = 0;
@@ -424,6 +452,10 @@ module kittiwake_mfe_tb;
     end
     req_valid = 1'b0;
     rsp_ready = 1'b0;
+
+    // Some simulators keep a random state for each process, so each is seeded
+    #2;
+    void'($urandom(seed + 1));
     forever begin
       @(negedge clk);
       cycle++;
@@ -641,8 +673,6 @@ module kittiwake_mfe_tb;
     end
   endtask
 
-  int on_sequence_cycles;
-
   // Time from good supply to the end of the on sequence
   task automatic measure_on_sequence(int start);
     wait_for_ack(1'b0, 400);
@@ -694,6 +724,11 @@ module kittiwake_mfe_tb;
     announce(WINDOW_RAM);
     for (int b = 0; b < 4; b++) if (banks[b]) bist_active[b] = 0;
     if ((status[3:0] & banks) != 0 || (status[19:16] & banks) != 0 || (status[27:24] & banks) != banks) begin
+      for (int b = 0; b < 4; b++) begin
+        logic [31:0] first_failure;
+        apb_read(REG_BIST_FAIL0 + 12'(4 * b), first_failure);
+        $display("BIST_FAIL%0d 0x%08h", b, first_failure);
+      end
       fail($sformatf("BIST status 0x%08h for banks %b: running, failed or not passed", status, banks));
     end
     for (int b = 0; b < 4; b++) begin
@@ -711,6 +746,7 @@ module kittiwake_mfe_tb;
     int start_beats;
     int beats;
     bring_up();
+    start_case("workload");
     initialize(FLASH_BASE, 16);
     initialize(RAM_BASE, 16);
 
@@ -799,8 +835,6 @@ module kittiwake_mfe_tb;
       send(request);
     end
   endtask
-
-  bit held_read_done;
 
   task automatic test_resets();
     logic [31:0] value;
@@ -1069,6 +1103,7 @@ module kittiwake_mfe_tb;
     pwr_sw_good = 1'b1;
     start = cycle;
     measure_on_sequence(start);
+    apb_expect(REG_BIST_STATUS, 32'h0300_0000, 32'h0);
     response_mode = RESPONSE_READY;
     initialize(FLASH_BASE, 8);
     read_back(FLASH_BASE, 8);
@@ -1435,6 +1470,7 @@ module kittiwake_mfe_tb;
   task automatic test_random();
     logic [31:0] value;
     bring_up();
+    start_case("random");
     for (int w = 0; w < 2; w++) initialize(window_base(w), 64);
     response_mode = RESPONSE_RANDOM;
     response_percent = 75;
@@ -1449,6 +1485,20 @@ module kittiwake_mfe_tb;
         apb_write(REG_HASH_FLASH, {18'h0, 8'($urandom), 6'h0});
         response_percent = 40 + $urandom_range(60);
       end
+
+      // Flips injected into the writes of one chunk
+      if (chunk % 10 == 4) begin
+        logic [39:0] flips;
+        wait_idle();
+        flips = 40'h1 << $urandom_range(39);
+        if ($urandom_range(3) == 0) flips |= 40'h1 << $urandom_range(39);
+        apb_write(REG_INJ_DATA, flips[31:0]);
+        apb_write(REG_INJ_CHECK, {24'h0, flips[39:32]});
+        apb_write(REG_INJ_CTRL, 32'h1 << $urandom_range(3));
+        for (int i = 0; i < 40; i++) send(random_request());
+        wait_idle();
+        apb_write(REG_INJ_CTRL, 32'h0);
+      end
     end
     wait_idle();
     response_mode = RESPONSE_READY;
@@ -1462,6 +1512,7 @@ module kittiwake_mfe_tb;
 
   initial begin
     #2;
+    void'($urandom(seed));
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload": test_workload();

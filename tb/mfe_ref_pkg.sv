@@ -333,6 +333,9 @@ package mfe_ref_pkg;
     // Figures
     int          last_latency;
 
+    // Accesses to granules of unknown contents, whose events are unknown too
+    int          unknown_accesses;
+
     function new();
       for (int i = 0; i < 8192; i++) memory[i] = '0;
       window_now[0] = WINDOW_OPEN;
@@ -340,6 +343,10 @@ package mfe_ref_pkg;
       request_count = 0;
       total_corrected = 0;
       total_uncorrectable = 0;
+      last_latency = 0;
+      unknown_accesses = 0;
+      decode_mismatch_beats = 0;
+      for (int b = 0; b < 4; b++) decoder_mismatch_beats[b] = 0;
       clear_core();
     endfunction
 
@@ -490,7 +497,10 @@ package mfe_ref_pkg;
         location = location_of(bank, granule_address);
         known[h] = (memory[location].count != 0);
         if (memory[location].count != 1) exact = 0;
-        if (!known[h]) could_event = 1;
+        if (!known[h]) begin
+          could_event = 1;
+          unknown_accesses++;
+        end
         for (int c = 0; c < int'(memory[location].count); c++) begin
           options[h].push_back(decode_word(memory[location].words[c], granule_address));
           if (options[h][c].kind != KIND_NONE) could_event = 1;
@@ -658,6 +668,7 @@ package mfe_ref_pkg;
             granule_mask = 4'b0111;
             exact = 0;
             could_event = 1;
+            unknown_accesses++;
           end else begin
             new_contents = '0;
             for (int c = 0; c < int'(old_contents.count); c++) begin

@@ -27,9 +27,11 @@ while read -r arguments; do
   status=$?
   seconds=$(awk -v end="$(date +%s.%N)" -v begin="$start" 'BEGIN { print end - begin }')
 
-  # Pass only on exit 0, a last line of BENCH PASS and no failure message
+  # Pass only on exit 0, a last line of BENCH PASS and no failure message.
+  # The simulator's own closing report after the finish is not the bench's.
+  last_line=$(awk '/^- (.*: Verilog \$finish|S i m u l a t i o n)/ { exit } { line = $0 } END { print line }' "$log")
   result=PASS
-  if [ "$status" -ne 0 ] || [ "$(tail -n 1 "$log")" != "BENCH PASS" ] \
+  if [ "$status" -ne 0 ] || [ "$last_line" != "BENCH PASS" ] \
      || grep -qE 'BENCH FAIL|%Error|Assertion failed|\$error' "$log"; then
     result=FAIL
     failed=1

@@ -19,8 +19,8 @@ TB_SRAM_MODELS ?= $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilo
                     RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                     RM_IHPSG13_1P_512x32_c2_bm_bist.v)
 TB_BANK_RTL    ?= $(sort $(wildcard rtl/bank/*.sv))
-TB_DESIGN      := $(sort $(wildcard rtl/common/*.sv)) $(TB_BANK_RTL) \
-                  $(sort $(wildcard rtl/top/*.sv))
+TB_DESIGN      := $(sort $(wildcard rtl/common/*.sv)) $(filter %_pkg.sv,$(TB_BANK_RTL)) \
+                  $(filter-out %_pkg.sv,$(TB_BANK_RTL)) $(sort $(wildcard rtl/top/*.sv))
 TB_SOURCES     := tb/mfe_ref_pkg.sv tb/mfe_tb_pkg.sv $(sort $(wildcard sim/cells/*.sv)) \
                   $(TB_SRAM_MODELS) $(TB_DESIGN) tb/kittiwake_mfe_tb.sv
 TB_BINARY      := $(TB_DIR)/verilator/Vkittiwake_mfe_tb
