@@ -155,7 +155,16 @@ module kittiwake_mfe_tb;
     $fatal(1, "testbench check failed");
   endtask
 
+  int status_counts [4];
+
+  task automatic report_case();
+    $display("  %s: responses OKAY %0d, CORRECTED %0d, UNCORRECTABLE %0d, DECERR %0d", case_name,
+             status_counts[0], status_counts[1], status_counts[2], status_counts[3]);
+    for (int i = 0; i < 4; i++) status_counts[i] = 0;
+  endtask
+
   task automatic start_case(string name);
+    report_case();
     case_name = name;
     $display("case %s at cycle %0d", name, cycle);
   endtask
@@ -176,7 +185,6 @@ module kittiwake_mfe_tb;
   int         gap_left;
   bit         presenting;
   bit         beat_accepted;
-  bit         hold_requests;
   logic [31:0] junk_address;
   logic [6:0]  junk_control;
 
@@ -229,7 +237,7 @@ module kittiwake_mfe_tb;
     end
     beat_accepted = 0;
 
-    if (!active && !hold_requests && rst_n && stimulus.size() > 0) begin
+    if (!active && rst_n && stimulus.size() > 0) begin
       current = stimulus.pop_front();
       active = 1;
       request_beats = current.beats();
@@ -298,9 +306,11 @@ module kittiwake_mfe_tb;
     endcase
   endtask
 
+  // An off request closes the flash window exactly from the cycle it is
+  // seen; other changes leave a few cycles in which either outcome is right.
   task automatic track_windows();
-    window_raw[0] = pwr_sw_off_req || !pwr_sw_good || (pwr_sw_off_ack !== 1'b0)
-                    || (saf_power_loss !== 1'b0) || bist_active[0] || bist_active[1];
+    window_raw[0] = !pwr_sw_good || (pwr_sw_off_ack !== 1'b0) || (saf_power_loss !== 1'b0)
+                    || bist_active[0] || bist_active[1];
     window_raw[1] = bist_active[2] || bist_active[3];
     for (int w = 0; w < 2; w++) begin
       if (window_raw[w] != window_raw_last[w]) window_change[w] = cycle;
@@ -311,6 +321,7 @@ module kittiwake_mfe_tb;
         model.window_now[w] = window_raw[w] ? WINDOW_CLOSED : WINDOW_OPEN;
       end
     end
+    if (pwr_sw_off_req) model.window_now[WINDOW_FLASH] = WINDOW_CLOSED;
   endtask
 
   // A read of a granule never written gives unknown data in a four-state
@@ -392,6 +403,7 @@ module kittiwake_mfe_tb;
       message = model.check_response(rsp_data, rsp_tag, rsp_status, rsp_last, rsp_write, cycle);
       if (message != "") fail(message);
       response_beats++;
+      if (!$isunknown(rsp_status)) status_counts[rsp_status]++;
       if (!rsp_write) read_response_beats++;
       if (record_responses) response_cycles.push_back(cycle);
       last_progress = cycle;
@@ -414,6 +426,7 @@ module kittiwake_mfe_tb;
   initial begin
     model = new();
     cycle = 0;
+    for (int i = 0; i < 4; i++) status_counts[i] = 0;
     accepted_beats = 0;
     response_beats = 0;
     read_response_beats = 0;
@@ -432,7 +445,6 @@ module kittiwake_mfe_tb;
     presenting = 0;
     active = 0;
     beat_accepted = 0;
-    hold_requests = 0;
     response_mode = RESPONSE_READY;
     response_percent = 100;
     stall_left = 0;
@@ -828,9 +840,10 @@ module kittiwake_mfe_tb;
     for (int i = 0; i < count; i++) begin
       mfe_request request;
       int window;
+      logic [31:0] address;
       window = ($urandom_range(99) < ram_share) ? WINDOW_RAM : WINDOW_FLASH;
-      request = new(window_base(window) + ($urandom_range(32'h7FF) & ~32'h7),
-                    writes_only ? 1 : $urandom_range(1), $urandom_range(3));
+      address = window_base(window) + ($urandom_range(32'h7FF) & ~32'h7);
+      request = new(address, writes_only ? 1 : $urandom_range(1), $urandom_range(3));
       for (int k = 0; k < 4; k++) request.strobe[k] = random_strobe();
       send(request);
     end
@@ -930,7 +943,6 @@ module kittiwake_mfe_tb;
     start_case("core_while_off");
     random_traffic(60, 50, 0);
     wait_accepted(10);
-    announce(WINDOW_FLASH);
     pwr_sw_off_req = 1'b1;
     wait_for_ack(1'b1, 2000);
     wait_idle();
@@ -978,15 +990,14 @@ module kittiwake_mfe_tb;
   task automatic test_power();
     int start;
     bring_up();
-    initialize(FLASH_BASE, 32);
-    initialize(RAM_BASE, 32);
+    initialize(FLASH_BASE, 64);
+    initialize(RAM_BASE, 64);
 
     start_case("planned_off");
     response_mode = RESPONSE_RANDOM;
     response_percent = 80;
     random_traffic(200, 50, 0);
     wait_accepted(100);
-    announce(WINDOW_FLASH);
     pwr_sw_off_req = 1'b1;
     wait_for_ack(1'b1, 3000);
     wait_idle();
@@ -1018,8 +1029,8 @@ module kittiwake_mfe_tb;
         apb_write(REG_BIST_CTRL, 32'h1, 1);
       end
     join
-    initialize(FLASH_BASE, 32);
-    read_back(FLASH_BASE, 32);
+    initialize(FLASH_BASE, 64);
+    read_back(FLASH_BASE, 64);
 
     start_case("loss_mid_traffic");
     random_traffic(150, 40, 0);
@@ -1046,12 +1057,11 @@ module kittiwake_mfe_tb;
     apb_write(REG_PWR_CTRL, 32'h1, 1);
 
     start_case("loss_during_drain");
-    initialize(RAM_BASE, 32);
+    initialize(RAM_BASE, 64);
     response_mode = RESPONSE_RANDOM;
     random_traffic(40, 50, 0);
     flash_backlog(12);
     wait_accepted(40);
-    announce(WINDOW_FLASH);
     pwr_sw_off_req = 1'b1;
     wait_cycles(6);
     announce(WINDOW_FLASH);
@@ -1083,13 +1093,12 @@ module kittiwake_mfe_tb;
     announce(WINDOW_FLASH);
     wait_cycles(8);
     apb_expect(REG_PWR_STATUS, 32'h7F, 32'h41);
-    initialize(FLASH_BASE, 32);
-    initialize(RAM_BASE, 32);
+    initialize(FLASH_BASE, 64);
+    initialize(RAM_BASE, 64);
 
     start_case("later_cycle");
     random_traffic(100, 50, 0);
     wait_accepted(40);
-    announce(WINDOW_FLASH);
     pwr_sw_off_req = 1'b1;
     wait_for_ack(1'b1, 3000);
     announce(WINDOW_FLASH);
@@ -1107,7 +1116,7 @@ module kittiwake_mfe_tb;
     response_mode = RESPONSE_READY;
     initialize(FLASH_BASE, 8);
     read_back(FLASH_BASE, 8);
-    read_back(RAM_BASE, 32);
+    read_back(RAM_BASE, 64);
   endtask
 
   // ==========================================================================
@@ -1278,8 +1287,11 @@ module kittiwake_mfe_tb;
   // edges
   // ==========================================================================
 
+  // Function calls are kept out of constructor arguments, where one release
+  // of the Verilator compiler was seen to drop their value.
   task automatic test_edges();
     mfe_request request;
+    logic [31:0] address;
     logic [31:0] value;
     string message;
     bring_up();
@@ -1310,7 +1322,8 @@ module kittiwake_mfe_tb;
 
     start_case("write_gaps");
     for (int i = 0; i < 8; i++) begin
-      request = new((i % 2) ? 32'h3000_0100 : bank_address(i % 4 / 2, i % 2, 4 * i), 1, 3);
+      address = (i % 4 == 3) ? 32'h3000_0100 : bank_address(i % 2, (i / 2) % 2, 4 * i);
+      request = new(address, 1, 3);
       for (int k = 1; k < 4; k++) request.gap[k] = 3 + $urandom_range(9);
       request.gap[0] = $urandom_range(2);
       send(request);
@@ -1358,8 +1371,8 @@ module kittiwake_mfe_tb;
     end
     apb_write(REG_HASH_RAM, 32'h0);
     apb_write(REG_HASH_FLASH, 32'h0);
-    initialize(RAM_BASE, 16);
-    initialize(FLASH_BASE, 16);
+    initialize(RAM_BASE, 64);
+    initialize(FLASH_BASE, 64);
 
     start_case("full_rob");
     response_mode = RESPONSE_HOLD;
@@ -1428,7 +1441,8 @@ module kittiwake_mfe_tb;
 
     start_case("partial_burst");
     for (int i = 0; i < 24; i++) begin
-      request = new(window_base(i % 2) + 32'(8 * $urandom_range(60)), 1, 3);
+      address = window_base(i % 2) + 32'(8 * $urandom_range(60));
+      request = new(address, 1, 3);
       for (int k = 0; k < 4; k++) request.strobe[k] = random_strobe();
       send(request);
       if (i % 3 == 0) send_read(request.address, 3);
@@ -1484,6 +1498,11 @@ module kittiwake_mfe_tb;
         apb_write(REG_HASH_RAM, {18'h0, 8'($urandom), 6'h0});
         apb_write(REG_HASH_FLASH, {18'h0, 8'($urandom), 6'h0});
         response_percent = 40 + $urandom_range(60);
+
+        // Some old data is read under the new masks before the refill
+        for (int i = 0; i < 40; i++) send(random_request());
+        wait_idle();
+        for (int w = 0; w < 2; w++) initialize(window_base(w), 64);
       end
 
       // Flips injected into the writes of one chunk
@@ -1526,8 +1545,9 @@ module kittiwake_mfe_tb;
     endcase
     wait_idle();
     wait_cycles(10);
-    $display("%0d request beats accepted, %0d response beats checked, at most %0d outstanding, %0d cycles",
-             accepted_beats, response_beats, max_outstanding, cycle);
+    report_case();
+    $display("%0d request beats accepted, %0d response beats checked (%0d read beats with data compared), at most %0d outstanding, %0d cycles",
+             accepted_beats, response_beats, model.compared_beats, max_outstanding, cycle);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;

@@ -309,7 +309,6 @@ package mfe_ref_pkg;
     bit          assembling;
     mfe_expect   write_expect;
     logic [31:0] write_address;
-    logic [1:0]  write_length;
     int          write_beats;
     logic [7:0]  write_strobe [4];
     logic [63:0] write_data [4];
@@ -332,6 +331,7 @@ package mfe_ref_pkg;
 
     // Figures
     int          last_latency;
+    int          compared_beats;
 
     // Accesses to granules of unknown contents, whose events are unknown too
     int          unknown_accesses;
@@ -344,6 +344,7 @@ package mfe_ref_pkg;
       total_corrected = 0;
       total_uncorrectable = 0;
       last_latency = 0;
+      compared_beats = 0;
       unknown_accesses = 0;
       decode_mismatch_beats = 0;
       for (int b = 0; b < 4; b++) decoder_mismatch_beats[b] = 0;
@@ -574,7 +575,6 @@ package mfe_ref_pkg;
         write_expect.accept_cycle = cycle;
         expected.push_back(write_expect);
         write_address = address;
-        write_length = length;
         write_beats = 1;
         write_strobe[0] = strobe;
         write_data[0] = data;
@@ -770,6 +770,7 @@ package mfe_ref_pkg;
             matched = 1;
           end else if ((!beat.outcomes[i].low_known || data[31:0] === beat.outcomes[i].low)
                        && (!beat.outcomes[i].high_known || data[63:32] === beat.outcomes[i].high)) begin
+            if (!matched && (beat.outcomes[i].low_known || beat.outcomes[i].high_known)) compared_beats++;
             matched = 1;
           end
         end
