@@ -25,16 +25,18 @@ reference = gatesyn ref --top $(1) $(foreach lib,$(4),--lib $(lib)) \
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-# $(call layout,SCRIPT,LOG) runs one stage script from the project root.
-layout = laypnr -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+# $(call layout,SCRIPT,LOG) runs one stage script from the project root, and
+# layout_status does the same but leaves the exit status to the caller.
+layout_status = laypnr -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1
+layout = $(layout_status) || { tail -40 $(2); exit 1; }
 
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 # $(call equivalence,FOLDER,JOB) runs in the job's own folder, whose inputs
 # lie one folder below it.
-equivalence = cd $(1) && eqcheck --config $(2) --threads $(TOOL_THREADS) > eqcheck.log 2>&1; \
-	status=$$?; tail -20 $(1)/eqcheck.log; exit $$status
+equivalence = cd $(1) && eqcheck --config $(2) > eqcheck.log 2>&1; \
+	status=$$?; tail -20 eqcheck.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Simulation
