@@ -40,6 +40,7 @@ export FLOW_SRAM_LEFS := $(SRAM_LEFS)
 export FLOW_DONT_USE  := $(DONT_USE_CELLS)
 
 BUILD := build
+comma := ,
 
 # ----------------------------------------------------------------------------
 # Bank partition
@@ -100,3 +101,43 @@ bank-check-case: $(BANK_LAYOUT)/3_place.def
 	    scripts/check_floorplan.tcl > $(BANK_LAYOUT)/check_case.log 2>&1; then \
 	  cat $(BANK_LAYOUT)/check_case.log; echo "check passed a broken floorplan"; exit 1; \
 	else grep -E '^FAIL|passed,' $(BANK_LAYOUT)/check_case.log; fi
+
+# The broken constraints and layout must stop the gates.
+bank-gates-case: $(BANK_LAYOUT)/3_place.odb
+	@if GATE_DB=$< GATE_SDC=tests/cases/bank_gates_broken.sdc GATE_CASE=tests/cases/bank_gates_broken.tcl \
+	    GATE_REPORT=$(BANK_LAYOUT)/reports/gates_case.txt $(call layout_status,scripts/run_gates.tcl,$(BANK_LAYOUT)/gates_case.log); then \
+	  echo "gates passed a broken layout"; exit 1; \
+	else cat $(BANK_LAYOUT)/reports/gates_case.txt; fi
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist and the RTL
+# ----------------------------------------------------------------------------
+# The checker refuses paths through links, so it runs in the real folder.
+BANK_EQ := $(realpath $(BUILD))/mfe_bank/equivalence
+bank-equivalence: $(BANK_LAYOUT)/3_place.odb
+	rm -rf $(BANK_EQ) && mkdir -p $(BANK_EQ)/in
+	$(call reference,mfe_bank,$(BANK_SOURCES),$(BANK_EQ)/in/reference.v,$(SLOW_LIB) $(SRAM_SLOW),HDR_DEPTH=$(BANK_DEPTH),scan_out) \
+	  > $(BANK_EQ)/reference.log 2>&1 || { tail $(BANK_EQ)/reference.log; exit 1; }
+	scripts/strip_ports.py $(BANK_LAYOUT)/3_place.v $(BANK_EQ)/in/netlist.v mfe_bank scan_out
+	cp -r $(BANK_SYNTH)/stages $(BANK_EQ)/in/stages
+	sed "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIB) $(SRAM_SLOW),'$(lib)'))|" \
+	  tools/eqcheck/mfe_bank.yaml > $(BANK_EQ)/job.yaml
+	$(call equivalence,$(BANK_EQ),job.yaml)
+
+# ----------------------------------------------------------------------------
+# Views of the bank for the top
+# ----------------------------------------------------------------------------
+# Until the bank is routed the views come from its placement, so the top's
+# figures that rest on them are estimates.
+BANK_VIEW_STAGE ?= 3_place
+BANK_VIEWS      := $(BANK_LAYOUT)/views
+bank-views: $(BANK_VIEWS)/mfe_bank.lef
+$(BANK_VIEWS)/mfe_bank.lef: $(BANK_LAYOUT)/$(BANK_VIEW_STAGE).odb flow/mfe_bank/views.tcl
+	$(BANK_FLOW_ENV) FLOW_VIEW_STAGE=$(BANK_VIEW_STAGE) $(call layout,flow/mfe_bank/views.tcl,$(BANK_LAYOUT)/views.log)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+runs/mfe_bank_place.png: $(BANK_LAYOUT)/3_place.def scripts/layout_image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(BANK_LAYOUT)/image.log 2>&1 || { tail $(BANK_LAYOUT)/image.log; exit 1; }

@@ -40,7 +40,11 @@ set functional_budget 4.35
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing views are written without the driver, because the top
+# times its own drivers into the bank's pins.
+if {![info exists ::bank_views] || !$::bank_views} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -38,10 +38,16 @@ proc flow_wire_rc {} {
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
+# Messages of reading the constraints are kept for the gates of the stage.
+proc flow_read_sdc {sdc} {
+    with_output_to_variable ::flow_sdc_messages {read_sdc $sdc}
+    puts -nonewline $::flow_sdc_messages
+}
+
 proc flow_open {stage_db sdc} {
     flow_read_libraries
     read_db $stage_db
-    read_sdc $sdc
+    flow_read_sdc $sdc
     flow_wire_rc
 }
 

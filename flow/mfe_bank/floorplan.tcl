@@ -16,7 +16,7 @@ set out_dir $::env(FLOW_OUT)
 flow_read_libraries
 read_verilog $::env(FLOW_NETLIST)
 link_design mfe_bank
-read_sdc $::env(FLOW_SDC)
+flow_read_sdc $::env(FLOW_SDC)
 flow_wire_rc
 
 # ----------------------------------------------------------------------------

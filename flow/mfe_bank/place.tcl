@@ -5,6 +5,7 @@
 
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/gates.tcl
 source flow/mfe_bank/settings.tcl
 
 set out_dir $::env(FLOW_OUT)
@@ -27,6 +28,7 @@ global_placement -density $place_density
 set lengths [scan_stitch $scan_chain_count scan_in\[%d\] scan_out\[%d\] scan_en \
                  $scan_column_um $scan_avoid_ends]
 puts "place: scan chains of $lengths flops"
+global_connect
 set stream [open $out_dir/reports/scan_chains.txt w]
 puts $stream "chains [llength $lengths]"
 puts $stream "flops [tcl::mathop::+ {*}$lengths]"
@@ -43,6 +45,7 @@ flow_save $out_dir 3_global_place
 # built only with -case_ports.
 estimate_parasitics -placement
 repair_design -case_ports
+global_connect
 detailed_placement
 check_placement -verbose
 
@@ -51,3 +54,5 @@ flow_report_timing $out_dir/reports/3_place.timing
 puts "place: utilization [format %.3f [flow_utilization]]"
 
 flow_save $out_dir 3_place
+write_verilog $out_dir/3_place.v
+flow_gates $out_dir/reports/3_place.gates

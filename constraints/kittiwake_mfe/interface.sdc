@@ -1,0 +1,54 @@
+# ============================================================================
+# interface.sdc
+# Top drivers, loads and port budgets by interface
+# ============================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside  [at_mean_arrival apb_pclk]
+
+# The mode file lists its ports under case analysis in top_held_ports, and
+# sets top_scan_budget.
+proc top_free_ports {patterns} {
+    set ports {}
+    foreach port [get_ports $patterns] {
+        if {[get_full_name $port] ni $::top_held_ports} {
+            lappend ports $port
+        }
+    }
+    return $ports
+}
+
+proc top_budget {outside budget inputs outputs} {
+    if {[llength $inputs]} {
+        set_input_delay {*}$outside -max $budget $inputs
+        set_input_delay {*}$outside -min 0.0     $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$outside -max $budget $outputs
+        set_output_delay {*}$outside -min 0.0     $outputs
+    }
+}
+
+# Request channel, west edge
+top_budget $core_outside 3.9 [get_ports {req_valid req_addr* req_write req_len* req_tag* req_strb* req_wdata* req_last}] \
+    [get_ports req_ready]
+
+# Response channel, east edge
+top_budget $core_outside 4.35 [get_ports rsp_ready] \
+    [get_ports {rsp_valid rsp_data* rsp_tag* rsp_status* rsp_last rsp_write}]
+
+# APB slave on its own clock, south edge
+top_budget $apb_outside 12.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}] \
+    [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# Safety and power controls, south edge
+top_budget $core_outside 4.35 [get_ports {pwr_sw_off_req pwr_sw_good}] \
+    [get_ports {saf_* pwr_sw_off_ack}]
+
+# Scan, south edge
+top_budget $core_outside $top_scan_budget [top_free_ports {scan_in* scan_en scan_mode}] \
+    [get_ports scan_out*]

@@ -1,0 +1,20 @@
+# ============================================================================
+# scan_shift.sdc
+# Top scan shift at 25 MHz on both clocks
+# ============================================================================
+
+set core_period     40.0
+set apb_period      40.0
+set top_scan_budget 12.0
+source constraints/kittiwake_mfe/clock.sdc
+
+# ----------------------------------------------------------------------------
+# Case analysis
+# ----------------------------------------------------------------------------
+# Test mode bypasses the reset synchronizers and opens the clamps.
+set_case_analysis 1 [get_ports scan_mode]
+# Shift only, so every scan flop loads from its chain neighbour.
+set_case_analysis 1 [get_ports scan_en]
+set top_held_ports {scan_mode scan_en}
+
+source constraints/kittiwake_mfe/interface.sdc
