@@ -870,6 +870,14 @@ module kittiwake_mfe_tb;
     apb_write(12'hFFC, 32'h1, 1);
     apb_write(REG_ID, 32'h0);
     apb_check(REG_ID);
+    apb_check(REG_ID | 12'h3);
+    apb_write(REG_HASH_FLASH, 32'hFFFF_FFFF);
+    apb_write(REG_INJ_CHECK, 32'hFFFF_FFFF);
+    apb_check(REG_HASH_FLASH);
+    apb_check(REG_INJ_CHECK);
+    apb_write(REG_HASH_FLASH, 32'h0);
+    apb_write(REG_INJ_CHECK, 32'h0);
+    apb_check(REG_HASH_FLASH);
 
     initialize(FLASH_BASE, 64);
     initialize(RAM_BASE, 64);
