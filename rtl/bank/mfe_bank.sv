@@ -6,7 +6,7 @@
 module mfe_bank
   import mfe_bank_pkg::*;
 #(
-  parameter int HDR_DEPTH = 48
+  parameter int HDR_DEPTH = HEADER_DEPTH
 ) (
   input  logic        clk,
   input  logic        rst_n,

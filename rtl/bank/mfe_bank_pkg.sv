@@ -5,6 +5,9 @@
 
 package mfe_bank_pkg;
 
+  // Header queue depth, set from the trial synthesis
+  localparam int HEADER_DEPTH = 48;
+
   // Hsiao columns, weight three in increasing order
   localparam logic [7:0] DATA_COLUMN [32] = '{
     8'h07, 8'h0B, 8'h0D, 8'h0E, 8'h13, 8'h15, 8'h16, 8'h19,

@@ -3,9 +3,7 @@
 // Memory front end top: decode, dispatch, merge, control
 // ============================================================================
 
-module kittiwake_mfe #(
-  parameter int HDR_DEPTH = 48
-) (
+module kittiwake_mfe (
   input  logic        req_valid,
   output logic        req_ready,
   input  logic [31:0] req_addr,
@@ -391,7 +389,7 @@ module kittiwake_mfe #(
   logic [3:0]       crd_return;
 
   mfe_dispatch #(
-    .HDR_DEPTH (HDR_DEPTH)
+    .HDR_DEPTH (mfe_bank_pkg::HEADER_DEPTH)
   ) u_dispatch (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -452,9 +450,7 @@ module kittiwake_mfe #(
   logic [3:0]       raw_saf_mismatch;
   logic [3:0][5:0]  raw_scan_out;
 
-  mfe_bank #(
-    .HDR_DEPTH (HDR_DEPTH)
-  ) u_bank0 (
+  mfe_bank u_bank0 (
     .clk                  (clk),
     .rst_n                (bank_rst_n[0]),
     .dsp_valid            (dsp_valid[0]),
@@ -496,9 +492,7 @@ module kittiwake_mfe #(
     .scan_out             (raw_scan_out[0])
   );
 
-  mfe_bank #(
-    .HDR_DEPTH (HDR_DEPTH)
-  ) u_bank1 (
+  mfe_bank u_bank1 (
     .clk                  (clk),
     .rst_n                (bank_rst_n[1]),
     .dsp_valid            (dsp_valid[1]),
@@ -540,9 +534,7 @@ module kittiwake_mfe #(
     .scan_out             (raw_scan_out[1])
   );
 
-  mfe_bank #(
-    .HDR_DEPTH (HDR_DEPTH)
-  ) u_bank2 (
+  mfe_bank u_bank2 (
     .clk                  (clk),
     .rst_n                (bank_rst_n[2]),
     .dsp_valid            (dsp_valid[2]),
@@ -584,9 +576,7 @@ module kittiwake_mfe #(
     .scan_out             (raw_scan_out[2])
   );
 
-  mfe_bank #(
-    .HDR_DEPTH (HDR_DEPTH)
-  ) u_bank3 (
+  mfe_bank u_bank3 (
     .clk                  (clk),
     .rst_n                (bank_rst_n[3]),
     .dsp_valid            (dsp_valid[3]),
