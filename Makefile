@@ -45,10 +45,10 @@ comma := ,
 # ----------------------------------------------------------------------------
 # Bank partition
 # ----------------------------------------------------------------------------
-# Sources in the order of the design description, or of a scratch copy under
-# build until that is in place
-BANK_DESIGN     ?= $(firstword $(wildcard designs/mfe_bank.json) $(BUILD)/designs/mfe_bank.json)
-BANK_SOURCES    ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BANK_DESIGN))
+# Sources in the order of the design description
+design_files     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+BANK_DESIGN     := designs/mfe_bank.json
+BANK_SOURCES    := $(call design_files,$(BANK_DESIGN))
 BANK_DEPTH      ?= 48
 # Both decoder copies stay as modules of their own, so the netlist shows them.
 BANK_KEEP       ?= mfe_ecc_decoder
@@ -57,7 +57,8 @@ BANK_NETLIST    := $(BANK_SYNTH)/mfe_bank.v
 BANK_SDC        := constraints/mfe_bank/func.sdc
 BANK_LAYOUT     := $(BUILD)/mfe_bank/layout
 
-.PHONY: bank-synth bank-floorplan bank-place bank-check bank-ci bank-depths
+.PHONY: bank-synth bank-floorplan bank-place bank-check bank-check-case bank-gates-case \
+        bank-ci bank-early bank-depths bank-views bank-equivalence
 
 bank-synth: $(BANK_NETLIST)
 $(BANK_NETLIST): $(BANK_SOURCES) constraints/mfe_bank/*.sdc tools/synth.tcl
@@ -139,5 +140,16 @@ $(BANK_VIEWS)/mfe_bank.lef: $(BANK_LAYOUT)/$(BANK_VIEW_STAGE).odb flow/mfe_bank/
 # Pictures
 # ----------------------------------------------------------------------------
 runs/mfe_bank_place.png: $(BANK_LAYOUT)/3_place.def scripts/layout_image.tcl
-	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(BANK_LAYOUT)/image.log 2>&1 || { tail $(BANK_LAYOUT)/image.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Continuous integration of the bank
+# ----------------------------------------------------------------------------
+# Through placement with the stage gates, the floorplan and scan check with
+# its broken case, the gates' broken case, and the early sign-off on the
+# placed layout. The equivalence run is the separate target bank-equivalence.
+bank-ci: bank-place bank-check bank-check-case bank-gates-case bank-early
+
+bank-early: $(BANK_LAYOUT)/3_place.def
+	signoff run signoff/mfe_bank.toml --early $<

@@ -1,0 +1,9 @@
+run,level,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,flops,record
+bank_depth_32,mfe_bank,eac3045,synthesis,,,,,,773577,11193,2478,bank_synthesis_depths.rst
+bank_depth_48,mfe_bank,eac3045,synthesis,,,,,,838682,14813,3281,bank_synthesis_depths.rst
+bank_depth_64,mfe_bank,eac3045,synthesis,,,,,,900002,18381,4081,bank_synthesis_depths.rst
+bank_place_1,mfe_bank,before 9cc4c46,floorplan,,,,,,,14627,3283,bank_placement.rst
+bank_place_2,mfe_bank,before 9cc4c46,placement,-4.347,-238.009,-0.635,0.099,,1711000,14627,3283,bank_placement.rst
+bank_place_3,mfe_bank,before 9cc4c46,placement,-0.274,-1.061,-0.635,0.099,,1711000,14627,3283,bank_placement.rst
+bank_place_4,mfe_bank,eac3045,placement,0.173,0.000,-0.629,0.098,,1711551,14813,3281,bank_placement.rst
+bank_equivalence_1,mfe_bank,eac3045,placement,,,,,,,,,bank_equivalence.rst
