@@ -17,11 +17,12 @@ Try    Netlist      Job settings                                 Verdict
 =====  ===========  ===========================================  ============
 1      placed       as synthesis suggests, no reset              no answer
 2      placed       reset ``rst_n`` = 0 for 2 cycles             no answer
-3      synthesized  as 2, registers unset by reset chosen after  no answer
-4      synthesized  as 3, an x of the reference taken as free    no answer
+3      synthesized  as 2, registers unset by reset chosen after  stopped
+4      synthesized  as 3, an x of the reference may be any value no answer
 =====  ===========  ===========================================  ============
 
-Every try ended with exit 2 and no difference found by simulation::
+Try 3 was stopped by hand once the reference's x was found. The others
+ended with exit 2 and no difference found by simulation::
 
     Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a
     relation used up its share at 495 s; no-proof no relation between the
