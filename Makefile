@@ -132,9 +132,16 @@ bank-equivalence: $(BANK_LAYOUT)/3_place.odb
 # figures that rest on them are estimates.
 BANK_VIEW_STAGE ?= 3_place
 BANK_VIEWS      := $(BANK_LAYOUT)/views
-bank-views: $(BANK_VIEWS)/mfe_bank.lef
-$(BANK_VIEWS)/mfe_bank.lef: $(BANK_LAYOUT)/$(BANK_VIEW_STAGE).odb flow/mfe_bank/views.tcl
-	$(BANK_FLOW_ENV) FLOW_VIEW_STAGE=$(BANK_VIEW_STAGE) $(call layout,flow/mfe_bank/views.tcl,$(BANK_LAYOUT)/views.log)
+CORNER_LIBS_slow_1p08V_125C := $(SLOW_LIB) $(SRAM_SLOW)
+CORNER_LIBS_typ_1p20V_25C   := $(TYP_LIB) $(SRAM_TYP)
+CORNER_LIBS_fast_1p32V_m40C := $(FAST_LIB) $(SRAM_FAST)
+VIEW_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+bank-views: $(foreach c,$(VIEW_CORNERS),$(BANK_VIEWS)/mfe_bank_$(c).lib)
+$(BANK_VIEWS)/mfe_bank.lef: $(BANK_VIEWS)/mfe_bank_slow_1p08V_125C.lib
+$(BANK_VIEWS)/mfe_bank_%.lib: $(BANK_LAYOUT)/$(BANK_VIEW_STAGE).odb flow/mfe_bank/views.tcl
+	$(BANK_FLOW_ENV) FLOW_VIEW_STAGE=$(BANK_VIEW_STAGE) FLOW_VIEW_CORNER=$* FLOW_CORNER_LIBS='$(CORNER_LIBS_$*)' \
+	  $(call layout,flow/mfe_bank/views.tcl,$(BANK_LAYOUT)/views_$*.log)
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -153,3 +160,24 @@ bank-ci: bank-place bank-check bank-check-case bank-gates-case bank-early
 
 bank-early: $(BANK_LAYOUT)/3_place.def
 	signoff run signoff/mfe_bank.toml --early $<
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+# The bank is a hardened block here, read through its abstract and its
+# timing view, so its RTL but for the package stays out of the top's synthesis.
+TOP_DESIGN      := design.json
+TOP_SOURCES     := $(filter-out $(filter-out %_pkg.sv,$(BANK_SOURCES)),$(call design_files,$(TOP_DESIGN)))
+TOP_SYNTH       := $(BUILD)/kittiwake_mfe/synth
+TOP_NETLIST     := $(TOP_SYNTH)/kittiwake_mfe.v
+TOP_SDC         := constraints/kittiwake_mfe/func.sdc
+BANK_VIEW_LIB   := $(BANK_VIEWS)/mfe_bank_slow_1p08V_125C.lib
+BANK_VIEW_LEF   := $(BANK_VIEWS)/mfe_bank.lef
+
+.PHONY: top-synth top-early
+top-synth: $(TOP_NETLIST)
+$(TOP_NETLIST): $(TOP_SOURCES) constraints/kittiwake_mfe/*.sdc tools/synth.tcl $(BANK_VIEW_LEF) $(BANK_VIEW_LIB)
+	$(call synthesize,kittiwake_mfe,$(TOP_SOURCES),$(TOP_SDC),$(TOP_SYNTH),,,,$(SLOW_LIB) $(BANK_VIEW_LIB),$(CELL_LEF) $(BANK_VIEW_LEF))
+
+top-early: $(TOP_NETLIST) bank-views
+	signoff run signoff/kittiwake_mfe.toml --early $<

@@ -19,13 +19,18 @@ proc dbu_to_um {value} {
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
+# The slow corner unless a stage names another one's libraries
 proc flow_read_libraries {} {
     read_lef $::env(FLOW_TECH_LEF)
     read_lef $::env(FLOW_CELL_LEF)
     foreach lef $::env(FLOW_SRAM_LEFS) {
         read_lef $lef
     }
-    foreach lib $::env(FLOW_SLOW_LIBS) {
+    set libs $::env(FLOW_SLOW_LIBS)
+    if {[info exists ::env(FLOW_CORNER_LIBS)] && $::env(FLOW_CORNER_LIBS) ne ""} {
+        set libs $::env(FLOW_CORNER_LIBS)
+    }
+    foreach lib $libs {
         read_liberty $lib
     }
 }
