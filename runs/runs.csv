@@ -7,3 +7,7 @@ bank_place_2,mfe_bank,before 9cc4c46,placement,-4.347,-238.009,-0.635,0.099,,171
 bank_place_3,mfe_bank,before 9cc4c46,placement,-0.274,-1.061,-0.635,0.099,,1711000,14627,3283,bank_placement.rst
 bank_place_4,mfe_bank,eac3045,placement,0.173,0.000,-0.629,0.098,,1711551,14813,3281,bank_placement.rst
 bank_equivalence_1,mfe_bank,eac3045,placement,,,,,,,,,bank_equivalence.rst
+top_synthesis,kittiwake_mfe,eac3045,synthesis,,,,,,3896419,15365,2462,top_placement.rst
+top_place_1,kittiwake_mfe,eac3045,placement,-4.686,-2010.789,0.306,0.099,,8793054,15365,2462,top_placement.rst
+top_place_2,kittiwake_mfe,eac3045,placement,-0.919,-38.560,0.308,0.100,,8808897,15365,2462,top_placement.rst
+top_place_3,kittiwake_mfe,eac3045,placement,-3.414,-171.203,0.308,0.100,,8808897,15365,2462,top_placement.rst

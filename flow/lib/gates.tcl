@@ -4,7 +4,9 @@
 # ============================================================================
 
 # Every gate is run, and the stage stops afterwards if any failed.
-proc flow_gates {report} {
+# Endpoints that only a set_max_delay from an asynchronous port bounds may be
+# named in allowed.
+proc flow_gates {report {allowed {}}} {
     set block [ord::get_db_block]
     set failed {}
 
@@ -15,9 +17,29 @@ proc flow_gates {report} {
     }
 
     # Unconstrained endpoints
-    with_output_to_variable setup_text {check_setup -unconstrained_endpoints}
-    if {[regexp {There (is|are) ([0-9]+) unconstrained endpoint} $setup_text -> verb count]} {
-        lappend failed "endpoints: $count unconstrained"
+    with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints}
+    set open_endpoints {}
+    set listing 0
+    foreach line [split $setup_text \n] {
+        if {[regexp {unconstrained endpoint} $line]} {
+            set listing 1
+            continue
+        }
+        if {$listing && [regexp {^\s+(\S+)$} $line -> endpoint]} {
+            set excused 0
+            foreach pattern $allowed {
+                if {[string match $pattern $endpoint]} { set excused 1 }
+            }
+            if {!$excused} { lappend open_endpoints $endpoint }
+        } elseif {$listing} {
+            set listing 0
+        }
+    }
+    if {[regexp {There (is|are) ([0-9]+) unconstrained endpoint} $setup_text] && ![llength $open_endpoints] && ![llength $allowed]} {
+        lappend failed "endpoints: unconstrained, not listed"
+    }
+    if {[llength $open_endpoints]} {
+        lappend failed "endpoints: [llength $open_endpoints] unconstrained, first [lindex $open_endpoints 0]"
     }
 
     # Macros: placed and fixed, inside the core, on the grid, apart

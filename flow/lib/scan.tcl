@@ -131,16 +131,28 @@ proc scan_drive_output {bterm net inst} {
 # from its scan input on the west edge to its scan output on the east edge.
 # Flops whose names match one of the avoid patterns never end a chain.
 proc scan_stitch {chain_count in_pattern out_pattern enable_port column_um avoid_patterns} {
+    set chains {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        lappend chains [list $chain $chain]
+    }
+    return [scan_stitch_flops [scan_flops] $chains $in_pattern $out_pattern $enable_port $column_um $avoid_patterns]
+}
+
+# The same for a given set of flops, on chains given as pairs of scan input
+# and scan output numbers
+proc scan_stitch_flops {flops chains in_pattern out_pattern enable_port column_um avoid_patterns} {
     set block [ord::get_db_block]
-    set flops [lsort -integer -index 2 [scan_flops]]
+    set flops [lsort -integer -index 2 $flops]
     set total [llength $flops]
+    set chain_count [llength $chains]
     set enable [scan_net_of_port $enable_port]
     set column [um $column_um]
     set lengths {}
 
-    for {set chain 0} {$chain < $chain_count} {incr chain} {
-        set first [expr {$chain * $total / $chain_count}]
-        set last  [expr {($chain + 1) * $total / $chain_count - 1}]
+    for {set slot 0} {$slot < $chain_count} {incr slot} {
+        lassign [lindex $chains $slot] chain out_index
+        set first [expr {$slot * $total / $chain_count}]
+        set last  [expr {($slot + 1) * $total / $chain_count - 1}]
         set band [lrange $flops $first $last]
 
         # Serpentine through columns
@@ -187,7 +199,7 @@ proc scan_stitch {chain_count in_pattern out_pattern enable_port column_um avoid
                 [$inst findITerm Q] connect $previous
             }
         }
-        set out [$block findBTerm [format $out_pattern $chain]]
+        set out [$block findBTerm [format $out_pattern $out_index]]
         scan_free_output $out
         scan_drive_output $out $previous [lindex $chained end 0]
         lappend lengths [llength $chained]
@@ -200,4 +212,36 @@ proc scan_matches {name patterns} {
         if {[string match $pattern $name]} { return 1 }
     }
     return 0
+}
+
+# Clock port that reaches a flop's clock pin through buffers and gates
+proc scan_clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set input ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                foreach pin [[$iterm getInst] getITerms] {
+                    if {[[$pin getMTerm] getName] in {A CLK}} { set input $pin }
+                }
+            }
+        }
+        if {$input eq ""} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Scan flops clocked from one port
+proc scan_flops_of_clock {port} {
+    set found {}
+    foreach flop [scan_flops] {
+        if {[scan_clock_root [lindex $flop 0]] eq $port} {
+            lappend found $flop
+        }
+    }
+    return $found
 }

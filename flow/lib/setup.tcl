@@ -33,6 +33,10 @@ proc flow_read_libraries {} {
     foreach lib $libs {
         read_liberty $lib
     }
+    if {[info exists ::env(FLOW_BANK_LEF)]} {
+        read_lef $::env(FLOW_BANK_LEF)
+        read_liberty $::env(FLOW_BANK_LIB)
+    }
 }
 
 # Layer and wire values of the kit's flow, which the extraction follows

@@ -1,0 +1,68 @@
+# ============================================================================
+# floorplan.tcl
+# Top outline, bank stack and pins by interface
+# ============================================================================
+
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+source flow/kittiwake_mfe/settings.tcl
+
+set out_dir $::env(FLOW_OUT)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+flow_read_libraries
+read_verilog $::env(FLOW_NETLIST)
+link_design kittiwake_mfe
+flow_read_sdc $::env(FLOW_SDC)
+flow_wire_rc
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Four banks stacked between the columns, the south band below them and the
+# north bank against the north edge
+set block [ord::get_db_block]
+set bank_master [[$block findInst [lindex $top_banks 0]] getMaster]
+set bank_width  [dbu_to_um [$bank_master getWidth]]
+set bank_height [dbu_to_um [$bank_master getHeight]]
+set width  [expr {$top_west_column + $bank_width + $top_east_column}]
+set height [expr {$top_south_band + 4 * $bank_height + 3 * $top_channel}]
+set height [expr {(ceil($height / $top_row_height) + 1) * $top_row_height}]
+puts "floorplan: die [format %.2f $width] x [format %.2f $height] um, ratio [format %.3f [expr {$width / $height}]]"
+
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site CoreSite
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+# Rows round the core down, so the north bank sits under the top row's edge.
+set y [expr {[dbu_to_um [[$block getCoreArea] yMax]] - $bank_height}]
+foreach name $top_banks {
+    place_fixed_macro [$block findInst $name] $top_west_column $y R0
+    puts "floorplan: $name at ($top_west_column, [format %.2f $y]) R0"
+    set y [expr {$y - $bank_height - $top_channel}]
+}
+cut_rows -halo_width_x $top_bank_halo -halo_width_y $top_bank_halo
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set_io_pin_constraint -pin_names [ports_matching $top_west_ports]  -region left:*
+set_io_pin_constraint -pin_names [ports_matching $top_east_ports]  -region right:*
+set_io_pin_constraint -pin_names [ports_matching $top_south_ports] -region bottom:*
+place_pins -hor_layers $top_pin_layer_h -ver_layers $top_pin_layer_v -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+puts "floorplan: [scan_swap_flops] flops swapped for scan flops"
+
+flow_save $out_dir 1_floorplan
