@@ -9,7 +9,6 @@ foreach lef [list $::env(FLOW_TECH_LEF) $::env(FLOW_CELL_LEF) {*}$::env(FLOW_SRA
 read_def $::env(IMAGE_DEF)
 
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal1" visible true
 gui::set_display_controls "Layers/Metal5" visible true
 gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Instances/*" visible true
