@@ -47,3 +47,32 @@ comma := ,
 # ----------------------------------------------------------------------------
 include flow/mfe_bank/bank.mk
 include flow/kittiwake_mfe/top.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Function checks of both levels, the bank through placement with its gates,
+# floorplan check and early sign-off, the bank's equivalence, the top's early
+# sign-off and the unit benches. A failing own check stops the run unless its
+# row stands in signoff/pending.
+CI_OUT := $(BUILD)/ci
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-function ci-units ci-bank ci-equivalence ci-top
+ci: ci-function ci-units ci-bank ci-equivalence ci-top
+	@echo "ci: every step ended"
+
+ci-function:
+	signoff run signoff/mfe_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/mfe_bank_function
+	signoff run signoff/kittiwake_mfe.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kittiwake_mfe_function
+
+ci-units:
+	$(MAKE) -f tests/bank/bank.mk bank-test
+	$(MAKE) -f tests/top/top.mk top-smoke
+
+ci-bank: bank-ci
+
+ci-equivalence: $(BANK_LAYOUT)/3_place.odb
+	scripts/run_listed.sh mfe_bank-equivalence $(MAKE) bank-equivalence
+
+ci-top: top-early
