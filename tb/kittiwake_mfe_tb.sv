@@ -543,6 +543,7 @@ module kittiwake_mfe_tb;
     apb_penable = 1'b0;
     apb_paddr = 12'($urandom);
     apb_pwrite = 1'($urandom);
+    apb_pwdata = $urandom;
     apb_busy = 0;
   endtask
 
@@ -916,6 +917,21 @@ module kittiwake_mfe_tb;
     // Contents after the reset
     read_back(FLASH_BASE, 64);
     read_back(RAM_BASE, 64);
+
+    // More resets at other points of the traffic
+    for (int round = 0; round < 3; round++) begin
+      response_mode = RESPONSE_RANDOM;
+      random_traffic(60, 50, 0);
+      wait_accepted(20 + $urandom_range(60));
+      assert_core_reset();
+      wait_cycles(1 + $urandom_range(4));
+      response_mode = RESPONSE_READY;
+      release_core_reset();
+      start = cycle;
+      measure_on_sequence(start);
+      read_back(FLASH_BASE, 64);
+      read_back(RAM_BASE, 64);
+    end
 
     start_case("apb_mid_traffic");
     response_mode = RESPONSE_RANDOM;
@@ -1354,6 +1370,21 @@ module kittiwake_mfe_tb;
     apb_write(REG_HASH_RAM, 32'h0000_0040);
     apb_check(REG_HASH_RAM);
 
+    // Flash traffic alone, after RAM traffic has passed through every slot
+    for (int i = 0; i < 20; i++) send_read(RAM_BASE + 32'(8 * i), 0);
+    wait_idle();
+    response_mode = RESPONSE_HOLD;
+    send_read(FLASH_BASE + 32'h20, 1);
+    send_read(FLASH_BASE + 32'h48, 0);
+    wait_accepted(2);
+    apb_write(REG_HASH_RAM, 32'h0000_0080);
+    apb_write(REG_HASH_FLASH, 32'h0000_0080, 1);
+    apb_check(REG_HASH_RAM);
+    apb_check(REG_HASH_FLASH);
+    response_mode = RESPONSE_READY;
+    wait_idle();
+    apb_write(REG_HASH_RAM, 32'h0000_0040);
+
     start_case("hash_map");
     for (int mask = 0; mask < 256; mask++) begin
       message = model.check_hash_bijection(8'(mask));
@@ -1422,15 +1453,18 @@ module kittiwake_mfe_tb;
     wait_idle();
 
     start_case("rmw_forward");
-    for (int i = 0; i < 8; i++) send_write(RAM_BASE + 32'hA0, 0, 8'h01 << (i % 4));
-    send_read(RAM_BASE + 32'hA0);
-    for (int i = 0; i < 4; i++) send_write(FLASH_BASE + 32'hA8, 0, 8'h10);
-    send_read(FLASH_BASE + 32'hA8);
-    send_write(RAM_BASE + 32'hB0, 0, 8'h02);
-    send_read(RAM_BASE + 32'hB0);
-    send_write(RAM_BASE + 32'hB0, 0, 8'h20);
-    send_write(RAM_BASE + 32'hB0, 0, 8'h80);
-    send_read(RAM_BASE + 32'hB0);
+    for (int bank = 0; bank < 4; bank++) begin
+      address = bank_address(bank / 2, bank % 2, 20 + bank);
+      for (int i = 0; i < 8; i++) send_write(address, 0, 8'h01 << (i % 4));
+      send_read(address);
+      for (int i = 0; i < 4; i++) send_write(address + 32'h4, 0, 8'h10 << (i % 2));
+      send_read(address);
+      send_write(address, 0, 8'h02);
+      send_read(address);
+      send_write(address, 0, 8'h20);
+      send_write(address, 0, 8'h80);
+      send_read(address);
+    end
     wait_idle();
 
     start_case("rmw_uncorrectable");
