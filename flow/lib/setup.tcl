@@ -3,7 +3,12 @@
 # Shared library, database and report procedures
 # ============================================================================
 
-set_thread_count 8
+# A level may pin its own share of the machine.
+if {[info exists ::env(FLOW_THREADS)]} {
+    set_thread_count $::env(FLOW_THREADS)
+} else {
+    set_thread_count 8
+}
 
 # ----------------------------------------------------------------------------
 # Units
