@@ -89,6 +89,9 @@ module kittiwake_mfe (
   logic off_request;
   logic supply_good;
   logic isolate;
+  logic isolate_next;
+  logic isolated_west;
+  logic isolated_east;
   logic loss;
   logic on_ended;
   logic on_end;
@@ -109,6 +112,7 @@ module kittiwake_mfe (
     .off_request    (off_request),
     .supply_good    (supply_good),
     .isolate        (isolate),
+    .isolate_next   (isolate_next),
     .bank_reset     (bank_reset),
     .loss           (loss),
     .on_ended       (on_ended),
@@ -119,6 +123,10 @@ module kittiwake_mfe (
   );
 
   assign saf_power_loss = loss;
+
+  // The decode and the merge read the isolation copies held beside the west
+  // and east pins of u_bank1 rather than this controller's own flop, which
+  // sits in the south band. All copies hold the same value in every cycle.
 
   // ==========================================================================
   // Request skid buffer
@@ -243,7 +251,7 @@ module kittiwake_mfe (
     .hash_ram       (hash_ram),
     .flash_open     (flash_window_open),
     .ram_open       (ram_window_open),
-    .flash_isolated (isolate),
+    .flash_isolated (isolated_west),
     .credit_ok      (credit_ok),
     .step           (copy_a_step),
     .step_bank      (copy_a_step_bank),
@@ -285,7 +293,7 @@ module kittiwake_mfe (
     .hash_ram       (hash_ram),
     .flash_open     (flash_window_open),
     .ram_open       (ram_window_open),
-    .flash_isolated (isolate),
+    .flash_isolated (isolated_west),
     .credit_ok      (credit_ok),
     .step           (copy_b_step),
     .step_bank      (copy_b_step_bank),
@@ -622,22 +630,141 @@ module kittiwake_mfe (
   // Isolation clamps
   // ==========================================================================
 
-  localparam int BankOutWidth = 117;
+  // Every output but crd_return leaves a bank on its east edge, so each
+  // switched bank has one clamp group at each edge.
+  localparam int EastWidth = 116;
 
-  logic [3:0][BankOutWidth-1:0] bank_out_raw;
-  logic [3:0][BankOutWidth-1:0] bank_out;
-  logic                         clamp_enable;
+  logic [3:0][EastWidth-1:0] east_raw;
+  logic [3:0][EastWidth-1:0] east_out;
+  logic [3:0]                west_raw;
+  logic [3:0]                west_out;
 
-  logic [3:0]       bist_busy;
-  logic [3:0]       bist_done;
-  logic [3:0]       bist_fail;
-  logic [3:0][2:0]  bist_fail_macro;
-  logic [3:0][8:0]  bist_fail_addr;
+  logic [3:0]       pin_bist_busy;
+  logic [3:0]       pin_bist_done;
+  logic [3:0]       pin_bist_fail;
+  logic [3:0][2:0]  pin_bist_fail_macro;
+  logic [3:0][8:0]  pin_bist_fail_addr;
   logic [3:0]       ret_valid;
   logic [3:0][3:0]  ret_rob;
   logic [3:0]       ret_write;
   logic [3:0][1:0]  ret_status;
   logic [3:0][63:0] ret_data;
+  logic [3:0]       pin_evt_valid;
+  logic [3:0][1:0]  pin_evt_kind;
+  logic [3:0][8:0]  pin_evt_row;
+  logic [3:0]       pin_evt_macro;
+  logic [3:0]       pin_evt_half;
+  logic [3:0][7:0]  pin_evt_syndrome;
+  logic [3:0]       pin_mismatch;
+  logic [3:0][5:0]  bank_scan_out;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_out
+    assign west_raw[b] = raw_crd_return[b];
+    assign east_raw[b] = {raw_bist_busy[b],
+                          raw_bist_done[b],
+                          raw_bist_fail[b],
+                          raw_bist_fail_macro[b],
+                          raw_bist_fail_addr[b],
+                          raw_ret_valid[b],
+                          raw_ret_rob[b],
+                          raw_ret_write[b],
+                          raw_ret_status[b],
+                          raw_ret_data[b],
+                          raw_evt_valid[b],
+                          raw_evt_kind[b],
+                          raw_evt_row[b],
+                          raw_evt_macro[b],
+                          raw_evt_half[b],
+                          raw_evt_syndrome[b],
+                          raw_saf_mismatch[b],
+                          raw_scan_out[b]};
+
+    assign crd_return[b] = west_out[b];
+    assign {pin_bist_busy[b],
+            pin_bist_done[b],
+            pin_bist_fail[b],
+            pin_bist_fail_macro[b],
+            pin_bist_fail_addr[b],
+            ret_valid[b],
+            ret_rob[b],
+            ret_write[b],
+            ret_status[b],
+            ret_data[b],
+            pin_evt_valid[b],
+            pin_evt_kind[b],
+            pin_evt_row[b],
+            pin_evt_macro[b],
+            pin_evt_half[b],
+            pin_evt_syndrome[b],
+            pin_mismatch[b],
+            bank_scan_out[b]} = east_out[b];
+  end
+
+  mfe_bank_clamp #(
+    .WIDTH (1)
+  ) u_clamp0_west (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .isolate_next (isolate_next),
+    .scan_mode    (scan_mode),
+    .isolated     (),
+    .data_in      (west_raw[0]),
+    .data_out     (west_out[0])
+  );
+
+  mfe_bank_clamp #(
+    .WIDTH (EastWidth)
+  ) u_clamp0_east (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .isolate_next (isolate_next),
+    .scan_mode    (scan_mode),
+    .isolated     (),
+    .data_in      (east_raw[0]),
+    .data_out     (east_out[0])
+  );
+
+  mfe_bank_clamp #(
+    .WIDTH (1)
+  ) u_clamp1_west (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .isolate_next (isolate_next),
+    .scan_mode    (scan_mode),
+    .isolated     (isolated_west),
+    .data_in      (west_raw[1]),
+    .data_out     (west_out[1])
+  );
+
+  mfe_bank_clamp #(
+    .WIDTH (EastWidth)
+  ) u_clamp1_east (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .isolate_next (isolate_next),
+    .scan_mode    (scan_mode),
+    .isolated     (isolated_east),
+    .data_in      (east_raw[1]),
+    .data_out     (east_out[1])
+  );
+
+  assign west_out[3:2] = west_raw[3:2];
+  assign east_out[2]   = east_raw[2];
+  assign east_out[3]   = east_raw[3];
+
+  // ==========================================================================
+  // Status stage
+  // ==========================================================================
+
+  // Events, BIST status and decoder mismatches are registered in the east
+  // column beside each bank, so the run down to the register file and the
+  // BIST controller in the south band starts from a flop. Event fields load
+  // only with their valid bit, to keep an unread macro's unknowns out.
+  logic [3:0]       bist_busy;
+  logic [3:0]       bist_done;
+  logic [3:0]       bist_fail;
+  logic [3:0][2:0]  bist_fail_macro;
+  logic [3:0][8:0]  bist_fail_addr;
   logic [3:0]       evt_valid;
   logic [3:0][1:0]  evt_kind;
   logic [3:0][8:0]  evt_row;
@@ -645,71 +772,40 @@ module kittiwake_mfe (
   logic [3:0]       evt_half;
   logic [3:0][7:0]  evt_syndrome;
   logic [3:0]       bank_mismatch;
-  logic [3:0][5:0]  bank_scan_out;
 
-  // Scan mode forces the clamps open so that the switched chains shift
-  assign clamp_enable = scan_mode | ~isolate;
-
-  for (genvar b = 0; b < 4; b++) begin : g_bank_out
-    assign bank_out_raw[b] = {raw_crd_return[b],
-                              raw_bist_busy[b],
-                              raw_bist_done[b],
-                              raw_bist_fail[b],
-                              raw_bist_fail_macro[b],
-                              raw_bist_fail_addr[b],
-                              raw_ret_valid[b],
-                              raw_ret_rob[b],
-                              raw_ret_write[b],
-                              raw_ret_status[b],
-                              raw_ret_data[b],
-                              raw_evt_valid[b],
-                              raw_evt_kind[b],
-                              raw_evt_row[b],
-                              raw_evt_macro[b],
-                              raw_evt_half[b],
-                              raw_evt_syndrome[b],
-                              raw_saf_mismatch[b],
-                              raw_scan_out[b]};
-
-    assign {crd_return[b],
-            bist_busy[b],
-            bist_done[b],
-            bist_fail[b],
-            bist_fail_macro[b],
-            bist_fail_addr[b],
-            ret_valid[b],
-            ret_rob[b],
-            ret_write[b],
-            ret_status[b],
-            ret_data[b],
-            evt_valid[b],
-            evt_kind[b],
-            evt_row[b],
-            evt_macro[b],
-            evt_half[b],
-            evt_syndrome[b],
-            bank_mismatch[b],
-            bank_scan_out[b]} = bank_out[b];
+  for (genvar b = 0; b < 4; b++) begin : g_status
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        bist_busy[b]       <= 1'b0;
+        bist_done[b]       <= 1'b0;
+        bist_fail[b]       <= 1'b0;
+        bist_fail_macro[b] <= '0;
+        bist_fail_addr[b]  <= '0;
+        evt_valid[b]       <= 1'b0;
+        evt_kind[b]        <= '0;
+        evt_row[b]         <= '0;
+        evt_macro[b]       <= 1'b0;
+        evt_half[b]        <= 1'b0;
+        evt_syndrome[b]    <= '0;
+        bank_mismatch[b]   <= 1'b0;
+      end else begin
+        bist_busy[b]       <= pin_bist_busy[b];
+        bist_done[b]       <= pin_bist_done[b];
+        bist_fail[b]       <= pin_bist_fail[b];
+        bist_fail_macro[b] <= pin_bist_fail_macro[b];
+        bist_fail_addr[b]  <= pin_bist_fail_addr[b];
+        evt_valid[b]       <= pin_evt_valid[b];
+        bank_mismatch[b]   <= pin_mismatch[b];
+        if (pin_evt_valid[b]) begin
+          evt_kind[b]      <= pin_evt_kind[b];
+          evt_row[b]       <= pin_evt_row[b];
+          evt_macro[b]     <= pin_evt_macro[b];
+          evt_half[b]      <= pin_evt_half[b];
+          evt_syndrome[b]  <= pin_evt_syndrome[b];
+        end
+      end
+    end
   end
-
-  mfe_bank_clamp #(
-    .WIDTH (BankOutWidth)
-  ) u_clamp0 (
-    .data_in  (bank_out_raw[0]),
-    .enable   (clamp_enable),
-    .data_out (bank_out[0])
-  );
-
-  mfe_bank_clamp #(
-    .WIDTH (BankOutWidth)
-  ) u_clamp1 (
-    .data_in  (bank_out_raw[1]),
-    .enable   (clamp_enable),
-    .data_out (bank_out[1])
-  );
-
-  assign bank_out[2] = bank_out_raw[2];
-  assign bank_out[3] = bank_out_raw[3];
 
   // ==========================================================================
   // Scan outputs
@@ -732,7 +828,7 @@ module kittiwake_mfe (
   mfe_rob u_rob (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .flash_isolated (isolate),
+    .flash_isolated (isolated_east),
     .alloc_valid    (copy_a_alloc_valid),
     .alloc_rob      (copy_a_alloc_rob),
     .alloc_count    (copy_a_alloc_count),

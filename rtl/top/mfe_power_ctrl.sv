@@ -17,6 +17,7 @@ module mfe_power_ctrl (
   output logic off_request,
   output logic supply_good,
   output logic isolate,
+  output logic isolate_next,
   output logic bank_reset,
   output logic loss,
   output logic on_ended,
@@ -75,6 +76,19 @@ module mfe_power_ctrl (
   assign lost     = ~supply_good_q & ~isolate_q;
   assign on_end   = (state_q == StateOnIsolated) & (count_q == IsolateCycles) & power_up;
 
+  // The clamp groups hold copies of the isolation flop, loaded from this
+  // same next state, so every copy changes in the same cycle.
+  always_comb begin
+    isolate_next = isolate_q;
+    if (lost) begin
+      isolate_next = 1'b1;
+    end else if (on_end) begin
+      isolate_next = 1'b0;
+    end else if (state_q == StateDrain && off_request_q && drain_idle_q) begin
+      isolate_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q      <= StateOff;
@@ -85,10 +99,10 @@ module mfe_power_ctrl (
       drain_idle_q <= 1'b0;
     end else begin
       drain_idle_q <= drain_idle;
+      isolate_q    <= isolate_next;
       count_q      <= count_q + 4'd1;
       if (lost) begin
         state_q      <= StateOff;
-        isolate_q    <= 1'b1;
         bank_reset_q <= 1'b1;
         ack_q        <= 1'b1;
       end else begin
@@ -113,9 +127,8 @@ module mfe_power_ctrl (
               state_q      <= StateOff;
               bank_reset_q <= 1'b1;
             end else if (on_end) begin
-              state_q   <= StateOn;
-              isolate_q <= 1'b0;
-              ack_q     <= 1'b0;
+              state_q <= StateOn;
+              ack_q   <= 1'b0;
             end
           end
           StateOn: begin
@@ -127,8 +140,7 @@ module mfe_power_ctrl (
             if (!off_request_q) begin
               state_q <= StateOn;
             end else if (drain_idle_q) begin
-              state_q   <= StateIsolate;
-              isolate_q <= 1'b1;
+              state_q <= StateIsolate;
             end
           end
           StateIsolate: begin

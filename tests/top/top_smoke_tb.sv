@@ -635,6 +635,18 @@ module top_smoke_tb;
     end
   end
 
+  // Every copy of the isolation flop holds the power controller's value. It
+  // is sampled on the falling edge, away from the edge at which all change.
+  always @(negedge clk) begin
+    logic [3:0] copies;
+    copies = {dut.u_clamp0_west.isolate_q, dut.u_clamp0_east.isolate_q,
+              dut.u_clamp1_west.isolate_q, dut.u_clamp1_east.isolate_q};
+    if (rst_n && copies !== {4{dut.u_power.isolate_q}}) begin
+      $display("ERROR cycle %0d: isolation copies %b, controller %b", cycle, copies, dut.u_power.isolate_q);
+      errors++;
+    end
+  end
+
   always @(posedge apb_pclk) begin
     if (apb_presetn && $isunknown(apb_pready)) begin
       $display("ERROR APB pready unknown");
