@@ -268,6 +268,10 @@ module mfe_bank_tb;
     idle(16);
   endtask
 
+  function automatic logic outputs_idle();
+    return {crd_return, bist_busy, bist_done, bist_fail, bist_fail_macro, bist_fail_addr, ret_valid, ret_rob, ret_write, ret_status, ret_data, evt_valid, evt_kind, evt_row, evt_macro, evt_half, evt_syndrome, saf_decoder_mismatch, scan_out} === '0;
+  endfunction
+
   task automatic inject(logic arm, logic [39:0] mask, logic address);
     cfg_inject_arm  = arm;
     cfg_inject_mask = mask;
@@ -286,10 +290,15 @@ module mfe_bank_tb;
   localparam int CHECKBIT  = 81;
   localparam int DOUBLE    = 98;
   localparam int WRONGROW  = 115;
+  localparam int HIGH      = 1023;
 
   function automatic logic [10:0] at(int word);
     return 11'(((word / 4) * 8) + (word % 4));
   endfunction
+
+  // Six March C- elements over 512 addresses, four of them read and write
+  // (5,120 cycles), with one cycle for the start register and three to drain
+  localparam int BIST_CYCLES = 5124;
 
   localparam int spare_words [5] = '{BYTES, BYTES + 1, FORWARD, FORWARD + 1, STREAM};
 
@@ -525,19 +534,77 @@ module mfe_bank_tb;
       fail($sformatf("%0d unexpected returns", returns.size()));
     end
 
-    // March C- on the clean models
+    // Corrected error in the upper granule of the last row of data macro 1,
+    // which sets every event field that lower rows leave at 0
+    write_one(at(HIGH), 8'hFF, 64'h7777_8888_9999_AAAA, 4'd1, 1'b1);
+    settle();
+    inject(1'b1, 40'h00_0000_0020, 1'b0);
+    write_one(at(HIGH), 8'h10, 64'h0000_00EE_0000_0000, 4'd2, 1'b1);
+    settle();
+    inject(1'b0, 40'd0, 1'b0);
+    settle();
+    expect_return("high row", 4'd1, 1'b1, OKAY, 1'b0, 64'd0);
+    expect_return("high row store", 4'd2, 1'b1, OKAY, 1'b0, 64'd0);
+    read_piece(at(HIGH), 2'd0, 4'd3);
+    expect_return("high row read", 4'd3, 1'b0, CORRECTED, 1'b1, model[at(HIGH)]);
+    settle();
+    expect_event("high row", 2'b01, at(HIGH), 1'b1, 8'h15);
+    if (evt_row !== 9'h1FF || evt_macro !== 1'b1 || evt_half !== 1'b1) begin
+      fail($sformatf("event fields row %h macro %b half %b not held after the event", evt_row, evt_macro, evt_half));
+    end
+
+    // Reset in mid-traffic drops the burst in flight and keeps the memory
+    read_piece(at(BASE), 2'd3, 4'd4);
+    idle(2);
+    rst_n = 1'b0;
+    idle(3);
+    if (!outputs_idle()) begin
+      fail("outputs not at their reset values during reset");
+    end
+    returns.delete();
+    events.delete();
+    credits = 0;
+    pieces  = 0;
+
+    // Read in the first cycle after reset ends
+    rst_n = 1'b1;
+    if (!outputs_idle()) begin
+      fail("outputs not at their reset values after reset");
+    end
+    read_piece(at(BASE + 3), 2'd0, 4'd5);
+    expect_return("first access after reset", 4'd5, 1'b0, OKAY, 1'b1, model[at(BASE + 3)]);
+    read_piece(at(HIGH), 2'd0, 4'd6);
+    expect_return("high row after reset", 4'd6, 1'b0, CORRECTED, 1'b1, model[at(HIGH)]);
+    settle();
+    expect_event("high row after reset", 2'b01, at(HIGH), 1'b1, 8'h15);
+    expect_no_event("after reset");
+    if (credits != pieces) begin
+      fail($sformatf("%0d credits returned for %0d pieces after reset", credits, pieces));
+    end
+
+    // March C- on the clean models, twice, so that the second start clears done
     bist_enable = 1'b1;
     idle(2);
-    bist_start = 1'b1;
-    idle(1);
-    bist_start  = 1'b0;
-    start_cycle = cycle;
-    while (!bist_done && cycle < start_cycle + 8000) begin
-      @(negedge clk);
-    end
-    $display("FIGURE bank_bist_cycles %0d", cycle - start_cycle);
-    if (!bist_done || bist_busy || bist_fail) begin
-      fail($sformatf("BIST done %0b busy %0b fail %0b macro %0d address %0d", bist_done, bist_busy, bist_fail, bist_fail_macro, bist_fail_addr));
+    for (int run = 0; run < 2; run++) begin
+      bist_start = 1'b1;
+      idle(1);
+      bist_start  = 1'b0;
+      start_cycle = cycle;
+      idle(1);
+      if (!bist_busy || bist_done) begin
+        fail($sformatf("BIST run %0d: busy %0b done %0b after start", run, bist_busy, bist_done));
+      end
+      while (!bist_done && cycle < start_cycle + 8000) begin
+        @(negedge clk);
+      end
+      $display("FIGURE bank_bist_cycles %0d", cycle - start_cycle);
+      if (cycle - start_cycle != BIST_CYCLES) begin
+        fail($sformatf("BIST run %0d took %0d cycles, expected %0d", run, cycle - start_cycle, BIST_CYCLES));
+      end
+      if (!bist_done || bist_busy || bist_fail || bist_fail_macro != 3'd0 || bist_fail_addr != 9'd0) begin
+        fail($sformatf("BIST run %0d: done %0b busy %0b fail %0b macro %0d address %0d", run, bist_done, bist_busy, bist_fail, bist_fail_macro, bist_fail_addr));
+      end
+      idle(4);
     end
     bist_enable = 1'b0;
     idle(4);
