@@ -19,13 +19,20 @@ BANK_SDC        := constraints/mfe_bank/func.sdc
 BANK_LAYOUT     := $(BUILD)/mfe_bank/layout
 
 .PHONY: bank-synth bank-floorplan bank-place bank-check bank-check-case bank-gates-case \
-        bank-ci bank-early bank-depths bank-views bank-equivalence
+        bank-ci bank-early bank-depths bank-views bank-equivalence bank-cts bank-grt \
+        bank-route bank-final bank-gds bank-signoff
 
 bank-synth: $(BANK_NETLIST)
 $(BANK_NETLIST): $(BANK_SOURCES) constraints/mfe_bank/*.sdc tools/synth.tcl
 	$(call synthesize,mfe_bank,$(BANK_SOURCES),$(BANK_SDC),$(BANK_SYNTH),HDR_DEPTH $(BANK_DEPTH),$(BANK_KEEP),,$(SLOW_LIB) $(SRAM_SLOW),$(CELL_LEF) $(SRAM_LEFS))
 
-BANK_FLOW_ENV   = FLOW_OUT=$(BANK_LAYOUT) FLOW_NETLIST=$(BANK_NETLIST) FLOW_SDC=$(BANK_SDC)
+# The bank's runs take six threads, whatever the other levels take.
+BANK_THREADS    := 6
+$(BANK_NETLIST): TOOL_THREADS := $(BANK_THREADS)
+$(BANK_LAYOUT)/%: TOOL_THREADS := $(BANK_THREADS)
+
+BANK_FLOW_ENV   = FLOW_OUT=$(BANK_LAYOUT) FLOW_NETLIST=$(BANK_NETLIST) FLOW_SDC=$(BANK_SDC) \
+                  FLOW_FAST_LIBS='$(FAST_LIB) $(SRAM_FAST)' FLOW_THREADS=$(TOOL_THREADS)
 BANK_FLOW_LIB   := $(wildcard flow/lib/*.tcl) flow/mfe_bank/settings.tcl
 
 bank-floorplan: $(BANK_LAYOUT)/2_pdn.odb
@@ -39,6 +46,53 @@ $(BANK_LAYOUT)/2_pdn.odb: $(BANK_LAYOUT)/1_floorplan.odb flow/mfe_bank/pdn.tcl
 bank-place: $(BANK_LAYOUT)/3_place.odb
 $(BANK_LAYOUT)/3_place.odb: $(BANK_LAYOUT)/2_pdn.odb flow/mfe_bank/place.tcl
 	$(BANK_FLOW_ENV) $(call layout,flow/mfe_bank/place.tcl,$(BANK_LAYOUT)/3_place.log)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing, ECO and fill
+# ----------------------------------------------------------------------------
+bank-cts: $(BANK_LAYOUT)/4_cts.odb
+$(BANK_LAYOUT)/4_cts.odb: $(BANK_LAYOUT)/3_place.odb flow/mfe_bank/cts.tcl
+	$(BANK_FLOW_ENV) $(call layout,flow/mfe_bank/cts.tcl,$(BANK_LAYOUT)/4_cts.log)
+
+bank-grt: $(BANK_LAYOUT)/5_1_grt.odb
+$(BANK_LAYOUT)/5_1_grt.odb: $(BANK_LAYOUT)/4_cts.odb flow/mfe_bank/grt.tcl
+	$(BANK_FLOW_ENV) $(call layout,flow/mfe_bank/grt.tcl,$(BANK_LAYOUT)/5_1_grt.log)
+
+$(BANK_LAYOUT)/5_2_antenna.odb: $(BANK_LAYOUT)/5_1_grt.odb flow/mfe_bank/antenna.tcl
+	$(BANK_FLOW_ENV) $(call layout,flow/mfe_bank/antenna.tcl,$(BANK_LAYOUT)/5_2_antenna.log)
+
+bank-route: $(BANK_LAYOUT)/5_3_route.odb
+$(BANK_LAYOUT)/5_3_route.odb: $(BANK_LAYOUT)/5_2_antenna.odb flow/mfe_bank/route.tcl
+	$(BANK_FLOW_ENV) $(call layout,flow/mfe_bank/route.tcl,$(BANK_LAYOUT)/5_3_route.log)
+
+$(BANK_LAYOUT)/5_4_eco.odb: $(BANK_LAYOUT)/5_3_route.odb flow/mfe_bank/eco.tcl
+	$(BANK_FLOW_ENV) $(call layout,flow/mfe_bank/eco.tcl,$(BANK_LAYOUT)/5_4_eco.log)
+
+bank-final: $(BANK_LAYOUT)/6_final.odb
+$(BANK_LAYOUT)/6_final.def $(BANK_LAYOUT)/6_final.v: $(BANK_LAYOUT)/6_final.odb
+$(BANK_LAYOUT)/6_final.odb: $(BANK_LAYOUT)/5_4_eco.odb flow/mfe_bank/fill.tcl
+	$(BANK_FLOW_ENV) $(call layout,flow/mfe_bank/fill.tcl,$(BANK_LAYOUT)/6_final.log)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+KLAYOUT        ?= klayout
+LAYER_MAP      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+BANK_CELL_GDS  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                  $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+
+bank-gds: $(BANK_LAYOUT)/6_final.gds
+$(BANK_LAYOUT)/6_final.gds: $(BANK_LAYOUT)/6_final.odb flow/lib/merge_gds.py
+	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd def_file=$(BANK_LAYOUT)/6_final.def -rd out_file=$@ \
+	  -rd lef_list='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)' -rd gds_list='$(BANK_CELL_GDS)' \
+	  -rd layer_map=$(LAYER_MAP) -rd top_cell=mfe_bank > $(BANK_LAYOUT)/6_gds.log 2>&1 \
+	  || { grep -v '^Warning: No mapping' $(BANK_LAYOUT)/6_gds.log | tail -20; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sign-off of the routed bank
+# ----------------------------------------------------------------------------
+bank-signoff: $(BANK_LAYOUT)/6_final.gds
+	signoff run signoff/mfe_bank.toml -j $(BANK_THREADS)
 
 # Trial synthesis over the header queue's range of depths
 BANK_DEPTHS := 32 48 64
@@ -89,20 +143,24 @@ bank-equivalence: $(BANK_LAYOUT)/3_place.odb
 # ----------------------------------------------------------------------------
 # Views of the bank for the top
 # ----------------------------------------------------------------------------
-# Until the bank is routed the views come from its placement, so the top's
-# figures that rest on them are estimates.
-BANK_VIEW_STAGE ?= 3_place
+# Abstract, timing views and parasitics of each corner, netlist, constraints
+# and GDS, all from the routed and filled bank
+BANK_VIEW_STAGE := 6_final
 BANK_VIEWS      := $(BANK_LAYOUT)/views
 CORNER_LIBS_slow_1p08V_125C := $(SLOW_LIB) $(SRAM_SLOW)
 CORNER_LIBS_typ_1p20V_25C   := $(TYP_LIB) $(SRAM_TYP)
 CORNER_LIBS_fast_1p32V_m40C := $(FAST_LIB) $(SRAM_FAST)
 VIEW_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-bank-views: $(foreach c,$(VIEW_CORNERS),$(BANK_VIEWS)/mfe_bank_$(c).lib)
-$(BANK_VIEWS)/mfe_bank.lef: $(BANK_VIEWS)/mfe_bank_slow_1p08V_125C.lib
+bank-views: $(foreach c,$(VIEW_CORNERS),$(BANK_VIEWS)/mfe_bank_$(c).lib) $(BANK_VIEWS)/mfe_bank.gds
+$(BANK_VIEWS)/mfe_bank.lef $(BANK_VIEWS)/mfe_bank.v $(BANK_VIEWS)/mfe_bank.sdc: $(BANK_VIEWS)/mfe_bank_slow_1p08V_125C.lib
+$(BANK_VIEWS)/mfe_bank_%.spef: $(BANK_VIEWS)/mfe_bank_%.lib
 $(BANK_VIEWS)/mfe_bank_%.lib: $(BANK_LAYOUT)/$(BANK_VIEW_STAGE).odb flow/mfe_bank/views.tcl
 	$(BANK_FLOW_ENV) FLOW_VIEW_STAGE=$(BANK_VIEW_STAGE) FLOW_VIEW_CORNER=$* FLOW_CORNER_LIBS='$(CORNER_LIBS_$*)' \
 	  $(call layout,flow/mfe_bank/views.tcl,$(BANK_LAYOUT)/views_$*.log)
+
+$(BANK_VIEWS)/mfe_bank.gds: $(BANK_LAYOUT)/6_final.gds
+	mkdir -p $(BANK_VIEWS) && cp $< $@
 
 # ----------------------------------------------------------------------------
 # Pictures

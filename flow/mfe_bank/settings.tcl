@@ -69,3 +69,54 @@ set scan_chain_count  6
 set scan_chain_limit  800
 set scan_column_um    40.0
 set scan_avoid_ends   {*stage1* *sync*stage1*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on clock nets too.
+set cts_fanout_limit      8
+set cts_cluster_size      8
+set cts_cluster_diameter  60.0
+set cts_buffer_distance   300.0
+set cts_max_skew          0.15
+set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer       sg13g2_buf_16
+set cts_macro_clock_pins  *CLK
+
+# ----------------------------------------------------------------------------
+# Timing repair after the tree
+# ----------------------------------------------------------------------------
+# The macros' data and mask inputs need about 1 ns of hold at the slow
+# corner, and a smaller margin left nothing at sign-off.
+set repair_setup_margin   0.05
+set repair_hold_margin    0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Signals stay on Metal2 to Metal5. TopMetal1 carries the supply alone.
+set route_signal_layers   Metal2-Metal5
+set route_bottom_layer    Metal1
+set route_top_layer       Metal5
+# Metal2 takes the macros' pin escapes and the rails' vias, so it is left
+# the most room. Both copies of the decoder under the check macro draw 128
+# capture bits from east and west, so the horizontal layers keep less back.
+set route_layer_adjust    {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.05}
+set route_antenna_cell    sg13g2_antennanp
+set route_antenna_margin  30
+# Detailed routing starts only where the global routes left setup this near.
+set route_setup_floor     -0.10
+set route_iterations      64
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fill only, because the decap cells break the kit's rule M1.b.
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# ECO on the routed bank
+# ----------------------------------------------------------------------------
+# Margins on extracted wires, where little changes before sign-off
+set eco_setup_margin      0.02
+set eco_hold_margin       0.05

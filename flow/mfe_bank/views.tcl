@@ -1,20 +1,31 @@
 # ============================================================================
 # views.tcl
-# Bank abstract and one corner's timing view
+# Bank hand-off views of one corner from the routed database
 # ============================================================================
 
 source flow/lib/setup.tcl
+source flow/lib/routing.tcl
 
 set out_dir $::env(FLOW_OUT)
 set stage   $::env(FLOW_VIEW_STAGE)
 set corner  $::env(FLOW_VIEW_CORNER)
-set ::bank_views 1
-flow_open $out_dir/$stage.odb $::env(FLOW_SDC)
-estimate_parasitics -placement
+set view_dir $out_dir/views
+file mkdir $view_dir
 
-file mkdir $out_dir/views
-# One corner a session, so no view takes another corner's delays
+# The top times its own drivers into the bank's pins, so the views are
+# written without the interface's driving cell. One corner is loaded a
+# session, because with several the fast view took the slow corner's clock
+# to output and hid hold misses at the top.
+set ::bank_views 1
+set ::clock_tree_built 1
+flow_open $out_dir/$stage.odb $::env(FLOW_SDC)
+flow_extract
+
+write_timing_model -library_name mfe_bank_$corner $view_dir/mfe_bank_$corner.lib
+write_spef $view_dir/mfe_bank_$corner.spef
+
 if {$corner eq "slow_1p08V_125C"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/views/mfe_bank.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/mfe_bank.lef
+    write_verilog $view_dir/mfe_bank.v
+    write_sdc $view_dir/mfe_bank.sdc
 }
-write_timing_model -library_name mfe_bank_$corner $out_dir/views/mfe_bank_$corner.lib

@@ -1,0 +1,65 @@
+# ============================================================================
+# eco.tcl
+# Bank timing and limit repair on the routed database
+# ============================================================================
+
+source flow/lib/setup.tcl
+source flow/lib/corners.tcl
+source flow/lib/routing.tcl
+source flow/mfe_bank/settings.tcl
+
+set out_dir $::env(FLOW_OUT)
+set ::clock_tree_built 1
+flow_open_corners $out_dir/5_3_route.odb $::env(FLOW_SDC)
+
+set_routing_layers -signal $route_signal_layers -clock $route_signal_layers
+foreach {layer adjustment} $route_layer_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $out_dir/reports/5_4_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Misses on extracted wires
+# ----------------------------------------------------------------------------
+flow_extract
+flow_report_corners $out_dir/reports/5_4_eco_before.timing
+set names_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set names_before [$inst getName] 1
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/5_4_congestion.rpt
+check_placement -verbose
+
+set added {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $names_before [$inst getName]]} { lappend added [$inst getName] }
+}
+puts "eco: [llength $added] cells added"
+
+# ----------------------------------------------------------------------------
+# Route the changes
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -droute_end_iter $route_iterations -verbose 1
+detailed_route -check_only -output_drc $out_dir/reports/5_4_eco_check.rpt \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
+set markers [flow_route_markers $out_dir/reports/5_4_eco_check.rpt]
+set antennas [check_antennas -report_file $out_dir/reports/5_4_antenna.rpt]
+set faults [check_wiring]
+puts "eco: $markers markers, $antennas antenna nets, $faults wiring faults"
+
+flow_save $out_dir 5_4_eco
+
+flow_extract
+flow_report_timing $out_dir/reports/5_4_eco.timing
+flow_report_corners $out_dir/reports/5_4_eco_corners.timing
