@@ -760,48 +760,48 @@ module kittiwake_mfe (
   // column beside each bank, so the run down to the register file and the
   // BIST controller in the south band starts from a flop. Event fields load
   // only with their valid bit, to keep an unread macro's unknowns out.
-  logic [3:0]       bist_busy;
-  logic [3:0]       bist_done;
-  logic [3:0]       bist_fail;
-  logic [3:0][2:0]  bist_fail_macro;
-  logic [3:0][8:0]  bist_fail_addr;
-  logic [3:0]       evt_valid;
-  logic [3:0][1:0]  evt_kind;
-  logic [3:0][8:0]  evt_row;
-  logic [3:0]       evt_macro;
-  logic [3:0]       evt_half;
-  logic [3:0][7:0]  evt_syndrome;
-  logic [3:0]       bank_mismatch;
+  logic [3:0]       status_bist_busy;
+  logic [3:0]       status_bist_done;
+  logic [3:0]       status_bist_fail;
+  logic [3:0][2:0]  status_bist_fail_macro;
+  logic [3:0][8:0]  status_bist_fail_addr;
+  logic [3:0]       status_evt_valid;
+  logic [3:0][1:0]  status_evt_kind;
+  logic [3:0][8:0]  status_evt_row;
+  logic [3:0]       status_evt_macro;
+  logic [3:0]       status_evt_half;
+  logic [3:0][7:0]  status_evt_syndrome;
+  logic [3:0]       status_bank_mismatch;
 
   for (genvar b = 0; b < 4; b++) begin : g_status
     always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        bist_busy[b]       <= 1'b0;
-        bist_done[b]       <= 1'b0;
-        bist_fail[b]       <= 1'b0;
-        bist_fail_macro[b] <= '0;
-        bist_fail_addr[b]  <= '0;
-        evt_valid[b]       <= 1'b0;
-        evt_kind[b]        <= '0;
-        evt_row[b]         <= '0;
-        evt_macro[b]       <= 1'b0;
-        evt_half[b]        <= 1'b0;
-        evt_syndrome[b]    <= '0;
-        bank_mismatch[b]   <= 1'b0;
+        status_bist_busy[b]       <= 1'b0;
+        status_bist_done[b]       <= 1'b0;
+        status_bist_fail[b]       <= 1'b0;
+        status_bist_fail_macro[b] <= '0;
+        status_bist_fail_addr[b]  <= '0;
+        status_evt_valid[b]       <= 1'b0;
+        status_evt_kind[b]        <= '0;
+        status_evt_row[b]         <= '0;
+        status_evt_macro[b]       <= 1'b0;
+        status_evt_half[b]        <= 1'b0;
+        status_evt_syndrome[b]    <= '0;
+        status_bank_mismatch[b]   <= 1'b0;
       end else begin
-        bist_busy[b]       <= pin_bist_busy[b];
-        bist_done[b]       <= pin_bist_done[b];
-        bist_fail[b]       <= pin_bist_fail[b];
-        bist_fail_macro[b] <= pin_bist_fail_macro[b];
-        bist_fail_addr[b]  <= pin_bist_fail_addr[b];
-        evt_valid[b]       <= pin_evt_valid[b];
-        bank_mismatch[b]   <= pin_mismatch[b];
+        status_bist_busy[b]       <= pin_bist_busy[b];
+        status_bist_done[b]       <= pin_bist_done[b];
+        status_bist_fail[b]       <= pin_bist_fail[b];
+        status_bist_fail_macro[b] <= pin_bist_fail_macro[b];
+        status_bist_fail_addr[b]  <= pin_bist_fail_addr[b];
+        status_evt_valid[b]       <= pin_evt_valid[b];
+        status_bank_mismatch[b]   <= pin_mismatch[b];
         if (pin_evt_valid[b]) begin
-          evt_kind[b]      <= pin_evt_kind[b];
-          evt_row[b]       <= pin_evt_row[b];
-          evt_macro[b]     <= pin_evt_macro[b];
-          evt_half[b]      <= pin_evt_half[b];
-          evt_syndrome[b]  <= pin_evt_syndrome[b];
+          status_evt_kind[b]      <= pin_evt_kind[b];
+          status_evt_row[b]       <= pin_evt_row[b];
+          status_evt_macro[b]     <= pin_evt_macro[b];
+          status_evt_half[b]      <= pin_evt_half[b];
+          status_evt_syndrome[b]  <= pin_evt_syndrome[b];
         end
       end
     end
@@ -918,10 +918,10 @@ module kittiwake_mfe (
     .bist_request          (bist_request),
     .bist_running          (bist_running),
     .bist_passed           (bist_passed),
-    .bist_done             (bist_done),
-    .bist_fail             (bist_fail),
-    .bist_fail_macro       (bist_fail_macro),
-    .bist_fail_addr        (bist_fail_addr),
+    .bist_done             (status_bist_done),
+    .bist_fail             (status_bist_fail),
+    .bist_fail_macro       (status_bist_fail_macro),
+    .bist_fail_addr        (status_bist_fail_addr),
     .supply_good           (supply_good),
     .off_request           (off_request),
     .off_ack               (pwr_sw_off_ack),
@@ -931,13 +931,13 @@ module kittiwake_mfe (
     .on_ended              (on_ended),
     .window_open           (power_window_open),
     .clear_loss            (clear_loss),
-    .evt_valid             (evt_valid),
-    .evt_kind              (evt_kind),
-    .evt_row               (evt_row),
-    .evt_macro             (evt_macro),
-    .evt_half              (evt_half),
-    .evt_syndrome          (evt_syndrome),
-    .bank_mismatch         (bank_mismatch),
+    .evt_valid             (status_evt_valid),
+    .evt_kind              (status_evt_kind),
+    .evt_row               (status_evt_row),
+    .evt_macro             (status_evt_macro),
+    .evt_half              (status_evt_half),
+    .evt_syndrome          (status_evt_syndrome),
+    .bank_mismatch         (status_bank_mismatch),
     .decode_mismatch       (saf_decode_mismatch),
     .saf_bank_mismatch     (saf_bank_mismatch),
     .saf_ecc_corrected     (saf_ecc_corrected),
@@ -956,9 +956,9 @@ module kittiwake_mfe (
     .on_end      (on_end),
     .bist_enable (bist_enable),
     .bist_start  (bist_start),
-    .bist_busy   (bist_busy),
-    .bist_done   (bist_done),
-    .bist_fail   (bist_fail),
+    .bist_busy   (status_bist_busy),
+    .bist_done   (status_bist_done),
+    .bist_fail   (status_bist_fail),
     .running     (bist_running),
     .passed      (bist_passed)
   );
