@@ -919,9 +919,9 @@ module kittiwake_mfe_tb;
     read_back(RAM_BASE, 64);
 
     // More resets at other points of the traffic
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 6; round++) begin
       response_mode = RESPONSE_RANDOM;
-      random_traffic(60, 50, 0);
+      random_traffic(60, 70, 0);
       wait_accepted(20 + $urandom_range(60));
       assert_core_reset();
       wait_cycles(1 + $urandom_range(4));
@@ -1383,6 +1383,19 @@ module kittiwake_mfe_tb;
     apb_check(REG_HASH_FLASH);
     response_mode = RESPONSE_READY;
     wait_idle();
+
+    // A busy channel stays busy behind a request to the other channel
+    for (int w = 0; w < 2; w++) begin
+      response_mode = RESPONSE_HOLD;
+      send_read(window_base(w) + 32'h60, 0);
+      send_read(window_base(1 - w) + 32'h68, 0);
+      wait_accepted(2);
+      wait_cycles(20);
+      apb_write((w == WINDOW_FLASH) ? REG_HASH_FLASH : REG_HASH_RAM, 32'h0000_1000, 1);
+      response_mode = RESPONSE_READY;
+      wait_idle();
+    end
+    apb_check(REG_HASH_FLASH);
     apb_write(REG_HASH_RAM, 32'h0000_0040);
 
     start_case("hash_map");
