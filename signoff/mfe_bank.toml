@@ -67,3 +67,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by location after the first placement, and the RTL ties the scan outputs low"
+
+# ----------------------------------------------------------------------------
+# Bench of the bank alone
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top       = "mfe_bank_tb"
+files     = ["tests/bank/mfe_bank_tb.sv"]
+plusargs  = ["+seed=1"]
+timescale = "1ns/1ps"

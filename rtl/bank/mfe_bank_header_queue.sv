@@ -42,9 +42,13 @@ module mfe_bank_header_queue
   // Write strobe assembly
   assign beat = dsp_first ? 2'd0 : assembly_beat;
 
+  // Each lane is selected by a constant part-select, because the model that
+  // the mutant check writes from an indexed part-select is evaluated wrongly.
   always_comb begin
     strobe = dsp_first ? 32'd0 : assembly_strobe;
-    strobe[8*beat +: 8] = dsp_strb;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (beat == 2'(lane)) strobe[8*lane +: 8] = dsp_strb;
+    end
   end
 
   always_ff @(posedge clk) begin
