@@ -17,9 +17,10 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 # No bank runs BIST, so every macro stays on its functional port.
 set_case_analysis 0 [get_pins -of_objects [get_cells u_bist.enable_q*] -filter "direction == output"]
-# VDD_SW is off, so the power controller holds isolation and the clamps cut
-# every path out of u_bank0 and u_bank1.
-set_case_analysis 1 [get_pins -of_objects [get_cells u_power.isolate_q*] -filter "direction == output"]
+# VDD_SW is off, so the power controller and the copy of its isolation flop
+# in each clamp group hold isolation, and the clamps cut every path out of
+# u_bank0 and u_bank1.
+set_case_analysis 1 [get_pins -of_objects [get_cells {u_power.isolate_q* u_clamp*.isolate_q*}] -filter "direction == output"]
 set top_held_ports {scan_mode scan_en}
 
 source constraints/kittiwake_mfe/interface.sdc

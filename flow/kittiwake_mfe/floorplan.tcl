@@ -22,16 +22,19 @@ flow_wire_rc
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Four banks stacked between the columns, the south band below them and the
-# north bank against the north edge
+# The width follows from the columns and the bank, the height is half of it,
+# and what the south band, banks and channels leave over is the north margin.
 set block [ord::get_db_block]
 set bank_master [[$block findInst [lindex $top_banks 0]] getMaster]
 set bank_width  [dbu_to_um [$bank_master getWidth]]
 set bank_height [dbu_to_um [$bank_master getHeight]]
 set width  [expr {$top_west_column + $bank_width + $top_east_column}]
-set height [expr {$top_south_band + 4 * $bank_height + 3 * $top_channel}]
-set height [expr {(ceil($height / $top_row_height) + 1) * $top_row_height}]
-puts "floorplan: die [format %.2f $width] x [format %.2f $height] um, ratio [format %.3f [expr {$width / $height}]]"
+set height [expr {$width / 2.0}]
+set north_margin [expr {$height - $top_south_band - 4 * $bank_height - 3 * $top_channel}]
+if {$north_margin < $top_north_margin_min} {
+    error "floorplan: north margin of [format %.2f $north_margin] um leaves no room for the VDD_SW bar"
+}
+puts "floorplan: die [format %.2f $width] x [format %.2f $height] um, north margin [format %.2f $north_margin] um"
 
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site CoreSite
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -43,14 +46,26 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # ----------------------------------------------------------------------------
 # Banks
 # ----------------------------------------------------------------------------
-# Rows round the core down, so the north bank sits under the top row's edge.
-set y [expr {[dbu_to_um [[$block getCoreArea] yMax]] - $bank_height}]
+set y [expr {$height - $north_margin - $bank_height}]
 foreach name $top_banks {
     place_fixed_macro [$block findInst $name] $top_west_column $y R0
     puts "floorplan: $name at ($top_west_column, [format %.2f $y]) R0"
     set y [expr {$y - $bank_height - $top_channel}]
 }
 cut_rows -halo_width_x $top_bank_halo -halo_width_y $top_bank_halo
+
+# The supply bars run where no row is.
+set north_edge [um [expr {$height - $north_margin}]]
+set south_edge [um $top_south_strip]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $north_edge || [$box yMin] < $south_edge} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "floorplan: $removed rows taken off the supply strips"
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -1,6 +1,6 @@
 # ============================================================================
 # place.tcl
-# Top placement, clamps at the bank pins, scan and repair
+# Top placement by region, cells at the bank pins, scan and repair
 # ============================================================================
 
 source flow/lib/setup.tcl
@@ -17,10 +17,79 @@ foreach {layer adjustment} $place_layer_adjust {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend banks $inst
+    }
+}
+
 # ----------------------------------------------------------------------------
-# First placement
+# Regions
+# ----------------------------------------------------------------------------
+# Each unit is held to its column or band by instance path during global
+# placement. The regions are whole columns and the whole band, far larger
+# than the units, and they are dropped before legalization, which would
+# otherwise keep every other cell out of them.
+set north_y [expr {[[[$block findInst [lindex $top_banks 0]] getBBox] yMax]}]
+set south_y [[[$block findInst [lindex $top_banks end]] getBBox] yMin]
+set west_x  [um $top_west_column]
+set east_x  [expr {[$die xMax] - [um $top_east_column]}]
+set band_y1 [um $top_south_strip]
+set region_boxes [dict create \
+    west  [list 0 $south_y $west_x $north_y] \
+    east  [list $east_x $south_y [$die xMax] $north_y] \
+    south [list 0 $band_y1 [$die xMax] $south_y]]
+
+proc unit_of {name units} {
+    foreach unit $units {
+        if {[string match "$unit/*" $name] || [string match "$unit.*" $name]} {
+            return $unit
+        }
+    }
+    return ""
+}
+
+# The south band is far longer than its units need, so their region is a
+# stretch of it about the middle, sized from their cell area at the
+# region's own density.
+set south_area 0
+foreach inst [$block getInsts] {
+    if {[unit_of [$inst getName] [dict get $top_region_units south]] ne ""} {
+        set master [$inst getMaster]
+        set south_area [expr {$south_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
+set south_width [expr {round($south_area / ($south_y - $band_y1) / $place_region_density)}]
+set middle_x [expr {[$die xMax] / 2}]
+dict set region_boxes south [list [expr {$middle_x - $south_width / 2}] $band_y1 \
+                                  [expr {$middle_x + $south_width / 2}] $south_y]
+puts "place: south region [format %.0f [dbu_to_um $south_width]] um wide"
+
+set regions {}
+foreach {side units} $top_region_units {
+    set region [odb::dbRegion_create $block "region_$side"]
+    odb::dbBox_create $region {*}[dict get $region_boxes $side]
+    lappend regions $region
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[unit_of [$inst getName] $units] ne ""} {
+            $region addInst $inst
+            incr members
+        }
+    }
+    puts "place: $members cells of [join $units {, }] held to the $side region"
+}
+
+# ----------------------------------------------------------------------------
+# First placement and pins
 # ----------------------------------------------------------------------------
 global_placement -density $place_density
+
+# Pins follow their logic along the edge of their interface.
+place_pins -hor_layers $top_pin_layer_h -ver_layers $top_pin_layer_v -min_distance 2 -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------
 # Scan chains by clock domain
@@ -39,48 +108,173 @@ close $stream
 global_connect
 
 # ----------------------------------------------------------------------------
-# Timing-driven placement
+# Placement after stitching
 # ----------------------------------------------------------------------------
-global_placement -density $place_density -timing_driven -routability_driven
+# Placement here only shortens wires. Repair below buffers and sizes for
+# timing once the cells at the bank pins stand where they belong.
+global_placement -density $place_density -routability_driven
 
-# Each clamp stands just outside the bank pin that it reads, on the side
-# where the pin lies.
-set block [ord::get_db_block]
-set moved 0
-foreach inst [$block getInsts] {
-    if {![string match "u_clamp*" [$inst getName]]} continue
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} continue
-    # Back through the buffers that timing-driven placement put before it
-    for {set step 0} {$step < 8} {incr step} {
-        set driver ""
+foreach region $regions {
+    odb::dbRegion_destroy $region
+}
+
+# ----------------------------------------------------------------------------
+# Cells at the bank pins
+# ----------------------------------------------------------------------------
+# The bank pin on a net, or beyond the buffers that placement put on it
+proc bank_pin_of {net} {
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets] && [llength $seen] < 16} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-                set driver [$iterm getInst]
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                return $iterm
+            }
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
             }
         }
-        if {$driver eq ""} break
-        set net [[$driver findITerm A] getNet]
     }
-    foreach iterm [$net getITerms] {
-        set bank [$iterm getInst]
-        if {[[$bank getMaster] getName] ne "mfe_bank"} continue
-        set box [$iterm getBBox]
-        set bank_box [$bank getBBox]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {[$box xMin] - [$bank_box xMin] < [$bank_box xMax] - [$box xMax]} {
-            set x [expr {[$bank_box xMin] - [um $clamp_offset_um] - [[$inst getMaster] getWidth]}]
-        } else {
-            set x [expr {[$bank_box xMax] + [um $clamp_offset_um]}]
-        }
-        $inst setLocation $x $y
-        incr moved
+    return ""
+}
+
+# Puts a cell just outside the bank edge that holds the pin, at its height,
+# the given distance away from the edge.
+proc place_beside_pin {inst pin distance} {
+    set bank_box [[$pin getInst] getBBox]
+    set box [$pin getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] - [$bank_box xMin] < [$bank_box xMax] - [$box xMax]} {
+        set x [expr {[$bank_box xMin] - $distance - [[$inst getMaster] getWidth]}]
+    } else {
+        set x [expr {[$bank_box xMax] + $distance}]
     }
+    $inst setLocation $x $y
+}
+
+proc is_clamp {inst} {
+    return [expr {[string match "u_clamp*" [$inst getName]] && [$inst findITerm A] ne "NULL" \
+                      && ![[$inst getMaster] isSequential]}]
+}
+
+# Clamps stand just outside the bank output that they read.
+set clamp_distance [um $clamp_offset_um]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![is_clamp $inst]} continue
+    set pin [bank_pin_of [[$inst findITerm A] getNet]]
+    if {$pin eq ""} continue
+    place_beside_pin $inst $pin $clamp_distance
+    incr moved
 }
 puts "place: $moved clamps put beside their bank pins"
 
+# Each clamp group's copy of the isolation flop stands amid its clamps.
+foreach inst [$block getInsts] {
+    if {![string match "u_clamp*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set group [lindex [split [$inst getName] .] 0]
+    set xs {}
+    set ys {}
+    foreach clamp [$block getInsts] {
+        if {[string match "$group.*" [$clamp getName]] && [is_clamp $clamp]} {
+            lassign [$clamp getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $ys]} {
+        set ys [lsort -integer $ys]
+        $inst setLocation [lindex $xs 0] [lindex $ys [expr {[llength $ys] / 2}]]
+    }
+}
+
+# The bank output or clamp that feeds a register's data pin, through at
+# most a few gates
+proc source_pin_of {inst} {
+    set nets [list [[$inst findITerm D] getNet]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                if {[[$driver getMaster] isBlock]} {
+                    return $iterm
+                }
+                if {[is_clamp $driver]} {
+                    return [bank_pin_of [[$driver findITerm A] getNet]]
+                }
+                if {[[$driver getMaster] isSequential]} continue
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return ""
+}
+
+# Dispatch registers stand beside the bank input that they drive, and the
+# east column's status registers beside the bank output or clamp that they
+# take, one cell further out than the clamps.
+set register_distance [expr {2 * $clamp_distance + [um 2.0]}]
+set dispatched 0
+set status 0
+set pinned {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [$inst findITerm Q] eq "NULL"} continue
+    set name [$inst getName]
+    if {[string match "u_dispatch/*" $name]} {
+        set pin [bank_pin_of [[$inst findITerm Q] getNet]]
+        if {$pin ne ""} {
+            place_beside_pin $inst $pin $register_distance
+            lappend pinned $inst
+            incr dispatched
+        }
+    } elseif {[string first / $name] < 0 && ![string match "u_*" $name]} {
+        set pin [source_pin_of $inst]
+        if {$pin ne ""} {
+            place_beside_pin $inst $pin $register_distance
+            lappend pinned $inst
+            incr status
+        }
+    }
+}
+puts "place: $dispatched dispatch and $status status registers put beside their bank pins"
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+# Cells at the bank pins stay where legalization puts them from here on.
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[is_clamp $inst] || [string match "u_clamp*" [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+foreach inst $pinned {
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design -case_ports
+global_connect
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 global_connect
 detailed_placement
 check_placement -verbose

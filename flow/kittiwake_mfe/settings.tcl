@@ -9,7 +9,7 @@
 set top_west_column  180.0
 set top_east_column  300.0
 set top_south_band   160.0
-set top_channel      30.0
+set top_channel      24.0
 set top_row_height   3.78
 set top_site_width   0.48
 
@@ -18,6 +18,11 @@ set top_banks {u_bank0 u_bank1 u_bank2 u_bank3}
 set top_switched_banks {u_bank0 u_bank1}
 set top_bank_halo    5.0
 
+# The north margin holds the VDD_SW bar and the south strip the VDD and VSS
+# bars. Neither has rows.
+set top_north_margin_min 16.0
+set top_south_strip      52.92
+
 # Pins by edge
 set top_west_ports   {req_*}
 set top_east_ports   {rsp_*}
@@ -25,21 +30,37 @@ set top_south_ports  {apb_* saf_* pwr_* scan_* clk rst_n}
 set top_pin_layer_h  Metal3
 set top_pin_layer_v  Metal2
 
+# Units kept as modules, by region
+set top_region_units {
+    west  {u_skid u_decode_a u_decode_b u_compare u_dispatch}
+    east  {u_rob}
+    south {u_apb u_regs u_bist u_power u_rst_core u_rst_apb}
+}
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-set pdn_rail_width   0.44
-set pdn_tm1_width    2.2
-set pdn_tm1_pitch    75.6
-set pdn_tm1_offset   13.6
-set pdn_tm2_width    4.0
-set pdn_tm2_pitch    60.0
-set pdn_tm2_offset   20.0
+# The top's straps share the banks' lattice of TopMetal1 straps, VSS first.
+set pdn_rail_width     0.44
+set pdn_lattice_pitch  75.6
+set pdn_lattice_vss    13.46
+set pdn_tm1_width      2.2
+# TopMetal2 straps cover about a quarter of the area over the banks, which
+# meets the layer's minimum density without fill.
+set pdn_tm2_width      10.0
+set pdn_trunk_width    6.0
+set pdn_tap_length     2.0
+set pdn_tap_width      10.0
+set pdn_north_bar      15.0
+set pdn_south_bar      23.5
+set pdn_bar_gap        2.0
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density       0.45
+# Units of the south band are held to a stretch of it at this density.
+set place_region_density 0.3
 set place_signal_layers Metal2-TopMetal1
 set place_layer_adjust  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 # Clamps stand this far outside their bank's pins
@@ -47,4 +68,4 @@ set clamp_offset_um     6.0
 
 # The first stage of the APB reset's synchronizer in the core domain reads
 # apb_presetn, which only its set_max_delay bounds.
-set gate_async_endpoints {u_apb.u_presetn_sync.stage1*}
+set gate_async_endpoints {u_apb*u_presetn_sync*stage1*}

@@ -15,33 +15,61 @@ TOP_NETLIST     := $(TOP_SYNTH)/kittiwake_mfe.v
 TOP_SDC         := constraints/kittiwake_mfe/func.sdc
 BANK_VIEW_LIB   := $(BANK_VIEWS)/mfe_bank_slow_1p08V_125C.lib
 BANK_VIEW_LEF   := $(BANK_VIEWS)/mfe_bank.lef
+TOP_THREADS     := 6
+
+# Units that placement keeps in their regions stay modules of their own.
+TOP_KEPT        := mfe_req_skid mfe_decode mfe_decode_compare mfe_dispatch mfe_rob \
+                   mfe_apb_bridge mfe_regfile
 
 .PHONY: top-synth top-early
 top-synth: $(TOP_NETLIST)
+$(TOP_NETLIST): TOOL_THREADS := $(TOP_THREADS)
 $(TOP_NETLIST): $(TOP_SOURCES) constraints/kittiwake_mfe/*.sdc tools/synth.tcl $(BANK_VIEW_LEF) $(BANK_VIEW_LIB)
-	$(call synthesize,kittiwake_mfe,$(TOP_SOURCES),$(TOP_SDC),$(TOP_SYNTH),,,,$(SLOW_LIB) $(BANK_VIEW_LIB),$(CELL_LEF) $(BANK_VIEW_LEF))
+	$(call synthesize,kittiwake_mfe,$(TOP_SOURCES),$(TOP_SDC),$(TOP_SYNTH),,$(TOP_KEPT),,$(SLOW_LIB) $(BANK_VIEW_LIB),$(CELL_LEF) $(BANK_VIEW_LEF))
 
 top-early: $(TOP_NETLIST) bank-views
 	signoff run signoff/kittiwake_mfe.toml --early $<
 
 TOP_LAYOUT      := $(BUILD)/kittiwake_mfe/layout
 TOP_FLOW_ENV     = FLOW_OUT=$(TOP_LAYOUT) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) \
-                   FLOW_BANK_LEF=$(BANK_VIEW_LEF) FLOW_BANK_LIB=$(BANK_VIEW_LIB)
+                   FLOW_BANK_LEF=$(BANK_VIEW_LEF) FLOW_BANK_LIB=$(BANK_VIEW_LIB) FLOW_THREADS=$(TOP_THREADS)
 TOP_FLOW_LIB    := $(wildcard flow/lib/*.tcl) flow/kittiwake_mfe/settings.tcl
 
 .PHONY: top-floorplan top-place
+$(TOP_LAYOUT)/%: TOOL_THREADS := $(TOP_THREADS)
 top-floorplan: $(TOP_LAYOUT)/2_pdn.odb
 $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) flow/kittiwake_mfe/floorplan.tcl $(TOP_FLOW_LIB)
 	mkdir -p $(TOP_LAYOUT)
 	$(TOP_FLOW_ENV) $(call layout,flow/kittiwake_mfe/floorplan.tcl,$(TOP_LAYOUT)/1_floorplan.log)
 
-$(TOP_LAYOUT)/2_pdn.odb: $(TOP_LAYOUT)/1_floorplan.odb flow/kittiwake_mfe/pdn.tcl
+$(TOP_LAYOUT)/2_pdn.odb: $(TOP_LAYOUT)/1_floorplan.odb flow/kittiwake_mfe/pdn.tcl flow/kittiwake_mfe/settings.tcl
 	$(TOP_FLOW_ENV) $(call layout,flow/kittiwake_mfe/pdn.tcl,$(TOP_LAYOUT)/2_pdn.log)
 
+# Each stage writes its DEF beside its database.
+$(TOP_LAYOUT)/%.def: $(TOP_LAYOUT)/%.odb ;
+
 top-place: $(TOP_LAYOUT)/3_place.odb
-$(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_pdn.odb flow/kittiwake_mfe/place.tcl
+$(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_pdn.odb flow/kittiwake_mfe/place.tcl flow/kittiwake_mfe/settings.tcl
 	$(TOP_FLOW_ENV) $(call layout,flow/kittiwake_mfe/place.tcl,$(TOP_LAYOUT)/3_place.log)
 
 runs/kittiwake_mfe_place.png: $(TOP_LAYOUT)/3_place.def scripts/layout_image.tcl
 	FLOW_SRAM_LEFS='$(SRAM_LEFS) $(BANK_VIEW_LEF)' IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(TOP_LAYOUT)/image.log 2>&1 || { tail $(TOP_LAYOUT)/image.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Supply check
+# ----------------------------------------------------------------------------
+# Every bank strap under a strap of its own net with vias along it, and the
+# taps where the specification puts them. The broken case must fail.
+TOP_SUPPLY_CASE := tests/cases/top_supply_broken.tcl
+TOP_CHECK_ENV    = FLOW_BANK_LEF=$(BANK_VIEW_LEF)
+
+.PHONY: top-check-supply top-check-supply-case
+top-check-supply: $(TOP_LAYOUT)/2_pdn.def
+	$(TOP_CHECK_ENV) CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_supply_straps.tcl
+
+top-check-supply-case: $(TOP_LAYOUT)/2_pdn.def
+	@if $(TOP_CHECK_ENV) CHECK_DEF=$< CHECK_CASE=$(TOP_SUPPLY_CASE) $(OPENROAD) -no_init -exit \
+	    scripts/check_supply_straps.tcl > $(TOP_LAYOUT)/supply_case.log 2>&1; then \
+	  cat $(TOP_LAYOUT)/supply_case.log; echo "check passed a broken grid"; exit 1; \
+	else grep -E '^FAIL|passed,' $(TOP_LAYOUT)/supply_case.log; fi
