@@ -55,8 +55,10 @@ module kittiwake_mfe (
 
   logic       core_rst_n;
   logic       apb_rst_n;
+  logic       ram_rst_n;
   logic [3:0] bank_rst_n;
   logic       bank_reset;
+  logic       bank_reset_next;
 
   mfe_reset_sync u_rst_core (
     .clk        (clk),
@@ -74,13 +76,38 @@ module kittiwake_mfe (
     .rst_out_n  (apb_rst_n)
   );
 
-  // The power controller's bank reset flop is set by the core reset, so it
-  // alone resets the switched banks. In scan mode they take rst_n instead,
-  // so that the controller's flops can shift without clearing a bank.
-  assign bank_rst_n[0] = scan_mode ? rst_n : ~bank_reset;
-  assign bank_rst_n[1] = scan_mode ? rst_n : ~bank_reset;
-  assign bank_rst_n[2] = core_rst_n;
-  assign bank_rst_n[3] = core_rst_n;
+  // The RAM banks have a synchronizer of their own beside their west pins,
+  // so that their reset does not wait at the end of the top's reset tree.
+  // Its release may differ from the core's by one cycle, which a bank never
+  // sees, because the first dispatch beat reaches it three cycles after the
+  // core leaves reset.
+  mfe_reset_sync u_rst_ram (
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .scan_mode  (scan_mode),
+    .scan_rst_n (rst_n),
+    .rst_out_n  (ram_rst_n)
+  );
+
+  // Each switched bank takes its reset from its own copy of the power
+  // controller's bank reset flop, placed beside its west pins. The copies
+  // are set by the core reset, so they alone reset the switched banks. In
+  // scan mode the banks take rst_n instead, so that these flops can shift
+  // without clearing a bank.
+  logic [1:0] bank_reset_q;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bank_reset_q <= 2'b11;
+    end else begin
+      bank_reset_q <= {2{bank_reset_next}};
+    end
+  end
+
+  assign bank_rst_n[0] = scan_mode ? rst_n : ~bank_reset_q[0];
+  assign bank_rst_n[1] = scan_mode ? rst_n : ~bank_reset_q[1];
+  assign bank_rst_n[2] = ram_rst_n;
+  assign bank_rst_n[3] = ram_rst_n;
 
   // ==========================================================================
   // Power control
@@ -102,24 +129,25 @@ module kittiwake_mfe (
   logic clear_loss;
 
   mfe_power_ctrl u_power (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .pwr_sw_off_req (pwr_sw_off_req),
-    .pwr_sw_good    (pwr_sw_good),
-    .pwr_sw_off_ack (pwr_sw_off_ack),
-    .drain_idle     (drain_idle),
-    .clear_loss     (clear_loss),
-    .off_request    (off_request),
-    .supply_good    (supply_good),
-    .isolate        (isolate),
-    .isolate_next   (isolate_next),
-    .bank_reset     (bank_reset),
-    .loss           (loss),
-    .on_ended       (on_ended),
-    .on_end         (on_end),
-    .flash_open     (power_flash_open),
-    .window_open    (power_window_open),
-    .request_enable (request_enable)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .pwr_sw_off_req  (pwr_sw_off_req),
+    .pwr_sw_good     (pwr_sw_good),
+    .pwr_sw_off_ack  (pwr_sw_off_ack),
+    .drain_idle      (drain_idle),
+    .clear_loss      (clear_loss),
+    .off_request     (off_request),
+    .supply_good     (supply_good),
+    .isolate         (isolate),
+    .isolate_next    (isolate_next),
+    .bank_reset      (bank_reset),
+    .bank_reset_next (bank_reset_next),
+    .loss            (loss),
+    .on_ended        (on_ended),
+    .on_end          (on_end),
+    .flash_open      (power_flash_open),
+    .window_open     (power_window_open),
+    .request_enable  (request_enable)
   );
 
   assign saf_power_loss = loss;

@@ -19,6 +19,7 @@ module mfe_power_ctrl (
   output logic isolate,
   output logic isolate_next,
   output logic bank_reset,
+  output logic bank_reset_next,
   output logic loss,
   output logic on_ended,
   output logic on_end,
@@ -76,8 +77,9 @@ module mfe_power_ctrl (
   assign lost     = ~supply_good_q & ~isolate_q;
   assign on_end   = (state_q == StateOnIsolated) & (count_q == IsolateCycles) & power_up;
 
-  // The clamp groups hold copies of the isolation flop, loaded from this
-  // same next state, so every copy changes in the same cycle.
+  // Copies of the isolation and bank reset flops are held beside the
+  // switched banks' pins. They load these same next states, so every copy
+  // changes in the same cycle as its original.
   always_comb begin
     isolate_next = isolate_q;
     if (lost) begin
@@ -86,6 +88,19 @@ module mfe_power_ctrl (
       isolate_next = 1'b0;
     end else if (state_q == StateDrain && off_request_q && drain_idle_q) begin
       isolate_next = 1'b1;
+    end
+  end
+
+  always_comb begin
+    bank_reset_next = bank_reset_q;
+    if (lost) begin
+      bank_reset_next = 1'b1;
+    end else if (state_q == StateOnReset && power_up && count_q == ResetCycles) begin
+      bank_reset_next = 1'b0;
+    end else if (state_q == StateOnIsolated && !power_up) begin
+      bank_reset_next = 1'b1;
+    end else if (state_q == StateIsolate) begin
+      bank_reset_next = 1'b1;
     end
   end
 
@@ -100,11 +115,11 @@ module mfe_power_ctrl (
     end else begin
       drain_idle_q <= drain_idle;
       isolate_q    <= isolate_next;
+      bank_reset_q <= bank_reset_next;
       count_q      <= count_q + 4'd1;
       if (lost) begin
-        state_q      <= StateOff;
-        bank_reset_q <= 1'b1;
-        ack_q        <= 1'b1;
+        state_q <= StateOff;
+        ack_q   <= 1'b1;
       end else begin
         case (state_q)
           StateOff: begin
@@ -117,15 +132,13 @@ module mfe_power_ctrl (
             if (!power_up) begin
               state_q <= StateOff;
             end else if (count_q == ResetCycles) begin
-              state_q      <= StateOnIsolated;
-              count_q      <= '0;
-              bank_reset_q <= 1'b0;
+              state_q <= StateOnIsolated;
+              count_q <= '0;
             end
           end
           StateOnIsolated: begin
             if (!power_up) begin
-              state_q      <= StateOff;
-              bank_reset_q <= 1'b1;
+              state_q <= StateOff;
             end else if (on_end) begin
               state_q <= StateOn;
               ack_q   <= 1'b0;
@@ -144,8 +157,7 @@ module mfe_power_ctrl (
             end
           end
           StateIsolate: begin
-            state_q      <= StateReset;
-            bank_reset_q <= 1'b1;
+            state_q <= StateReset;
           end
           StateReset: begin
             state_q <= StateOff;

@@ -635,14 +635,20 @@ module top_smoke_tb;
     end
   end
 
-  // Every copy of the isolation flop holds the power controller's value. It
-  // is sampled on the falling edge, away from the edge at which all change.
+  // Every copy of the isolation and bank reset flops holds the power
+  // controller's value. They are sampled on the falling edge, away from the
+  // edge at which all change.
   always @(negedge clk) begin
     logic [3:0] copies;
     copies = {dut.u_clamp0_west.isolate_q, dut.u_clamp0_east.isolate_q,
               dut.u_clamp1_west.isolate_q, dut.u_clamp1_east.isolate_q};
     if (rst_n && copies !== {4{dut.u_power.isolate_q}}) begin
       $display("ERROR cycle %0d: isolation copies %b, controller %b", cycle, copies, dut.u_power.isolate_q);
+      errors++;
+    end
+    if (rst_n && dut.bank_reset_q !== {2{dut.u_power.bank_reset_q}}) begin
+      $display("ERROR cycle %0d: bank reset copies %b, controller %b", cycle, dut.bank_reset_q,
+               dut.u_power.bank_reset_q);
       errors++;
     end
   end
