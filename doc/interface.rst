@@ -413,8 +413,9 @@ Write                           Accepted only if
                                 have passed BIST since it ended
 ==============================  =============================================
 
-A request accepted after a hash write has completed uses the new mask. A
-request accepted before it makes the channel busy, so the write is refused.
+A request accepted in or after the cycle in which a hash write takes effect
+uses the new mask. A request accepted before that cycle makes the channel
+busy, so the write is refused.
 
 6. Error injection and safety
 =============================
