@@ -20,7 +20,7 @@ BANK_LAYOUT     := $(BUILD)/mfe_bank/layout
 
 .PHONY: bank-synth bank-floorplan bank-place bank-check bank-check-case bank-gates-case \
         bank-ci bank-early bank-depths bank-views bank-equivalence bank-cts bank-grt \
-        bank-route bank-final bank-gds bank-signoff
+        bank-route bank-final bank-gds bank-signoff bank-route-case
 
 bank-synth: $(BANK_NETLIST)
 $(BANK_NETLIST): $(BANK_SOURCES) constraints/mfe_bank/*.sdc tools/synth.tcl
@@ -125,6 +125,13 @@ bank-gates-case: $(BANK_LAYOUT)/3_place.odb
 	  echo "gates passed a broken layout"; exit 1; \
 	else cat $(BANK_LAYOUT)/reports/gates_case.txt; fi
 
+# The router's marker count must find the markers of a broken report.
+BANK_ROUTE_CASE := tests/cases/bank_route_markers_broken.rpt
+bank-route-case:
+	@count=$$(echo 'source flow/lib/routing.tcl; puts [flow_route_markers $(BANK_ROUTE_CASE)]' | tclsh) || exit 1; \
+	if [ "$$count" -eq 0 ]; then echo "marker count passed a broken report"; exit 1; \
+	else echo "marker count found $$count markers in $(BANK_ROUTE_CASE)"; fi
+
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist and the RTL
 # ----------------------------------------------------------------------------
@@ -173,9 +180,9 @@ runs/mfe_bank_place.png: $(BANK_LAYOUT)/3_place.def scripts/layout_image.tcl
 # Continuous integration of the bank
 # ----------------------------------------------------------------------------
 # Through placement with the stage gates, the floorplan and scan check with
-# its broken case, the gates' broken case, and the early sign-off on the
-# placed layout. The equivalence run is the separate target bank-equivalence.
-bank-ci: bank-place bank-check bank-check-case bank-gates-case bank-early
+# its broken case, the gates' and the marker count's broken cases, and the
+# early sign-off on the placed layout. The equivalence run is the separate target bank-equivalence.
+bank-ci: bank-place bank-check bank-check-case bank-gates-case bank-route-case bank-early
 
 bank-early: $(BANK_LAYOUT)/3_place.def
 	signoff run signoff/mfe_bank.toml --early $<
