@@ -462,7 +462,12 @@ The off sequence starts when ``pwr_sw_off_req`` is high. From the next cycle
 every new request to the flash-cache window gets DECERR. The controller waits
 until no piece is owed by the switched banks, then asserts the isolation,
 then the switched banks' reset, and then raises ``pwr_sw_off_ack``, one cycle
-apart. VDD_SW may be removed only while ``pwr_sw_off_ack`` is high.
+apart. VDD_SW may be removed only while ``pwr_sw_off_ack`` is high. A write
+whose first beat was accepted before ``pwr_sw_off_req`` rose is carried out
+whole, and the drain waits for it. If ``pwr_sw_off_req`` falls before the
+isolation is asserted, the off sequence is abandoned and the window reopens.
+Once the isolation is asserted, the sequence completes, and the on sequence
+follows as soon as its condition holds.
 
 7.3 Supply loss
 ---------------
@@ -476,6 +481,27 @@ traffic never waits behind a lost response. When ``pwr_sw_good`` returns, the
 on sequence runs as usual, but the flash-cache window stays closed while the
 loss flag is set. Software runs BIST on ``u_bank0`` and ``u_bank1``, clears
 the flag through ``PWR_CTRL`` (section 5.1) and refills the flash cache.
+
+The details of a loss are listed below.
+
+=============================================  ==============================
+Item                                           Outcome
+=============================================  ==============================
+``pwr_sw_off_ack``                             Rises with the isolation
+Pieces for a switched bank not yet dispatched  Dropped; their response beats
+                                               get DECERR
+Later beats of a write whose piece was cut     Accepted and dropped; the
+                                               single DECERR response follows
+                                               the last beat
+Credit returns of the switched banks in        Discarded; the credit counters
+flight                                         are refilled
+Granules of a write cut by the loss            Not specified, since the bank
+                                               lost its supply
+``pwr_sw_good`` falling during the on          Not a loss, because the
+sequence                                       isolation is still asserted:
+                                               the controller returns to the
+                                               off state
+=============================================  ==============================
 
 8. BIST
 =======
