@@ -76,3 +76,11 @@ top       = "mfe_bank_tb"
 files     = ["tests/bank/mfe_bank_tb.sv"]
 plusargs  = ["+seed=1"]
 timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------------
+# Ports without a load
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the top releases the bank's reset and bypasses its synchronizer in test mode, so nothing in the bank reads scan_mode; the port stays so that the bank keeps the pin list of the interface specification"
