@@ -1,0 +1,26 @@
+# ============================================================================
+# layout_hooks.tcl
+# Layout tool's own commands behind the flow's names
+# ============================================================================
+
+# Extraction handed straight to the timer, which otherwise keeps its
+# estimates until a SPEF is read back
+proc hook_extract {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# Router's checker alone, writing its report
+proc hook_route_check {report bottom_layer top_layer} {
+    detailed_route -check_only -output_drc $report \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+}
+
+# Opens, dead ends and rings by metal alone
+proc hook_wiring_faults {} {
+    return [check_wiring]
+}
+
+# Without a bound the tree builder spends skew on the data paths.
+proc hook_tree_options {max_skew} {
+    return [list -max_skew $max_skew]
+}
