@@ -1131,16 +1131,48 @@ module kittiwake_mfe_tb;
     model.forget_bank(1);
     wait_idle();
     wait_cycles(20);
+
+    // The supply drops again within the on sequence, while still isolated
+    start_case("on_interrupted");
     announce(WINDOW_FLASH);
     pwr_sw_off_req = 1'b0;
+    pwr_sw_good = 1'b1;
+    wait_cycles(10);
+    announce(WINDOW_FLASH);
+    pwr_sw_good = 1'b0;
+    random_traffic(20, 50, 0);
+    wait_idle();
+    wait_cycles(20);
+    if (pwr_sw_off_ack !== 1'b1 || saf_power_loss !== 1'b0) begin
+      fail("supply drop within the on sequence left isolation or set the loss flag");
+    end
+    apb_expect(REG_PWR_STATUS, 32'h7F, 32'h1C);
+    announce(WINDOW_FLASH);
     pwr_sw_good = 1'b1;
     start = cycle;
     measure_on_sequence(start);
     apb_expect(REG_BIST_STATUS, 32'h0300_0000, 32'h0);
     response_mode = RESPONSE_READY;
-    initialize(FLASH_BASE, 8);
+    initialize(FLASH_BASE, 64);
     read_back(FLASH_BASE, 8);
     read_back(RAM_BASE, 64);
+
+    // Whether a withdrawn off request completes first is free; the window
+    // must end open with the supply on.
+    start_case("off_withdrawn");
+    flash_backlog(12);
+    random_traffic(40, 50, 0);
+    wait_accepted(12);
+    announce(WINDOW_FLASH, 400);
+    pwr_sw_off_req = 1'b1;
+    wait_cycles(3);
+    pwr_sw_off_req = 1'b0;
+    wait_idle();
+    wait_cycles(100);
+    wait_for_ack(1'b0, 400);
+    wait_cycles(300);
+    apb_expect(REG_PWR_STATUS, 32'h7F, 32'h41);
+    read_back(FLASH_BASE, 64);
   endtask
 
   // ==========================================================================
