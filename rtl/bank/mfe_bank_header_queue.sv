@@ -94,6 +94,15 @@ module mfe_bank_header_queue
   end
 
   assign head_valid = count != '0;
-  assign head       = entry[read_pointer];
+
+  // Head read
+  // Each entry is selected by its own compare, so that pointer values past
+  // the last entry read as zero rather than x.
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < HDR_DEPTH; index++) begin
+      head |= entry[index] & {$bits(header_t){read_pointer == POINTER_WIDTH'(index)}};
+    end
+  end
 
 endmodule
