@@ -184,8 +184,9 @@ the written data. This holds across banks, pieces and bursts, because every
 bank carries out its accesses in the order in which they were dispatched.
 
 Up to 16 response beats can be outstanding. A read of ``n`` beats takes
-``n`` of them and a write takes one. A request is accepted only while enough
-of them are free for the whole request.
+``n`` of them and a write takes one. Because ``req_ready`` is driven by a
+flop, the first beat of a request is accepted only while at most 12 of them
+are held, so a four-beat read always finds room.
 
 3.5 Status
 ----------
@@ -218,7 +219,10 @@ severe of their statuses.
 
 A window is closed in the cases below, and every piece that is decoded into a
 closed window gets DECERR without reaching a bank. The decision is taken when
-the piece is decoded, one cycle after the request beat is accepted.
+the piece is decoded, one cycle after the request beat is accepted, except for
+``pwr_sw_off_req``, which is sampled with each request beat, and for a write,
+whose window is decided by its first beat for all its pieces.
+``saf_decode_mismatch`` compares the decode of every request beat.
 
 =========================================================  =================
 Case                                                       Window
@@ -374,7 +378,9 @@ Offset   Name                Type  Content
 =======  ==================  ====  ==========================================
 
 Type RC means that a read returns the register and a write of any value
-clears it. W1C means that a 1 written to a bit clears it.
+clears it. W1C means that a 1 written to a bit clears it. A write-only (WO)
+register reads as zero. The passed bits of ``BIST_STATUS`` are cleared for
+every bank when an on sequence of VDD_SW ends, and set by each passing run.
 
 The error log registers have the fields below.
 
@@ -434,7 +440,7 @@ decoded, while the request is carried out as the first copy decoded it.
 Each bank reports at most one error event for each read beat. When both
 granules of a beat have errors, the event of the more severe is reported, and
 the lower half where they are equal. Events from a partial write's old data
-are reported too. Each event updates the bank's ``ECC_LOG`` register,
+are reported too, by the same rule. Each event updates the bank's ``ECC_LOG`` register,
 ``ECC_COUNT`` and the ``SAFETY`` bits, and pulses ``saf_ecc_corrected`` or
 ``saf_ecc_uncorrectable`` for one cycle. Pulses of several banks in one cycle
 appear as one.
@@ -453,7 +459,8 @@ reset and ``pwr_sw_off_ack`` high.
 ------------------------
 
 The on sequence starts when ``pwr_sw_good`` is high and ``pwr_sw_off_req`` is
-low. The controller holds the switched banks in reset for 16 cycles, releases
+low. Both inputs are sampled by a flop, so the window opens 22 cycles after
+the first edge at which ``pwr_sw_good`` is high. The controller holds the switched banks in reset for 16 cycles, releases
 the reset, releases the isolation 4 cycles later and lowers
 ``pwr_sw_off_ack``. The on sequence has then ended and the flash-cache window
 opens.
