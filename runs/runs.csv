@@ -11,3 +11,12 @@ top_synthesis,kittiwake_mfe,eac3045,synthesis,,,,,,3896419,15365,2462,top_placem
 top_place_1,kittiwake_mfe,eac3045,placement,-4.686,-2010.789,0.306,0.099,,8793054,15365,2462,top_placement.rst
 top_place_2,kittiwake_mfe,eac3045,placement,-0.919,-38.560,0.308,0.100,,8808897,15365,2462,top_placement.rst
 top_place_3,kittiwake_mfe,eac3045,placement,-3.414,-171.203,0.308,0.100,,8808897,15365,2462,top_placement.rst
+top_synthesis_2,kittiwake_mfe,950c940,synthesis,,,,,,6805855,15698,2622,top_placement_grid.rst
+top_place_4,kittiwake_mfe,7b8fad0,placement,-15.612,-13413.460,0.351,0.099,,8783749,,2618,top_placement_grid.rst
+top_place_5,kittiwake_mfe,7b8fad0,placement,-2.099,-254.152,0.214,0.099,,8783749,,2618,top_placement_grid.rst
+top_place_6,kittiwake_mfe,b4072c0,placement,-1.098,-63.760,0.216,0.099,,8783749,,2618,top_placement_grid.rst
+top_place_7,kittiwake_mfe,b4072c0,placement,-0.982,-25.538,0.225,0.099,,8783749,,2618,top_placement_grid.rst
+top_place_8,kittiwake_mfe,b4072c0,placement,-5.778,-4605.881,0.223,0.099,,8783749,,2618,top_placement_grid.rst
+top_place_9,kittiwake_mfe,950c940,placement,-0.875,-30.946,0.339,0.099,,8783749,,2622,top_placement_grid.rst
+top_place_10,kittiwake_mfe,950c940,placement,-0.777,-20.304,0.276,0.099,,8783749,,2622,top_placement_grid.rst
+top_place_11,kittiwake_mfe,950c940,placement,-0.453,-13.925,0.276,0.099,,8783749,31524,2622,top_placement_grid.rst

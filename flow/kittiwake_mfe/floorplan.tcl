@@ -19,6 +19,10 @@ link_design kittiwake_mfe
 flow_read_sdc $::env(FLOW_SDC)
 flow_wire_rc
 
+# Synthesis buffered its large nets without places to go by. Placement
+# and repair build those trees again where the cells stand.
+remove_buffers
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------

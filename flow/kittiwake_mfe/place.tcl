@@ -30,9 +30,11 @@ foreach inst [$block getInsts] {
 # Regions
 # ----------------------------------------------------------------------------
 # Each unit is held to its column or band by instance path during global
-# placement. The regions are whole columns and the whole band, far larger
-# than the units, and they are dropped before legalization, which would
-# otherwise keep every other cell out of them.
+# placement. The column regions are whole columns, far larger than their
+# units. Every region is dropped before the cells at the bank pins are set,
+# since legalization would keep every other cell out of them and the last
+# placement, held to them as well, left the paths through the clamps 4 ns
+# longer.
 set north_y [expr {[[[$block findInst [lindex $top_banks 0]] getBBox] yMax]}]
 set south_y [[[$block findInst [lindex $top_banks end]] getBBox] yMin]
 set west_x  [um $top_west_column]
@@ -223,38 +225,68 @@ proc source_pin_of {inst} {
     return ""
 }
 
-# Dispatch registers stand beside the bank input that they drive, and the
-# east column's status registers beside the bank output or clamp that they
-# take, one cell further out than the clamps.
+# The bank input that a register's output reaches through at most a few
+# gates, where every such input lies on one bank
+proc sink_pin_of {inst} {
+    set nets [list [[$inst findITerm Q] getNet]]
+    set found {}
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                set master [$load getMaster]
+                if {[$master isBlock]} {
+                    lappend found $iterm
+                } elseif {![$master isSequential]} {
+                    foreach output [$load getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    set banks [lsort -unique [lmap pin $found {[$pin getInst] getName}]]
+    return [expr {[llength $banks] == 1 ? [lindex $found 0] : ""}]
+}
+
+# Registers of the dispatch and of the top itself stand beside the one bank
+# input that they drive, such as dispatch registers and the switched banks'
+# reset copies, or else beside the bank output or clamp that they take, such
+# as the east column's status registers. They stand one cell further out
+# than the clamps.
 set register_distance [expr {2 * $clamp_distance + [um 2.0]}]
-set dispatched 0
-set status 0
+set driving 0
+set reading 0
 set pinned {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential] || [$inst findITerm Q] eq "NULL"} continue
     set name [$inst getName]
-    if {[string match "u_dispatch/*" $name]} {
-        set pin [bank_pin_of [[$inst findITerm Q] getNet]]
-        if {$pin ne ""} {
-            place_beside_pin $inst $pin $register_distance
-            lappend pinned $inst
-            incr dispatched
-        }
-    } elseif {[string first / $name] < 0 && ![string match "u_*" $name]} {
+    if {![string match "u_dispatch/*" $name] && ([string first / $name] >= 0 || [string match "u_*" $name])} continue
+    set pin [sink_pin_of $inst]
+    if {$pin ne ""} {
+        incr driving
+    } else {
         set pin [source_pin_of $inst]
-        if {$pin ne ""} {
-            place_beside_pin $inst $pin $register_distance
-            lappend pinned $inst
-            incr status
-        }
+        if {$pin eq ""} continue
+        incr reading
     }
+    place_beside_pin $inst $pin $register_distance
+    lappend pinned $inst
 }
-puts "place: $dispatched dispatch and $status status registers put beside their bank pins"
+puts "place: $driving registers beside the bank inputs that they drive, $reading beside the outputs that they take"
 
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
-# Cells at the bank pins stay where legalization puts them from here on.
+# Cells at the bank pins stay where legalization puts them from here on, and
+# the gates between them, such as each clamp group's enable, follow them in
+# one more placement from the present places, which also weighs timing.
 detailed_placement
 foreach inst [$block getInsts] {
     if {[is_clamp $inst] || [string match "u_clamp*" [$inst getName]]} {
@@ -264,22 +296,68 @@ foreach inst [$block getInsts] {
 foreach inst $pinned {
     $inst setPlacementStatus FIRM
 }
+global_placement -incremental -density $place_density -timing_driven
+detailed_placement
 
 # ----------------------------------------------------------------------------
-# Repair
+# Long wires
 # ----------------------------------------------------------------------------
-estimate_parasitics -placement
-repair_design -case_ports
+# Nets that run between the columns and the band go on Metal5 and TopMetal1,
+# whose resistance per micron is a third and a hundredth of the lower
+# layers', so repair buffers them for those layers. The kit's wire values
+# leave TopMetal1 out, so they are taken from the technology LEF.
+set tm1 [[[ord::get_db] getTech] findLayer TopMetal1]
+set tm1_width [dbu_to_um [$tm1 getWidth]]
+set_layer_rc -layer TopMetal1 \
+    -resistance [expr {[$tm1 getResistance] / $tm1_width / 1000.0}] \
+    -capacitance [expr {[$tm1 getCapacitance] * $tm1_width + 2 * [$tm1 getEdgeCapacitance]}]
+
+set long_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > [um $place_long_net_um]} {
+        lappend long_nets [$net getName]
+    }
+}
+set_net_routing -layers $place_long_net_layers [get_nets $long_nets]
+puts "place: [llength $long_nets] nets over $place_long_net_um um held to $place_long_net_layers"
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+# Repair sees the routes' own layers, so the long wires on TopMetal1 get no
+# buffers that only the lower layers would need. The first routes serve
+# the estimates, before repair has split the large nets.
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+repair_design -case_ports -max_wire_length $place_max_wire_um
 global_connect
 detailed_placement
 
-estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup
 global_connect
 detailed_placement
 check_placement -verbose
 
-estimate_parasitics -placement
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out_dir/reports/3_place.congestion
+estimate_parasitics -global_routing
 flow_report_timing $out_dir/reports/3_place.timing
 puts "place: utilization [format %.3f [flow_utilization]]"
 

@@ -62,7 +62,12 @@ set place_density       0.45
 # Units of the south band are held to a stretch of it at this density.
 set place_region_density 0.3
 set place_signal_layers Metal2-TopMetal1
-set place_layer_adjust  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set place_layer_adjust  {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3 TopMetal1 0.15}
+# Nets longer than this run on the upper layers.
+set place_long_net_um     800.0
+set place_long_net_layers Metal5-TopMetal1
+# Repair buffers longer wires only for slew and load.
+set place_max_wire_um     2500.0
 # Clamps stand this far outside their bank's pins
 set clamp_offset_um     6.0
 
