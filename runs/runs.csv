@@ -20,3 +20,6 @@ top_place_8,kittiwake_mfe,b4072c0,placement,-5.778,-4605.881,0.223,0.099,,878374
 top_place_9,kittiwake_mfe,950c940,placement,-0.875,-30.946,0.339,0.099,,8783749,,2622,top_placement_grid.rst
 top_place_10,kittiwake_mfe,950c940,placement,-0.777,-20.304,0.276,0.099,,8783749,,2622,top_placement_grid.rst
 top_place_11,kittiwake_mfe,950c940,placement,-0.453,-13.925,0.276,0.099,,8783749,31524,2622,top_placement_grid.rst
+top_place_12,kittiwake_mfe,950c940,placement,-0.491,-14.173,0.271,0.099,,8783749,,2622,top_cts_grt.rst
+top_cts_1,kittiwake_mfe,950c940,clock tree,0.164,0.000,0.088,,,8783749,,2622,top_cts_grt.rst
+top_grt_1,kittiwake_mfe,950c940,global route,0.145,0.000,0.073,99,,8783749,30529,2622,top_cts_grt.rst

@@ -50,5 +50,20 @@ top_budget $core_outside 4.35 [get_ports {pwr_sw_off_req pwr_sw_good}] \
     [get_ports {saf_* pwr_sw_off_ack}]
 
 # Scan, south edge
-top_budget $core_outside $top_scan_budget [top_free_ports {scan_in* scan_en scan_mode}] \
-    [get_ports scan_out*]
+# The APB domain's chain runs from scan_in[10] to scan_out[28], so those two
+# ports count from apb_pclk and the rest from clk.
+set apb_chain_ports {scan_in[10] scan_out[28]}
+set core_scan_inputs {}
+foreach port [top_free_ports {scan_in* scan_en scan_mode}] {
+    if {[get_full_name $port] ni $apb_chain_ports} {
+        lappend core_scan_inputs $port
+    }
+}
+set core_scan_outputs {}
+foreach port [get_ports scan_out*] {
+    if {[get_full_name $port] ni $apb_chain_ports} {
+        lappend core_scan_outputs $port
+    }
+}
+top_budget $core_outside $top_scan_budget $core_scan_inputs $core_scan_outputs
+top_budget $apb_outside $top_scan_budget [get_ports {scan_in[10]}] [get_ports {scan_out[28]}]

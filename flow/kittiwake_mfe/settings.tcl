@@ -71,6 +71,23 @@ set place_max_wire_um     2500.0
 # Clamps stand this far outside their bank's pins
 set clamp_offset_um     6.0
 
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# The kit's Liberty allows a fanout of 8, which binds the trees too.
+set cts_fanout_limit      8
+set cts_cluster_size      8
+set cts_cluster_diameter  60.0
+set cts_buffer_distance   300.0
+set cts_max_skew          0.15
+set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer       sg13g2_buf_16
+set repair_setup_margin   0.05
+set repair_hold_margin    0.05
+
+# ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
 # The first stage of the APB reset's synchronizer in the core domain reads
 # apb_presetn, which only its set_max_delay bounds.
 set gate_async_endpoints {u_apb*u_presetn_sync*stage1*}

@@ -52,6 +52,22 @@ top-place: $(TOP_LAYOUT)/3_place.odb
 $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_pdn.odb flow/kittiwake_mfe/place.tcl flow/kittiwake_mfe/settings.tcl
 	$(TOP_FLOW_ENV) $(call layout,flow/kittiwake_mfe/place.tcl,$(TOP_LAYOUT)/3_place.log)
 
+# Both corners from here on, the bank's views with the kit's libraries
+TOP_CORNER_ENV   = FLOW_OUT=$(TOP_LAYOUT) FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(TOP_THREADS) \
+                   FLOW_SRAM_LEFS='$(SRAM_LEFS) $(BANK_VIEW_LEF)' \
+                   FLOW_SLOW_LIBS='$(SLOW_LIB) $(SRAM_SLOW) $(BANK_VIEW_LIB)' \
+                   FLOW_FAST_LIBS='$(FAST_LIB) $(SRAM_FAST) $(BANK_VIEWS)/mfe_bank_fast_1p32V_m40C.lib'
+
+.PHONY: top-cts
+top-cts: $(TOP_LAYOUT)/4_cts.odb
+$(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.odb flow/kittiwake_mfe/cts.tcl
+	$(TOP_CORNER_ENV) $(call layout,flow/kittiwake_mfe/cts.tcl,$(TOP_LAYOUT)/4_cts.log)
+
+.PHONY: top-grt
+top-grt: $(TOP_LAYOUT)/5_grt.odb
+$(TOP_LAYOUT)/5_grt.odb: $(TOP_LAYOUT)/4_cts.odb flow/kittiwake_mfe/grt.tcl
+	$(TOP_CORNER_ENV) $(call layout,flow/kittiwake_mfe/grt.tcl,$(TOP_LAYOUT)/5_grt.log)
+
 runs/kittiwake_mfe_place.png: $(TOP_LAYOUT)/3_place.def scripts/layout_image.tcl
 	FLOW_SRAM_LEFS='$(SRAM_LEFS) $(BANK_VIEW_LEF)' IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(TOP_LAYOUT)/image.log 2>&1 || { tail $(TOP_LAYOUT)/image.log; exit 1; }
@@ -73,3 +89,13 @@ top-check-supply-case: $(TOP_LAYOUT)/2_pdn.def
 	    scripts/check_supply_straps.tcl > $(TOP_LAYOUT)/supply_case.log 2>&1; then \
 	  cat $(TOP_LAYOUT)/supply_case.log; echo "check passed a broken grid"; exit 1; \
 	else grep -E '^FAIL|passed,' $(TOP_LAYOUT)/supply_case.log; fi
+
+# ----------------------------------------------------------------------------
+# Congestion picture
+# ----------------------------------------------------------------------------
+runs/kittiwake_mfe_grt.png: $(TOP_LAYOUT)/5_grt.def scripts/congestion_image.py
+	klayout -zz -r scripts/congestion_image.py -rd def_file=$< \
+	  -rd report_file=$(TOP_LAYOUT)/reports/5_grt.congestion -rd png_file=$@ \
+	  -rd block_width_um=$$(awk '/^  SIZE/ {print $$2; exit}' $(BANK_VIEW_LEF)) \
+	  -rd block_height_um=$$(awk '/^  SIZE/ {print $$4; exit}' $(BANK_VIEW_LEF)) \
+	  > $(TOP_LAYOUT)/grt_image.log 2>&1 || { tail $(TOP_LAYOUT)/grt_image.log; exit 1; }
