@@ -3,10 +3,8 @@
 # Picture of a global route's congested gcells
 # ============================================================================
 
-# Run as: klayout -zz -r scripts/congestion_image.py -rd def=LAYOUT.def
-#         -rd report=CONGESTION -rd png=OUT.png
-# The DEF gives the die and the blocks, the router's congestion report the
-# gcell edges over capacity, drawn in red over the outline.
+# The DEF gives the die and the blocks, and the router's congestion report
+# the gcell edges over capacity, drawn in red over the outline.
 
 import re
 
