@@ -23,3 +23,4 @@ top_place_11,kittiwake_mfe,950c940,placement,-0.453,-13.925,0.276,0.099,,8783749
 top_place_12,kittiwake_mfe,950c940,placement,-0.491,-14.173,0.271,0.099,,8783749,,2622,top_cts_grt.rst
 top_cts_1,kittiwake_mfe,950c940,clock tree,0.164,0.000,0.088,,,8783749,,2622,top_cts_grt.rst
 top_grt_1,kittiwake_mfe,950c940,global route,0.145,0.000,0.073,99,,8783749,30529,2622,top_cts_grt.rst
+top_grt_2,kittiwake_mfe,950c940,global route,-0.200,-0.200,0.087,66,,8783749,,2622,top_cts_grt.rst

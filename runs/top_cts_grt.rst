@@ -65,6 +65,26 @@ into the channel's rows. The other 27 lie against the east edges of
 status registers. The east column therefore does not yet meet DR-7 with the margin of the
 adjustment, although no edge exceeds its real track count.
 
+A second run kept cells out of the last 400 um of each channel before the
+east column (placement blockages), so that repair could not leave buffers in
+the channel's mouth. It moved the congestion rather than removing it, so it
+was dropped. Its figures are listed below.
+
+==============================  ==========  ==========  ====================
+Run                             Slow WNS    Slow TNS    Congested edges
+==============================  ==========  ==========  ====================
+Channels open to the column     +0.145      0.000       99 (28 east)
+Channel mouths blocked          -0.200      -0.200      66 (65 east)
+==============================  ==========  ==========  ====================
+
+With the mouths blocked, every congested edge lay in the east column beside
+the return pins of ``u_bank0`` and ``u_bank1`` (y of about 1,250 and
+1,780 um), where each switched bank's 117 clamps and their status registers
+stand within some 50 um of height, and a path from the skid buffer to the
+reorder buffer's error count (``u_skid/head_q[31]`` to
+``u_rob/error_count_q[2]``) missed by 0.2 ns for want of room for its
+buffers.
+
 4. Not done
 ===========
 
