@@ -58,7 +58,7 @@ include flow/kittiwake_mfe/top.mk
 CI_OUT := $(BUILD)/ci
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-units ci-bank ci-equivalence ci-top
+.PHONY: ci ci-function ci-units ci-bank ci-equivalence ci-top ci-top-early
 ci: ci-function ci-units ci-bank ci-equivalence ci-top
 	@echo "ci: every step ended"
 
@@ -75,4 +75,10 @@ ci-bank: bank-ci
 ci-equivalence: $(BANK_LAYOUT)/3_place.odb
 	scripts/run_listed.sh mfe_bank-equivalence $(MAKE) bank-equivalence
 
-ci-top: top-early
+# The top's early sign-off reads views of the placed bank, kept apart from
+# the routed bank's views, and a synthesis of its own.
+ci-top: $(BANK_LAYOUT)/3_place.odb
+	$(MAKE) ci-top-early BANK_VIEW_STAGE=3_place BANK_VIEWS=$(CI_OUT)/bank_views TOP_SYNTH=$(CI_OUT)/top_synth
+
+ci-top-early: $(TOP_NETLIST) $(foreach c,$(VIEW_CORNERS),$(BANK_VIEWS)/mfe_bank_$(c).lib)
+	signoff run signoff/kittiwake_mfe.toml --early $< -D bank_views=$(BANK_VIEWS)

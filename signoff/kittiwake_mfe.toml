@@ -6,6 +6,10 @@
 include = "signoff/kittiwake_mfe.limits.toml"
 design = "design.json"
 
+[vars]
+bank_views = "build/mfe_bank/layout/views"
+bank_gds   = "build/mfe_bank/layout/6_final.gds"
+
 [files]
 synth = "build/kittiwake_mfe/synth/kittiwake_mfe.v"
 def   = "build/kittiwake_mfe/layout/6_final.def"
@@ -44,9 +48,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "mfe_bank"
-lef  = "build/mfe_bank/layout/views/mfe_bank.lef"
-gds  = "build/mfe_bank/layout/6_final.gds"
-lib  = { slow = "build/mfe_bank/layout/views/mfe_bank_slow_1p08V_125C.lib", typical = "build/mfe_bank/layout/views/mfe_bank_typ_1p20V_25C.lib", fast = "build/mfe_bank/layout/views/mfe_bank_fast_1p32V_m40C.lib" }
+lef  = "$bank_views/mfe_bank.lef"
+gds  = "$bank_gds"
+lib  = { slow = "$bank_views/mfe_bank_slow_1p08V_125C.lib", typical = "$bank_views/mfe_bank_typ_1p20V_25C.lib", fast = "$bank_views/mfe_bank_fast_1p32V_m40C.lib" }
 
 # ----------------------------------------------------------------------------
 # Port budgets in the modes that the specification leaves open

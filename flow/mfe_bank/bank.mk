@@ -163,7 +163,7 @@ bank-views: $(foreach c,$(VIEW_CORNERS),$(BANK_VIEWS)/mfe_bank_$(c).lib) $(BANK_
 $(BANK_VIEWS)/mfe_bank.lef $(BANK_VIEWS)/mfe_bank.v $(BANK_VIEWS)/mfe_bank.sdc: $(BANK_VIEWS)/mfe_bank_slow_1p08V_125C.lib
 $(BANK_VIEWS)/mfe_bank_%.spef: $(BANK_VIEWS)/mfe_bank_%.lib
 $(BANK_VIEWS)/mfe_bank_%.lib: $(BANK_LAYOUT)/$(BANK_VIEW_STAGE).odb flow/mfe_bank/views.tcl
-	$(BANK_FLOW_ENV) FLOW_VIEW_STAGE=$(BANK_VIEW_STAGE) FLOW_VIEW_CORNER=$* FLOW_CORNER_LIBS='$(CORNER_LIBS_$*)' \
+	$(BANK_FLOW_ENV) FLOW_VIEW_STAGE=$(BANK_VIEW_STAGE) FLOW_VIEW_DIR=$(BANK_VIEWS) FLOW_VIEW_CORNER=$* FLOW_CORNER_LIBS='$(CORNER_LIBS_$*)' \
 	  $(call layout,flow/mfe_bank/views.tcl,$(BANK_LAYOUT)/views_$*.log)
 
 $(BANK_VIEWS)/mfe_bank.gds: $(BANK_LAYOUT)/6_final.gds

@@ -10,6 +10,9 @@ set out_dir $::env(FLOW_OUT)
 set stage   $::env(FLOW_VIEW_STAGE)
 set corner  $::env(FLOW_VIEW_CORNER)
 set view_dir $out_dir/views
+if {[info exists ::env(FLOW_VIEW_DIR)]} {
+    set view_dir $::env(FLOW_VIEW_DIR)
+}
 file mkdir $view_dir
 
 # The top times its own drivers into the bank's pins, so the views are

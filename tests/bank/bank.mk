@@ -37,6 +37,7 @@ BANK_BENCH := tests/bank/mfe_bank_tb.sv
 .PHONY: bank-test
 
 $(BANK_BUILD)/Vmfe_bank_tb: $(BANK_RTL) $(BANK_BENCH) $(BANK_MODELS)
+	mkdir -p $(BANK_BUILD)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  --top-module mfe_bank_tb --build-jobs $(BANK_JOBS) --threads 1 \
 	  -Mdir $(BANK_BUILD) $(BANK_RTL) $(BANK_MODELS) $(BANK_BENCH)

@@ -28,6 +28,7 @@ top-smoke-build: $(TOP_SMOKE_DIR)/Vtop_smoke_tb
 
 $(TOP_SMOKE_DIR)/Vtop_smoke_tb: $(TOP_SMOKE_SOURCES)
 	@test -n "$(TOP_BANK_SOURCES)" || { echo "top.mk: no bank sources"; exit 1; }
+	mkdir -p $(TOP_SMOKE_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -j $(TOP_SMOKE_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  --top-module top_smoke_tb --Mdir $(TOP_SMOKE_DIR) -o Vtop_smoke_tb $(TOP_SMOKE_SOURCES) > $(TOP_SMOKE_DIR).build.log
 
