@@ -17,10 +17,13 @@ synthesize = mkdir -p $(4) && \
 	gatesyn tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -30 $(4)/synth.log; exit 1; }
 
 # Reference of the RTL for the equivalence check
-# $(call reference,TOP,RTL,OUT FILE,LIBS,PARAMETERS,REMOVED PORTS)
-reference = gatesyn ref --top $(1) $(foreach lib,$(4),--lib $(lib)) \
+# The equivalence job lets no x of the reference pass, so a finding of an x,
+# a z or an undriven net stops here rather than as a search without answer.
+# $(call reference,TOP,RTL,OUT FILE,LIBS,PARAMETERS,REMOVED PORTS,THREADS)
+reference = { gatesyn ref --top $(1) $(foreach lib,$(4),--lib $(lib)) \
 	$(foreach p,$(5),-G $(p)) $(foreach port,$(6),--remove-port $(port)) \
-	--threads $(TOOL_THREADS) -o $(3) $(2)
+	--threads $(or $(7),$(TOOL_THREADS)) --findings $(3).findings -o $(3) $(2) && \
+	! grep -E '^(x|z|undriven|full_case|parallel_case|stop) ' $(3).findings; }
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -33,10 +36,16 @@ layout = $(layout_status) || { tail -40 $(2); exit 1; }
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# $(call equivalence,FOLDER,JOB) runs in the job's own folder, whose inputs
-# lie one folder below it.
-equivalence = cd $(1) && eqcheck --config $(2) > eqcheck.log 2>&1; \
-	status=$$?; tail -20 eqcheck.log; exit $$status
+# $(call equivalence,FOLDER,JOB TEMPLATE,LIBS,THREADS) writes the job into
+# the folder and runs it there, with its inputs one folder below. Only exit 0
+# with the equivalent verdict passes. Exit 2 is no answer and can hide a real
+# difference.
+equivalence = sed -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(3),'$(lib)'))|" \
+	-e "s|@THREADS@|$(or $(4),$(TOOL_THREADS))|" $(2) > $(1)/job.yaml && \
+	cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	status=$$?; tail -20 eqcheck.log; \
+	if [ $$status -eq 0 ] && ! grep -q 'Verdict: EQUIVALENT (exit 0)' eqcheck.log; then status=1; fi; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Simulation
