@@ -135,17 +135,19 @@ bank-route-case:
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist and the RTL
 # ----------------------------------------------------------------------------
-# The checker refuses paths through links, so it runs in the real folder.
-BANK_EQ := $(realpath $(BUILD))/mfe_bank/equivalence
+# The checker refuses paths through links, so it runs in the real folder. Its
+# path is taken when the rule runs, because a fresh checkout has no build
+# folder while make reads this file.
+BANK_EQ          = $(realpath $(BUILD))/equivalence/mfe_bank
+BANK_EQ_THREADS := 4
+BANK_EQ_LIBS    := $(SLOW_LIB) $(SRAM_SLOW)
 bank-equivalence: $(BANK_LAYOUT)/3_place.odb
-	rm -rf $(BANK_EQ) && mkdir -p $(BANK_EQ)/in
-	$(call reference,mfe_bank,$(BANK_SOURCES),$(BANK_EQ)/in/reference.v,$(SLOW_LIB) $(SRAM_SLOW),HDR_DEPTH=$(BANK_DEPTH),scan_out) \
+	test -n "$(realpath $(BUILD))" && rm -rf $(BANK_EQ) && mkdir -p $(BANK_EQ)/in
+	$(call reference,mfe_bank,$(BANK_SOURCES),$(BANK_EQ)/in/reference.v,$(BANK_EQ_LIBS),HDR_DEPTH=$(BANK_DEPTH),scan_out,$(BANK_EQ_THREADS)) \
 	  > $(BANK_EQ)/reference.log 2>&1 || { tail $(BANK_EQ)/reference.log; exit 1; }
 	scripts/strip_ports.py $(BANK_LAYOUT)/3_place.v $(BANK_EQ)/in/netlist.v mfe_bank scan_out
 	cp -r $(BANK_SYNTH)/stages $(BANK_EQ)/in/stages
-	sed "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIB) $(SRAM_SLOW),'$(lib)'))|" \
-	  tools/eqcheck/mfe_bank.yaml > $(BANK_EQ)/job.yaml
-	$(call equivalence,$(BANK_EQ),job.yaml)
+	$(call equivalence,$(BANK_EQ),tools/eqcheck/mfe_bank.yaml,$(BANK_EQ_LIBS),$(BANK_EQ_THREADS))
 
 # ----------------------------------------------------------------------------
 # Views of the bank for the top
