@@ -24,3 +24,6 @@ top_place_12,kittiwake_mfe,950c940,placement,-0.491,-14.173,0.271,0.099,,8783749
 top_cts_1,kittiwake_mfe,950c940,clock tree,0.164,0.000,0.088,,,8783749,,2622,top_cts_grt.rst
 top_grt_1,kittiwake_mfe,950c940,global route,0.145,0.000,0.073,99,,8783749,30529,2622,top_cts_grt.rst
 top_grt_2,kittiwake_mfe,950c940,global route,-0.200,-0.200,0.087,66,,8783749,,2622,top_cts_grt.rst
+bank_equivalence_2,mfe_bank,0a91f1a,synthesis,,,,,,838372,14854,3281,bank_equivalence.rst
+bank_equivalence_3,mfe_bank,0a91f1a,placement,0.442,0.000,-0.597,,,,14854,3281,bank_equivalence.rst
+bank_equivalence_4,mfe_bank,c71d614,final,,,,,,,,,bank_equivalence.rst
