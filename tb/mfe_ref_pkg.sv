@@ -31,6 +31,13 @@ package mfe_ref_pkg;
 
   localparam int ROB_BEATS = 16;
 
+  // A first beat is accepted only while at most this many beats are held
+  localparam int FIRST_BEAT_LIMIT = 12;
+
+  // Header queue entries of a bank, as set in Kittiwake-MFE Specification
+  // section 8.4; the interface gives each bank this many credits
+  localparam int HDR_DEPTH = 48;
+
   typedef enum int {WINDOW_OPEN, WINDOW_CLOSED, WINDOW_EITHER} window_state_e;
 
   // Register offsets
@@ -264,6 +271,8 @@ package mfe_ref_pkg;
     bit          allow_decerr;
     bit          flash;
     bit          contents_unknown;
+    bit          cut;
+    int          piece_banks[$];
     int          accept_cycle;
     outcome_t    outcomes[$];
     undo_t       undo[$];
@@ -336,6 +345,10 @@ package mfe_ref_pkg;
     // Accesses to granules of unknown contents, whose events are unknown too
     int          unknown_accesses;
 
+    // Pieces that may sit in each bank, from acceptance to their response
+    int          bank_pieces [4];
+    int          max_bank_pieces [4];
+
     function new();
       for (int i = 0; i < 8192; i++) memory[i] = '0;
       window_now[0] = WINDOW_OPEN;
@@ -347,7 +360,10 @@ package mfe_ref_pkg;
       compared_beats = 0;
       unknown_accesses = 0;
       decode_mismatch_beats = 0;
-      for (int b = 0; b < 4; b++) decoder_mismatch_beats[b] = 0;
+      for (int b = 0; b < 4; b++) begin
+        decoder_mismatch_beats[b] = 0;
+        max_bank_pieces[b] = 0;
+      end
       clear_core();
     endfunction
 
@@ -363,6 +379,7 @@ package mfe_ref_pkg;
       inject_check = '0;
       expected.delete();
       assembling = 0;
+      for (int b = 0; b < 4; b++) bank_pieces[b] = 0;
       clear_events();
       corrected_seen = 0;
       uncorrectable_seen = 0;
@@ -403,11 +420,24 @@ package mfe_ref_pkg;
       foreach (expected[i]) begin
         if (expected[i].flash) expected[i].allow_decerr = 1;
       end
-      if (assembling) write_expect.flash = 1;
+      if (assembling && window_of(write_address) == WINDOW_FLASH) begin
+        write_expect.flash = 1;
+        write_expect.cut = 1;
+      end
       forget_bank(0);
       forget_bank(1);
       for (int b = 0; b < 2; b++) log_exact[b] = 0;
       events_exact = 0;
+    endfunction
+
+    // Used where a test knows that the request was still owed at the loss
+    function void require_decerr(int request);
+      foreach (expected[i]) begin
+        if (expected[i].request == request) begin
+          expected[i].allow_normal = 0;
+          expected[i].allow_decerr = 1;
+        end
+      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -555,6 +585,7 @@ package mfe_ref_pkg;
       end
 
       if (assembling) begin
+        count_write_piece(write_beats);
         write_strobe[write_beats] = strobe;
         write_data[write_beats] = data;
         write_beats++;
@@ -579,6 +610,7 @@ package mfe_ref_pkg;
         write_strobe[0] = strobe;
         write_data[0] = data;
         write_window = window_now;
+        count_write_piece(0);
         assembling = 1;
         if (last) finish_write(0);
         return;
@@ -605,15 +637,39 @@ package mfe_ref_pkg;
         beat.allow_decerr = (state != WINDOW_OPEN);
         beat.flash = (window == WINDOW_FLASH) && beat.allow_normal;
         if (beat.allow_normal) read_beat(beat, beat_address, window);
+        if (beat.allow_normal && (k == int'(length) || beat_address[4:3] == 2'b11)) begin
+          add_piece(beat, bank_of(window, beat_address[13:0], hash_mask[window]));
+        end
         expected.push_back(beat);
       end
     endfunction
 
-    // A partial request after a core reset is applied as a possible write
+    function void add_piece(mfe_expect beat, int bank);
+      beat.piece_banks.push_back(bank);
+      bank_pieces[bank]++;
+      if (bank_pieces[bank] > max_bank_pieces[bank]) max_bank_pieces[bank] = bank_pieces[bank];
+    endfunction
+
+    // A write piece reaches its bank from its first beat on
+    function void count_write_piece(int k);
+      logic [31:0] beat_address;
+      int window;
+      beat_address = {write_address[31:3], 3'b000} + 32'(8 * k);
+      window = window_of(beat_address);
+      if (window == WINDOW_UNMAPPED || write_window[window] == WINDOW_CLOSED) return;
+      if (k == 0 || beat_address[4:3] == 2'b00) begin
+        add_piece(write_expect, bank_of(window, beat_address[13:0], hash_mask[window]));
+      end
+    endfunction
+
+    // A partial request after a core reset is applied as a possible write.
+    // A write cut by a supply loss ends with DECERR alone and leaves the
+    // switched banks' contents unknown.
     function void finish_write(bit possible_only);
       logic [3:0] status_mask;
       status_mask = 4'b0001;
-      for (int k = 0; k < write_beats; k++) begin
+      if (write_expect.cut) status_mask = 4'b1000;
+      for (int k = 0; k < write_beats && !write_expect.cut; k++) begin
         logic [31:0] beat_address;
         logic [13:0] channel_address;
         int window;
@@ -627,8 +683,7 @@ package mfe_ref_pkg;
 
         beat_address = {write_address[31:3], 3'b000} + 32'(8 * k);
         window = window_of(beat_address);
-        state = window_state(window);
-        if (window != WINDOW_UNMAPPED && write_window[window] != state) state = WINDOW_EITHER;
+        state = (window == WINDOW_UNMAPPED) ? WINDOW_CLOSED : write_window[window];
         if (possible_only && state == WINDOW_OPEN) state = WINDOW_EITHER;
         if (state == WINDOW_CLOSED) begin
           status_mask = combine_status(status_mask, 4'b1000);
@@ -778,6 +833,7 @@ package mfe_ref_pkg;
       if (!matched) return {"expected ", beat.describe(), "; ", seen};
 
       if (beat.first) last_latency = cycle - beat.accept_cycle;
+      foreach (beat.piece_banks[i]) bank_pieces[beat.piece_banks[i]]--;
       void'(expected.pop_front());
       return "";
     endfunction
