@@ -107,7 +107,7 @@ module kittiwake_mfe_tb;
   // ==========================================================================
 
   localparam real APB_PERIOD_NS = 25.0;
-  localparam int  CYCLE_LIMIT   = 60000;
+  localparam int  CYCLE_LIMIT   = 150000;
   localparam int  STALL_LIMIT   = 3000;
 
   localparam int RESPONSE_READY = 0;
@@ -151,6 +151,7 @@ module kittiwake_mfe_tb;
   string case_name = "bring_up";
 
   task automatic fail(string message);
+    $display("CASE %s FAIL", case_name);
     $display("BENCH FAIL test %s case %s cycle %0d: %s", test_name, case_name, cycle, message);
     $fatal(1, "testbench check failed");
   endtask
@@ -165,6 +166,7 @@ module kittiwake_mfe_tb;
 
   task automatic start_case(string name);
     report_case();
+    $display("CASE %s PASS", case_name);
     case_name = name;
     $display("case %s at cycle %0d", name, cycle);
   endtask
@@ -211,6 +213,10 @@ module kittiwake_mfe_tb;
   bit expect_mismatch_pulses;
   int on_sequence_cycles;
   bit held_read_done;
+  int last_response_cycle;
+  int first_beat_cycles[$];
+  int ack_rise_cycle;
+  bit ack_seen;
 
   // Window tracking
   bit bist_active [4];
@@ -380,19 +386,34 @@ module kittiwake_mfe_tb;
     check_outputs();
     track_windows();
 
+    if (pwr_sw_off_ack === 1'b1 && !ack_seen) ack_rise_cycle = cycle;
+    ack_seen = (pwr_sw_off_ack === 1'b1);
+
     if (presenting && req_ready) begin
+      if (beat_index == 0 && model.outstanding_beats() > FIRST_BEAT_LIMIT) begin
+        fail($sformatf("first beat accepted with %0d response beats held, more than %0d",
+                       model.outstanding_beats(), FIRST_BEAT_LIMIT));
+      end
       if (trace) begin
         $display("%0d request addr %08h write %0d len %0d tag %0d strb %02h data %016h last %0d", cycle,
                  req_addr, req_write, req_len, req_tag, req_strb, req_wdata, req_last);
       end
       beat_accepted = 1;
       accepted_beats++;
+      if (beat_index == 0) first_beat_cycles.push_back(cycle);
+      if (first_beat_cycles.size() > 8) void'(first_beat_cycles.pop_front());
       model.accept_beat(req_addr, req_write, req_len, req_tag, req_strb, req_wdata, req_last, cycle);
       if (model.outstanding_beats() > ROB_BEATS) begin
         fail($sformatf("%0d response beats outstanding, more than %0d", model.outstanding_beats(),
                        ROB_BEATS));
       end
       if (model.outstanding_beats() > max_outstanding) max_outstanding = model.outstanding_beats();
+      for (int b = 0; b < 4; b++) begin
+        if (model.bank_pieces[b] > HDR_DEPTH) begin
+          fail($sformatf("%0d pieces for u_bank%0d without a response, more than its %0d credits",
+                         model.bank_pieces[b], b, HDR_DEPTH));
+        end
+      end
     end
 
     if (rsp_valid && rsp_ready) begin
@@ -407,6 +428,7 @@ module kittiwake_mfe_tb;
       if (!rsp_write) read_response_beats++;
       if (record_responses) response_cycles.push_back(cycle);
       last_progress = cycle;
+      last_response_cycle = cycle;
     end
 
     if (saf_ecc_corrected) corrected_pulses++;
@@ -440,6 +462,9 @@ module kittiwake_mfe_tb;
     gap_left = 0;
     held_read_done = 0;
     on_sequence_cycles = 0;
+    last_response_cycle = 0;
+    ack_rise_cycle = 0;
+    ack_seen = 1;
     unknown_accesses_seen = 0;
     unknown_read_until = 0;
     presenting = 0;
@@ -503,14 +528,15 @@ module kittiwake_mfe_tb;
   end
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value,
-                            output logic [31:0] read_value, output bit error, output bit abandoned);
+                            output logic [31:0] read_value, output bit error, output bit abandoned,
+                            input bit at_once = 0);
     int waited;
     while (apb_busy) @(negedge apb_pclk);
     apb_busy = 1;
     abandoned = 0;
     error = 0;
     read_value = '0;
-    @(negedge apb_pclk);
+    if (!at_once) @(negedge apb_pclk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -614,6 +640,14 @@ module kittiwake_mfe_tb;
     send(request);
   endtask
 
+  // RAM traffic after a directed test, answered in order
+  task automatic ram_tail();
+    send_read(RAM_BASE + 32'h3C0);
+    send_write(RAM_BASE + 32'h3C0, 0);
+    send_read(RAM_BASE + 32'h3C0);
+    wait_idle();
+  endtask
+
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
   endtask
@@ -714,25 +748,46 @@ module kittiwake_mfe_tb;
     if (!req_ready) fail("req_ready low after the on sequence");
   endtask
 
-  // Poll until the banks named have ended BIST, then check that they passed
+  // A run takes about 5,200 cycles. Its end is found by polling, so within
+  // one APB read, and 5% either way is accepted.
+  localparam int BIST_CYCLES    = 5200;
+  localparam int BIST_TOLERANCE = BIST_CYCLES / 20;
+  localparam int BIST_POLL_FROM = BIST_CYCLES - 2 * BIST_TOLERANCE;
+
+  // Start BIST, see it run and end after about BIST_CYCLES, and check that it passed
   task automatic run_bist(logic [3:0] banks, int limit = 12000);
     logic [31:0] status;
     int start;
-    start = cycle;
+    int length;
     announce(WINDOW_FLASH, 400);
     announce(WINDOW_RAM, 400);
     apb_write(REG_BIST_CTRL, {28'h0, banks});
+    start = cycle;
     for (int b = 0; b < 4; b++) begin
       if (banks[b]) begin
         bist_active[b] = 1;
         model.forget_bank(b);
       end
     end
+
+    wait_cycles(50);
+    apb_read(REG_BIST_STATUS, status);
+    if ((status[3:0] & banks) != banks || (status[11:8] & banks) != 0) begin
+      fail($sformatf("BIST_STATUS 0x%08h %0d cycles after the start of banks %b: not all running",
+                     status, cycle - start, banks));
+    end
+
+    wait_cycles(BIST_POLL_FROM - (cycle - start));
     do begin
-      wait_cycles(400);
       apb_read(REG_BIST_STATUS, status);
       if (cycle - start > limit) fail($sformatf("BIST not done after %0d cycles: 0x%08h", limit, status));
     end while ((status[11:8] & banks) != banks);
+    length = cycle - start;
+    if (length < BIST_CYCLES - BIST_TOLERANCE || length > BIST_CYCLES + BIST_TOLERANCE) begin
+      fail($sformatf("BIST of banks %b ended after %0d cycles, expected about %0d", banks, length,
+                     BIST_CYCLES));
+    end
+
     announce(WINDOW_FLASH);
     announce(WINDOW_RAM);
     for (int b = 0; b < 4; b++) if (banks[b]) bist_active[b] = 0;
@@ -747,7 +802,7 @@ module kittiwake_mfe_tb;
     for (int b = 0; b < 4; b++) begin
       if (banks[b]) apb_expect(REG_BIST_FAIL0 + 12'(4 * b), 32'h8000_0000, 32'h0);
     end
-    $display("BIST of banks %b took about %0d cycles", banks, cycle - start);
+    $display("BIST of banks %b ended after %0d cycles", banks, length);
     wait_cycles(8);
   endtask
 
@@ -902,13 +957,13 @@ module kittiwake_mfe_tb;
     assert_core_reset();
     wait_cycles(5);
     response_mode = RESPONSE_READY;
-    start_case("first_access");
     send_read(FLASH_BASE + 32'h100, 1);
     send_write(RAM_BASE + 32'h208, 0);
     start_case("core_with_supply_on");
     release_core_reset();
     start = cycle;
     measure_on_sequence(start);
+    start_case("first_access");
     wait_idle();
     while (!held_read_done) @(negedge clk);
     apb_check(REG_HASH_RAM);
@@ -956,13 +1011,34 @@ module kittiwake_mfe_tb;
       $display("APB write completed before apb_presetn; its effect stands");
       if (!error) model.register_write(REG_INJ_DATA, 32'h1234_5678);
     end
-    start_case("first_access");
+    start_case("apb_first_access");
     apb_read(REG_ID, value);
     if (value !== ID_VALUE) fail($sformatf("first APB read after apb_presetn gave 0x%08h", value));
     apb_write(REG_INJ_DATA, 32'h0000_0000);
     apb_check(REG_INJ_DATA);
     wait_idle();
     response_mode = RESPONSE_READY;
+
+    // The setup phase falls in the first, second or third cycle after the
+    // release, while the bridge's own synchronizer may still hold it.
+    start_case("apb_first_write");
+    for (int delay = 0; delay < 3; delay++) begin
+      logic [31:0] unused;
+      logic [31:0] data_value;
+      data_value = 32'hA5C3_0F96 ^ 32'(delay);
+      @(negedge apb_pclk);
+      #(APB_PERIOD_NS / 8.0);
+      apb_presetn = 1'b0;
+      repeat (3) @(negedge apb_pclk);
+      #(APB_PERIOD_NS / 8.0);
+      apb_presetn = 1'b1;
+      repeat (delay) @(negedge apb_pclk);
+      apb_access(1, REG_INJ_DATA, data_value, unused, error, abandoned, 1);
+      if (abandoned || error) fail($sformatf("first APB write after apb_presetn: pslverr %0d", error));
+      model.register_write(REG_INJ_DATA, data_value);
+      apb_check(REG_INJ_DATA);
+    end
+    apb_write(REG_INJ_DATA, 32'h0000_0000);
 
     start_case("core_while_off");
     random_traffic(60, 50, 0);
@@ -1006,6 +1082,60 @@ module kittiwake_mfe_tb;
   // power
   // ==========================================================================
 
+  // Double word of u_bank0 under HASH_FLASH = 0x40, where bits 5 and 6 agree
+  function automatic logic [31:0] flash_bank0_address(int slot);
+    int block;
+    block = 4 * (slot / 8) + 3 * ((slot / 4) % 2);
+    return FLASH_BASE + 32'(block * 32 + (slot % 4) * 8);
+  endfunction
+
+  task automatic lose_supply();
+    announce(WINDOW_FLASH);
+    pwr_sw_good = 1'b0;
+    model.supply_lost();
+  endtask
+
+  task automatic restore_supply();
+    int start;
+    announce(WINDOW_FLASH);
+    pwr_sw_good = 1'b1;
+    start = cycle;
+    wait_for_ack(1'b1, 10);
+    measure_on_sequence(start);
+    if (saf_power_loss !== 1'b1) fail("loss flag cleared by the on sequence");
+  endtask
+
+  // BIST of both flash-cache banks, then the flag clear that opens the window
+  task automatic clear_loss();
+    run_bist(4'b0011);
+    apb_write(REG_PWR_CTRL, 32'h1);
+    announce(WINDOW_FLASH);
+    wait_cycles(8);
+    if (saf_power_loss !== 1'b0) fail("loss flag not cleared by PWR_CTRL");
+    apb_expect(REG_PWR_STATUS, 32'h7F, 32'h41);
+  endtask
+
+  // Off request taken back with VDD_SW on, so the contents stay
+  task automatic withdraw_off_request();
+    int start;
+    announce(WINDOW_FLASH);
+    pwr_sw_off_req = 1'b0;
+    start = cycle;
+    measure_on_sequence(start);
+    apb_expect(REG_PWR_STATUS, 32'h7F, 32'h41);
+  endtask
+
+  // The acknowledge must follow the last response beat of the drain
+  task automatic expect_ack_after_responses();
+    wait_idle();
+    wait_for_ack(1'b1, 400);
+    wait_cycles(1);
+    if (ack_rise_cycle <= last_response_cycle) begin
+      fail($sformatf("pwr_sw_off_ack rose in cycle %0d, before the last response in cycle %0d",
+                     ack_rise_cycle, last_response_cycle));
+    end
+  endtask
+
   // Loads one flash bank with byte stores, so that pieces stay owed by it
   task automatic flash_backlog(int count);
     for (int i = 0; i < count; i++) send_write(bank_address(WINDOW_FLASH, 0, i % 16), 0, 8'h02);
@@ -1013,6 +1143,7 @@ module kittiwake_mfe_tb;
 
   task automatic test_power();
     int start;
+    mfe_request request;
     bring_up();
     initialize(FLASH_BASE, 64);
     initialize(RAM_BASE, 64);
@@ -1173,6 +1304,119 @@ module kittiwake_mfe_tb;
     wait_cycles(300);
     apb_expect(REG_PWR_STATUS, 32'h7F, 32'h41);
     read_back(FLASH_BASE, 64);
+
+    // Directed tests from the ordering models' counterexamples
+    apb_write(REG_HASH_FLASH, 32'h0000_0040);
+    initialize(FLASH_BASE, 32);
+
+    start_case("mt6_read_before_off");
+    send_read(32'h1000_0010, 1);
+    wait_accepted(1);
+    pwr_sw_off_req = 1'b1;
+    expect_ack_after_responses();
+    ram_tail();
+    withdraw_off_request();
+    send_read(32'h1000_0010, 1);
+    wait_idle();
+
+    // The header queue cannot be filled from the ports, since the ROB holds
+    // 16 beats, so the read waits behind a backlog in u_bank0 instead.
+    start_case("mt7_read_behind_queue");
+    for (int i = 1; i <= 6; i++) send_read(flash_bank0_address(4 * i), 1);
+    send_read(32'h1000_0010, 1);
+    wait_accepted(7);
+    pwr_sw_off_req = 1'b1;
+    expect_ack_after_responses();
+    ram_tail();
+    withdraw_off_request();
+
+    start_case("mt10_off_between_beats");
+    request = new(32'h1000_0018, 1, 1);
+    request.gap[1] = 10;
+    send(request);
+    wait_accepted(1);
+    pwr_sw_off_req = 1'b1;
+    expect_ack_after_responses();
+    ram_tail();
+    withdraw_off_request();
+    send_read(32'h1000_0018, 1);
+    wait_idle();
+
+    start_case("mt3_loss_split_write");
+    request = new(32'h1000_0018, 1, 1);
+    send(request);
+    wait_accepted(2);
+    lose_supply();
+    model.require_decerr(model.request_count);
+    send_read(RAM_BASE + 32'h3C8);
+    wait_cycles(3);
+    if (saf_power_loss !== 1'b1) fail("saf_power_loss not set 3 cycles after VDD_SW was lost");
+    wait_idle();
+    ram_tail();
+    restore_supply();
+    clear_loss();
+    initialize(FLASH_BASE, 32);
+
+    start_case("mt8_one_cycle_loss");
+    send_read(32'h1000_0018);
+    wait_accepted(1);
+    lose_supply();
+    model.require_decerr(model.request_count);
+    wait_cycles(1);
+    restore_supply();
+    apb_expect(REG_PWR_STATUS, 32'h7F, 32'h21);
+    send_read(32'h1000_0018);
+    wait_idle();
+    clear_loss();
+    initialize(FLASH_BASE, 32);
+    send_read(32'h1000_0018);
+    ram_tail();
+
+    start_case("mt5_cut_write");
+    request = new(32'h1000_0010, 1, 1);
+    request.gap[1] = 8;
+    send(request);
+    wait_accepted(1);
+    lose_supply();
+    wait_idle();
+    restore_supply();
+    clear_loss();
+    initialize(FLASH_BASE, 32);
+    ram_tail();
+
+    start_case("mt4_loss_offsets");
+    for (int offset = 1; offset <= 12; offset++) begin
+      send_read(32'h1000_0018);
+      wait_accepted(1);
+      wait_cycles(offset - 1);
+      lose_supply();
+      wait_cycles(4);
+      wait_idle();
+      restore_supply();
+      clear_loss();
+      for (int i = 0; i < HDR_DEPTH + 2; i++) send_write(flash_bank0_address(i), 0);
+      for (int i = 0; i < HDR_DEPTH + 2; i++) send_read(flash_bank0_address(i), 0);
+      wait_idle();
+      ram_tail();
+    end
+
+    // As mt5_cut_write, with the second beat sent after the on sequence has
+    // ended. The beat must still be dropped, so u_bank0 serves the next write.
+    start_case("mt5_cut_write_late");
+    request = new(32'h1000_0010, 1, 1);
+    request.gap[1] = 150;
+    send(request);
+    wait_accepted(1);
+    lose_supply();
+    wait_cycles(4);
+    restore_supply();
+    if (!model.assembling) fail("second write beat taken before the on sequence ended");
+    wait_idle();
+    clear_loss();
+    send_write(32'h1000_0000, 3);
+    send_read(32'h1000_0000, 3);
+    wait_idle(500);
+    ram_tail();
   endtask
 
   // ==========================================================================
@@ -1430,6 +1674,26 @@ module kittiwake_mfe_tb;
     apb_check(REG_HASH_FLASH);
     apb_write(REG_HASH_RAM, 32'h0000_0040);
 
+    // One filler read a round moves the two held reads through every ROB
+    // slot, since each round takes five slots.
+    start_case("hash_busy_slots");
+    for (int round = 0; round < 16; round++) begin
+      send_read(RAM_BASE + 32'h80, 0);
+      wait_idle();
+      for (int w = 0; w < 2; w++) begin
+        response_mode = RESPONSE_HOLD;
+        send_read(window_base(w) + 32'h60, 0);
+        send_read(window_base(1 - w) + 32'h68, 0);
+        wait_accepted(2);
+        wait_cycles(12);
+        apb_write((w == WINDOW_FLASH) ? REG_HASH_FLASH : REG_HASH_RAM, 32'h0000_1000, 1);
+        response_mode = RESPONSE_READY;
+        wait_idle();
+      end
+    end
+    apb_check(REG_HASH_FLASH);
+    apb_check(REG_HASH_RAM);
+
     start_case("hash_map");
     for (int mask = 0; mask < 256; mask++) begin
       message = model.check_hash_bijection(8'(mask));
@@ -1537,6 +1801,34 @@ module kittiwake_mfe_tb;
     wait_idle();
     read_back(FLASH_BASE, 16);
     read_back(RAM_BASE, 16);
+
+    // Directed tests from the ordering models' counterexamples
+    start_case("mt1_read_write_order");
+    first_beat_cycles.delete();
+    send_read(RAM_BASE + 32'h10);
+    send_write(RAM_BASE + 32'h10, 0);
+    send_read(RAM_BASE + 32'h10);
+    wait_idle();
+    if (first_beat_cycles[1] != first_beat_cycles[0] + 1) begin
+      fail($sformatf("write accepted %0d cycles after the read, so the two never meet",
+                     first_beat_cycles[1] - first_beat_cycles[0]));
+    end
+    ram_tail();
+
+    start_case("mt2_unmapped_write_gap");
+    request = new(32'h3000_0000, 1, 1);
+    request.gap[1] = 30;
+    send(request);
+    wait_idle();
+    ram_tail();
+
+    start_case("mt9_split_write_completions");
+    for (int reads = 0; reads < 4; reads++) begin
+      for (int i = 0; i < reads; i++) send_read(RAM_BASE + 32'h40 + 32'(8 * i));
+      send_write(RAM_BASE + 32'h18, 1);
+      send_read(RAM_BASE + 32'h18, 1);
+      ram_tail();
+    end
   endtask
 
   // ==========================================================================
@@ -1633,8 +1925,12 @@ module kittiwake_mfe_tb;
     wait_idle();
     wait_cycles(10);
     report_case();
+    $display("CASE %s PASS", case_name);
     $display("%0d request beats accepted, %0d response beats checked (%0d read beats with data compared), at most %0d outstanding, %0d cycles",
              accepted_beats, response_beats, model.compared_beats, max_outstanding, cycle);
+    $display("at most %0d, %0d, %0d and %0d pieces in u_bank0 to u_bank3 without a response",
+             model.max_bank_pieces[0], model.max_bank_pieces[1], model.max_bank_pieces[2],
+             model.max_bank_pieces[3]);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
