@@ -169,6 +169,9 @@ module kittiwake_mfe (
   logic [63:0] head_wdata;
   logic        head_closed;
   logic        copy_a_head_pop;
+  logic        copy_a_alloc_valid;
+  logic        copy_a_alloc_flash;
+  logic        copy_a_alloc_ram;
   logic [1:0]  skid_channel_busy;
   logic        skid_flash_owed;
 
@@ -197,6 +200,9 @@ module kittiwake_mfe (
     .head_wdata   (head_wdata),
     .head_closed  (head_closed),
     .head_pop     (copy_a_head_pop),
+    .alloc_valid  (copy_a_alloc_valid),
+    .alloc_flash  (copy_a_alloc_flash),
+    .alloc_ram    (copy_a_alloc_ram),
     .channel_busy (skid_channel_busy),
     .flash_owed   (skid_flash_owed)
   );
@@ -222,13 +228,10 @@ module kittiwake_mfe (
   logic [10:0] copy_a_issue_addr;
   logic [1:0]  copy_a_issue_beats;
   logic [3:0]  copy_a_issue_rob;
-  logic        copy_a_alloc_valid;
   logic [3:0]  copy_a_alloc_rob;
   logic [2:0]  copy_a_alloc_count;
   logic        copy_a_alloc_write;
   logic        copy_a_alloc_split;
-  logic        copy_a_alloc_flash;
-  logic        copy_a_alloc_ram;
   logic        copy_a_error_valid;
   logic [3:0]  copy_a_error_rob;
   logic [2:0]  copy_a_error_count;
@@ -851,6 +854,7 @@ module kittiwake_mfe (
   // ==========================================================================
 
   logic [1:0] rob_channel_busy;
+  logic [1:0] channel_busy;
   logic       rob_flash_owed;
 
   mfe_rob u_rob (
@@ -886,6 +890,8 @@ module kittiwake_mfe (
     .channel_busy   (rob_channel_busy),
     .flash_owed     (rob_flash_owed)
   );
+
+  assign channel_busy = skid_channel_busy | rob_channel_busy;
 
   // Nothing is owed by the switched banks once every stage has let go
   assign drain_idle = ~skid_flash_owed & ~copy_a_flash_owed & credit_full[0] & credit_full[1] & ~rob_flash_owed;
@@ -934,7 +940,7 @@ module kittiwake_mfe (
     .access_wdata          (access_wdata),
     .access_rdata          (access_rdata),
     .access_error          (access_error),
-    .channel_busy          (skid_channel_busy | rob_channel_busy),
+    .channel_busy          (channel_busy),
     .hash_flash            (hash_flash),
     .hash_ram              (hash_ram),
     .inject_arm            (inject_arm),

@@ -124,12 +124,18 @@ module mfe_regfile (
   assign refused      = access_write & (hash_flash_refused | hash_ram_refused | bist_refused | pwr_refused);
   assign access_error = ~listed | refused;
 
-  logic accepted;
+  // Writes that are never refused decode their offset alone, which keeps
+  // the channel status off the paths into the counters, logs and flags.
+  logic hash_flash_load;
+  logic hash_ram_load;
+  logic bist_accepted;
 
-  assign accepted = write & listed & ~refused;
+  assign hash_flash_load = write & (access_word == WordHashFlash) & ~hash_flash_refused;
+  assign hash_ram_load   = write & (access_word == WordHashRam) & ~hash_ram_refused;
+  assign bist_accepted   = write & (access_word == WordBistCtrl) & ~bist_refused;
 
-  assign bist_request = (accepted && access_word == WordBistCtrl) ? access_wdata[3:0] : 4'b0000;
-  assign clear_loss   = accepted & (access_word == WordPwrCtrl) & access_wdata[0];
+  assign bist_request = bist_accepted ? access_wdata[3:0] : 4'b0000;
+  assign clear_loss   = write & (access_word == WordPwrCtrl) & access_wdata[0] & ~pwr_refused;
 
   // ==========================================================================
   // Configuration registers
@@ -144,15 +150,21 @@ module mfe_regfile (
       inject_ctrl_q <= '0;
       inject_data   <= '0;
       inject_check  <= '0;
-    end else if (accepted) begin
-      case (access_word)
-        WordHashFlash: hash_flash    <= access_wdata[13:6];
-        WordHashRam:   hash_ram      <= access_wdata[13:6];
-        WordInjCtrl:   inject_ctrl_q <= access_wdata[6:0];
-        WordInjData:   inject_data   <= access_wdata;
-        WordInjCheck:  inject_check  <= access_wdata[7:0];
-        default:       ;
-      endcase
+    end else begin
+      if (hash_flash_load) begin
+        hash_flash <= access_wdata[13:6];
+      end
+      if (hash_ram_load) begin
+        hash_ram <= access_wdata[13:6];
+      end
+      if (write) begin
+        case (access_word)
+          WordInjCtrl:  inject_ctrl_q <= access_wdata[6:0];
+          WordInjData:  inject_data   <= access_wdata;
+          WordInjCheck: inject_check  <= access_wdata[7:0];
+          default:      ;
+        endcase
+      end
     end
   end
 
@@ -178,18 +190,30 @@ module mfe_regfile (
   assign uncorrectable_count = 3'(uncorrectable[0]) + 3'(uncorrectable[1])
                              + 3'(uncorrectable[2]) + 3'(uncorrectable[3]);
 
+  // The events of one cycle add at most four, so they reach only the low
+  // three bits and a carry. The upper bits choose between the count and its
+  // increment, which is ready from the register alone, to keep the events'
+  // run from the east column short.
+  function automatic logic [15:0] count_up(input logic [15:0] total, input logic [2:0] count);
+    logic [3:0]  low;
+    logic [12:0] high;
+    low  = {1'b0, total[2:0]} + {1'b0, count};
+    high = total[15:3] + 13'd1;
+    if (low[3] && (&total[15:3])) begin
+      return 16'hFFFF;
+    end
+    return {low[3] ? high : total[15:3], low[2:0]};
+  endfunction
+
   logic [3:0][31:0] ecc_log_q;
   logic [15:0]      corrected_total_q;
   logic [15:0]      uncorrectable_total_q;
-  logic [16:0]      corrected_sum;
-  logic [16:0]      uncorrectable_sum;
   logic             count_clear;
 
-  assign count_clear       = accepted & (access_word == WordEccCount);
-  assign corrected_sum     = {1'b0, count_clear ? 16'd0 : corrected_total_q} + 17'(corrected_count);
-  assign uncorrectable_sum = {1'b0, count_clear ? 16'd0 : uncorrectable_total_q} + 17'(uncorrectable_count);
+  assign count_clear = write & (access_word == WordEccCount);
 
-  // A new event wins over a clear in the same cycle, so that no event is lost
+  // A clear loads the new events' count, so that no event is lost. It
+  // selects last, which keeps the APB decode off the carry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ecc_log_q             <= '0;
@@ -199,12 +223,17 @@ module mfe_regfile (
       for (int b = 0; b < 4; b++) begin
         if (evt_valid[b]) begin
           ecc_log_q[b] <= {1'b1, evt_kind[b], evt_macro[b], evt_half[b], 2'b00, evt_row[b], 8'h00, evt_syndrome[b]};
-        end else if (accepted && access_word == WordEccLog0 + 10'(b)) begin
+        end else if (write && access_word == WordEccLog0 + 10'(b)) begin
           ecc_log_q[b] <= '0;
         end
       end
-      corrected_total_q     <= corrected_sum[16] ? 16'hFFFF : corrected_sum[15:0];
-      uncorrectable_total_q <= uncorrectable_sum[16] ? 16'hFFFF : uncorrectable_sum[15:0];
+      if (count_clear) begin
+        corrected_total_q     <= 16'(corrected_count);
+        uncorrectable_total_q <= 16'(uncorrectable_count);
+      end else begin
+        corrected_total_q     <= count_up(corrected_total_q, corrected_count);
+        uncorrectable_total_q <= count_up(uncorrectable_total_q, uncorrectable_count);
+      end
     end
   end
 
@@ -217,7 +246,7 @@ module mfe_regfile (
   logic [6:0] safety_clear;
 
   assign safety_set   = {|uncorrectable, |corrected, decode_mismatch, bank_mismatch};
-  assign safety_clear = (accepted && access_word == WordSafety) ? access_wdata[6:0] : 7'd0;
+  assign safety_clear = (write && access_word == WordSafety) ? access_wdata[6:0] : 7'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

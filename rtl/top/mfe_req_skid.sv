@@ -32,6 +32,10 @@ module mfe_req_skid (
   output logic        head_closed,
   input  logic        head_pop,
 
+  input  logic        alloc_valid,
+  input  logic        alloc_flash,
+  input  logic        alloc_ram,
+
   output logic [1:0]  channel_busy,
   output logic        flash_owed
 );
@@ -189,8 +193,22 @@ module mfe_req_skid (
   // Channel status
   // ==========================================================================
 
-  assign channel_busy[0] = (head_valid_q & head_q[FlashBit]) | (spare_valid_q & spare_q[FlashBit]);
-  assign channel_busy[1] = (head_valid_q & head_q[RamBit]) | (spare_valid_q & spare_q[RamBit]);
+  // The merge registers its own status, which shows a request two cycles
+  // after the decode allocates its slots. The request side therefore keeps
+  // the request busy for the cycle between, so that a hash write or a BIST
+  // start can never find its channel empty while a request crosses over.
+  logic [1:0] alloc_channel_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_channel_q <= '0;
+    end else begin
+      alloc_channel_q <= {alloc_valid & alloc_ram, alloc_valid & alloc_flash};
+    end
+  end
+
+  assign channel_busy[0] = (head_valid_q & head_q[FlashBit]) | (spare_valid_q & spare_q[FlashBit]) | alloc_channel_q[0];
+  assign channel_busy[1] = (head_valid_q & head_q[RamBit]) | (spare_valid_q & spare_q[RamBit]) | alloc_channel_q[1];
 
   assign flash_owed = (head_valid_q & head_q[FlashBit] & ~head_q[ClosedBit])
                     | (spare_valid_q & spare_q[FlashBit] & ~spare_q[ClosedBit]);

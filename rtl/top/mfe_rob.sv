@@ -310,8 +310,25 @@ module mfe_rob (
   // Channel status
   // ==========================================================================
 
-  assign channel_busy[0] = (alloc_valid_q & alloc_flash_q) | (|(in_use & flash_q)) | (rsp_valid & out_channel_q[0]);
-  assign channel_busy[1] = (alloc_valid_q & alloc_ram_q) | (|(in_use & ram_q)) | (rsp_valid & out_channel_q[1]);
+  // The status is registered before the long run to the register file in
+  // the south band, so it lags the entries by one cycle. The request side
+  // covers a request's first cycle here, and the late fall only refuses a
+  // register write for one more cycle.
+  logic [1:0] channel_busy_next;
+  logic [1:0] channel_busy_q;
+
+  assign channel_busy_next[0] = (alloc_valid_q & alloc_flash_q) | (|(in_use & flash_q)) | (rsp_valid & out_channel_q[0]);
+  assign channel_busy_next[1] = (alloc_valid_q & alloc_ram_q) | (|(in_use & ram_q)) | (rsp_valid & out_channel_q[1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_busy_q <= '0;
+    end else begin
+      channel_busy_q <= channel_busy_next;
+    end
+  end
+
+  assign channel_busy = channel_busy_q;
 
   always_comb begin
     flash_owed = 1'b0;
