@@ -231,6 +231,84 @@ module top_smoke_tb;
   end
 
   // ==========================================================================
+  // Channel occupancy
+  // ==========================================================================
+
+  // A request holds its channel from the acceptance of its first beat to the
+  // taking of its last response beat, and responses return in request order.
+  int         channel_requests [2] = '{0, 0};
+  logic [1:0] channel_held_before = 2'b00;
+  int         held_beats [$];
+  int         held_channel [$];
+
+  function automatic int channel_of(input logic [31:0] address, input logic [1:0] length);
+    for (int k = 0; k <= int'(length); k++) begin
+      logic [31:0] beat_address;
+      beat_address = {address[31:3], 3'b000} + 32'(8 * k);
+      if (beat_address[31:14] == 18'h04000) begin
+        return 0;
+      end
+      if (beat_address[31:14] == 18'h08000) begin
+        return 1;
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rsp_valid && rsp_ready && held_beats.size() != 0) begin
+      held_beats[0] = held_beats[0] - 1;
+      if (held_beats[0] == 0) begin
+        if (held_channel[0] >= 0) begin
+          channel_requests[held_channel[0]] = channel_requests[held_channel[0]] - 1;
+        end
+        void'(held_beats.pop_front());
+        void'(held_channel.pop_front());
+      end
+    end
+    if (req_valid && req_ready && expect_first) begin
+      int channel;
+      channel = channel_of(req_addr, req_len);
+      held_beats.push_back(req_write ? 1 : int'(req_len) + 1);
+      held_channel.push_back(channel);
+      if (channel >= 0) begin
+        channel_requests[channel] = channel_requests[channel] + 1;
+      end
+    end
+  end
+
+  // HASH_RAM writes as they reach the core domain
+  int   hash_arrivals = 0;
+  logic hash_held;
+  logic hash_held_before;
+  logic hash_crossing;
+
+  // The register file must see a channel busy in every cycle in which a
+  // request holds it. Its status may fall one cycle late, never later.
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (dut.u_regs.access_valid && dut.u_regs.access_write && dut.u_regs.access_word == 10'h002) begin
+        hash_arrivals++;
+        hash_held        = channel_requests[1] != 0;
+        hash_held_before = channel_held_before[1];
+        hash_crossing    = dut.u_rob.alloc_valid_q & dut.u_rob.alloc_ram_q;
+      end
+      for (int c = 0; c < 2; c++) begin
+        if (channel_requests[c] != 0 && dut.u_regs.channel_busy[c] !== 1'b1) begin
+          $display("ERROR cycle %0d: channel %0d shown empty with %0d requests in it",
+                   cycle, c, channel_requests[c]);
+          errors++;
+        end
+        if (dut.u_regs.channel_busy[c] === 1'b1 && channel_requests[c] == 0 && !channel_held_before[c]) begin
+          $display("ERROR cycle %0d: channel %0d shown busy over a cycle after it emptied", cycle, c);
+          errors++;
+        end
+        channel_held_before[c] = channel_requests[c] != 0;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Request driver
   // ==========================================================================
 
@@ -523,6 +601,57 @@ module top_smoke_tb;
     tick();
     rsp_ready = 1'b1;
     drain(100);
+    apb_check(1'b0, 12'h008, 32'd0, 32'hFFFF_FFFF, 32'h0000_0140, 1'b0);
+
+    // Hash writes swept across the passage of one read. Some reach the core
+    // domain while the read crosses from the decode into the merge, and those
+    // must be refused. The mask written is the one in force. Each round
+    // starts one core cycle later against the APB clock, to vary the phase.
+    begin
+      int crossings;
+      int refusals;
+      crossings = 0;
+      refusals  = 0;
+      for (int trial = 0; trial < 72; trial++) begin
+        int          offset;
+        int          arrivals;
+        logic [31:0] unused;
+        logic        error;
+        offset   = trial % 24;
+        arrivals = hash_arrivals;
+        repeat (trial / 24) tick();
+        fork
+          begin
+            repeat (offset) tick();
+            read(32'h2000_0040, 2'd0, 4'(offset));
+          end
+          apb(1'b1, 12'h008, 32'h0000_0140, unused, error);
+        join
+        if (hash_arrivals != arrivals + 1) begin
+          $display("ERROR hash write at offset %0d seen %0d times in the core domain", offset,
+                   hash_arrivals - arrivals);
+          errors++;
+        end else begin
+          if (hash_held && error !== 1'b1) begin
+            $display("ERROR hash write at offset %0d accepted with a read in its channel%s", offset,
+                     hash_crossing ? ", crossing into the merge" : "");
+            errors++;
+          end
+          if (!hash_held && !hash_held_before && error !== 1'b0) begin
+            $display("ERROR hash write at offset %0d refused with its channel empty", offset);
+            errors++;
+          end
+          crossings += int'(hash_crossing);
+          refusals  += int'(error === 1'b1);
+        end
+        drain(100);
+      end
+      $display("INFO hash sweep: %0d of 72 writes refused, %0d during a crossing", refusals, crossings);
+      if (crossings == 0) begin
+        $display("ERROR no hash write reached the core domain during a crossing");
+        errors++;
+      end
+    end
     apb_check(1'b0, 12'h008, 32'd0, 32'hFFFF_FFFF, 32'h0000_0140, 1'b0);
 
     // Power on: the flash-cache window opens after the on sequence
