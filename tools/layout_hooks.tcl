@@ -24,3 +24,9 @@ proc hook_wiring_faults {} {
 proc hook_tree_options {max_skew} {
     return [list -max_skew $max_skew]
 }
+
+# Repair buffers no net against crosstalk from its neighbours, which no
+# limit asks for. The setting is kept in the database for later stages.
+proc hook_no_noise_repair {} {
+    set_signoff_parts -noise_cures 0
+}
