@@ -5,7 +5,7 @@
 #
 # Run as: klayout -zz -r flow/lib/merge_gds.py -rd def_file=D -rd out_file=G
 #           -rd lef_list="L ..." -rd gds_list="G ..." -rd layer_map=M
-#           -rd top_cell=T
+#           -rd top_cell=T [-rd skip_known=1]
 
 import pya
 
@@ -29,9 +29,14 @@ design = layout.cell(top_cell)
 if design is None:
     raise RuntimeError(f"merge_gds: no cell {top_cell} in {def_file}")
 
-# Cell layouts
+# Cell layouts. With skip_known=1 a cell that an earlier file has laid
+# out already keeps that layout, so that a hardened block's GDS, which
+# carries the kit's cells too, adds none of their shapes twice.
+cell_options = pya.LoadLayoutOptions()
+if globals().get("skip_known", "0") == "1":
+    cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in gds_files:
-    layout.read(path)
+    layout.read(path, cell_options)
 
 # Every cell that the design places must now have a layout. Cells deeper
 # down are the kit's own and may be empty.
