@@ -3,6 +3,8 @@
 # Router marker count and extraction for timing
 # ============================================================================
 
+source tools/layout_hooks.tcl
+
 # Markers in a report of the router's checker. A missing report is an error,
 # never a clean route.
 proc flow_route_markers {report} {
@@ -15,7 +17,6 @@ proc flow_route_markers {report} {
     return [regexp -all -line {^\s*violation type:} $text]
 }
 
-# Without -for_timing the timer keeps its estimates.
 proc flow_extract {} {
-    extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    hook_extract $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 }

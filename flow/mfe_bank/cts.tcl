@@ -6,6 +6,7 @@
 source flow/lib/setup.tcl
 source flow/lib/corners.tcl
 source flow/lib/clock.tcl
+source flow/lib/routing.tcl
 source flow/mfe_bank/settings.tcl
 
 set out_dir $::env(FLOW_OUT)
@@ -27,7 +28,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
-    -max_skew $cts_max_skew
+    {*}[hook_tree_options $cts_max_skew]
 
 clock_attach_macro_pins $macro_pins $names_before $bank_clock_port $cts_fanout_limit
 detailed_placement

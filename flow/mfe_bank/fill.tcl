@@ -16,8 +16,7 @@ global_connect
 check_placement -verbose
 
 # The fill cells carry rails alone, so the routes must stay clean.
-detailed_route -check_only -output_drc $out_dir/reports/6_final_check.rpt \
-    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
+hook_route_check $out_dir/reports/6_final_check.rpt $route_bottom_layer $route_top_layer
 set markers [flow_route_markers $out_dir/reports/6_final_check.rpt]
 if {$markers} {
     error "fill: $markers router markers after fill"

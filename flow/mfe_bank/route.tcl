@@ -33,11 +33,10 @@ if {$setup_slack < $route_setup_floor} {
 detailed_route -output_drc $out_dir/reports/5_3_route_drc.rpt \
     -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -droute_end_iter $route_iterations -verbose 1
-detailed_route -check_only -output_drc $out_dir/reports/5_3_route_check.rpt \
-    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
+hook_route_check $out_dir/reports/5_3_route_check.rpt $route_bottom_layer $route_top_layer
 set markers [flow_route_markers $out_dir/reports/5_3_route_check.rpt]
 set antennas [check_antennas -report_file $out_dir/reports/5_3_antenna.rpt]
-set faults [check_wiring]
+set faults [hook_wiring_faults]
 puts "route: $markers markers, $antennas antenna nets, $faults wiring faults"
 
 flow_save $out_dir 5_3_route
