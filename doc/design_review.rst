@@ -14,116 +14,129 @@ The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it. They worked concrete cases through ordinary
 operation, through limits, errors and mode changes, and through the budgets.
 Each finding is listed below with its failing case, its severity, the fix
-now in Kittiwake-MFE Specification and the test or run that covers it.
-Testbench runs are named by their ``+test`` value and case. A status of
-planned means that the covering test or run has not yet passed.
+now in Kittiwake-MFE Specification, the test or run that covers it and its
+status.
 
-=====  ========  ==================================  ==================================  ==========================  =======
-ID     Severity  Failing case                        Fix                                 Covered by                  Status
-=====  ========  ==================================  ==================================  ==========================  =======
-DR-1   serious   VDD_SW fails with no off request    On a supply loss the power          ``power``, case             planned
-                 while one ROB entry waits on        controller completes every entry    ``loss_mid_traffic``. The
-                 ``u_bank0`` and the rest hold RAM   owed by a switched bank with        message model
+Testbench cases are named as ``run/case``, as the testbench prints them in
+its ``CASE`` lines. Every case marked passed ran and passed in Verilator and
+in the four-state simulator on the RTL of 0952b4f. The ``power`` run as a
+whole fails at its last case (section 3), after every case that this table
+cites from it has passed. Flow runs are named as in the run table
+(``runs/runs.csv``), and the netlist simulations are those of commit
+0cf1a73. A status of planned means that the covering test or run has not yet
+run.
+
+=====  ========  ==================================  ==================================  ====================================  ====================
+ID     Severity  Failing case                        Fix                                 Covered by                            Status
+=====  ========  ==================================  ==================================  ====================================  ====================
+DR-1   serious   VDD_SW fails with no off request    On a supply loss the power          ``power/loss_mid_traffic``.           passed
+                 while one ROB entry waits on        controller completes every entry    Message model, power scope
+                 ``u_bank0`` and the rest hold RAM   owed by a switched bank with
                  reads. The clamped return never     DECERR over the local port,
                  fills that entry, retirement        refills both switched banks'
                  stops, the ROB fills and            credits, sets the loss flag and
                  ``req_ready`` stays low until       closes the flash-cache window.
                  ``rst_n``. Credits spent on the     Each ROB entry records its bank.
                  switched banks never return.
-DR-2   serious   A row-parity bit kept outside the   One Hsiao code of eight check bits  ``safety``, cases           planned
-                 SEC-DED code made an upset of that  covers the 32 data bits and         ``single_flips`` (each of
-                 bit uncorrectable (1 in 40 single   channel address bits 13:2, which    the 40 stored bits),
-                 upsets), refused later byte stores  are not stored. Every single        ``double_flips`` and
-                 to the granule, and let a two-bit   stored-bit error is corrected, and  ``address_error``
+DR-2   serious   A row-parity bit kept outside the   One Hsiao code of eight check bits  ``safety/single_flips`` (each         passed
+                 SEC-DED code made an upset of that  covers the 32 data bits and         of the 40 stored bits),
+                 bit uncorrectable (1 in 40 single   channel address bits 13:2, which    ``safety/double_flips``,
+                 upsets), refused later byte stores  are not stored. Every single        ``safety/address_error``
+                 to the granule, and let a two-bit   stored-bit error is corrected, and
                  row error with equal parity pass    an address-column syndrome is
                  as clean.                           uncorrectable.
-DR-3   serious   A free hash mask (bank from bit 6   The bank is bit 5 XOR the parity    ``edges``, cases            planned
-                 alone) mapped offsets 0x000 and     of bits 13:6 under a mask of bits   ``hash_busy``,
-                 0x020 onto one word, and a mask     13:6 only, one to one for every     ``hash_map`` (every mask
-                 change with a write queued sent a   mask. A mask write is refused       one to one) and
-                 later read of that address to the   while its channel holds traffic.    ``hash_change``
+DR-3   serious   A free hash mask (bank from bit 6   The bank is bit 5 XOR the parity    ``edges/hash_busy``,                  passed
+                 alone) mapped offsets 0x000 and     of bits 13:6 under a mask of bits   ``edges/hash_busy_slots``,
+                 0x020 onto one word, and a mask     13:6 only, one to one for every     ``edges/hash_map``,
+                 change with a write queued sent a   mask. A mask write is refused       ``edges/hash_change``,
+                 later read of that address to the   while its channel holds traffic.    ``safety/wrong_hash``
                  other bank. Both returned wrong     Data written under another mask
                  data with clean ECC.                reads as uncorrectable.
-DR-4   serious   In ``scan_shift`` the isolation     ``scan_mode`` forces the isolation  Scan shift simulation       planned
-                 flop shifted with its chain. While  off and makes ``rst_n`` the only    through every chain, with
-                 it held the isolating value the     reset of the switched banks. The    the power controller's
-                 clamps forced the switched banks'   ``scan_shift`` case analysis holds  flops loaded with the
-                 scan outputs to 0, and the          ``scan_mode``.                      isolating value
+DR-4   serious   In ``scan_shift`` the isolation     ``scan_mode`` forces the isolation  Scan shift simulation of the          passed, placed
+                 flop shifted with its chain. While  off and makes ``rst_n`` the only    top with its banks: all 29            netlists
+                 it held the isolating value the     reset of the switched banks. The    chains, with the eight
+                 clamps forced the switched banks'   ``scan_shift`` case analysis holds  isolation and bank reset flops
+                 scan outputs to 0, and the          ``scan_mode``.                      holding the isolating value
                  controller's bank reset could
                  clear about 6,600 bank flops in
                  mid-shift.
-DR-5   serious   The kit's SRAM model gives unknown  Capture flops load only in the      Four-state reset            planned
-                 data until its first read. Capture  cycle after a read, through a       simulation. Isolation
-                 flops that loaded in every cycle    clock gate. The decoder comparison  simulation with one RAM
-                 carried it through both decoders    and error events are qualified by   bank idle
+DR-5   serious   The kit's SRAM model gives unknown  Capture flops load only in the      Four-state reset simulation.          passed, placed
+                 data until its first read. Capture  cycle after a read, through a       Isolation simulation, with            netlists
+                 flops that loaded in every cycle    clock gate. The decoder comparison  ``u_bank3`` idle
+                 carried it through both decoders    and error events are qualified by
                  to the comparator and out on        a read-valid bit that resets to 0.
                  ``saf_bank_mismatch`` and ``evt_``
                  of every idle bank.
-DR-6   serious   A same-row hazard rule made byte    The hazard is limited to one        ``stream``, case            planned
-                 stores to one word cost three       32-bit granule, and the merged      ``word_stores``
-                 slots each, and a four-beat         granule is forwarded to a           (``rmw_bank_cycles`` at
-                 partial-write burst took 10 slots   same-granule access in the slot     most 2). ``workload``
-                 and held its ROB entry for 17 to    between read and write. The ROB     (``rmw_beats_per_kcycle``
-                 18 cycles.                          round trip is derived for each      at least 1,000).
-                                                     request kind.                       ``edges``, case
-                                                                                         ``partial_burst``. The ROB
-                                                                                         pipeline model
-DR-7   serious   An east column of 180 um had to     The east column is 300 um wide,     Global route of the top,    planned
-                 hold the ROB (about 0.19 mm2) and   and the outline is derived again    with no overflow in the
-                 about 465 vertical nets at its      (about 4,360 by 2,180 um).          east column and the
-                 middle against about 450 usable                                         congestion map kept with
-                 tracks.                                                                 the run record
-DR-8   serious   Scan counts left no headroom.       Chains are planned at 700 flops or  Floorplan and scan check    planned
-                 Three top chains would hold 2,400   fewer, six a bank on shared inputs  in CI (at most 800 flops,
-                 flops against about 2,350 counted,  and four core chains and one APB    one clock and one power
-                 and five bank chains reach 833      chain at the top, so 11 scan        domain a chain). Scan
-                 flops each at a header queue depth  inputs and 29 outputs. The trial    shift simulation
-                 of 64.                              synthesis sets the counts.
-DR-9   serious   VDD_SW reached ``u_bank1`` through  A top strap of the same net runs    Static IR at both levels,   planned
-                 the straps of ``u_bank0``, which    above every bank supply strap and   with the top fed at its
-                 carried both banks' current.        feeds it along its length. The      taps only. Grid check (a
-                 Neither level's IR analysis sees    VDD_SW straps over both switched    same-net strap with vias
-                 that series drop, so the split of   banks hang from a north bar that    above every bank supply
-                 0.8% and 0.8% understated the real  joins the four taps, and no bank's  strap)
+DR-6   serious   A same-row hazard rule made byte    The hazard is limited to one        ``stream/word_stores``                passed
+                 stores to one word cost three       32-bit granule, and the merged      (``rmw_bank_cycles`` 2.00),
+                 slots each, and a four-beat         granule is forwarded to a           ``workload/workload``
+                 partial-write burst took 10 slots   same-granule access in the slot     (``rmw_beats_per_kcycle``
+                 and held its ROB entry for 17 to    between read and write. The ROB     1,000),
+                 18 cycles.                          round trip is derived for each      ``edges/partial_burst``. ROB
+                                                     request kind.                       pipeline model
+DR-7   serious   An east column of 180 um had to     The east column is 300 um wide,     Global route of the top, no           failed, ``top_grt_1``
+                 hold the ROB (about 0.19 mm2) and   and the outline is derived again.   overflow in the east column.
+                 about 465 vertical nets at its                                          28 gcell edges there exceed
+                 middle against about 450 usable                                         the adjusted capacity (none
+                 tracks.                                                                 the real one)
+DR-8   serious   Scan counts left no headroom.       Chains are planned at 700 flops or  Floorplan and scan check of           passed, ``bank_place_4``
+                 Three top chains would hold 2,400   fewer, six a bank on shared inputs  the bank. Scan shift                  and placed netlists.
+                 flops against about 2,350 counted,  and four core chains and one APB    simulation (chains of 546,            Top check planned
+                 and five bank chains reach 833      chain at the top, so 11 scan        547, 635 and 82 flops). The
+                 flops each at a header queue depth  inputs and 29 outputs.              same check of the top
+                 of 64.
+DR-9   serious   VDD_SW reached ``u_bank1`` through  A top strap of the same net runs    Supply check of the top's             grid check passed,
+                 the straps of ``u_bank0``, which    above every bank supply strap and   grid (392 bank straps, 0              ``top_place_4``. Static
+                 carried both banks' current.        feeds it along its length. The      faults). Static IR at both            IR planned
+                 Neither level's IR analysis sees    VDD_SW straps over both switched    levels, the top fed at its
+                 that series drop, so the split of   banks hang from a north bar that    taps only
+                 0.8% and 0.8% understated the real  joins the four taps, and no bank's
                  drop.                               grid carries another's current.
-DR-10  minor     A core reset with VDD_SW off put    The controller works from the       ``resets``, case            planned
-                 the power controller back into its  levels of its inputs, and its       ``core_while_off``
+DR-10  minor     A core reset with VDD_SW off put    The controller works from the       ``resets/core_while_off``             passed
+                 the power controller back into its  levels of its inputs, and its
                  on state. With an off sequence      reset state is isolated with the
                  started by an edge, the clamps      switched banks in reset.
                  could open onto an unpowered
                  domain.
-DR-11  minor     After power returned, the           While a bank runs BIST, requests    ``power``, case             planned
-                 flash-cache window reopened while   to its channel get DECERR.          ``bist_with_requests``
+DR-11  minor     After power returned, the           While a bank runs BIST, requests    ``power/bist_with_requests``,         passed
+                 flash-cache window reopened while   to its channel get DECERR.          ``power/planned_on``
                  BIST ran on its banks, and a
                  request during BIST was lost
                  because the BIST enable takes the
                  macros' functional port away.
-DR-12  minor     A four-beat read at RAM base plus   The window is checked for each      ``edges``, case             planned
-                 0x3FF0 split into two pieces, and   piece, and a piece outside it gets  ``window_end``
+DR-12  minor     A four-beat read at RAM base plus   The window is checked for each      ``edges/window_end``                  passed
+                 0x3FF0 split into two pieces, and   piece, and a piece outside it gets
                  the second wrapped to row 0 with    DECERR.
                  OKAY status.
-DR-13  minor     An asynchronous ``rst_n`` edge      The flops that drive the macro      ``resets``, case            planned
-                 inside a macro's enable setup       enables reset synchronously.        ``core_mid_traffic``
-                 window (0.3 to 0.5 ns at the slow                                       (writes in flight,
-                 corner) could corrupt the row                                           contents checked
-                 being written, although a reset                                         afterwards)
+DR-13  minor     An asynchronous ``rst_n`` edge      The flops that drive the macro      ``resets/core_mid_traffic``           passed
+                 inside a macro's enable setup       enables reset synchronously.        (writes in flight, contents
+                 window (0.3 to 0.5 ns at the slow                                       checked afterwards)
+                 corner) could corrupt the row
+                 being written, although a reset
                  must keep the memory contents.
-DR-14  minor     DECERR for a four-beat write        The error entry becomes ready only  ``edges``, case             planned
-                 outside both windows could return   after the decode has taken the      ``write_gaps``
+DR-14  minor     DECERR for a four-beat write        The error entry becomes ready only  ``edges/write_gaps``,                 passed
+                 outside both windows could return   after the decode has taken the      ``edges/mt2_unmapped_write_gap``
                  before the requester had sent       burst's last beat.
                  beats 1 to 3.
-DR-15  minor     The 25-bit error event had no       ``evt_`` carries the kind           ``safety``, cases           planned
-                 data-macro bit and no               (corrected, uncorrectable,          ``single_flips`` and
-                 address-error kind, so errors at    address), row, data macro, half     ``address_error``, with
-                 offsets 0x000 and 0x008 logged      and syndrome.                       ``ECC_LOG`` read back for
-                 alike.                                                                  every event
-DR-16  minor     Two figures were wrong. The macro   Figures corrected, and the hold     Trial placement (macro      planned
-                 row is 3,511 um long, not 3,400,    repair is budgeted.                 row, floorplan and scan
-                 and the SRAM data and mask inputs                                       check). The first full
-                 need about 1.0 ns of hold at the                                        pass (hold repair)
+DR-15  minor     The 25-bit error event had no       ``evt_`` carries the kind           ``safety/single_flips``,              passed
+                 data-macro bit and no               (corrected, uncorrectable,          ``safety/address_error``, with
+                 address-error kind, so errors at    address), row, data macro, half     ``ECC_LOG`` read back for
+                 offsets 0x000 and 0x008 logged      and syndrome.                       every event
+                 alike.
+DR-16  minor     Two figures were wrong. The macro   Figures corrected, and the hold     Floorplan and scan check of           macro row passed,
+                 row is 3,511 um long, not 3,400,    repair is budgeted.                 the placed bank (macro row).          ``bank_place_4``. Hold
+                 and the SRAM data and mask inputs                                       Hold repair of the routed bank        repair planned
+                 need about 1.0 ns of hold at the
                  slow corner, which costs about 500
                  delay cells a bank.
-=====  ========  ==================================  ==================================  ==========================  =======
+=====  ========  ==================================  ==================================  ====================================  ====================
+
+The top's global route in ``top_grt_1`` leaves 99 gcell edges over the
+capacity that the layer adjustment of 0.3 allows, 28 of them in the east
+column, and none over the real track count. The congestion map is kept with
+its run record. The bank's flow reaches detailed routing (627cee9), but the
+run table holds no hold figure of the routed bank yet, so the hold budget of
+DR-16 is not yet confirmed.
 
 2. Later findings
 =================
@@ -131,37 +144,92 @@ DR-16  minor     Two figures were wrong. The macro   Figures corrected, and the 
 Later changes to the architecture were reviewed in the same way. The cases
 that they brought are listed below.
 
-=====  ========  ==================================  ==================================  ==========================  =======
-ID     Severity  Failing case                        Fix                                 Covered by                  Status
-=====  ========  ==================================  ==================================  ==========================  =======
-R2-1   serious   An RMW reads a granule in slot      The granule is masked out of the    ``edges``, case             planned
-                 ``t``, and a younger full write of  RMW's write in slot ``t + 2``. The  ``rmw_then_full``
+=====  ========  ==================================  ==================================  ====================================  =======
+ID     Severity  Failing case                        Fix                                 Covered by                            Status
+=====  ========  ==================================  ==================================  ====================================  =======
+R2-1   serious   An RMW reads a granule in slot      The granule is masked out of the    ``edges/rmw_then_full``               passed
+                 ``t``, and a younger full write of  RMW's write in slot ``t + 2``. The
                  the same granule takes slot         RMW still returns its response.
                  ``t + 1``. The RMW's write in
                  ``t + 2`` puts the older merge
                  back over the younger data.
-R2-2   serious   Forwarding from an RMW whose old    Forward only when the old granule   ``edges``, case             planned
-                 granule is uncorrectable would      was correctable. Otherwise the      ``rmw_uncorrectable``
-                 merge corrupt data under a fresh    next access reads the unwritten
-                 check byte, and the next access     granule and reports UNCORRECTABLE.
-                 would read it as a valid code
-                 word.
-R2-3   serious   After a core reset with VDD_SW on,  While the supply is good and no     ``resets``, case            planned
-                 ``req_ready`` rose within a few     off request is pending,             ``core_with_supply_on``
+R2-2   serious   Forwarding from an RMW whose old    An RMW that finds its old granule   ``edges/rmw_uncorrectable``           passed
+                 granule is uncorrectable would      uncorrectable writes it back with
+                 merge corrupt data under a fresh    its own code word, unchanged, so
+                 check byte, and the next access     the stored granule stays as it
+                 would read it as a valid code       was. That same word is forwarded,
+                 word.                               so a same-granule access in the
+                                                     next slot decodes it and reports
+                                                     UNCORRECTABLE. No valid code word
+                                                     is ever made over corrupt data.
+R2-3   serious   After a core reset with VDD_SW on,  While the supply is good and no     ``resets/core_with_supply_on``        passed
+                 ``req_ready`` rose within a few     off request is pending,
                  cycles, and flash-cache requests    ``req_ready`` stays low after a
                  were accepted while the on          core reset until the on sequence
                  sequence still held the switched    ends.
                  banks in reset.
-R2-4   serious   VDD_SW fails during the planned     The loss sequence starts whenever   ``power``, case             planned
-                 drain. The controller waits for     ``pwr_sw_good`` is low while the    ``loss_during_drain``. The
-                 returns that an unpowered bank      switched banks are not isolated,    message model
+R2-4   serious   VDD_SW fails during the planned     The loss sequence starts whenever   ``power/loss_during_drain``.          passed
+                 drain. The controller waits for     ``pwr_sw_good`` is low while the    Message model, power scope
+                 returns that an unpowered bank      switched banks are not isolated,
                  never sends, so it neither          whatever the off request.
                  isolates the banks nor finishes
                  the drain, and the block hangs.
-R2-5   serious   After an unplanned loss the         A loss flag keeps the window        ``power``, case             planned
-                 flash-cache window reopened when    closed after the on sequence.       ``loss_flag``
+R2-5   serious   After an unplanned loss the         A loss flag keeps the window        ``power/loss_flag``                   passed
+                 flash-cache window reopened when    closed after the on sequence.
                  the on sequence ended, before BIST  Software clears it through
                  had run on the switched banks or    ``PWR_CTRL``, which is accepted
                  the cache had been refilled.        only after both flash-cache banks
                                                      have passed BIST.
-=====  ========  ==================================  ==================================  ==========================  =======
+=====  ========  ==================================  ==================================  ====================================  =======
+
+3. Ordering model findings
+==========================
+
+The counterexamples of the ordering models (Kittiwake-MFE Ordering Models,
+section 6) are directed cases of the testbench. Each is listed below with the
+rule that it breaks, its case and its status on the RTL of 0952b4f.
+
+=====  ==========================================  ======================================  =======
+Test   Finding                                     Case                                    Status
+=====  ==========================================  ======================================  =======
+MT1    A bank that serves any queued piece lets a  ``edges/mt1_read_write_order``          passed
+       read overtake an older write to the same
+       address.
+MT2    A local error response to a write returns   ``edges/mt2_unmapped_write_gap``        passed
+       before its last request beat.
+MT3    A supply loss drops the answer owed by a    ``power/mt3_loss_split_write``          passed
+       switched bank, so retirement stops.
+MT4    The loss refill keeps credits still in      ``power/mt4_loss_offsets``              passed
+       flight, and a counter passes
+       ``HDR_DEPTH``.
+MT5    The later beats of a write piece cut by a   ``power/mt5_cut_write``                 passed
+       loss reach a switched bank.
+MT5    As above, with the later beat sent after    ``power/mt5_cut_write_late``            failed
+       the on sequence has ended.
+MT6    A drain that waits for credits alone        ``power/mt6_read_before_off``           passed
+       misses a piece not yet dispatched.
+MT7    As MT6, with the piece waiting in the       ``power/mt7_read_behind_queue``         passed
+       decode behind a backlog in ``u_bank0``.
+MT8    A one-cycle loss must be seen, and the      ``power/mt8_one_cycle_loss``            passed
+       read in flight returns DECERR.
+MT9    Two ports that complete pieces of one       ``edges/mt9_split_write_completions``   passed
+       write in one cycle lose one completion.
+MT10   An off request between the beats of a       ``power/mt10_off_between_beats``        passed
+       write whose pieces straddle the closing
+       of the window.
+=====  ==========================================  ======================================  =======
+
+``power/mt5_cut_write_late`` fails in both simulators. A two-beat write to
+0x1000_0010 loses its piece in ``u_bank0`` to a supply loss after its first
+beat, and its second beat is taken after the on sequence has ended. The
+response is DECERR as specified, but the decode drops the rest of a cut write
+only while the switched banks are isolated, so that beat is dispatched to
+``u_bank0``. After BIST and the flag clear, a four-beat write to 0x1000_0000
+and the read behind it get no response within 500 cycles::
+
+    BENCH FAIL test power case mt5_cut_write_late cycle 105097: traffic not
+    drained after 500 cycles: 0 queued, 5 beats outstanding
+
+The miss stands in the testbench's pending list until the decode is mended.
+MT7 cannot fill the header queue of ``u_bank0`` from the ports, because the
+ROB holds 16 beats, so its read waits behind six queued reads instead.
