@@ -53,8 +53,13 @@ BIST controller        top    1      Starts the bank BIST engines and
 Power controller       top    1      VDD_SW sequences, isolation, reset of
                                      the switched banks, completion of
                                      entries that they owe
-Isolation clamps       top    2      One set of AND gates on every output of
-                                     ``u_bank0`` and one on ``u_bank1``
+Isolation clamps       top    4      AND gates on every output of
+                                     ``u_bank0`` and ``u_bank1``, in a west
+                                     and an east group for each bank, each
+                                     group with its own isolation flop
+Status stage           top    1      Registers the events, BIST status and
+                                     decoder mismatch of every bank in the
+                                     east column, after the clamps
 Header queue           bank   1      ``HDR_DEPTH`` entries in flops, in order
 Write buffer           bank   1      Two 256x32 two-port macros, 256 beats
                                      of 64 bits, circular
@@ -102,10 +107,12 @@ Edge  Register                                          Place
 ====  ================================================  ======================
 
 The idle read latency is therefore 9 cycles against the specification's
-limit of 11. The two spare cycles are kept for repeater registers on the
-long wires between the columns and the banks, and no other use of them is
-planned. The bank starts at most one access to its macros in each cycle,
-and each such cycle is an access slot. A read beat started in slot ``s``
+limit of 11, and the testbench measures 9 in both windows (run ``stream``,
+RTL 0952b4f). The two spare cycles are kept for repeater registers on the
+long wires between the columns and the banks. Note that a repeater stage on
+the return path costs throughput as well as latency (section 8.2). The bank
+starts at most one access to its macros in each cycle, and each such cycle
+is an access slot. A read beat started in slot ``s``
 reaches the bank return register at edge ``s + 3``.
 
 2.2 Writes
@@ -141,6 +148,12 @@ Edge  Full write                           Partial write (RMW)
 12    Response beat taken                  Response beat taken
 ====  ===================================  ===================================
 
+A single-beat write therefore reaches the bank return register three cycles
+later than a read accepted at the same edge, and its response beat is taken
+at edge 12 against 9 for the read. The testbench trace of run ``edges`` (cases ``mt1_read_write_order``
+and ``rmw_then_full``, RTL 0952b4f) shows 12 for both kinds of single-beat
+write.
+
 A header leaves the queue, and its credit returns to the dispatch, after
 the last write buffer read of its piece. A read piece leaves the queue when
 its last beat is started.
@@ -156,8 +169,11 @@ and the result is written in slot ``t + 2``. The RMW therefore takes two of
 the bank's access slots, and slot ``t + 1`` takes the next access in the
 queue. Because every write is bit-masked, a hazard exists only between two
 accesses to the same 32-bit granule, that is, the same bank row, data macro
-and half. A granule whose old data is uncorrectable is not written, and the
-write returns the UNCORRECTABLE status.
+and half. A granule whose old data is uncorrectable is written back with its
+own code word, unchanged, and the write returns the UNCORRECTABLE status. At
+the ports this is the same as leaving the granule unwritten. The bit mask of
+the write is then set from the issue register alone, because a mask that
+waited for the decode would miss the macro's setup.
 
 An access to the same granule in slot ``t + 1`` would read the macro
 before the RMW has written it. It is handled as follows.
@@ -170,13 +186,11 @@ Read or partial write   correctable    Takes the merged granule and check byte
                                        forwarded granule is a new code word,
                                        so the access sees no error and logs no
                                        event.
-Read or partial write   uncorrectable  Nothing is forwarded. The access reads
-                                       the stored granule, which the RMW
-                                       leaves unwritten, and reports
-                                       UNCORRECTABLE too. Forwarding here
-                                       would merge corrupt data under a fresh
-                                       check byte and make it a valid code
-                                       word.
+Read or partial write   uncorrectable  Takes the old code word, which the RMW
+                                       writes back unchanged, decodes it and
+                                       reports UNCORRECTABLE too. A merge
+                                       under a fresh check byte would have
+                                       made corrupt data a valid code word.
 Full write              either         Written in slot ``t + 1`` as usual. The
                                        granule is then masked out of the RMW's
                                        write in slot ``t + 2``, so the younger
@@ -210,6 +224,47 @@ absorbs short runs of beats that the hash sends to one bank. The write
 buffer ports, the ROB write ports and the response port each move at most
 one beat a cycle and are not limiting. Byte stores to one granule of one
 bank run at one every two cycles, the rate of that bank.
+
+The testbench measures 1,000 request beats in 1,000 cycles for byte stores
+spread over the four banks (run ``workload``), 1,000 read beats in 1,000
+cycles for four-beat reads (run ``stream``) and 2.00 cycles for each byte
+store to one word (run ``stream``), on the RTL of 0952b4f.
+
+2.5 Stages added since the plan
+-------------------------------
+
+The stages listed below were added to the top after its first placements.
+None of them adds a register to the path of a request or a response beat,
+so the read latency stays as derived.
+
+==========================  ==================================================
+Stage                       Effect
+==========================  ==================================================
+Status stage                Every bank's events, BIST status and decoder
+                            mismatch are registered in the east column beside
+                            the bank, after the clamps. The run to the
+                            register file and the BIST controller in the south
+                            band then starts from a flop. Error pulses,
+                            ``ECC_LOG`` and ``BIST_STATUS`` follow the bank's
+                            outputs by one more cycle. Event fields load
+                            only with their valid bit, to keep an unread
+                            macro's unknowns out.
+Isolation copies            Each clamp group has its own isolation flop,
+                            loaded from the power controller's next state and
+                            reset with it, so it never differs from the
+                            controller's flop. No isolation net fans out to
+                            all 234 clamps.
+Channel status              The ROB registers the busy status of each channel
+                            (``u_rob/channel_busy_q``), and the skid buffer
+                            holds a request busy for its hand-over cycle. A
+                            hash write or a BIST start can therefore be
+                            refused for one cycle after its channel empties.
+Slot reservation            The skid buffer counts the response beats held
+                            and accepts a first beat only while at most 12 are
+                            held (Kittiwake-MFE Interface, section 3.4). A
+                            slot is freed in the cycle in which its beat is
+                            taken.
+==========================  ==================================================
 
 3. Memories
 ===========
@@ -259,7 +314,8 @@ error events are qualified by a read-valid bit that resets to 0. The unknown
 output of a macro that has not been read thus never reaches an output.
 
 The data and mask inputs of the macros need about 1.0 ns of hold at the slow
-corner, which costs about 500 delay cells a bank. BIST leaves patterns that
+corner, which is estimated to cost about 500 delay cells a bank. No hold
+figure of the routed bank has been recorded yet. BIST leaves patterns that
 are not code words, so the memories must be initialized by software after
 BIST (Kittiwake-MFE Interface, section 4.4).
 
@@ -290,6 +346,19 @@ of that bank's south edge. ``u_bank3`` is driven from the south band. Each
 bank is built with its own tree, and the top balances its registers against
 the clock pin latency of the bank's timing model.
 
+The first clock trees of the top (run ``top_cts_1``, RTL 950c940) are listed
+below. They rest on the bank's abstract and timing views, so they are
+estimates.
+
+=====  =======  =========================================  ==================
+Clock  Buffers  Latency                                    Skew
+=====  =======  =========================================  ==================
+Core   912      2.86 ns at the bank pins, 4.41 ns at the   111 ps (tree),
+                top's registers, which balance the bank's  559 ps (timer with
+                own insertion delay of 1.57 ns             derates)
+APB    25       0.56 ns                                    6 ps
+=====  =======  =========================================  ==================
+
 4.2 Modes
 ---------
 
@@ -301,16 +370,18 @@ Mode             Meaning                         Held by case analysis
 ===============  ==============================  ============================
 ``func``         Both supplies on, traffic on    ``scan_mode`` 0, ``scan_en``
                  both channels                   0, bank ``bist_enable`` 0
-``func_sw_off``  VDD_SW off, clamps active, RAM  As ``func``, and the clamps'
-                 traffic only                    enable at 0 (isolated)
+``func_sw_off``  VDD_SW off, clamps active, RAM  As ``func``, and the power
+                 traffic only                    controller's and the four
+                                                 clamp groups' isolation flops
+                                                 at 1
 ``scan_shift``   Shift through every chain at    ``scan_mode`` 1, ``scan_en``
                  25 MHz                          1
 ``bist``         BIST engines drive the macros'  As ``func``, but bank
                  BIST ports at 115 MHz           ``bist_enable`` 1
 ===============  ==============================  ============================
 
-The clamp passes its input while its enable is high, so isolation is the
-enable at 0.
+The clamp passes its input while its enable is high. The enable is low
+while the group's isolation flop holds 1 and ``scan_mode`` is 0.
 
 4.3 Resets
 ----------
@@ -351,8 +422,11 @@ Domain      Supply    Contents
 
 Every output of a switched bank passes through an AND gate in the top,
 placed beside that bank's pins and instantiated through the clamp wrapper so
-that synthesis keeps it. The clamps' enable comes from a flop of the power
-controller. The kit has no power switch cell, and VDD_SW is switched by the
+that synthesis keeps it. The clamps of each bank form a west group (the
+credit return) and an east group (every other output), and each group takes
+its enable from an isolation flop of its own beside it. That flop is a copy
+of the power controller's isolation flop, with the same next state and
+reset. The kit has no power switch cell, and VDD_SW is switched by the
 board regulator.
 
 5.2 Controller states
@@ -447,32 +521,46 @@ closed. In every other case ``req_ready`` rises within 4 cycles.
 The outline is a rectangle twice as wide as tall. Data flows west to east
 through exactly one bank, so the four banks are stacked north to south as
 strips that span the width between a west column and an east column. The
-regions are listed below.
+regions as built (runs ``top_place_4`` to ``top_place_11``, RTL 7b8fad0 and
+later) are listed below.
 
 ==================  =================  =========================================
 Region              Size               Contents
 ==================  =================  =========================================
 West column         180 um, full       Request pins, skid buffer, both decodes,
                     height             dispatch registers, credit counters,
-                                       clamps on the credit returns
+                                       west clamp groups
 Flash-cache banks   two northern       ``u_bank0`` and ``u_bank1`` on VDD_SW,
-                    strips             ``u_bank0`` against the north edge
+                    strips             ``u_bank0`` under the north margin
 RAM banks           two southern       ``u_bank2`` and ``u_bank3`` on VDD
                     strips
-Channels            30 um (limit 40)   Clock branches, reset, scan enable, ROB
+Channels            24 um (limit 40)   Clock branches, reset, scan enable, ROB
                                        credit return and the local error port
-East column         300 um, full       Clamps on the returns, response merge and
-                    height             ROB, response pins
+North margin        19.04 um           VDD_SW bar joining the four taps
+East column         300 um, full       East clamp groups, status stage,
+                    height             response merge and ROB, response pins
 South band          160 um, full       APB bridge, register file, BIST and power
                     width              controllers, safety outputs, scan and
                                        test pins, ``clk`` and ``rst_n``
 ==================  =================  =========================================
 
+The channels were planned at 30 um. The outline is set by its width and must
+be exactly twice as tall, which leaves 2,095.68 um of height. The south band,
+four banks and three channels of 30 um would then leave a north margin of
+1.04 um, too little for the VDD_SW bar, so the channels are 24 um and the
+margin is 19.04 um.
+
 The east column carries the four return buses of about 75 bits and the error
 events south to the register file, about 470 vertical nets at its middle.
 Kittiwake-MFE Design Review (DR-7) counted about 450 usable vertical tracks
 in 180 um, so 300 um gives about 750 and the nets take under two thirds of
-them.
+them. The first global route of the top (run ``top_grt_1``, RTL 950c940)
+leaves 28 gcell edges of the east column over the capacity that the layer
+adjustment of 0.3 allows, and none over the real track count. The route's
+congested edges gather where the channel between ``u_bank2`` and ``u_bank3``
+opens into the column, and beside the return pins of ``u_bank0`` and
+``u_bank1``, where each switched bank's 117 clamps and their status
+registers stand.
 
 6.2 Bank strip
 --------------
@@ -512,26 +600,40 @@ The macros of one bank take 0.572 mm2. Utilization is counted as standard
 cells and macros over the core area and is held at 53%. With the bank's
 cell area ``A_cells``, its core area, width ``w`` and height ``h`` follow
 from the outline, whose width ``W = w + 480 um`` (both columns) is twice its
-height ``H = 4h + 3 x 30 um + 160 um``.
+height ``H = 4h + 3c + 160 um + m``, with channels of width ``c`` and a north
+margin ``m``. The plan's estimates and the figures as built are listed
+below.
 
-=================  =====================================  ====================
-Figure             Formula                                Estimate
-=================  =====================================  ====================
-Bank cell area     ``A_cells``, after clock tree and      0.42 mm2 (15,000
-                   repair                                 cells, 3,300 scan
-                                                          flops at 69 um2)
-Bank core area     ``A_core = (A_cells + 0.572) / 0.53``  1.87 mm2
-Bank core width    ``w = 10 + sqrt(100 + 8 A_core)``      3,880 um
+=================  =====================================  ==================  ========================
+Figure             Formula                                Plan estimate       Built (run)
+=================  =====================================  ==================  ========================
+Bank cell area     ``A_cells``, after clock tree and      0.42 mm2 (15,000    0.266 mm2 synthesized,
+                   repair                                 cells, 3,300 scan   before scan and repair
+                                                          flops at 69 um2)    (``bank_depth_48``)
+Bank core area     ``A_core = (A_cells + 0.572) / 0.53``  1.87 mm2            1.711 mm2, 53.9% used
+                                                                              after placement
+                                                                              (``bank_place_4``)
+Bank core width    ``w = 10 + sqrt(100 + 8 A_core)``      3,880 um            3,709.44 um
                    (um)
-Bank core height   ``h = A_core / w``                     482 um
-Outline            ``W = w + 480``, ``H = W / 2``         4,360 x 2,180 um
-Outline area       ``W x H``                              9.5 mm2
-=================  =====================================  ====================
+Bank core height   ``h = A_core / w``                     482 um              461.16 um
+Bank outline       abstract placed in the top                                 3,711.36 x 461.16 um
+Outline            ``W = w + 480``, ``H = W / 2``         4,360 x 2,180 um    4,191.36 x 2,095.68 um
+                                                                              (``top_place_4``)
+Outline area       ``W x H``                              9.5 mm2             8.78 mm2
+Channels           ``c``                                  30 um               24 um
+North margin       ``m = H - 4h - 3c - 160``              0                   19.04 um
+=================  =====================================  ==================  ========================
 
-Every figure in this table is an estimate to be replaced by the trial
-synthesis. The outline is fixed when the RTL is frozen. At these estimates
-the macro row leaves 369 um of the bank's width free, and about 290 um of
-rows lie below it for the logic.
+The synthesized area of the bank at ``HDR_DEPTH`` 48 is 838,682 um2 with the
+five macros (RTL eac3045). The cell area above is that less the macros, so
+scan, the clock tree and repair still add to it. The outline of the top was
+fixed from the placed bank's size (RTL 8b32ddd). The macro row leaves 198 um
+of the bank core's width free, and 270 um of rows lie below it for the
+logic.
+
+The top's first full placement (run ``top_place_11``, RTL 950c940) holds
+31,524 instances with 2,622 registers and 8,281 buffers added by repair, on
+438,952 um2 of cells. That is 27% of the core that the banks leave free.
 
 6.5 Supply grid
 ---------------
@@ -539,25 +641,35 @@ rows lie below it for the logic.
 Banks route Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1,
 with Metal5 straps across the macros' Metal4 supply pins. Their supply pins
 are TopMetal1 straps that reach the bank's north and south edges. The top
-routes to TopMetal1 and keeps TopMetal2 for its rails. The supply taps are
-listed below.
+routes to TopMetal1 and keeps TopMetal2 for its rails. The supply taps as
+built (RTL 8b32ddd, run ``top_place_4`` and later) are listed below.
 
 =========  =====  ===========================================================
 Net        Taps   Place, on TopMetal2
 =========  =====  ===========================================================
-VDD        6      The four corners and the middle of the north and south
-                  edges
-VSS        6      The four corners and the middle of the north and south
-                  edges
-VDD_SW     4      North edge, at 1/8, 3/8, 5/8 and 7/8 of the width
+VDD        6      The north-west and south-west corner straps, the middle
+                  trunk at the north and south edges, and the north-east and
+                  south-east corner straps
+VSS        6      As VDD, on the neighbouring VSS straps
+VDD_SW     4      On the north bar, at 1/8, 3/8, 5/8 and 7/8 of the width
 =========  =====  ===========================================================
 
 The top's TopMetal2 straps run north to south directly above the banks'
 TopMetal1 supply straps of the same net and join them with via arrays along
-their whole length. Over the switched banks these straps are VDD_SW, fed from
-a north bar that joins the four taps. Over the RAM banks they are VDD, fed
-from the south edge. Each bank is thereby fed as in its own IR analysis, and
-no bank's grid carries another bank's current.
+their whole length. Every strap is 10 um wide and lies on the banks' lattice
+of 75.6 um, with VDD and VSS 37.8 um apart. Over the switched banks these
+straps are VDD_SW, fed from a north bar of 15 um on TopMetal2 over
+TopMetal1 that joins the four taps. Over the RAM banks they are VDD, fed
+from the south edge, where VDD and VSS bars of 23.5 um run on TopMetal1
+below the rows. Each bank is thereby fed as in its own IR analysis, and no
+bank's grid carries another bank's current.
+
+The grid has 861 via arrays between TopMetal1 and TopMetal2, and each of
+VDD, VSS and VDD_SW is in one piece. The project's supply check finds a
+same-net strap above each of the 392 bank supply straps and all taps in
+place. Note that the rows of the channel between ``u_bank0`` and ``u_bank1``
+lie under VDD_SW straps only, so their VDD comes along the Metal1 rails from
+the columns. Static IR drop has not been run at either level.
 
 7. Port budgets
 ===============
@@ -592,71 +704,77 @@ between the levels carry only wire, repeaters and the clamps.
 8.1 Latency
 -----------
 
-The idle read latency is 9 cycles against the limit of 11 (section 2.1).
-Each repeater register that the layout needs on a west-to-east path adds one
-cycle, and at most two can be added.
+The idle read latency is 9 cycles against the limit of 11 (section 2.1), and
+the testbench measures 9 (run ``stream``, RTL 0952b4f). Each repeater
+register that the layout needs on a west-to-east path adds one cycle, and at
+most two can be added within the limit.
 
-8.2 ROB round trip
+8.2 Response slots
 ------------------
 
-The ROB has 16 entries, and the response port retires at most one entry a
-cycle. An entry that takes one port cycle must therefore return to the
-allocator within 16 cycles, or the ROB stalls the request port at one beat a
-cycle. The round trip is counted from the edge at which the request's first
-beat is accepted to the edge from which its freed entry counts again for
-acceptance. That edge comes 2 cycles after the response beat is taken, the
-time that the freed entry takes to travel from the east column to the west.
+Up to 16 response beats can be outstanding, one for each ROB entry. The skid
+buffer counts the beats held and accepts the first beat of a request only
+while at most 12 are held, so that a four-beat read always finds room
+(Kittiwake-MFE Interface, section 3.4). A slot is held from the edge that
+accepts its request to the edge at which its response beat is taken, and it
+counts as free from that edge on. The count is kept in the west column, and
+``rsp_ready`` selects between the two next values prepared for it.
 
-A read of ``n`` beats takes ``n`` entries and ``n`` cycles of the response
-port, one cycle for each entry. A write of ``n`` beats takes one entry and
-``n`` cycles of the request port. A multi-beat write burst therefore cannot
-arrive once a cycle, and its entry may be held for ``16 n`` cycles. The round
-trip of each kind of request is listed below for idle banks, at one beat a
-cycle.
+At one request beat a cycle, the slots held after an edge are those of the
+requests whose beats have not yet been taken. A read of ``n`` beats takes
+``n`` slots and ``n`` cycles of the response port, and the slots held then
+equal the number of cycles from acceptance to its first beat being taken. A
+write of ``n`` beats takes one slot and ``n`` cycles of the request port, so
+at most ``13 n - 1`` cycles of hold keep it at one beat a cycle. The allowed
+hold of each kind of request follows, and the hold on idle banks is listed
+below against it.
 
-==============================  =======  ========  ===========  ======  =====
-Request                         Entries  Allowed   Last slot    Taken   Round
-                                         (cycles)  (edge)       (edge)  trip
-==============================  =======  ========  ===========  ======  =====
-Single-beat read                1        16        3            9       11
-Read burst of 2 beats           2        16        4            10      12
-Read burst of 3 beats           3        16        5            11      13
-Read burst of 4 beats           4        16        6            12      14
-Single-beat full write          1        16        6            12      14
-Single-beat RMW write           1        16        6            12      14
-Full-write burst of 4 beats     1        64        9            15      17
-Partial-write burst of 4 beats  1        64        11           17      19
-Write burst of 4, two banks     1        64        9 to 11      15 to   17 to
-                                                                17      19
-==============================  =======  ========  ===========  ======  =====
+==============================  =====  =========  =======  ========
+Request                         Slots  Allowed    Derived  Measured
+                                       (edge)     (edge)   (edge)
+==============================  =====  =========  =======  ========
+Single-beat read                1      12         9        9
+Read burst of 2 beats           2      13         10       10
+Read burst of 3 beats           3      14         11       11
+Read burst of 4 beats           4      15         12       12
+Single-beat full write          1      12         12       12
+Single-beat RMW write           1      12         12       12
+Full-write burst of 4 beats     1      51         15       16
+Partial-write burst of 4 beats  1      51         17       18
+Write burst of 4, two banks     1      51         15       15
+Partial-write burst of 4, one   1      51         17       17
+beat and three
+==============================  =====  =========  =======  ========
 
-The figures follow from sections 2.1 and 2.2, with a response beat taken 6
-cycles after the slot that produced it. A read burst is one piece or two,
-and its beats take consecutive slots either way. Two pieces in two banks
-proceed in parallel, and the later piece waits in the ROB. Two pieces in one
-bank are dispatched in successive cycles, so the second piece follows right
-behind the first. For a read burst the table gives the last beat, which is
-the longest held of its entries.
+Each figure is the edge, counted from the acceptance of the first request
+beat, at which the last response beat of the request is taken. The derived
+figures follow from sections 2.1 and 2.2, with a response beat taken 6
+cycles after the slot that produced it. The measured figures come from
+requests sent alone to idle banks in the simulator on the RTL of 0952b4f. The
+first four-beat full-write burst of run ``workload`` shows the same 16 edges.
+A four-beat write piece in one bank thus takes one cycle more than derived,
+whether its beats are full or partial, while pieces of up to three beats
+take the derived figure. Every kind stays within its allowance.
 
-A partial-write burst of four beats in one bank takes its slots in the
-order read 0, read 1, write 0, write 1, read 2, read 3, write 2, write 3,
-from edge 4 to edge 11. A burst with a piece in each bank finishes when its
-later piece does. With beats 2 and 3 in the second bank, that piece writes
-at edges 8 and 9 for full and partial writes alike. A split of one beat and
-three puts the RMWs of the three-beat piece in slots 5 to 11. Idle cycles
-between write beats lengthen the hold and the port time alike.
+A read burst is one piece or two, and its beats take consecutive slots
+either way. Two pieces in two banks proceed in parallel, and the later piece
+waits in the ROB. A partial-write burst of four beats in one bank takes its
+slots in the order read 0, read 1, write 0, write 1, read 2, read 3, write 2,
+write 3. Idle cycles between write beats lengthen the hold and the port time
+alike.
 
 A same-granule access in the slot after an RMW takes the forwarded granule
 and waits for nothing (section 2.3), so it keeps the figure of its kind.
 Byte stores to one granule of one bank cannot arrive once a cycle, because
-that bank serves one every two cycles. The ROB then fills and the request
+that bank serves one every two cycles. The slots then fill and the request
 port runs at the bank's rate, so the bank and not the ROB sets the
 throughput.
 
-Every request kind that can arrive once a cycle stays within 16 cycles. The
-single-beat writes, at 14 cycles, set the margin. With both spare repeater
-stages in use they reach 16, the limit, and every other kind stays within
-its allowance.
+Single-beat writes are held for exactly the 12 cycles allowed. A repeater
+stage on the path from a bank to the ROB would add one cycle to them and
+limit a stream of single-beat writes to 12 beats in 13 cycles. Reads keep 3
+cycles of margin. The two spare stages of section 8.1 are therefore spare
+for the latency of reads, not for the throughput of single-beat writes.
 
 8.3 Write buffer
 ----------------
@@ -672,9 +790,29 @@ credits alone then bound the buffer, which needs no credit of its own.
 --------------------------
 
 ``HDR_DEPTH`` moves the size of the bank more than any other parameter. The
-estimate is 48, and the trial synthesis sets it within 32 to 64 as the depth
-that brings the bank nearest to 15,000 cells. The cell estimates are 15,000
-a bank and 12,500 at the top, 72,500 in all.
+plan put it at 48, and the trial synthesis sets it within 32 to 64 as the
+depth that brings the bank nearest to 15,000 cells. The trial synthesis of
+the bank at the slow corner (RTL eac3045) gave the figures below. Cells
+include the five macros and the four clock gates, and no scan, clock tree or
+repair.
+
+===========  ======  =========  ==========  ==================
+HDR_DEPTH    Cells   Registers  Area (um2)  Run
+===========  ======  =========  ==========  ==================
+32           11,193  2,478      773,577     ``bank_depth_32``
+48           14,813  3,281      838,682     ``bank_depth_48``
+64           18,381  4,081      900,002     ``bank_depth_64``
+===========  ======  =========  ==========  ==================
+
+Each entry costs about 224 cells and 50 registers. Depth 48 comes nearest to
+15,000 cells (187 under it), so ``HDR_DEPTH`` is 48. The head read through
+one compare for each entry (RTL 0a91f1a) brings the bank to 14,854 cells
+(``bank_equivalence_2``).
+
+The top was estimated at 12,500 cells. Its synthesis with the bank as a
+hardened block (run ``top_synthesis_2``, RTL 950c940) gives 15,694 cells
+besides the four banks, with 2,622 registers. The block then holds about
+75,100 cells before scan and repair, against 72,500 planned.
 
 8.5 Static IR drop
 ------------------
@@ -692,10 +830,11 @@ top's straps above every bank supply strap provide (section 6.5).
 -------------------
 
 ``rsp_ready`` arrives 4.35 ns after the edge, which leaves about 4.0 ns of
-the period. It drives only the increment of the head pointer and the enable
-of the output register. The readiness and data of the next head are
-selected a cycle ahead, so the loop of ready check, advance, 16-way select
-and handshake closes in one cycle.
+the period. It drives the increment of the head pointer and the enable of the
+output register, and in the west column it selects the next slot count and
+``req_ready`` (section 8.2). The readiness and data of the next head, and
+both next values of the slot count, are prepared a cycle ahead, so the loop
+of ready check, advance, 16-way select and handshake closes in one cycle.
 
 9. Scan
 =======
@@ -706,42 +845,58 @@ that the header queue depth and repeater registers can still move them.
 Since the four banks are identical, their chains share scan inputs as a scan
 tree (Reducing Scan Shifts Using Configurations of Compatible and Folding
 Scan Trees, Section 2). Every bank chain receives the same pattern, and each
-is observed at a scan output of its own. The counts are derived below.
+is observed at a scan output of its own. The counts are derived below, with
+the plan's estimates and the chains as stitched in the placed bank (run
+``bank_place_4``, RTL eac3045) and the placed top (run ``top_place_11``, RTL
+950c940).
 
-=================  =====================================  ====================
-Figure             Formula                                Estimate
-=================  =====================================  ====================
-Bank flops         ``F_bank``                             3,300 to 4,200
-Bank chains        ``C_bank = ceil(F_bank / 700)``        6
-Top core flops     ``F_top``                              2,300 to 2,700
-Top core chains    ``C_top = ceil(F_top / 700)``          4
-APB chains         1                                      1
-Scan inputs        ``C_bank + C_top + 1``                 11
-Scan outputs       ``4 C_bank + C_top + 1``               29
-Shift cycles       longest chain, at most 800, plus one   801
-=================  =====================================  ====================
+=================  =====================================  ==============  ====================
+Figure             Formula                                Plan estimate   Built
+=================  =====================================  ==============  ====================
+Bank flops         ``F_bank``                             3,300 to 4,200  3,281
+Bank chains        ``C_bank = ceil(F_bank / 700)``        6               6, of 546 and 547
+                                                                          flops
+Top core flops     ``F_top``                              2,300 to 2,700  2,540
+Top core chains    ``C_top = ceil(F_top / 700)``          4               4, of 635 flops
+APB chains         1                                      1               1, of 82 flops
+Scan inputs        ``C_bank + C_top + 1``                 11              11
+Scan outputs       ``4 C_bank + C_top + 1``               29              29
+Shift cycles       longest chain, at most 800, plus one   801             636
+=================  =====================================  ==============  ====================
 
-The flop counts and chain counts are estimates to be replaced by the trial
-synthesis.
+Every chain of the switched banks lies in ``PD_SW`` and every core chain of
+the top in ``PD_AON``. The APB chain is the only chain on ``apb_pclk``. The
+scan shift simulation of the placed netlists (commit 0cf1a73) shifts a
+pattern through all 29 chains.
 
-10. Estimates
-=============
+10. Measured and estimated figures
+==================================
 
-The figures that depend on the trial synthesis are collected below. Each is
-the estimate on which this document is built, and each is replaced by the
-measured figure once the trial synthesis has run.
+The figures on which this document was built are collected below with their
+present state. A figure marked as an estimate rests on the bank's abstract or
+on typical data, or has not been measured yet.
 
-=====================  ==========================  ==========================
-Figure                 Estimate                    Where derived
-=====================  ==========================  ==========================
-Cells a bank           15,000                      Section 8.4
-Cells at the top       12,500                      Section 8.4
-``HDR_DEPTH``          48                          Section 8.4
-Bank core              1.87 mm2, 3,880 x 482 um    Section 6.4
-Outline                4,360 x 2,180 um, 9.5 mm2   Section 6.4
-Scan chains            6 a bank, 4 core and 1 APB  Section 9
-                       at the top
-Scan ports             11 inputs, 29 outputs       Section 9
-Hold repair            about 500 delay cells a     Section 3
-                       bank
-=====================  ==========================  ==========================
+=====================  ==========================  ==============================  ===========
+Figure                 Plan estimate               Now (run, RTL)                  Section
+=====================  ==========================  ==============================  ===========
+Cells a bank           15,000                      14,813 (``bank_depth_48``,      8.4
+                                                   eac3045)
+Cells at the top       12,500                      15,694 (``top_synthesis_2``,    8.4
+                                                   950c940)
+``HDR_DEPTH``          48                          48                              8.4
+Bank core              1.87 mm2, 3,880 x 482 um    1.711 mm2, 3,709.44 x 461.16    6.4
+                                                   um, 53.9% used
+                                                   (``bank_place_4``, eac3045)
+Outline                4,360 x 2,180 um, 9.5 mm2   4,191.36 x 2,095.68 um,         6.4
+                                                   8.78 mm2 (``top_place_4``,
+                                                   7b8fad0)
+Channels               30 um                       24 um                           6.1
+Scan chains            6 a bank, 4 core and 1 APB  6 of at most 547, 4 of 635 and  9
+                       at the top                  1 of 82 (``bank_place_4``,
+                                                   ``top_place_11``)
+Scan ports             11 inputs, 29 outputs       11 inputs, 29 outputs           9
+Idle read latency      9 cycles                    9 (run ``stream``, 0952b4f)     2.1
+Hold repair            about 500 delay cells a     estimate, not yet recorded      3
+                       bank                        for the routed bank
+Static IR drop         0.8% a level                not run                         8.5
+=====================  ==========================  ==============================  ===========
