@@ -22,9 +22,9 @@ its ``CASE`` lines. Every case marked passed ran and passed in Verilator and
 in the four-state simulator on the RTL of 0952b4f. The ``power`` run as a
 whole fails at its last case (section 3), after every case that this table
 cites from it has passed. Flow runs are named as in the run table
-(``runs/runs.csv``), and the netlist simulations are those of commit
-0cf1a73. A status of planned means that the covering test or run has not yet
-run.
+(``runs/runs.csv``), and the netlist simulations are those of the netlist
+simulation record (0003d61), on the placed netlists. A status of planned
+means that the covering test or run has not yet run.
 
 =====  ========  ==================================  ==================================  ====================================  ====================
 ID     Severity  Failing case                        Fix                                 Covered by                            Status
