@@ -154,6 +154,10 @@ After a supply loss      Wait until VDD_SW has returned and the on sequence
                          refused before both banks have passed.
 =======================  =====================================================
 
+A hash write or a BIST start can be refused for one cycle after its channel
+has emptied, because the channel's busy status is registered (RTL a4706b5).
+Software should read ``apb_pslverr`` and repeat a refused write.
+
 A partial write to a granule that holds no code word returns UNCORRECTABLE
 and leaves the granule unwritten. This is why the first write of every
 granule after one of these events must be a full one.
@@ -173,23 +177,27 @@ The block has full scan with chains of at most 800 flops, each within one
 clock domain and one power domain. The four banks are identical, so their
 chains share scan inputs as a scan tree (Reducing Scan Shifts Using
 Configurations of Compatible and Folding Scan Trees, Section 2). Each bank
-chain is observed at its own output. The planned connection is listed below.
+chain is observed at its own output. The connection as built, with the
+chain lengths of the placed bank (run ``bank_place_4``) and the placed top
+(run ``top_place_11``), is listed below.
 
-=====================  ======================================================
-Ports                  Chains
-=====================  ======================================================
-``scan_in[5:0]``       Chains 0 to 5 of every bank, shared by the four banks
-``scan_in[9:6]``       Core chains 0 to 3 of the top
-``scan_in[10]``        APB chain of the top
+=====================  =================================================  =========
+Ports                  Chains                                             Flops
+=====================  =================================================  =========
+``scan_in[5:0]``       Chains 0 to 5 of every bank, shared by the four    546, then
+                       banks                                              547 x 5
+``scan_in[9:6]``       Core chains 0 to 3 of the top                      635 each
+``scan_in[10]``        APB chain of the top                               82
 ``scan_out[23:0]``     Chain ``c`` of ``u_bank<b>`` at bit ``6b + c``
 ``scan_out[27:24]``    Core chains 0 to 3 of the top
 ``scan_out[28]``       APB chain of the top
-=====================  ======================================================
+=====================  =================================================  =========
 
 Test patterns must load the same values into the four banks' chains, since
 they share inputs, and each bank's responses are compared at its own
 outputs. Shift runs at 25 MHz with ``scan_mode`` and ``scan_en`` high, and a
-load takes at most 801 shift cycles. ``scan_mode`` forces the isolation off
+load takes 636 shift cycles. The scan shift simulation of the placed netlists
+passes through all 29 chains (netlist simulation record, 0003d61). ``scan_mode`` forces the isolation off
 and makes ``rst_n`` the only reset, so VDD_SW must be on during scan test
 and ``rst_n`` must stay high while shifting. In operation ``scan_mode`` and
 ``scan_en`` must be 0.
@@ -223,23 +231,31 @@ UPF                          block           Domains ``PD_AON`` and
                                              switched banks' outputs
 ===========================  ==============  ===============================
 
-9. Estimated figures
-====================
+9. Figures
+==========
 
-Until the trial synthesis and the first full layout have run, the figures
-listed below are estimates. They are replaced by measured figures as the
-runs come in.
+The figures that the chip needs are listed below with their present state.
+Figures from the top's layout rest on the bank's abstract and timing views,
+so they stay estimates until the top is routed and signed off.
 
 =======================  ====================================================
-Figure                   Estimate
+Figure                   Present state
 =======================  ====================================================
-Outline                  About 4,360 um by 2,180 um (9.5 mm2), fixed when the
-                         RTL is frozen
-Cells                    About 72,500, of which 15,000 in each bank
-Scan                     11 inputs and 29 outputs, 6 chains a bank
-Port widths              ``scan_in`` and ``scan_out`` follow the chain counts
+Outline                  4,191.36 um by 2,095.68 um (8.78 mm2), as placed
+                         (run ``top_place_4`` and later)
+Cells                    About 75,100 after synthesis, before scan and
+                         repair: 14,854 in each bank and 15,694 at the top
+                         (runs ``bank_equivalence_2`` and
+                         ``top_synthesis_2``)
+Scan                     11 inputs and 29 outputs, 6 chains a bank, longest
+                         chain 635 flops
 Power and IR drop        Not yet measured. They come from the sustained RMW
                          workload on the final netlist
-Read latency             9 cycles to an idle bank as planned, 11 at most
-                         once repeater stages are added
+Read latency             9 cycles to an idle bank, measured on the RTL
+                         (testbench run ``stream``), 11 at most once
+                         repeater stages are added
+Setup slack              +0.145 ns at the slow corner on the top's first
+                         global route (run ``top_grt_1``). Its worst paths
+                         start at the request port. The figure is an
+                         estimate on the bank's abstract
 =======================  ====================================================
