@@ -23,10 +23,12 @@ Document                             Content
 `Kittiwake-MFE Ordering Models`_     Murphi models of the request path and
                                      the ROB pipeline, and what they leave
                                      out
-`Kittiwake-MFE Test Plan`_           Testbench, runs and figures, own checks
-                                     and sign-off coverage
-`Kittiwake-MFE Design Review`_       Review findings, their fixes and the
-                                     tests that cover them
+`Kittiwake-MFE Test Plan`_           Testbench, runs and cases, measured
+                                     figures, own checks and sign-off
+                                     coverage, with what has run
+`Kittiwake-MFE Design Review`_       Review findings and the ordering
+                                     models' findings, their fixes, the
+                                     tests that cover them and their status
 `Kittiwake-MFE Integration Notes`_   Supplies, power sequence, software
                                      duties, scan connection and hand-off
                                      views
