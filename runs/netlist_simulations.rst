@@ -137,12 +137,27 @@ BIST                 PASS         266         ``BIST_STATUS`` 0x03000300 after 5
                                               cycles, both banks passed
 ===================  ===========  ==========  ==========================================
 
-The four top checks and the bank's scan shift also passed with the routed
-bank netlist (``6_final.v`` of an earlier bank placement, with its chain
-lengths) in place of the placed one. Its clock tree puts 10 or 11 cells
-between ``clk`` and every flop, and the zero-delay shift still moved each bit
-exactly one flop a cycle. All checks and broken inputs together took 653 s,
-and the largest run peaked at 4.8 GB.
+The checks were run again on later netlists, as listed below. The top after
+its clock tree and global route was written out of its database
+(``5_grt.odb``) for this run, since its flow writes no netlist at that
+stage. The routed bank is ``6_final.v`` of an earlier bank placement, checked
+with that placement's chain lengths.
+
+================================  ======================  =====================  ======
+Top netlist                       Bank netlist            Checks                 Result
+================================  ======================  =====================  ======
+Placed, core chains of 635        routed ``6_final.v``    bank scan, four top    PASS
+Global route, core chains of 636  routed ``6_final.v``    four top               PASS
+================================  ======================  =====================  ======
+
+The routed bank's clock tree puts 10 or 11 cells between ``clk`` and every
+flop. In the top after its clock tree, 38 to 40 cells lie between ``clk``
+and every core flop, and 29 before each bank's ``clk`` pin, so a bank flop
+sits 39 or 40 cells deep. The zero-delay runs still moved each scan bit
+exactly one flop a cycle and every functional check passed, so the unequal
+depths caused no race there. All checks and broken inputs on the placed
+netlists took 653 s together, and the largest run peaked at 4.8 GB. The four
+top checks on the routed bank and the top after global route took 315 s.
 
 4. Broken inputs
 ================
@@ -198,8 +213,8 @@ expressions in which ``.`` also matches ``/``.
 6. Not checked
 ==============
 
-The top has not been routed, so no check has run on a routed top. The
-simulations carry no timing, and the SRAM results rest on the PDK's
+No check has run on a top after detailed routing, nor on a full chip whose
+bank and top come from one run of the flow. The simulations carry no timing, and the SRAM results rest on the PDK's
 behavioural models. The isolation run covers the planned off sequence only,
 not a supply loss. Each check ran with one seed. The simulator's command
 line for netlists is not yet part of the tool definitions, and these runs
