@@ -137,6 +137,7 @@ module mfe_decode (
   logic [2:0]  request_first_beats;
   logic [3:0]  request_rob;
   logic        drop;
+  logic        cut_q;
 
   assign beat_index          = busy_q ? beat_q : 2'd0;
   assign request_write       = busy_q ? write_q : head_write;
@@ -175,7 +176,9 @@ module mfe_decode (
 
   // After a supply loss the remaining beats of an open flash-cache request are
   // dropped, because the loss completes its slots with DECERR in the merge.
-  assign drop = piece_flash & flash_isolated;
+  // The request stays cut after the isolation ends, since a late beat would
+  // reach a bank that has been reset since its first beat.
+  assign drop = piece_flash & (flash_isolated | cut_q);
 
   // ==========================================================================
   // Step
@@ -219,6 +222,16 @@ module mfe_decode (
   // ==========================================================================
   // State update
   // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_q <= 1'b0;
+    end else if (!busy_q || (step && request_end)) begin
+      cut_q <= 1'b0;
+    end else if (flash_isolated && (piece0_flash_q || piece1_flash_q)) begin
+      cut_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
