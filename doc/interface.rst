@@ -323,7 +323,8 @@ byte. A granule with no strobe set is left unchanged. A granule with some but
 not all strobes set is written by a read-modify-write (RMW): the old granule
 is read and corrected, the strobed bytes are merged in and the granule is
 written with a new check byte. If the old granule is uncorrectable it is not
-written, and the write's status is UNCORRECTABLE. If it had a single-bit
+written (its stored code word is left as it was), and the write's status is
+UNCORRECTABLE. If it had a single-bit
 error, the status is CORRECTED and the granule is written back corrected.
 
 BIST leaves patterns in the macros that are not code words. Software writes
@@ -421,7 +422,9 @@ Write                           Accepted only if
 
 A request accepted in or after the cycle in which a hash write takes effect
 uses the new mask. A request accepted before that cycle makes the channel
-busy, so the write is refused.
+busy, so the write is refused. The empty status is seen up to one core cycle
+after the last response beat is accepted, so a write that reaches the core
+domain in that cycle is refused and may be repeated.
 
 6. Error injection and safety
 =============================
