@@ -6,6 +6,7 @@
 source flow/lib/setup.tcl
 source flow/lib/corners.tcl
 source flow/lib/routing.tcl
+source flow/lib/ports.tcl
 source flow/mfe_bank/settings.tcl
 
 set out_dir $::env(FLOW_OUT)
@@ -22,19 +23,39 @@ global_route -congestion_report_file $out_dir/reports/5_4_congestion.rpt
 # Misses on extracted wires
 # ----------------------------------------------------------------------------
 flow_extract
-flow_report_corners $out_dir/reports/5_4_eco_before.timing
+foreach mode $eco_modes {
+    flow_read_sdc constraints/mfe_bank/$mode.sdc
+    flow_report_corners $out_dir/reports/5_4_eco_before_$mode.timing
+}
 set names_before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     dict set names_before [$inst getName] 1
 }
 
 # ----------------------------------------------------------------------------
-# Repair
+# Port buffers
 # ----------------------------------------------------------------------------
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin
+set port_buffers [ports_buffer_bare $eco_port_input_buffer $eco_port_output_buffer $bank_clock_port]
+global_connect
+detailed_placement
+if {[llength $port_buffers]} {
+    set_dont_touch [get_cells $port_buffers]
+}
+puts "eco: [llength $port_buffers] port buffers"
+
+# ----------------------------------------------------------------------------
+# Repair in each mode
+# ----------------------------------------------------------------------------
+foreach mode $eco_modes {
+    flow_read_sdc constraints/mfe_bank/$mode.sdc
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+}
+foreach mode $eco_modes {
+    flow_read_sdc constraints/mfe_bank/$mode.sdc
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_4_congestion.rpt
 check_placement -verbose
@@ -60,5 +81,9 @@ puts "eco: $markers markers, $antennas antenna nets, $faults wiring faults"
 flow_save $out_dir 5_4_eco
 
 flow_extract
+foreach mode $eco_modes {
+    flow_read_sdc constraints/mfe_bank/$mode.sdc
+    flow_report_corners $out_dir/reports/5_4_eco_$mode.timing
+}
 flow_report_timing $out_dir/reports/5_4_eco.timing
 flow_report_corners $out_dir/reports/5_4_eco_corners.timing

@@ -120,3 +120,9 @@ set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 # Margins on extracted wires, where little changes before sign-off
 set eco_setup_margin      0.02
 set eco_hold_margin       0.05
+# Every port meets a buffer of its own, which repairs may not take out.
+set eco_port_input_buffer  sg13g2_buf_4
+set eco_port_output_buffer sg13g2_buf_2
+# The functional repairs leave paths that only BIST mode enables, so the
+# ECO repairs that mode first and the functional one last.
+set eco_modes             {bist func}

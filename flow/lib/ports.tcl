@@ -1,0 +1,50 @@
+# ============================================================================
+# ports.tcl
+# Buffers on ports that meet logic directly
+# ============================================================================
+
+proc ports_is_buffer {iterm} {
+    return [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+}
+
+# A port passes where its net reaches exactly one buffer and nothing else.
+# Ports without a load and the skipped ones (clocks) are left alone. Each new
+# buffer stands at its port and is legalized later. Returns the new buffers.
+proc ports_buffer_bare {input_master output_master skipped} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set added {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND} || $name in $skipped} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set iterms [$net getITerms]
+        if {![llength $iterms]} continue
+        if {[llength $iterms] == 1 && [ports_is_buffer [lindex $iterms 0]]} continue
+
+        set label [regsub -all {[^A-Za-z0-9]} $name _]
+        set is_input [expr {[$bterm getIoType] eq "INPUT"}]
+        set master [$db findMaster [expr {$is_input ? $input_master : $output_master}]]
+        set buffer [odb::dbInst_create $block $master "port_buffer_$label"]
+        set port_net [odb::dbNet_create $block "port_net_$label"]
+        $bterm disconnect
+        $bterm connect $port_net
+        if {$is_input} {
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm X] connect $net
+        } else {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $port_net
+        }
+
+        set box [$bterm getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend added [$buffer getName]
+    }
+    return $added
+}
