@@ -20,6 +20,12 @@ proc hook_wiring_faults {} {
     return [check_wiring]
 }
 
+# The same faults listed, one a line with its net second
+proc hook_wiring_report {} {
+    with_output_to_variable text {check_wiring -verbose}
+    return $text
+}
+
 # Without a bound the tree builder spends skew on the data paths.
 proc hook_tree_options {max_skew} {
     return [list -max_skew $max_skew]
