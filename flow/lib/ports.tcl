@@ -8,8 +8,10 @@ proc ports_is_buffer {iterm} {
 }
 
 # A port passes where its net reaches exactly one buffer and nothing else.
-# Ports without a load and the skipped ones (clocks) are left alone. Each new
-# buffer stands at its port and is legalized later. Returns the new buffers.
+# Ports without a load and the skipped ones (clocks) are left alone. The port
+# keeps its own net, whose name a netlist gives the port, and the cells move
+# to a new net behind the buffer. Each new buffer stands at its port and is
+# legalized later. Returns the new buffers.
 proc ports_buffer_bare {input_master output_master skipped} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -27,15 +29,17 @@ proc ports_buffer_bare {input_master output_master skipped} {
         set is_input [expr {[$bterm getIoType] eq "INPUT"}]
         set master [$db findMaster [expr {$is_input ? $input_master : $output_master}]]
         set buffer [odb::dbInst_create $block $master "port_buffer_$label"]
-        set port_net [odb::dbNet_create $block "port_net_$label"]
-        $bterm disconnect
-        $bterm connect $port_net
+        set inner_net [odb::dbNet_create $block "port_inner_$label"]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $inner_net
+        }
         if {$is_input} {
-            [$buffer findITerm A] connect $port_net
-            [$buffer findITerm X] connect $net
-        } else {
             [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $port_net
+            [$buffer findITerm X] connect $inner_net
+        } else {
+            [$buffer findITerm A] connect $inner_net
+            [$buffer findITerm X] connect $net
         }
 
         set box [$bterm getBBox]

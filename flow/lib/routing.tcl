@@ -20,3 +20,9 @@ proc flow_route_markers {report} {
 proc flow_extract {} {
     hook_extract $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 }
+
+# Rings of wire in a wiring report. A ring joins one net to itself, so it is
+# no open and no short.
+proc flow_wiring_loops {report} {
+    return [regexp -all -line {^Loop\s} $report]
+}
