@@ -44,7 +44,10 @@ initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $heig
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+# TopMetal1 wires need their width and spacing between centres, more than
+# the LEF's pitch, so its tracks take that step and the global routes count
+# only tracks that the router can fill side by side.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 
 # ----------------------------------------------------------------------------

@@ -7,10 +7,16 @@ source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/gates.tcl
 source flow/kittiwake_mfe/settings.tcl
+source tools/layout_hooks.tcl
 
 set out_dir $::env(FLOW_OUT)
 flow_open $out_dir/2_pdn.odb $::env(FLOW_SDC)
 file mkdir $out_dir/reports
+
+# Repair buffers nets for their limits and timing only. Its default cure of
+# crosstalk put a buffer on most bank outputs and into the channel rows,
+# which no limit asks for and which overfilled the east column.
+hook_no_noise_repair
 
 set_routing_layers -signal $place_signal_layers -clock $place_signal_layers
 foreach {layer adjustment} $place_layer_adjust {
@@ -86,6 +92,48 @@ foreach {side units} $top_region_units {
 }
 
 # ----------------------------------------------------------------------------
+# East keep-outs
+# ----------------------------------------------------------------------------
+# Bands beside the banks' return pins, over the pins' height with a margin
+proc block_return_bands {banks width margin} {
+    set block [ord::get_db_block]
+    set bands {}
+    foreach bank $banks {
+        set bank_box [$bank getBBox]
+        set pin_ys {}
+        foreach iterm [$bank getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set box [$iterm getBBox]
+            if {[$box xMax] < [$bank_box xMax]} continue
+            lappend pin_ys [$box yMin]
+        }
+        set pin_ys [lsort -integer $pin_ys]
+        set y1 [expr {max([lindex $pin_ys 0] - $margin, [$bank_box yMin])}]
+        set y2 [expr {min([lindex $pin_ys end] + $margin, [$bank_box yMax])}]
+        lappend bands [odb::dbBlockage_create $block [$bank_box xMax] $y1 [expr {[$bank_box xMax] + $width}] $y2]
+    }
+    return $bands
+}
+
+set band_width  [um $place_return_band_width]
+set band_margin [um $place_return_band_margin]
+set bands [block_return_bands $banks $band_width $band_margin]
+puts "place: [llength $bands] return bands of $place_return_band_width um kept clear"
+
+# Every channel's last stretch before the east column, between the banks'
+# halos, is kept free of cells.
+set bank_boxes [lsort -integer -decreasing -index 1 \
+                    [lmap bank $banks {list $bank [[$bank getBBox] yMin]}]]
+set mouth_length [um $place_mouth_length]
+for {set index 1} {$index < [llength $bank_boxes]} {incr index} {
+    set upper [[lindex $bank_boxes [expr {$index - 1}] 0] getBBox]
+    set lower [[lindex $bank_boxes $index 0] getBBox]
+    odb::dbBlockage_create $block [expr {[$lower xMax] - $mouth_length}] [$lower yMax] \
+        [$lower xMax] [$upper yMin]
+}
+puts "place: [expr {[llength $bank_boxes] - 1}] channel mouths kept free over $place_mouth_length um"
+
+# ----------------------------------------------------------------------------
 # First placement and pins
 # ----------------------------------------------------------------------------
 global_placement -density $place_density
@@ -118,6 +166,11 @@ global_placement -density $place_density -routability_driven
 
 foreach region $regions {
     odb::dbRegion_destroy $region
+}
+
+# The cells at the bank pins go into the opened bands.
+foreach band $bands {
+    odb::dbBlockage_destroy $band
 }
 
 # ----------------------------------------------------------------------------
@@ -296,8 +349,14 @@ foreach inst [$block getInsts] {
 foreach inst $pinned {
     $inst setPlacementStatus FIRM
 }
+set bands [block_return_bands $banks $band_width $band_margin]
 global_placement -incremental -density $place_density -timing_driven
 detailed_placement
+
+# Repair puts its buffers into the bands from here on.
+foreach band $bands {
+    odb::dbBlockage_destroy $band
+}
 
 # ----------------------------------------------------------------------------
 # Long wires

@@ -48,7 +48,7 @@ set pdn_tm1_width      2.2
 # TopMetal2 straps cover about a quarter of the area over the banks, which
 # meets the layer's minimum density without fill.
 set pdn_tm2_width      10.0
-set pdn_trunk_width    6.0
+set pdn_trunk_width    10.0
 set pdn_tap_length     2.0
 set pdn_tap_width      10.0
 set pdn_north_bar      15.0
@@ -63,13 +63,24 @@ set place_density       0.45
 set place_region_density 0.3
 set place_signal_layers Metal2-TopMetal1
 set place_layer_adjust  {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3 TopMetal1 0.15}
-# Nets longer than this run on the upper layers.
+# Nets longer than this run on the upper layers. Metal4 takes part of their
+# vertical runs, since TopMetal1 alone left the east column short of tracks.
 set place_long_net_um     800.0
-set place_long_net_layers Metal5-TopMetal1
+set place_long_net_layers Metal4-TopMetal1
 # Repair buffers longer wires only for slew and load.
 set place_max_wire_um     2500.0
 # Clamps stand this far outside their bank's pins
 set clamp_offset_um     6.0
+
+# Keep-outs in the east. The band beside each bank's return pins is kept
+# clear of other cells while placement runs and opened before repair, so
+# that the buffers and hold cells on the clamps' and status registers' nets
+# stand beside them. The last stretch of every channel before the east
+# column takes no cells at all, so that no repair buffer of a long net draws
+# its routes into the channel's mouth.
+set place_return_band_width    100.0
+set place_return_band_margin   20.0
+set place_mouth_length         300.0
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -91,3 +102,30 @@ set repair_hold_margin    0.05
 # The first stage of the APB reset's synchronizer in the core domain reads
 # apb_presetn, which only its set_max_delay bounds.
 set gate_async_endpoints {u_apb*u_presetn_sync*stage1*}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Signals run up to TopMetal1. TopMetal2 carries the supply alone. The
+# detailed router takes the same layer reserve as the global routes.
+set route_signal_layers   Metal2-TopMetal1
+set route_bottom_layer    Metal1
+set route_top_layer       TopMetal1
+set route_layer_adjust    $place_layer_adjust
+set route_antenna_cell    sg13g2_antennanp
+set route_antenna_margin  30
+# Detailed routing starts only where the global routes left setup this near.
+set route_setup_floor     -0.10
+set route_iterations      64
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fill only, because the decap cells break the kit's rule M1.b.
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# ECO on the routed top
+# ----------------------------------------------------------------------------
+set eco_setup_margin      0.02
+set eco_hold_margin       0.05

@@ -68,6 +68,44 @@ top-grt: $(TOP_LAYOUT)/5_grt.odb
 $(TOP_LAYOUT)/5_grt.odb: $(TOP_LAYOUT)/4_cts.odb flow/kittiwake_mfe/grt.tcl
 	$(TOP_CORNER_ENV) $(call layout,flow/kittiwake_mfe/grt.tcl,$(TOP_LAYOUT)/5_grt.log)
 
+$(TOP_LAYOUT)/5_2_antenna.odb: $(TOP_LAYOUT)/5_grt.odb flow/kittiwake_mfe/antenna.tcl
+	$(TOP_CORNER_ENV) $(call layout,flow/kittiwake_mfe/antenna.tcl,$(TOP_LAYOUT)/5_2_antenna.log)
+
+.PHONY: top-route top-final top-gds top-views top-signoff
+top-route: $(TOP_LAYOUT)/5_3_route.odb
+$(TOP_LAYOUT)/5_3_route.odb: $(TOP_LAYOUT)/5_2_antenna.odb flow/kittiwake_mfe/route.tcl
+	$(TOP_CORNER_ENV) $(call layout,flow/kittiwake_mfe/route.tcl,$(TOP_LAYOUT)/5_3_route.log)
+
+$(TOP_LAYOUT)/5_4_eco.odb: $(TOP_LAYOUT)/5_3_route.odb flow/kittiwake_mfe/eco.tcl
+	$(TOP_CORNER_ENV) $(call layout,flow/kittiwake_mfe/eco.tcl,$(TOP_LAYOUT)/5_4_eco.log)
+
+top-final: $(TOP_LAYOUT)/6_final.odb
+$(TOP_LAYOUT)/6_final.def $(TOP_LAYOUT)/6_final.v: $(TOP_LAYOUT)/6_final.odb
+$(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/5_4_eco.odb flow/kittiwake_mfe/fill.tcl
+	$(TOP_CORNER_ENV) $(call layout,flow/kittiwake_mfe/fill.tcl,$(TOP_LAYOUT)/6_final.log)
+
+# The bank is taken whole from its own GDS, the kit's cells and SRAMs from
+# the kit's.
+BANK_GDS      := $(BANK_LAYOUT)/6_final.gds
+TOP_CELL_GDS  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                 $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+
+top-gds: $(TOP_LAYOUT)/6_final.gds
+$(TOP_LAYOUT)/6_final.gds: $(TOP_LAYOUT)/6_final.odb flow/lib/merge_gds.py
+	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd def_file=$(TOP_LAYOUT)/6_final.def -rd out_file=$@ \
+	  -rd lef_list='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(BANK_VIEW_LEF)' \
+	  -rd gds_list='$(TOP_CELL_GDS) $(BANK_GDS)' -rd skip_known=1 \
+	  -rd layer_map=$(LAYER_MAP) -rd top_cell=kittiwake_mfe > $(TOP_LAYOUT)/6_gds.log 2>&1 \
+	  || { grep -v '^Warning: No mapping' $(TOP_LAYOUT)/6_gds.log | tail -20; exit 1; }
+
+# Abstract, netlist, constraints and parasitics of the routed top
+top-views: $(TOP_LAYOUT)/views/kittiwake_mfe.lef
+$(TOP_LAYOUT)/views/kittiwake_mfe.lef: $(TOP_LAYOUT)/6_final.odb flow/kittiwake_mfe/views.tcl
+	$(TOP_CORNER_ENV) $(call layout,flow/kittiwake_mfe/views.tcl,$(TOP_LAYOUT)/views.log)
+
+top-signoff: $(TOP_LAYOUT)/6_final.gds
+	signoff run signoff/kittiwake_mfe.toml -j $(TOP_THREADS)
+
 runs/kittiwake_mfe_place.png: $(TOP_LAYOUT)/3_place.def scripts/layout_image.tcl
 	FLOW_SRAM_LEFS='$(SRAM_LEFS) $(BANK_VIEW_LEF)' IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(TOP_LAYOUT)/image.log 2>&1 || { tail $(TOP_LAYOUT)/image.log; exit 1; }
@@ -99,3 +137,26 @@ runs/kittiwake_mfe_grt.png: $(TOP_LAYOUT)/5_grt.def scripts/congestion_image.py
 	  -rd block_width_um=$$(awk '/^  SIZE/ {print $$2; exit}' $(BANK_VIEW_LEF)) \
 	  -rd block_height_um=$$(awk '/^  SIZE/ {print $$4; exit}' $(BANK_VIEW_LEF)) \
 	  > $(TOP_LAYOUT)/grt_image.log 2>&1 || { tail $(TOP_LAYOUT)/grt_image.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+# The placed top against the outline, regions, pins, taps, layers and chains.
+# The same check reads the routed top for its signal wires. The broken case
+# must fail.
+TOP_FLOORPLAN_CASE := tests/cases/top_floorplan_broken.tcl
+
+.PHONY: top-check top-check-routed top-check-case
+top-check: $(TOP_LAYOUT)/3_place.def
+	$(TOP_CHECK_ENV) CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan_top.tcl
+
+top-check-routed: $(TOP_LAYOUT)/6_final.def
+	$(TOP_CHECK_ENV) CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan_top.tcl
+
+top-check-case: $(TOP_LAYOUT)/3_place.def
+	@if $(TOP_CHECK_ENV) CHECK_DEF=$< CHECK_CASE=$(TOP_FLOORPLAN_CASE) $(OPENROAD) -no_init -exit \
+	    scripts/check_floorplan_top.tcl > $(TOP_LAYOUT)/check_case.log 2>&1; then \
+	  cat $(TOP_LAYOUT)/check_case.log; echo "check passed a broken floorplan"; exit 1; \
+	elif ! grep -q '^[0-9]* passed, [1-9][0-9]* failed' $(TOP_LAYOUT)/check_case.log; then \
+	  tail $(TOP_LAYOUT)/check_case.log; echo "check ended before its verdict"; exit 1; \
+	else grep -E '^FAIL|passed,' $(TOP_LAYOUT)/check_case.log; fi

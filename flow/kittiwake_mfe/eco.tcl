@@ -1,0 +1,86 @@
+# ============================================================================
+# eco.tcl
+# Top timing and limit repair on the routed database
+# ============================================================================
+
+source flow/lib/setup.tcl
+source flow/lib/corners.tcl
+source flow/lib/supply.tcl
+source flow/lib/routing.tcl
+source flow/kittiwake_mfe/settings.tcl
+
+set out_dir $::env(FLOW_OUT)
+set ::clock_tree_built 1
+flow_open_corners $out_dir/5_3_route.odb $::env(FLOW_SDC)
+file mkdir $out_dir/reports
+
+set_routing_layers -signal $route_signal_layers -clock $route_signal_layers
+foreach {layer adjustment} $route_layer_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $out_dir/reports/5_4_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Misses on extracted wires
+# ----------------------------------------------------------------------------
+flow_extract
+flow_report_corners $out_dir/reports/5_4_eco_before.timing
+set names_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set names_before [$inst getName] 1
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/5_4_congestion.rpt
+check_placement -verbose
+
+set added {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $names_before [$inst getName]]} { lappend added [$inst getName] }
+}
+puts "eco: [llength $added] cells added"
+
+# ----------------------------------------------------------------------------
+# Route the changes
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -droute_end_iter $route_iterations -verbose 1
+# ----------------------------------------------------------------------------
+# Diodes on the routed wires
+# ----------------------------------------------------------------------------
+# Routed wires break the antenna rule on far more nets than their global
+# routes did, so diodes are added again and their nets routed once more.
+# A rerouted net can break the rule anew, so this runs up to three rounds.
+set antennas [check_antennas -report_file $out_dir/reports/5_4_antenna_before.rpt]
+for {set round 1} {$antennas && $round <= 3} {incr round} {
+    repair_antennas $route_antenna_cell -ratio_margin $route_antenna_margin
+    global_connect
+    puts "eco: [supply_reconnect VDD VDD_SW VDD] diodes moved from VDD_SW to VDD"
+    check_placement -verbose
+    detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt \
+        -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+        -droute_end_iter $route_iterations -verbose 1
+    set antennas [check_antennas -report_file $out_dir/reports/5_4_antenna_before.rpt]
+    puts "eco: antenna round $round leaves $antennas nets"
+}
+
+hook_route_check $out_dir/reports/5_4_eco_check.rpt $route_bottom_layer $route_top_layer
+set markers [flow_route_markers $out_dir/reports/5_4_eco_check.rpt]
+set antennas [check_antennas -report_file $out_dir/reports/5_4_antenna.rpt]
+set faults [hook_wiring_faults]
+puts "eco: $markers markers, $antennas antenna nets, $faults wiring faults"
+
+flow_save $out_dir 5_4_eco
+
+flow_extract
+flow_report_timing $out_dir/reports/5_4_eco.timing
+flow_report_corners $out_dir/reports/5_4_eco_corners.timing

@@ -1,0 +1,20 @@
+# ============================================================================
+# views.tcl
+# Top hand-off views from the final database
+# ============================================================================
+
+source flow/lib/setup.tcl
+source flow/lib/routing.tcl
+
+set out_dir $::env(FLOW_OUT)
+set view_dir $out_dir/views
+file mkdir $view_dir
+
+set ::clock_tree_built 1
+flow_open $out_dir/6_final.odb $::env(FLOW_SDC)
+flow_extract
+
+write_abstract_lef -bloat_occupied_layers $view_dir/kittiwake_mfe.lef
+write_verilog $view_dir/kittiwake_mfe.v
+write_sdc $view_dir/kittiwake_mfe.sdc
+write_spef $view_dir/kittiwake_mfe_slow_1p08V_125C.spef
