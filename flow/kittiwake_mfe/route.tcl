@@ -6,6 +6,7 @@
 source flow/lib/setup.tcl
 source flow/lib/corners.tcl
 source flow/lib/routing.tcl
+source tools/layout_hooks.tcl
 source flow/kittiwake_mfe/settings.tcl
 
 set out_dir $::env(FLOW_OUT)

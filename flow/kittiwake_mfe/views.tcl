@@ -5,6 +5,7 @@
 
 source flow/lib/setup.tcl
 source flow/lib/routing.tcl
+source tools/layout_hooks.tcl
 
 set out_dir $::env(FLOW_OUT)
 set view_dir $out_dir/views
