@@ -720,15 +720,38 @@ module kittiwake_mfe_tb;
     end
   endtask
 
-  // Time from good supply to the end of the on sequence
-  task automatic measure_on_sequence(int start);
+  // The window opens for pieces decoded 22 cycles after the first edge at
+  // which the on sequence's inputs hold. The acknowledge falls one edge
+  // earlier, so a request taken at that edge is decoded into the open window.
+  localparam int ON_SEQUENCE_CYCLES = 22;
+
+  // Time from good supply to the end of the on sequence, exact where the
+  // inputs were driven by raise_supply_good or withdraw_off_request
+  task automatic measure_on_sequence(int start, bit exact = 0);
     wait_for_ack(1'b0, 400);
+    #(period_ns / 8.0);
     on_sequence_cycles = cycle - start;
+    $display("on sequence ended %0d cycles after its inputs were set", on_sequence_cycles);
     if (on_sequence_cycles < 20 || on_sequence_cycles > 40) begin
       fail($sformatf("on sequence took %0d cycles; it must hold the banks for 16 and isolation 4 more",
                      on_sequence_cycles));
     end
+    if (exact && on_sequence_cycles != ON_SEQUENCE_CYCLES) begin
+      fail($sformatf("pwr_sw_off_ack fell %0d edges after the first edge with the on sequence's inputs, expected %0d",
+                     on_sequence_cycles - 1, ON_SEQUENCE_CYCLES - 1));
+    end
     wait_cycles(6);
+  endtask
+
+  // VDD_SW good again, driven just after a falling edge so that the cycle
+  // count of the on sequence is exact
+  task automatic raise_supply_good(output int start);
+    @(negedge clk);
+    #(period_ns / 8.0);
+    announce(WINDOW_FLASH);
+    pwr_sw_off_req = 1'b0;
+    pwr_sw_good = 1'b1;
+    start = cycle;
   endtask
 
   task automatic bring_up();
@@ -922,6 +945,8 @@ module kittiwake_mfe_tb;
     apb_check(REG_ECC_COUNT);
     apb_expect(REG_PWR_STATUS, 32'h7F, 32'h41);
     apb_read(12'h01C, value, 1);
+    apb_expect(REG_BIST_CTRL, 32'hFFFF_FFFF, 32'h0);
+    apb_expect(REG_PWR_CTRL, 32'hFFFF_FFFF, 32'h0);
     apb_read(12'h070, value, 1);
     apb_write(12'hFFC, 32'h1, 1);
     apb_write(REG_ID, 32'h0);
@@ -1069,10 +1094,8 @@ module kittiwake_mfe_tb;
     apb_expect(REG_PWR_STATUS, 32'h7F, 32'h1C);
     send_read(FLASH_BASE + 32'h80);
     wait_idle();
-    announce(WINDOW_FLASH);
-    pwr_sw_good = 1'b1;
-    start = cycle;
-    measure_on_sequence(start);
+    raise_supply_good(start);
+    measure_on_sequence(start, 1);
     initialize(FLASH_BASE, 8);
     read_back(FLASH_BASE, 8);
     read_back(RAM_BASE, 8);
@@ -1097,17 +1120,16 @@ module kittiwake_mfe_tb;
 
   task automatic restore_supply();
     int start;
-    announce(WINDOW_FLASH);
-    pwr_sw_good = 1'b1;
-    start = cycle;
+    raise_supply_good(start);
     wait_for_ack(1'b1, 10);
-    measure_on_sequence(start);
+    measure_on_sequence(start, 1);
     if (saf_power_loss !== 1'b1) fail("loss flag cleared by the on sequence");
   endtask
 
   // BIST of both flash-cache banks, then the flag clear that opens the window
   task automatic clear_loss();
     run_bist(4'b0011);
+    apb_expect(REG_BIST_STATUS, 32'h0F00_0000, 32'h0300_0000);
     apb_write(REG_PWR_CTRL, 32'h1);
     announce(WINDOW_FLASH);
     wait_cycles(8);
@@ -1118,10 +1140,12 @@ module kittiwake_mfe_tb;
   // Off request taken back with VDD_SW on, so the contents stay
   task automatic withdraw_off_request();
     int start;
+    @(negedge clk);
+    #(period_ns / 8.0);
     announce(WINDOW_FLASH);
     pwr_sw_off_req = 1'b0;
     start = cycle;
-    measure_on_sequence(start);
+    measure_on_sequence(start, 1);
     apb_expect(REG_PWR_STATUS, 32'h7F, 32'h41);
   endtask
 
@@ -1169,11 +1193,8 @@ module kittiwake_mfe_tb;
     apb_expect(REG_PWR_STATUS, 32'h7F, 32'h1E);
 
     start_case("planned_on");
-    announce(WINDOW_FLASH);
-    pwr_sw_off_req = 1'b0;
-    pwr_sw_good = 1'b1;
-    start = cycle;
-    measure_on_sequence(start);
+    raise_supply_good(start);
+    measure_on_sequence(start, 1);
     apb_expect(REG_PWR_STATUS, 32'h7F, 32'h41);
     fork
       run_bist(4'b0011);
@@ -1201,10 +1222,8 @@ module kittiwake_mfe_tb;
     apb_expect(REG_PWR_STATUS, 32'h7B, 32'h38);
 
     start_case("loss_flag");
-    announce(WINDOW_FLASH);
-    pwr_sw_good = 1'b1;
-    start = cycle;
-    measure_on_sequence(start);
+    raise_supply_good(start);
+    measure_on_sequence(start, 1);
     if (saf_power_loss !== 1'b1) fail("loss flag cleared by the on sequence");
     apb_expect(REG_PWR_STATUS, 32'h7F, 32'h21);
     random_traffic(60, 30, 0);
@@ -1228,11 +1247,8 @@ module kittiwake_mfe_tb;
     apb_expect(REG_PWR_STATUS, 32'h7F, 32'h3E);
 
     start_case("bist_with_requests");
-    announce(WINDOW_FLASH);
-    pwr_sw_off_req = 1'b0;
-    pwr_sw_good = 1'b1;
-    start = cycle;
-    measure_on_sequence(start);
+    raise_supply_good(start);
+    measure_on_sequence(start, 1);
     fork
       run_bist(4'b1111);
       begin
@@ -1278,11 +1294,9 @@ module kittiwake_mfe_tb;
       fail("supply drop within the on sequence left isolation or set the loss flag");
     end
     apb_expect(REG_PWR_STATUS, 32'h7F, 32'h1C);
-    announce(WINDOW_FLASH);
-    pwr_sw_good = 1'b1;
-    start = cycle;
-    measure_on_sequence(start);
-    apb_expect(REG_BIST_STATUS, 32'h0300_0000, 32'h0);
+    raise_supply_good(start);
+    measure_on_sequence(start, 1);
+    apb_expect(REG_BIST_STATUS, 32'h0F00_0000, 32'h0);
     response_mode = RESPONSE_READY;
     initialize(FLASH_BASE, 64);
     read_back(FLASH_BASE, 8);
@@ -1362,7 +1376,6 @@ module kittiwake_mfe_tb;
     wait_accepted(1);
     lose_supply();
     model.require_decerr(model.request_count);
-    wait_cycles(1);
     restore_supply();
     apb_expect(REG_PWR_STATUS, 32'h7F, 32'h21);
     send_read(32'h1000_0018);
@@ -1549,6 +1562,7 @@ module kittiwake_mfe_tb;
     apb_write(REG_INJ_CTRL, INJ_DECODE);
     for (int i = 0; i < 12; i++) send_read(bank_address(i % 2, (i / 2) % 2, 5 + i));
     for (int i = 0; i < 6; i++) send_write(bank_address(i % 2, (i / 2) % 2, 40 + i));
+    for (int i = 0; i < 2; i++) send_write(bank_address(i, 1, 48), 3);
     wait_idle();
     wait_cycles(4);
     apb_write(REG_INJ_CTRL, 32'h0);
@@ -1810,7 +1824,7 @@ module kittiwake_mfe_tb;
     send_read(RAM_BASE + 32'h10);
     wait_idle();
     if (first_beat_cycles[1] != first_beat_cycles[0] + 1) begin
-      fail($sformatf("write accepted %0d cycles after the read, so the two never meet",
+      fail($sformatf("write accepted %0d cycles after the read, not in the next cycle",
                      first_beat_cycles[1] - first_beat_cycles[0]));
     end
     ram_tail();
