@@ -64,7 +64,7 @@ Chains             Inputs            Outputs              Flops (placed)
 ``u_bank1``        ``scan_in[5:0]``  ``scan_out[11:6]``   as ``u_bank0``
 ``u_bank2``        ``scan_in[5:0]``  ``scan_out[17:12]``  as ``u_bank0``
 ``u_bank3``        ``scan_in[5:0]``  ``scan_out[23:18]``  as ``u_bank0``
-Top, core clock    ``scan_in[9:6]``  ``scan_out[27:24]``  635 x 4
+Top, core clock    ``scan_in[9:6]``  ``scan_out[27:24]``  636 x 4
 Top, APB clock     ``scan_in[10]``   ``scan_out[28]``     82
 =================  ================  ===================  ==================
 
@@ -79,11 +79,14 @@ eight hold the value inverted, so 0 isolates.
 2.2 Reset
 ---------
 
-The run starts from the unknown state with ``rst_n`` and ``apb_presetn`` low
-and ``pwr_sw_good`` high. The resets are released after 8 core cycles and 64
-idle cycles follow. The control outputs are ``req_ready``, ``rsp_valid``,
-``rsp_last``, ``rsp_write``, ``rsp_status``, ``apb_pready``,
-``apb_pslverr``, the ``saf_`` outputs and ``pwr_sw_off_ack``.
+The clocks first run for 4 cycles from the unknown state with both resets
+high, and the control outputs are then unknown. ``rst_n`` and
+``apb_presetn`` are held low for 8 core cycles with ``pwr_sw_good`` high,
+and 64 idle cycles follow. While the core domain is in reset ``req_ready``,
+``rsp_valid`` and ``apb_pready`` must also be low. The control outputs are
+``req_ready``, ``rsp_valid``, ``rsp_last``, ``rsp_write``, ``rsp_status``,
+``apb_pready``, ``apb_pslverr``, the ``saf_`` outputs and
+``pwr_sw_off_ack``.
 
 2.3 Isolation
 -------------
@@ -101,7 +104,7 @@ its state unknown as a timing violation would, and every word of their 10
 macros is set unknown. Then 240 requests run, RAM writes and reads to
 ``u_bank2`` and flash reads and writes in between, with APB reads of
 ``ECC_LOG0``, ``BIST_STATUS`` and ``BIST_FAIL0`` alongside. ``u_bank3`` stays
-idle. In every cycle the bench checks all 9,184 always-on flops (2,622 of the
+idle. In every cycle the bench checks all 9,188 always-on flops (2,626 of the
 top and 3,281 in each of ``u_bank2`` and ``u_bank3``) and all 146 output bits
 of the block.
 
@@ -120,20 +123,22 @@ writes and reads in the flash window then return OKAY.
 3. Results
 ==========
 
-All five checks passed on the placed netlists, and each failed on its broken
-input. The runs used three threads and seed 1. The run times include the
+All five checks passed on the placed netlists (top core chains of 636), and
+each failed on its broken input. The runs used three threads and seed 1. The run times include the
 compilation of the full chip, which takes most of the isolation run.
 
 ===================  ===========  ==========  ==========================================
 Check                Result       Time (s)    Figures
 ===================  ===========  ==========  ==========================================
 Scan shift, bank     PASS         1           6 chains, 611 or 612 bits through each
-Scan shift, top      PASS         2           29 chains, isolating values held in 730
-                                              to 815 of about 1,334 shifts
-Reset                PASS         1           0 cycles with an unknown control output
-Isolation            PASS         93          527 cycles off, 160 RAM beats OKAY, 80
+Scan shift, top      PASS         3           29 chains, isolating values held in 721
+                                              to 823 of about 1,336 shifts
+Reset                PASS         1           Unknown control outputs in 4 cycles
+                                              before reset, none from the second
+                                              cycle of reset on
+Isolation            PASS         78          527 cycles off, 160 RAM beats OKAY, 80
                                               flash beats DECERR, no unknown
-BIST                 PASS         266         ``BIST_STATUS`` 0x03000300 after 5,244
+BIST                 PASS         237         ``BIST_STATUS`` 0x03000300 after 5,244
                                               cycles, both banks passed
 ===================  ===========  ==========  ==========================================
 
@@ -156,7 +161,7 @@ and every core flop, and 29 before each bank's ``clk`` pin, so a bank flop
 sits 39 or 40 cells deep. The zero-delay runs still moved each scan bit
 exactly one flop a cycle and every functional check passed, so the unequal
 depths caused no race there. All checks and broken inputs on the placed
-netlists took 653 s together, and the largest run peaked at 4.8 GB. The four
+netlists took 650 s together, and the largest run peaked at 4.7 GB. The four
 top checks on the routed bank and the top after global route took 315 s.
 
 4. Broken inputs
@@ -171,11 +176,12 @@ Input                                  First error
 =====================================  =============================================================
 ``netlist_scan_bank_broken``           ``scan_out[0]: 318 of 612 bits differ from scan_in[0] after
                                        546 shifts``, and it follows no scan input
-``netlist_scan_top_clamp``             ``scan_out[0]: 199 of 788 bits differ``, so the clamp closed
+``netlist_scan_top_clamp``             ``scan_out[0]: 223 of 792 bits differ``, so the clamp closed
                                        whenever its isolation flop held 0
-``netlist_scan_top_bank_reset``        ``scan_out[1]: 413 of 787 bits differ``, on five of the six
+``netlist_scan_top_bank_reset``        ``scan_out[1]: 415 of 791 bits differ``, on five of the six
                                        chains of ``u_bank0``
-``netlist_reset_broken``               ``cycle 2 (reset): unknown saf_power_loss``
+``netlist_reset_broken``               ``cycle 6 (reset): unknown saf_power_loss``, the second
+                                       cycle of reset
 ``netlist_isolation_broken``           ``cycle 1176: always-on flop u_rob/data_q[0] unknown``, one
                                        cycle after the cut
 ``netlist_bist_broken``                ``BIST_STATUS 0x00030300``, with ``BIST_FAIL0`` and
@@ -192,18 +198,19 @@ cycle.
 5. Netlist changes
 ==================
 
-The top was placed again while the benches were written. Its netlist then
-had the clamps split into four groups with their own isolation flops, the
-switched banks' reset flops at the top and core chains of 635 flops instead
-of 595. Its kept submodules' flops also appear as ``u_apb/ack_q`` and the
-like. The figures before and after are listed below.
+The top was placed again several times while the benches were written. Its
+netlist then had the clamps split into four groups with their own isolation
+flops, the switched banks' reset flops at the top and longer core chains,
+and the flops of its kept submodules appear with names such as
+``u_apb/ack_q``. The figures of the first and the last placement are listed
+below.
 
 =========================================  ===========  ===========
-Figure                                     Before       After
+Figure                                     First        Last
 =========================================  ===========  ===========
 Isolation and bank reset flops watched     2            8
-Core chain length                          595          635
-Always-on flops checked in isolation       9,024        9,184
+Core chain length                          595          636
+Always-on flops checked in isolation       9,024        9,188
 =========================================  ===========  ===========
 
 The benches therefore find every flop by pattern and generate their lists

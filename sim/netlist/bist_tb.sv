@@ -24,10 +24,13 @@ module bist_tb;
     int waited;
 
     // Power up from the unknown state and run the planned off sequence
+    rst_n       = 1'b0;
+    apb_presetn = 1'b0;
     pwr_sw_good = 1'b1;
     wait_cycles(8);
     rst_n = 1'b1;
     apb_presetn = 1'b1;
+    check_responses = 1'b1;
     wait_cycles(40);
     pwr_sw_off_req = 1'b1;
     for (waited = 0; pwr_sw_off_ack !== 1'b1 && waited < 200; waited++) wait_cycles(1);

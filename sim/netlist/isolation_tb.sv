@@ -73,8 +73,10 @@ module isolation_tb;
 
     // Flops without a functional reset start known through a scan load of
     // zeros, so the monitor sees only what enters from the switched banks.
-    scan_mode = 1'b1;
-    scan_en   = 1'b1;
+    rst_n       = 1'b0;
+    apb_presetn = 1'b0;
+    scan_mode   = 1'b1;
+    scan_en     = 1'b1;
     wait_cycles(LoadCycles);
     scan_en   = 1'b0;
     scan_mode = 1'b0;
@@ -82,6 +84,7 @@ module isolation_tb;
     wait_cycles(4);
     rst_n = 1'b1;
     apb_presetn = 1'b1;
+    check_responses = 1'b1;
     wait_cycles(2);
     if ($isunknown(aon_state)) report_unknown_flops("after the scan load and reset");
 

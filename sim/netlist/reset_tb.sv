@@ -17,11 +17,13 @@ module reset_tb;
 
   string phase = "start";
   int    unknown_cycles = 0;
+  int    unknown_at_start = 0;
 
   // The asynchronous reset needs one edge of each clock to reach the flops
   // behind the synchronizers, so checks start two cycles into the reset.
   always @(negedge clk) begin
     string names;
+    if (phase == "start" && unknown_controls() != "") unknown_at_start++;
     if (phase != "start") begin
       names = unknown_controls();
       if (names != "") begin
@@ -36,8 +38,15 @@ module reset_tb;
     end
   end
 
+  // The clocks run for a few cycles from the unknown state before the resets
+  // are asserted.
   initial begin
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
     pwr_sw_good = 1'b1;
+    wait_cycles(4);
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
     wait_cycles(2);
     phase = "reset";
     wait_cycles(ResetCycles - 2);
@@ -52,6 +61,7 @@ module reset_tb;
       errors++;
     end
     errors += unknown_cycles;
+    $display("NOTE control outputs unknown in %0d of the cycles before reset", unknown_at_start);
     $display("NOTE %0d cycles of reset and %0d idle cycles, control outputs unknown in %0d of them",
              ResetCycles, IdleCycles, unknown_cycles);
     finish_bench();

@@ -25,8 +25,8 @@
 
   logic        clk = 1'b0;
   logic        apb_pclk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        apb_presetn = 1'b0;
+  logic        rst_n;
+  logic        apb_presetn;
 
   logic        req_valid = 1'b0;
   logic        req_ready;
@@ -357,8 +357,11 @@
     next_tag++;
   endtask
 
+  // Benches enable the response check once the core domain is out of reset
+  bit check_responses = 1'b0;
+
   always @(negedge clk) begin
-    if (rst_n === 1'b1 && rsp_valid !== 1'b0) begin
+    if (check_responses && rsp_valid !== 1'b0) begin
       if (rsp_valid !== 1'b1) begin
         $display("ERROR rsp_valid unknown in cycle %0d", cycle);
         errors++;
