@@ -52,3 +52,7 @@ equivalence = sed -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(3),
 # ----------------------------------------------------------------------------
 # $(call simulate,FILE LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# $(call simulate_netlist,FILE LIST,TOP,SEED,THREADS) runs a netlist in four states
+# with the kit's cell models, without their timing
+simulate_netlist = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(4) --build-threads $(4) -nospecify --timescale 1ns/1ps
