@@ -4,7 +4,7 @@
 # ============================================================================
 
 include tools/tools.mk
--include tb/tb.mk model/model.mk tests/bank/bank.mk
+-include tb/tb.mk model/model.mk tests/bank/bank.mk sim/netlist/netlist.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
