@@ -782,6 +782,7 @@ module kittiwake_mfe_tb;
     logic [31:0] status;
     int start;
     int length;
+    logic [3:0] done;
     announce(WINDOW_FLASH, 400);
     announce(WINDOW_RAM, 400);
     apb_write(REG_BIST_CTRL, {28'h0, banks});
@@ -800,16 +801,23 @@ module kittiwake_mfe_tb;
                      status, cycle - start, banks));
     end
 
+    // Each bank's run is timed on its own, so one bank ending early is seen
     wait_cycles(BIST_POLL_FROM - (cycle - start));
+    done = 4'b0000;
     do begin
       apb_read(REG_BIST_STATUS, status);
-      if (cycle - start > limit) fail($sformatf("BIST not done after %0d cycles: 0x%08h", limit, status));
-    end while ((status[11:8] & banks) != banks);
-    length = cycle - start;
-    if (length < BIST_CYCLES - BIST_TOLERANCE || length > BIST_CYCLES + BIST_TOLERANCE) begin
-      fail($sformatf("BIST of banks %b ended after %0d cycles, expected about %0d", banks, length,
-                     BIST_CYCLES));
-    end
+      length = cycle - start;
+      for (int b = 0; b < 4; b++) begin
+        if (banks[b] && status[8 + b] && !done[b]) begin
+          done[b] = 1'b1;
+          if (length < BIST_CYCLES - BIST_TOLERANCE || length > BIST_CYCLES + BIST_TOLERANCE) begin
+            fail($sformatf("BIST of u_bank%0d ended after %0d cycles, expected about %0d", b, length,
+                           BIST_CYCLES));
+          end
+        end
+      end
+      if (length > limit) fail($sformatf("BIST not done after %0d cycles: 0x%08h", limit, status));
+    end while ((done & banks) != banks);
 
     announce(WINDOW_FLASH);
     announce(WINDOW_RAM);
