@@ -63,8 +63,8 @@ ci: ci-function ci-units ci-bank ci-equivalence ci-top
 	@echo "ci: every step ended"
 
 ci-function:
-	signoff run signoff/mfe_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/mfe_bank_function
-	signoff run signoff/kittiwake_mfe.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kittiwake_mfe_function
+	signoff run signoff/mfe_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/mfe_bank_function
+	signoff run signoff/kittiwake_mfe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kittiwake_mfe_function
 
 ci-units:
 	$(MAKE) -f tests/bank/bank.mk bank-test

@@ -104,3 +104,56 @@ input_ns  = [0.0, 4.35]
 output_ns = [0.0, 4.35]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
+
+# ----------------------------------------------------------------------------
+# Ports without a load
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "req_addr[0]", "req_addr[1]", "req_addr[2]"]
+reason = "the interface specification ignores APB address bits 1:0 (section 2.3) and request address bits 2:0, since every beat covers one aligned double word (section 3.1)"
+
+# ----------------------------------------------------------------------------
+# Test logic added after synthesis
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "the top's five chains are stitched by location after the first placement, and the RTL ties their scan outputs low"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.ack_q", "u_apb.request_q"]
+reason = "request and acknowledge of the APB bridge's handshake, each through a two-flop synchronizer in the other clock's domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_core.stage1", "u_rst_core.stage2", "u_rst_ram.stage1", "u_rst_ram.stage2"]
+reason = "core reset, asserted asynchronously and released through the core domain's and the RAM banks' two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_rst_apb.stage1", "u_rst_apb.stage2"]
+reason = "APB reset, released through the APB domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_apb.u_presetn_sync.stage1"]
+reason = "APB reset, whose synchronized copy clears the core side of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.hold_wdata_q", "u_apb.hold_word_q", "u_apb.hold_write_q"]
+reason = "address, data and direction are held from the APB request until its acknowledge returns, and the core side takes them only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.response_error_q", "u_apb.response_rdata_q"]
+reason = "the response is held from the core side's acknowledge until the next request, and the APB side takes it only on its synchronized acknowledge"

@@ -84,3 +84,12 @@ timescale = "1ns/1ps"
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "the top releases the bank's reset and bypasses its synchronizer in test mode, so nothing in the bank reads scan_mode; the port stays so that the bank keeps the pin list of the interface specification"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The bank has over 10,000 cells, so a release leaves the kit's extra rules
+# out too. They ran clean on the routed bank before its port buffers were
+# added, and took 45 of the run's 50 minutes on one core.
+[decks]
+extra_rules = false
