@@ -28,7 +28,10 @@ write_timing_model -library_name mfe_bank_$corner $view_dir/mfe_bank_$corner.lib
 write_spef $view_dir/mfe_bank_$corner.spef
 
 if {$corner eq "slow_1p08V_125C"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/mfe_bank.lef
+    # The abstract keeps the real shapes near the edges. A solid blockage
+    # reached 0.63 um below the die, where the supply via stacks stand, and
+    # the top's clock wire shorted against it on its way into the clock pin.
+    write_abstract_lef -edge_detail 2.0 $view_dir/mfe_bank.lef
     write_verilog $view_dir/mfe_bank.v
     write_sdc $view_dir/mfe_bank.sdc
 }
