@@ -120,18 +120,23 @@ set band_margin [um $place_return_band_margin]
 set bands [block_return_bands $banks $band_width $band_margin]
 puts "place: [llength $bands] return bands of $place_return_band_width um kept clear"
 
-# Every channel's last stretch before the east column, between the banks'
-# halos, is kept free of cells.
+# The channels take cells only in a stretch about the clock pin of the bank
+# above, where the clock trunk and the repeaters of the channel's own long
+# nets stand. Elsewhere their rows drew repair buffers and spilled logic of
+# the columns and the band, whose routes overfilled the channel.
 set bank_boxes [lsort -integer -decreasing -index 1 \
                     [lmap bank $banks {list $bank [[$bank getBBox] yMin]}]]
-set mouth_length [um $place_mouth_length]
+set window [um $place_channel_window]
 for {set index 1} {$index < [llength $bank_boxes]} {incr index} {
-    set upper [[lindex $bank_boxes [expr {$index - 1}] 0] getBBox]
+    set upper_bank [lindex $bank_boxes [expr {$index - 1}] 0]
+    set upper [$upper_bank getBBox]
     set lower [[lindex $bank_boxes $index 0] getBBox]
-    odb::dbBlockage_create $block [expr {[$lower xMax] - $mouth_length}] [$lower yMax] \
-        [$lower xMax] [$upper yMin]
+    set clock_box [[$upper_bank findITerm clk] getBBox]
+    set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+    odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [expr {$clock_x - $window}] [$upper yMin]
+    odb::dbBlockage_create $block [expr {$clock_x + $window}] [$lower yMax] [$lower xMax] [$upper yMin]
 }
-puts "place: [expr {[llength $bank_boxes] - 1}] channel mouths kept free over $place_mouth_length um"
+puts "place: [expr {[llength $bank_boxes] - 1}] channels open only within $place_channel_window um of the clock pins"
 
 # ----------------------------------------------------------------------------
 # First placement and pins
@@ -151,6 +156,18 @@ set core_lengths [scan_stitch_flops [scan_flops_of_clock clk] {{6 24} {7 25} {8 
 set apb_lengths  [scan_stitch_flops [scan_flops_of_clock apb_pclk] {{10 28}} \
                       scan_in\[%d\] scan_out\[%d\] scan_en 40.0 {*stage1*}]
 puts "place: core chains of $core_lengths flops, APB chain of $apb_lengths"
+# A net that kept a scan output's name, such as the constant that the RTL
+# tied the port to and that other logic still reads, is renamed, so that it
+# does not read as a second driver of the port.
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_out* $name]} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        $net rename "[regsub -all {[^A-Za-z0-9]} $name _]_tied"
+        puts "place: net $name renamed [$net getName]"
+    }
+}
 set stream [open $out_dir/reports/scan_chains.txt w]
 puts $stream "core $core_lengths"
 puts $stream "apb $apb_lengths"

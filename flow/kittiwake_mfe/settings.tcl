@@ -72,15 +72,14 @@ set place_max_wire_um     2500.0
 # Clamps stand this far outside their bank's pins
 set clamp_offset_um     6.0
 
-# Keep-outs in the east. The band beside each bank's return pins is kept
-# clear of other cells while placement runs and opened before repair, so
-# that the buffers and hold cells on the clamps' and status registers' nets
-# stand beside them. The last stretch of every channel before the east
-# column takes no cells at all, so that no repair buffer of a long net draws
-# its routes into the channel's mouth.
+# Keep-outs. The band beside each bank's return pins is kept clear of other
+# cells while placement runs and opened before repair, so that the buffers
+# and hold cells on the clamps' and status registers' nets stand beside
+# them. The channels take cells only within the window about the clock pin
+# of the bank above them.
 set place_return_band_width    100.0
 set place_return_band_margin   20.0
-set place_mouth_length         300.0
+set place_channel_window       300.0
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
