@@ -24,8 +24,8 @@ Document                             Content
                                      the ROB pipeline, and what they leave
                                      out
 `Kittiwake-MFE Test Plan`_           Testbench, runs and cases, measured
-                                     figures, own checks and sign-off
-                                     coverage, with what has run
+                                     figures, own checks, sign-off results
+                                     and CI, with what has run
 `Kittiwake-MFE Design Review`_       Review findings and the ordering
                                      models' findings, their fixes, the
                                      tests that cover them and their status

@@ -23,6 +23,7 @@ Reference model    Written from the interface specification before the RTL.
                    It holds the stored code word of every granule, predicts
                    every response beat, register value and safety pulse, and
                    keeps the set of allowed outcomes where the order is free
+                   or a window may open or close around a supply event
 Request driver     Sends reads and writes of one to four beats with random
                    strobes, gaps between write beats and random values in
                    the fields that the specification ignores
@@ -32,11 +33,15 @@ APB master         Runs transfers on ``apb_pclk`` and checks each against the
                    model
 Checker            Compares every response beat, in order, with the model.
                    Checks that no port accepts a transfer while the logic
-                   behind it is in reset, that no output is unknown after
-                   reset, that a first beat is accepted only while at most 12
-                   response beats are held, that no more than 16 are held,
-                   and that no bank is sent more than ``HDR_DEPTH`` pieces
-                   without a response
+                   behind it is in reset, that no control output is unknown
+                   after reset, that a first beat is accepted only while at
+                   most 12 response beats are held, that no more than 16 are
+                   held, and that no bank is sent more than ``HDR_DEPTH``
+                   (48) pieces without a response. It also holds the on
+                   sequence to exactly 22 cycles where its inputs were set
+                   just after a clock edge, times the BIST run of each bank
+                   on its own against 5,200 cycles with 5% either way, and
+                   fails on a mismatch output without an injection
 Watchdog           Fails the run after 3,000 cycles without a response beat
                    while anything is owed, and after 150,000 cycles in all
 =================  ===========================================================
@@ -51,139 +56,144 @@ reach inside the design, write files or use foreign functions. Errors are
 injected through the ``INJ_`` registers, and the supply is driven through
 the ``pwr_`` ports.
 
-``make tb-verilator`` and ``make tb-simulator`` run the list of runs in
-Verilator and in the four-state simulator. On the RTL of 0952b4f, with one
-thread, the eight runs took the times listed below. Verilator's build of the
-bench took 208 s. The runs together stay well within the 40 s that
-gate-level runs and mutants allow.
+The eight runs are listed in ``tb/runs.txt``, and the design description
+gives the sign-off command the same list. ``make tb-verilator`` and ``make
+tb-simulator`` run them in Verilator and in the four-state simulator, the
+latter with its seed 1. On the RTL and testbench of 84a56d6 every run passed
+in both, with the cycle counts and wall-clock times listed below. Verilator
+built the bench in 100 s with three compile jobs and ran it on one thread.
+The runs together stay well within the 40 s that gate-level runs and
+mutants allow.
 
-=====================  =========  =============  ==============  ===========
-Run                    Cycles     Verilator (s)  Simulator (s)   Result
-=====================  =========  =============  ==============  ===========
-``workload``           1,857      0.06           0.69            pass
-``stream``             2,148      0.06           0.64            pass
-``resets``             7,138      0.17           0.77            pass
-``power``              105,097    2.39           2.10            fail
-``safety``             5,391      0.15           0.70            pass
-``edges``              6,459      0.22           0.74            pass
-``random`` seed 1      11,655     0.30           0.80            pass
-``random`` seed 2      12,276     0.35           1.07            pass
-All                               3.84           7.65            fail
-=====================  =========  =============  ==============  ===========
+=====================  ===========  ===========  =============  =============
+Run                    Cycles,      Cycles,      Verilator (s)  Simulator (s)
+                       Verilator    simulator
+=====================  ===========  ===========  =============  =============
+``workload``           1,857        1,857        0.05           0.50
+``stream``             2,148        2,148        0.04           0.25
+``resets``             7,398        7,030        0.15           0.40
+``power``              104,985      104,778      1.25           1.05
+``safety``             5,399        5,399        0.13           0.28
+``edges``              6,459        6,526        0.08           0.40
+``random`` seed 1      11,655       12,259       0.16           0.40
+``random`` seed 2      12,276       12,213       0.14           0.44
+All                                              2.12           3.85
+=====================  ===========  ===========  =============  =============
 
-The cycle counts are Verilator's, and for ``power`` the cycle of its
-failure. The simulator's counts differ by up to 5% in the runs with random
-traffic. ``power`` stops at its last case (``mt5_cut_write_late``, section
-2) in both simulators alike.
+The counts of the two simulators differ by up to 5.2%, and only in the runs
+with random traffic. The ``power`` run uses 70% of the watchdog's 150,000
+cycles.
 
 2. Runs and cases
 =================
 
 Every run starts with the case ``bring_up`` (both resets, then the on
 sequence) and then runs the cases listed below in order. The design review
-cites them as ``run/case``. The result is that of the RTL of 0952b4f in both
-simulators.
+cites them as ``run/case``. All 53 cases passed in both simulators on the
+RTL of 84a56d6.
 
-============  ===============================  ============================================  ======
-Run           Case                             Checks                                        Result
-============  ===============================  ============================================  ======
-``workload``  ``workload``                     Single-beat byte stores (RMW) spread over     pass
-                                               the four banks with ``rsp_ready`` high. Its
+============  ===============================  =============================================
+Run           Case                             Checks
+============  ===============================  =============================================
+``workload``  ``workload``                     Single-beat byte stores (RMW) spread over the
+                                               four banks with ``rsp_ready`` high. Its
                                                activity gives the power
-``stream``    ``idle_read``                    A single read to an idle bank of each window  pass
-``stream``    ``read_spread``                  Four-beat reads, one bank after another       pass
-``stream``    ``word_stores``                  Byte stores to one word of one bank           pass
-``resets``    ``reset_values``                 Register map after reset, unlisted bits and   pass
+``stream``    ``idle_read``                    A single read to an idle bank of each window
+``stream``    ``read_spread``                  Four-beat reads, one bank after another
+``stream``    ``word_stores``                  Byte stores to one word of one bank
+``resets``    ``reset_values``                 Register map after reset, write-only
+                                               registers read as zero, unmapped offsets and
                                                ignored address bits
-``resets``    ``core_mid_traffic``             ``rst_n`` alone with writes in flight, then   pass
+``resets``    ``core_mid_traffic``             ``rst_n`` alone with writes in flight, then
                                                the memory contents
-``resets``    ``core_with_supply_on``          ``req_ready`` low until the on sequence ends  pass
-``resets``    ``first_access``                 A request and an APB transfer in the first    pass
+``resets``    ``core_with_supply_on``          ``req_ready`` low until the on sequence ends
+``resets``    ``first_access``                 A request and an APB transfer in the first
                                                cycle after the core reset, then six more
                                                core resets at random points
-``resets``    ``apb_mid_traffic``              ``apb_presetn`` alone in mid-transfer, with   pass
+``resets``    ``apb_mid_traffic``              ``apb_presetn`` alone in mid-transfer, with
                                                request traffic going on
-``resets``    ``apb_first_access``             An APB read and write right after the APB     pass
+``resets``    ``apb_first_access``             An APB read and write right after the APB
                                                reset
-``resets``    ``apb_first_write``              APB writes in the first three cycles after    pass
+``resets``    ``apb_first_write``              APB writes in the first three cycles after
                                                ``apb_presetn`` rises
-``resets``    ``core_while_off``               ``rst_n`` alone while VDD_SW is off           pass
-``power``     ``planned_off``                  Off sequence with traffic, requests accepted  pass
+``resets``    ``core_while_off``               ``rst_n`` alone while VDD_SW is off, then the
+                                               exact on sequence when the supply returns
+``power``     ``planned_off``                  Off sequence with traffic, requests accepted
                                                before it are completed
-``power``     ``closed_window``                DECERR on the flash-cache window while off,   pass
+``power``     ``closed_window``                DECERR on the flash-cache window while off,
                                                RAM traffic going on
-``power``     ``planned_on``                   On sequence, then BIST of both flash-cache    pass
-                                               banks with RAM traffic
-``power``     ``loss_mid_traffic``             Supply loss with pieces owed by a switched    pass
+``power``     ``planned_on``                   On sequence of exactly 22 cycles, then BIST
+                                               of both flash-cache banks with RAM traffic
+``power``     ``loss_mid_traffic``             Supply loss with pieces owed by a switched
                                                bank
-``power``     ``loss_flag``                    Window closed after the on sequence, flag     pass
+``power``     ``loss_flag``                    Window closed after the on sequence, flag
                                                clear refused before BIST and accepted after
-``power``     ``loss_during_drain``            Supply loss during the planned drain          pass
-``power``     ``bist_with_requests``           BIST of every bank with requests to its       pass
+``power``     ``loss_during_drain``            Supply loss during the planned drain
+``power``     ``bist_with_requests``           BIST of every bank with requests to its
                                                channel meanwhile
-``power``     ``later_cycle``                  A later planned off and on sequence           pass
-``power``     ``on_interrupted``               Supply drop within the on sequence, no loss   pass
-                                               flag
-``power``     ``off_withdrawn``                Off request withdrawn during the drain        pass
-``power``     ``mt6_read_before_off``          MT6 of the ordering models                    pass
-``power``     ``mt7_read_behind_queue``        MT7                                           pass
-``power``     ``mt10_off_between_beats``       MT10                                          pass
-``power``     ``mt3_loss_split_write``         MT3                                           pass
-``power``     ``mt8_one_cycle_loss``           MT8                                           pass
-``power``     ``mt5_cut_write``                MT5, second beat while isolated               pass
-``power``     ``mt4_loss_offsets``             MT4, a loss in each of 12 cycles              pass
-``power``     ``mt5_cut_write_late``           MT5, second beat after the on sequence        fail
-``safety``    ``single_flips``                 One flip in each of the 40 stored bits,       pass
+``power``     ``later_cycle``                  A later planned off and on sequence
+``power``     ``on_interrupted``               Supply drop within the on sequence, no loss
+                                               flag, and the BIST passed bits of every bank
+                                               cleared by the next on sequence
+``power``     ``off_withdrawn``                Off request withdrawn during the drain
+``power``     ``mt6_read_before_off``          MT6 of the ordering models
+``power``     ``mt7_read_behind_queue``        MT7
+``power``     ``mt10_off_between_beats``       MT10
+``power``     ``mt3_loss_split_write``         MT3
+``power``     ``mt8_one_cycle_loss``           MT8
+``power``     ``mt5_cut_write``                MT5, second beat while isolated
+``power``     ``mt4_loss_offsets``             MT4, a loss in each of 12 cycles
+``power``     ``mt5_cut_write_late``           MT5, second beat after the on sequence, which
+                                               is dropped so that ``u_bank0`` serves the
+                                               next write and read
+``safety``    ``single_flips``                 One flip in each of the 40 stored bits,
                                                corrected, with ``ECC_LOG`` read back
-``safety``    ``rmw_corrected``                A byte store to a granule with one flip       pass
+``safety``    ``rmw_corrected``                A byte store to a granule with one flip
                                                writes it back corrected
-``safety``    ``double_flips``                 Two flips, uncorrectable                      pass
-``safety``    ``address_error``                Check byte computed with address bit 6        pass
+``safety``    ``double_flips``                 Two flips, uncorrectable
+``safety``    ``address_error``                Check byte computed with address bit 6
                                                inverted, read as an address error
-``safety``    ``wrong_hash``                   Data read back under another hash mask        pass
-``safety``    ``decode_mismatch``              ``INJ_CTRL.DECODE`` pulses                    pass
-                                               ``saf_decode_mismatch``
-``safety``    ``decoder_mismatch``             ``INJ_CTRL.DECODER`` pulses each bit of       pass
+``safety``    ``wrong_hash``                   Data read back under another hash mask
+``safety``    ``decode_mismatch``              ``INJ_CTRL.DECODE`` pulses
+                                               ``saf_decode_mismatch`` on every decoded
+                                               beat, write bursts included
+``safety``    ``decoder_mismatch``             ``INJ_CTRL.DECODER`` pulses each bit of
                                                ``saf_bank_mismatch``
-``edges``     ``window_end``                   Bursts across a granule boundary and past     pass
+``edges``     ``window_end``                   Bursts across a granule boundary and past
                                                the end of each window
-``edges``     ``unmapped``                     Reads and writes outside both windows         pass
-``edges``     ``write_gaps``                   Write bursts with gaps between beats          pass
-``edges``     ``hash_busy``                    Hash writes refused while the channel holds   pass
+``edges``     ``unmapped``                     Reads and writes outside both windows
+``edges``     ``write_gaps``                   Write bursts with gaps between beats
+``edges``     ``hash_busy``                    Hash writes refused while the channel holds
                                                traffic, accepted beside the other channel's
-``edges``     ``hash_busy_slots``              Hash write refused with the held request in   pass
+``edges``     ``hash_busy_slots``              Hash write refused with the held request in
                                                each of the 16 ROB slots
-``edges``     ``hash_map``                     Every mask maps the channel one to one        pass
-``edges``     ``hash_change``                  Old data under a new mask                     pass
-``edges``     ``full_rob``                     Full ROB, then long stretches with            pass
+``edges``     ``hash_map``                     Every mask maps the channel one to one
+``edges``     ``hash_change``                  Old data under a new mask
+``edges``     ``full_rob``                     Full ROB, then long stretches with
                                                ``rsp_ready`` low
-``edges``     ``rmw_then_full``                Byte store, then a full write of the same     pass
+``edges``     ``rmw_then_full``                Byte store, then a full write of the same
                                                granule in the next slot
-``edges``     ``rmw_forward``                  Byte stores to one word back to back on       pass
+``edges``     ``rmw_forward``                  Byte stores to one word back to back on
                                                every bank, with reads at once
-``edges``     ``rmw_uncorrectable``            Byte store to a granule with a double error,  pass
+``edges``     ``rmw_uncorrectable``            Byte store to a granule with a double error,
                                                then accesses to it
-``edges``     ``partial_burst``                Four-beat partial-write bursts                pass
-``edges``     ``mt1_read_write_order``         MT1                                           pass
-``edges``     ``mt2_unmapped_write_gap``       MT2                                           pass
-``edges``     ``mt9_split_write_completions``  MT9                                           pass
-``random``    ``random``                       Random mix over both windows with random      pass
+``edges``     ``partial_burst``                Four-beat partial-write bursts
+``edges``     ``mt1_read_write_order``         MT1
+``edges``     ``mt2_unmapped_write_gap``       MT2
+``edges``     ``mt9_split_write_completions``  MT9
+``random``    ``random``                       Random mix over both windows with random
                                                back-pressure, hash and injection writes
-============  ===============================  ============================================  ======
+============  ===============================  =============================================
 
-``mt5_cut_write_late`` fails on the RTL. A write whose piece in ``u_bank0``
-was cut by a supply loss after its first beat gets its second beat after the
-on sequence has ended. Its DECERR response is correct, but the decode drops
-the rest of a cut write only while the switched banks are isolated, so the
-beat reaches ``u_bank0``, and a later write and read of that bank get no
-response. The miss stands in the testbench's pending list.
+``mt5_cut_write_late`` has passed since the decode keeps a flash-cache
+request that a supply loss cut as cut until its last beat (commit 204f1f2).
 
 3. Figures
 ==========
 
 The runs print the figures listed below as ``FIGURE NAME VALUE`` lines. The
 sign-off command reads them as ``bench_NAME`` and holds each to its goal.
-The measured values are those of the RTL of 0952b4f, the same in both
+The measured values are those of the RTL of 84a56d6, the same in both
 simulators.
 
 ============================  ==========  ========  ========  ==========================
@@ -191,7 +201,9 @@ Figure                        Run         Goal      Measured  Measured as
 ============================  ==========  ========  ========  ==========================
 ``rmw_beats_per_kcycle``      workload    >= 1,000  1,000     Request beats accepted in
                                                               1,000 cycles of steady
-                                                              state
+                                                              state, once 300 of 1,500
+                                                              byte stores to the four
+                                                              banks in turn are taken
 ``read_beats_per_kcycle``     stream      >= 1,000  1,000     Read beats returned in
                                                               1,000 cycles of steady
                                                               state
@@ -205,11 +217,17 @@ Figure                        Run         Goal      Measured  Measured as
                                                               in steady state
 ============================  ==========  ========  ========  ==========================
 
+Every run also prints ``FIGURE cycles``, which the sign-off command takes
+from the workload run as ``bench_cycles``. The sign-off command takes the
+activity for power from the workload run as well.
+
 The bank's own bench (``tests/bank``, ``make bank-test``) holds the bank
-alone to exact figures, and it passes on the RTL of 0952b4f with all three:
-4 edges from its input register to a read's return (``bank_read_edges``), 12
+alone to exact figures. On the RTL of 84a56d6 it passed with all three: 4
+edges from its input register to a read's return (``bank_read_edges``), 12
 cycles for six byte stores to one word (``bank_rmw_cycles`` 2) and 5,124
-cycles for each of two BIST runs (``bank_bist_cycles``).
+cycles for each of two BIST runs (``bank_bist_cycles``). In the top-level
+``power`` run of the same commit each BIST run of the flash-cache banks ended
+after 5,132 to 5,149 cycles, as seen by polling over APB.
 
 4. Ordering models
 ==================
@@ -226,49 +244,138 @@ Kittiwake-MFE Design Review lists them with their status.
 
 The sign-off command does not judge flat timing across the hierarchy, the
 UPF, the isolation or the behaviour with a domain off. The project's own
-checks listed below cover these and the targets that the command does not
-measure. Each fails when it cannot run, and each that has run has been seen
-to fail on its broken input.
+checks in this section cover these and the targets that the command does
+not measure. Each fails when it cannot run, and each script has a broken
+input on which it must fail.
+
+5.1 Netlist simulations
+-----------------------
+
+The netlist simulations run in four states with the kit's cell models and
+the behavioural models of its SRAMs, without timing. A full-chip netlist is
+the top's netlist with the bank's netlist as ``mfe_bank``. The netlists and
+the flow's scan chain reports are make variables, so the same checks run on
+placed and routed netlists. ``make netlist-sims`` runs the checks and ``make
+netlist-cases`` runs each on its broken input. A run passes only on the
+bench's own verdict line with no error line, and a compile error, a crash, a
+missing verdict or a time-out fails it. The checks and their broken inputs
+are listed below.
+
+=================  ================================================  ==============================================
+Check              Passes when                                       Broken input, which must fail
+=================  ================================================  ==============================================
+Scan shift         Every scan output of the bank and of the full     A header queue flop of the bank shifts in a
+                   chip repeats its own scan input after exactly     constant, which cuts its chain. In the top,
+                   its chain's length, over twice the longest chain  one clamp of ``u_bank0``'s scan outputs
+                   plus 64 shifts, and at the top every isolation    follows its isolation flop alone, and in
+                   and bank reset flop holds its isolating value in  another netlist ``u_bank0`` takes the power
+                   at least 100 shifts                               controller's bank reset in scan mode
+Four-state reset   After 4 cycles from the unknown state, both       The loss flag ``u_power.loss_q`` loses its
+                   resets are held low for 8 core cycles and 64      reset
+                   idle cycles follow. No control output is unknown
+                   from the second cycle of reset on,
+                   ``req_ready``, ``rsp_valid`` and ``apb_pready``
+                   stay low while the core domain is in reset, and
+                   the on sequence ends
+Isolation          VDD_SW is cut after the planned off sequence,     The clamp on ``ret_valid`` of ``u_bank0`` is
+                   with the outputs of ``u_bank0`` and ``u_bank1``   held open
+                   forced unknown ahead of their clamps and their
+                   flops and macros unknown. No always-on flop and
+                   no block output is unknown in any cycle while
+                   240 requests and APB reads run. RAM beats return
+                   OKAY with their data and flash beats DECERR
+BIST               After VDD_SW returns, BIST of ``u_bank0`` and     Bit 5 of the BIST write data of data macro 0
+                   ``u_bank1`` ends with both passed and no failure  in the bank is tied to 0
+                   recorded, and eight flash-window writes and
+                   reads then return OKAY
+=================  ================================================  ==============================================
+
+The last recorded results are those of Netlist simulations, section 3, as
+updated in commit 2131420. The netlists were the placed bank and the placed
+top with core chains of 636 flops. Every check passed, and each failed on its
+broken input, as listed below.
+
+=================  ======  ==================================================
+Check              Result  Figures
+=================  ======  ==================================================
+Scan shift, bank   PASS    6 chains (546, then 547 x 5 flops)
+Scan shift, top    PASS    29 chains (24 of the banks, 4 core chains of 636
+                           and one APB chain of 82), isolating values held in
+                           721 to 823 of about 1,336 shifts
+Four-state reset   PASS    No unknown control output from the second cycle of
+                           reset on
+Isolation          PASS    527 cycles off, 9,188 always-on flops and 146
+                           output bits checked, 160 RAM beats OKAY and 80
+                           flash beats DECERR
+BIST               PASS    ``BIST_STATUS`` 0x03000300 after 5,244 cycles,
+                           both banks passed
+=================  ======  ==================================================
+
+The same record lists two earlier full-chip runs with the routed bank
+netlist (commits 0003d61 and 423cdf1). The bank scan and the four top checks passed with the
+placed top, and the four top checks passed with the top after its clock
+tree and global route. No check has run on a routed top, nor on a full chip
+whose bank and top come from one run of the flow. The simulations carry no
+timing, their SRAM results rest on the kit's behavioural models, and each ran
+with one seed. The isolation simulation covers the planned off sequence, not
+a supply loss.
+
+5.2 Supply grid check
+---------------------
+
+The supply check of the top answers DR-9 of Kittiwake-MFE Design Review. It
+reads the top's grid with the bank's abstract and passes when every
+TopMetal1 supply strap of every bank has a TopMetal2 strap of the same net
+above its whole length, joined by vias with no stretch of more than 4 um
+between them. VDD and VSS must each have exactly six TopMetal2 taps (within
+80 um of the four corners and 30 um of the middle of the north and south
+edges), and VDD_SW exactly four on the north edge at 1/8, 3/8, 5/8 and 7/8 of
+the width, within 1 um. ``make top-check-supply`` runs it, and ``make
+top-check-supply-case`` runs it on a broken grid, in which the first VSS
+strap over ``u_bank2`` is removed with the vias of the first VDD strap over
+it and one VDD_SW tap.
+
+The last recorded result is in Top placement with its own supply grid,
+section 1 (commit c60a666), on the grid of 8b32ddd used by runs
+``top_place_4`` and later. The check passed with 392 straps checked and 0
+faults, and the broken grid failed with the lines below.
+
+::
+
+    FAIL bank straps: 392 straps checked, 5 faults, first: u_bank0 VSS strap
+         at x 194.56: no VSS strap above part of it
+    FAIL VDD_SW taps: 3 taps, missing at 1/8 of the width
+
+The check reads the grid as the floorplan stage writes it. No run on a
+routed top has been recorded.
+
+5.3 Other own checks
+--------------------
+
+The remaining own checks are listed below with their last recorded results.
 
 ===========================  ================================================  =============================================
-Check                        Passes when                                       State
+Check                        Passes when                                       Last recorded result
 ===========================  ================================================  =============================================
-Scan shift simulation        Every scan output repeats its own scan input      Passed on the placed netlists of the bank and
-                             after exactly its chain's length, with every      of the top with its banks, and with the routed
-                             isolation and bank reset flop at its isolating    bank (netlist simulation record, 0003d61).
-                             value                                             29 chains of 546, 547, 635 and 82 flops
-Four-state reset simulation  No control output is unknown from the second      Passed on the placed netlists (0003d61)
-                             cycle of reset through 64 idle cycles
-Isolation simulation         With the switched banks' outputs, flops and       Passed on the placed netlists (0003d61): 527
-                             macros unknown under isolation while RAM traffic  cycles off, 9,184 always-on flops, 160 RAM
-                             runs, no always-on flop and no block output is    beats OKAY, 80 flash beats DECERR
-                             unknown
-BIST simulation              After power returns, BIST passes on ``u_bank0``   Passed on the placed netlists (0003d61),
-                             and ``u_bank1``                                   ``BIST_STATUS`` 0x03000300 after 5,244 cycles
-Equivalence                  The bank's netlist is proved equal to the RTL     The placed bank of 0a91f1a is proved equal in
-                             from reset, with no unknown of the RTL let pass   4.5 s (run ``bank_equivalence_3``), and a
-                                                                               changed cell fails. The routed bank is proved
-                                                                               only against the RTL of c71d614. The top is
-                                                                               not yet checked
-Grid check                   Every bank supply strap has a top strap of the    Passed on the top's grid (RTL 8b32ddd, runs
-                             same net above it, joined by vias along its       ``top_place_4`` and later): 392 straps, 0
-                             length, and every tap is in place                 faults
+Equivalence                  The bank's placed netlist is proved equal to the  The placed bank of 0a91f1a is proved equal in
+                             RTL from reset, with no unknown of the RTL let    4.5 s (run ``bank_equivalence_3``), and a
+                             pass. A changed cell must fail                    changed cell fails. The routed bank is proved
+                                                                               only against the RTL of c71d614
+                                                                               (``bank_equivalence_4``). The top is not
+                                                                               checked this way
 Floorplan and scan check     Utilization, keep-outs, channel widths, outline   Bank passed all 48 items (``bank_place_4``).
-                             aspect, pin sides, macro order and orientation,   The top's check (ef9a22f) has no recorded run
-                             routing layers, and chains of at most 800 flops   yet
-                             within one clock and one power domain
-Flat timing                  The top's final netlist with each bank's netlist  Not run, since the top is not routed
-                             and parasitics meets setup and hold in every
-                             mode at the slow and fast corners
-Combined IR drop             The two levels' static drops, added and scaled    Not run at either level
-                             to 1.25 times the workload's power, are at
+                             aspect, pin sides, macro order and orientation,   The top's check (ef9a22f) has no recorded
+                             routing layers, and chains of at most 800 flops   run
+                             within one clock and one power domain. A broken
+                             floorplan must fail
+Combined IR drop             The two levels' static drops, added and scaled    No script is committed yet, and no result
+                             to 1.25 times the workload's power, are at        is recorded
                              most 2.0%
 ===========================  ================================================  =============================================
 
-The netlist simulations carry no timing, their SRAM results rest on the kit's
-behavioural models, and each ran with one seed. The isolation simulation
-covers the planned off sequence, not a supply loss. None of them has run on a
-routed top.
+Flat timing across the hierarchy, in which the top's final netlist is timed
+with the netlist and parasitics of every bank, is an own check as well, and
+its results stand in its own run record.
 
 6. Sign-off command
 ===================
@@ -294,34 +401,88 @@ project    Locked limits, goals on the figures, the hardened level's pass,
            planted faults, the run record
 =========  ===================================================================
 
-The groups that have run so far are listed below. Nothing is signed off.
+At the bank level the sign-off command runs the top-level testbench with the
+top's RTL around the bank, and the bank's own bench as an extra bench. The
+results known so far are listed below.
 
-===============================  ============  ============================================
-Check                            Level         Result
-===============================  ============  ============================================
-Mutants                          bank          Passed with the bank's own bench as an extra
-                                               bench (RTL c71d614). The top-level testbench
-                                               alone kills 93.3% of all mutants and 65.0%
-                                               of the control mutants
-Mutants                          top           Passed, 27 of 30 and 16 of 20 control
-                                               mutants killed (commit 1893a22)
-Early check (sdc, constrained,   bank          Passed on the placed DEF in all three modes
-exceptions)                                    (``bank_place_4``)
-Early check (sdc, constrained,   top           Passed on the synthesized netlist in all four
-exceptions)                                    modes (``top_synthesis``), and in CI with
-                                               the placed bank's views (41e530b)
-Coverage                         both          Not run, since it starts at RTL freeze
-===============================  ============  ============================================
+================================  =====  =========  ============================================
+Check                             Level  Commit     Result
+================================  =====  =========  ============================================
+Structure, crossings,             bank   84a56d6    Passed in the bank's whole run
+antennas, placement, supply
+grid, equivalence, testbench,
+electrical, slack
+Coverage                          bank   84a56d6    Passed in the same run, 97.3% of lines
+                                                    and 98.0% of branches (limit 90%)
+Coverage                          top    84a56d6    98.4% of lines (900 of 915) and 97.7% of
+                                                    branches (384 of 393), limit 90%
+Mutants                           top    84a56d6    Passed, 28 of 30 mutants (93.3%, at least
+                                                    85%) and 18 of 20 control mutants (90.0%,
+                                                    at least 70%) caught, in 244 s with four
+                                                    jobs. One mutant of each draw was proved
+                                                    equivalent and replaced
+Mutants                           bank   c71d614    Passed with the bank's own bench as an
+                                                    extra bench. The top-level testbench alone
+                                                    catches 93.3% of all mutants and 65.0% of
+                                                    the control mutants
+Early check (sdc, constrained,    bank   eac3045    Passed on the placed DEF in all three modes
+exceptions)                                         (``bank_place_4``)
+Early check (sdc, constrained,    top    eac3045    Passed on the synthesized netlist in all
+exceptions)                                         four modes (``top_synthesis``), and in CI
+                                                    with the placed bank's views (41e530b)
+================================  =====  =========  ============================================
 
-The testbench group will fail at both levels until ``mt5_cut_write_late``
-passes, because the ``power`` run fails on the RTL.
+.. note::
 
-CI runs on every landing and aims at 20 minutes. It runs the sign-off
-command on the lock, design and testbench checks, with mutants once a
-landing has a passing testbench and coverage once the RTL is frozen. It then
-takes the bank through global placement, proves that netlist equal to the
-RTL, runs the command's early check on every level and runs the floorplan
-and scan check. ``make signoff`` rebuilds every level from a clean checkout
-to GDS and runs the command and the own checks. It runs outside CI. Every
-check that fails stands in ``signoff/pending`` or the testbench's pending
-list with its figure until it passes.
+   The whole sign-off runs of both levels and their verdicts are recorded in
+   the run records (``runs/``) and in the README.
+
+The top's mutant run on 84a56d6 left the four survivors listed below. Each
+calls for a better test.
+
+=======  ===================================  =============================================
+Draw     Place                                Change
+=======  ===================================  =============================================
+all      ``u_bank0.u_data1.u_macro``          BIST address bit 2 inverted at the macro's
+                                              ``A_BIST_ADDR`` pin
+all      ``u_bank0.u_datapath``               ``evt_macro`` never reset
+control  ``u_dispatch.g_bank[2]``             ``valid_q`` never reset
+control  ``u_bank3.u_bist``                   Bit 1 of ``first_macro`` stuck at 0
+=======  ===================================  =============================================
+
+7. Continuous integration
+=========================
+
+CI runs on every landing and aims at 20 minutes. Its entry point installs
+make, Python and git from the distribution where they are missing and runs
+``make ci``, whose steps are listed below.
+
+==================  ==========================================================
+Step                Content
+==================  ==========================================================
+Function checks     The sign-off command on the bank and then on the top,
+                    with the lock, design, testbench, coverage and mutant
+                    checks, on eight jobs
+Unit benches        The bank's own bench and the top's smoke bench in
+                    Verilator
+Bank layout         The bank through placement with its stage gates, which
+                    fail on an unconstrained endpoint, a constraint that
+                    matches nothing, an illegal macro or an unconnected
+                    supply. Then the floorplan and scan check, the broken
+                    cases of that check, of the gates and of the router's
+                    marker count, and the early sign-off on the placed DEF
+Equivalence         The placed bank's netlist proved equal to the RTL
+Top early check     The top's own synthesis and the early sign-off on its
+                    netlist with the placed bank's views
+==================  ==========================================================
+
+The equivalence step runs under its key in the pending list
+(``signoff/pending``), so that a listed miss would not stop CI. No pending
+list is committed at present. CI neither places the top nor runs the top's
+floorplan and scan check.
+
+``make signoff``, which is being added to the Makefile, rebuilds both levels
+from a clean checkout to GDS and views, runs the sign-off command on the bank
+and then on the top, and runs the own checks of section 5 on the final
+netlists and layouts. It runs outside CI, and its failures are the next
+work.
