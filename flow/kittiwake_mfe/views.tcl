@@ -19,3 +19,7 @@ write_abstract_lef -bloat_occupied_layers $view_dir/kittiwake_mfe.lef
 write_verilog $view_dir/kittiwake_mfe.v
 write_sdc $view_dir/kittiwake_mfe.sdc
 write_spef $view_dir/kittiwake_mfe_slow_1p08V_125C.spef
+
+# The kit's extraction rules hold one nominal set, so the fast corner's file
+# carries the same parasitics as the slow one's.
+write_spef $view_dir/kittiwake_mfe_fast_1p32V_m40C.spef
