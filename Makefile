@@ -47,6 +47,7 @@ comma := ,
 # ----------------------------------------------------------------------------
 include flow/mfe_bank/bank.mk
 include flow/kittiwake_mfe/top.mk
+include flow/flat.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
