@@ -17,10 +17,11 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 # No bank runs BIST, so every macro stays on its functional port.
 set_case_analysis 0 [get_pins -of_objects [get_cells u_bist.enable_q*] -filter "direction == output"]
-# VDD_SW is off, so the power controller and the copy of its isolation flop
-# in each clamp group hold isolation, and the clamps cut every path out of
-# u_bank0 and u_bank1.
-set_case_analysis 1 [get_pins -of_objects [get_cells {u_power.isolate_q* u_clamp*.isolate_q*}] -filter "direction == output"]
+# VDD_SW is off, so every clamp on the outputs of u_bank0 and u_bank1 is
+# held closed and cuts the paths out of those banks. The case sits on the
+# clamps' enable pins, because synthesis keeps the isolation flops inverted
+# and their outputs read 0 while they isolate.
+set_case_analysis 0 [get_pins u_clamp*.u_clamp.u_clamp/B]
 set top_held_ports {scan_mode scan_en}
 
 source constraints/kittiwake_mfe/interface.sdc
