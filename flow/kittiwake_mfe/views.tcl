@@ -13,13 +13,10 @@ file mkdir $view_dir
 
 set ::clock_tree_built 1
 flow_open $out_dir/6_final.odb $::env(FLOW_SDC)
-flow_extract
+set nominal [flow_extract]
 
 write_abstract_lef -bloat_occupied_layers $view_dir/kittiwake_mfe.lef
 write_verilog $view_dir/kittiwake_mfe.v
 write_sdc $view_dir/kittiwake_mfe.sdc
-write_spef $view_dir/kittiwake_mfe_slow_1p08V_125C.spef
-
-# The kit's extraction rules hold one nominal set, so the fast corner's file
-# carries the same parasitics as the slow one's.
-write_spef $view_dir/kittiwake_mfe_fast_1p32V_m40C.spef
+file copy -force $out_dir/parasitics/slow.spef $view_dir/kittiwake_mfe_slow_1p08V_125C.spef
+flow_scaled_spef $nominal [dict get $flow_capacitance_scale fast] $view_dir/kittiwake_mfe_fast_1p32V_m40C.spef

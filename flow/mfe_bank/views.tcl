@@ -25,7 +25,7 @@ flow_open $out_dir/$stage.odb $::env(FLOW_SDC)
 flow_extract
 
 write_timing_model -library_name mfe_bank_$corner $view_dir/mfe_bank_$corner.lib
-write_spef $view_dir/mfe_bank_$corner.spef
+file copy -force $out_dir/parasitics/[lindex [split $corner _] 0].spef $view_dir/mfe_bank_$corner.spef
 
 if {$corner eq "slow_1p08V_125C"} {
     # The abstract keeps the real shapes near the edges. A solid blockage
