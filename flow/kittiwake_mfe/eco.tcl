@@ -7,6 +7,7 @@ source flow/lib/setup.tcl
 source flow/lib/corners.tcl
 source flow/lib/supply.tcl
 source flow/lib/routing.tcl
+source flow/lib/ports.tcl
 source tools/layout_hooks.tcl
 source flow/kittiwake_mfe/settings.tcl
 
@@ -36,9 +37,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+set port_buffers [ports_buffer_bare $eco_port_input_buffer $eco_port_output_buffer $eco_clock_ports]
+global_connect
+detailed_placement
+if {[llength $port_buffers]} {
+    set_dont_touch [get_cells $port_buffers]
+}
+puts "eco: [llength $port_buffers] port buffers"
+
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+foreach mode $eco_modes {
+    flow_read_sdc constraints/kittiwake_mfe/$mode.sdc
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+}
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Hold repair takes setup slack on the port paths, whose budgets leave
+# little, so setup is repaired once more where the hold cells allow.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_4_congestion.rpt
 check_placement -verbose

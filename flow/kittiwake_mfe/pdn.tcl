@@ -125,6 +125,12 @@ add_pdn_stripe -grid top_grid -layer Metal1 -width $pdn_rail_width -followpins
 add_pdn_stripe -grid top_grid -layer TopMetal1 -width $pdn_tm1_width \
     -pitch [dbu_to_um $pitch] -offset [expr {[dbu_to_um $x0] - $pdn_tm1_width / 2}] \
     -starts_with GROUND
+# The rows of the channel between the switched banks lie under VDD_SW
+# straps only, so their VDD came along the Metal1 rails from the columns
+# and dropped 3.6% at the middle. One more VDD stripe under the trunk feeds
+# every channel from the middle.
+add_pdn_stripe -grid top_grid -layer TopMetal1 -width $pdn_tm1_width -nets VDD \
+    -pitch [dbu_to_um $width] -offset [expr {[dbu_to_um $trunk_x] - $pdn_tm1_width / 2}]
 add_pdn_connect -grid top_grid -layers {Metal1 TopMetal1}
 pdngen
 

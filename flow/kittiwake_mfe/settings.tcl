@@ -126,5 +126,17 @@ set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 # ----------------------------------------------------------------------------
 # ECO on the routed top
 # ----------------------------------------------------------------------------
-set eco_setup_margin      0.02
+set eco_setup_margin      0.10
 set eco_hold_margin       0.05
+# Sign-off extracts with 12% more resistance and capacitance than the flow,
+# so the ECO keeps that much of each slew and load limit in hand.
+set eco_slew_margin       15
+set eco_cap_margin        15
+# Every port that switches meets a buffer of its own, which repairs may not
+# take out.
+set eco_port_input_buffer  sg13g2_buf_4
+set eco_port_output_buffer sg13g2_buf_2
+set eco_clock_ports        {clk apb_pclk}
+# The functional repairs leave the reset port's path in scan shift, which
+# the synchronizer bypass opens, so that mode is repaired first.
+set eco_modes              {scan_shift func}
