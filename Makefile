@@ -83,3 +83,47 @@ ci-top: $(BANK_LAYOUT)/3_place.odb
 
 ci-top-early: $(TOP_NETLIST) $(foreach c,$(VIEW_CORNERS),$(BANK_VIEWS)/mfe_bank_$(c).lib)
 	signoff run signoff/kittiwake_mfe.toml --early $< -D bank_views=$(BANK_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Both levels to GDS and views, the sign-off command on the bank and then on
+# the top, and the own checks on the final netlists and layouts. Each own
+# check runs under its key in signoff/pending, and all of them run even when
+# one fails.
+FINAL_NETLISTS := NETLIST_BANK=$(BANK_LAYOUT)/6_final.v NETLIST_TOP=$(TOP_LAYOUT)/6_final.v \
+                  NETLIST_SIM=$(BUILD)/netlist_sim_final
+OWN_CHECKS     := check-scan-shift check-four-state check-isolation check-bist check-supply-straps \
+                  check-floorplan check-flat-timing
+
+.PHONY: signoff signoff-levels signoff-checks $(OWN_CHECKS)
+signoff: signoff-levels
+	$(MAKE) -k signoff-checks
+
+signoff-levels: bank-gds bank-views top-gds top-views runs/kittiwake_mfe_final.png
+	signoff run signoff/mfe_bank.toml -j $(BANK_THREADS)
+	signoff run signoff/kittiwake_mfe.toml -j $(TOP_THREADS)
+
+signoff-checks: $(OWN_CHECKS)
+
+check-scan-shift:
+	scripts/run_listed.sh scan_shift $(MAKE) netlist-scan-bank netlist-scan-top \
+	  netlist-scan-bank-case netlist-scan-top-case $(FINAL_NETLISTS)
+
+check-four-state:
+	scripts/run_listed.sh four_state $(MAKE) netlist-reset netlist-reset-case $(FINAL_NETLISTS)
+
+check-isolation:
+	scripts/run_listed.sh isolation $(MAKE) netlist-isolation netlist-isolation-case $(FINAL_NETLISTS)
+
+check-bist:
+	scripts/run_listed.sh bist_power_cycle $(MAKE) netlist-bist netlist-bist-case $(FINAL_NETLISTS)
+
+check-supply-straps:
+	scripts/run_listed.sh supply_straps $(MAKE) top-check-supply top-check-supply-case
+
+check-floorplan:
+	scripts/run_listed.sh floorplan $(MAKE) bank-check bank-check-case top-check-routed top-check-routed-case
+
+check-flat-timing:
+	scripts/run_listed.sh flat_timing $(MAKE) flat-timing flat-timing-case

@@ -236,19 +236,24 @@ if {[info exists route_top_layer]} {
 verdict [expr {[highest_level $flow_layers] <= $top_level}] routing_layers "flow routes signals up to [lsort -unique $flow_layers]"
 
 # Wires of a routed layout, by net kind
+# The layers come from the DEF's NETS section, since the database's wires
+# can't be walked shape by shape from Tcl.
 set signal_wire_layers {}
 set wired 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    incr wired
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia]} {
-            dict set signal_wire_layers [[$shape getTechLayer] getName] 1
-        }
+set stream [open $::env(CHECK_DEF)]
+set in_nets 0
+while {[gets $stream line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+    if {[regexp {^END NETS} $line]} break
+    if {!$in_nets} continue
+    if {[regexp {\+ ROUTED (\S+)} $line -> layer]} {
+        incr wired
+        dict set signal_wire_layers $layer 1
+    } elseif {[regexp {^\s+NEW (\S+)} $line -> layer]} {
+        dict set signal_wire_layers $layer 1
     }
 }
+close $stream
 set signal_wire_layers [lsort [dict keys $signal_wire_layers]]
 verdict [expr {[highest_level $signal_wire_layers] <= $top_level}] signal_wires \
     "$wired routed signal nets, on [expr {$wired ? $signal_wire_layers : {no layer yet}}]"

@@ -9,11 +9,12 @@ design = "design.json"
 [vars]
 bank_views = "build/mfe_bank/layout/views"
 bank_gds   = "build/mfe_bank/layout/6_final.gds"
+top_layout = "build/kittiwake_mfe/layout"
 
 [files]
 synth = "build/kittiwake_mfe/synth/kittiwake_mfe.v"
-def   = "build/kittiwake_mfe/layout/6_final.def"
-gds   = "build/kittiwake_mfe/layout/6_final.gds"
+def   = "$top_layout/6_final.def"
+gds   = "$top_layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -110,6 +110,10 @@ runs/kittiwake_mfe_place.png: $(TOP_LAYOUT)/3_place.def scripts/layout_image.tcl
 	FLOW_SRAM_LEFS='$(SRAM_LEFS) $(BANK_VIEW_LEF)' IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(TOP_LAYOUT)/image.log 2>&1 || { tail $(TOP_LAYOUT)/image.log; exit 1; }
 
+runs/kittiwake_mfe_final.png: $(TOP_LAYOUT)/6_final.def scripts/layout_image.tcl
+	FLOW_SRAM_LEFS='$(SRAM_LEFS) $(BANK_VIEW_LEF)' IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(TOP_LAYOUT)/final_image.log 2>&1 || { tail $(TOP_LAYOUT)/final_image.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Supply check
 # ----------------------------------------------------------------------------
@@ -160,3 +164,16 @@ top-check-case: $(TOP_LAYOUT)/3_place.def
 	elif ! grep -q '^[0-9]* passed, [1-9][0-9]* failed' $(TOP_LAYOUT)/check_case.log; then \
 	  tail $(TOP_LAYOUT)/check_case.log; echo "check ended before its verdict"; exit 1; \
 	else grep -E '^FAIL|passed,' $(TOP_LAYOUT)/check_case.log; fi
+
+# The routed case moves one signal wire to TopMetal2, which the top keeps
+# for its supply straps.
+.PHONY: top-check-routed-case
+top-check-routed-case: $(TOP_LAYOUT)/6_final.def
+	awk '/^NETS /{nets=1} nets && !done && / NEW Metal2 /{sub(/ NEW Metal2 /, " NEW TopMetal2 "); done=1} {print}' \
+	  $< > $(TOP_LAYOUT)/check_routed_case.def
+	@if $(TOP_CHECK_ENV) CHECK_DEF=$(TOP_LAYOUT)/check_routed_case.def $(OPENROAD) -no_init -exit \
+	    scripts/check_floorplan_top.tcl > $(TOP_LAYOUT)/check_routed_case.log 2>&1; then \
+	  cat $(TOP_LAYOUT)/check_routed_case.log; echo "check passed a signal wire on TopMetal2"; exit 1; \
+	elif ! grep -q '^FAIL signal_wires' $(TOP_LAYOUT)/check_routed_case.log; then \
+	  tail $(TOP_LAYOUT)/check_routed_case.log; echo "check failed for another reason"; exit 1; \
+	else grep -E '^FAIL|passed,' $(TOP_LAYOUT)/check_routed_case.log; fi
