@@ -158,3 +158,11 @@ reason = "address, data and direction are held from the APB request until its ac
 scheme = "qualified"
 from   = ["u_apb.response_error_q", "u_apb.response_rdata_q"]
 reason = "the response is held from the core side's acknowledge until the next request, and the APB side takes it only on its synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The top has over 10,000 cells, so a release leaves the kit's extra rules
+# out, as for the bank. With them the top's DRC ran for over an hour.
+[decks]
+extra_rules = false
