@@ -225,6 +225,14 @@ module kittiwake_mfe_tb;
   int window_change [2];
   int window_hold_until [2];
 
+  // RAM window closure around a BIST run, from the status of the reads sent
+  bit closure_watch;
+  int closure_first;
+  int closure_last;
+  int closure_reopen;
+  int closure_served_early;
+  bit closure_twice;
+
   task automatic drive_requests();
     if (!rst_n) begin
       active = 0;
@@ -370,6 +378,20 @@ module kittiwake_mfe_tb;
     end
   endtask
 
+  // Reads are sent only once the start write has ended, so every read must
+  // find the window closed until it reopens, and it must not close again.
+  function automatic void note_closure(logic [1:0] status, int accepted);
+    if (status === DECERR) begin
+      if (closure_reopen >= 0) closure_twice = 1;
+      if (closure_first < 0) closure_first = accepted;
+      closure_last = accepted;
+    end else if (closure_first < 0) begin
+      closure_served_early++;
+    end else if (closure_reopen < 0) begin
+      closure_reopen = accepted;
+    end
+  endfunction
+
   task automatic sample();
     string message;
 
@@ -421,6 +443,7 @@ module kittiwake_mfe_tb;
         $display("%0d response tag %0d status %0d last %0d write %0d data %016h", cycle, rsp_tag,
                  rsp_status, rsp_last, rsp_write, rsp_data);
       end
+      if (closure_watch && model.outstanding_beats() > 0) note_closure(rsp_status, model.expected[0].accept_cycle);
       message = model.check_response(rsp_data, rsp_tag, rsp_status, rsp_last, rsp_write, cycle);
       if (message != "") fail(message);
       response_beats++;
@@ -482,6 +505,7 @@ module kittiwake_mfe_tb;
       bist_active[b] = 0;
       bank_mismatch_pulses[b] = 0;
     end
+    closure_watch = 0;
     for (int w = 0; w < 2; w++) begin
       window_raw_last[w] = 1;
       window_change[w] = 0;
@@ -508,6 +532,7 @@ module kittiwake_mfe_tb;
   // ==========================================================================
 
   bit apb_busy;
+  int apb_setup_cycle;
 
   initial begin
     apb_psel = 1'b0;
@@ -538,6 +563,7 @@ module kittiwake_mfe_tb;
     read_value = '0;
     if (!at_once) @(negedge apb_pclk);
     apb_psel = 1'b1;
+    apb_setup_cycle = cycle;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
@@ -681,9 +707,10 @@ module kittiwake_mfe_tb;
     end
   endtask
 
-  // The flash window may change at the decode of requests sent around a supply event
+  // The flash window may change at the decode of requests sent around a supply
+  // event. A hold is only ever extended, so a long one outlasts short ones.
   task automatic announce(int window, int cycles = 8);
-    window_hold_until[window] = cycle + cycles;
+    if (cycle + cycles > window_hold_until[window]) window_hold_until[window] = cycle + cycles;
   endtask
 
   // Full writes of whole 32-byte blocks, so that later reads are checked
@@ -771,22 +798,33 @@ module kittiwake_mfe_tb;
     if (!req_ready) fail("req_ready low after the on sequence");
   endtask
 
-  // A run takes about 5,200 cycles. Its end is found by polling, so within
-  // one APB read, and 5% either way is accepted.
-  localparam int BIST_CYCLES    = 5200;
-  localparam int BIST_TOLERANCE = BIST_CYCLES / 20;
-  localparam int BIST_POLL_FROM = BIST_CYCLES - 2 * BIST_TOLERANCE;
+  // March C- makes ten accesses to every word, and the 512-word macros have
+  // one port, so no run can end within 5,120 cycles of its start. The whole
+  // run takes about 5,200, and up to 5% more is accepted.
+  localparam int BIST_MIN_CYCLES = 5120;
+  localparam int BIST_MAX_CYCLES = 5460;
+  localparam int BIST_POLL_FROM  = 4900;
 
-  // Start BIST, see it run and end after about BIST_CYCLES, and check that it passed
+  int bist_write_setup;
+  int bist_write_end;
+
+  // Start BIST, see it run, time each bank's run on its own, and check that it
+  // passed. The start write takes effect between its setup phase and its end,
+  // and a poll samples the status between its setup phase and its end. From
+  // the start's setup to the end of the first poll that shows done is thus
+  // never shorter than the run, and from the start's end to the setup of the
+  // last poll that shows it running is never longer.
   task automatic run_bist(logic [3:0] banks, int limit = 12000);
     logic [31:0] status;
-    int start;
-    int length;
+    int running_setup [4];
+    int longest;
+    int shortest;
     logic [3:0] done;
     announce(WINDOW_FLASH, 400);
     announce(WINDOW_RAM, 400);
     apb_write(REG_BIST_CTRL, {28'h0, banks});
-    start = cycle;
+    bist_write_setup = apb_setup_cycle;
+    bist_write_end = cycle;
     for (int b = 0; b < 4; b++) begin
       if (banks[b]) begin
         bist_active[b] = 1;
@@ -798,25 +836,34 @@ module kittiwake_mfe_tb;
     apb_read(REG_BIST_STATUS, status);
     if ((status[3:0] & banks) != banks || (status[11:8] & banks) != 0) begin
       fail($sformatf("BIST_STATUS 0x%08h %0d cycles after the start of banks %b: not all running",
-                     status, cycle - start, banks));
+                     status, cycle - bist_write_end, banks));
     end
+    for (int b = 0; b < 4; b++) running_setup[b] = apb_setup_cycle;
 
-    // Each bank's run is timed on its own, so one bank ending early is seen
-    wait_cycles(BIST_POLL_FROM - (cycle - start));
+    wait_cycles(BIST_POLL_FROM - (cycle - bist_write_end));
     done = 4'b0000;
     do begin
       apb_read(REG_BIST_STATUS, status);
-      length = cycle - start;
       for (int b = 0; b < 4; b++) begin
-        if (banks[b] && status[8 + b] && !done[b]) begin
+        if (banks[b] && !done[b] && !status[8 + b]) running_setup[b] = apb_setup_cycle;
+        if (banks[b] && !done[b] && status[8 + b]) begin
           done[b] = 1'b1;
-          if (length < BIST_CYCLES - BIST_TOLERANCE || length > BIST_CYCLES + BIST_TOLERANCE) begin
-            fail($sformatf("BIST of u_bank%0d ended after %0d cycles, expected about %0d", b, length,
-                           BIST_CYCLES));
+          longest = cycle - bist_write_setup;
+          shortest = running_setup[b] - bist_write_end;
+          if (longest < BIST_MIN_CYCLES) begin
+            fail($sformatf("BIST of u_bank%0d ended within %0d cycles of its start, fewer than the %0d of March C-",
+                           b, longest, BIST_MIN_CYCLES));
           end
+          if (shortest > BIST_MAX_CYCLES) begin
+            fail($sformatf("BIST of u_bank%0d still running %0d cycles after its start, more than %0d",
+                           b, shortest, BIST_MAX_CYCLES));
+          end
+          $display("BIST of u_bank%0d ended after %0d to %0d cycles", b, shortest, longest);
         end
       end
-      if (length > limit) fail($sformatf("BIST not done after %0d cycles: 0x%08h", limit, status));
+      if (cycle - bist_write_end > limit) begin
+        fail($sformatf("BIST not done after %0d cycles: 0x%08h", limit, status));
+      end
     end while ((done & banks) != banks);
 
     announce(WINDOW_FLASH);
@@ -830,10 +877,11 @@ module kittiwake_mfe_tb;
       end
       fail($sformatf("BIST status 0x%08h for banks %b: running, failed or not passed", status, banks));
     end
+
+    // No failure is recorded, and the bits outside the fields read as zero
     for (int b = 0; b < 4; b++) begin
-      if (banks[b]) apb_expect(REG_BIST_FAIL0 + 12'(4 * b), 32'h8000_0000, 32'h0);
+      if (banks[b]) apb_expect(REG_BIST_FAIL0 + 12'(4 * b), 32'hFFFF_8E00, 32'h0);
     end
-    $display("BIST of banks %b ended after %0d cycles", banks, length);
     wait_cycles(8);
   endtask
 
@@ -1850,6 +1898,56 @@ module kittiwake_mfe_tb;
       send_write(RAM_BASE + 32'h18, 1);
       send_read(RAM_BASE + 32'h18, 1);
       ram_tail();
+    end
+
+    // BIST of u_bank2 alone closes the whole RAM window. A read a cycle to
+    // u_bank3 times the closure at the request port, to within a few cycles.
+    start_case("bist_window");
+    closure_first = -1;
+    closure_last = -1;
+    closure_reopen = -1;
+    closure_served_early = 0;
+    closure_twice = 0;
+    fork
+      run_bist(4'b0100);
+      begin
+        int slot;
+        slot = 0;
+        while (!bist_active[2]) @(negedge clk);
+        announce(WINDOW_RAM, BIST_MAX_CYCLES + 400);
+        closure_watch = 1;
+        while (closure_reopen < 0 && cycle - bist_write_end < BIST_MAX_CYCLES + 200) begin
+          if (stimulus.size() < 2) begin
+            send_read(bank_address(WINDOW_RAM, 1, slot % 16));
+            slot++;
+          end
+          @(negedge clk);
+        end
+        wait_idle();
+        closure_watch = 0;
+      end
+    join
+
+    // The long hold ends with the case
+    window_hold_until[WINDOW_RAM] = cycle + 8;
+    if (closure_served_early != 0) begin
+      fail($sformatf("%0d reads accepted after the BIST start took effect were served", closure_served_early));
+    end
+    if (closure_first < 0 || closure_reopen < 0) fail("RAM window not closed and reopened around the BIST run");
+    if (closure_twice) fail("RAM window closed again after the BIST run ended");
+    begin
+      int longest;
+      int shortest;
+      longest = closure_reopen + 1 - bist_write_setup;
+      shortest = closure_last - closure_first + 1;
+      $display("RAM window closed for %0d to %0d cycles by the BIST of u_bank2", shortest, longest);
+      if (longest < BIST_MIN_CYCLES) begin
+        fail($sformatf("RAM window reopened within %0d cycles of the BIST start, fewer than the %0d of March C-",
+                       longest, BIST_MIN_CYCLES));
+      end
+      if (shortest > BIST_MAX_CYCLES) begin
+        fail($sformatf("RAM window closed for %0d cycles, more than %0d", shortest, BIST_MAX_CYCLES));
+      end
     end
   endtask
 
