@@ -40,8 +40,8 @@ Checker            Compares every response beat, in order, with the model.
                    (48) pieces without a response. It also holds the on
                    sequence to exactly 22 cycles where its inputs were set
                    just after a clock edge, times the BIST run of each bank
-                   on its own against 5,200 cycles with 5% either way, and
-                   fails on a mismatch output without an injection
+                   on its own (section 3), and fails on a mismatch output
+                   without an injection
 Watchdog           Fails the run after 3,000 cycles without a response beat
                    while anything is owed, and after 150,000 cycles in all
 =================  ===========================================================
@@ -59,9 +59,10 @@ the ``pwr_`` ports.
 The eight runs are listed in ``tb/runs.txt``, and the design description
 gives the sign-off command the same list. ``make tb-verilator`` and ``make
 tb-simulator`` run them in Verilator and in the four-state simulator, the
-latter with its seed 1. On the RTL and testbench of 84a56d6 every run passed
-in both, with the cycle counts and wall-clock times listed below. Verilator
-built the bench in 100 s with three compile jobs and ran it on one thread.
+latter with its seed 1. On the RTL of 84a56d6 and the testbench of fceee31
+every run passed in both, with the cycle counts and wall-clock times listed
+below. Verilator built the bench in 104 s with four compile jobs and ran it
+on one thread.
 The runs together stay well within the 40 s that gate-level runs and
 mutants allow.
 
@@ -69,15 +70,15 @@ mutants allow.
 Run                    Cycles,      Cycles,      Verilator (s)  Simulator (s)
                        Verilator    simulator
 =====================  ===========  ===========  =============  =============
-``workload``           1,857        1,857        0.05           0.50
-``stream``             2,148        2,148        0.04           0.25
-``resets``             7,398        7,030        0.15           0.40
-``power``              104,985      104,778      1.25           1.05
-``safety``             5,399        5,399        0.13           0.28
-``edges``              6,459        6,526        0.08           0.40
-``random`` seed 1      11,655       12,259       0.16           0.40
-``random`` seed 2      12,276       12,213       0.14           0.44
-All                                              2.12           3.85
+``workload``           1,857        1,857        0.05           0.54
+``stream``             2,148        2,148        0.06           0.31
+``resets``             7,398        7,030        0.13           0.57
+``power``              105,054      104,778      1.07           1.34
+``safety``             5,399        5,399        0.12           0.36
+``edges``              11,640       11,709       0.24           0.58
+``random`` seed 1      11,655       12,259       0.15           0.59
+``random`` seed 2      12,276       12,213       0.25           0.38
+All                                              2.22           4.80
 =====================  ===========  ===========  =============  =============
 
 The counts of the two simulators differ by up to 5.2%, and only in the runs
@@ -89,8 +90,8 @@ cycles.
 
 Every run starts with the case ``bring_up`` (both resets, then the on
 sequence) and then runs the cases listed below in order. The design review
-cites them as ``run/case``. All 53 cases passed in both simulators on the
-RTL of 84a56d6.
+cites them as ``run/case``. All 54 cases passed in both simulators on the
+RTL of 84a56d6 with the testbench of fceee31.
 
 ============  ===============================  =============================================
 Run           Case                             Checks
@@ -181,6 +182,11 @@ Run           Case                             Checks
 ``edges``     ``mt1_read_write_order``         MT1
 ``edges``     ``mt2_unmapped_write_gap``       MT2
 ``edges``     ``mt9_split_write_completions``  MT9
+``edges``     ``bist_window``                  BIST of ``u_bank2`` alone with a read to
+                                               ``u_bank3`` in every cycle: every read
+                                               after the start gets DECERR until the
+                                               window reopens once, and the closure is
+                                               timed against the BIST limits
 ``random``    ``random``                       Random mix over both windows with random
                                                back-pressure, hash and injection writes
 ============  ===============================  =============================================
@@ -225,9 +231,38 @@ The bank's own bench (``tests/bank``, ``make bank-test``) holds the bank
 alone to exact figures. On the RTL of 84a56d6 it passed with all three: 4
 edges from its input register to a read's return (``bank_read_edges``), 12
 cycles for six byte stores to one word (``bank_rmw_cycles`` 2) and 5,124
-cycles for each of two BIST runs (``bank_bist_cycles``). In the top-level
-``power`` run of the same commit each BIST run of the flash-cache banks ended
-after 5,132 to 5,149 cycles, as seen by polling over APB.
+cycles for each of two BIST runs (``bank_bist_cycles``).
+
+The interface gives a BIST run as about 5,200 cycles. March C- makes ten
+accesses to every word, and the data and check macros have 512 words on one
+port, so no run can end within 5,120 cycles of its start. The interface fixes
+no overhead beyond that, so the testbench accepts up to 5,460 cycles, the
+stated figure and 5%. A start write and a status read each take effect in an
+unknown cycle of their APB transfer, so every run is timed by two figures that
+bracket it, and each is held to the limit on its own side. They are listed
+below.
+
+=====================  ===============================================  ========
+Figure                 Counted from, to                                 Limit
+=====================  ===============================================  ========
+Longest, polled        Setup phase of the ``BIST_CTRL`` write, end of   >= 5,120
+                       the first ``BIST_STATUS`` read showing done
+Shortest, polled       End of the ``BIST_CTRL`` write, setup phase of   <= 5,460
+                       the last read showing the bank running
+Longest, window        Setup phase of the ``BIST_CTRL`` write, decode   >= 5,120
+(``bist_window``)      of the first read served after the closure
+Shortest, window       Acceptance of the first read with DECERR, to     <= 5,460
+(``bist_window``)      that of the last, both included
+=====================  ===============================================  ========
+
+On the RTL of 84a56d6 every run of every bank gave 5,089 to 5,109 cycles as
+the shortest polled figure and 5,149 to 5,169 as the longest, in both
+simulators, and ``bist_window`` gave 5,117 and 5,136. On this RTL the window
+case thus fails a run that is more than 16 cycles short, and the polls one
+that is more than 29 to 49 cycles short, as their timing falls. A copy of the
+BIST engine whose last element ends 32 words early failed ``bist_window`` at
+5,104 cycles and the ``power`` run at 5,117, while the former limits of 5,200
+cycles with 5% either way passed it.
 
 4. Ordering models
 ==================
@@ -416,15 +451,17 @@ Coverage                          bank   84a56d6    Passed in the same run, 97.3
                                                     and 98.0% of branches (limit 90%)
 Coverage                          top    84a56d6    98.4% of lines (900 of 915) and 97.7% of
                                                     branches (384 of 393), limit 90%
-Mutants                           top    84a56d6    Passed, 28 of 30 mutants (93.3%, at least
+Mutants                           top    fceee31    Passed, 28 of 30 mutants (93.3%, at least
                                                     85%) and 18 of 20 control mutants (90.0%,
-                                                    at least 70%) caught, in 244 s with four
+                                                    at least 70%) caught, in 274 s with four
                                                     jobs. One mutant of each draw was proved
-                                                    equivalent and replaced
-Mutants                           bank   c71d614    Passed with the bank's own bench as an
-                                                    extra bench. The top-level testbench alone
-                                                    catches 93.3% of all mutants and 65.0% of
-                                                    the control mutants
+                                                    equivalent and replaced. The same four
+                                                    survivors as on 84a56d6
+Mutants                           bank   fceee31    Passed, 29 of 30 and 17 of 20 control
+                                                    mutants caught with the bank's own bench
+                                                    as an extra bench, in 103 s with four
+                                                    jobs. The top-level testbench alone
+                                                    catches 93.3% and 70.0%
 Early check (sdc, constrained,    bank   eac3045    Passed on the placed DEF in all three modes
 exceptions)                                         (``bank_place_4``)
 Early check (sdc, constrained,    top    eac3045    Passed on the synthesized netlist in all
@@ -437,18 +474,51 @@ exceptions)                                         four modes (``top_synthesis`
    The whole sign-off runs of both levels and their verdicts are recorded in
    the run records (``runs/``) and in the README.
 
-The top's mutant run on 84a56d6 left the four survivors listed below. Each
-calls for a better test.
+The top's mutant runs on 84a56d6 and fceee31 left the four survivors listed
+below. None of them changes a port of ``kittiwake_mfe`` in any cycle under
+Kittiwake-MFE Interface with the kit's SRAM models, so no test of the top can
+catch them. The reason is given with each.
 
-=======  ===================================  =============================================
-Draw     Place                                Change
-=======  ===================================  =============================================
-all      ``u_bank0.u_data1.u_macro``          BIST address bit 2 inverted at the macro's
-                                              ``A_BIST_ADDR`` pin
-all      ``u_bank0.u_datapath``               ``evt_macro`` never reset
-control  ``u_dispatch.g_bank[2]``             ``valid_q`` never reset
-control  ``u_bank3.u_bist``                   Bit 1 of ``first_macro`` stuck at 0
-=======  ===================================  =============================================
+=======  ============================  ========================  ======================================
+Draw     Place                         Change                    Why no port shows it
+=======  ============================  ========================  ======================================
+all      ``u_bank0.u_data1.u_macro``   BIST address bit 2        The BIST addresses of one macro are
+                                       inverted at the macro's   permuted. Every March C- element still
+                                       ``A_BIST_ADDR`` pin       reads and writes each word once, so a
+                                                                 run on fault-free macros passes, and
+                                                                 the interface does not fix what a run
+                                                                 leaves in the macros
+all      ``u_bank0.u_datapath``        ``evt_macro`` never       The bank loads the field with
+                                       reset                     ``evt_valid``, and the top takes it
+                                                                 only with ``evt_valid``, so the field
+                                                                 differs only while unread. At the bank
+                                                                 level the same mutant (99) is caught
+                                                                 by the bank's own bench, which checks
+                                                                 every output during a reset that
+                                                                 follows an event in data macro 1
+control  ``u_dispatch.g_bank[2]``      ``valid_q`` never reset   The flop reloads from the issue path
+                                                                 at every edge, and that path is idle
+                                                                 while the core is in reset. It can
+                                                                 hold a beat only until the first edge
+                                                                 after ``rst_n`` falls, and ``u_bank2``
+                                                                 is held in reset from the same fall
+control  ``u_bank3.u_bist``            Bit 1 of ``first_macro``  The failing macro is loaded only when
+                                       stuck at 0                a BIST compare fails, and no run can
+                                                                 fail in simulation (below)
+=======  ============================  ========================  ======================================
+
+A BIST run can fail only on a faulty macro. The kit's SRAM models hold no
+fault, and no port can plant one, because the bank alone drives the macros'
+BIST ports, the injection registers act only on the code words of writes,
+and requests to a window get DECERR while BIST runs on one of its banks. The
+failed bits of ``BIST_STATUS`` and the valid bit of ``BIST_FAIL`` are
+therefore checked only after passing runs, and a failing run is seen only in
+the BIST netlist simulation's broken input (section 5.1), which checks the
+verdict and not the macro and address fields. The bank's survivors 8 (BIST
+address bit 4 of data macro 1), 97 and 104 (the failure flag and its clear
+at a start) are of the same kind. Testing the failure report needs an SRAM
+model with a fault that a run can switch on, supplied through the sign-off
+configuration.
 
 7. Continuous integration
 =========================
