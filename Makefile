@@ -89,19 +89,21 @@ ci-top-early: $(TOP_NETLIST) $(foreach c,$(VIEW_CORNERS),$(BANK_VIEWS)/mfe_bank_
 # ----------------------------------------------------------------------------
 # Both levels to GDS and views, the sign-off command on the bank and then on
 # the top, and the own checks on the final netlists and layouts. Each own
-# check runs under its key in signoff/pending, and all of them run even when
-# one fails.
+# check runs under its key in signoff/pending, and every step runs even when
+# one before it fails.
 FINAL_NETLISTS := NETLIST_BANK=$(BANK_LAYOUT)/6_final.v NETLIST_TOP=$(TOP_LAYOUT)/6_final.v \
                   NETLIST_SIM=$(BUILD)/netlist_sim_final
 OWN_CHECKS     := check-scan-shift check-four-state check-isolation check-bist check-supply-straps \
                   check-floorplan check-flat-timing
 
-.PHONY: signoff signoff-levels signoff-checks $(OWN_CHECKS)
-signoff: signoff-levels
-	$(MAKE) -k signoff-checks
+.PHONY: signoff signoff-bank signoff-top signoff-checks $(OWN_CHECKS)
+signoff:
+	$(MAKE) -k signoff-bank signoff-top signoff-checks
 
-signoff-levels: bank-gds bank-views top-gds top-views runs/kittiwake_mfe_final.png
+signoff-bank: bank-gds bank-views
 	signoff run signoff/mfe_bank.toml -j $(BANK_THREADS)
+
+signoff-top: top-gds top-views runs/kittiwake_mfe_final.png
 	signoff run signoff/kittiwake_mfe.toml -j $(TOP_THREADS)
 
 signoff-checks: $(OWN_CHECKS)
