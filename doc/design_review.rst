@@ -19,12 +19,12 @@ status.
 
 Testbench cases are named as ``run/case``, as the testbench prints them in
 its ``CASE`` lines. Every case marked passed ran and passed in Verilator and
-in the four-state simulator on the RTL of 0952b4f. The ``power`` run as a
-whole fails at its last case (section 3), after every case that this table
-cites from it has passed. Flow runs are named as in the run table
-(``runs/runs.csv``), and the netlist simulations are those of the netlist
-simulation record (0003d61), on the placed netlists. A status of planned
-means that the covering test or run has not yet run.
+in the four-state simulator on the frozen RTL (204f1f2) with the testbench
+of 84a56d6, where all eight runs pass. Flow runs are named as in the run
+table (``runs/runs.csv``). The netlist simulations are those of the netlist
+simulation record, run by ``make signoff`` on the final netlists of both
+levels. A status of planned means that the covering test or run has not yet
+run.
 
 =====  ========  ==================================  ==================================  ====================================  ====================
 ID     Severity  Failing case                        Fix                                 Covered by                            Status
@@ -74,20 +74,21 @@ DR-6   serious   A same-row hazard rule made byte    The hazard is limited to on
                  and held its ROB entry for 17 to    between read and write. The ROB     1,000),
                  18 cycles.                          round trip is derived for each      ``edges/partial_burst``. ROB
                                                      request kind.                       pipeline model
-DR-7   serious   An east column of 180 um had to     The east column is 300 um wide,     Global route of the top, no           failed, ``top_grt_1``
-                 hold the ROB (about 0.19 mm2) and   and the outline is derived again.   overflow in the east column.
-                 about 465 vertical nets at its                                          28 gcell edges there exceed
-                 middle against about 450 usable                                         the adjusted capacity (none
-                 tracks.                                                                 the real one)
-DR-8   serious   Scan counts left no headroom.       Chains are planned at 700 flops or  Floorplan and scan check of           passed, ``bank_place_4``
-                 Three top chains would hold 2,400   fewer, six a bank on shared inputs  the bank. Scan shift                  and placed netlists.
-                 flops against about 2,350 counted,  and four core chains and one APB    simulation (chains of 546,            Top check planned
-                 and five bank chains reach 833      chain at the top, so 11 scan        547, 635 and 82 flops). The
-                 flops each at a header queue depth  inputs and 29 outputs.              same check of the top
+DR-7   serious   An east column of 180 um had to     The east column is 300 um wide,     Global route of the top, no           failed, ``top_route_4``
+                 hold the ROB (about 0.19 mm2) and   and the outline is derived again.   overflow in the east column.          (17 edges over the
+                 about 465 vertical nets at its                                          The detailed route and sign-off's     adjusted capacity by
+                 middle against about 450 usable                                         routing check                         18 tracks, 15 in the
+                 tracks.                                                                                                       east column). Detailed
+                                                                                                                               route passed, no marker
+DR-8   serious   Scan counts left no headroom.       Chains are planned at 700 flops or  Floorplan and scan check of both      passed, ``top_route_4``
+                 Three top chains would hold 2,400   fewer, six a bank on shared inputs  levels. Scan shift simulation of      and final netlists
+                 flops against about 2,350 counted,  and four core chains and one APB    the final netlists (chains of
+                 and five bank chains reach 833      chain at the top, so 11 scan        546, 547, 636, 637 and 82 flops)
+                 flops each at a header queue depth  inputs and 29 outputs.
                  of 64.
-DR-9   serious   VDD_SW reached ``u_bank1`` through  A top strap of the same net runs    Supply check of the top's             grid check passed,
-                 the straps of ``u_bank0``, which    above every bank supply strap and   grid (392 bank straps, 0              ``top_place_4``. Static
-                 carried both banks' current.        feeds it along its length. The      faults). Static IR at both            IR planned
+DR-9   serious   VDD_SW reached ``u_bank1`` through  A top strap of the same net runs    Supply check of the top's             passed, ``top_route_4``
+                 the straps of ``u_bank0``, which    above every bank supply strap and   grid (392 bank straps, 0              (top 0.63%, bank
+                 carried both banks' current.        feeds it along its length. The      faults). Static IR at both            0.05%)
                  Neither level's IR analysis sees    VDD_SW straps over both switched    levels, the top fed at its
                  that series drop, so the split of   banks hang from a north bar that    taps only
                  0.8% and 0.8% understated the real  joins the four taps, and no bank's
@@ -123,9 +124,9 @@ DR-15  minor     The 25-bit error event had no       ``evt_`` carries the kind  
                  address-error kind, so errors at    address), row, data macro, half     ``ECC_LOG`` read back for
                  offsets 0x000 and 0x008 logged      and syndrome.                       every event
                  alike.
-DR-16  minor     Two figures were wrong. The macro   Figures corrected, and the hold     Floorplan and scan check of           macro row passed,
-                 row is 3,511 um long, not 3,400,    repair is budgeted.                 the placed bank (macro row).          ``bank_place_4``. Hold
-                 and the SRAM data and mask inputs                                       Hold repair of the routed bank        repair planned
+DR-16  minor     Two figures were wrong. The macro   Figures corrected, and the hold     Floorplan and scan check of           passed, ``bank_route_2``
+                 row is 3,511 um long, not 3,400,    repair is budgeted.                 the placed bank (macro row).          (484 hold cells)
+                 and the SRAM data and mask inputs                                       Hold repair of the routed bank
                  need about 1.0 ns of hold at the
                  slow corner, which costs about 500
                  delay cells a bank.
@@ -187,7 +188,7 @@ R2-5   serious   After an unplanned loss the         A loss flag keeps the windo
 
 The counterexamples of the ordering models (Kittiwake-MFE Ordering Models,
 section 6) are directed cases of the testbench. Each is listed below with the
-rule that it breaks, its case and its status on the RTL of 0952b4f.
+rule that it breaks, its case and its status on the frozen RTL (204f1f2).
 
 =====  ==========================================  ======================================  =======
 Test   Finding                                     Case                                    Status
@@ -204,7 +205,7 @@ MT4    The loss refill keeps credits still in      ``power/mt4_loss_offsets``   
        ``HDR_DEPTH``.
 MT5    The later beats of a write piece cut by a   ``power/mt5_cut_write``                 passed
        loss reach a switched bank.
-MT5    As above, with the later beat sent after    ``power/mt5_cut_write_late``            failed
+MT5    As above, with the later beat sent after    ``power/mt5_cut_write_late``            passed
        the on sequence has ended.
 MT6    A drain that waits for credits alone        ``power/mt6_read_before_off``           passed
        misses a piece not yet dispatched.
@@ -219,17 +220,17 @@ MT10   An off request between the beats of a       ``power/mt10_off_between_beat
        of the window.
 =====  ==========================================  ======================================  =======
 
-``power/mt5_cut_write_late`` fails in both simulators. A two-beat write to
-0x1000_0010 loses its piece in ``u_bank0`` to a supply loss after its first
-beat, and its second beat is taken after the on sequence has ended. The
-response is DECERR as specified, but the decode drops the rest of a cut write
-only while the switched banks are isolated, so that beat is dispatched to
-``u_bank0``. After BIST and the flag clear, a four-beat write to 0x1000_0000
-and the read behind it get no response within 500 cycles::
+``power/mt5_cut_write_late`` failed on the RTL of 0952b4f. A two-beat write
+to 0x1000_0010 lost its piece in ``u_bank0`` to a supply loss after its
+first beat, and its second beat was taken after the on sequence had ended.
+The decode dropped the rest of a cut write only while the switched banks
+were isolated, so that beat reached ``u_bank0`` and the traffic behind it
+never drained::
 
     BENCH FAIL test power case mt5_cut_write_late cycle 105097: traffic not
     drained after 500 cycles: 0 queued, 5 beats outstanding
 
-The miss stands in the testbench's pending list until the decode is mended.
+Since 204f1f2 the decode keeps a cut request cut until its last beat, and
+the case passes in both simulators.
 MT7 cannot fill the header queue of ``u_bank0`` from the ports, because the
 ROB holds 16 beats, so its read waits behind six queued reads instead.

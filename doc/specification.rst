@@ -671,6 +671,29 @@ place. Note that the rows of the channel between ``u_bank0`` and ``u_bank1``
 lie under VDD_SW straps only, so their VDD comes along the Metal1 rails from
 the columns. Static IR drop has not been run at either level.
 
+6.6 Outline at RTL freeze
+-------------------------
+
+The outline below is fixed with the RTL freeze (section 11) and joins the
+specification's limits. It follows from section 6.4 with the routed bank
+and the regions of section 6.1, and it is the die of every top layout from
+run ``top_place_4`` on.
+
+====================  =====================================  ===============
+Figure                Derivation                             Value
+====================  =====================================  ===============
+Bank outline          abstract, 53.6% used after placement   3,711.36 x
+                                                             461.16 um
+West column           request side                           180 um
+East column           return buses, DR-7                     300 um
+South band            APB, controllers, test pins            160 um
+Channels              three, at most 40 um                   24 um
+North margin          VDD_SW bar                             19.04 um
+Die width             ``180 + 3,711.36 + 300``               4,191.36 um
+Die height            ``W / 2``                              2,095.68 um
+Die area              ``W x H``                              8,783,749 um2
+====================  =====================================  ===============
+
 7. Port budgets
 ===============
 
@@ -869,6 +892,20 @@ the top in ``PD_AON``. The APB chain is the only chain on ``apb_pclk``. The
 scan shift simulation of the placed netlists (commit 0cf1a73) shifts a
 pattern through all 29 chains.
 
+The scan ports of each chain are listed below. Bank chain ``k`` of every
+bank shares ``scan_in[k]`` with the other three banks and leaves on an
+output of its own.
+
+=========================  ====================  ========================
+Chain                      Scan input            Scan output
+=========================  ====================  ========================
+Chain ``k`` of bank ``b``  ``scan_in[k]``,       ``scan_out[6b + k]``
+                           ``k`` = 0 to 5
+Top core chain ``j``       ``scan_in[6 + j]``,   ``scan_out[24 + j]``
+                           ``j`` = 0 to 3
+Top APB chain              ``scan_in[10]``       ``scan_out[28]``
+=========================  ====================  ========================
+
 10. Measured and estimated figures
 ==================================
 
@@ -900,3 +937,13 @@ Hold repair            about 500 delay cells a     estimate, not yet recorded   
                        bank                        for the routed bank
 Static IR drop         0.8% a level                not run                         8.5
 =====================  ==========================  ==============================  ===========
+
+11. RTL freeze
+==============
+
+The RTL of both levels is frozen at commit 204f1f2, the last change to
+``rtl/``. Routing, sign-off and the project's own checks on the final
+netlists were run on that RTL. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and a record in the run
+records. CI runs the coverage check with the function checks from the
+freeze on, and the outline of section 6.6 joins the limits.
