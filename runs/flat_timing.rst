@@ -19,12 +19,17 @@ fast corner (1.32 V, -40 C, SRAMs at -55 C). ``make flat-timing`` runs
 ``scripts/flat_timing.tcl`` once per corner, with four threads, and took 30 s.
 A crossing path is one through a pin of a bank instance.
 
-The layouts are the final bank and top of commit 2753415, both rebuilt from
-that commit, with the top's views written by the views script of 0974ec9.
-The script is that of 3d62f4f. In every mode and corner, 282 drivers had no
-parasitics and none had them in part. None of the 282 drives a load. They
-are the 256 unused read data bits of the two-port SRAMs, six buffers in each
-bank (``_21735_`` to ``_21740_``) and two gates in ``u_dispatch`` at the top.
+The layouts are the final bank and top of one run of ``make signoff`` on
+the frozen RTL (204f1f2) and the flow of 7f34137, timed by ``make
+signoff-checks`` with the script of 3d62f4f. Each SPEF carries the
+capacitance scale of its corner, 1.12 at the slow corner and 0.88 at the
+fast one, as sign-off takes them (4547948). The first run of the script, on
+the layouts of 2753415 with nominal parasitics and the faulty constraints of
+``func_sw_off`` (section 4), met every mode with a worst overall setup of
++0.067 ns and hold of +0.086 ns. In every mode and corner, 282 drivers had
+no parasitics and none had them in part. None of the 282 drives a load.
+They are the 256 unused read data bits of the two-port SRAMs, six buffers in
+each bank and two gates in ``u_dispatch`` at the top.
 
 2. Results
 ==========
@@ -35,14 +40,14 @@ below, in ns. The endpoint count is that of crossing setup and hold paths.
 ===========  ======  ==============  =============  ===========  ==============  =============
 Mode         Corner  Crossing setup  Crossing hold  Endpoints    Overall setup   Overall hold
 ===========  ======  ==============  =============  ===========  ==============  =============
-func         slow    0.779           0.464          12976/12976  0.067           0.223
-func_sw_off  slow    0.779           0.464          12976/12976  0.067           0.223
-scan_shift   slow    2.509           0.464          12984/11760  0.358           0.223
-bist         slow    0.779           0.464          12984/12984  0.067           0.223
-func         fast    2.748           0.226          12976/12976  2.687           0.086
-func_sw_off  fast    2.748           0.226          12976/12976  2.687           0.086
-scan_shift   fast    6.105           0.226          12984/11760  5.303           0.086
-bist         fast    2.748           0.226          12984/12984  2.687           0.086
+func         slow    0.384           0.497          12976/12976  0.158           0.316
+func_sw_off  slow    0.384           0.497          12876/12876  0.158           0.316
+scan_shift   slow    2.963           0.497          12984/11760  0.832           0.316
+bist         slow    0.384           0.497          12984/12984  0.158           0.316
+func         fast    2.706           0.206          12976/12976  2.488           0.110
+func_sw_off  fast    2.706           0.206          12876/12876  2.488           0.110
+scan_shift   fast    6.435           0.206          12984/11760  5.923           0.110
+bist         fast    2.706           0.206          12984/12984  2.488           0.110
 ===========  ======  ==============  =============  ===========  ==============  =============
 
 Every slack is positive, so the check passed. The worst crossing paths of
@@ -52,25 +57,16 @@ one bank to another without a top register between them.
 =====  =========  =========  ==================  ==================  ===============================================
 Side   Kind       Endpoints  Slow slack (ns)     Fast slack (ns)     Worst path
 =====  =========  =========  ==================  ==================  ===============================================
-setup  top>bank   11688      0.779               2.748               ``scan_in[1]`` to ``u_bank2`` header queue
-                                                                     assembly strobe (SCD)
-setup  bank>top   1288       1.110               2.869               ``u_bank0`` header queue entry to
-                                                                     ``scan_out[0]``
-hold   top>bank   11688      0.742               0.248               ``scan_in[5]`` to ``u_bank2``
-                                                                     ``buffer_wdata[5]`` (SCD)
-hold   bank>top   1288       0.464               0.226               ``u_bank1`` BIST fail address to
-                                                                     ``status_bist_fail_addr[12]``
+setup  top>bank   11688      0.954               2.950               ``u_regs`` injection data to ``u_bank0``
+                                                                     ``inject_mask[20]`` (slow), ``scan_in[0]`` to
+                                                                     ``u_bank0`` header queue (fast)
+setup  bank>top   1288       0.384               2.706               ``u_bank2`` event row to ``scan_out[13]``
+hold   top>bank   11688      0.601               0.206               ``u_dispatch`` data to ``u_bank2``
+                                                                     ``buffer_wdata[50]`` (slow), ``scan_in[1]`` to
+                                                                     ``u_bank2`` assembly strobe (fast)
+hold   bank>top   1288       0.497               0.233               ``u_bank3`` BIST fail address to
+                                                                     ``status_bist_fail_addr[34]``
 =====  =========  =========  ==================  ==================  ===============================================
-
-The worst crossing setup path is the shared scan input, which reaches all
-four banks through one hold buffer at the top::
-
-                            4.350    7.716 ^ input external delay
-     3    0.232    0.377    0.261    7.977 ^ scan_in[1] (in)
-     4    0.247    1.543    1.200    9.555 ^ hold8730/X (sg13g2_buf_1)
-     1    0.003    0.082    0.402    9.957 ^ u_bank2/hold7632/X (sg13g2_buf_1)
-                   0.038    0.000   10.183 ^ u_bank2/u_header_queue.assembly_strobe[0]$_DFFE_PP_/SCD (sg13g2_sdfrbpq_1)
-                                     0.779   slack (MET)
 
 The table, the worst paths by kind and the full paths (ten per path group
 through the banks' pins and the worst of the whole design, on each side) are
@@ -94,20 +90,16 @@ Case                               Line of the script
 4. Not covered
 ==============
 
-The kit's extraction rules hold one nominal set, so both corners read the
-same parasitics and no RC corner is timed. No coupling capacitance is
+The kit's extraction rules hold one nominal set, and the corners differ
+only by the capacitance scale, as in sign-off. No coupling capacitance is
 extracted, so crosstalk is not timed. The typical corner is not timed.
 
-The row of ``func_sw_off`` repeats that of ``func``, and it does not time the
-mode that its name gives. Its constraints set the output of the five
-isolation flops to 1, but in the final netlist these flops hold the
-inverted value, so 1 releases the clamps. Paths out of ``u_bank0`` and
-``u_bank1`` are then still timed. The worst crossing hold path at the fast
-corner passes ``u_clamp1_east`` in this mode. A trial with the value 0 at the
-slow corner cut every path out of the two banks, the bank-to-top endpoints
-fell from 1288 to 1188, and the worst crossing hold slack became 0.474 ns.
-The other figures did not change. The mode's figures will mean what they say
-once the constraint is corrected.
+In the first run the row of ``func_sw_off`` repeated that of ``func``. Its
+constraints set the outputs of the five isolation flops to 1, but in the
+netlist these flops hold the inverted value, so 1 released the clamps. The
+mode now holds the clamps' enable pins at 0 (c7433a4), which cuts the 100
+paths out of ``u_bank0`` and ``u_bank1`` that the table's bank-to-top count
+shows.
 
 The worst path of each kind is taken from the three worst crossing paths to
 each endpoint, so a slightly better path of another kind can be hidden at an

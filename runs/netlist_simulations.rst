@@ -153,7 +153,15 @@ Top netlist                       Bank netlist            Checks                
 ================================  ======================  =====================  ======
 Placed, core chains of 635        routed ``6_final.v``    bank scan, four top    PASS
 Global route, core chains of 636  routed ``6_final.v``    four top               PASS
+Final, core chains of 636, 637    final ``6_final.v``     all five and every     PASS
+                                                          broken input
 ================================  ======================  =====================  ======
+
+The last row is the run of ``make signoff-checks`` on the final netlists of
+both levels from one run of the flow (RTL 204f1f2, flow of 7f34137). There
+the isolating values were held in 721 to 775 shifts, the isolation run took
+48 s and the BIST run 165 s, and ``BIST_STATUS`` read 0x03000300 after 5,244
+cycles.
 
 The routed bank's clock tree puts 10 or 11 cells between ``clk`` and every
 flop. In the top after its clock tree, 38 to 40 cells lie between ``clk``
@@ -220,9 +228,6 @@ expressions in which ``.`` also matches ``/``.
 6. Not checked
 ==============
 
-No check has run on a top after detailed routing, nor on a full chip whose
-bank and top come from one run of the flow. The simulations carry no timing, and the SRAM results rest on the PDK's
+The simulations carry no timing, and the SRAM results rest on the PDK's
 behavioural models. The isolation run covers the planned off sequence only,
-not a supply loss. Each check ran with one seed. The simulator's command
-line for netlists is not yet part of the tool definitions, and these runs
-gave it on the make command line.
+not a supply loss. Each check ran with one seed.

@@ -27,3 +27,6 @@ top_grt_2,kittiwake_mfe,950c940,global route,-0.200,-0.200,0.087,66,,8783749,,26
 bank_equivalence_2,mfe_bank,0a91f1a,synthesis,,,,,,838372,14854,3281,bank_equivalence.rst
 bank_equivalence_3,mfe_bank,0a91f1a,placement,0.442,0.000,-0.597,,,,14854,3281,bank_equivalence.rst
 bank_equivalence_4,mfe_bank,c71d614,final,,,,,,,,,bank_equivalence.rst
+top_place_12,kittiwake_mfe,204f1f2,placement,0.985,0.000,0.249,,,8783749,,2628,top_route.rst
+bank_route_2,mfe_bank,204f1f2,final,0.548,0.000,0.110,0,0,1711531,19854,3281,bank_route.rst
+top_route_4,kittiwake_mfe,204f1f2,final,0.175,0.000,0.116,17,0,8783749,24168,2628,top_route.rst
