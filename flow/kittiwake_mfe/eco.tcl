@@ -94,7 +94,11 @@ hook_route_check $out_dir/reports/5_4_eco_check.rpt $route_bottom_layer $route_t
 set markers [flow_route_markers $out_dir/reports/5_4_eco_check.rpt]
 set antennas [check_antennas -report_file $out_dir/reports/5_4_antenna.rpt]
 set faults [hook_wiring_faults]
-puts "eco: $markers markers, $antennas antenna nets, $faults wiring faults"
+set loops [flow_wiring_loops [hook_wiring_report]]
+puts "eco: $markers markers, $antennas antenna nets, $faults wiring faults of which $loops rings"
+if {$markers || $faults > $loops} {
+    error "eco: routing left $markers markers and [expr {$faults - $loops}] opens or dead ends"
+}
 
 flow_save $out_dir 5_4_eco
 
