@@ -142,17 +142,18 @@ Setup TNS              -1.907 ns             0.000 ns
 Worst hold             +0.033 ns             +0.098 ns (fast)
 =====================  ====================  ==================
 
-The last whole run, on the layout after the ECO, gave ``SIGNOFF PASS
-mfe_bank`` with 28 checks passed, and its figures stand in
-``runs/signoff.csv``. Its slack by corner in the functional mode is listed
-below. BIST mode reads the same but +1.919 ns of setup at the typical corner.
+The whole run with ``--record`` on the final bank (flow of 7f34137, RTL
+204f1f2) gave ``SIGNOFF PASS mfe_bank`` with 28 checks passed, and its
+figures stand in ``runs/signoff.csv``. Its slack by corner in the functional
+mode is listed below. BIST mode reads the same but +1.919 ns of setup at the
+typical corner.
 
 =========  ==========  =========
 Corner     Setup (ns)  Hold (ns)
 =========  ==========  =========
-Slow       +0.591      +0.284
-Typical    +1.930      +0.200
-Fast       +2.600      +0.098
+Slow       +0.589      +0.316
+Typical    +1.930      +0.224
+Fast       +2.600      +0.116
 =========  ==========  =========
 
 The clock reaches the registers at 1.40 ns at the slow corner, with 122 ps
@@ -163,11 +164,9 @@ the specification's 0.8%, at 29.3 mW.
 6. Not checked
 ==============
 
-The kit's extra DRC rules ran clean on the layout before the ECO. The last
-whole run leaves them out, as a release of over 10,000 cells does. The
-extraction of the flow and of the views takes the platform's nominal rules
-at every corner, while sign-off scales them by 1.12 and 0.88. The wiring check
-of the ECO finds one ring of Metal1 on the net behind the buffer of
-``dsp_data[7]``, which is neither an open nor a short and stays. Results move
+The kit's extra DRC rules ran clean on an earlier layout before the ECO.
+The last whole run leaves them out, as a release of over 10,000 cells does.
+The extraction holds no coupling, so crosstalk is not timed. The ECO's
+wiring check finds no ring in the final build. Results move
 by a few tens of picoseconds between builds of the same inputs, and more with
 another thread count.

@@ -8,42 +8,68 @@ responses in request order through a 16-entry reorder buffer. The two
 flash-cache banks `u_bank0` and `u_bank1` sit on the switchable supply VDD_SW
 behind isolation clamps in the always-on top `kittiwake_mfe`.
 
-![Placement of the top with its four bank strips](runs/kittiwake_mfe_place.png)
+![Routed top with its four bank strips](runs/kittiwake_mfe_final.png)
 
-The picture is the top's first placement (run `top_place_3`).
-
-## Targets and results
-
-The table compares the specification's targets with the latest measured
-figures. Each figure names its run in `runs/runs.csv` and the commit of the RTL
-that it was measured on.
-
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Sustained RMW beats per 1,000 cycles | at least 1,000 | 1,000 | bench `test=workload`, eac3045 |
-| Read beats per 1,000 cycles | at least 1,000 | 1,000 | bench `test=stream`, eac3045 |
-| Idle read latency | at most 11 cycles | 9 | bench `test=stream`, eac3045 |
-| Cycles per RMW to one word | at most 2 | 2 | bench `test=stream`, eac3045 |
-| Bank cells (estimate 15,000) | 30,000 at sign-off | 14,813 at `HDR_DEPTH` 48 | `bank_depth_48`, eac3045 |
-| Top cells (estimate 12,500) | 25,000 at sign-off | 15,365 | `top_synthesis`, eac3045 |
-| Bank placed setup slack, slow corner | at least -0.43 ns | +0.173 ns | `bank_place_4`, eac3045 |
-| Top placed setup slack, slow corner | at least -0.43 ns | -3.414 ns | `top_place_3`, eac3045 |
-| Bank utilization | 53% | 53.5% | `bank_place_4`, eac3045 |
-| Scan chains of the bank | at most 800 flops | 6 of 546 to 547 | `bank_place_4`, eac3045 |
+The picture is the routed top of build 4 in `runs/top_route.rst` (flow of
+commit 7f34137, RTL 204f1f2), made by `make runs/kittiwake_mfe_final.png`.
 
 ## Status
 
-Closed so far: the specification and interface, the review table, the RTL of
-both levels at full size, the top-level testbench with its reference model
-(eight runs pass in the simulator and in Verilator), the trial synthesis with
-`HDR_DEPTH` set to 48, and the placement of the bank within the timing goal.
+The RTL is frozen at commit 204f1f2 (Kittiwake-MFE Specification, section 11),
+and both levels are routed to GDS with their views. The figures below come
+from one run of `make signoff` on the flow of commit 7f34137 and the frozen
+RTL, and from the sign-off runs with `--record` that followed it on the same
+layouts with the testbench of fceee31. Both levels are signed off.
 
-Open: the top's placement misses the timing goal, the top's supply taps and
-its straps above the banks' supply straps, the equivalence proof of the bank's
-netlist, the mutant check (listed in `tb/pending`), clock trees, routing and
-every sign-off check that needs a routed layout. Nothing is signed off. Each
-open sign-off item stands in `signoff/pending` or `tb/pending` with its
-figure.
+| Level | Sign-off command | Note |
+|---|---|---|
+| `mfe_bank` | SIGNOFF PASS, 29 checks passed | `runs/bank_route.rst` |
+| `kittiwake_mfe` | SIGNOFF PASS, 30 checks passed | `runs/top_route.rst` |
+
+The project's own checks ran on the final netlists and layouts under `make
+signoff`: scan shift through all 29 chains, the four-state reset check, the
+isolation and BIST power-cycle simulations, the supply strap check for DR-9,
+the floorplan and scan checks of both levels and the flat timing across the
+hierarchy (`runs/netlist_simulations.rst`, `runs/flat_timing.rst`).
+All of them passed, and each failed on its broken input. The sign-off
+command's figures of both levels stand in `runs/signoff.csv`, which its
+`--record` runs write.
+
+Open items:
+
+- The top's global route leaves 17 gcell edges over the adjusted capacity
+  (15 in the east column, all with free tracks), so DR-7's criterion of no
+  overflow is not met, although the detailed route ends with no marker.
+- Four mutants of the top and four of the bank survive the testbench. Both
+  levels pass the mutant check, but no test can yet observe them: most sit
+  in the BIST failure report, which no simulation can reach with the kit's
+  fault-free SRAM models (`doc/verification.rst`, section 6).
+- Extraction holds no coupling, so crosstalk is not timed at either level.
+
+## Targets and results
+
+The table compares the specification's targets with the measured figures.
+Each figure names its run and the commit of the RTL (and of the flow, for
+layout figures) that it was measured on.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Sustained RMW beats per 1,000 cycles | at least 1,000 | 1,000 | bench `test=workload`, 84a56d6 |
+| Read beats per 1,000 cycles | at least 1,000 | 1,000 | bench `test=stream`, 84a56d6 |
+| Idle read latency | at most 11 cycles | 9 | bench `test=stream`, 84a56d6 |
+| Cycles per RMW to one word | at most 2 | 2 | bench `test=stream`, 84a56d6 |
+| Bank cells (estimate 15,000) | 30,000 at sign-off | 14,849 synthesized, 19,854 placed | sign-off of the bank, 7f34137 |
+| Top cells (estimate 12,500) | 25,000 at sign-off | 15,720 synthesized, 24,168 placed | sign-off of the top, 7f34137 |
+| Top placed setup slack, slow corner | at least -0.43 ns | +0.985 ns | `top_place_12`, 7f34137 |
+| Bank routed setup / hold slack | at least 0 | +0.589 / +0.116 ns | sign-off of the bank, 7f34137 |
+| Top routed setup / hold slack | at least 0 | +0.315 / +0.126 ns | sign-off of the top, 7f34137 |
+| Bank utilization | 53% | 53.6% placed, 54.5% routed | `bank_route_2`, 7f34137 |
+| Static IR drop | at most 0.8% a level | bank 0.05%, top 0.63% | sign-off, 7f34137 |
+| Port register skew (top) | 300 ps | 183 ps | sign-off of the top, 7f34137 |
+| Line / branch coverage | at least 90% | 98.4% / 97.7% | sign-off of the top, 84a56d6 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 18 (top) | sign-off of the top, 84a56d6 |
+| Scan chains | at most 800 flops | bank 6 of 546 to 547, top 4 of 636 to 637 and 1 of 82 | `top_place_12`, 7f34137 |
+| Die | 2:1, channels at most 40 um | 4,191.36 x 2,095.68 um, channels 24 um | floorplan check, 7f34137 |
 
 ## Building and testing
 
@@ -54,8 +80,11 @@ which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks of both levels, unit benches, the bank through placement with its checks, equivalence and early sign-off of both levels |
-| `make bank-place`, `make top-place` | Synthesis, floorplan, grid, scan and placement of a level |
+| `make ci` | The test command: function checks of both levels (lock, design, testbench, coverage, mutants), unit benches, the bank through placement with its checks, equivalence and early sign-off of both levels |
+| `make signoff` | Both levels from a clean checkout to GDS and views, the sign-off command on the bank and then the top, and the project's own checks; outside CI |
+| `make bank-gds bank-views`, `make top-gds top-views` | One level to GDS and its hand-off views |
+| `make flat-timing` | Flat timing of the top with its four bank copies, every mode, slow and fast corners |
+| `make netlist-sims` | Scan shift, reset, isolation and BIST simulations of the netlists |
 | `make tb-verilator` | Every testbench run in Verilator |
 | `make model` | The Murphi models of the ordering rules (outside CI) |
 
