@@ -469,10 +469,10 @@ exceptions)                                         four modes (``top_synthesis`
                                                     with the placed bank's views (41e530b)
 ================================  =====  =========  ============================================
 
-.. note::
-
-   The whole sign-off runs of both levels and their verdicts are recorded in
-   the run records (``runs/``) and in the README.
+The whole runs of both levels on the frozen RTL and the routed layouts of
+the flow of 7f34137 gave ``SIGNOFF PASS`` at both levels, with every group
+above run. The runs are described in section 5 of the run records Bank
+clock tree, routing and sign-off and Top routing, ECO and sign-off.
 
 The top's mutant runs on 84a56d6 and fceee31 left the four survivors listed
 below. None of them changes a port of ``kittiwake_mfe`` in any cycle under
@@ -551,7 +551,7 @@ The equivalence step runs under its key in the pending list
 list is committed at present. CI neither places the top nor runs the top's
 floorplan and scan check.
 
-``make signoff``, which is being added to the Makefile, rebuilds both levels
+``make signoff`` rebuilds both levels
 from a clean checkout to GDS and views, runs the sign-off command on the bank
 and then on the top, and runs the own checks of section 5 on the final
 netlists and layouts. It runs outside CI, and its failures are the next
