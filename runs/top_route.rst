@@ -105,7 +105,10 @@ functional mode, and once more after hold repair, with 0.1 ns in hand.
 sign-off command on each. The top's run failed only its record check,
 since ``runs/signoff.csv`` had no row for it yet, and the whole run with
 ``--record`` that followed gave ``SIGNOFF PASS kittiwake_mfe`` with 30 checks
-passed in 778 s. ``runs/signoff.csv`` is written by that run. Its slack by
+passed in 778 s. ``runs/signoff.csv`` is written by that run. A second run
+of ``make signoff`` on commit 3ea941e, whose ECO only adds a stop on
+routing faults, rebuilt the top with the same figures and passed all 31
+checks, the record included (run record Last make signoff run). Its slack by
 corner in the functional mode is listed below. The other modes read the
 same, but scan shift has +0.879 ns of setup at the slow corner.
 
@@ -146,7 +149,24 @@ those rules exists for the top.
 
 The global route of build 4 leaves 17 gcell edges over the adjusted capacity
 by 18 tracks, 15 of them in the east column beside the return pins, and all
-with free tracks. The detailed route closes them with no marker. The ECO's
+with free tracks. The detailed route closes them with no marker. Ten of the
+fifteen edges in the report lie in a gcell column that holds one of the
+top's TopMetal1 supply stripes, whose via stacks down to every Metal1 rail
+leave 13 vertical tracks there against 21 elsewhere. Six of them are the
+column at x = 3,895 um, beside the banks' east edges, where the status nets
+run south to the register file::
+
+    violation type: Vertical congestion
+        comment: capacity:13 usage:15 congestion:3
+        bbox = (3895.2000, 1238.4000) - (3902.4000, 1245.6000) on Layer -
+
+A trial build removed the via stacks of that stripe in the column beside
+the banks' east edges, which gave the column 21 tracks. The global route
+then left 20 edges over by 20 tracks, 19 in the east column, and most of
+them in gcells of full capacity at the heights of the banks' return pins
+(y = 720, 1,202 and 1,238 um), so the demand there is real and not the
+stripes' doing. The trial was not kept. DR-7's criterion of no overflow in
+the east column is not met. The ECO's
 wiring check finds 12 rings on Metal1 and Metal2 at the west edges of the
 banks, which are neither opens nor shorts and stay. The extraction holds no
 coupling, so crosstalk is not timed. Results move by a few tens of

@@ -12,19 +12,21 @@ behind isolation clamps in the always-on top `kittiwake_mfe`.
 
 The picture is the routed top of build 4 in `runs/top_route.rst` (flow of
 commit 7f34137, RTL 204f1f2), made by `make runs/kittiwake_mfe_final.png`.
+The ECO of commit 150e6d9 only adds a stop on routing faults, and the top
+that `make signoff` rebuilt with it on 3ea941e gave the same figures.
 
 ## Status
 
 The RTL is frozen at commit 204f1f2 (Kittiwake-MFE Specification, section 11),
-and both levels are routed to GDS with their views. The figures below come
-from one run of `make signoff` on the flow of commit 7f34137 and the frozen
-RTL, and from the sign-off runs with `--record` that followed it on the same
-layouts with the testbench of fceee31. Both levels are signed off.
+and both levels are routed to GDS with their views. The design is signed
+off: one run of `make signoff` on commit 3ea941e gave SIGNOFF PASS at both
+levels and every own check passed, in 30 minutes (`runs/signoff_run.rst`).
+The figures below come from that run and from the runs it repeated.
 
-| Level | Sign-off command | Note |
+| Level | Sign-off command | Record |
 |---|---|---|
 | `mfe_bank` | SIGNOFF PASS, 29 checks passed | `runs/bank_route.rst` |
-| `kittiwake_mfe` | SIGNOFF PASS, 30 checks passed | `runs/top_route.rst` |
+| `kittiwake_mfe` | SIGNOFF PASS, 31 checks passed | `runs/top_route.rst` |
 
 The project's own checks ran on the final netlists and layouts under `make
 signoff`: scan shift through all 29 chains, the four-state reset check, the
