@@ -3,7 +3,11 @@
 # Top drivers, loads and port budgets by interface
 # ============================================================================
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing views are written without the driver, because the chip
+# times its own drivers into the block's pins.
+if {![info exists ::block_views] || !$::block_views} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -99,9 +99,16 @@ $(TOP_LAYOUT)/6_final.gds: $(TOP_LAYOUT)/6_final.odb flow/lib/merge_gds.py
 	  || { grep -v '^Warning: No mapping' $(TOP_LAYOUT)/6_gds.log | tail -20; exit 1; }
 
 # Abstract, netlist, constraints and parasitics of the routed top
-top-views: $(TOP_LAYOUT)/views/kittiwake_mfe.lef
+top-views: $(TOP_LAYOUT)/views/kittiwake_mfe.lef $(foreach c,$(VIEW_CORNERS),$(TOP_LAYOUT)/views/kittiwake_mfe_$(c).lib)
 $(TOP_LAYOUT)/views/kittiwake_mfe.lef: $(TOP_LAYOUT)/6_final.odb flow/kittiwake_mfe/views.tcl
 	$(TOP_CORNER_ENV) $(call layout,flow/kittiwake_mfe/views.tcl,$(TOP_LAYOUT)/views.log)
+
+# Timing views of the block, one corner a session, with the bank's view of
+# the same corner
+$(TOP_LAYOUT)/views/kittiwake_mfe_%.lib: $(TOP_LAYOUT)/6_final.odb flow/kittiwake_mfe/timing_view.tcl \
+                                         $(BANK_VIEWS)/mfe_bank_%.lib
+	$(TOP_CORNER_ENV) FLOW_VIEW_CORNER=$* FLOW_CORNER_LIBS='$(CORNER_LIBS_$*) $(BANK_VIEWS)/mfe_bank_$*.lib' \
+	  $(call layout,flow/kittiwake_mfe/timing_view.tcl,$(TOP_LAYOUT)/timing_view_$*.log)
 
 top-signoff: $(TOP_LAYOUT)/6_final.gds
 	signoff run signoff/kittiwake_mfe.toml -j $(TOP_THREADS)
