@@ -214,16 +214,25 @@ View                         Levels          Content
 ===========================  ==============  ===============================
 GDS                          bank, block     Layout, the bank merged into
                                              the block
-LEF                          bank, block     Abstract with pins, supply taps
-                                             and obstructions
+LEF                          bank, block     Abstract with pins and supply
+                                             taps. The bank's keeps its
+                                             real shapes within 2 um of its
+                                             edges and blocks the rest, the
+                                             block's blocks every layer it
+                                             uses
 Liberty                      bank, block     Timing models at the slow,
-                                             typical and fast corners
+                                             typical and fast corners,
+                                             written without a driver on
+                                             the inputs
 Netlist, synthesized         bank, block     Gate-level Verilog before
                                              layout
 Netlist, final               bank, block     Gate-level Verilog of the
                                              routed layout, scan included
-SPEF                         bank, block     Extracted parasitics at the
-                                             maximum and minimum RC corners
+SPEF                         bank, block     Extracted parasitics, with the
+                                             capacitance scaled by 1.12 at
+                                             the slow corner and 0.88 at
+                                             the fast one (the bank's also
+                                             at the typical corner)
 SDC                          bank, block     One file for each mode: func,
                                              func_sw_off, scan_shift, bist
 UPF                          block           Domains ``PD_AON`` and
@@ -234,28 +243,27 @@ UPF                          block           Domains ``PD_AON`` and
 9. Figures
 ==========
 
-The figures that the chip needs are listed below with their present state.
-Figures from the top's layout rest on the bank's abstract and timing views,
-so they stay estimates until the top is routed and signed off.
+The figures that the chip needs are listed below, from the sign-off runs of
+both levels on the frozen RTL (204f1f2) in the last ``make signoff`` run
+(commit 3ea941e).
 
 =======================  ====================================================
-Figure                   Present state
+Figure                   Value
 =======================  ====================================================
-Outline                  4,191.36 um by 2,095.68 um (8.78 mm2), as placed
-                         (run ``top_place_4`` and later)
-Cells                    About 75,100 after synthesis, before scan and
-                         repair: 14,854 in each bank and 15,694 at the top
-                         (runs ``bank_equivalence_2`` and
-                         ``top_synthesis_2``)
+Outline                  4,191.36 um by 2,095.68 um (8.78 mm2)
+Cells                    19,854 placed in each bank and 24,168 at the top,
+                         fill left out
 Scan                     11 inputs and 29 outputs, 6 chains a bank, longest
-                         chain 635 flops
-Power and IR drop        Not yet measured. They come from the sustained RMW
-                         workload on the final netlist
-Read latency             9 cycles to an idle bank, measured on the RTL
-                         (testbench run ``stream``), 11 at most once
-                         repeater stages are added
-Setup slack              +0.145 ns at the slow corner on the top's first
-                         global route (run ``top_grt_1``). Its worst paths
-                         start at the request port. The figure is an
-                         estimate on the bank's abstract
+                         chain 637 flops
+Power                    139.8 mW on the sustained RMW workload, 117.3 mW of
+                         it in the 20 macros
+Static IR drop           0.63% on VDD at the top, 0.05% in the bank
+Read latency             9 cycles to an idle bank (testbench run
+                         ``stream``)
+Slack                    +0.315 ns setup at the slow corner and +0.126 ns
+                         hold at the fast corner at the top, timed with the
+                         bank's views. Flat across both levels, +0.158 ns
+                         and +0.110 ns
+Clock                    2.78 ns of latency at the slow corner, 183 ps
+                         between the port registers and their mean
 =======================  ====================================================
