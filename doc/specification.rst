@@ -668,8 +668,11 @@ The grid has 861 via arrays between TopMetal1 and TopMetal2, and each of
 VDD, VSS and VDD_SW is in one piece. The project's supply check finds a
 same-net strap above each of the 392 bank supply straps and all taps in
 place. Note that the rows of the channel between ``u_bank0`` and ``u_bank1``
-lie under VDD_SW straps only, so their VDD comes along the Metal1 rails from
-the columns. Static IR drop has not been run at either level.
+lie under VDD_SW straps only. Their VDD comes from one more TopMetal1 stripe
+of VDD under the VDD trunk, which joins the rails of every channel to the
+trunk at the middle, since along the Metal1 rails from the columns alone the
+drop reached 3.58% there. The sign-off's static IR drop is 0.63% at the top
+and 0.05% in the bank.
 
 6.6 Outline at RTL freeze
 -------------------------
@@ -916,10 +919,10 @@ on typical data, or has not been measured yet.
 =====================  ==========================  ==============================  ===========
 Figure                 Plan estimate               Now (run, RTL)                  Section
 =====================  ==========================  ==============================  ===========
-Cells a bank           15,000                      14,813 (``bank_depth_48``,      8.4
-                                                   eac3045)
-Cells at the top       12,500                      15,694 (``top_synthesis_2``,    8.4
-                                                   950c940)
+Cells a bank           15,000                      14,849 synthesized (sign-off   8.4
+                                                   of 3ea941e, 204f1f2)
+Cells at the top       12,500                      15,720 synthesized (sign-off   8.4
+                                                   of 3ea941e, 204f1f2)
 ``HDR_DEPTH``          48                          48                              8.4
 Bank core              1.87 mm2, 3,880 x 482 um    1.711 mm2, 3,709.44 x 461.16    6.4
                                                    um, 53.9% used
@@ -928,14 +931,15 @@ Outline                4,360 x 2,180 um, 9.5 mm2   4,191.36 x 2,095.68 um,      
                                                    8.78 mm2 (``top_place_4``,
                                                    7b8fad0)
 Channels               30 um                       24 um                           6.1
-Scan chains            6 a bank, 4 core and 1 APB  6 of at most 547, 4 of 635 and  9
-                       at the top                  1 of 82 (``bank_place_4``,
-                                                   ``top_place_11``)
+Scan chains            6 a bank, 4 core and 1 APB  6 of at most 547, 4 of at most  9
+                       at the top                  637 and 1 of 82
+                                                   (``top_place_12``, 204f1f2)
 Scan ports             11 inputs, 29 outputs       11 inputs, 29 outputs           9
 Idle read latency      9 cycles                    9 (run ``stream``, 0952b4f)     2.1
-Hold repair            about 500 delay cells a     estimate, not yet recorded      3
-                       bank                        for the routed bank
-Static IR drop         0.8% a level                not run                         8.5
+Hold repair            about 500 delay cells a     484 cells in the routed bank    3
+                       bank                        (``bank_route_2``, 204f1f2)
+Static IR drop         0.8% a level                bank 0.05%, top 0.63%           8.5
+                                                   (sign-off of 3ea941e)
 =====================  ==========================  ==============================  ===========
 
 11. RTL freeze
