@@ -919,9 +919,9 @@ on typical data, or has not been measured yet.
 =====================  ==========================  ==============================  ===========
 Figure                 Plan estimate               Now (run, RTL)                  Section
 =====================  ==========================  ==============================  ===========
-Cells a bank           15,000                      14,849 synthesized (sign-off   8.4
+Cells a bank           15,000                      14,849 synthesized (sign-off    8.4
                                                    of 3ea941e, 204f1f2)
-Cells at the top       12,500                      15,720 synthesized (sign-off   8.4
+Cells at the top       12,500                      15,720 synthesized (sign-off    8.4
                                                    of 3ea941e, 204f1f2)
 ``HDR_DEPTH``          48                          48                              8.4
 Bank core              1.87 mm2, 3,880 x 482 um    1.711 mm2, 3,709.44 x 461.16    6.4
