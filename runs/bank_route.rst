@@ -53,6 +53,11 @@ Global routing ended with no overflow, and the detailed route and the ECO
 left no router marker and no antenna violation. Utilization rose from 53.5%
 after placement to 54.5% before fill.
 
+The routed bank is shown below (``make runs/mfe_bank_final.png``, Metal5
+and TopMetal1 with the cells), with its macro row along the north edge.
+
+.. image:: mfe_bank_final.png
+
 2. Clock tree
 =============
 

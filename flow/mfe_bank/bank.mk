@@ -178,6 +178,10 @@ runs/mfe_bank_place.png: $(BANK_LAYOUT)/3_place.def scripts/layout_image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(BANK_LAYOUT)/image.log 2>&1 || { tail $(BANK_LAYOUT)/image.log; exit 1; }
 
+runs/mfe_bank_final.png: $(BANK_LAYOUT)/6_final.def scripts/layout_image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(BANK_LAYOUT)/final_image.log 2>&1 || { tail $(BANK_LAYOUT)/final_image.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Continuous integration of the bank
 # ----------------------------------------------------------------------------
