@@ -798,6 +798,11 @@ module kittiwake_mfe_tb;
     if (!req_ready) fail("req_ready low after the on sequence");
   endtask
 
+  // Macro faults, planted by mfe_bist_fault_tb around this bench. The sign-off
+  // runs leave them off, because their bench may not reach inside the design.
+  bit fault_stuck;
+  bit fault_word;
+
   // March C- makes ten accesses to every word, and the 512-word macros have
   // one port, so no run can end within 5,120 cycles of its start. The whole
   // run takes about 5,200, and up to 5% more is accepted.
@@ -813,8 +818,9 @@ module kittiwake_mfe_tb;
   // and a poll samples the status between its setup phase and its end. From
   // the start's setup to the end of the first poll that shows done is thus
   // never shorter than the run, and from the start's end to the setup of the
-  // last poll that shows it running is never longer.
-  task automatic run_bist(logic [3:0] banks, int limit = 12000);
+  // last poll that shows it running is never longer. Banks named in failing
+  // must fail instead, and must not have passed since the last on sequence.
+  task automatic run_bist(logic [3:0] banks, int limit = 12000, logic [3:0] failing = 4'b0000);
     logic [31:0] status;
     int running_setup [4];
     int longest;
@@ -869,18 +875,20 @@ module kittiwake_mfe_tb;
     announce(WINDOW_FLASH);
     announce(WINDOW_RAM);
     for (int b = 0; b < 4; b++) if (banks[b]) bist_active[b] = 0;
-    if ((status[3:0] & banks) != 0 || (status[19:16] & banks) != 0 || (status[27:24] & banks) != banks) begin
+    if ((status[3:0] & banks) != 0 || (status[19:16] & banks) != failing
+        || (status[27:24] & banks) != (banks & ~failing)) begin
       for (int b = 0; b < 4; b++) begin
         logic [31:0] first_failure;
         apb_read(REG_BIST_FAIL0 + 12'(4 * b), first_failure);
         $display("BIST_FAIL%0d 0x%08h", b, first_failure);
       end
-      fail($sformatf("BIST status 0x%08h for banks %b: running, failed or not passed", status, banks));
+      fail($sformatf("BIST status 0x%08h for banks %b, %b failing: running, failed or passed wrongly",
+                     status, banks, failing));
     end
 
     // No failure is recorded, and the bits outside the fields read as zero
     for (int b = 0; b < 4; b++) begin
-      if (banks[b]) apb_expect(REG_BIST_FAIL0 + 12'(4 * b), 32'hFFFF_8E00, 32'h0);
+      if (banks[b] && !failing[b]) apb_expect(REG_BIST_FAIL0 + 12'(4 * b), 32'hFFFF_8E00, 32'h0);
     end
     wait_cycles(8);
   endtask
@@ -1952,6 +1960,38 @@ module kittiwake_mfe_tb;
   endtask
 
   // ==========================================================================
+  // bist_fault
+  // ==========================================================================
+
+  // March C- reads every word first in its ascending r0 element, after a
+  // background write only. Bit 5 of data macro 1 stuck at 1 in u_bank3 thus
+  // fails at address 0, and the bad word of u_bank0 at its own address.
+  task automatic test_bist_fault();
+    bring_up();
+
+    start_case("bist_fault");
+    fault_stuck = 1;
+    fault_word = 1;
+    run_bist(4'b1001, 12000, 4'b1001);
+    apb_expect(REG_BIST_FAIL0, 32'hFFFF_FFFF, {1'b1, 16'h0, 3'd3, 3'h0, FAULT_WORD});
+    apb_expect(REG_BIST_FAIL0 + 12'd12, 32'hFFFF_FFFF, {1'b1, 16'h0, 3'd3, 3'h0, 9'h000});
+    apb_expect(REG_BIST_FAIL0 + 12'd4, 32'hFFFF_FFFF, 32'h0);
+    apb_expect(REG_BIST_FAIL0 + 12'd8, 32'hFFFF_FFFF, 32'h0);
+
+    // A passing run clears the failure
+    start_case("bist_after_fault");
+    fault_stuck = 0;
+    fault_word = 0;
+    run_bist(4'b1001);
+
+    start_case("traffic_after_fault");
+    initialize(FLASH_BASE, 16);
+    initialize(RAM_BASE, 16);
+    read_back(FLASH_BASE, 16);
+    read_back(RAM_BASE, 16);
+  endtask
+
+  // ==========================================================================
   // random
   // ==========================================================================
 
@@ -2033,14 +2073,15 @@ module kittiwake_mfe_tb;
     void'($urandom(seed));
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload": test_workload();
-      "stream":   test_stream();
-      "resets":   test_resets();
-      "power":    test_power();
-      "safety":   test_safety();
-      "edges":    test_edges();
-      "random":   test_random();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":   test_workload();
+      "stream":     test_stream();
+      "resets":     test_resets();
+      "power":      test_power();
+      "safety":     test_safety();
+      "edges":      test_edges();
+      "random":     test_random();
+      "bist_fault": test_bist_fault();
+      default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
     wait_cycles(10);

@@ -44,6 +44,11 @@ package mfe_tb_pkg;
     return window_base(window) + 32'(block * 32 + (slot % 4) * 8);
   endfunction
 
+  // Word of data macro 1 in u_bank0 that the fault bench plants a bad bit in.
+  // Address bits 2 and 4 are 1 and 0, so a BIST address with either inverted
+  // on its way to the macro moves the reported failure.
+  localparam logic [8:0] FAULT_WORD = 9'h0A5;
+
   // Mostly full, half and single-byte strobes
   function automatic logic [7:0] random_strobe();
     int pick;

@@ -64,3 +64,37 @@ tb-simulator: $(TB_DIR)/files.f
 tb-simulator-one: $(TB_DIR)/files.f
 	$(call simulate,$(TB_DIR)/files.f,kittiwake_mfe_tb,$(TB_SEED)) --timescale 1ns/1ps \
 	  $(TB_ARGS) +period_ns=$(TB_PERIOD_NS)
+
+# ----------------------------------------------------------------------------
+# Macro faults
+# ----------------------------------------------------------------------------
+# The sign-off command's bench may not reach inside the design, so the runs
+# that force faults into the macros have their own top around the bench and
+# their own list, run here on the RTL alone.
+TB_FAULT_DIR     := $(TB_DIR)/fault
+TB_FAULT_RUNS    := tb/fault_runs.txt
+TB_FAULT_SOURCES := $(TB_SOURCES) tb/mfe_bist_fault_tb.sv
+TB_FAULT_BINARY  := $(TB_FAULT_DIR)/verilator/Vmfe_bist_fault_tb
+
+.PHONY: tb-fault-verilator tb-fault-simulator tb-fault-mutants
+
+$(TB_FAULT_DIR)/files.f: $(TB_FAULT_SOURCES) tb/tb.mk
+	@mkdir -p $(TB_FAULT_DIR)
+	@{ echo "+define+FUNCTIONAL"; for file in $(TB_FAULT_SOURCES); do echo "$$file"; done; } > $@
+
+$(TB_FAULT_BINARY): $(TB_FAULT_DIR)/files.f
+	verilator --binary --timing -j $(TB_JOBS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module mfe_bist_fault_tb --Mdir $(TB_FAULT_DIR)/verilator \
+	  -f $(TB_FAULT_DIR)/files.f
+
+tb-fault-verilator: $(TB_FAULT_BINARY)
+	@bash tb/run_bench.sh $(TB_FAULT_DIR)/logs/verilator $(TB_FAULT_RUNS) $(TB_PERIOD_NS) $(TB_FAULT_BINARY)
+
+tb-fault-simulator: $(TB_FAULT_DIR)/files.f
+	@bash tb/run_bench.sh $(TB_FAULT_DIR)/logs/simulator $(TB_FAULT_RUNS) $(TB_PERIOD_NS) \
+	  $(call simulate,$(TB_FAULT_DIR)/files.f,mfe_bist_fault_tb,$(TB_SEED)) --timescale 1ns/1ps
+
+# Copies of the RTL with one BIST mutant each, every one of which must fail
+tb-fault-mutants: $(TB_FAULT_DIR)/files.f
+	@bash tb/run_fault_mutants.sh $(TB_FAULT_DIR)/mutants $(TB_FAULT_DIR)/files.f $(TB_PERIOD_NS) \
+	  $(call simulate,FILE_LIST,mfe_bist_fault_tb,$(TB_SEED)) --timescale 1ns/1ps
