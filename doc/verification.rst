@@ -56,6 +56,17 @@ reach inside the design, write files or use foreign functions. Errors are
 injected through the ``INJ_`` registers, and the supply is driven through
 the ``pwr_`` ports.
 
+Macro faults are the exception. The top ``mfe_bist_fault_tb`` places the
+testbench as ``u_bench`` and forces the read data of data macro 1 in
+``u_bank0`` and ``u_bank3`` while the run ``+test=bist_fault`` asks for it.
+It runs on the RTL alone, in both simulators, because the sign-off command
+refuses any reference into the design and its mutant and netlist builds
+flatten the macro instance names. The run is listed in
+``tb/fault_runs.txt``, outside the sign-off command's list. ``make
+tb-fault-verilator`` and ``make tb-fault-simulator`` run it, and ``make
+tb-fault-mutants`` runs it in the simulator on copies of the RTL with one
+BIST mutant each, every one of which must fail (section 6).
+
 The eight runs are listed in ``tb/runs.txt``, and the design description
 gives the sign-off command the same list. ``make tb-verilator`` and ``make
 tb-simulator`` run them in Verilator and in the four-state simulator, the
@@ -91,105 +102,116 @@ cycles.
 Every run starts with the case ``bring_up`` (both resets, then the on
 sequence) and then runs the cases listed below in order. The design review
 cites them as ``run/case``. All 54 cases passed in both simulators on the
-RTL of 84a56d6 with the testbench of fceee31.
+RTL of 84a56d6 with the testbench of fceee31. The three cases of the fault
+run, the last rows below, passed in both simulators on the same RTL.
 
-============  ===============================  =============================================
-Run           Case                             Checks
-============  ===============================  =============================================
-``workload``  ``workload``                     Single-beat byte stores (RMW) spread over the
-                                               four banks with ``rsp_ready`` high. Its
-                                               activity gives the power
-``stream``    ``idle_read``                    A single read to an idle bank of each window
-``stream``    ``read_spread``                  Four-beat reads, one bank after another
-``stream``    ``word_stores``                  Byte stores to one word of one bank
-``resets``    ``reset_values``                 Register map after reset, write-only
-                                               registers read as zero, unmapped offsets and
-                                               ignored address bits
-``resets``    ``core_mid_traffic``             ``rst_n`` alone with writes in flight, then
-                                               the memory contents
-``resets``    ``core_with_supply_on``          ``req_ready`` low until the on sequence ends
-``resets``    ``first_access``                 A request and an APB transfer in the first
-                                               cycle after the core reset, then six more
-                                               core resets at random points
-``resets``    ``apb_mid_traffic``              ``apb_presetn`` alone in mid-transfer, with
-                                               request traffic going on
-``resets``    ``apb_first_access``             An APB read and write right after the APB
-                                               reset
-``resets``    ``apb_first_write``              APB writes in the first three cycles after
-                                               ``apb_presetn`` rises
-``resets``    ``core_while_off``               ``rst_n`` alone while VDD_SW is off, then the
-                                               exact on sequence when the supply returns
-``power``     ``planned_off``                  Off sequence with traffic, requests accepted
-                                               before it are completed
-``power``     ``closed_window``                DECERR on the flash-cache window while off,
-                                               RAM traffic going on
-``power``     ``planned_on``                   On sequence of exactly 22 cycles, then BIST
-                                               of both flash-cache banks with RAM traffic
-``power``     ``loss_mid_traffic``             Supply loss with pieces owed by a switched
-                                               bank
-``power``     ``loss_flag``                    Window closed after the on sequence, flag
-                                               clear refused before BIST and accepted after
-``power``     ``loss_during_drain``            Supply loss during the planned drain
-``power``     ``bist_with_requests``           BIST of every bank with requests to its
-                                               channel meanwhile
-``power``     ``later_cycle``                  A later planned off and on sequence
-``power``     ``on_interrupted``               Supply drop within the on sequence, no loss
-                                               flag, and the BIST passed bits of every bank
-                                               cleared by the next on sequence
-``power``     ``off_withdrawn``                Off request withdrawn during the drain
-``power``     ``mt6_read_before_off``          MT6 of the ordering models
-``power``     ``mt7_read_behind_queue``        MT7
-``power``     ``mt10_off_between_beats``       MT10
-``power``     ``mt3_loss_split_write``         MT3
-``power``     ``mt8_one_cycle_loss``           MT8
-``power``     ``mt5_cut_write``                MT5, second beat while isolated
-``power``     ``mt4_loss_offsets``             MT4, a loss in each of 12 cycles
-``power``     ``mt5_cut_write_late``           MT5, second beat after the on sequence, which
-                                               is dropped so that ``u_bank0`` serves the
-                                               next write and read
-``safety``    ``single_flips``                 One flip in each of the 40 stored bits,
-                                               corrected, with ``ECC_LOG`` read back
-``safety``    ``rmw_corrected``                A byte store to a granule with one flip
-                                               writes it back corrected
-``safety``    ``double_flips``                 Two flips, uncorrectable
-``safety``    ``address_error``                Check byte computed with address bit 6
-                                               inverted, read as an address error
-``safety``    ``wrong_hash``                   Data read back under another hash mask
-``safety``    ``decode_mismatch``              ``INJ_CTRL.DECODE`` pulses
-                                               ``saf_decode_mismatch`` on every decoded
-                                               beat, write bursts included
-``safety``    ``decoder_mismatch``             ``INJ_CTRL.DECODER`` pulses each bit of
-                                               ``saf_bank_mismatch``
-``edges``     ``window_end``                   Bursts across a granule boundary and past
-                                               the end of each window
-``edges``     ``unmapped``                     Reads and writes outside both windows
-``edges``     ``write_gaps``                   Write bursts with gaps between beats
-``edges``     ``hash_busy``                    Hash writes refused while the channel holds
-                                               traffic, accepted beside the other channel's
-``edges``     ``hash_busy_slots``              Hash write refused with the held request in
-                                               each of the 16 ROB slots
-``edges``     ``hash_map``                     Every mask maps the channel one to one
-``edges``     ``hash_change``                  Old data under a new mask
-``edges``     ``full_rob``                     Full ROB, then long stretches with
-                                               ``rsp_ready`` low
-``edges``     ``rmw_then_full``                Byte store, then a full write of the same
-                                               granule in the next slot
-``edges``     ``rmw_forward``                  Byte stores to one word back to back on
-                                               every bank, with reads at once
-``edges``     ``rmw_uncorrectable``            Byte store to a granule with a double error,
-                                               then accesses to it
-``edges``     ``partial_burst``                Four-beat partial-write bursts
-``edges``     ``mt1_read_write_order``         MT1
-``edges``     ``mt2_unmapped_write_gap``       MT2
-``edges``     ``mt9_split_write_completions``  MT9
-``edges``     ``bist_window``                  BIST of ``u_bank2`` alone with a read to
-                                               ``u_bank3`` in every cycle: every read
-                                               after the start gets DECERR until the
-                                               window reopens once, and the closure is
-                                               timed against the BIST limits
-``random``    ``random``                       Random mix over both windows with random
-                                               back-pressure, hash and injection writes
-============  ===============================  =============================================
+==============  ===============================  =============================================
+Run             Case                             Checks
+==============  ===============================  =============================================
+``workload``    ``workload``                     Single-beat byte stores (RMW) spread over the
+                                                 four banks with ``rsp_ready`` high. Its
+                                                 activity gives the power
+``stream``      ``idle_read``                    A single read to an idle bank of each window
+``stream``      ``read_spread``                  Four-beat reads, one bank after another
+``stream``      ``word_stores``                  Byte stores to one word of one bank
+``resets``      ``reset_values``                 Register map after reset, write-only
+                                                 registers read as zero, unmapped offsets and
+                                                 ignored address bits
+``resets``      ``core_mid_traffic``             ``rst_n`` alone with writes in flight, then
+                                                 the memory contents
+``resets``      ``core_with_supply_on``          ``req_ready`` low until the on sequence ends
+``resets``      ``first_access``                 A request and an APB transfer in the first
+                                                 cycle after the core reset, then six more
+                                                 core resets at random points
+``resets``      ``apb_mid_traffic``              ``apb_presetn`` alone in mid-transfer, with
+                                                 request traffic going on
+``resets``      ``apb_first_access``             An APB read and write right after the APB
+                                                 reset
+``resets``      ``apb_first_write``              APB writes in the first three cycles after
+                                                 ``apb_presetn`` rises
+``resets``      ``core_while_off``               ``rst_n`` alone while VDD_SW is off, then the
+                                                 exact on sequence when the supply returns
+``power``       ``planned_off``                  Off sequence with traffic, requests accepted
+                                                 before it are completed
+``power``       ``closed_window``                DECERR on the flash-cache window while off,
+                                                 RAM traffic going on
+``power``       ``planned_on``                   On sequence of exactly 22 cycles, then BIST
+                                                 of both flash-cache banks with RAM traffic
+``power``       ``loss_mid_traffic``             Supply loss with pieces owed by a switched
+                                                 bank
+``power``       ``loss_flag``                    Window closed after the on sequence, flag
+                                                 clear refused before BIST and accepted after
+``power``       ``loss_during_drain``            Supply loss during the planned drain
+``power``       ``bist_with_requests``           BIST of every bank with requests to its
+                                                 channel meanwhile
+``power``       ``later_cycle``                  A later planned off and on sequence
+``power``       ``on_interrupted``               Supply drop within the on sequence, no loss
+                                                 flag, and the BIST passed bits of every bank
+                                                 cleared by the next on sequence
+``power``       ``off_withdrawn``                Off request withdrawn during the drain
+``power``       ``mt6_read_before_off``          MT6 of the ordering models
+``power``       ``mt7_read_behind_queue``        MT7
+``power``       ``mt10_off_between_beats``       MT10
+``power``       ``mt3_loss_split_write``         MT3
+``power``       ``mt8_one_cycle_loss``           MT8
+``power``       ``mt5_cut_write``                MT5, second beat while isolated
+``power``       ``mt4_loss_offsets``             MT4, a loss in each of 12 cycles
+``power``       ``mt5_cut_write_late``           MT5, second beat after the on sequence, which
+                                                 is dropped so that ``u_bank0`` serves the
+                                                 next write and read
+``safety``      ``single_flips``                 One flip in each of the 40 stored bits,
+                                                 corrected, with ``ECC_LOG`` read back
+``safety``      ``rmw_corrected``                A byte store to a granule with one flip
+                                                 writes it back corrected
+``safety``      ``double_flips``                 Two flips, uncorrectable
+``safety``      ``address_error``                Check byte computed with address bit 6
+                                                 inverted, read as an address error
+``safety``      ``wrong_hash``                   Data read back under another hash mask
+``safety``      ``decode_mismatch``              ``INJ_CTRL.DECODE`` pulses
+                                                 ``saf_decode_mismatch`` on every decoded
+                                                 beat, write bursts included
+``safety``      ``decoder_mismatch``             ``INJ_CTRL.DECODER`` pulses each bit of
+                                                 ``saf_bank_mismatch``
+``edges``       ``window_end``                   Bursts across a granule boundary and past
+                                                 the end of each window
+``edges``       ``unmapped``                     Reads and writes outside both windows
+``edges``       ``write_gaps``                   Write bursts with gaps between beats
+``edges``       ``hash_busy``                    Hash writes refused while the channel holds
+                                                 traffic, accepted beside the other channel's
+``edges``       ``hash_busy_slots``              Hash write refused with the held request in
+                                                 each of the 16 ROB slots
+``edges``       ``hash_map``                     Every mask maps the channel one to one
+``edges``       ``hash_change``                  Old data under a new mask
+``edges``       ``full_rob``                     Full ROB, then long stretches with
+                                                 ``rsp_ready`` low
+``edges``       ``rmw_then_full``                Byte store, then a full write of the same
+                                                 granule in the next slot
+``edges``       ``rmw_forward``                  Byte stores to one word back to back on
+                                                 every bank, with reads at once
+``edges``       ``rmw_uncorrectable``            Byte store to a granule with a double error,
+                                                 then accesses to it
+``edges``       ``partial_burst``                Four-beat partial-write bursts
+``edges``       ``mt1_read_write_order``         MT1
+``edges``       ``mt2_unmapped_write_gap``       MT2
+``edges``       ``mt9_split_write_completions``  MT9
+``edges``       ``bist_window``                  BIST of ``u_bank2`` alone with a read to
+                                                 ``u_bank3`` in every cycle: every read
+                                                 after the start gets DECERR until the
+                                                 window reopens once, and the closure is
+                                                 timed against the BIST limits
+``random``      ``random``                       Random mix over both windows with random
+                                                 back-pressure, hash and injection writes
+``bist_fault``  ``bist_fault``                   BIST of ``u_bank0`` and ``u_bank3`` with
+                                                 bit 5 of data macro 1 stuck at 1 in
+                                                 ``u_bank3`` and in word 0x0A5 alone in
+                                                 ``u_bank0``. Both banks end failed and not
+                                                 passed, with ``BIST_FAIL0`` 0x8000_30A5 and
+                                                 ``BIST_FAIL3`` 0x8000_3000
+``bist_fault``  ``bist_after_fault``             A second run without faults passes and
+                                                 clears the failed bits and both
+                                                 ``BIST_FAIL`` registers
+``bist_fault``  ``traffic_after_fault``          Full writes and reads of both windows
+==============  ===============================  =============================================
 
 ``mt5_cut_write_late`` has passed since the decode keeps a flash-cache
 request that a supply loss cut as cut until its last beat (commit 204f1f2).
@@ -456,12 +478,18 @@ Mutants                           top    fceee31    Passed, 28 of 30 mutants (93
                                                     at least 70%) caught, in 274 s with four
                                                     jobs. One mutant of each draw was proved
                                                     equivalent and replaced. The same four
-                                                    survivors as on 84a56d6
+                                                    survivors as on 84a56d6, and again with
+                                                    the testbench that adds the fault run,
+                                                    in 285 s, since no sign-off run forces a
+                                                    fault
 Mutants                           bank   fceee31    Passed, 29 of 30 and 17 of 20 control
                                                     mutants caught with the bank's own bench
                                                     as an extra bench, in 103 s with four
                                                     jobs. The top-level testbench alone
-                                                    catches 93.3% and 70.0%
+                                                    catches 93.3% and 70.0%. The same figures
+                                                    and survivors (8, 95, 97, 104) with the
+                                                    testbench that adds the fault run, in
+                                                    107 s
 Early check (sdc, constrained,    bank   eac3045    Passed on the placed DEF in all three modes
 exceptions)                                         (``bank_place_4``)
 Early check (sdc, constrained,    top    eac3045    Passed on the synthesized netlist in all
@@ -511,14 +539,38 @@ A BIST run can fail only on a faulty macro. The kit's SRAM models hold no
 fault, and no port can plant one, because the bank alone drives the macros'
 BIST ports, the injection registers act only on the code words of writes,
 and requests to a window get DECERR while BIST runs on one of its banks. The
-failed bits of ``BIST_STATUS`` and the valid bit of ``BIST_FAIL`` are
-therefore checked only after passing runs, and a failing run is seen only in
-the BIST netlist simulation's broken input (section 5.1), which checks the
-verdict and not the macro and address fields. The bank's survivors 8 (BIST
-address bit 4 of data macro 1), 97 and 104 (the failure flag and its clear
-at a start) are of the same kind. Testing the failure report needs an SRAM
-model with a fault that a run can switch on, supplied through the sign-off
-configuration.
+sign-off runs therefore check the failed bits of ``BIST_STATUS`` and the
+valid bit of ``BIST_FAIL`` only after passing runs. The bank's survivors 8
+(BIST address bit 4 of data macro 1), 97 and 104 (the failure flag and its
+clear at a start) are of the same kind.
+
+The fault run (section 1) checks the failure report with forced macro
+faults. The sign-off command does not run it, so its mutant figures keep
+these survivors. ``make tb-fault-mutants`` runs it on a copy of the RTL for
+each of them, with the change made in every bank, and every copy fails as
+listed below. The top's mutant 109 sits in ``u_bank3`` alone, where
+``BIST_FAIL3`` would read 0x8000_1000 instead of 0x8000_3000.
+
+==========  ======================  ======================  =========================
+Survivor    Copy                    Failing case            Read instead
+==========  ======================  ======================  =========================
+top 23      ``address_bit2``        ``bist_fault``          ``BIST_FAIL0`` 0x8000_30A1
+bank 8      ``address_bit4``        ``bist_fault``          ``BIST_FAIL0`` 0x8000_30B5
+top 109     ``first_macro_bit1``    ``bist_fault``          ``BIST_FAIL0`` 0x8000_10A5
+bank 97     ``fail_never_set``      ``bist_fault``          ``BIST_STATUS`` 0x0900_0900
+bank 104    ``fail_never_cleared``  ``bist_after_fault``    ``BIST_STATUS`` 0x0009_0900
+==========  ======================  ======================  =========================
+
+Counting these in the sign-off figures needs an SRAM model with a fault
+that a run can switch on, supplied through the sign-off configuration.
+
+The bank's survivor 95 (the write buffer's read enable stuck at 1) adds
+reads of the buffer's read port only while no unread beat waits there, and
+while BIST has the macros, which then serve their BIST ports. A write beat
+takes the buffer data only after a prefetch or a reread, whose reads the
+mutant leaves in place, so the data that the extra reads load is never
+used. This rests on a reading of the scheduler, not on a proof, and no
+macro fault makes the mutant visible.
 
 7. Continuous integration
 =========================
