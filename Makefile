@@ -52,10 +52,11 @@ include flow/flat.mk
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Function checks of both levels, the bank through placement with its gates,
-# floorplan check and early sign-off, the bank's equivalence, the top's early
-# sign-off and the unit benches. A failing own check stops the run unless its
-# row stands in signoff/pending.
+# Function checks of both levels with coverage and mutants, the unit benches
+# and the BIST fault run, the bank through placement with its gates,
+# floorplan check and early sign-off, the bank's equivalence and the top's
+# early sign-off. The equivalence step is excused only by its row in
+# signoff/pending.
 CI_OUT := $(BUILD)/ci
 SIGNOFF_JOBS ?= 8
 
@@ -70,6 +71,7 @@ ci-function:
 ci-units:
 	$(MAKE) -f tests/bank/bank.mk bank-test
 	$(MAKE) -f tests/top/top.mk top-smoke
+	$(MAKE) tb-fault-simulator
 
 ci-bank: bank-ci
 

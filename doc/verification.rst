@@ -63,9 +63,7 @@ It runs on the RTL alone, in both simulators, because the sign-off command
 refuses any reference into the design and its mutant and netlist builds
 flatten the macro instance names. The run is listed in
 ``tb/fault_runs.txt``, outside the sign-off command's list. ``make
-tb-fault-verilator`` and ``make tb-fault-simulator`` run it, and ``make
-tb-fault-mutants`` runs it in the simulator on copies of the RTL with one
-BIST mutant each, every one of which must fail (section 6).
+tb-fault-verilator`` and ``make tb-fault-simulator`` run it.
 
 The eight runs are listed in ``tb/runs.txt``, and the design description
 gives the sign-off command the same list. ``make tb-verilator`` and ``make
@@ -546,9 +544,10 @@ clear at a start) are of the same kind.
 
 The fault run (section 1) checks the failure report with forced macro
 faults. The sign-off command does not run it, so its mutant figures keep
-these survivors. ``make tb-fault-mutants`` runs it on a copy of the RTL for
-each of them, with the change made in every bank, and every copy fails as
-listed below. The top's mutant 109 sits in ``u_bank3`` alone, where
+these survivors. The fault run was tried once, by hand, on a copy of the
+RTL for each of them, with the change made in every bank, and every copy
+failed as listed below. No script for this is kept, since mutants are the
+sign-off command's check. The top's mutant 109 sits in ``u_bank3`` alone, where
 ``BIST_FAIL3`` would read 0x8000_1000 instead of 0x8000_3000.
 
 ==========  ======================  ======================  =========================

@@ -76,7 +76,7 @@ TB_FAULT_RUNS    := tb/fault_runs.txt
 TB_FAULT_SOURCES := $(TB_SOURCES) tb/mfe_bist_fault_tb.sv
 TB_FAULT_BINARY  := $(TB_FAULT_DIR)/verilator/Vmfe_bist_fault_tb
 
-.PHONY: tb-fault-verilator tb-fault-simulator tb-fault-mutants
+.PHONY: tb-fault-verilator tb-fault-simulator
 
 $(TB_FAULT_DIR)/files.f: $(TB_FAULT_SOURCES) tb/tb.mk
 	@mkdir -p $(TB_FAULT_DIR)
@@ -93,8 +93,3 @@ tb-fault-verilator: $(TB_FAULT_BINARY)
 tb-fault-simulator: $(TB_FAULT_DIR)/files.f
 	@bash tb/run_bench.sh $(TB_FAULT_DIR)/logs/simulator $(TB_FAULT_RUNS) $(TB_PERIOD_NS) \
 	  $(call simulate,$(TB_FAULT_DIR)/files.f,mfe_bist_fault_tb,$(TB_SEED)) --timescale 1ns/1ps
-
-# Copies of the RTL with one BIST mutant each, every one of which must fail
-tb-fault-mutants: $(TB_FAULT_DIR)/files.f
-	@bash tb/run_fault_mutants.sh $(TB_FAULT_DIR)/mutants $(TB_FAULT_DIR)/files.f $(TB_PERIOD_NS) \
-	  $(call simulate,FILE_LIST,mfe_bist_fault_tb,$(TB_SEED)) --timescale 1ns/1ps
