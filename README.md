@@ -42,10 +42,15 @@ Open items:
 - The top's global route leaves 17 gcell edges over the adjusted capacity
   (15 in the east column, all with free tracks), so DR-7's criterion of no
   overflow is not met, although the detailed route ends with no marker.
-- Four mutants of the top and four of the bank survive the testbench. Both
-  levels pass the mutant check, but no test can yet observe them: most sit
-  in the BIST failure report, which no simulation can reach with the kit's
-  fault-free SRAM models (`doc/verification.rst`, section 6).
+- Four mutants of the top and four of the bank survive the testbench, and
+  both levels pass the mutant check with them. Five of them sit in the BIST
+  failure report, which the sign-off runs can't reach, since the kit's SRAM
+  models have no faults and the bench may not reach inside the design. A
+  separate BIST fault run (`make tb-fault-simulator`, in CI) forces macro
+  faults and checks the report, and it failed on a hand-made copy of the RTL
+  for each of those five, but the sign-off figures still count them. The
+  other three were judged unobservable at the ports (`doc/verification.rst`,
+  section 6).
 - Extraction holds no coupling, so crosstalk is not timed at either level.
 
 ## Targets and results
@@ -88,6 +93,7 @@ which tool runs each step.
 | `make flat-timing` | Flat timing of the top with its four bank copies, every mode, slow and fast corners |
 | `make netlist-sims` | Scan shift, reset, isolation and BIST simulations of the netlists |
 | `make tb-verilator` | Every testbench run in Verilator |
+| `make tb-fault-simulator` | The BIST fault run, with forced macro faults, in the simulator |
 | `make model` | The Murphi models of the ordering rules (outside CI) |
 
 Build outputs go to `build/`. The documents are in `doc/` (start at
