@@ -108,7 +108,8 @@ since ``runs/signoff.csv`` had no row for it yet, and the whole run with
 passed in 778 s. ``runs/signoff.csv`` is written by that run. A second run
 of ``make signoff`` on commit 3ea941e, whose ECO only adds a stop on
 routing faults, rebuilt the top with the same figures and passed all 31
-checks, the record included (run record Last make signoff run). Its slack by
+checks, the record included, and so did a third on b899a42 (run record
+Last make signoff run). Its slack by
 corner in the functional mode is listed below. The other modes read the
 same, but scan shift has +0.879 ns of setup at the slow corner.
 

@@ -19,8 +19,9 @@ that `make signoff` rebuilt with it on 3ea941e gave the same figures.
 
 The RTL is frozen at commit 204f1f2 (Kittiwake-MFE Specification, section 11),
 and both levels are routed to GDS with their views. The design is signed
-off: one run of `make signoff` on commit 3ea941e gave SIGNOFF PASS at both
-levels and every own check passed, in 30 minutes (`runs/signoff_run.rst`).
+off: one run of `make signoff` on commit b899a42 gave SIGNOFF PASS at both
+levels and every own check passed, in 32 minutes (`runs/signoff_run.rst`),
+as an earlier run on 3ea941e had.
 The figures below come from that run and from the runs it repeated.
 
 | Level | Sign-off command | Record |
