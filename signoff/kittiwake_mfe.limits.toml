@@ -99,3 +99,8 @@ max = 11
 [[goal]]
 figure = "bench_rmw_bank_cycles"
 max = 2
+
+# Outline at RTL freeze: 4,191.36 x 2,095.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 8783750

@@ -21,3 +21,8 @@ uncertainty_ns = [0.05, 0.26]
 name = "*"
 period_ns = 8.695
 uncertainty_ns = [0.05, 0.26]
+
+# Outline at RTL freeze: 3,711.36 x 461.16 um, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1711531
