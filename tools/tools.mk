@@ -36,12 +36,13 @@ layout = $(layout_status) || { tail -40 $(2); exit 1; }
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# $(call equivalence,FOLDER,JOB TEMPLATE,LIBS,THREADS) writes the job into
-# the folder and runs it there, with its inputs one folder below. Only exit 0
-# with the equivalent verdict passes. Exit 2 is no answer and can hide a real
-# difference.
+# $(call equivalence,FOLDER,TOP,LIBS,THREADS) writes the job of the design TOP
+# into the folder and runs it there, with its inputs one folder below. Only
+# exit 0 with the equivalent verdict passes. Exit 2 is no answer and can hide
+# a real difference.
+equivalence_job = tools/eqcheck/$(1).yaml
 equivalence = sed -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(3),'$(lib)'))|" \
-	-e "s|@THREADS@|$(or $(4),$(TOOL_THREADS))|" $(2) > $(1)/job.yaml && \
+	-e "s|@THREADS@|$(or $(4),$(TOOL_THREADS))|" $(call equivalence_job,$(2)) > $(1)/job.yaml && \
 	cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	status=$$?; tail -20 eqcheck.log; \
 	if [ $$status -eq 0 ] && ! grep -q 'Verdict: EQUIVALENT (exit 0)' eqcheck.log; then status=1; fi; \
