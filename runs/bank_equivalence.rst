@@ -13,9 +13,9 @@ Bank equivalence
 The placed netlist of the bank (``3_place.v``, scan chains stitched) is
 proved equal to the RTL of 0a91f1a by ``make bank-equivalence``. The whole
 rule takes 4.5 s on four threads, of which the search takes 3.4 s and
-300 MB. The bank is proved   whole, so no split by unit is needed. The
-checker's own lines for the runs below are kept with the tools
-(``tools/eqcheck/bank_equivalence.log``).
+300 MB. The bank is proved whole, so no split by unit is needed. The
+checker's own lines for the runs below are kept among the tools' log
+excerpts, which the tools' README lists.
 
 The proof holds under the conditions below.
 

@@ -147,7 +147,7 @@ bank-equivalence: $(BANK_LAYOUT)/3_place.odb
 	  > $(BANK_EQ)/reference.log 2>&1 || { tail $(BANK_EQ)/reference.log; exit 1; }
 	scripts/strip_ports.py $(BANK_LAYOUT)/3_place.v $(BANK_EQ)/in/netlist.v mfe_bank scan_out
 	cp -r $(BANK_SYNTH)/stages $(BANK_EQ)/in/stages
-	$(call equivalence,$(BANK_EQ),tools/eqcheck/mfe_bank.yaml,$(BANK_EQ_LIBS),$(BANK_EQ_THREADS))
+	$(call equivalence,$(BANK_EQ),mfe_bank,$(BANK_EQ_LIBS),$(BANK_EQ_THREADS))
 
 # ----------------------------------------------------------------------------
 # Views of the bank for the top
