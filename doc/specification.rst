@@ -375,7 +375,8 @@ Mode             Meaning                         Held by case analysis
                                                  clamp groups' isolation flops
                                                  at 1
 ``scan_shift``   Shift through every chain at    ``scan_mode`` 1, ``scan_en``
-                 25 MHz                          1
+                 25 MHz                          1, ``rst_n`` 1,
+                                                 ``apb_presetn`` 1
 ``bist``         BIST engines drive the macros'  As ``func``, but bank
                  BIST ports at 115 MHz           ``bist_enable`` 1
 ===============  ==============================  ============================
@@ -400,10 +401,48 @@ and a write in progress completes. The hash registers reset to zero, which
 interleaves the banks on address bit 5.
 
 The switched banks take their reset from the power controller as well as
-from ``rst_n``. In ``scan_mode`` every reset synchronizer is bypassed by
-``rst_n``, the isolation is forced off and the reset of the switched banks
-is ``rst_n`` alone. The power controller's flops can then shift with their
-chain without clamping another chain or clearing a bank.
+from ``rst_n``. In ``scan_mode`` the core and RAM reset synchronizers are
+bypassed by ``rst_n`` and the APB one by ``apb_presetn``, the isolation is
+forced off and the reset of the switched banks is ``rst_n`` alone. The power
+controller's flops can then shift with their chain without clamping another
+chain or clearing a bank.
+
+Both reset ports are bounded like a crossing (one core period, no hold check)
+because they are released through the synchronizers. That reason holds only
+outside test mode, since the bypass takes each port straight to the reset pins
+of its flops. The ``scan_shift`` constraints therefore hold ``rst_n`` and
+``apb_presetn`` at 1 by case analysis, as the integration notes require both
+to stay high while shifting, and no shift path starts at a reset port. Timing
+recovery and removal against the shift clock was the other choice, and it was
+not taken because a reset pulse during shift would destroy the pattern in any
+case.
+
+The sign-off command counts 2,554 excepted endpoints at the top, the sum over
+the four modes of the endpoints under each of the six exception commands of
+the clock constraints (a bound and a hold false path each for the reset ports
+and for the two crossing directions). ``make excepted-endpoints`` lists them by
+class at the slow corner, and the table below gives the endpoints of each
+bound. The reset class holds the six synchronizer flops' reset pins, the first
+stage of the APB reset's copy in the core domain, and the five bypass
+multiplexers' reset inputs, which case analysis leaves as dead ends outside
+``scan_shift``. From ``apb_pclk`` to ``clk`` the bounds reach the registers that
+the held address and write data load (register file, BIST and power
+controls) and the bridge's response register. From ``clk`` to ``apb_pclk``
+they reach ``apb_prdata``, ``apb_pslverr`` and the first stage of the
+acknowledge synchronizer.
+
+===============  ======  ============  ============  ==========
+Mode             Resets  APB to core   Core to APB   Both kinds
+===============  ======  ============  ============  ==========
+``func``         12      277           34            646
+``func_sw_off``  12      277           34            646
+``scan_shift``   0       277           34            622
+``bist``         12      274           34            640
+Total                                                2,554
+===============  ======  ============  ============  ==========
+
+Before the case analysis the count was 7,824, because the bounds from the
+reset ports reached 2,635 reset pins in ``scan_shift``.
 
 5. Power domains and power control
 ==================================

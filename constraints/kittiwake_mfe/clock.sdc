@@ -37,9 +37,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# Both resets assert asynchronously and are released through two-flop
-# synchronizers, so their pins are bounded like a crossing and hold is not
-# checked.
+# Outside test mode both resets assert asynchronously and are released
+# through two-flop synchronizers, so their pins are bounded like a crossing
+# and hold is not checked. In scan_shift the mode file holds them high.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 # Asynchronous assertion, released through synchronizers.
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]

@@ -15,6 +15,10 @@ source constraints/kittiwake_mfe/clock.sdc
 set_case_analysis 1 [get_ports scan_mode]
 # Shift only, so every scan flop loads from its chain neighbour.
 set_case_analysis 1 [get_ports scan_en]
-set top_held_ports {scan_mode scan_en}
+# Test mode takes both resets straight to every flop's reset pin, and the
+# integration notes require them high while shifting, so no shift path
+# starts at a reset port.
+set_case_analysis 1 [get_ports {rst_n apb_presetn}]
+set top_held_ports {scan_mode scan_en rst_n apb_presetn}
 
 source constraints/kittiwake_mfe/interface.sdc
