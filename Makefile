@@ -98,15 +98,22 @@ FINAL_NETLISTS := NETLIST_BANK=$(BANK_LAYOUT)/6_final.v NETLIST_TOP=$(TOP_LAYOUT
 OWN_CHECKS     := check-scan-shift check-four-state check-isolation check-bist check-supply-straps \
                   check-floorplan check-flat-timing
 
+# SIGNOFF_FLAGS=--release applies the release bars at both levels.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-bank signoff-top signoff-checks $(OWN_CHECKS)
 signoff:
 	$(MAKE) -k signoff-bank signoff-top signoff-checks
 
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
 signoff-bank: bank-gds bank-views
-	signoff run signoff/mfe_bank.toml -j $(BANK_THREADS)
+	signoff run signoff/mfe_bank.toml -j $(BANK_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: top-gds top-views runs/kittiwake_mfe_final.png
-	signoff run signoff/kittiwake_mfe.toml -j $(TOP_THREADS)
+	signoff run signoff/kittiwake_mfe.toml -j $(TOP_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-checks: $(OWN_CHECKS)
 

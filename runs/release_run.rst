@@ -1,0 +1,104 @@
+.. ==========================================================================
+.. release_run.rst
+.. Release bars on the signed-off layouts
+.. ==========================================================================
+
+=====================
+Release sign-off runs
+=====================
+
+1. First release runs
+=====================
+
+The sign-off command was run with ``--release`` on each level, each with its
+own output folder, on the layouts signed off by the ``make signoff`` run on
+b899a42 (frozen RTL 204f1f2), after the outline goals of the locked limits
+were copied in (9c21117). Both levels passed. At a release the bank's own
+bench does not count, so its coverage and mutants rest on the main testbench
+through ``dut.u_bank2``. The verdict lines and the survivors are listed below.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  structure    7 of 7 items passed, 9 s
+    PASS  antenna      1 of 1 items passed, 46 s
+    PASS  grid         7 of 7 items passed, 94 s
+    PASS  crossings    4 of 4 items passed, 128 s
+    PASS  placement    3 of 3 items passed, 148 s
+    PASS  equiv        6 of 6 items passed, 213 s
+    PASS  bench        11 of 11 items passed, 264 s
+    PASS  parasitics   3 of 3 items passed, 301 s
+    PASS  rtl          6 of 6 items passed, 302 s
+    PASS  electrical   28 of 28 items passed, 304 s
+    PASS  corners      15 of 15 items passed, 304 s
+    PASS  slack        63 of 63 items passed, 325 s
+    PASS  routing      6 of 6 items passed, 366 s
+    PASS  power        3 of 3 items passed, 372 s
+    PASS  constrained  26 of 26 items passed, 415 s
+    PASS  exceptions   3 of 3 items passed, 415 s
+    PASS  clocks       15 of 15 items passed, 415 s
+    PASS  sdc          29 of 29 items passed, 415 s
+    PASS  ir           2 of 2 items passed, 486 s
+    PASS  macros       15 of 15 items passed, 487 s
+    PASS  coverage     3 of 3 items passed, 495 s
+    PASS  gatesim      16 of 16 items passed, 508 s
+    PASS  lvs          12 of 12 items passed, 515 s
+    PASS  drc          3 of 3 items passed, 538 s
+    PASS  mutants      2 of 2 items passed, 569 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mfe_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+            note: survivor 0 (all): rtl/bank/mfe_bank_datapath.sv:280: u_datapath.decode_address[10] stuck at 0 (Yosys's $aldff, pin Q, bit 10 of 11)
+            note: survivor 8 (all): rtl/bank/mfe_sram_1p512x64.sv:24: u_bist.address[4] inverted at pin A_BIST_ADDR of u_data1.u_macro
+            note: survivor 91 (control): rtl/bank/mfe_bank_bist.sv:94: 'start_request & bist_select & ~bist_busy' stuck at 0 as the condition of 'end else if (start_request & bist_select & ~bist_busy) begin', in the logic of u_bist.bist_done
+            note: survivor 95 (control): rtl/bank/mfe_bank_scheduler.sv:174: u_datapath.buffer_read stuck at 1
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  structure    7 of 7 items passed, 11 s
+    PASS  placement    3 of 3 items passed, 56 s
+    PASS  equiv        6 of 6 items passed, 109 s
+    PASS  antenna      1 of 1 items passed, 154 s
+    PASS  rtl          6 of 6 items passed, 156 s
+    PASS  bench        12 of 12 items passed, 158 s
+    PASS  parasitics   3 of 3 items passed, 204 s
+    PASS  electrical   37 of 37 items passed, 207 s
+    PASS  slack        93 of 93 items passed, 208 s
+    PASS  corners      18 of 18 items passed, 209 s
+    PASS  crossings    12 of 12 items passed, 211 s
+    PASS  coverage     3 of 3 items passed, 211 s
+    PASS  grid         9 of 9 items passed, 290 s
+    PASS  clocks       32 of 32 items passed, 514 s
+    PASS  constrained  33 of 33 items passed, 514 s
+    PASS  exceptions   3 of 3 items passed, 514 s
+    PASS  gatesim      16 of 16 items passed, 556 s
+    PASS  sdc          43 of 43 items passed, 611 s
+    PASS  macros       7 of 7 items passed, 635 s
+    PASS  power        4 of 4 items passed, 636 s
+    PASS  routing      6 of 6 items passed, 715 s
+    PASS  ir           3 of 3 items passed, 753 s
+    PASS  drc          3 of 3 items passed, 863 s
+    PASS  lvs          10 of 10 items passed, 915 s
+    PASS  mutants      2 of 2 items passed, 979 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS kittiwake_mfe: 31 passed; not applicable: frozen, rebuilt, faults
+            note: survivor 23 (all): rtl/bank/mfe_sram_1p512x64.sv:24: u_bank0.u_bist.address[2] inverted at pin A_BIST_ADDR of u_bank0.u_data1.u_macro
+            note: survivor 25 (all): rtl/bank/mfe_bank_datapath.sv:355: u_bank0.u_datapath.evt_macro is never reset
+            note: survivor 93 (control): rtl/top/mfe_dispatch.sv:86: u_dispatch.g_bank[2].valid_q is never reset
+            note: survivor 109 (control): rtl/bank/mfe_bank_bist.sv:188: bit 1 of the value after 'first_macro = 3'(m);' stuck at 0, in the logic of u_bank3.u_bist.first_macro (Yosys's $mux, pin Y, bit 1 of 2)
+
+The bank's survivors 0 and 91 appear only at a release, because the bank's
+own bench killed them. They are taken up by new testbench cases, as are the
+survivors 25, 93 and 95, which earlier readings judged unobservable at the
+ports (Kittiwake-MFE Test Plan, section 6).
