@@ -48,6 +48,7 @@ comma := ,
 include flow/mfe_bank/bank.mk
 include flow/kittiwake_mfe/top.mk
 include flow/flat.mk
+include flow/analysis.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -71,26 +71,3 @@ flat-timing-case:
 	    tail -20 $$log; echo "flat timing failed on $(case) for another reason"; exit 1; \
 	  fi;) \
 	echo "flat timing failed on every broken input for its reason"
-
-# ----------------------------------------------------------------------------
-# Endpoints under the written exceptions
-# ----------------------------------------------------------------------------
-# Lists, in every mode at the slow corner, the endpoints of the paths that the
-# reset bound and the crossing bounds of clock.sdc cover, so that their sum
-# can be held against the sign-off command's count of excepted endpoints.
-EXCEPT_OUT    := $(BUILD)/excepted_endpoints
-EXCEPT_CORNER := slow_1p08V_125C
-
-.PHONY: excepted-endpoints
-excepted-endpoints: TOOL_THREADS := $(FLAT_THREADS)
-excepted-endpoints:
-	@mkdir -p $(EXCEPT_OUT) && rm -f $(EXCEPT_OUT)/*.txt; \
-	$(foreach m,$(FLAT_MODES),\
-	  EXCEPT_MODE=$(m) EXCEPT_SDC_DIR=$(FLAT_SDC_DIR) EXCEPT_NETLIST=$(TOP_LAYOUT)/6_final.v \
-	  EXCEPT_SPEF=$(TOP_LAYOUT)/views/kittiwake_mfe_$(EXCEPT_CORNER).spef \
-	  EXCEPT_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(BANK_VIEWS)/mfe_bank.lef' \
-	  EXCEPT_LIBS='$(CORNER_LIBS_$(EXCEPT_CORNER)) $(BANK_VIEWS)/mfe_bank_$(EXCEPT_CORNER).lib' \
-	  EXCEPT_TABLE=$(EXCEPT_OUT)/$(m).txt \
-	  $(call layout_status,scripts/excepted_endpoints.tcl,$(EXCEPT_OUT)/$(m).log) || { tail -20 $(EXCEPT_OUT)/$(m).log; exit 1; }; \
-	  grep '^excepted_endpoints:' $(EXCEPT_OUT)/$(m).log;) \
-	echo "excepted endpoints over all modes: $$(cut -d' ' -f3 $(EXCEPT_OUT)/*.txt | sort -u | wc -l)"
