@@ -60,7 +60,7 @@ TOP_CORNER_ENV   = FLOW_OUT=$(TOP_LAYOUT) FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(TOP
 
 .PHONY: top-cts
 top-cts: $(TOP_LAYOUT)/4_cts.odb
-$(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.odb flow/kittiwake_mfe/cts.tcl
+$(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.odb flow/kittiwake_mfe/cts.tcl $(BANK_VIEWS)/mfe_bank_fast_1p32V_m40C.lib
 	$(TOP_CORNER_ENV) $(call layout,flow/kittiwake_mfe/cts.tcl,$(TOP_LAYOUT)/4_cts.log)
 
 .PHONY: top-grt
