@@ -45,6 +45,6 @@ antenna-strict:
 	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
 	! cmp -s $(KIT_DRC_DECKS)/antenna.drc $(ANTENNA_OUT)/strict.drc
 	$(KLAYOUT) -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(TOP_LAYOUT)/6_final.gds -rd topcell=kittiwake_mfe \
-	  -rd report=$(ANTENNA_OUT)/antenna.lyrdb > $(ANTENNA_OUT)/antenna.log 2>&1 || { tail -20 $(ANTENNA_OUT)/antenna.log; exit 1; }
+	  -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb > $(ANTENNA_OUT)/antenna.log 2>&1 || { tail -20 $(ANTENNA_OUT)/antenna.log; exit 1; }
 	@test -s $(ANTENNA_OUT)/antenna.lyrdb || { echo "antenna-strict: no report"; exit 1; }
 	@echo "antenna-strict: $$(grep -c '<item>' $(ANTENNA_OUT)/antenna.lyrdb) markers in $(ANTENNA_OUT)/antenna.lyrdb"

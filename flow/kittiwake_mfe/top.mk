@@ -91,7 +91,7 @@ TOP_CELL_GDS  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                  $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 
 top-gds: $(TOP_LAYOUT)/6_final.gds
-$(TOP_LAYOUT)/6_final.gds: $(TOP_LAYOUT)/6_final.odb flow/lib/merge_gds.py
+$(TOP_LAYOUT)/6_final.gds: $(TOP_LAYOUT)/6_final.odb flow/lib/merge_gds.py $(BANK_GDS)
 	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd def_file=$(TOP_LAYOUT)/6_final.def -rd out_file=$@ \
 	  -rd lef_list='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(BANK_VIEW_LEF)' \
 	  -rd gds_list='$(TOP_CELL_GDS) $(BANK_GDS)' -rd skip_known=1 \
