@@ -126,6 +126,32 @@ set_io_pin_constraint -pin_names [ports_matching $bank_west_ports] -region left:
 set_io_pin_constraint -pin_names [ports_matching $bank_east_ports] -region right:*
 place_pins -hor_layers $bank_pin_layer_h -ver_layers $bank_pin_layer_v -min_distance 2 -min_distance_in_tracks
 
+# Return pins one cell row apart
+# The pin placer packs the east pins at its least spacing over about a
+# quarter of the edge, where the top's clamps and status registers then
+# crowd its east column. The pins keep the placer's order and are spread
+# evenly about the middle of the edge.
+set block [ord::get_db_block]
+set east_pins {}
+foreach name [ports_matching $bank_east_ports] {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    lappend east_pins [list $name [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set east_pins [lsort -integer -index 1 $east_pins]
+set tracks_apart [expr {round($bank_east_pin_step / $bank_track_step)}]
+set span [expr {([llength $east_pins] - 1) * $tracks_apart}]
+set track [expr {round(($height / $bank_track_step - $span) / 2)}]
+if {$track < $tracks_apart} {
+    error "floorplan: [llength $east_pins] east pins do not fit the edge at $bank_east_pin_step um"
+}
+foreach pin $east_pins {
+    place_pin -pin_name [lindex $pin 0] -layer $bank_pin_layer_h \
+        -location [list $die_width [expr {$track * $bank_track_step}]] \
+        -pin_size $bank_east_pin_size -force_to_die_boundary
+    incr track $tracks_apart
+}
+puts "floorplan: [llength $east_pins] east pins $bank_east_pin_step um apart"
+
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------

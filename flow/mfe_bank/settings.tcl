@@ -42,6 +42,10 @@ set bank_east_ports  {ret_* evt_* saf_* bist_busy bist_done bist_fail* scan_out*
 set bank_clock_port  clk
 set bank_pin_layer_h Metal3
 set bank_pin_layer_v Metal2
+# East pins one cell row apart on the Metal3 tracks
+set bank_east_pin_step 3.78
+set bank_east_pin_size {0.72 0.2}
+set bank_track_step    0.42
 
 # ----------------------------------------------------------------------------
 # Power grid
