@@ -69,8 +69,11 @@ set place_long_net_um     800.0
 set place_long_net_layers Metal4-TopMetal1
 # Repair buffers longer wires only for slew and load.
 set place_max_wire_um     2500.0
-# Clamps stand this far outside their bank's pins
-set clamp_offset_um     6.0
+# Clamps stand this far outside their bank's pins, and the registers at the
+# pins twice as far and 2 um more. On the east edge the clamps then stand
+# beyond the TopMetal1 strap beside the banks, whose via stacks down to the
+# rails leave 13 of the 21 vertical tracks in its gcell column.
+set clamp_offset_um     11.0
 
 # Keep-outs. The band beside each bank's return pins is kept clear of other
 # cells while placement runs and opened before repair, so that the buffers
