@@ -518,7 +518,8 @@ sequence                                       isolation is still asserted:
 
 A write of 1 to ``BIST_CTRL`` bit ``b`` starts March C- on all five macros of
 bank ``b`` through their BIST ports. The bank's channel is closed from then
-until the run ends (section 3.6). A run takes about 5,200 cycles. At its end
+until the run ends (section 3.6). A run takes 5,128 cycles of the core clock
+from the start (Kittiwake-MFE Specification, section 3.1). At its end
 ``BIST_STATUS`` shows done, and failed where any read disagreed, with the
 first failure in ``BIST_FAIL``. The contents of the bank's macros are not
 code words afterwards (section 4.4).

@@ -319,6 +319,36 @@ figure of the routed bank has been recorded yet. BIST leaves patterns that
 are not code words, so the memories must be initialized by software after
 BIST (Kittiwake-MFE Interface, section 4.4).
 
+3.1 BIST run length
+-------------------
+
+A BIST run takes exactly 5,128 cycles of the core clock: it holds the running
+bit of ``BIST_STATUS`` set, and its channel's window closed, for 5,128 cycles
+from the edge at which the ``BIST_CTRL`` write takes effect in the core
+domain. March C- makes ten accesses to every word (w0; r0 w1 and r1 w0
+ascending; r0 w1 and r1 w0 descending; r0), one a cycle, on macros of 512
+words with one port, which takes 5,120 cycles. The five macros of a bank run
+in step, and the write buffer's 256 words are tested in the lower half of the
+same sweep. The other eight cycles are registers, listed below in the order
+of the run.
+
+=======  ===========================================  =====================================
+Cycles   Step                                         Register
+=======  ===========================================  =====================================
+1        Start taken and held pending, so that the    ``u_bist.pending_q``
+         macros switch to their BIST ports first
+1        Start pulse to the bank                      ``u_bist.start_q``
+1        Start registered in the bank                 ``u_bist.start_request`` of the bank
+5,120    March C-, six elements over 512 addresses    ``u_bist.counter`` of the bank
+3        Last read to its compare, then done set and  ``memory_read``, ``capture_memory``
+         busy cleared                                 and ``compare_memory`` of the bank
+1        Status register in the east column           ``status_bist_busy``,
+                                                      ``status_bist_done``
+1        Run ended by the controller                  ``u_bist.enable_q``
+5,128    In all
+=======  ===========================================  =====================================
+
+
 4. Clocks, modes and resets
 ===========================
 

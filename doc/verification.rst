@@ -39,9 +39,9 @@ Checker            Compares every response beat, in order, with the model.
                    held, and that no bank is sent more than ``HDR_DEPTH``
                    (48) pieces without a response. It also holds the on
                    sequence to exactly 22 cycles where its inputs were set
-                   just after a clock edge, times the BIST run of each bank
-                   on its own (section 3), and fails on a mismatch output
-                   without an injection
+                   just after a clock edge, holds the BIST run of each bank
+                   to its exact length (section 3), and fails on a mismatch
+                   output without an injection
 Watchdog           Fails the run after 3,000 cycles without a response beat
                    while anything is owed, and after 150,000 cycles in all
 =================  ===========================================================
@@ -68,26 +68,26 @@ tb-fault-verilator`` and ``make tb-fault-simulator`` run it.
 The eight runs are listed in ``tb/runs.txt``, and the design description
 gives the sign-off command the same list. ``make tb-verilator`` and ``make
 tb-simulator`` run them in Verilator and in the four-state simulator, the
-latter with its seed 1. On the RTL of 84a56d6 and the testbench of fceee31
-every run passed in both, with the cycle counts and wall-clock times listed
-below. Verilator built the bench in 104 s with four compile jobs and ran it
-on one thread.
-The runs together stay well within the 40 s that gate-level runs and
-mutants allow.
+latter with its seed 1. On the frozen RTL (204f1f2), with the testbench that
+adds the cases ``core_short_pulse``, ``bank_event_after_reset``,
+``high_rows`` and ``bist_repeat``, every run passed in both, with the cycle
+counts and wall-clock times listed below. Verilator built the bench in 149 s
+with four compile jobs and ran it on one thread. The runs together stay well
+within the 40 s that gate-level runs and mutants allow.
 
 =====================  ===========  ===========  =============  =============
 Run                    Cycles,      Cycles,      Verilator (s)  Simulator (s)
                        Verilator    simulator
 =====================  ===========  ===========  =============  =============
-``workload``           1,857        1,857        0.05           0.54
-``stream``             2,148        2,148        0.06           0.31
-``resets``             7,398        7,030        0.13           0.57
-``power``              105,054      104,778      1.07           1.34
-``safety``             5,399        5,399        0.12           0.36
-``edges``              11,640       11,709       0.24           0.58
-``random`` seed 1      11,655       12,259       0.15           0.59
-``random`` seed 2      12,276       12,213       0.25           0.38
-All                                              2.22           4.80
+``workload``           1,857        1,857        0.05           0.47
+``stream``             2,148        2,148        0.03           0.30
+``resets``             8,169        8,062        0.19           0.52
+``power``              105,054      104,778      1.00           1.28
+``safety``             6,862        6,862        0.08           0.31
+``edges``              17,005       17,074       0.22           0.63
+``random`` seed 1      11,655       12,259       0.18           0.41
+``random`` seed 2      12,276       12,213       0.14           0.60
+All                                              2.00           4.65
 =====================  ===========  ===========  =============  =============
 
 The counts of the two simulators differ by up to 5.2%, and only in the runs
@@ -99,9 +99,10 @@ cycles.
 
 Every run starts with the case ``bring_up`` (both resets, then the on
 sequence) and then runs the cases listed below in order. The design review
-cites them as ``run/case``. All 54 cases passed in both simulators on the
-RTL of 84a56d6 with the testbench of fceee31. The three cases of the fault
-run, the last rows below, passed in both simulators on the same RTL.
+cites them as ``run/case``. All 58 cases passed in both simulators on the
+frozen RTL with the testbench of section 1. The three cases of the fault
+run, the last rows below, passed in both simulators on the same RTL with the
+testbench of fceee31.
 
 ==============  ===============================  =============================================
 Run             Case                             Checks
@@ -121,6 +122,15 @@ Run             Case                             Checks
 ``resets``      ``first_access``                 A request and an APB transfer in the first
                                                  cycle after the core reset, then six more
                                                  core resets at random points
+``resets``      ``core_short_pulse``             ``rst_n`` low for a quarter of a cycle
+                                                 between two edges, while write bursts to
+                                                 ``u_bank2`` keep its dispatch register
+                                                 loaded, then the memory contents
+``resets``      ``bank_event_after_reset``       Corrected events of ``u_bank0``, in data
+                                                 macro 1 before ``rst_n`` and in data macro
+                                                 0 in the first access after the on
+                                                 sequence, with ``ECC_LOG0`` and
+                                                 ``ECC_COUNT`` read back
 ``resets``      ``apb_mid_traffic``              ``apb_presetn`` alone in mid-transfer, with
                                                  request traffic going on
 ``resets``      ``apb_first_access``             An APB read and write right after the APB
@@ -170,6 +180,10 @@ Run             Case                             Checks
                                                  beat, write bursts included
 ``safety``      ``decoder_mismatch``             ``INJ_CTRL.DECODER`` pulses each bit of
                                                  ``saf_bank_mismatch``
+``safety``      ``high_rows``                    Corrected events in rows 0x1FF, 0x155 and
+                                                 0x0AA of every bank, both data macros and
+                                                 both halves, with the row of each
+                                                 ``ECC_LOG`` read back
 ``edges``       ``window_end``                   Bursts across a granule boundary and past
                                                  the end of each window
 ``edges``       ``unmapped``                     Reads and writes outside both windows
@@ -196,7 +210,11 @@ Run             Case                             Checks
                                                  ``u_bank3`` in every cycle: every read
                                                  after the start gets DECERR until the
                                                  window reopens once, and the closure is
-                                                 timed against the BIST limits
+                                                 held to the run's length (section 3)
+``edges``       ``bist_repeat``                  A second BIST run of ``u_bank2``, with
+                                                 ``u_bank3``: done from the first run is
+                                                 clear while it runs, then full writes
+                                                 and reads of the RAM window
 ``random``      ``random``                       Random mix over both windows with random
                                                  back-pressure, hash and injection writes
 ``bist_fault``  ``bist_fault``                   BIST of ``u_bank0`` and ``u_bank3`` with
@@ -253,36 +271,56 @@ edges from its input register to a read's return (``bank_read_edges``), 12
 cycles for six byte stores to one word (``bank_rmw_cycles`` 2) and 5,124
 cycles for each of two BIST runs (``bank_bist_cycles``).
 
-The interface gives a BIST run as about 5,200 cycles. March C- makes ten
-accesses to every word, and the data and check macros have 512 words on one
-port, so no run can end within 5,120 cycles of its start. The interface fixes
-no overhead beyond that, so the testbench accepts up to 5,460 cycles, the
-stated figure and 5%. A start write and a status read each take effect in an
-unknown cycle of their APB transfer, so every run is timed by two figures that
-bracket it, and each is held to the limit on its own side. They are listed
-below.
+A BIST run holds the running bit of ``BIST_STATUS`` set, and its channel's
+window closed, for exactly 5,128 cycles from the edge at which the
+``BIST_CTRL`` write takes effect in the core domain: 5,120 for March C- and
+eight register cycles, derived in Kittiwake-MFE Specification, section 3.1.
+
+The bank alone takes 5,124 of these cycles, from the edge at which it takes
+``bist_start`` to the edge at which ``bist_done`` rises, as its own bench
+measures. The top adds the controller's two start registers ahead of the bank
+and the status register and the controller's enable behind it. The done bit
+of ``BIST_STATUS`` is set one cycle before the running bit clears, 5,127
+cycles after the start. A print on the controller's enable register, added
+once to a copy of the RTL, gave 5,128 cycles for both runs of ``u_bank2`` in
+the ``edges`` run in Verilator. No script is kept for it.
+
+The start write takes effect in an unknown cycle of its APB transfer, and each
+``BIST_STATUS`` read samples the status in an unknown cycle of its own. The
+testbench therefore brackets every run by the two figures listed below, and
+a run passes only if its bracket holds 5,128 cycles. The width of the bracket
+is the only tolerance: the poll interval and both transfers for the polls,
+and the write transfer alone for ``bist_window``.
 
 =====================  ===============================================  ========
 Figure                 Counted from, to                                 Limit
 =====================  ===============================================  ========
-Longest, polled        Setup phase of the ``BIST_CTRL`` write, end of   >= 5,120
-                       the first ``BIST_STATUS`` read showing done
-Shortest, polled       End of the ``BIST_CTRL`` write, setup phase of   <= 5,460
-                       the last read showing the bank running
-Longest, window        Setup phase of the ``BIST_CTRL`` write, decode   >= 5,120
-(``bist_window``)      of the first read served after the closure
-Shortest, window       Acceptance of the first read with DECERR, to     <= 5,460
-(``bist_window``)      that of the last, both included
+Longest, polled        Setup phase of the ``BIST_CTRL`` write, end of   >= 5,128
+                       the first ``BIST_STATUS`` read showing the bank
+                       not running
+Shortest, polled       End of the ``BIST_CTRL`` write, setup phase of   <= 5,128
+                       the last read showing it running
+Longest, window        Setup phase of the ``BIST_CTRL`` write,          >= 5,128
+(``bist_window``)      acceptance of the first read served after the
+                       closure
+Shortest, window       End of the ``BIST_CTRL`` write, acceptance of    <= 5,128
+(``bist_window``)      the last read with DECERR, and one cycle
 =====================  ===============================================  ========
 
-On the RTL of 84a56d6 every run of every bank gave 5,089 to 5,109 cycles as
-the shortest polled figure and 5,149 to 5,169 as the longest, in both
-simulators, and ``bist_window`` gave 5,117 and 5,136. On this RTL the window
-case thus fails a run that is more than 16 cycles short, and the polls one
-that is more than 29 to 49 cycles short, as their timing falls. A copy of the
-BIST engine whose last element ends 32 words early failed ``bist_window`` at
-5,104 cycles and the ``power`` run at 5,117, while the former limits of 5,200
-cycles with 5% either way passed it.
+The reads of ``bist_window`` start only after the write has ended, because
+the write is refused while the RAM channel holds a request, but they go on in
+every cycle past the reopening. In both simulators the first read served was
+accepted in the cycle after the last read with DECERR, so the end of the
+closure is seen to the cycle.
+
+On the frozen RTL with the testbench of section 1, every run of every bank
+gave 5,089 to 5,109 cycles as the shortest polled figure and 5,149 to 5,169
+as the longest in Verilator (5,089 to 5,106 and 5,149 to 5,166 in the
+simulator), and ``bist_window`` gave 5,118 and 5,135 in both. The window
+case thus fails a run that is 8 cycles short or 11 cycles long, and the polls
+one that is 22 to 42 cycles short or 20 to 40 cycles long, as their timing
+falls. The former limits of at least 5,120 and at most 5,460 cycles let
+``bist_window`` pass any run from 5,112 to 5,471 cycles.
 
 4. Ordering models
 ==================

@@ -735,6 +735,26 @@ module kittiwake_mfe_tb;
     for (int b = 0; b < 4; b++) bist_active[b] = 0;
   endtask
 
+  // rst_n low for a quarter of a cycle between two edges. The synchronizer
+  // still holds the core domain in reset for two edges, and the beat that the
+  // driver presents is dropped with the rest.
+  task automatic pulse_core_reset();
+    @(negedge clk);
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
+    model.core_reset();
+    stimulus.delete();
+    active = 0;
+    presenting = 0;
+    beat_accepted = 0;
+    for (int b = 0; b < 4; b++) bist_active[b] = 0;
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    ready_deadline = 0;
+    await_on_sequence = pwr_sw_good && !pwr_sw_off_req;
+    if (!await_on_sequence) ready_deadline = cycle + 4;
+  endtask
+
   // The on sequence is due when VDD_SW is good and no off request is made
   task automatic release_core_reset();
     @(negedge clk);
@@ -803,12 +823,10 @@ module kittiwake_mfe_tb;
   bit fault_stuck;
   bit fault_word;
 
-  // March C- makes ten accesses to every word, and the 512-word macros have
-  // one port, so no run can end within 5,120 cycles of its start. The whole
-  // run takes about 5,200, and up to 5% more is accepted.
-  localparam int BIST_MIN_CYCLES = 5120;
-  localparam int BIST_MAX_CYCLES = 5460;
-  localparam int BIST_POLL_FROM  = 4900;
+  // A run holds BIST_STATUS running and the window closed for exactly this
+  // many cycles: 5,120 for March C- and 8 for the start and the end
+  localparam int BIST_CYCLES    = 5128;
+  localparam int BIST_POLL_FROM = 4900;
 
   int bist_write_setup;
   int bist_write_end;
@@ -816,16 +834,17 @@ module kittiwake_mfe_tb;
   // Start BIST, see it run, time each bank's run on its own, and check that it
   // passed. The start write takes effect between its setup phase and its end,
   // and a poll samples the status between its setup phase and its end. From
-  // the start's setup to the end of the first poll that shows done is thus
-  // never shorter than the run, and from the start's end to the setup of the
-  // last poll that shows it running is never longer. Banks named in failing
-  // must fail instead, and must not have passed since the last on sequence.
+  // the start's setup to the end of the first poll that shows the bank idle is
+  // thus never shorter than the run, and from the start's end to the setup of
+  // the last poll that shows it running is never longer. Banks named in
+  // failing must fail instead, and must not have passed since the last on
+  // sequence.
   task automatic run_bist(logic [3:0] banks, int limit = 12000, logic [3:0] failing = 4'b0000);
     logic [31:0] status;
     int running_setup [4];
     int longest;
     int shortest;
-    logic [3:0] done;
+    logic [3:0] ended;
     announce(WINDOW_FLASH, 400);
     announce(WINDOW_RAM, 400);
     apb_write(REG_BIST_CTRL, {28'h0, banks});
@@ -838,39 +857,37 @@ module kittiwake_mfe_tb;
       end
     end
 
+    // Done stays set from an earlier run only until the start reaches the bank
     wait_cycles(50);
     apb_read(REG_BIST_STATUS, status);
     if ((status[3:0] & banks) != banks || (status[11:8] & banks) != 0) begin
-      fail($sformatf("BIST_STATUS 0x%08h %0d cycles after the start of banks %b: not all running",
+      fail($sformatf("BIST_STATUS 0x%08h %0d cycles after the start of banks %b: not all running, or done",
                      status, cycle - bist_write_end, banks));
     end
     for (int b = 0; b < 4; b++) running_setup[b] = apb_setup_cycle;
 
     wait_cycles(BIST_POLL_FROM - (cycle - bist_write_end));
-    done = 4'b0000;
+    ended = 4'b0000;
     do begin
       apb_read(REG_BIST_STATUS, status);
       for (int b = 0; b < 4; b++) begin
-        if (banks[b] && !done[b] && !status[8 + b]) running_setup[b] = apb_setup_cycle;
-        if (banks[b] && !done[b] && status[8 + b]) begin
-          done[b] = 1'b1;
+        if (banks[b] && !ended[b] && status[b]) running_setup[b] = apb_setup_cycle;
+        if (banks[b] && !ended[b] && !status[b]) begin
+          ended[b] = 1'b1;
           longest = cycle - bist_write_setup;
           shortest = running_setup[b] - bist_write_end;
-          if (longest < BIST_MIN_CYCLES) begin
-            fail($sformatf("BIST of u_bank%0d ended within %0d cycles of its start, fewer than the %0d of March C-",
-                           b, longest, BIST_MIN_CYCLES));
-          end
-          if (shortest > BIST_MAX_CYCLES) begin
-            fail($sformatf("BIST of u_bank%0d still running %0d cycles after its start, more than %0d",
-                           b, shortest, BIST_MAX_CYCLES));
-          end
           $display("BIST of u_bank%0d ended after %0d to %0d cycles", b, shortest, longest);
+          if (longest < BIST_CYCLES || shortest > BIST_CYCLES) begin
+            fail($sformatf("BIST of u_bank%0d ran %0d to %0d cycles, which excludes the %0d of a run",
+                           b, shortest, longest, BIST_CYCLES));
+          end
+          if (!status[8 + b]) fail($sformatf("BIST of u_bank%0d ended without done: 0x%08h", b, status));
         end
       end
       if (cycle - bist_write_end > limit) begin
         fail($sformatf("BIST not done after %0d cycles: 0x%08h", limit, status));
       end
-    end while ((done & banks) != banks);
+    end while ((ended & banks) != banks);
 
     announce(WINDOW_FLASH);
     announce(WINDOW_RAM);
@@ -1076,6 +1093,43 @@ module kittiwake_mfe_tb;
       read_back(FLASH_BASE, 64);
       read_back(RAM_BASE, 64);
     end
+
+    // Write bursts to u_bank2 keep its dispatch register loaded when the
+    // pulse comes
+    start_case("core_short_pulse");
+    for (int i = 0; i < 40; i++) send_write(bank_address(WINDOW_RAM, 0, 4 * (i % 16)), 3);
+    wait_accepted(60);
+    pulse_core_reset();
+    start = cycle;
+    measure_on_sequence(start);
+    read_back(RAM_BASE, 64);
+    read_back(FLASH_BASE, 64);
+
+    // Corrected events in data macro 1 of u_bank0 before rst_n, and in data
+    // macro 0 in the first access to the bank after the on sequence
+    start_case("bank_event_after_reset");
+    send_write(FLASH_BASE + 32'h08, 0, 8'hFF);
+    send_write(FLASH_BASE + 32'h40, 0, 8'hFF);
+    wait_idle();
+    apb_write(REG_INJ_DATA, 32'h0000_0200);
+    apb_write(REG_INJ_CTRL, 32'h01);
+    send_write(FLASH_BASE + 32'h08, 0, 8'h0F);
+    send_write(FLASH_BASE + 32'h40, 0, 8'hF0);
+    wait_idle();
+    apb_write(REG_INJ_CTRL, 32'h0);
+    apb_write(REG_INJ_DATA, 32'h0);
+    send_read(FLASH_BASE + 32'h08);
+    wait_idle();
+    apb_check(REG_ECC_LOG0);
+    assert_core_reset();
+    wait_cycles(3);
+    release_core_reset();
+    start = cycle;
+    measure_on_sequence(start);
+    send_read(FLASH_BASE + 32'h40);
+    wait_idle();
+    apb_check(REG_ECC_LOG0);
+    apb_check(REG_ECC_COUNT);
 
     start_case("apb_mid_traffic");
     response_mode = RESPONSE_RANDOM;
@@ -1659,6 +1713,33 @@ module kittiwake_mfe_tb;
     apb_write(REG_SAFETY, 32'h7F);
     apb_check(REG_SAFETY);
     expect_pulses();
+
+    // Corrected events in rows 0x1FF, 0x155 and 0x0AA of every bank, in both
+    // data macros and halves, so that every bit of the logged row is seen set
+    // and clear
+    start_case("high_rows");
+    for (int i = 0; i < 12; i++) begin
+      logic [8:0] rows [3];
+      logic [8:0] row;
+      int bank;
+      rows = '{9'h1FF, 9'h155, 9'h0AA};
+      row = rows[i / 4];
+      bank = i % 4;
+      address = window_base(bank / 2)
+                + {18'h0, row[8:1], 1'(bank % 2), row[0], 1'((i + i / 4) % 2), 1'((i / 2 + i / 4) % 2), 2'b00};
+      send_write(address & ~32'h7, 0, 8'hFF);
+      wait_idle();
+      apb_write(REG_INJ_DATA, 32'h1 << (2 * i + 1));
+      apb_write(REG_INJ_CTRL, 32'h1 << bank);
+      send_write(address, 0, address[2] ? 8'hF0 : 8'h0F);
+      wait_idle();
+      apb_write(REG_INJ_CTRL, 32'h0);
+      send_read(address & ~32'h7);
+      wait_idle();
+      expect_pulses();
+      check_log(address, KIND_CORRECTED, stored_column(2 * i + 1));
+    end
+    apb_write(REG_INJ_DATA, 32'h0);
   endtask
 
   // ==========================================================================
@@ -1909,7 +1990,10 @@ module kittiwake_mfe_tb;
     end
 
     // BIST of u_bank2 alone closes the whole RAM window. A read a cycle to
-    // u_bank3 times the closure at the request port, to within a few cycles.
+    // u_bank3 times the closure at the request port. The reads can start only
+    // once the start write has ended, because the write is refused while the
+    // channel holds a request, but they run on past the reopening, so only the
+    // end of the closure is seen to the cycle.
     start_case("bist_window");
     closure_first = -1;
     closure_last = -1;
@@ -1922,9 +2006,9 @@ module kittiwake_mfe_tb;
         int slot;
         slot = 0;
         while (!bist_active[2]) @(negedge clk);
-        announce(WINDOW_RAM, BIST_MAX_CYCLES + 400);
+        announce(WINDOW_RAM, BIST_CYCLES + 400);
         closure_watch = 1;
-        while (closure_reopen < 0 && cycle - bist_write_end < BIST_MAX_CYCLES + 200) begin
+        while (closure_reopen < 0 && cycle - bist_write_end < BIST_CYCLES + 200) begin
           if (stimulus.size() < 2) begin
             send_read(bank_address(WINDOW_RAM, 1, slot % 16));
             slot++;
@@ -1943,20 +2027,27 @@ module kittiwake_mfe_tb;
     end
     if (closure_first < 0 || closure_reopen < 0) fail("RAM window not closed and reopened around the BIST run");
     if (closure_twice) fail("RAM window closed again after the BIST run ended");
+
+    // Reads accepted in cycles E to E + 5,127 get DECERR, where E is the
+    // cycle in which the start took effect, somewhere within its write.
     begin
       int longest;
       int shortest;
-      longest = closure_reopen + 1 - bist_write_setup;
-      shortest = closure_last - closure_first + 1;
-      $display("RAM window closed for %0d to %0d cycles by the BIST of u_bank2", shortest, longest);
-      if (longest < BIST_MIN_CYCLES) begin
-        fail($sformatf("RAM window reopened within %0d cycles of the BIST start, fewer than the %0d of March C-",
-                       longest, BIST_MIN_CYCLES));
-      end
-      if (shortest > BIST_MAX_CYCLES) begin
-        fail($sformatf("RAM window closed for %0d cycles, more than %0d", shortest, BIST_MAX_CYCLES));
+      longest = closure_reopen - bist_write_setup;
+      shortest = closure_last + 1 - bist_write_end;
+      $display("RAM window closed for %0d to %0d cycles by the BIST of u_bank2, reopened at the read of cycle %0d after %0d with DECERR",
+               shortest, longest, closure_reopen, closure_last);
+      if (longest < BIST_CYCLES || shortest > BIST_CYCLES) begin
+        fail($sformatf("RAM window closed for %0d to %0d cycles, which excludes the %0d of a BIST run",
+                       shortest, longest, BIST_CYCLES));
       end
     end
+
+    // A second run of u_bank2 must clear the done bit of the first
+    start_case("bist_repeat");
+    run_bist(4'b1100);
+    initialize(RAM_BASE, 16);
+    read_back(RAM_BASE, 16);
   endtask
 
   // ==========================================================================
