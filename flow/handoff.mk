@@ -1,0 +1,215 @@
+# ============================================================================
+# handoff.mk
+# Hand-off set of the bank and the block
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Hand-off set
+# ----------------------------------------------------------------------------
+# The rules copy and derive from whatever final layouts, views and signed-off
+# reports are built, and never rebuild one, so a missing file stops the rule
+# rather than restarting a level's flow.
+HANDOFF          := $(BUILD)/handoff
+HANDOFF_WORK     := $(HANDOFF)/work
+HANDOFF_THREADS  := 4
+HANDOFF_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+HANDOFF_LEVELS   := mfe_bank kittiwake_mfe
+
+HANDOFF_MODES_mfe_bank      := func scan_shift bist
+HANDOFF_MODES_kittiwake_mfe := func func_sw_off scan_shift bist
+HANDOFF_LAYOUT_mfe_bank      := $(BANK_LAYOUT)
+HANDOFF_LAYOUT_kittiwake_mfe := $(TOP_LAYOUT)
+HANDOFF_VIEWS_mfe_bank       := $(BANK_VIEWS)
+HANDOFF_VIEWS_kittiwake_mfe  := $(TOP_LAYOUT)/views
+HANDOFF_SYNTH_mfe_bank       := $(BANK_NETLIST)
+HANDOFF_SYNTH_kittiwake_mfe  := $(TOP_NETLIST)
+
+# Sign-off times the standard cells with the flow platform's Liberty, an
+# older revision than the kit's, and the SRAMs with the kit's.
+SIGNOFF_CELL_LIB_slow_1p08V_125C := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SIGNOFF_CELL_LIB_typ_1p20V_25C   := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SIGNOFF_CELL_LIB_fast_1p32V_m40C := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+KIT_CELL_LIB_slow_1p08V_125C     := $(SLOW_LIB)
+KIT_CELL_LIB_typ_1p20V_25C       := $(TYP_LIB)
+KIT_CELL_LIB_fast_1p32V_m40C     := $(FAST_LIB)
+HANDOFF_SRAM_slow_1p08V_125C     := $(SRAM_SLOW)
+HANDOFF_SRAM_typ_1p20V_25C       := $(SRAM_TYP)
+HANDOFF_SRAM_fast_1p32V_m40C     := $(SRAM_FAST)
+
+# $(call handoff_lefs,LEVEL) and $(call handoff_libs,LEVEL,CORNER,CELL LIBRARY)
+# The block reads the bank through the set's own abstract and timing model.
+handoff_lefs = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(if $(filter kittiwake_mfe,$(1)),$(HANDOFF)/mfe_bank/mfe_bank.lef)
+handoff_libs = $(3) $(HANDOFF_SRAM_$(2)) $(if $(filter kittiwake_mfe,$(1)),$(HANDOFF)/mfe_bank/mfe_bank_$(2).lib)
+
+# $(call handoff_need,FILES) stops on the first missing or empty file. It is
+# expanded twice, once by the level's recipe and once by make.
+handoff_need = for file in $(1); do \
+	  [ -s $$$$file ] || { echo "handoff: $$$$file is missing or empty"; exit 1; }; done
+
+.PHONY: handoff $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
+handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
+	@echo "handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level))"
+
+handoff-kittiwake_mfe: handoff-mfe_bank
+
+# $(call handoff_level,LEVEL) is the recipe of one level's folder.
+define handoff_level
+handoff-$(1):
+	@$(call handoff_need,$(HANDOFF_LAYOUT_$(1))/6_final.gds $(HANDOFF_LAYOUT_$(1))/6_final.def \
+	  $(HANDOFF_LAYOUT_$(1))/6_final.v $(HANDOFF_SYNTH_$(1)) $(HANDOFF_VIEWS_$(1))/$(1).lef \
+	  $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS_$(1))/$(1)_$(c).lib) \
+	  $(foreach m,$(HANDOFF_MODES_$(1)),constraints/$(1)/$(m).sdc))
+	rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+
+# Layout, abstract, timing models and netlists
+	cp $(HANDOFF_LAYOUT_$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(HANDOFF_VIEWS_$(1))/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	$(foreach c,$(HANDOFF_CORNERS),cp $(HANDOFF_VIEWS_$(1))/$(1)_$(c).lib $(HANDOFF)/$(1)/$(1)_$(c).lib;)
+	cp $(HANDOFF_SYNTH_$(1)) $(HANDOFF)/$(1)/$(1)_synth.v
+	cp $(HANDOFF_LAYOUT_$(1))/6_final.v $(HANDOFF)/$(1)/$(1)_final.v
+	$(if $(filter kittiwake_mfe,$(1)),cp constraints/kittiwake_mfe/kittiwake_mfe.upf $(HANDOFF)/$(1)/kittiwake_mfe.upf)
+	$(KLAYOUT) -zz -r scripts/check_handoff_gds.py -rd gds_file=$(HANDOFF)/$(1)/$(1).gds -rd top_cell=$(1) \
+	  $(if $(filter kittiwake_mfe,$(1)),-rd block_gds=$(HANDOFF)/mfe_bank/mfe_bank.gds -rd block_cell=mfe_bank) \
+	  > $(HANDOFF_WORK)/$(1)/gds_check.log 2>&1 || { cat $(HANDOFF_WORK)/$(1)/gds_check.log; exit 1; }
+	@grep '^check_handoff_gds:' $(HANDOFF_WORK)/$(1)/gds_check.log
+
+# Parasitics at every corner
+	HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF_WORK)/$(1) \
+	  HANDOFF_LEFS='$(call handoff_lefs,$(1))' HANDOFF_DEF=$(HANDOFF_LAYOUT_$(1))/6_final.def \
+	  HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+	  $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff_spef.tcl > $(HANDOFF_WORK)/$(1)/spef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/spef.log; exit 1; }
+	@grep '^handoff_spef:' $(HANDOFF_WORK)/$(1)/spef.log
+
+# Constraints of every mode and corner, written as sign-off reads them
+	@$(foreach m,$(HANDOFF_MODES_$(1)),$(foreach c,$(HANDOFF_CORNERS),\
+	  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(m) HANDOFF_CORNER=$(c) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  HANDOFF_LEFS='$(call handoff_lefs,$(1))' \
+	  HANDOFF_LIBS='$(call handoff_libs,$(1),$(c),$(SIGNOFF_CELL_LIB_$(c)))' \
+	  HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1)_final.v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(c).spef \
+	  HANDOFF_SDC=constraints/$(1)/$(m).sdc HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_$(m)_$(c).sdc \
+	  HANDOFF_ASKED=$(HANDOFF_WORK)/$(1)/$(m)_$(c).asked \
+	  $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
+	    > $(HANDOFF_WORK)/$(1)/sdc_$(m)_$(c).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/sdc_$(m)_$(c).log; exit 1; }; \
+	  grep '^handoff_sdc:' $(HANDOFF_WORK)/$(1)/sdc_$(m)_$(c).log;))
+	scripts/check_handoff_sdc.py $(foreach m,$(HANDOFF_MODES_$(1)),$(foreach c,$(HANDOFF_CORNERS),\
+	  $(HANDOFF_WORK)/$(1)/$(m)_$(c).asked $(HANDOFF)/$(1)/$(1)_$(m)_$(c).sdc))
+
+# Notes and manifest
+	cp flow/handoff_readme.txt $(HANDOFF)/$(1)/README.txt
+	cd $(HANDOFF)/$(1) && for file in $$$$(ls | grep -v '^MANIFEST.txt$$$$' | sort); do \
+	  printf '%-44s %12s  %s\n' $$$$file $$$$(stat -c %s $$$$file) $$$$(sha256sum $$$$file | cut -d' ' -f1); \
+	done > MANIFEST.txt
+	@echo "handoff: $(HANDOFF)/$(1) holds $$$$(wc -l < $(HANDOFF)/$(1)/MANIFEST.txt) files"
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# Read as an integrator
+# ----------------------------------------------------------------------------
+# A fresh timer session for each mode and corner sees the kit and the set
+# alone. The read with the cell Liberty that sign-off timed with must come
+# within HANDOFF_TOLERANCE_PS of the sign-off figures. The read with the
+# kit's own revision is shown beside it.
+STA                 ?= sta
+HANDOFF_READ        := $(HANDOFF)/read
+HANDOFF_READ_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+HANDOFF_TOLERANCE_PS := 3
+HANDOFF_REPORT      := $(BUILD)/signoff/kittiwake_mfe/report.json
+HANDOFF_KIT_LEFS    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+
+# $(call handoff_read_env,LABEL,MODE,CORNER,CELL LIBRARY,OUT FILE)
+handoff_read_env = READ_TOP=kittiwake_mfe READ_LABEL=$(1) READ_MODE=$(2) READ_CORNER=$(3) \
+	READ_NETLIST=$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_final.v \
+	READ_SPEF=$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_$(3).spef \
+	READ_SDC=$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_$(2)_$(3).sdc \
+	READ_LIBS='$(call handoff_libs,kittiwake_mfe,$(3),$(4))' READ_OUT=$(5)
+
+# $(call handoff_read_one,LABEL,MODE,CORNER,CELL LIBRARY)
+handoff_read_one = $(call handoff_read_env,$(1),$(2),$(3),$(4),$(HANDOFF_READ)/$(1)_$(2)_$(3).txt) \
+	$(STA) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_read.tcl > $(HANDOFF_READ)/$(1)_$(2)_$(3).log 2>&1 \
+	|| { tail -5 $(HANDOFF_READ)/$(1)_$(2)_$(3).log; exit 1; }; \
+	grep '^handoff_read:' $(HANDOFF_READ)/$(1)_$(2)_$(3).log;
+
+HANDOFF_UPF_ENV = READ_TOP=kittiwake_mfe READ_UPF=$(HANDOFF)/kittiwake_mfe/kittiwake_mfe.upf \
+	READ_NETLIST=$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_final.v \
+	READ_LEFS='$(HANDOFF_KIT_LEFS) $(HANDOFF)/mfe_bank/mfe_bank.lef'
+
+.PHONY: handoff-read handoff-read-case
+handoff-read:
+	@rm -rf $(HANDOFF_READ) && mkdir -p $(HANDOFF_READ); \
+	$(foreach m,$(HANDOFF_MODES_kittiwake_mfe),$(foreach c,$(HANDOFF_READ_CORNERS),\
+	  $(call handoff_read_one,signoff,$(m),$(c),$(SIGNOFF_CELL_LIB_$(c))) \
+	  $(call handoff_read_one,kit,$(m),$(c),$(KIT_CELL_LIB_$(c))))) \
+	scripts/handoff_compare.py $(HANDOFF_REPORT) $(TOP_LAYOUT)/6_final.def constraints/kittiwake_mfe $(HANDOFF_TOLERANCE_PS) \
+	  '$(HANDOFF_MODES_kittiwake_mfe)' '$(HANDOFF_READ_CORNERS)' $(HANDOFF_READ)/table.txt \
+	  $(foreach m,$(HANDOFF_MODES_kittiwake_mfe),$(foreach c,$(HANDOFF_READ_CORNERS),\
+	    $(HANDOFF_READ)/signoff_$(m)_$(c).txt $(HANDOFF_READ)/kit_$(m)_$(c).txt)); \
+	compared=$$?; \
+	$(HANDOFF_UPF_ENV) READ_WORK=$(HANDOFF_READ)/upf $(OPENROAD) -no_init -exit scripts/handoff_upf.tcl \
+	  > $(HANDOFF_READ)/upf.log 2>&1 || { tail -5 $(HANDOFF_READ)/upf.log; exit 1; }; \
+	grep '^handoff_upf:' $(HANDOFF_READ)/upf.log; \
+	exit $$compared
+
+# ----------------------------------------------------------------------------
+# Broken inputs
+# ----------------------------------------------------------------------------
+# Each case must fail for the reason beside it: the func constraints without
+# the bound on the crossing from clk to apb_pclk, the slow parasitics
+# missing, and the power intent missing. The read cases time func at the
+# slow corner.
+HANDOFF_READ_CASES := handoff_read_max_delay_removed handoff_read_spef_missing
+HANDOFF_CASE_REASON_handoff_read_max_delay_removed  := handoff_compare: FAIL (setup|hold) func slow_1p08V_125C
+HANDOFF_CASE_REASON_handoff_read_spef_missing       := handoff_read: FAIL input: .*\.spef is missing
+
+handoff-read-case:
+	@mkdir -p $(HANDOFF_READ)/case; \
+	$(foreach case,$(HANDOFF_READ_CASES),\
+	  log=$(HANDOFF_READ)/case/$(case).log; rm -f $(HANDOFF_READ)/case/$(case)*.txt; \
+	  { READ_CASE=tests/cases/$(case).tcl READ_CASE_DIR=$(HANDOFF_READ)/case \
+	      $(call handoff_read_env,signoff,func,slow_1p08V_125C,$(SIGNOFF_CELL_LIB_slow_1p08V_125C),$(HANDOFF_READ)/case/$(case).txt) \
+	      $(STA) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_read.tcl && \
+	    cp $(HANDOFF_READ)/case/$(case).txt $(HANDOFF_READ)/case/$(case)_kit.txt && \
+	    sed -i 's/^handoff_read: signoff /handoff_read: kit /' $(HANDOFF_READ)/case/$(case)_kit.txt && \
+	    scripts/handoff_compare.py $(HANDOFF_REPORT) $(TOP_LAYOUT)/6_final.def constraints/kittiwake_mfe $(HANDOFF_TOLERANCE_PS) \
+	      func slow_1p08V_125C $(HANDOFF_READ)/case/$(case)_table.txt \
+	      $(HANDOFF_READ)/case/$(case).txt $(HANDOFF_READ)/case/$(case)_kit.txt; } > $$log 2>&1; \
+	  if [ $$? -eq 0 ]; then \
+	    grep -E '^handoff_(read|compare):' $$log; echo "handoff read passed the broken input of $(case)"; exit 1; \
+	  elif ! grep -E '^$(HANDOFF_CASE_REASON_$(case))' $$log; then \
+	    tail -20 $$log; echo "handoff read failed on $(case) for another reason"; exit 1; \
+	  fi;) \
+	log=$(HANDOFF_READ)/case/handoff_upf_missing.log; \
+	if READ_CASE=tests/cases/handoff_upf_missing.tcl READ_WORK=$(HANDOFF_READ)/case/upf $(HANDOFF_UPF_ENV) \
+	    $(OPENROAD) -no_init -exit scripts/handoff_upf.tcl > $$log 2>&1; then \
+	  grep '^handoff_upf:' $$log; echo "power intent read passed without its file"; exit 1; \
+	elif ! grep -E '^handoff_upf: FAIL input: .*\.upf is missing' $$log; then \
+	  tail -20 $$log; echo "power intent read failed for another reason"; exit 1; \
+	fi; \
+	echo "handoff read failed on every broken input for its reason"
+
+# The set's own checks on broken copies: written constraints with one case
+# analysis left out, and the bank's GDS offered as the block's.
+HANDOFF_CASE := $(HANDOFF_WORK)/case
+
+.PHONY: handoff-case
+handoff-case:
+	@mkdir -p $(HANDOFF_CASE); \
+	sed '0,/^set_case_analysis /{/^set_case_analysis /d}' \
+	  $(HANDOFF)/kittiwake_mfe/kittiwake_mfe_func_sw_off_slow_1p08V_125C.sdc > $(HANDOFF_CASE)/case_analysis_removed.sdc; \
+	if scripts/check_handoff_sdc.py $(HANDOFF_WORK)/kittiwake_mfe/func_sw_off_slow_1p08V_125C.asked \
+	    $(HANDOFF_CASE)/case_analysis_removed.sdc > $(HANDOFF_CASE)/sdc.log 2>&1; then \
+	  cat $(HANDOFF_CASE)/sdc.log; echo "constraint check passed a missing case analysis"; exit 1; \
+	elif ! grep '^FAIL .*: set_case_analysis: ' $(HANDOFF_CASE)/sdc.log; then \
+	  cat $(HANDOFF_CASE)/sdc.log; echo "constraint check failed for another reason"; exit 1; \
+	fi; \
+	if $(KLAYOUT) -zz -r scripts/check_handoff_gds.py -rd gds_file=$(HANDOFF)/mfe_bank/mfe_bank.gds \
+	    -rd top_cell=kittiwake_mfe -rd block_gds=$(HANDOFF)/mfe_bank/mfe_bank.gds -rd block_cell=mfe_bank \
+	    > $(HANDOFF_CASE)/gds.log 2>&1; then \
+	  cat $(HANDOFF_CASE)/gds.log; echo "GDS check passed the bank as the block"; exit 1; \
+	elif ! grep '^check_handoff_gds: FAIL .*top cells' $(HANDOFF_CASE)/gds.log; then \
+	  cat $(HANDOFF_CASE)/gds.log; echo "GDS check failed for another reason"; exit 1; \
+	fi; \
+	echo "hand-off checks failed on every broken input for its reason"
