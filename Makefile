@@ -49,6 +49,7 @@ include flow/mfe_bank/bank.mk
 include flow/kittiwake_mfe/top.mk
 include flow/flat.mk
 include flow/analysis.mk
+include flow/crosstalk.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
