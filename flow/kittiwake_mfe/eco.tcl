@@ -36,58 +36,74 @@ foreach inst [[ord::get_db_block] getInsts] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-global_route -start_incremental
-set port_buffers [ports_buffer_bare $eco_port_input_buffer $eco_port_output_buffer $eco_clock_ports]
-global_connect
-detailed_placement
-if {[llength $port_buffers]} {
-    set_dont_touch [get_cells $port_buffers]
-}
-puts "eco: [llength $port_buffers] port buffers"
+# Repair meets the crosstalk bound (routing.tcl): every coupling counted
+# twice to ground at the slow corner and left out at the fast one. The
+# second round meets it again on the wires that the first round's routing
+# changed.
+for {set bound_round 1} {$bound_round <= $eco_bound_rounds} {incr bound_round} {
+    flow_extract_bound
+    foreach mode $eco_modes {
+        flow_read_sdc constraints/kittiwake_mfe/$mode.sdc
+        flow_report_corners $out_dir/reports/5_4_eco_bound${bound_round}_$mode.timing
+    }
+    flow_read_sdc $::env(FLOW_SDC)
 
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-foreach mode $eco_modes {
-    flow_read_sdc constraints/kittiwake_mfe/$mode.sdc
+    global_route -start_incremental
+    if {$bound_round == 1} {
+        set port_buffers [ports_buffer_bare $eco_port_input_buffer $eco_port_output_buffer $eco_clock_ports]
+        global_connect
+        detailed_placement
+        if {[llength $port_buffers]} {
+            set_dont_touch [get_cells $port_buffers]
+        }
+        puts "eco: [llength $port_buffers] port buffers"
+    }
+
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    foreach mode $eco_modes {
+        flow_read_sdc constraints/kittiwake_mfe/$mode.sdc
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin
+
+    # Hold repair takes setup slack on the port paths, whose budgets leave
+    # little, so setup is repaired once more where the hold cells allow.
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-}
-repair_timing -hold -hold_margin $eco_hold_margin
-
-# Hold repair takes setup slack on the port paths, whose budgets leave
-# little, so setup is repaired once more where the hold cells allow.
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/reports/5_4_congestion.rpt
-check_placement -verbose
-
-set added {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $names_before [$inst getName]]} { lappend added [$inst getName] }
-}
-puts "eco: [llength $added] cells added"
-
-# ----------------------------------------------------------------------------
-# Route the changes
-# ----------------------------------------------------------------------------
-detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt \
-    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -droute_end_iter $route_iterations -verbose 1
-# ----------------------------------------------------------------------------
-# Diodes on the routed wires
-# ----------------------------------------------------------------------------
-# Routed wires break the antenna rule on far more nets than their global
-# routes did, so diodes are added again and their nets routed once more.
-# A rerouted net can break the rule anew, so this runs up to three rounds.
-set antennas [check_antennas -report_file $out_dir/reports/5_4_antenna_before.rpt]
-for {set round 1} {$antennas && $round <= 3} {incr round} {
-    repair_antennas $route_antenna_cell -ratio_margin $route_antenna_margin
-    global_connect
-    puts "eco: [supply_reconnect VDD VDD_SW VDD] diodes moved from VDD_SW to VDD"
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out_dir/reports/5_4_congestion.rpt
     check_placement -verbose
+
+    set added {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $names_before [$inst getName]]} { lappend added [$inst getName] }
+    }
+    puts "eco: [llength $added] cells added"
+
+    # ----------------------------------------------------------------------------
+    # Route the changes
+    # ----------------------------------------------------------------------------
     detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt \
         -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
         -droute_end_iter $route_iterations -verbose 1
+    # ----------------------------------------------------------------------------
+    # Diodes on the routed wires
+    # ----------------------------------------------------------------------------
+    # Routed wires break the antenna rule on far more nets than their global
+    # routes did, so diodes are added again and their nets routed once more.
+    # A rerouted net can break the rule anew, so this runs up to three rounds.
     set antennas [check_antennas -report_file $out_dir/reports/5_4_antenna_before.rpt]
-    puts "eco: antenna round $round leaves $antennas nets"
+    for {set round 1} {$antennas && $round <= 3} {incr round} {
+        repair_antennas $route_antenna_cell -ratio_margin $route_antenna_margin
+        global_connect
+        puts "eco: [supply_reconnect VDD VDD_SW VDD] diodes moved from VDD_SW to VDD"
+        check_placement -verbose
+        detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt \
+            -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+            -droute_end_iter $route_iterations -verbose 1
+        set antennas [check_antennas -report_file $out_dir/reports/5_4_antenna_before.rpt]
+        puts "eco: antenna round $round leaves $antennas nets"
+    }
+    puts "eco: bound round $bound_round ends"
 }
 
 hook_route_check $out_dir/reports/5_4_eco_check.rpt $route_bottom_layer $route_top_layer

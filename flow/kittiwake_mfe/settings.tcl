@@ -131,6 +131,8 @@ set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 # ----------------------------------------------------------------------------
 set eco_setup_margin      0.10
 set eco_hold_margin       0.05
+# Rounds of repair against the crosstalk bound, each routed (eco.tcl)
+set eco_bound_rounds      2
 # Sign-off extracts with 12% more resistance and capacitance than the flow,
 # so the ECO keeps that much of each slew and load limit in hand.
 set eco_slew_margin       15
@@ -141,5 +143,7 @@ set eco_port_input_buffer  sg13g2_buf_4
 set eco_port_output_buffer sg13g2_buf_2
 set eco_clock_ports        {clk apb_pclk}
 # The functional repairs leave the reset port's path in scan shift, which
-# the synchronizer bypass opens, so that mode is repaired first.
-set eco_modes              {scan_shift func}
+# the synchronizer bypass opens, so that mode is repaired first. The BIST
+# start and status paths are timed in bist alone, which the crosstalk bound
+# found 0.27 ns short when only func was repaired.
+set eco_modes              {scan_shift func bist}

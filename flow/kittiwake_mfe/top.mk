@@ -76,8 +76,12 @@ top-route: $(TOP_LAYOUT)/5_3_route.odb
 $(TOP_LAYOUT)/5_3_route.odb: $(TOP_LAYOUT)/5_2_antenna.odb flow/kittiwake_mfe/route.tcl
 	$(TOP_CORNER_ENV) $(call layout,flow/kittiwake_mfe/route.tcl,$(TOP_LAYOUT)/5_3_route.log)
 
-$(TOP_LAYOUT)/5_4_eco.odb: $(TOP_LAYOUT)/5_3_route.odb flow/kittiwake_mfe/eco.tcl
-	$(TOP_CORNER_ENV) $(call layout,flow/kittiwake_mfe/eco.tcl,$(TOP_LAYOUT)/5_4_eco.log)
+# The ECO repairs against the crosstalk bound, with the bank's bound views
+$(TOP_LAYOUT)/5_4_eco.odb: $(TOP_LAYOUT)/5_3_route.odb flow/kittiwake_mfe/eco.tcl \
+                           $(foreach c,$(BOUND_CORNERS),$(BANK_BOUND_VIEWS)/mfe_bank_$(c).lib)
+	$(TOP_CORNER_ENV) FLOW_SLOW_LIBS='$(SLOW_LIB) $(SRAM_SLOW) $(BANK_BOUND_VIEWS)/mfe_bank_slow_1p08V_125C.lib' \
+	  FLOW_FAST_LIBS='$(FAST_LIB) $(SRAM_FAST) $(BANK_BOUND_VIEWS)/mfe_bank_fast_1p32V_m40C.lib' \
+	  $(call layout,flow/kittiwake_mfe/eco.tcl,$(TOP_LAYOUT)/5_4_eco.log)
 
 top-final: $(TOP_LAYOUT)/6_final.odb
 $(TOP_LAYOUT)/6_final.def $(TOP_LAYOUT)/6_final.v: $(TOP_LAYOUT)/6_final.odb

@@ -61,6 +61,40 @@ proc flow_extract {} {
     return $nominal
 }
 
+# Crosstalk bound for repair. The layout is extracted again with every
+# coupling kept as its own capacitor. The slow corner then counts each
+# coupling twice to ground, as if every neighbour switched against the net,
+# and the fast corner leaves it out, as if every neighbour switched with it.
+# Repair that meets these parasitics meets timing whatever the neighbours
+# do, which the sign-off extraction, with couplings folded into ground once,
+# does not show. Both corners keep sign-off's capacitance scale.
+set flow_coupling_factor {slow 2.0 fast 0.0}
+
+proc flow_extract_bound {} {
+    set dir $::env(FLOW_OUT)/parasitics
+    file mkdir $dir
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+        -coupling_threshold 0.0
+    set nominal $dir/nominal_coupled.spef
+    write_spef $nominal
+    set corners [lmap corner [sta::corners] {$corner name}]
+    if {"slow" in $corners && "fast" in $corners} {
+        foreach corner {slow fast} {
+            set file $dir/${corner}_bound.spef
+            flow_scaled_spef $nominal [dict get $::flow_capacitance_scale $corner] $file
+            read_spef -corner $corner \
+                -coupling_reduction_factor [dict get $::flow_coupling_factor $corner] $file
+        }
+    } else {
+        # A session of one view corner takes that corner's side of the bound
+        set role [lindex [split $::env(FLOW_VIEW_CORNER) _] 0]
+        set file $dir/${role}_bound.spef
+        flow_scaled_spef $nominal [dict get $::flow_capacitance_scale $role] $file
+        read_spef -coupling_reduction_factor [dict get $::flow_coupling_factor $role] $file
+    }
+    return $nominal
+}
+
 # Rings of wire in a wiring report. A ring joins one net to itself, so it is
 # no open and no short.
 proc flow_wiring_loops {report} {

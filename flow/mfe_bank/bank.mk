@@ -168,6 +168,14 @@ $(BANK_VIEWS)/mfe_bank_%.lib: $(BANK_LAYOUT)/$(BANK_VIEW_STAGE).odb flow/mfe_ban
 	$(BANK_FLOW_ENV) FLOW_VIEW_STAGE=$(BANK_VIEW_STAGE) FLOW_VIEW_DIR=$(BANK_VIEWS) FLOW_VIEW_CORNER=$* FLOW_CORNER_LIBS='$(CORNER_LIBS_$*)' \
 	  $(call layout,flow/mfe_bank/views.tcl,$(BANK_LAYOUT)/views_$*.log)
 
+# Slow and fast views under the crosstalk bound, read by the top's ECO alone
+BANK_BOUND_VIEWS := $(BANK_VIEWS)/bound
+BOUND_CORNERS    := slow_1p08V_125C fast_1p32V_m40C
+bank-views: $(foreach c,$(BOUND_CORNERS),$(BANK_BOUND_VIEWS)/mfe_bank_$(c).lib)
+$(BANK_BOUND_VIEWS)/mfe_bank_%.lib: $(BANK_LAYOUT)/$(BANK_VIEW_STAGE).odb flow/mfe_bank/views.tcl flow/lib/routing.tcl
+	$(BANK_FLOW_ENV) FLOW_VIEW_STAGE=$(BANK_VIEW_STAGE) FLOW_VIEW_DIR=$(BANK_BOUND_VIEWS) FLOW_VIEW_CORNER=$* FLOW_VIEW_BOUND=1 \
+	  FLOW_CORNER_LIBS='$(CORNER_LIBS_$*)' $(call layout,flow/mfe_bank/views.tcl,$(BANK_LAYOUT)/views_bound_$*.log)
+
 $(BANK_VIEWS)/mfe_bank.gds: $(BANK_LAYOUT)/6_final.gds
 	mkdir -p $(BANK_VIEWS) && cp $< $@
 

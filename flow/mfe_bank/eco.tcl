@@ -33,45 +33,62 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Port buffers
+# Repair against the crosstalk bound, port buffers first
 # ----------------------------------------------------------------------------
-global_route -start_incremental
-set port_buffers [ports_buffer_bare $eco_port_input_buffer $eco_port_output_buffer $bank_clock_port]
-global_connect
-detailed_placement
-if {[llength $port_buffers]} {
-    set_dont_touch [get_cells $port_buffers]
-}
-puts "eco: [llength $port_buffers] port buffers"
+# Repair meets the crosstalk bound (routing.tcl): every coupling counted
+# twice to ground at the slow corner and left out at the fast one. The
+# second round meets it again on the wires that the first round's routing
+# changed.
+for {set bound_round 1} {$bound_round <= $eco_bound_rounds} {incr bound_round} {
+    flow_extract_bound
+    foreach mode $eco_modes {
+        flow_read_sdc constraints/mfe_bank/$mode.sdc
+        flow_report_corners $out_dir/reports/5_4_eco_bound${bound_round}_$mode.timing
+    }
+    flow_read_sdc $::env(FLOW_SDC)
 
-# ----------------------------------------------------------------------------
-# Repair in each mode
-# ----------------------------------------------------------------------------
-foreach mode $eco_modes {
-    flow_read_sdc constraints/mfe_bank/$mode.sdc
-    repair_design
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-}
-foreach mode $eco_modes {
-    flow_read_sdc constraints/mfe_bank/$mode.sdc
-    repair_timing -hold -hold_margin $eco_hold_margin
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/reports/5_4_congestion.rpt
-check_placement -verbose
+    global_route -start_incremental
+    if {$bound_round == 1} {
+        set port_buffers [ports_buffer_bare $eco_port_input_buffer $eco_port_output_buffer $bank_clock_port]
+        global_connect
+        detailed_placement
+        if {[llength $port_buffers]} {
+            set_dont_touch [get_cells $port_buffers]
+        }
+        puts "eco: [llength $port_buffers] port buffers"
+    }
 
-set added {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $names_before [$inst getName]]} { lappend added [$inst getName] }
-}
-puts "eco: [llength $added] cells added"
+    # ----------------------------------------------------------------------------
+    # Repair in each mode
+    # ----------------------------------------------------------------------------
+    foreach mode $eco_modes {
+        flow_read_sdc constraints/mfe_bank/$mode.sdc
+        repair_design
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+    }
+    foreach mode $eco_modes {
+        flow_read_sdc constraints/mfe_bank/$mode.sdc
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out_dir/reports/5_4_congestion.rpt
+    check_placement -verbose
 
-# ----------------------------------------------------------------------------
-# Route the changes
-# ----------------------------------------------------------------------------
-detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt \
-    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -droute_end_iter $route_iterations -verbose 1
+    set added {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $names_before [$inst getName]]} { lappend added [$inst getName] }
+    }
+    puts "eco: [llength $added] cells added"
+
+    # ----------------------------------------------------------------------------
+    # Route the changes
+    # ----------------------------------------------------------------------------
+    detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt \
+        -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+        -droute_end_iter $route_iterations -verbose 1
+    puts "eco: bound round $bound_round ends"
+}
+
 hook_route_check $out_dir/reports/5_4_eco_check.rpt $route_bottom_layer $route_top_layer
 set markers [flow_route_markers $out_dir/reports/5_4_eco_check.rpt]
 set antennas [check_antennas -report_file $out_dir/reports/5_4_antenna.rpt]

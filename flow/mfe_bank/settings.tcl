@@ -121,9 +121,14 @@ set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 # ----------------------------------------------------------------------------
 # ECO on the routed bank
 # ----------------------------------------------------------------------------
-# Margins on extracted wires, where little changes before sign-off
-set eco_setup_margin      0.02
+# Margins under the crosstalk bound (eco.tcl). Routing each round's changes
+# moved the bound of the ECC decode paths by up to 0.27 ns after a repair to
+# 0.02 ns, so setup keeps 0.25 ns in hand, and a third round meets the bound
+# on the second round's wires.
+set eco_setup_margin      0.25
 set eco_hold_margin       0.05
+# Rounds of repair against the crosstalk bound, each routed (eco.tcl)
+set eco_bound_rounds      3
 # Every port meets a buffer of its own, which repairs may not take out.
 set eco_port_input_buffer  sg13g2_buf_4
 set eco_port_output_buffer sg13g2_buf_2

@@ -22,6 +22,14 @@ file mkdir $view_dir
 set ::bank_views 1
 set ::clock_tree_built 1
 flow_open $out_dir/$stage.odb $::env(FLOW_SDC)
+
+# A bound view times the bank under the crosstalk bound (routing.tcl) for
+# the top's repair alone. It is not handed off.
+if {[info exists ::env(FLOW_VIEW_BOUND)] && $::env(FLOW_VIEW_BOUND)} {
+    flow_extract_bound
+    write_timing_model -library_name mfe_bank_${corner}_bound $view_dir/mfe_bank_$corner.lib
+    exit
+}
 flow_extract
 
 write_timing_model -library_name mfe_bank_$corner $view_dir/mfe_bank_$corner.lib
