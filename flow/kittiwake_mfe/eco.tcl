@@ -40,8 +40,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 # twice to ground at the slow corner and left out at the fast one. The
 # second round meets it again on the wires that the first round's routing
 # changed.
-for {set bound_round 1} {$bound_round <= $eco_bound_rounds} {incr bound_round} {
-    flow_extract_bound
+# A last round on the flow's own extraction keeps what sign-off reads: hold
+# cells padded against the bound's fast corner had left an output port's
+# path short there, because its budget counts from a register's clock,
+# which the bound delays more than the delay cells.
+for {set bound_round 1} {$bound_round <= $eco_bound_rounds + 1} {incr bound_round} {
+    if {$bound_round <= $eco_bound_rounds} {
+        flow_extract_bound
+    } else {
+        flow_extract
+    }
     foreach mode $eco_modes {
         flow_read_sdc constraints/kittiwake_mfe/$mode.sdc
         flow_report_corners $out_dir/reports/5_4_eco_bound${bound_round}_$mode.timing

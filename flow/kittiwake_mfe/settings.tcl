@@ -131,8 +131,11 @@ set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 # ----------------------------------------------------------------------------
 set eco_setup_margin      0.10
 set eco_hold_margin       0.05
-# Rounds of repair against the crosstalk bound, each routed (eco.tcl)
-set eco_bound_rounds      2
+# Rounds of repair against the crosstalk bound, each routed and followed by
+# one on the flow's own extraction (eco.tcl). A second round left the BIST
+# start into u_bank2 0.21 ns short of the bound after routing, so there are
+# three.
+set eco_bound_rounds      3
 # Sign-off extracts with 12% more resistance and capacitance than the flow,
 # so the ECO keeps that much of each slew and load limit in hand.
 set eco_slew_margin       15
