@@ -20,11 +20,13 @@ status.
 Testbench cases are named as ``run/case``, as the testbench prints them in
 its ``CASE`` lines. Every case marked passed ran and passed in Verilator and
 in the four-state simulator on the frozen RTL (204f1f2) with the testbench
-of 84a56d6, where all eight runs pass. Flow runs are named as in the run
-table (``runs/runs.csv``). The netlist simulations are those of the netlist
-simulation record, run by ``make signoff`` on the final netlists of both
-levels. A status of planned means that the covering test or run has not yet
-run.
+of 1fa4867, where all eight runs pass, and in the sign-off command's bench
+check at both levels in the release run (run record Release run). Flow runs
+are named as in the run table (``runs/runs.csv``): ``bank_route_3`` and
+``top_route_5`` are the final layouts of the release. The netlist
+simulations are those of the netlist simulation record, run by ``make
+signoff`` on the final netlists of both levels. Every status below is that
+of the release run.
 
 =====  ========  ==================================  ==================================  ====================================  ====================
 ID     Severity  Failing case                        Fix                                 Covered by                            Status
@@ -52,7 +54,7 @@ DR-3   serious   A free hash mask (bank from bit 6   The bank is bit 5 XOR the p
                  later read of that address to the   while its channel holds traffic.    ``safety/wrong_hash``
                  other bank. Both returned wrong     Data written under another mask
                  data with clean ECC.                reads as uncorrectable.
-DR-4   serious   In ``scan_shift`` the isolation     ``scan_mode`` forces the isolation  Scan shift simulation of the          passed, placed
+DR-4   serious   In ``scan_shift`` the isolation     ``scan_mode`` forces the isolation  Scan shift simulation of the          passed, final
                  flop shifted with its chain. While  off and makes ``rst_n`` the only    top with its banks: all 29            netlists
                  it held the isolating value the     reset of the switched banks. The    chains, with the eight
                  clamps forced the switched banks'   ``scan_shift`` case analysis holds  isolation and bank reset flops
@@ -60,7 +62,7 @@ DR-4   serious   In ``scan_shift`` the isolation     ``scan_mode`` forces the is
                  controller's bank reset could
                  clear about 6,600 bank flops in
                  mid-shift.
-DR-5   serious   The kit's SRAM model gives unknown  Capture flops load only in the      Four-state reset simulation.          passed, placed
+DR-5   serious   The kit's SRAM model gives unknown  Capture flops load only in the      Four-state reset simulation.          passed, final
                  data until its first read. Capture  cycle after a read, through a       Isolation simulation, with            netlists
                  flops that loaded in every cycle    clock gate. The decoder comparison  ``u_bank3`` idle
                  carried it through both decoders    and error events are qualified by
@@ -74,21 +76,25 @@ DR-6   serious   A same-row hazard rule made byte    The hazard is limited to on
                  and held its ROB entry for 17 to    between read and write. The ROB     1,000),
                  18 cycles.                          round trip is derived for each      ``edges/partial_burst``. ROB
                                                      request kind.                       pipeline model
-DR-7   serious   An east column of 180 um had to     The east column is 300 um wide,     Global route of the top, no           failed, ``top_route_4``
-                 hold the ROB (about 0.19 mm2) and   and the outline is derived again.   overflow in the east column.          (17 edges over the
+DR-7   serious   An east column of 180 um had to     The east column is 300 um wide,     Global route of the top, no           failed, ``top_route_5``
+                 hold the ROB (about 0.19 mm2) and   and the outline is derived again.   overflow in the east column.          (13 edges over the
                  about 465 vertical nets at its                                          The detailed route and sign-off's     adjusted capacity by
-                 middle against about 450 usable                                         routing check                         18 tracks, 15 in the
-                 tracks.                                                                                                       east column). Detailed
-                                                                                                                               route passed, no marker
-DR-8   serious   Scan counts left no headroom.       Chains are planned at 700 flops or  Floorplan and scan check of both      passed, ``top_route_4``
+                 middle against about 450 usable                                         routing check                         19 tracks, all in the
+                 tracks.                                                                                                       east column at its
+                                                                                                                               south end; best of
+                                                                                                                               three tries 3 edges,
+                                                                                                                               ``top_grt_3``).
+                                                                                                                               Detailed route passed,
+                                                                                                                               no marker
+DR-8   serious   Scan counts left no headroom.       Chains are planned at 700 flops or  Floorplan and scan check of both      passed, ``top_route_5``
                  Three top chains would hold 2,400   fewer, six a bank on shared inputs  levels. Scan shift simulation of      and final netlists
                  flops against about 2,350 counted,  and four core chains and one APB    the final netlists (chains of
                  and five bank chains reach 833      chain at the top, so 11 scan        546, 547, 636, 637 and 82 flops)
                  flops each at a header queue depth  inputs and 29 outputs.
                  of 64.
-DR-9   serious   VDD_SW reached ``u_bank1`` through  A top strap of the same net runs    Supply check of the top's             passed, ``top_route_4``
-                 the straps of ``u_bank0``, which    above every bank supply strap and   grid (392 bank straps, 0              (top 0.63%, bank
-                 carried both banks' current.        feeds it along its length. The      faults). Static IR at both            0.05%)
+DR-9   serious   VDD_SW reached ``u_bank1`` through  A top strap of the same net runs    Supply check of the top's             passed, ``top_route_5``
+                 the straps of ``u_bank0``, which    above every bank supply strap and   grid (392 bank straps, 0              (IR in the release
+                 carried both banks' current.        feeds it along its length. The      faults). Static IR at both            run's record)
                  Neither level's IR analysis sees    VDD_SW straps over both switched    levels, the top fed at its
                  that series drop, so the split of   banks hang from a north bar that    taps only
                  0.8% and 0.8% understated the real  joins the four taps, and no bank's
@@ -124,20 +130,26 @@ DR-15  minor     The 25-bit error event had no       ``evt_`` carries the kind  
                  address-error kind, so errors at    address), row, data macro, half     ``ECC_LOG`` read back for
                  offsets 0x000 and 0x008 logged      and syndrome.                       every event
                  alike.
-DR-16  minor     Two figures were wrong. The macro   Figures corrected, and the hold     Floorplan and scan check of           passed, ``bank_route_2``
-                 row is 3,511 um long, not 3,400,    repair is budgeted.                 the placed bank (macro row).          (484 hold cells)
-                 and the SRAM data and mask inputs                                       Hold repair of the routed bank
-                 need about 1.0 ns of hold at the
-                 slow corner, which costs about 500
+DR-16  minor     Two figures were wrong. The macro   Figures corrected, and the hold     Floorplan and scan check of           macro row passed;
+                 row is 3,511 um long, not 3,400,    repair is budgeted.                 the placed bank (macro row).          hold over budget,
+                 and the SRAM data and mask inputs                                       Hold repair of the routed bank        791 cells of 500
+                 need about 1.0 ns of hold at the                                                                              planned
+                 slow corner, which costs about 500                                                                            (``bank_route_3``)
                  delay cells a bank.
 =====  ========  ==================================  ==================================  ====================================  ====================
 
-The top's global route in ``top_grt_1`` leaves 99 gcell edges over the
-capacity that the layer adjustment of 0.3 allows, 28 of them in the east
-column, and none over the real track count. The congestion map is kept with
-its run record. The bank's flow reaches detailed routing (627cee9), but the
-run table holds no hold figure of the routed bank yet, so the hold budget of
-DR-16 is not yet confirmed.
+DR-7 had three attempts at its cause after the wider east column of the
+fix: the channels' mouths kept free of repair buffers (``top_grt_2``, 66
+edges), the via stacks of the stripe beside the banks taken out of the
+column (a trial in the run record Top routing, ECO and sign-off, 20 edges),
+and the bank's return pins spread over its east edge with the clamps moved
+beyond that stripe (``top_grt_3``, 3 edges over by 3 tracks). The final build, whose bank views changed with the
+crosstalk repair, left 13 edges over by 19 tracks at the south end of the
+east column, where the status nets turn into the south band. The detailed
+route closes every one of them without a marker. DR-16's macro row holds,
+but its hold budget does not: the final bank has 791 hold cells, against
+516 before the ECO repaired hold with every coupling left out (run record
+Crosstalk bound).
 
 2. Later findings
 =================

@@ -73,6 +73,18 @@ Kittiwake-MFE Specification, section 7. Inputs should come from flops near
 the block's edge, because the request channel's budget allows only 3.9 ns
 outside the block.
 
+The block's own clock tree takes 2.78 ns from the ``clk`` pin to its
+registers at the slow corner, with 183 ps between the port registers and their
+mean arrival (top sign-off run, timed with the bank's views). The block's
+Liberty carries this insertion delay as ``max_clock_tree_path`` and
+``min_clock_tree_path`` on ``clk``. The port budgets count from the clock at
+the block's port registers, so the chip's clock tree must treat the ``clk``
+pin as a sink with that insertion delay and deliver the clock to the chip's
+own flops on the request, response and control paths 2.78 ns after it reaches
+the pin. A clock tree builder that reads the Liberty's clock tree paths does
+this by itself. ``apb_pclk`` has 0.56 ns of insertion delay, which the same
+rule covers for the APB flops.
+
 ``pwr_sw_off_req`` and ``pwr_sw_good`` are synchronous to ``clk``. A
 regulator's power-good signal must therefore be synchronized to ``clk`` at
 the chip level before it reaches ``pwr_sw_good``.
@@ -197,48 +209,81 @@ Test patterns must load the same values into the four banks' chains, since
 they share inputs, and each bank's responses are compared at its own
 outputs. Shift runs at 25 MHz with ``scan_mode`` and ``scan_en`` high, and a
 load takes 636 shift cycles. The scan shift simulation of the placed netlists
-passes through all 29 chains (netlist simulation record, 0003d61). ``scan_mode`` forces the isolation off
-and makes ``rst_n`` the only reset, so VDD_SW must be on during scan test
-and ``rst_n`` must stay high while shifting. In operation ``scan_mode`` and
-``scan_en`` must be 0.
+passes through all 29 chains (netlist simulation record, 0003d61).
+
+The test-mode rules are listed below.
+
+=====================  ======================================================
+Signal                 Rule
+=====================  ======================================================
+``scan_mode``          1 for the whole test. It forces the isolation off and
+                       bypasses every reset synchronizer, so VDD_SW must be on
+                       during scan test. 0 in operation and BIST
+``scan_en``            1 while shifting, 0 for capture. 0 in operation
+``rst_n``              Reaches the reset pin of every core and bank flop
+                       directly in test mode. Must stay high while shifting.
+                       The shift constraints hold it at 1
+``apb_presetn``        As ``rst_n``, for the flops of the APB domain
+``clk``, ``apb_pclk``  25 MHz for shift and capture. Capture
+                       (``scan_mode`` 1, ``scan_en`` 0) has no mode of its
+                       own in the constraints. Its paths are those of
+                       ``func`` apart from the reset bypass and the clamps'
+                       enables
+=====================  ======================================================
+
 
 8. Hand-off views
 =================
 
-The Makefile builds the views listed below for the bank and for the block.
-The chip needs only the block's views, and the bank's serve timing across
-the hierarchy.
+``make handoff`` builds the set from the final layouts, views and sign-off
+reports, in ``build/handoff/mfe_bank`` and ``build/handoff/kittiwake_mfe``.
+The set is never committed. Each folder holds the files listed below, where
+``LEVEL`` is ``mfe_bank`` or ``kittiwake_mfe``, ``CORNER`` is
+``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``, and ``MODE``
+is ``func``, ``scan_shift`` or ``bist``, and also ``func_sw_off`` for the
+block. ``MANIFEST.txt`` lists every file with its size and SHA-256, and
+``README.txt`` says how to read the set. The chip needs only the block's
+folder. The bank's serves timing of the block across its hierarchy.
 
-===========================  ==============  ===============================
-View                         Levels          Content
-===========================  ==============  ===============================
-GDS                          bank, block     Layout, the bank merged into
-                                             the block
-LEF                          bank, block     Abstract with pins and supply
-                                             taps. The bank's keeps its
-                                             real shapes within 2 um of its
-                                             edges and blocks the rest, the
-                                             block's blocks every layer it
-                                             uses
-Liberty                      bank, block     Timing models at the slow,
-                                             typical and fast corners,
-                                             written without a driver on
-                                             the inputs
-Netlist, synthesized         bank, block     Gate-level Verilog before
-                                             layout
-Netlist, final               bank, block     Gate-level Verilog of the
-                                             routed layout, scan included
-SPEF                         bank, block     Extracted parasitics, with the
-                                             capacitance scaled by 1.12 at
-                                             the slow corner and 0.88 at
-                                             the fast one (the bank's also
-                                             at the typical corner)
-SDC                          bank, block     One file for each mode: func,
-                                             func_sw_off, scan_shift, bist
-UPF                          block           Domains ``PD_AON`` and
-                                             ``PD_SW``, isolation on the
-                                             switched banks' outputs
-===========================  ==============  ===============================
+============================  ===============================================
+File                          Content
+============================  ===============================================
+``LEVEL.gds``                 Final layout. The block's holds the bank's
+                              layout, merged
+``LEVEL.lef``                 Abstract with pins and supply taps. The bank's
+                              keeps its real shapes within 2 um of its
+                              edges and blocks the rest, the block's blocks
+                              every layer it uses
+``LEVEL_CORNER.lib``          Timing model, written without a driver on the
+                              inputs. The block's carries the clock's
+                              insertion delay (section 3)
+``LEVEL_synth.v``             Synthesized netlist
+``LEVEL_final.v``             Final netlist of the routed layout, scan
+                              included
+``LEVEL_CORNER.spef``         Parasitics of the final layout, extracted as
+                              sign-off extracts them, with the capacitance
+                              scaled by 1.12, 1.0 and 0.88 at the slow,
+                              typical and fast corners
+``LEVEL_MODE_CORNER.sdc``     Constraints of each mode at each corner,
+                              written from the timer session with the
+                              final netlist, its parasitics and the mode's
+                              constraints. Port delays are numbers counted
+                              from the propagated clock at one register
+                              (``-reference_pin``), so each corner has its
+                              own file. No file sources another or names a
+                              path of the build machine
+``kittiwake_mfe.upf``         Power intent of the block: domains ``PD_AON``
+                              (VDD) and ``PD_SW`` (VDD_SW, ``u_bank0`` and
+                              ``u_bank1``), supplies, the isolation strategy
+                              that describes the clamps, and the power
+                              states
+============================  ===============================================
+
+Sign-off timed the standard cells with the cell Liberty that the flow's
+platform carries (revision 0.1.3). The kit holds revision 0.1.4, with which
+the block reads a few tens of picoseconds less slack. The record of the
+integrator-style read lists both (run record Hand-off set and integrator
+read).
 
 9. Figures
 ==========
@@ -267,3 +312,59 @@ Slack                    +0.315 ns setup at the slow corner and +0.126 ns
 Clock                    2.78 ns of latency at the slow corner, 183 ps
                          between the port registers and their mean
 =======================  ====================================================
+
+10. Not analysed or left out
+============================
+
+The items below were not analysed for this release, or were left out of
+the sign-off runs, with the reason for each. The chip's own sign-off must
+cover them.
+
+===============================  =============================================
+Item                             State and reason
+===============================  =============================================
+The kit's extra DRC rules        Not run at either level. Both levels have
+                                 over 10,000 cells, where the sign-off
+                                 command's release leaves them out
+                                 (``decks.extra_rules`` false). They ran
+                                 clean once on the routed bank before its
+                                 port buffers were added, and with them the
+                                 top's DRC ran for over an hour
+Density and metal fill           Not checked, and no metal fill is inserted.
+                                 The chip's fill must cover the block, whose
+                                 LEF blocks every layer it uses
+Current density and              Not analysed. The IR drop figures are
+electromigration                 static, with ideal supplies at the taps;
+                                 no current limit of the technology LEF was
+                                 checked, and no dynamic drop was run
+Crosstalk                        The sign-off extraction holds no coupling.
+                                 A bound outside the sign-off run (run
+                                 record Crosstalk bound) times every
+                                 coupling doubled to ground for setup and
+                                 left out for hold. Noise and glitches on
+                                 quiet nets were not analysed
+Glitch power                     Left out: the power figure's activity comes
+                                 from a simulation without cell delays
+Inside the bank and the SRAMs    The top's DRC and LVS take the bank as a
+                                 black box, checked in the bank's own run.
+                                 The SRAM macros are the kit's, taken as
+                                 delivered
+Antennas across the bank's edge  The sign-off antenna check passes. A
+                                 stricter copy of the kit's deck, in which
+                                 only a diode protects a gate (``make
+                                 antenna-strict``), is run on the block's
+                                 GDS outside the sign-off run; its result is
+                                 in the run record Top routing, ECO and
+                                 sign-off
+Timing across the hierarchy      The top's sign-off figures rest on the
+                                 bank's timing views and are estimates of
+                                 that kind. Flat timing of both final
+                                 netlists with their own parasitics
+                                 (``make flat-timing``) is the figure
+                                 without that estimate
+Power intent in the open tools   The layout tool's reader takes only the
+                                 domain commands of the UPF (run record
+                                 Hand-off set and integrator read). The UPF
+                                 follows UPF 2.0 and was written for a full
+                                 reader
+===============================  =============================================

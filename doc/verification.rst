@@ -571,6 +571,40 @@ control  ``u_bank3.u_bist``            Bit 1 of ``first_macro``  The failing mac
                                                                  fail in simulation (below)
 =======  ============================  ========================  ======================================
 
+Directed cases were added to the testbench for the survivors that were
+judged unobservable by reading, and for the two that only the bank's
+release runs leave, where the bank's own bench does not count:
+
+==============================  ============================================
+Case                            Aimed at
+==============================  ============================================
+``resets/core_short_pulse``     Top 93: ``rst_n`` low for a quarter of a
+                                cycle between two edges while write bursts
+                                keep the dispatch register of ``u_bank2``
+                                loaded, then the memory contents read back
+``resets/bank_event_after_``    Top 25: a corrected event in data macro 1 of
+``reset``                       ``u_bank0`` before ``rst_n`` and one in data
+                                macro 0 in the first access after the on
+                                sequence, with ``ECC_LOG0`` read back
+``safety/high_rows``            Bank 0 of the release run
+                                (``decode_address[10]`` stuck at 0):
+                                corrected events in rows 0x1FF, 0x155 and
+                                0x0AA of every bank, with every logged row
+                                read back
+``edges/bist_repeat``           Bank 91 of the release run (a start that
+                                does not clear done): a second BIST run of
+                                ``u_bank2``, whose done bit from the first
+                                run must be clear while it runs
+==============================  ============================================
+
+Top 25 and 93 survived the sign-off run with these cases (the ``--record``
+runs of the release commit), as the reasoning above expects: the event
+fields are loaded together with their valid bit, and the short pulse resets
+``u_bank2`` in the same instant as the dispatch register. This remains a
+reading of the RTL, not a proof. No directed case was written for the
+bank's survivor 95, whose extra reads load data that is never used (below). The bank's release figures are those of the
+release run (run record Release run).
+
 A BIST run can fail only on a faulty macro. The kit's SRAM models hold no
 fault, and no port can plant one, because the bank alone drives the macros'
 BIST ports, the injection registers act only on the code words of writes,

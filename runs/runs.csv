@@ -30,3 +30,10 @@ bank_equivalence_4,mfe_bank,c71d614,final,,,,,,,,,bank_equivalence.rst
 top_place_12,kittiwake_mfe,204f1f2,placement,0.985,0.000,0.249,,,8783749,,2628,top_route.rst
 bank_route_2,mfe_bank,204f1f2,final,0.548,0.000,0.110,0,0,1711531,19854,3281,bank_route.rst
 top_route_4,kittiwake_mfe,204f1f2,final,0.175,0.000,0.116,17,0,8783749,24168,2628,top_route.rst
+top_grt_3,kittiwake_mfe,204f1f2,global route,0.475,0.000,0.091,3,,8783749,,2628,top_route.rst
+xtalk_1,kittiwake_mfe,204f1f2,crosstalk bound,-3.011,-479.206,-0.109,,,,,,crosstalk.rst
+xtalk_2,kittiwake_mfe,204f1f2,crosstalk bound,-1.401,-47.959,0.081,,,,,,crosstalk.rst
+xtalk_3,kittiwake_mfe,204f1f2,crosstalk bound,-0.226,-3.938,0.090,,,,,,crosstalk.rst
+xtalk_4,kittiwake_mfe,204f1f2,crosstalk bound,-0.266,-0.266,0.111,,,,,,crosstalk.rst
+xtalk_5,kittiwake_mfe,204f1f2,crosstalk bound,-0.213,-0.213,0.111,,,,,,crosstalk.rst
+xtalk_6,kittiwake_mfe,204f1f2,crosstalk bound,-0.213,-0.213,0.111,,,,,,crosstalk.rst

@@ -4,33 +4,33 @@ kittiwake_mfe,bench_idle_read_latency_cycles,9
 kittiwake_mfe,bench_read_beats_per_kcycle,1000
 kittiwake_mfe,bench_rmw_bank_cycles,2
 kittiwake_mfe,bench_rmw_beats_per_kcycle,1000
-kittiwake_mfe,cell_area_um2,366540
+kittiwake_mfe,cell_area_um2,361323
 kittiwake_mfe,core_area_um2,8.47619e+06
 kittiwake_mfe,die_area_um2,8.78375e+06
-kittiwake_mfe,excepted_endpoints,7824
-kittiwake_mfe,exceptions,18
-kittiwake_mfe,hold_slack_ns,0.126191
+kittiwake_mfe,excepted_endpoints,2552
+kittiwake_mfe,exceptions,19
+kittiwake_mfe,hold_slack_ns,0.125934
 kittiwake_mfe,max_delays_ns,8.695
 kittiwake_mfe,period_ns,8.695
-kittiwake_mfe,power_mw,139.754
-kittiwake_mfe,setup_slack_ns,0.315162
-kittiwake_mfe,synth_cells,15720
-kittiwake_mfe,timed_endpoints,34341
-kittiwake_mfe,wire_length_um,2.50024e+06
+kittiwake_mfe,power_mw,141.549
+kittiwake_mfe,setup_slack_ns,0.288026
+kittiwake_mfe,synth_cells,15870
+kittiwake_mfe,timed_endpoints,31706
+kittiwake_mfe,wire_length_um,2.57989e+06
 mfe_bank,bench_cycles,1857
 mfe_bank,bench_idle_read_latency_cycles,9
 mfe_bank,bench_read_beats_per_kcycle,1000
 mfe_bank,bench_rmw_bank_cycles,2
 mfe_bank,bench_rmw_beats_per_kcycle,1000
-mfe_bank,cell_area_um2,359719
+mfe_bank,cell_area_um2,375066
 mfe_bank,core_area_um2,1.71065e+06
 mfe_bank,die_area_um2,1.71153e+06
 mfe_bank,excepted_endpoints,0
 mfe_bank,exceptions,8
-mfe_bank,hold_slack_ns,0.116363
+mfe_bank,hold_slack_ns,0.106127
 mfe_bank,period_ns,8.695
-mfe_bank,power_mw,29.3145
-mfe_bank,setup_slack_ns,0.58905
+mfe_bank,power_mw,29.8049
+mfe_bank,setup_slack_ns,0.567351
 mfe_bank,synth_cells,14849
 mfe_bank,timed_endpoints,22933
-mfe_bank,wire_length_um,1.67069e+06
+mfe_bank,wire_length_um,1.68327e+06
