@@ -93,8 +93,8 @@ DR-8   serious   Scan counts left no headroom.       Chains are planned at 700 f
                  flops each at a header queue depth  inputs and 29 outputs.
                  of 64.
 DR-9   serious   VDD_SW reached ``u_bank1`` through  A top strap of the same net runs    Supply check of the top's             passed, ``top_route_5``
-                 the straps of ``u_bank0``, which    above every bank supply strap and   grid (392 bank straps, 0              (IR in the release
-                 carried both banks' current.        feeds it along its length. The      faults). Static IR at both            run's record)
+                 the straps of ``u_bank0``, which    above every bank supply strap and   grid (392 bank straps, 0              (top 0.61%, bank
+                 carried both banks' current.        feeds it along its length. The      faults). Static IR at both            0.06%)
                  Neither level's IR analysis sees    VDD_SW straps over both switched    levels, the top fed at its
                  that series drop, so the split of   banks hang from a north bar that    taps only
                  0.8% and 0.8% understated the real  joins the four taps, and no bank's

@@ -73,17 +73,22 @@ Kittiwake-MFE Specification, section 7. Inputs should come from flops near
 the block's edge, because the request channel's budget allows only 3.9 ns
 outside the block.
 
-The block's own clock tree takes 2.78 ns from the ``clk`` pin to its
-registers at the slow corner, with 183 ps between the port registers and their
-mean arrival (top sign-off run, timed with the bank's views). The block's
-Liberty carries this insertion delay as ``max_clock_tree_path`` and
-``min_clock_tree_path`` on ``clk``. The port budgets count from the clock at
-the block's port registers, so the chip's clock tree must treat the ``clk``
-pin as a sink with that insertion delay and deliver the clock to the chip's
-own flops on the request, response and control paths 2.78 ns after it reaches
-the pin. A clock tree builder that reads the Liberty's clock tree paths does
-this by itself. ``apb_pclk`` has 0.56 ns of insertion delay, which the same
-rule covers for the APB flops.
+The block's own clock tree takes 3.33 ns from the ``clk`` pin to the mean
+arrival at its registers at the slow corner, with 331 ps between the port
+registers and that mean (sign-off run of the release, timed with the bank's
+views, so an estimate of that kind). It was 2.78 ns on the layouts signed
+off before the bank's pins were spread for DR-7, and 3.04 ns after that and
+before the ECO that repairs against the crosstalk bound (run record
+Crosstalk bound). What in that ECO raised it was not analysed. The
+block's Liberty carries this insertion delay as ``max_clock_tree_path``
+(3.33 ns) and ``min_clock_tree_path`` (2.14 ns) on ``clk`` at the slow
+corner. The port budgets count from the clock at the block's port
+registers, so the chip's clock tree must treat the ``clk`` pin as a sink
+with that insertion delay and deliver the clock to the chip's own flops on
+the request, response and control paths about 3.33 ns after it reaches the
+pin at the slow corner. A clock tree builder that reads the Liberty's clock
+tree paths does this by itself. ``apb_pclk`` has 0.49 ns of insertion delay,
+which the same rule covers for the APB flops.
 
 ``pwr_sw_off_req`` and ``pwr_sw_good`` are synchronous to ``clk``. A
 regulator's power-good signal must therefore be synchronized to ``clk`` at
@@ -289,28 +294,37 @@ read).
 ==========
 
 The figures that the chip needs are listed below, from the sign-off runs of
-both levels on the frozen RTL (204f1f2) in the last ``make signoff`` run
-(commit 3ea941e).
+both levels on the release layouts (frozen RTL 204f1f2). Figures of the top
+that rest on the bank's timing views are marked as estimates; the flat
+timing of both final netlists is the figure without that estimate.
 
 =======================  ====================================================
 Figure                   Value
 =======================  ====================================================
 Outline                  4,191.36 um by 2,095.68 um (8.78 mm2)
-Cells                    19,854 placed in each bank and 24,168 at the top,
+Cells                    20,872 placed in each bank and 23,319 at the top,
                          fill left out
 Scan                     11 inputs and 29 outputs, 6 chains a bank, longest
                          chain 637 flops
-Power                    139.8 mW on the sustained RMW workload, 117.3 mW of
-                         it in the 20 macros
-Static IR drop           0.63% on VDD at the top, 0.05% in the bank
+Power                    141.5 mW on the sustained RMW workload, 119.2 mW of
+                         it in the 20 macros (estimate: each bank counts with
+                         the power of its own run)
+Static IR drop           0.61% on VDD at the top, 0.06% in the bank
 Read latency             9 cycles to an idle bank (testbench run
                          ``stream``)
-Slack                    +0.315 ns setup at the slow corner and +0.126 ns
-                         hold at the fast corner at the top, timed with the
-                         bank's views. Flat across both levels, +0.158 ns
-                         and +0.110 ns
-Clock                    2.78 ns of latency at the slow corner, 183 ps
+Slack, sign-off          +0.288 ns setup at the slow corner and +0.126 ns
+                         hold at the fast corner at the top (estimates,
+                         timed with the bank's views); the bank alone
+                         +0.567 ns and +0.106 ns
+Slack, flat              +0.103 ns setup at the slow corner and +0.115 ns
+                         hold at the fast corner, both levels' final
+                         netlists with their own parasitics
+Crosstalk bound          Flat +0.029 ns setup and +0.111 ns hold, but one
+                         BIST start path 0.213 ns short in ``bist`` (run
+                         record Crosstalk bound)
+Clock                    3.33 ns of latency at the slow corner, 331 ps
                          between the port registers and their mean
+                         (estimates)
 =======================  ====================================================
 
 10. Not analysed or left out

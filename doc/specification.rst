@@ -447,7 +447,8 @@ recovery and removal against the shift clock was the other choice, and it was
 not taken because a reset pulse during shift would destroy the pattern in any
 case.
 
-The sign-off command counts 2,554 excepted endpoints at the top, the sum over
+The sign-off command counts 2,552 excepted endpoints at the top (record
+run of the release layouts), the sum over
 the four modes of the endpoints under each of the six exception commands of
 the clock constraints (a bound and a hold false path each for the reset ports
 and for the two crossing directions). ``make excepted-endpoints`` lists them by
@@ -467,8 +468,8 @@ Mode             Resets  APB to core   Core to APB   Both kinds
 ``func``         12      277           34            646
 ``func_sw_off``  12      277           34            646
 ``scan_shift``   0       277           34            622
-``bist``         12      274           34            640
-Total                                                2,554
+``bist``         12      273           34            638
+Total                                                2,552
 ===============  ======  ============  ============  ==========
 
 Before the case analysis the count was 7,824, because the bounds from the

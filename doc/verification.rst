@@ -526,6 +526,13 @@ Mutants                           bank   fceee31    Passed, 29 of 30 and 17 of 2
                                                     and survivors (8, 95, 97, 104) with the
                                                     testbench that adds the fault run, in
                                                     107 s
+Whole run with ``--release``      bank   73f721e    SIGNOFF PASS, 29 checks, in the release run;
+                                                    coverage 97.3% of lines and 98.0% of
+                                                    branches, mutants 29 of 30 and 15 of 20
+                                                    control on the main testbench alone
+Whole run with ``--release``      top    73f721e    SIGNOFF PASS, 30 checks, in the release run;
+                                                    coverage 98.4% and 97.7%, mutants 28 of 30
+                                                    and 18 of 20 control
 Early check (sdc, constrained,    bank   eac3045    Passed on the placed DEF in all three modes
 exceptions)                                         (``bank_place_4``)
 Early check (sdc, constrained,    top    eac3045    Passed on the synthesized netlist in all
@@ -602,8 +609,17 @@ runs of the release commit), as the reasoning above expects: the event
 fields are loaded together with their valid bit, and the short pulse resets
 ``u_bank2`` in the same instant as the dispatch register. This remains a
 reading of the RTL, not a proof. No directed case was written for the
-bank's survivor 95, whose extra reads load data that is never used (below). The bank's release figures are those of the
-release run (run record Release run).
+bank's survivor 95, whose extra reads load data that is never used (below). In the release run the bank's figures rest on the main testbench alone.
+There ``safety/high_rows`` caught the bank's mutant 0 and ``edges/bist_repeat``
+its mutant 91, and 29 of 30 mutants and 15 of 20 control mutants were caught
+(limits 85% and 70%). The survivors were 8 and 95, and 97, 99, 104 and 105,
+which the first release run (945f350, run record Release run) had caught
+with the testbench before these cases. Mutant 99 is the bank's copy of the
+top's 25, and 97 and 104 sit in the BIST failure flag, which no sign-off run
+can set (below). Mutant 105 inverts the return's write flag
+(``decode_returns`` in ``ret_write``), a change that a test should see. Why
+these four were caught before and are not now was not found; they are listed
+as open in the run record, and no better test for 105 was written.
 
 A BIST run can fail only on a faulty macro. The kit's SRAM models hold no
 fault, and no port can plant one, because the bank alone drives the macros'

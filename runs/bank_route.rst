@@ -166,12 +166,37 @@ of skew, 61 ps between the port registers and their mean, and 89 ps of clock
 slew at the typical corner. The static drop is 0.05% on each rail against
 the specification's 0.8%, at 29.3 mW.
 
-6. Not checked
+6. The release layout
+=====================
+
+The release layout (``bank_route_3``) has its 116 east pins one cell row
+(3.78 um) apart about the middle of the east edge, for DR-7, and an ECO
+that repairs against the crosstalk bound in three routed rounds with
+0.25 ns of setup in hand (run record Crosstalk bound). Its global route
+ends without overflow. The ECO added 1,381 cells, and the bank holds 791
+hold cells, over the 500 that DR-16 budgeted. The sign-off run with
+``--record`` passed with 29 checks. Its slack in the functional mode is
+listed below.
+
+=========  ==========  =========
+Corner     Setup (ns)  Hold (ns)
+=========  ==========  =========
+Slow       +0.567      +0.338
+Typical    +1.971      +0.195
+Fast       +2.651      +0.106
+=========  ==========  =========
+
+The clock reaches the registers at 1.47 ns at the slow corner, with 114 ps
+of skew, 55 ps between the port registers and their mean, and 99 ps of clock
+slew at the typical corner. The static drop is 0.06% at 29.8 mW, and 20,872
+cells are placed. The ECO's wiring check finds one ring.
+
+7. Not checked
 ==============
 
 The kit's extra DRC rules ran clean on an earlier layout before the ECO.
 The last whole run leaves them out, as a release of over 10,000 cells does.
-The extraction holds no coupling, so crosstalk is not timed. The ECO's
-wiring check finds no ring in the final build. Results move
+The sign-off extraction holds no coupling; crosstalk is bounded outside the
+sign-off run (run record Crosstalk bound). Results move
 by a few tens of picoseconds between builds of the same inputs, and more with
 another thread count.

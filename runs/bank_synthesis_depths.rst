@@ -3,9 +3,9 @@
 .. Trial synthesis of the bank over header depths
 .. ==========================================================================
 
-==================================
+===================================
 Bank trial synthesis by queue depth
-==================================
+===================================
 
 The bank was synthesized at the slow corner (1.08 V, 125 C) with its
 functional constraints at 8.695 ns, at the three header queue depths that the

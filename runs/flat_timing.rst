@@ -109,3 +109,28 @@ The make rules time the layouts that are built and never rebuild them. A
 SPEF older than its netlist stops the script, but a SPEF from another layout
 written later would only be caught through the drivers that it leaves
 without parasitics.
+
+5. Release run
+==============
+
+``make signoff-checks`` in the release run (run record Release run, clean
+checkout of 73f721e) timed the release layouts the same way. Its slacks in
+ns are listed below in the columns of section 2, as the script prints them.
+Every slack is positive, and the check passed.
+
+===========  ======  ==============  =============  ===========  ==============  =============
+Mode         Corner  Crossing setup  Crossing hold  Endpoints    Overall setup   Overall hold
+===========  ======  ==============  =============  ===========  ==============  =============
+func         slow    0.753           0.384          12976/12976  0.103           0.327
+func_sw_off  slow    0.753           0.384          12876/12876  0.103           0.327
+scan_shift   slow    24.408          0.384          11760/11760  2.104           0.327
+bist         slow    0.753           0.384          12984/12984  0.103           0.327
+func         fast    2.815           0.124          12976/12976  2.395           0.115
+func_sw_off  fast    2.864           0.124          12876/12876  2.395           0.115
+scan_shift   fast    26.470          0.124          11760/11760  6.244           0.115
+bist         fast    2.815           0.124          12984/12984  2.395           0.115
+===========  ======  ==============  =============  ===========  ==============  =============
+
+The overall setup fell from +0.158 to +0.103 ns, since the ECO now repairs
+against the crosstalk bound and its last round on the flow's own
+extraction aims at a 0.10 ns margin (run record Crosstalk bound).

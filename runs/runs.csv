@@ -37,3 +37,5 @@ xtalk_3,kittiwake_mfe,204f1f2,crosstalk bound,-0.226,-3.938,0.090,,,,,,crosstalk
 xtalk_4,kittiwake_mfe,204f1f2,crosstalk bound,-0.266,-0.266,0.111,,,,,,crosstalk.rst
 xtalk_5,kittiwake_mfe,204f1f2,crosstalk bound,-0.213,-0.213,0.111,,,,,,crosstalk.rst
 xtalk_6,kittiwake_mfe,204f1f2,crosstalk bound,-0.213,-0.213,0.111,,,,,,crosstalk.rst
+bank_route_3,mfe_bank,204f1f2,final,0.567,0.000,0.106,0,0,1711531,20872,3281,bank_route.rst
+top_route_5,kittiwake_mfe,204f1f2,final,0.288,0.000,0.126,13,0,8783749,23319,2628,top_route.rst

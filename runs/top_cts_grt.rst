@@ -3,9 +3,9 @@
 .. Top clock trees, repair and global route
 .. ==========================================================================
 
-=====================================
+======================================
 Top clock tree and global route, first
-=====================================
+======================================
 
 1. Runs
 =======

@@ -3,9 +3,9 @@
 .. Top supply grid, regions and repair on global routes
 .. ==========================================================================
 
-=====================================
+======================================
 Top placement with its own supply grid
-=====================================
+======================================
 
 1. Floorplan and supply
 =======================

@@ -145,7 +145,67 @@ for over an hour and was stopped before it ended, so no DRC result with
 those rules exists for the top.
 
 
-6. Not checked
+6. DR-7's third attempt and the release layouts
+===============================================
+
+The third attempt at DR-7 (commits 1a1b8c6 and dcd90aa) spread each bank's
+116 east pins one cell row (3.78 um) apart about the middle of its east
+edge, in place of 0.84 um over 113 to 321 um, and put the clamps 11 um
+outside the bank pins instead of 6, with the status registers at 24 um,
+beyond the TopMetal1 stripe beside the banks' east edges whose via stacks
+leave 13 of 21 vertical tracks in its gcell column. The bank was signed off
+again with its pins moved. The top's global route of that build
+(``top_grt_3``, rebuilt from a clean build folder) left 3 gcell edges over
+the adjusted capacity by 3 tracks, all in the east column, against 17 by 18
+before, with +0.475 ns of setup at the slow corner.
+
+The release layouts (``bank_route_3``, ``top_route_5``) add the ECO against
+the crosstalk bound (run record Crosstalk bound). Its repairs change the
+bank's timing views, which the top's synthesis and placement read, and the
+top's global route of the release build leaves 13 edges over by 19 tracks,
+all in the east column between y = 100 and 166 um, where the status nets
+turn into the south band; builds between the two left 7 to 15 edges. The
+overflow thus moves with the bank's views by up to a dozen edges while the
+east column stays within a few tracks of its adjusted capacity. DR-7's
+criterion of no overflow in the east column is not met after three
+attempts; its best figure is 3 edges over by 3 tracks (``top_grt_3``). The
+detailed route of every build closed without a marker. The release ECO's
+wiring check finds 2 rings, against 12 before. The stricter antenna deck
+(``make antenna-strict``, in which only a diode protects a gate) found no
+marker on the release GDS of the block (22 minutes on one core). No broken
+layout has been run through that deck, so it is not shown to catch a fault,
+and the sign-off command's antenna check stands as the project's.
+
+The sign-off runs of the release layouts with ``--record`` passed at both
+levels, and their figures stand in ``runs/signoff.csv``. The top's slack by
+corner in the functional mode is listed below; scan shift reads +2.240 ns of
+setup at the slow corner.
+
+=========  ==========  =========
+Corner     Setup (ns)  Hold (ns)
+=========  ==========  =========
+Slow       +0.288      +0.385
+Typical    +1.741      +0.227
+Fast       +2.530      +0.126
+=========  ==========  =========
+
+==============================  ===============================
+Figure                          Value
+==============================  ===============================
+Cells, synthesized and placed   15,870 and 23,319
+Cells of all levels             70,108
+Clock latency at the slow       3.33 ns, 620 ps of skew, 331 ps
+corner                          between port registers and
+                                their mean (limit 500 ps)
+Clock slew, typical corner      62 ps
+Static IR drop                  0.61% (7.3 mV) on VDD
+Power on the workload           141.5 mW, 119.2 mW of it in the
+                                20 macros
+DRC, LVS, router markers        clean, with the kit's main
+                                rules
+==============================  ===============================
+
+7. Not checked
 ==============
 
 The global route of build 4 leaves 17 gcell edges over the adjusted capacity
@@ -169,7 +229,8 @@ them in gcells of full capacity at the heights of the banks' return pins
 stripes' doing. The trial was not kept. DR-7's criterion of no overflow in
 the east column is not met. The ECO's
 wiring check finds 12 rings on Metal1 and Metal2 at the west edges of the
-banks, which are neither opens nor shorts and stay. The extraction holds no
-coupling, so crosstalk is not timed. Results move by a few tens of
+banks, which are neither opens nor shorts and stay. The sign-off extraction
+holds no coupling; crosstalk is bounded outside the sign-off run (run record
+Crosstalk bound). Results move by a few tens of
 picoseconds between builds of the same inputs, and more with another thread
 count.
