@@ -617,9 +617,14 @@ which the first release run (945f350, run record Release run) had caught
 with the testbench before these cases. Mutant 99 is the bank's copy of the
 top's 25, and 97 and 104 sit in the BIST failure flag, which no sign-off run
 can set (below). Mutant 105 inverts the return's write flag
-(``decode_returns`` in ``ret_write``), a change that a test should see. Why
-these four were caught before and are not now was not found; they are listed
-as open in the run record, and no better test for 105 was written.
+(``decode_returns`` in ``ret_write``), so that every valid return counts as
+a read in the reorder buffer and loads its data into the entry. By a reading
+of the RTL, not a proof, no port shows it: a write return carries zero data
+(``ret_data`` is loaded only for a read beat), and a write's response carries
+zero data in any case (Kittiwake-MFE Interface, section 3.4). Why these four
+were caught in the first release run and are not now was not found; they
+are listed as open in the run record, and no further test was written for
+them.
 
 A BIST run can fail only on a faulty macro. The kit's SRAM models hold no
 fault, and no port can plant one, because the bank alone drives the macros'

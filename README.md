@@ -68,9 +68,9 @@ Open items:
   (`make tb-fault-simulator`, in CI) catches them on hand-made RTL copies.
   Top 25 and 93 and bank 95 were judged unobservable by reading, also after
   directed cases. Bank 97, 99, 104 and 105 were caught in the first release
-  run and survive now for a reason not found, and 105 (the return's write
-  flag inverted) should be visible to a test (`doc/verification.rst`,
-  section 6).
+  run and survive now for a reason not found; 105 (the return's write flag
+  inverted) is judged unobservable at the ports by reading
+  (`doc/verification.rst`, section 6).
 - Not analysed: the kit's extra DRC rules (over 10,000 cells), density and
   fill, current density, glitch power, and a full read-back of the UPF
   (`doc/integration.rst`, section 10).
