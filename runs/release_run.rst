@@ -241,3 +241,15 @@ top 15,720 to 15,870
 
 CI (``.ci/run``) passed on a fresh clone of 73f721e with an empty home
 folder, in about 15 minutes with four sign-off jobs.
+
+3. Confirmation run on the release commit
+=========================================
+
+``make release`` ran again on a fresh clone of the Release 1.0 commit
+itself (f869e7f), which adds only documents and run records to 73f721e,
+with an empty build folder, from 23:52 UTC. It took 1:02:39 (exit 0) and
+gave the same verdicts: ``SIGNOFF PASS mfe_bank: 29 passed`` and ``SIGNOFF
+PASS kittiwake_mfe: 30 passed``, with the record check passing at both
+levels (19 of 19 and 20 of 20 figures), and every own check passed
+(scan_shift, four_state, isolation, bist_power_cycle, supply_straps,
+floorplan, flat_timing).

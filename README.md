@@ -21,7 +21,9 @@ release` run (`make signoff` with the sign-off command's release bars at
 both levels) from a clean checkout of its parent, commit 73f721e, with an
 empty build folder, recorded in `runs/release_run.rst` (section 2). The
 release commit adds only documents and run records to 73f721e, no file that
-the build reads.
+the build reads, and a second `make release` from a clean checkout of the
+release commit itself gave the same verdicts and record figures (section 3
+of that record).
 
 | Level | Sign-off command with `--release` | Record |
 |---|---|---|
