@@ -86,12 +86,19 @@ set cts_max_skew          0.15
 set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer       sg13g2_buf_16
 set cts_macro_clock_pins  *CLK
+# The macros hold their data and mask inputs 1.05 ns after the clock at the
+# slow corner (0.85 ns the address), and give read data 6.4 ns after it. A
+# branch of their own with buffers up to 1 mm apart reaches them in about
+# 0.5 ns, 0.9 ns before the registers' 1.4 ns, which takes most hold cells
+# off their inputs and gives the read path the same time.
+set cts_macro_net             clk_macro
+set cts_macro_buffers         {sg13g2_buf_16}
+set cts_macro_buffer_distance 1000.0
 
 # ----------------------------------------------------------------------------
 # Timing repair after the tree
 # ----------------------------------------------------------------------------
-# The macros' data and mask inputs need about 1 ns of hold at the slow
-# corner, and a smaller margin left nothing at sign-off.
+# A smaller hold margin left nothing at sign-off.
 set repair_setup_margin   0.05
 set repair_hold_margin    0.10
 
