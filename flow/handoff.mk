@@ -24,6 +24,10 @@ HANDOFF_VIEWS_mfe_bank       := $(BANK_VIEWS)
 HANDOFF_VIEWS_kittiwake_mfe  := $(TOP_LAYOUT)/views
 HANDOFF_SYNTH_mfe_bank       := $(BANK_NETLIST)
 HANDOFF_SYNTH_kittiwake_mfe  := $(TOP_NETLIST)
+# The bank's timing models hold every mode's arcs, the block's its
+# functional mode's.
+HANDOFF_LIB_MODE_mfe_bank      := all_modes
+HANDOFF_LIB_MODE_kittiwake_mfe := func
 
 # Sign-off times the standard cells with the flow platform's Liberty, an
 # older revision than the kit's, and the SRAMs with the kit's.
@@ -40,7 +44,7 @@ HANDOFF_SRAM_fast_1p32V_m40C     := $(SRAM_FAST)
 # $(call handoff_lefs,LEVEL) and $(call handoff_libs,LEVEL,CORNER,CELL LIBRARY)
 # The block reads the bank through the set's own abstract and timing model.
 handoff_lefs = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(if $(filter kittiwake_mfe,$(1)),$(HANDOFF)/mfe_bank/mfe_bank.lef)
-handoff_libs = $(3) $(HANDOFF_SRAM_$(2)) $(if $(filter kittiwake_mfe,$(1)),$(HANDOFF)/mfe_bank/mfe_bank_$(2).lib)
+handoff_libs = $(3) $(HANDOFF_SRAM_$(2)) $(if $(filter kittiwake_mfe,$(1)),$(HANDOFF)/mfe_bank/mfe_bank_$(HANDOFF_LIB_MODE_mfe_bank)_$(2).lib)
 
 # $(call handoff_need,FILES) stops on the first missing or empty file. It is
 # expanded twice, once by the level's recipe and once by make.
@@ -66,7 +70,7 @@ handoff-$(1):
 # Layout, abstract, timing models and netlists
 	cp $(HANDOFF_LAYOUT_$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(HANDOFF_VIEWS_$(1))/$(1).lef $(HANDOFF)/$(1)/$(1).lef
-	$(foreach c,$(HANDOFF_CORNERS),cp $(HANDOFF_VIEWS_$(1))/$(1)_$(c).lib $(HANDOFF)/$(1)/$(1)_$(c).lib;)
+	$(foreach c,$(HANDOFF_CORNERS),cp $(HANDOFF_VIEWS_$(1))/$(1)_$(c).lib $(HANDOFF)/$(1)/$(1)_$(HANDOFF_LIB_MODE_$(1))_$(c).lib;)
 	cp $(HANDOFF_SYNTH_$(1)) $(HANDOFF)/$(1)/$(1)_synth.v
 	cp $(HANDOFF_LAYOUT_$(1))/6_final.v $(HANDOFF)/$(1)/$(1)_final.v
 	$(if $(filter kittiwake_mfe,$(1)),cp constraints/kittiwake_mfe/kittiwake_mfe.upf $(HANDOFF)/$(1)/kittiwake_mfe.upf)
@@ -99,8 +103,15 @@ handoff-$(1):
 
 # Notes and manifest
 	cp flow/handoff_readme.txt $(HANDOFF)/$(1)/README.txt
+# Each timing model and constraint file names the modes that it serves.
 	cd $(HANDOFF)/$(1) && for file in $$$$(ls | grep -v '^MANIFEST.txt$$$$' | sort); do \
-	  printf '%-44s %12s  %s\n' $$$$file $$$$(stat -c %s $$$$file) $$$$(sha256sum $$$$file | cut -d' ' -f1); \
+	  case $$$$file in \
+	    *_all_modes_*.lib) modes=$(subst $(eval) ,$(comma),$(HANDOFF_MODES_$(1)));; \
+	    *.lib) modes=$(HANDOFF_LIB_MODE_$(1));; \
+	    *.sdc) modes=$$$${file#$(1)_}; modes=$$$${modes%_*_*_*};; \
+	    *) modes=-;; \
+	  esac; \
+	  printf '%-44s %12s  %s  %s\n' $$$$file $$$$(stat -c %s $$$$file) $$$$(sha256sum $$$$file | cut -d' ' -f1) $$$$modes; \
 	done > MANIFEST.txt
 	@echo "handoff: $(HANDOFF)/$(1) holds $$$$(wc -l < $(HANDOFF)/$(1)/MANIFEST.txt) files"
 endef

@@ -152,28 +152,30 @@ bank-equivalence: $(BANK_LAYOUT)/3_place.odb
 # ----------------------------------------------------------------------------
 # Views of the bank for the top
 # ----------------------------------------------------------------------------
-# Abstract, timing views and parasitics of each corner, netlist, constraints
-# and GDS, all from the routed and filled bank
+# Abstract, timing views and parasitics of each corner, netlist and GDS, all
+# from the routed and filled bank. The timing views hold the arcs of every
+# mode, so each of the top's modes reads the same ones.
 BANK_VIEW_STAGE := 6_final
 BANK_VIEWS      := $(BANK_LAYOUT)/views
+BANK_VIEW_SDC   := constraints/mfe_bank/all_modes.sdc
 CORNER_LIBS_slow_1p08V_125C := $(SLOW_LIB) $(SRAM_SLOW)
 CORNER_LIBS_typ_1p20V_25C   := $(TYP_LIB) $(SRAM_TYP)
 CORNER_LIBS_fast_1p32V_m40C := $(FAST_LIB) $(SRAM_FAST)
 VIEW_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 bank-views: $(foreach c,$(VIEW_CORNERS),$(BANK_VIEWS)/mfe_bank_$(c).lib) $(BANK_VIEWS)/mfe_bank.gds
-$(BANK_VIEWS)/mfe_bank.lef $(BANK_VIEWS)/mfe_bank.v $(BANK_VIEWS)/mfe_bank.sdc: $(BANK_VIEWS)/mfe_bank_slow_1p08V_125C.lib
+$(BANK_VIEWS)/mfe_bank.lef $(BANK_VIEWS)/mfe_bank.v: $(BANK_VIEWS)/mfe_bank_slow_1p08V_125C.lib
 $(BANK_VIEWS)/mfe_bank_%.spef: $(BANK_VIEWS)/mfe_bank_%.lib
-$(BANK_VIEWS)/mfe_bank_%.lib: $(BANK_LAYOUT)/$(BANK_VIEW_STAGE).odb flow/mfe_bank/views.tcl
-	$(BANK_FLOW_ENV) FLOW_VIEW_STAGE=$(BANK_VIEW_STAGE) FLOW_VIEW_DIR=$(BANK_VIEWS) FLOW_VIEW_CORNER=$* FLOW_CORNER_LIBS='$(CORNER_LIBS_$*)' \
+$(BANK_VIEWS)/mfe_bank_%.lib: $(BANK_LAYOUT)/$(BANK_VIEW_STAGE).odb flow/mfe_bank/views.tcl $(BANK_VIEW_SDC)
+	$(BANK_FLOW_ENV) FLOW_VIEW_SDC=$(BANK_VIEW_SDC) FLOW_VIEW_STAGE=$(BANK_VIEW_STAGE) FLOW_VIEW_DIR=$(BANK_VIEWS) FLOW_VIEW_CORNER=$* FLOW_CORNER_LIBS='$(CORNER_LIBS_$*)' \
 	  $(call layout,flow/mfe_bank/views.tcl,$(BANK_LAYOUT)/views_$*.log)
 
 # Slow and fast views under the crosstalk bound, read by the top's ECO alone
 BANK_BOUND_VIEWS := $(BANK_VIEWS)/bound
 BOUND_CORNERS    := slow_1p08V_125C fast_1p32V_m40C
 bank-views: $(foreach c,$(BOUND_CORNERS),$(BANK_BOUND_VIEWS)/mfe_bank_$(c).lib)
-$(BANK_BOUND_VIEWS)/mfe_bank_%.lib: $(BANK_LAYOUT)/$(BANK_VIEW_STAGE).odb flow/mfe_bank/views.tcl flow/lib/routing.tcl
-	$(BANK_FLOW_ENV) FLOW_VIEW_STAGE=$(BANK_VIEW_STAGE) FLOW_VIEW_DIR=$(BANK_BOUND_VIEWS) FLOW_VIEW_CORNER=$* FLOW_VIEW_BOUND=1 \
+$(BANK_BOUND_VIEWS)/mfe_bank_%.lib: $(BANK_LAYOUT)/$(BANK_VIEW_STAGE).odb flow/mfe_bank/views.tcl flow/lib/routing.tcl $(BANK_VIEW_SDC)
+	$(BANK_FLOW_ENV) FLOW_VIEW_SDC=$(BANK_VIEW_SDC) FLOW_VIEW_STAGE=$(BANK_VIEW_STAGE) FLOW_VIEW_DIR=$(BANK_BOUND_VIEWS) FLOW_VIEW_CORNER=$* FLOW_VIEW_BOUND=1 \
 	  FLOW_CORNER_LIBS='$(CORNER_LIBS_$*)' $(call layout,flow/mfe_bank/views.tcl,$(BANK_LAYOUT)/views_bound_$*.log)
 
 $(BANK_VIEWS)/mfe_bank.gds: $(BANK_LAYOUT)/6_final.gds

@@ -16,12 +16,13 @@ if {[info exists ::env(FLOW_VIEW_DIR)]} {
 file mkdir $view_dir
 
 # The top times its own drivers into the bank's pins, so the views are
-# written without the interface's driving cell. One corner is loaded a
-# session, because with several the fast view took the slow corner's clock
-# to output and hid hold misses at the top.
+# written without the interface's driving cell, and with every mode's paths
+# open (all_modes.sdc). One corner is loaded a session, because with several
+# the fast view took the slow corner's clock to output and hid hold misses
+# at the top.
 set ::bank_views 1
 set ::clock_tree_built 1
-flow_open $out_dir/$stage.odb $::env(FLOW_SDC)
+flow_open $out_dir/$stage.odb $::env(FLOW_VIEW_SDC)
 
 # A bound view times the bank under the crosstalk bound (routing.tcl) for
 # the top's repair alone. It is not handed off.
@@ -41,5 +42,4 @@ if {$corner eq "slow_1p08V_125C"} {
     # the top's clock wire shorted against it on its way into the clock pin.
     write_abstract_lef -edge_detail 2.0 $view_dir/mfe_bank.lef
     write_verilog $view_dir/mfe_bank.v
-    write_sdc $view_dir/mfe_bank.sdc
 }
