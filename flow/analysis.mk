@@ -37,14 +37,56 @@ excepted-endpoints:
 KIT_DRC_DECKS  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_OUT    := $(BUILD)/antenna_strict
 
-.PHONY: antenna-strict
-antenna-strict:
-	@test -s $(TOP_LAYOUT)/6_final.gds || { echo "antenna-strict: $(TOP_LAYOUT)/6_final.gds is missing"; exit 1; }
+.PHONY: antenna-strict antenna-strict-case
+$(ANTENNA_OUT)/strict.drc: $(KIT_DRC_DECKS)/antenna.drc
 	mkdir -p $(ANTENNA_OUT)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
-	! cmp -s $(KIT_DRC_DECKS)/antenna.drc $(ANTENNA_OUT)/strict.drc
-	$(KLAYOUT) -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(TOP_LAYOUT)/6_final.gds -rd topcell=kittiwake_mfe \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $< > $@
+	! cmp -s $< $@
+
+antenna-strict: $(ANTENNA_OUT)/strict.drc
+	@test -s $(TOP_LAYOUT)/6_final.gds || { echo "antenna-strict: $(TOP_LAYOUT)/6_final.gds is missing"; exit 1; }
+	$(KLAYOUT) -b -r $< -rd input=$(TOP_LAYOUT)/6_final.gds -rd topcell=kittiwake_mfe \
 	  -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb > $(ANTENNA_OUT)/antenna.log 2>&1 || { tail -20 $(ANTENNA_OUT)/antenna.log; exit 1; }
 	@test -s $(ANTENNA_OUT)/antenna.lyrdb || { echo "antenna-strict: no report"; exit 1; }
 	@echo "antenna-strict: $$(grep -c '<item>' $(ANTENNA_OUT)/antenna.lyrdb) markers in $(ANTENNA_OUT)/antenna.lyrdb"
+
+# A gate on a long Metal1 wire whose diode joins it only on Metal2 must give
+# markers. The kit's own deck gives none on it.
+ANTENNA_CASE := $(ANTENNA_OUT)/case
+antenna-strict-case: $(ANTENNA_OUT)/strict.drc tests/cases/antenna_strict_broken.py
+	mkdir -p $(ANTENNA_CASE)
+	$(KLAYOUT) -zz -r tests/cases/antenna_strict_broken.py -rd out_file=$(ANTENNA_CASE)/case.gds
+	$(KLAYOUT) -b -r $< -rd input=$(ANTENNA_CASE)/case.gds -rd topcell=antenna_case \
+	  -rd report=$(abspath $(ANTENNA_CASE))/antenna.lyrdb > $(ANTENNA_CASE)/antenna.log 2>&1 || { tail -20 $(ANTENNA_CASE)/antenna.log; exit 1; }
+	@test -s $(ANTENNA_CASE)/antenna.lyrdb || { echo "antenna-strict-case: no report"; exit 1; }
+	@markers=$$(grep -c '<item>' $(ANTENNA_CASE)/antenna.lyrdb); \
+	if [ $$markers -eq 0 ]; then echo "antenna-strict-case: the stricter deck passed a broken layout"; exit 1; \
+	else echo "antenna-strict-case: $$markers markers on the broken layout, as it must"; fi
+
+# ----------------------------------------------------------------------------
+# Hold cells by class, stage and corner
+# ----------------------------------------------------------------------------
+# Each level's hold cells from its final database, with the stage that added
+# them, the class of path that they delay and the corner that binds them.
+HOLD_OUT          := $(BUILD)/hold_cells
+HOLD_STAGES_mfe_bank      := 4_cts 5_1_grt 5_3_route 5_4_eco
+HOLD_STAGES_kittiwake_mfe := 4_cts 5_grt 5_3_route 5_4_eco
+HOLD_MODES_mfe_bank       := func scan_shift bist
+HOLD_MODES_kittiwake_mfe  := func func_sw_off scan_shift bist
+HOLD_LAYOUT_mfe_bank      := $(BANK_LAYOUT)
+HOLD_LAYOUT_kittiwake_mfe := $(TOP_LAYOUT)
+
+.PHONY: hold-cells
+hold-cells: $(foreach level,mfe_bank kittiwake_mfe,$(HOLD_OUT)/$(level).txt)
+
+$(HOLD_OUT)/%.txt: TOOL_THREADS := 4
+$(HOLD_OUT)/mfe_bank.txt: HOLD_ENV = $(BANK_FLOW_ENV)
+$(HOLD_OUT)/kittiwake_mfe.txt: HOLD_ENV = $(TOP_CORNER_ENV)
+$(HOLD_OUT)/%.txt: $(BUILD)/%/layout/6_final.odb scripts/hold_cells.tcl
+	mkdir -p $(HOLD_OUT)/$*
+	$(HOLD_ENV) FLOW_OUT=$(HOLD_OUT)/$* HOLD_LEVEL=$* HOLD_LAYOUT=$(HOLD_LAYOUT_$*) HOLD_MODES='$(HOLD_MODES_$*)' \
+	  HOLD_STAGES='$(foreach s,$(HOLD_STAGES_$*),$(s) $(HOLD_LAYOUT_$*)/$(s).def)' \
+	  HOLD_TABLE=$@ HOLD_LIST=$(HOLD_OUT)/$*/cells.txt \
+	  $(call layout,scripts/hold_cells.tcl,$(HOLD_OUT)/$*/hold_cells.log)
+	@cat $@
