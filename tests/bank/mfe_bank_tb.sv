@@ -300,6 +300,9 @@ module mfe_bank_tb;
   // (5,120 cycles), with one cycle for the start register and three to drain
   localparam int BIST_CYCLES = 5124;
 
+  // Cycles from the start to the first read of the r1,w0 element
+  localparam int BIST_SECOND_ELEMENT_END = 1536;
+
   localparam int spare_words [5] = '{BYTES, BYTES + 1, FORWARD, FORWARD + 1, STREAM};
 
   logic [63:0] block_data [4];
@@ -580,6 +583,24 @@ module mfe_bank_tb;
     expect_no_event("after reset");
     if (credits != pieces) begin
       fail($sformatf("%0d credits returned for %0d pieces after reset", credits, pieces));
+    end
+
+    // Run cut short by bist_enable where r0,w1 hands over to r1,w0
+    // The reads still in flight then meet macros that are back on their
+    // functional ports, and the engine may record a failure. Whatever it
+    // records, the next start must clear it.
+    bist_enable = 1'b1;
+    idle(2);
+    bist_start = 1'b1;
+    idle(1);
+    bist_start = 1'b0;
+    idle(BIST_SECOND_ELEMENT_END);
+    bist_enable = 1'b0;
+    idle(8);
+    $display("BIST cut after %0d cycles: busy %0b done %0b fail %0b macro %0d address %0d",
+             BIST_SECOND_ELEMENT_END, bist_busy, bist_done, bist_fail, bist_fail_macro, bist_fail_addr);
+    if (bist_busy || bist_done) begin
+      fail($sformatf("BIST cut short: busy %0b done %0b", bist_busy, bist_done));
     end
 
     // March C- on the clean models, twice, so that the second start clears done
