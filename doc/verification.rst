@@ -269,7 +269,9 @@ The bank's own bench (``tests/bank``, ``make bank-test``) holds the bank
 alone to exact figures. On the RTL of 84a56d6 it passed with all three: 4
 edges from its input register to a read's return (``bank_read_edges``), 12
 cycles for six byte stores to one word (``bank_rmw_cycles`` 2) and 5,124
-cycles for each of two BIST runs (``bank_bist_cycles``).
+cycles for each of two BIST runs (``bank_bist_cycles``). Ahead of these two
+runs it cuts a third one short, which the first full run must clear (section
+6).
 
 A BIST run holds the running bit of ``BIST_STATUS`` set, and its channel's
 window closed, for exactly 5,128 cycles from the edge at which the
@@ -526,6 +528,12 @@ Mutants                           bank   fceee31    Passed, 29 of 30 and 17 of 2
                                                     and survivors (8, 95, 97, 104) with the
                                                     testbench that adds the fault run, in
                                                     107 s
+Coverage and mutants              bank   1e7ab7a    Passed in ``mut_plain``, 100% of lines
+                                                    and branches, 29 of 30 and 18 of 20
+                                                    control mutants caught (survivors 8, 95,
+                                                    97). The top-level testbench alone
+                                                    reaches 97.3% and 98.0% and catches
+                                                    96.7% and 75.0%
 Whole run with ``--release``      bank   73f721e    SIGNOFF PASS, 29 checks, in the release run;
                                                     coverage 97.3% of lines and 98.0% of
                                                     branches, mutants 29 of 30 and 15 of 20
@@ -609,31 +617,96 @@ runs of the release commit), as the reasoning above expects: the event
 fields are loaded together with their valid bit, and the short pulse resets
 ``u_bank2`` in the same instant as the dispatch register. This remains a
 reading of the RTL, not a proof. No directed case was written for the
-bank's survivor 95, whose extra reads load data that is never used (below). In the release run the bank's figures rest on the main testbench alone.
-There ``safety/high_rows`` caught the bank's mutant 0 and ``edges/bist_repeat``
-its mutant 91, and 29 of 30 mutants and 15 of 20 control mutants were caught
-(limits 85% and 70%). The survivors were 8 and 95, and 97, 99, 104 and 105,
-which the first release run (945f350, run record Release run) had caught
-with the testbench before these cases. Mutant 99 is the bank's copy of the
-top's 25, and 97 and 104 sit in the BIST failure flag, which no sign-off run
-can set (below). Mutant 105 inverts the return's write flag
-(``decode_returns`` in ``ret_write``), so that every valid return counts as
-a read in the reorder buffer and loads its data into the entry. By a reading
-of the RTL, not a proof, no port shows it: a write return carries zero data
-(``ret_data`` is loaded only for a read beat), and a write's response carries
-zero data in any case (Kittiwake-MFE Interface, section 3.4). Why these four
-were caught in the first release run and are not now was not found; they
-are listed as open in the run record, and no further test was written for
-them.
+bank's survivor 95, whose extra reads load data that is never used (below).
 
-A BIST run can fail only on a faulty macro. The kit's SRAM models hold no
-fault, and no port can plant one, because the bank alone drives the macros'
-BIST ports, the injection registers act only on the code words of writes,
-and requests to a window get DECERR while BIST runs on one of its banks. The
-sign-off runs therefore check the failed bits of ``BIST_STATUS`` and the
-valid bit of ``BIST_FAIL`` only after passing runs. The bank's survivors 8
-(BIST address bit 4 of data macro 1), 97 and 104 (the failure flag and its
-clear at a start) are of the same kind.
+At a release the sign-off command counts the main testbench alone. The
+bank's own bench is an extra bench of the bank's sign-off configuration and
+does not count there, and a run without ``--release`` prints the figure that
+would bind (``control: 75.0% by the design's own bench alone, which is what
+binds at a release``). The main testbench reaches the bank only through the
+ports of the top, as ``dut.u_bank2``. In the release runs of 73f721e and of
+the release commit, ``safety/high_rows`` caught the bank's mutant 0 and
+``edges/bist_repeat`` its mutant 91, and 29 of 30 mutants and 15 of 20
+control mutants were caught (limits 85% and 70%). The survivors were 8, 95,
+97, 99, 104 and 105.
+
+Mutants 97, 99, 104 and 105 survived the first release run (945f350) as
+well. The draw follows the RTL, which has not changed since 204f1f2, and a
+function run with the testbench of 945f350 (``old945_plain``, run record
+Bank mutant survivors at a release) drew the same 50 mutants. By the main
+testbench alone it caught 28 of 30 and 14 of 20 control mutants, and left 0
+and 8 and the control mutants 91, 95, 97, 99, 104 and 105, as the figures
+of fceee31 in the table above (93.3% and 70.0%) also show. The first
+release run thus passed at the control limit of 70% exactly. Its run record
+(Release sign-off runs, section 1) lists only 0, 8, 91 and 95, two survivors
+of each draw, and 97, 99, 104 and 105 are missing from that list. They were
+never caught at a release.
+
+No run or proof of these four timed out or was cut short in the runs that
+kept their data. In both release runs each of them ran all eight runs of the
+main testbench, the last being ``power``, which ended with ``BENCH PASS`` in
+7.6 to 11.3 s. Each proof found a difference at the bank's ports from a
+start of zeros (in cycle 5 for 99, 12 for 105, 518 for 97 and 521 for 104),
+so none was replaced as equivalent or set aside. The table below gives for
+each the bench that catches it in a run without ``--release`` and the reason
+why no port of the top shows it, by a reading of the RTL and not by a proof.
+
+=======  =========================  =======================  ====================================
+Mutant   Change                     Caught without           Why no port of the top shows it
+                                    ``--release``
+=======  =========================  =======================  ====================================
+97       Failure flag never set     No                       The flag rises only on a failing
+         (``|failing`` stuck at 0                            compare. With fault-free models no
+         in ``bist_fail``)                                   compare fails in a run of
+                                                             ``u_bank2`` under the top (below)
+99       ``evt_macro`` never reset  By the bank's own        The top loads the event fields only
+                                    bench, which checks      with ``evt_valid``, and the bank
+                                    every output during a    loads them with the same event, so
+                                    reset that follows an    the field differs only while unread
+                                    event in data macro 1    (the top's mutant 25)
+104      Failure flag not cleared   By the bank's own        A start clears the flag only after a
+         at a start                 bench, since its cut     failure, which no run of ``u_bank2``
+                                    BIST run (below)         under the top records
+105      ``ret_write`` low on       By the bank's own        The reorder buffer reads
+         every write return         bench, which checks      ``ret_write`` only to load the
+         (``decode_returns``        the write flag of        returned data into the entry. A
+         inverted)                  every return             write return carries zero data, and
+                                                             a write's response carries zero data
+                                                             in any case (Kittiwake-MFE
+                                                             Interface, section 3.4)
+=======  =========================  =======================  ====================================
+
+Every one of the four thus shows at a port of the bank, and none at a port of
+the top. No test of the main testbench can catch them, and none was added.
+They remain survivors of the bank's release runs with these reasons, and both
+release figures stay above their limits.
+
+With fault-free models a BIST run records a failure only when it is cut
+short at the bank's ports. The bank's own bench drops ``bist_enable`` 1,536
+cycles after the start, where the r0,w1 element hands over to r1,w0. The
+reads still in flight then meet macros that are back on their functional
+ports, and the bank records a failure in data macro 0 at address 0 (``BIST
+cut after 1536 cycles: busy 0 done 0 fail 1 macro 0 address 0`` in ``make
+bank-test``). The first of the two full runs that follow must clear it,
+which catches 104. The bank's interface does not say what a cut run records,
+so the bench prints the failure without checking it, and 97 survives every
+run. The top cannot cut a run of ``u_bank2``, because its BIST controller
+drops ``bist_enable`` of the RAM banks only when the run has ended, and
+``rst_n`` clears the failure flag together with the engine.
+
+Apart from such a cut run, a BIST run can fail only on a faulty macro. The
+kit's SRAM models hold no fault, and no port can plant one, because the bank
+alone drives the macros' BIST ports, the injection registers act only on the
+code words of writes, and requests to a window get DECERR while BIST runs on
+one of its banks. The sign-off runs therefore check the failed bits of
+``BIST_STATUS`` and the valid bit of ``BIST_FAIL`` only after passing runs.
+The bank's survivor 8 (BIST address bit 4 of data macro 1) is of the same
+kind. By a reading, not a run, a cut run would also show 8 at the bank's
+ports, because data macro 1 then holds the partial pattern in other rows
+than data macro 0 and the check macro. Under the top only ``rst_n`` can end
+a run of ``u_bank2`` early, and the macros then hold no code words
+(Kittiwake-MFE Interface, section 8), so no test of the top can expect a
+value from them.
 
 The fault run (section 1) checks the failure report with forced macro
 faults. The sign-off command does not run it, so its mutant figures keep
