@@ -200,7 +200,10 @@ and 109 at the top. The directed cases of the release commit caught the
 bank's 0 and 91 of the first release run; the bank's 97, 99, 104 and 105
 were caught in the first release run but not in this one, for a reason not
 found (Kittiwake-MFE Test Plan, section 6). Both levels pass their mutant
-limits with them (bank 96.7% and 75%, top 93.3% and 90%).
+limits with them (bank 96.7% and 75%, top 93.3% and 90%). The cause was
+found later (run record Bank mutant survivors at a release). The first
+release run had left 97, 99, 104 and 105 as well, and its list in section 1
+names only two survivors of each draw.
 
 Every own check passed on its own merit, since ``signoff/pending`` holds no
 row to excuse one: scan

@@ -69,10 +69,12 @@ Open items:
   faulty SRAM model that the sign-off runs don't have; a separate fault run
   (`make tb-fault-simulator`, in CI) catches them on hand-made RTL copies.
   Top 25 and 93 and bank 95 were judged unobservable by reading, also after
-  directed cases. Bank 97, 99, 104 and 105 were caught in the first release
-  run and survive now for a reason not found; 105 (the return's write flag
-  inverted) is judged unobservable at the ports by reading
-  (`doc/verification.rst`, section 6).
+  directed cases. Bank 97, 99, 104 and 105 were never caught at a release.
+  The first release run left them as well, and its record lists only two
+  survivors of each draw. Each shows at a port of the bank, where the
+  bank's own bench catches 99, 104 and 105, but that bench does not count
+  at a release. By reading, none shows at a port of the top, which is all
+  that the main testbench sees (`doc/verification.rst`, section 6).
 - Not analysed: the kit's extra DRC rules (over 10,000 cells), density and
   fill, current density, glitch power, and a full read-back of the UPF
   (`doc/integration.rst`, section 10).
