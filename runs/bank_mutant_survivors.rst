@@ -95,7 +95,10 @@ run. By the main testbench alone coverage stays at 97.3% and 98.0%.
 No ``--release`` run was made, because the command refuses ``--only`` with
 ``--release`` and a whole release run needs the layouts, which this checkout
 has not built. The release figures above are the command's own notes of the
-main testbench alone. Mutant 97 survives every run, and so do 8 and 95. The
-top's runs were not repeated, since no file of the top-level testbench
-changed. The statement that none of the four shows at a port of the top
-rests on reading, not on a proof.
+main testbench alone. Mutant 97 survives every run, and so do 8 and 95.
+No file of the top-level testbench changed, and the top's testbench runs
+passed in ``top_bench`` (lock, design and bench, 12 of 12 items). The
+top's coverage and mutants were not rerun. The netlist simulations of the
+bank's own bench with the cut run have not run, since this checkout has
+built no netlists. The statement that none of the four shows at a port of
+the top rests on reading, not on a proof.
