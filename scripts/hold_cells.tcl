@@ -91,7 +91,7 @@ proc class_of {endpoint} {
     foreach {pattern class} {
         *decoder*  "ECC decode"
         u_bist*    "BIST engine register"
-        u_bank*    "bank copy register"
+        u_bank*    "bank input"
     } {
         if {[string match $pattern $inst]} { return $class }
     }
@@ -99,7 +99,7 @@ proc class_of {endpoint} {
 }
 
 set precedence {"macro data and mask" "macro address" "macro control" "macro BIST input"
-                "scan shift" "ECC decode" "BIST engine register" "bank copy register"
+                "scan shift" "ECC decode" "BIST engine register" "bank input"
                 "functional register" "output port"}
 
 # ----------------------------------------------------------------------------

@@ -88,12 +88,14 @@ set cts_root_buffer       sg13g2_buf_16
 set cts_macro_clock_pins  *CLK
 # The macros hold their data and mask inputs 1.05 ns after the clock at the
 # slow corner (0.85 ns the address), and give read data 6.4 ns after it. A
-# branch of their own with buffers up to 1 mm apart reaches them in about
-# 0.5 ns, 0.9 ns before the registers' 1.4 ns, which takes most hold cells
-# off their inputs and gives the read path the same time.
+# branch of their own with buffers up to 600 um apart reaches them in about
+# 0.7 ns, 0.7 ns before the registers' 1.4 ns, which takes most hold cells
+# off their inputs and gives the read path the same time. The
+# read-modify-write path into the macros loses it, and an earlier clock (1 mm
+# apart, 0.5 ns) left it short under the crosstalk bound.
 set cts_macro_net             clk_macro
-set cts_macro_buffers         {sg13g2_buf_16}
-set cts_macro_buffer_distance 1000.0
+set cts_macro_buffers         {sg13g2_buf_16 sg13g2_buf_8}
+set cts_macro_buffer_distance 600.0
 
 # ----------------------------------------------------------------------------
 # Timing repair after the tree
