@@ -36,9 +36,3 @@ proc hook_tree_options {max_skew} {
 proc hook_no_noise_repair {} {
     set_signoff_parts -noise_cures 0
 }
-
-# Setup repair goes on while a step costs up to 20 times its share of the
-# period in area, where the default rule stops sooner.
-proc hook_repair_area_rule {} {
-    set_opt_config -area_per_period 20
-}

@@ -1,10 +1,12 @@
 # ============================================================================
 # clock.tcl
-# Macro clock branch apart from the register tree
+# Macro clock pins taken off and back onto the tree
 # ============================================================================
 
-# The macros' clock pins leave the clock net before the registers' tree is
-# built, and get a branch of their own from the clock port afterwards.
+# The tree builder gives macros a tree of their own, balanced apart from the
+# registers, which clocks them early and costs hold cells on every data and
+# mask pin. Their clock pins leave the clock net before the tree is built and
+# join leaf nets of the register tree afterwards.
 proc clock_detach_macro_pins {pattern} {
     set detached {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -19,22 +21,99 @@ proc clock_detach_macro_pins {pattern} {
     return $detached
 }
 
-# Root buffer of the macros' branch beside the clock port, on the port's
-# net, driving every detached pin. Returns the branch's net for the tree
-# builder.
-proc clock_macro_branch {detached port master_name net_name} {
-    set block [ord::get_db_block]
-    set bterm [$block findBTerm $port]
-    set root [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${net_name}_root]
-    set net [odb::dbNet_create $block $net_name]
-    $net setSigType CLOCK
-    [$root findITerm A] connect [$bterm getNet]
-    [$root findITerm X] connect $net
-    set box [$bterm getBBox]
-    $root setLocation [$box xMin] [expr {[$box yMax] + [um 4.0]}]
-    $root setPlacementStatus PLACED
-    foreach entry $detached {
-        [lindex $entry 0] connect $net
+proc clock_instance_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
     }
-    return $net_name
+    return $names
+}
+
+# Follows a tree net up through buffers and inverters. Returns the port that
+# it starts from, or an empty string where a clock gate or other logic lies
+# on the way.
+proc clock_net_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master_name [[$driver getMaster] getName]
+        if {![string match sg13g2_buf_* $master_name] && ![string match sg13g2_inv_* $master_name]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# Leaf nets of the ungated tree from the given port: driven by a cell that
+# the tree added, loading registers. Each entry holds the net, its driver's
+# place in dbu and its load count.
+proc clock_leaf_nets {names_before port} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $names_before [$inst getName]]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set loads 0
+            set registers 0
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                incr loads
+                if {[[[$load getInst] getMaster] isSequential]} { incr registers }
+            }
+            if {$registers == 0 || [clock_net_root $net] ne $port} continue
+            lassign [$inst getLocation] x y
+            lappend leaves [list $net $x $y $loads]
+        }
+    }
+    return $leaves
+}
+
+# Each detached pin joins the nearest leaf net that stays within the fanout
+# limit. Returns the names of the nets that took a pin.
+proc clock_attach_macro_pins {detached names_before port fanout_limit} {
+    set leaves [clock_leaf_nets $names_before $port]
+    if {![llength $leaves]} {
+        error "clock: no leaf net of $port found for the macro pins"
+    }
+    set joined {}
+    foreach entry $detached {
+        lassign $entry iterm old_net
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] pin_x pin_y
+        }
+        set best -1
+        set best_distance 0
+        for {set index 0} {$index < [llength $leaves]} {incr index} {
+            lassign [lindex $leaves $index] net x y loads
+            if {$loads >= $fanout_limit} continue
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        if {$best < 0} {
+            error "clock: no leaf net with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        lassign [lindex $leaves $best] net x y loads
+        $iterm connect $net
+        lset leaves $best 3 [expr {$loads + 1}]
+        lappend joined [$net getName]
+        puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName],\
+              [format %.0f [dbu_to_um $best_distance]] um from its driver"
+    }
+    return $joined
 }

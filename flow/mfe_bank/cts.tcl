@@ -21,6 +21,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 set macro_pins [clock_detach_macro_pins $cts_macro_clock_pins]
 puts "cts: [llength $macro_pins] macro clock pins taken off the clock net"
+set names_before [clock_instance_names]
 
 set_max_fanout $cts_fanout_limit [current_design]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
@@ -29,13 +30,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -distance_between_buffers $cts_buffer_distance \
     {*}[hook_tree_options $cts_max_skew]
 
-# The macros take their clock about 0.9 ns before the registers, from a
-# branch of few strong buffers (settings.tcl).
-set macro_net [clock_macro_branch $macro_pins $bank_clock_port $cts_root_buffer $cts_macro_net]
-clock_tree_synthesis -clk_nets $macro_net -root_buf $cts_root_buffer -buf_list $cts_macro_buffers \
-    -sink_clustering_size $cts_cluster_size \
-    -distance_between_buffers $cts_macro_buffer_distance \
-    {*}[hook_tree_options $cts_max_skew]
+clock_attach_macro_pins $macro_pins $names_before $bank_clock_port $cts_fanout_limit
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -35,11 +35,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 # ----------------------------------------------------------------------------
 # Repair against the crosstalk bound, port buffers first
 # ----------------------------------------------------------------------------
-# Repair stopped 0.33 ns short under the bound on the decoder's long nets,
-# where sizing cost more area than its default rule allows. The core is
-# half empty, so repair may spend more area for each step.
-hook_repair_area_rule
-
 # Repair meets the crosstalk bound (routing.tcl): every coupling counted
 # twice to ground at the slow corner and left out at the fast one. The
 # second round meets it again on the wires that the first round's routing

@@ -86,21 +86,12 @@ set cts_max_skew          0.15
 set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer       sg13g2_buf_16
 set cts_macro_clock_pins  *CLK
-# The macros hold their data and mask inputs 1.05 ns after the clock at the
-# slow corner (0.85 ns the address), and give read data 6.4 ns after it. A
-# branch of their own with buffers up to 600 um apart reaches them in about
-# 0.7 ns, 0.7 ns before the registers' 1.4 ns, which takes most hold cells
-# off their inputs and gives the read path the same time. The
-# read-modify-write path into the macros loses it, and an earlier clock (1 mm
-# apart, 0.5 ns) left it short under the crosstalk bound.
-set cts_macro_net             clk_macro
-set cts_macro_buffers         {sg13g2_buf_16 sg13g2_buf_8}
-set cts_macro_buffer_distance 600.0
 
 # ----------------------------------------------------------------------------
 # Timing repair after the tree
 # ----------------------------------------------------------------------------
-# A smaller hold margin left nothing at sign-off.
+# The macros' data and mask inputs need about 1 ns of hold at the slow
+# corner, and a smaller margin left nothing at sign-off.
 set repair_setup_margin   0.05
 set repair_hold_margin    0.10
 
