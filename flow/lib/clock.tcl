@@ -3,10 +3,12 @@
 # Macro clock pins taken off and back onto the tree
 # ============================================================================
 
-# The tree builder gives macros a tree of their own, balanced apart from the
-# registers, which clocks them early and costs hold cells on every data and
-# mask pin. Their clock pins leave the clock net before the tree is built and
-# join leaf nets of the register tree afterwards.
+# The macros' clock pins leave the clock net before the tree is built and
+# join leaf nets of the register tree afterwards, so that the macros take
+# the clock with the registers that feed them. A branch of their own, 0.5 to
+# 0.7 ns earlier, took most hold cells off their inputs but cost the
+# read-modify-write path into them as much, which then missed the crosstalk
+# bound by 0.3 ns.
 proc clock_detach_macro_pins {pattern} {
     set detached {}
     foreach inst [[ord::get_db_block] getInsts] {
