@@ -49,6 +49,33 @@ report_clock_latency > $out_dir/reports/4_cts.latency
 flow_report_corners $out_dir/reports/4_cts_tree.timing
 
 # ----------------------------------------------------------------------------
+# Tree against its targets
+# ----------------------------------------------------------------------------
+set stream [open $out_dir/reports/4_cts_targets.txt w]
+set late_pins {}
+foreach bank $top_banks {
+    set latency [get_property [get_pins $bank/clk] arrival_max_rise]
+    puts $stream [format "%-8s clk pin   %.3f ns" $bank $latency]
+    if {$latency > $cts_bank_pin_limit} {
+        lappend late_pins $bank
+    }
+}
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    if {[string match u_bank* [get_full_name $pin]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+}
+set mean [expr {$sum / $count}]
+puts $stream [format "registers %d, mean latency %.3f ns" $count $mean]
+close $stream
+if {[llength $late_pins] || $mean > $cts_latency_limit} {
+    error "cts: clock pins of $late_pins over $cts_bank_pin_limit ns, or register mean\
+           [format %.3f $mean] ns over $cts_latency_limit ns ($out_dir/reports/4_cts_targets.txt)"
+}
+
+# ----------------------------------------------------------------------------
 # Repair at both corners on global routes
 # ----------------------------------------------------------------------------
 global_route -congestion_iterations 30 -allow_congestion

@@ -93,8 +93,15 @@ set cts_cluster_size      8
 set cts_cluster_diameter  60.0
 set cts_buffer_distance   300.0
 set cts_max_skew          0.15
-set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The tree leaves the 1.5 to 2 mm wires across the channels to the banks'
+# clock pins without repeaters, and a buf_2 on one of them made that pin
+# 0.5 ns late, which the whole tree then waited for.
+set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer       sg13g2_buf_16
+# Targets of Kittiwake-MFE Specification, section 4.4, at the slow corner
+# on the placement's estimates, which routing raised by up to 0.1 ns
+set cts_bank_pin_limit    1.75
+set cts_latency_limit     3.0
 set repair_setup_margin   0.05
 set repair_hold_margin    0.05
 
