@@ -6,6 +6,7 @@
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/gates.tcl
+source flow/lib/spares.tcl
 source flow/mfe_bank/settings.tcl
 
 set out_dir $::env(FLOW_OUT)
@@ -40,6 +41,15 @@ close $stream
 # ----------------------------------------------------------------------------
 global_placement -density $place_density -timing_driven -routability_driven
 flow_save $out_dir 3_global_place
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The clusters come after stitching, so that no chain takes a spare flop,
+# and before legalization, which puts them on the rows about their places.
+set spares [spare_insert $spare_regions $spare_mix $spare_clock_port $spare_tie_limit]
+spare_report $out_dir/reports/3_place.spares $spares
+puts "place: [llength $spares] spare cells in [expr {[llength $spare_regions] / 3}] regions"
 
 # scan_en is held by case analysis in the functional mode, so its tree is
 # built only with -case_ports.

@@ -66,6 +66,25 @@ set place_density       0.62
 set place_signal_layers Metal2-Metal5
 set place_layer_adjust  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# Spare cells. Each region gets its clusters spread over the registers
+# whose names match. A cluster's tie pair drives its 16 inputs, eight each,
+# the kit's fanout limit.
+set spare_regions {
+    scheduler {u_header_queue.* u_scheduler.*}  6
+    datapath  {u_datapath.* u_bist.*}           6
+}
+set spare_mix {
+    sg13g2_inv_2    2
+    sg13g2_nand2_1  2
+    sg13g2_nor2_1   1
+    sg13g2_mux2_1   1
+    sg13g2_xor2_1   1
+    sg13g2_buf_2    1
+    sg13g2_dfrbpq_1 1
+}
+set spare_clock_port   clk
+set spare_tie_limit    8
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -1,0 +1,150 @@
+# ============================================================================
+# spares.tcl
+# Spare-cell clusters for metal-only fixes
+# ============================================================================
+
+# A spare flop's reset is tied inactive and its data low. Every other input
+# goes to the tie cell with fewer loads.
+set spare_flop_ties  {RESET_B high D low}
+set spare_clock_pin  CLK
+
+# Places of a region's clusters. The cells whose names match the patterns
+# are cut into equal shares along the longer side of their spread, and each
+# cluster stands at the median cell of its share.
+proc spare_cluster_places {patterns count} {
+    set points {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend points [$inst getLocation]
+                break
+            }
+        }
+    }
+    if {[llength $points] < $count} {
+        error "spares: [llength $points] cells match $patterns, fewer than $count clusters"
+    }
+
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+
+    set places {}
+    set total [llength $points]
+    for {set cluster 0} {$cluster < $count} {incr cluster} {
+        set share [lrange $points [expr {$cluster * $total / $count}] \
+                                  [expr {($cluster + 1) * $total / $count - 1}]]
+        set middle [expr {[llength $share] / 2}]
+        set x [lindex [lsort -integer [lmap point $share {lindex $point 0}]] $middle]
+        set y [lindex [lsort -integer [lmap point $share {lindex $point 1}]] $middle]
+        lappend places [list $x $y]
+    }
+    return $places
+}
+
+# One cluster at a place: a tie pair and the mix, named NAME_*. Returns the
+# cells that it created.
+proc spare_cluster {name x y mix clock_net tie_limit} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set created {}
+
+    # Tie pair
+    set ties [dict create]
+    foreach {level master pin} {high sg13g2_tiehi L_HI low sg13g2_tielo L_LO} {
+        set tie [odb::dbInst_create $block [$db findMaster $master] ${name}_tie_$level]
+        set net [odb::dbNet_create $block ${name}_$level]
+        [$tie findITerm $pin] connect $net
+        dict set ties $level [list $net 0]
+        lappend created $tie
+    }
+
+    # Spares
+    foreach {master_name number} $mix {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "spares: no cell $master_name"
+        }
+        set kind [regsub {^sg13g2_} $master_name {}]
+        for {set index 0} {$index < $number} {incr index} {
+            set inst [odb::dbInst_create $block $master ${name}_${kind}_$index]
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+                set pin [$mterm getName]
+                if {[$master isSequential] && $pin eq $::spare_clock_pin} {
+                    $iterm connect $clock_net
+                    continue
+                }
+                if {[$master isSequential] && [dict exists $::spare_flop_ties $pin]} {
+                    set level [dict get $::spare_flop_ties $pin]
+                } else {
+                    set level [expr {[lindex [dict get $ties high] 1] < [lindex [dict get $ties low] 1] ? "high" : "low"}]
+                }
+                lassign [dict get $ties $level] net loads
+                $iterm connect $net
+                dict set ties $level [list $net [incr loads]]
+            }
+            lappend created $inst
+        }
+    }
+
+    foreach level {high low} {
+        set loads [lindex [dict get $ties $level] 1]
+        if {$loads > $tie_limit} {
+            error "spares: tie $level of $name drives $loads inputs, over the fanout limit of $tie_limit"
+        }
+    }
+
+    # A spare flop stays free, since the tree builder must move its clock
+    # pin onto a leaf net.
+    foreach level {high low} {
+        [lindex [dict get $ties $level] 0] setDoNotTouch 1
+    }
+    foreach inst $created {
+        if {![[$inst getMaster] isSequential]} {
+            $inst setDoNotTouch 1
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    return $created
+}
+
+# Clusters in every region, each given as a name, the name patterns of its
+# cells and a cluster count. Returns the cells created.
+proc spare_insert {regions mix clock_port tie_limit} {
+    set block [ord::get_db_block]
+    set clock_net [[$block findBTerm $clock_port] getNet]
+    set created {}
+    foreach {region patterns count} $regions {
+        set cluster 0
+        foreach place [spare_cluster_places $patterns $count] {
+            lappend created {*}[spare_cluster spare_${region}$cluster {*}$place $mix $clock_net $tie_limit]
+            incr cluster
+        }
+    }
+    return $created
+}
+
+# Count and area of the spares by master, ties included, for the report
+proc spare_report {file cells} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set masters [dict create]
+    set total 0.0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        dict incr masters [$master getName]
+        set total [expr {$total + $area}]
+    }
+    set stream [open $file w]
+    dict for {name number} $masters {
+        puts $stream [format "%-18s %4d" $name $number]
+    }
+    puts $stream [format "%-18s %4d" cells [llength $cells]]
+    puts $stream [format "%-18s %.2f" area_um2 $total]
+    close $stream
+}
