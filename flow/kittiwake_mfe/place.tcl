@@ -6,6 +6,7 @@
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/gates.tcl
+source flow/lib/spares.tcl
 source flow/kittiwake_mfe/settings.tcl
 source tools/layout_hooks.tcl
 
@@ -368,6 +369,24 @@ foreach inst $pinned {
 }
 set bands [block_return_bands $banks $band_width $band_margin]
 global_placement -incremental -density $place_density -timing_driven
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Each region's clusters spread over the cells of its units. They come after
+# stitching, so that no chain takes a spare flop.
+set spare_regions {}
+foreach {side count} $spare_clusters {
+    set patterns {}
+    foreach unit [dict get $top_region_units $side] {
+        lappend patterns "$unit/*" "$unit.*"
+    }
+    lappend spare_regions $side $patterns $count
+}
+set spares [spare_insert $spare_regions $spare_mix $spare_clock_port $spare_tie_limit]
+spare_report $out_dir/reports/3_place.spares $spares
+puts "place: [llength $spares] spare cells in [expr {[llength $spare_regions] / 3}] regions"
+
 detailed_placement
 
 # Repair puts its buffers into the bands from here on.

@@ -69,6 +69,27 @@ set place_long_net_um     800.0
 set place_long_net_layers Metal4-TopMetal1
 # Repair buffers longer wires only for slew and load.
 set place_max_wire_um     2500.0
+
+# Spare cells. Each region's clusters spread over the cells of its units
+# (top_region_units). A cluster's tie pair drives its 16 inputs, eight
+# each, the kit's fanout limit.
+set spare_clusters {
+    west   4
+    east   4
+    south  3
+}
+set spare_mix {
+    sg13g2_inv_2    2
+    sg13g2_nand2_1  2
+    sg13g2_nor2_1   1
+    sg13g2_mux2_1   1
+    sg13g2_xor2_1   1
+    sg13g2_buf_2    1
+    sg13g2_dfrbpq_1 1
+}
+set spare_clock_port   clk
+set spare_tie_limit    8
+
 # Clamps stand this far outside their bank's pins, and the registers at the
 # pins twice as far and 2 um more. On the east edge the clamps then stand
 # beyond the TopMetal1 strap beside the banks, whose via stacks down to the
