@@ -11,6 +11,7 @@ set target_macro_gap     30.0
 set target_signal_top    Metal5
 set target_supply_layer  TopMetal1
 set target_orientation   R0
+set target_spare_pattern spare_*
 
 set failures 0
 set passes 0
@@ -287,8 +288,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     if {[matches_any $last $scan_avoid_ends]} { set ends_ok 0 }
 }
 set flops 0
+set plain {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr flops }
+    set master [$inst getMaster]
+    if {[$master findMTerm SCD] ne "NULL"} {
+        incr flops
+    } elseif {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"} {
+        lappend plain [$inst getName]
+    }
 }
 verdict [expr {[llength $chain_lengths] == 6}] chain_count "[llength $chain_lengths] chains"
 verdict [expr {[tcl::mathfunc::max 0 {*}$chain_lengths] <= $target_chain_limit && $scan_chain_limit <= $target_chain_limit}] chain_length \
@@ -297,6 +304,12 @@ verdict [expr {[dict size $chained] == $flops}] chain_cover "[dict size $chained
 verdict $outputs_ok chain_outputs "every chain ends at its own scan output"
 verdict $domains_ok chain_domain "every chain on one clock, bank on one supply"
 verdict $ends_ok chain_ends "no chain ends on a synchronizer's first stage"
+
+# Flops without scan pins, which no chain can take, must all be spares,
+# because a functional flop left plain would escape the chain count above.
+set stray [lsearch -all -inline -not -glob $plain $target_spare_pattern]
+verdict [expr {[llength $stray] == 0}] plain_flops \
+    "[llength $plain] flops without scan, [llength $stray] not spares [lrange $stray 0 4]"
 
 puts "$passes passed, $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -21,6 +21,7 @@ set target_west_ports    {req_*}
 set target_east_ports    {rsp_*}
 set target_south_ports   {apb_* saf_* pwr_* scan_* clk rst_n}
 set target_sync_first    {*stage1*}
+set target_spare_pattern spare_*
 set grid_tolerance_um    1.0
 set tap_reach_um         80.0
 
@@ -408,13 +409,25 @@ foreach pair $target_top_chains {
     }
 }
 set flops 0
+set plain {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr flops }
+    set master [$inst getMaster]
+    if {[$master findMTerm SCD] ne "NULL"} {
+        incr flops
+    } elseif {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"} {
+        lappend plain [$inst getName]
+    }
 }
 verdict [expr {[tcl::mathfunc::max 0 {*}$lengths] <= $target_chain_limit}] chain_length "top chains of $lengths flops"
 verdict [expr {[dict size $chained] == $flops}] chain_cover "[dict size $chained] of $flops top flops on a chain"
 verdict [expr {[llength $faults] == 0}] chain_paths \
     "[llength $lengths] chains, each on one clock and one supply to its own output[expr {[llength $faults] ? {: } : {}}][join [lrange $faults 0 3] {, }]"
+
+# Flops without scan pins, which no chain can take, must all be spares,
+# because a functional flop left plain would escape the chain count above.
+set stray [lsearch -all -inline -not -glob $plain $target_spare_pattern]
+verdict [expr {[llength $stray] == 0}] plain_flops \
+    "[llength $plain] top flops without scan, [llength $stray] not spares [lrange $stray 0 4]"
 
 # ----------------------------------------------------------------------------
 # Scan chains of the banks

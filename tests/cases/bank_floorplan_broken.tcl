@@ -1,6 +1,6 @@
 # ============================================================================
 # bank_floorplan_broken.tcl
-# Placed bank with a turned macro, stray pin, cut chain
+# Bank with turned macro, stray pin and flop, cut chain
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -32,6 +32,9 @@ foreach iterm [[[$block findBTerm {scan_in[2]}] getNet] getITerms] {
         $iterm disconnect
     }
 }
+
+# A plain flop that is no spare
+odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dfrbpq_1] stray_flop
 
 # Flow setting above the specification's chain limit
 set scan_chain_limit 900

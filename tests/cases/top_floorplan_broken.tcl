@@ -1,6 +1,6 @@
 # ============================================================================
 # top_floorplan_broken.tcl
-# Top with a wide channel, stray pin, cut chain
+# Top with wide channel, stray pin and flop, cut chain
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -30,6 +30,9 @@ odb::dbBPin_destroy [lindex [$bterm getBPins] 0]
 
 # Top chain 8 cut from its scan input
 [$block findBTerm {scan_in[8]}] disconnect
+
+# A plain flop that is no spare
+odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dfrbpq_1] stray_flop
 
 # Long nets allowed onto the supply layer
 set place_long_net_layers Metal5-TopMetal2
