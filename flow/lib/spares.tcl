@@ -72,7 +72,7 @@ proc spare_cluster {name x y mix clock_net tie_limit} {
             set inst [odb::dbInst_create $block $master ${name}_${kind}_$index]
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+                if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
                 set pin [$mterm getName]
                 if {[$master isSequential] && $pin eq $::spare_clock_pin} {
                     $iterm connect $clock_net
@@ -86,6 +86,9 @@ proc spare_cluster {name x y mix clock_net tie_limit} {
                 lassign [dict get $ties $level] net loads
                 $iterm connect $net
                 dict set ties $level [list $net [incr loads]]
+            }
+            if {[$master isSequential] && [[$inst findITerm $::spare_clock_pin] getNet] eq "NULL"} {
+                error "spares: $name has a flop without a clock"
             }
             lappend created $inst
         }
