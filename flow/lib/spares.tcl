@@ -9,8 +9,10 @@ set spare_flop_ties  {RESET_B high D low}
 set spare_clock_pin  CLK
 
 # Places of a region's clusters. The cells whose names match the patterns
-# are cut into equal shares along the longer side of their spread, and each
-# cluster stands at the median cell of its share.
+# span the region along its longer side, with the outer 5% at each end left
+# out, since a few cells of a unit stand far off beside a bank pin. The
+# span is cut into equal lengths, and each cluster stands at the median
+# cell of its length, or at its middle where no cell lies in it.
 proc spare_cluster_places {patterns count} {
     set points {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -22,24 +24,45 @@ proc spare_cluster_places {patterns count} {
             }
         }
     }
-    if {[llength $points] < $count} {
-        error "spares: [llength $points] cells match $patterns, fewer than $count clusters"
+    if {[llength $points] < 20 * $count} {
+        error "spares: [llength $points] cells match $patterns, too few for $count clusters"
     }
 
-    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-    set points [lsort -integer -index $axis $points]
+    set total [llength $points]
+    set low_index  [expr {$total / 20}]
+    set high_index [expr {$total - 1 - $total / 20}]
+    set spans {}
+    foreach axis {0 1} {
+        set values [lsort -integer [lmap point $points {lindex $point $axis}]]
+        lappend spans [list [lindex $values $low_index] [lindex $values $high_index] \
+                            [lindex $values [expr {$total / 2}]]]
+    }
+    set axis [expr {[lindex $spans 0 1] - [lindex $spans 0 0] >= [lindex $spans 1 1] - [lindex $spans 1 0] ? 0 : 1}]
+    set other [expr {1 - $axis}]
+    lassign [lindex $spans $axis] low high
+    set length [expr {double($high - $low) / $count}]
 
     set places {}
-    set total [llength $points]
     for {set cluster 0} {$cluster < $count} {incr cluster} {
-        set share [lrange $points [expr {$cluster * $total / $count}] \
-                                  [expr {($cluster + 1) * $total / $count - 1}]]
-        set middle [expr {[llength $share] / 2}]
-        set x [lindex [lsort -integer [lmap point $share {lindex $point 0}]] $middle]
-        set y [lindex [lsort -integer [lmap point $share {lindex $point 1}]] $middle]
-        lappend places [list $x $y]
+        set start [expr {$low + $cluster * $length}]
+        set end   [expr {$start + $length}]
+        set share {}
+        foreach point $points {
+            set value [lindex $point $axis]
+            if {$value >= $start && ($value < $end || ($cluster == $count - 1 && $value <= $end))} {
+                lappend share $point
+            }
+        }
+        if {[llength $share]} {
+            set middle [expr {[llength $share] / 2}]
+            set place [list [lindex [lsort -integer [lmap point $share {lindex $point 0}]] $middle] \
+                            [lindex [lsort -integer [lmap point $share {lindex $point 1}]] $middle]]
+        } else {
+            set place [list 0 0]
+            lset place $axis  [expr {round($start + $length / 2)}]
+            lset place $other [lindex $spans $other 2]
+        }
+        lappend places $place
     }
     return $places
 }
