@@ -52,7 +52,7 @@ foreach {stage def} $::env(HOLD_STAGES) {
 # Endpoints behind each cell
 # ----------------------------------------------------------------------------
 # Forward through buffers, hold cells and logic to register, macro and port
-# pins, at most eight cells deep.
+# pins, at most sixteen cells deep.
 proc endpoints_of {net depth} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -65,7 +65,7 @@ proc endpoints_of {net depth} {
         set pin    [[$iterm getMTerm] getName]
         if {[$master isBlock] || [$master isSequential]} {
             lappend found [list [$master getName] [$inst getName] $pin]
-        } elseif {$depth < 8} {
+        } elseif {$depth < 16} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[endpoints_of [$output getNet] [expr {$depth + 1}]]
@@ -109,6 +109,7 @@ set precedence {"macro data and mask" "macro address" "macro control" "macro BIS
 # corner with the least hold slack is the one that calls for the cell.
 set slack [dict create]
 set classes [dict create]
+set first_endpoint [dict create]
 foreach mode $modes {
     flow_read_sdc constraints/$::env(HOLD_LEVEL)/$mode.sdc
     foreach inst [$block getInsts] {
@@ -136,6 +137,9 @@ foreach mode $modes {
                 }
             }
             dict set classes $name [class_of $endpoint] 1
+            if {![dict exists $first_endpoint $name]} {
+                dict set first_endpoint $name "$target[expr {$pin eq "" ? "" : "/$pin"}]"
+            }
         }
     }
 }
@@ -165,8 +169,9 @@ foreach name [lsort -dictionary [dict keys $first_stage]] {
     }
     set stage [dict get $first_stage $name]
     dict incr counts [list $class $stage $corner]
-    puts $stream [format "%-12s %-22s %-10s %-5s %8.3f %8.3f" $name $class $stage $corner \
-                      [expr {min($slow_slack, 99)}] [expr {min($fast_slack, 99)}]]
+    set endpoint [expr {[dict exists $first_endpoint $name] ? [dict get $first_endpoint $name] : "-"}]
+    puts $stream [format "%-12s %-22s %-10s %-5s %8.3f %8.3f  %s" $name $class $stage $corner \
+                      [expr {min($slow_slack, 99)}] [expr {min($fast_slack, 99)}] $endpoint]
 }
 close $stream
 
