@@ -767,6 +767,153 @@ Die height            ``W / 2``                              2,095.68 um
 Die area              ``W x H``                              8,783,749 um2
 ====================  =====================================  ===============
 
+6.7 Spare cells
+---------------
+
+Both levels carry clusters of spare cells in their base layers, so that a
+late logic fix can be wired from them with new metal masks alone. Each
+level's placement script creates them after its last global placement and
+before repair, and legalization puts them on the rows about their places.
+Every name starts with ``spare_`` and gives the region, the cluster and the
+cell (``spare_datapath3_nand2_1_0``, ``spare_west1_tie_low``), so that an
+ECO script finds them by pattern. The mix of one cluster is listed below.
+
+===================  ======  ===========  ==================================
+Cell                 Count   Area (um2)   Inputs tied
+===================  ======  ===========  ==================================
+``sg13g2_inv_2``     2       14.52        2
+``sg13g2_nand2_1``   2       14.52        4
+``sg13g2_nor2_1``    1       7.26         2
+``sg13g2_mux2_1``    1       18.14        3
+``sg13g2_xor2_1``    1       14.52        2
+``sg13g2_buf_2``     1       9.07         1
+``sg13g2_dfrbpq_1``  1       48.99        2 (``D`` low, ``RESET_B`` high)
+``sg13g2_tiehi``,    2       14.52        none, they drive the 16 above
+``sg13g2_tielo``
+Cluster              11      141.52       16
+===================  ======  ===========  ==================================
+
+One tie pair ties every input of its cluster, with eight inputs on each tie
+cell. Eight is the fanout limit of the kit's Liberty, which bounds a
+cluster at 16 tied inputs and so sets the mix. The flop's ``CLK`` is on the
+level's ``clk``.
+
+The clusters of a region are spread along its longer side over the span of
+the region's cells, with 5% of those cells left out at each end. The span
+is cut into equal lengths, and each cluster stands at the median cell of
+its length. In the bank only registers keep their module's name, so they
+stand for its logic. The regions as built are listed below (runs
+``spares_bank_1`` and ``spares_top_1``, commit b8ebee9).
+
+=======  ==============  ===================================  ========  ===============================
+Level    Region          Spanned by the cells of              Clusters  Places of the clusters
+=======  ==============  ===================================  ========  ===============================
+Bank     Scheduler rows  ``u_header_queue``, ``u_scheduler``  6         x = 899 to 2,096 um, about
+                         (registers)                                    240 um apart
+Bank     Datapath rows   ``u_datapath``, ``u_bist``           6         x = 2,304 to 3,015 um, 113 to
+                         (registers)                                    173 um apart
+Top      West column     ``u_skid``, ``u_decode_a``,          4         y = 723 to 1,719 um, 265 to
+                         ``u_decode_b``, ``u_compare``,                 400 um apart
+                         ``u_dispatch``
+Top      East column     ``u_rob``                            7         y = 217 to 1,685 um, about
+                                                                        245 um apart
+Top      South band      ``u_apb``, ``u_regs``, ``u_bist``,   3         x = 1,859 to 2,523 um
+                         ``u_power``, ``u_rst_core``,
+                         ``u_rst_apb``
+=======  ==============  ===================================  ========  ===============================
+
+A level has about one cluster for 1,200 of its logic cells, with at least
+one beside each bank in the west column and three in the south band. A
+typical small fix, such as an inverted condition, a missing qualifier on an
+enable, a changed select or one more pipeline register, takes one to five
+gates and at most one flop, which one cluster holds. A fix of up to about
+20 gates can draw on the neighbouring clusters of its region. The count and
+area of each level are listed below.
+
+=======  ========  ======  ====  ===========  ===============================
+Level    Clusters  Spares  Ties  Area (um2)   Spares per synthesized cell
+=======  ========  ======  ====  ===========  ===============================
+Bank     12        108     24    1,698.28     0.73% of 14,849
+Top      14        126     28    1,981.32     0.80% of 15,720
+=======  ========  ======  ====  ===========  ===============================
+
+Utilization is counted as in sign-off, as standard and antenna cells and
+macros (at the top, the banks) over the core, fill left out. The figures
+with and without spares are listed below. The run without spares
+(``spares_base``) is a rebuild of the Release 1.0 record's commit 95abf32,
+whose routed cell areas equal those of the release sign-off.
+
+=======  ==========  ================  =============  ==================
+Level    Stage       Without spares    With spares    Spares' own share
+=======  ==========  ================  =============  ==================
+Bank     Placement   53.67%            53.77%         0.10%
+Bank     Routed      55.39%            55.43%         0.10%
+Top      Placement   84.45%            84.49%         0.02%
+Top      Routed      85.03%            85.04%         0.02%
+=======  ==========  ================  =============  ==================
+
+The routed figures differ by less than the spares' own share, because the
+hold and timing repairs of two runs differ by about as much. At the top the
+banks take 6.85 mm2 of the core, and the spares take 0.12% of the 1.63 mm2
+that they leave free.
+
+The spares stay out of the test, repair and power flows as listed below.
+
+=================  ==========================================================
+Concern            Treatment
+=================  ==========================================================
+Scan chains        The chains are stitched after the first global placement,
+                   before the spares exist, and the spare flop has no scan
+                   pins. The floorplan checks of both levels fail on any flop
+                   without scan pins whose name is not ``spare_*``.
+Repair             The combinational spares, the tie cells and the tie nets
+                   are dont_touch. The spare flops are left free, because the
+                   tree builder moves their clock pins onto leaf nets and
+                   stops on a dont_touch flop (ODB-0370). With a constant
+                   ``D`` and an open ``Q`` no path runs through them.
+Clock tree         Each spare flop is a sink of ``clk``'s tree. Its constant
+                   ``D`` is no timed endpoint, so the bank's sign-off times
+                   22,933 endpoints with or without spares, and none is
+                   unconstrained.
+Power              Every input is constant, so the combinational spares and
+                   ties count leakage alone. The spare flops' clock pins
+                   toggle with ``clk``, the cost of keeping them sinks of the
+                   tree. In the sign-off power runs they take 72.7 uW in
+                   the bank (0.25% of 29.45 mW) and 85.1 uW at the top
+                   (0.06% of 140.7 mW), and all spares of a level leak
+                   about 20 nW.
+=================  ==========================================================
+
+The project's own checks and the sign-off treat the spares as listed below
+(runs ``spares_bank_1`` and ``spares_top_1``).
+
+=====================  ======================================================
+Check                  With the spares
+=====================  ======================================================
+Floorplan checks       Every flop without scan pins must be a spare by name.
+                       The bank has 12 such flops and the top 14, and each
+                       broken case with a stray plain flop fails.
+Stage gates            Unchanged. The spares leave no unconstrained endpoint,
+                       and ``global_connect`` puts every spare on the supply.
+Equivalence of the     The placed bank with its spares is proved equal to the
+placed bank            RTL. The spare flops reach no output.
+Netlist simulations    Unchanged. The chains follow the stitching report,
+                       which has no spare. The spare flops are among the
+                       always-on flops that the isolation run watches, and
+                       they load their tied 0 at the first clock edge.
+Sign-off               No entry. The structure check reads the open spare
+                       outputs and tied inputs as neither unread inputs nor
+                       constant outputs, and equiv proves the final netlists
+                       with the spare flops in them. The spares moved the
+                       top's worst setup slack from +0.288 to +0.095 ns, so
+                       its record of figures was renewed (Spare-cell builds,
+                       section 4).
+=====================  ======================================================
+
+An ECO clears dont_touch on a spare and on its tie net before it moves the
+spare's inputs onto logic. A spare flop taken into use is outside the scan
+chains and stays so, which the fix must accept or stitch itself.
+
 7. Port budgets
 ===============
 

@@ -124,8 +124,8 @@ proc spare_cluster {name x y mix clock_net tie_limit} {
         }
     }
 
-    # A spare flop stays free, since the tree builder must move its clock
-    # pin onto a leaf net.
+    # Out of repair. A spare flop stays free, since the tree builder must
+    # move its clock pin onto a leaf net.
     foreach level {high low} {
         [lindex [dict get $ties $level] 0] setDoNotTouch 1
     }
