@@ -823,8 +823,10 @@ Top      South band      ``u_apb``, ``u_regs``, ``u_bist``,   3         x = 1,85
 =======  ==============  ===================================  ========  ===============================
 
 A level has about one cluster for 1,200 of its logic cells, with at least
-one beside each bank in the west column and three in the south band. A
-typical small fix, such as an inverted condition, a missing qualifier on an
+three in a region and four in the west column for its length. Note that the
+west column's units gather beside the two middle banks, so the dispatch
+registers beside ``u_bank3``, below y = 620 um, lie up to 500 um from the
+nearest cluster. A typical small fix, such as an inverted condition, a missing qualifier on an
 enable, a changed select or one more pipeline register, takes one to five
 gates and at most one flop, which one cluster holds. A fix of up to about
 20 gates can draw on the neighbouring clusters of its region. The count and
@@ -834,7 +836,7 @@ area of each level are listed below.
 Level    Clusters  Spares  Ties  Area (um2)   Spares per synthesized cell
 =======  ========  ======  ====  ===========  ===============================
 Bank     12        108     24    1,698.28     0.73% of 14,849
-Top      14        126     28    1,981.32     0.80% of 15,720
+Top      14        126     28    1,981.32     0.80% of 15,706
 =======  ========  ======  ====  ===========  ===============================
 
 Utilization is counted as in sign-off, as standard and antenna cells and

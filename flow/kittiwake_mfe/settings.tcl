@@ -71,8 +71,8 @@ set place_long_net_layers Metal4-TopMetal1
 set place_max_wire_um     2500.0
 
 # Spare cells. Each region's clusters spread over the cells of its units
-# (top_region_units), about one cluster for 1,200 cells, one beside each
-# bank in the west column and three in the band at least. A cluster's tie
+# (top_region_units), about one cluster for 1,200 cells and at least three
+# a region, with four in the west column for its length. A cluster's tie
 # pair drives its 16 inputs, eight each, the kit's fanout limit.
 set spare_clusters {
     west   4
