@@ -39,3 +39,8 @@ xtalk_5,kittiwake_mfe,204f1f2,crosstalk bound,-0.213,-0.213,0.111,,,,,,crosstalk
 xtalk_6,kittiwake_mfe,204f1f2,crosstalk bound,-0.213,-0.213,0.111,,,,,,crosstalk.rst
 bank_route_3,mfe_bank,204f1f2,final,0.567,0.000,0.106,0,0,1711531,20872,3281,bank_route.rst
 top_route_5,kittiwake_mfe,204f1f2,final,0.288,0.000,0.126,13,0,8783749,23319,2628,top_route.rst
+spares_base,mfe_bank,204f1f2,final,,,,,,1711531,20872,3281,spares.rst
+spares_base,kittiwake_mfe,204f1f2,final,,,,,,8783749,23319,2628,spares.rst
+spares_bank_1,mfe_bank,204f1f2,final,0.632,0.000,0.128,,0,1711531,21176,3293,spares.rst
+spares_top_1,kittiwake_mfe,204f1f2,final,0.095,0.000,0.138,,0,8783749,23782,2642,spares.rst
+spares_top_2,kittiwake_mfe,204f1f2,final,0.095,0.000,0.138,,0,8783749,23782,2642,spares.rst
