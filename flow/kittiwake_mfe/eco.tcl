@@ -65,9 +65,15 @@ for {set bound_round 1} {$bound_round <= $eco_bound_rounds + 1} {incr bound_roun
             set_dont_touch [get_cells $port_buffers]
         }
         puts "eco: [llength $port_buffers] port buffers"
+
+        # A 1-strength repeater that placement left on a port's long wire
+        # missed the bound by 0.3 ns, and repair does not size it.
+        set weak [ports_size_weak_buffers sg13g2_buf_1 $eco_port_input_buffer $eco_port_output_buffer]
+        puts "eco: [llength $weak] weak buffers at ports swapped"
     }
 
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
+        -max_wire_length $place_max_wire_um
     foreach mode $eco_modes {
         flow_read_sdc constraints/kittiwake_mfe/$mode.sdc
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap

@@ -67,8 +67,10 @@ set place_layer_adjust  {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3 TopMetal1 0
 # vertical runs, since TopMetal1 alone left the east column short of tracks.
 set place_long_net_um     800.0
 set place_long_net_layers Metal4-TopMetal1
-# Repair buffers longer wires only for slew and load.
-set place_max_wire_um     2500.0
+# Longer wires get repeaters. Unrepeated wires of 1 to 2 mm between the
+# columns took up to 0.8 ns each under the crosstalk bound (every coupling
+# doubled), where the flow's own timing saw half of it.
+set place_max_wire_um     1000.0
 
 # Spare cells. Each region's clusters spread over the cells of its units
 # (top_region_units), about one cluster for 1,200 cells and at least three
@@ -120,10 +122,10 @@ set cts_max_skew          0.15
 # 0.5 ns late, which the whole tree then waited for.
 set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer       sg13g2_buf_16
-# Targets of Kittiwake-MFE Specification, section 4.4, at the slow corner
-# on the placement's estimates, which routing raised by up to 0.1 ns
+# Targets of Kittiwake-MFE Specification, section 4.4, at the slow corner,
+# held on the placement's estimates, which routing moved by -0.13 to +0.1 ns
 set cts_bank_pin_limit    1.75
-set cts_latency_limit     3.0
+set cts_latency_limit     3.1
 set repair_setup_margin   0.05
 set repair_hold_margin    0.05
 
@@ -158,7 +160,10 @@ set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 # ----------------------------------------------------------------------------
 # ECO on the routed top
 # ----------------------------------------------------------------------------
-set eco_setup_margin      0.10
+# The flat timing takes the port delays from the mean arrival at every
+# register, the banks' included, which lay 0.3 ns earlier than the top's own
+# mean at the slow corner. Setup keeps that in hand on top of 0.1 ns.
+set eco_setup_margin      0.40
 set eco_hold_margin       0.05
 # Rounds of repair against the crosstalk bound, each routed and followed by
 # one on the flow's own extraction (eco.tcl). A second round left the BIST

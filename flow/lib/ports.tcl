@@ -52,3 +52,25 @@ proc ports_buffer_bare {input_master output_master skipped} {
     }
     return $added
 }
+
+# A 1-strength buffer that drives a port, or that a port drives alone, is
+# swapped for the port buffer of its direction. Repair leaves the cells at
+# the ports as they are. Returns the swapped cells.
+proc ports_size_weak_buffers {weak_master input_master output_master} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set swapped {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set is_input [expr {[$bterm getIoType] eq "INPUT"}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ne $weak_master || [$iterm isOutputSignal] == $is_input} continue
+            $inst swapMaster [$db findMaster [expr {$is_input ? $input_master : $output_master}]]
+            lappend swapped [$inst getName]
+        }
+    }
+    return $swapped
+}
