@@ -21,12 +21,13 @@ Testbench cases are named as ``run/case``, as the testbench prints them in
 its ``CASE`` lines. Every case marked passed ran and passed in Verilator and
 in the four-state simulator on the frozen RTL (204f1f2) with the testbench
 of 1fa4867, where all eight runs pass, and in the sign-off command's bench
-check at both levels in the release run (run record Release run). Flow runs
-are named as in the run table (``runs/runs.csv``): ``bank_route_3`` and
-``top_route_5`` are the final layouts of the release. The netlist
-simulations are those of the netlist simulation record, run by ``make
-signoff`` on the final netlists of both levels. Every status below is that
-of the release run.
+check at both levels in the record runs of Release 1.1 (run record Release
+1.1). Flow runs are named as in the run table (``runs/runs.csv``):
+``bank_route_4`` and ``top_route_6`` are the layouts of Release 1.1, and
+``bank_route_3`` and ``top_route_5`` those of Release 1.0. The netlist
+simulations and the other own checks were run on the final netlists of
+both levels of Release 1.1 (``make signoff-checks``). Every status below is
+that of Release 1.1.
 
 =====  ========  ==================================  ==================================  ====================================  ====================
 ID     Severity  Failing case                        Fix                                 Covered by                            Status
@@ -76,23 +77,23 @@ DR-6   serious   A same-row hazard rule made byte    The hazard is limited to on
                  and held its ROB entry for 17 to    between read and write. The ROB     1,000),
                  18 cycles.                          round trip is derived for each      ``edges/partial_burst``. ROB
                                                      request kind.                       pipeline model
-DR-7   serious   An east column of 180 um had to     The east column is 300 um wide,     Global route of the top, no           failed, ``top_route_5``
-                 hold the ROB (about 0.19 mm2) and   and the outline is derived again.   overflow in the east column.          (13 edges over the
+DR-7   serious   An east column of 180 um had to     The east column is 300 um wide,     Global route of the top, no           failed, ``top_grt_4``
+                 hold the ROB (about 0.19 mm2) and   and the outline is derived again.   overflow in the east column.          (10 edges over the
                  about 465 vertical nets at its                                          The detailed route and sign-off's     adjusted capacity by
-                 middle against about 450 usable                                         routing check                         19 tracks, all in the
-                 tracks.                                                                                                       east column at its
-                                                                                                                               south end; best of
-                                                                                                                               three tries 3 edges,
-                                                                                                                               ``top_grt_3``).
+                 middle against about 450 usable                                         routing check                         14 tracks, most in
+                 tracks.                                                                                                       the east column at
+                                                                                                                               its south end; best
+                                                                                                                               of three tries 3
+                                                                                                                               edges, ``top_grt_3``).
                                                                                                                                Detailed route passed,
                                                                                                                                no marker
-DR-8   serious   Scan counts left no headroom.       Chains are planned at 700 flops or  Floorplan and scan check of both      passed, ``top_route_5``
+DR-8   serious   Scan counts left no headroom.       Chains are planned at 700 flops or  Floorplan and scan check of both      passed, ``top_route_6``
                  Three top chains would hold 2,400   fewer, six a bank on shared inputs  levels. Scan shift simulation of      and final netlists
                  flops against about 2,350 counted,  and four core chains and one APB    the final netlists (chains of
                  and five bank chains reach 833      chain at the top, so 11 scan        546, 547, 636, 637 and 82 flops)
                  flops each at a header queue depth  inputs and 29 outputs.
                  of 64.
-DR-9   serious   VDD_SW reached ``u_bank1`` through  A top strap of the same net runs    Supply check of the top's             passed, ``top_route_5``
+DR-9   serious   VDD_SW reached ``u_bank1`` through  A top strap of the same net runs    Supply check of the top's             passed, ``top_route_6``
                  the straps of ``u_bank0``, which    above every bank supply strap and   grid (392 bank straps, 0              (top 0.61%, bank
                  carried both banks' current.        feeds it along its length. The      faults). Static IR at both            0.06%)
                  Neither level's IR analysis sees    VDD_SW straps over both switched    levels, the top fed at its
@@ -132,9 +133,9 @@ DR-15  minor     The 25-bit error event had no       ``evt_`` carries the kind  
                  alike.
 DR-16  minor     Two figures were wrong. The macro   Figures corrected, and the hold     Floorplan and scan check of           macro row passed;
                  row is 3,511 um long, not 3,400,    repair is budgeted.                 the placed bank (macro row).          hold over budget,
-                 and the SRAM data and mask inputs                                       Hold repair of the routed bank        791 cells of 500
-                 need about 1.0 ns of hold at the                                                                              planned
-                 slow corner, which costs about 500                                                                            (``bank_route_3``)
+                 and the SRAM data and mask inputs                                       Hold repair of the routed bank,       869 cells of 500
+                 need about 1.0 ns of hold at the                                        listed by ``make hold-cells``         planned
+                 slow corner, which costs about 500                                                                            (``bank_route_4``)
                  delay cells a bank.
 =====  ========  ==================================  ==================================  ====================================  ====================
 
@@ -143,13 +144,23 @@ fix: the channels' mouths kept free of repair buffers (``top_grt_2``, 66
 edges), the via stacks of the stripe beside the banks taken out of the
 column (a trial in the run record Top routing, ECO and sign-off, 20 edges),
 and the bank's return pins spread over its east edge with the clamps moved
-beyond that stripe (``top_grt_3``, 3 edges over by 3 tracks). The final build, whose bank views changed with the
-crosstalk repair, left 13 edges over by 19 tracks at the south end of the
-east column, where the status nets turn into the south band. The detailed
+beyond that stripe (``top_grt_3``, 3 edges over by 3 tracks). The Release
+1.0 build, whose bank views changed with the crosstalk repair, left 13
+edges over by 19 tracks at the south end of the east column, where the
+status nets turn into the south band, and the Release 1.1 build
+(``top_grt_4``) 10 edges by 14 tracks there and beside ``u_bank0``. The detailed
 route closes every one of them without a marker. DR-16's macro row holds,
-but its hold budget does not: the final bank has 791 hold cells, against
-516 before the ECO repaired hold with every coupling left out (run record
-Crosstalk bound).
+but its hold budget does not. The budget counted one delay cell for each
+macro data and mask input at the slow corner. The bank has 635 data, mask
+and address inputs on its macros, each needs about one hold cell, and the
+macros' BIST inputs and the registers need about 220 more. The Release 1.1
+bank holds 869 (``bank_route_4``, 791 in Release 1.0), of which 653 sit on
+the macros' data, mask and address inputs and 447 were added by the ECO
+under the fast side of the crosstalk bound. Clocking the macros 0.5 to
+0.7 ns ahead of the registers took the count down to 229 and 330, but the
+read-modify-write path into the macros lost that time and the bank missed
+the crosstalk bound by 0.29 to 0.61 ns in four builds, so the macros stay on
+the register tree (run record Release 1.1, section 3).
 
 2. Later findings
 =================

@@ -73,22 +73,21 @@ Kittiwake-MFE Specification, section 7. Inputs should come from flops near
 the block's edge, because the request channel's budget allows only 3.9 ns
 outside the block.
 
-The block's own clock tree takes 3.33 ns from the ``clk`` pin to the mean
-arrival at its registers at the slow corner, with 331 ps between the port
-registers and that mean (sign-off run of the release, timed with the bank's
-views, so an estimate of that kind). It was 2.78 ns on the layouts signed
-off before the bank's pins were spread for DR-7, and 3.04 ns after that and
-before the ECO that repairs against the crosstalk bound (run record
-Crosstalk bound). What in that ECO raised it was not analysed. The
-block's Liberty carries this insertion delay as ``max_clock_tree_path``
-(3.33 ns) and ``min_clock_tree_path`` (2.14 ns) on ``clk`` at the slow
-corner. The port budgets count from the clock at the block's port
-registers, so the chip's clock tree must treat the ``clk`` pin as a sink
-with that insertion delay and deliver the clock to the chip's own flops on
-the request, response and control paths about 3.33 ns after it reaches the
-pin at the slow corner. A clock tree builder that reads the Liberty's clock
-tree paths does this by itself. ``apb_pclk`` has 0.49 ns of insertion delay,
-which the same rule covers for the APB flops.
+The block's own clock tree takes 3.04 ns from the ``clk`` pin to the
+mean arrival at its port registers at the slow corner, with 285 ps
+between the port registers and that mean and 430 ps among all its
+registers (record run of Release 1.1, ``top_route_6``, timed with the
+bank's views, so an estimate of that kind). The targets and their
+derivation are given in Kittiwake-MFE Specification, section 4.4. The
+block's Liberty carries this insertion delay as ``max_clock_tree_path`` and
+``min_clock_tree_path`` on ``clk``. The port budgets count from the clock at
+the block's port registers, so the chip's clock tree must treat the ``clk``
+pin as a sink with that insertion delay and deliver the clock to the chip's
+own flops on the request, response and control paths about 3.04 ns
+after it reaches the pin at the slow corner. A clock tree builder that reads
+the Liberty's clock tree paths does this by itself. ``apb_pclk`` has
+0.46 ns of insertion delay, which the same rule covers for the APB
+flops.
 
 ``pwr_sw_off_req`` and ``pwr_sw_good`` are synchronous to ``clk``. A
 regulator's power-good signal must therefore be synchronized to ``clk`` at
@@ -248,7 +247,19 @@ The set is never committed. Each folder holds the files listed below, where
 is ``func``, ``scan_shift`` or ``bist``, and also ``func_sw_off`` for the
 block. ``MANIFEST.txt`` lists every file with its size and SHA-256, and
 ``README.txt`` says how to read the set. The chip needs only the block's
-folder. The bank's serves timing of the block across its hierarchy.
+folder. The bank's serves timing of the block across its hierarchy. The
+last column of ``MANIFEST.txt`` names the modes that each timing model and
+constraint file serves.
+
+The bank's timing models were written with ``scan_mode``, ``scan_en`` and
+``bist_enable`` left free, so one model at each corner serves every mode of
+the block: ``func``, ``func_sw_off``, ``scan_shift`` and ``bist``. The
+block's case analysis on those bank pins turns off the arcs that start at
+them, and the other arcs give the worst of all modes. The block's own
+models hold its ``func`` mode alone. A chip that times the block in a test
+mode must use the block's netlist and parasitics with the mode's
+constraints, as the integrator-style read does (run record Hand-off set and
+integrator read).
 
 ============================  ===============================================
 File                          Content
@@ -259,8 +270,11 @@ File                          Content
                               keeps its real shapes within 2 um of its
                               edges and blocks the rest, the block's blocks
                               every layer it uses
-``LEVEL_CORNER.lib``          Timing model, written without a driver on the
-                              inputs. The block's carries the clock's
+``LEVEL_MODES_CORNER.lib``    Timing model, written without a driver on the
+                              inputs. The bank's (``MODES`` is
+                              ``all_modes``) holds the arcs of every mode,
+                              the block's (``func``) those of its
+                              functional mode, and carries the clock's
                               insertion delay (section 3)
 ``LEVEL_synth.v``             Synthesized netlist
 ``LEVEL_final.v``             Final netlist of the routed layout, scan
@@ -293,38 +307,41 @@ read).
 9. Figures
 ==========
 
-The figures that the chip needs are listed below, from the sign-off runs of
-both levels on the release layouts (frozen RTL 204f1f2). Figures of the top
-that rest on the bank's timing views are marked as estimates; the flat
-timing of both final netlists is the figure without that estimate.
+The figures that the chip needs are listed below, from the record runs of
+both levels on the Release 1.1 layouts (``bank_route_4`` and
+``top_route_6``, frozen RTL 204f1f2). Figures of the top that rest on the
+bank's timing views are marked as estimates; the flat timing of both final
+netlists is the figure without that estimate.
 
 =======================  ====================================================
 Figure                   Value
 =======================  ====================================================
 Outline                  4,191.36 um by 2,095.68 um (8.78 mm2)
-Cells                    20,872 placed in each bank and 23,319 at the top,
-                         fill left out
+Cells                    21,176 placed in each bank and 26,366 at the
+                         top, fill left out, spare cells included
+Spare cells              132 in each bank and 154 at the top (Kittiwake-MFE
+                         Specification, section 6.7)
 Scan                     11 inputs and 29 outputs, 6 chains a bank, longest
                          chain 637 flops
-Power                    141.5 mW on the sustained RMW workload, 119.2 mW of
-                         it in the 20 macros (estimate: each bank counts with
-                         the power of its own run)
-Static IR drop           0.61% on VDD at the top, 0.06% in the bank
+Power                    141.1 mW on the sustained RMW workload
+                         (estimate: each bank counts with the power of its
+                         own run)
+Static IR drop           0.68% on VDD at the top, 0.08% in the bank
 Read latency             9 cycles to an idle bank (testbench run
                          ``stream``)
-Slack, sign-off          +0.288 ns setup at the slow corner and +0.126 ns
-                         hold at the fast corner at the top (estimates,
-                         timed with the bank's views); the bank alone
-                         +0.567 ns and +0.106 ns
-Slack, flat              +0.103 ns setup at the slow corner and +0.115 ns
+Slack, sign-off          +0.954 ns setup at the slow corner and
+                         +0.147 ns hold at the fast corner at the top
+                         (estimates, timed with the bank's views); the bank
+                         alone +0.632 ns and +0.128 ns
+Slack, flat              +0.605 ns setup at the slow corner and +0.108 ns
                          hold at the fast corner, both levels' final
                          netlists with their own parasitics
-Crosstalk bound          Flat +0.029 ns setup and +0.111 ns hold, but one
-                         BIST start path 0.213 ns short in ``bist`` (run
-                         record Crosstalk bound)
-Clock                    3.33 ns of latency at the slow corner, 331 ps
-                         between the port registers and their mean
-                         (estimates)
+Crosstalk bound          Met in every mode at both corners: flat +0.074 ns
+                         setup and +0.035 ns hold, bank +0.074 ns and
+                         +0.087 ns (run record Crosstalk bound, section 6)
+Clock                    3.04 ns of latency at the slow corner,
+                         285 ps between the port registers and their
+                         mean (estimates)
 =======================  ====================================================
 
 10. Not analysed or left out
@@ -355,8 +372,9 @@ Crosstalk                        The sign-off extraction holds no coupling.
                                  A bound outside the sign-off run (run
                                  record Crosstalk bound) times every
                                  coupling doubled to ground for setup and
-                                 left out for hold. Noise and glitches on
-                                 quiet nets were not analysed
+                                 left out for hold, and both levels meet
+                                 it. Noise and glitches on quiet nets were
+                                 not analysed
 Glitch power                     Left out: the power figure's activity comes
                                  from a simulation without cell delays
 Inside the bank and the SRAMs    The top's DRC and LVS take the bank as a

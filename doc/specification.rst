@@ -313,9 +313,19 @@ cycle after a read, through a clock gate, and the decoder comparison and the
 error events are qualified by a read-valid bit that resets to 0. The unknown
 output of a macro that has not been read thus never reaches an output.
 
-The data and mask inputs of the macros need about 1.0 ns of hold at the slow
-corner, which is estimated to cost about 500 delay cells a bank. No hold
-figure of the routed bank has been recorded yet. BIST leaves patterns that
+The macros hold their data and mask inputs 1.05 ns after the clock at the
+slow corner and 0.41 ns at the fast one, and their address 0.85 and 0.34 ns.
+A register beside a macro gives less than 0.5 ns at the slow corner, so
+each of the 635 data, mask and address inputs of a bank's macros needs
+about one hold cell. Repair adds them in three rounds: after the clock tree
+on the placement's estimates, on the global routes, and in the ECO under
+the fast side of the crosstalk bound, where every coupling is left out. The
+macros' BIST inputs and the registers take about 200 more, so a bank holds
+about 850 hold cells (869 in run ``bank_route_4``). Clocking the macros ahead of the
+registers would take most of them away, but the read-modify-write path into
+the macros loses the same time, and it then misses the crosstalk bound (run
+record Release 1.1, section 3).
+BIST leaves patterns that
 are not code words, so the memories must be initialized by software after
 BIST (Kittiwake-MFE Interface, section 4.4).
 
@@ -370,24 +380,8 @@ APB    ``apb_pclk``    25 ns (40 MHz),             40 ns        APB bridge only
 Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns for every clock
 in every mode. The two clocks meet only in the APB bridge's handshake.
 
-``clk`` enters in the south band. Its trunk runs north through the west
-column, and a branch in each channel drives the bank above it at the middle
-of that bank's south edge. ``u_bank3`` is driven from the south band. Each
-bank is built with its own tree, and the top balances its registers against
-the clock pin latency of the bank's timing model.
-
-The first clock trees of the top (run ``top_cts_1``, RTL 950c940) are listed
-below. They rest on the bank's abstract and timing views, so they are
-estimates.
-
-=====  =======  =========================================  ==================
-Clock  Buffers  Latency                                    Skew
-=====  =======  =========================================  ==================
-Core   912      2.86 ns at the bank pins, 4.41 ns at the   111 ps (tree),
-                top's registers, which balance the bank's  559 ps (timer with
-                own insertion delay of 1.57 ns             derates)
-APB    25       0.56 ns                                    6 ps
-=====  =======  =========================================  ==================
+The clock trees, their targets and their built figures are given in
+section 4.4.
 
 4.2 Modes
 ---------
@@ -474,6 +468,70 @@ Total                                                2,552
 
 Before the case analysis the count was 7,824, because the bounds from the
 reset ports reached 2,635 reset pins in ``scan_shift``.
+
+4.4 Clock trees
+---------------
+
+``clk`` enters at the south edge, 2,671 um from the west edge. The top's
+tree runs from there into the east column and north through it, and a
+branch crosses each channel to the bank's ``clk`` pin in the middle of that
+bank's south edge. Each bank has a tree of its own, and the top balances its
+registers against the bank's own insertion delay, which the bank's timing
+model states as ``max_clock_tree_path``. Inside the bank the five macros are
+clocked from a branch of their own, about 0.7 ns ahead of the bank's
+registers, because the macros hold their data and mask inputs 1.05 ns after
+the clock at the slow corner and give read data 6.4 ns after it (section 3).
+
+The targets of the top's tree are derived below at the slow corner, as the
+sign-off command measures them. The insertion delay is the mean clock
+arrival at the top's port registers.
+
+=========================  ========  ==============================================
+Target                     Value     Derivation
+=========================  ========  ==============================================
+Latency at a bank's        1.75 ns   The farthest pin (``u_bank0``, 2,035 um east
+``clk`` pin                          and 1,615 um north of the port) lies about
+                                     4.7 mm of wire away through the east column.
+                                     The port stage takes 0.4 ns and the buffered
+                                     wire about 0.25 ns/mm, so 1.6 ns, and 0.15 ns
+                                     is left for the tree's own balancing.
+Insertion delay            3.1 ns    1.6 ns to the farthest bank pin, the bank's
+                                     own 1.4 ns and 0.1 ns that routing added in
+                                     the built trees
+Skew among the top's       0.55 ns   The tree's bound of 0.15 ns and the 0.34 to
+registers                            0.42 ns that the tree builder keeps back for
+                                     routing, 6% of the period
+Port registers from their  0.30 ns   Port budgets count from the mean arrival, so
+mean                                 a register that far off moves its path by as
+                                     much. 0.3 ns takes about the share of the
+                                     4.09 ns inside that the 0.26 ns setup
+                                     uncertainty takes, and at the fast corner it
+                                     scales to at most 0.16 ns, below the 0.19 ns
+                                     hold slack of the shortest port paths.
+=========================  ========  ==============================================
+
+The flow's clock tree stage stops when a bank pin is later than 1.75 ns or
+the mean of the top's registers later than 3.1 ns, on the placement's
+estimates, which routing moved by -0.13 to +0.1 ns in the built trees. The
+tree is built from 4, 8 and 16-strength buffers only. The tree builder
+leaves the 1.5 to 2 mm wires across the channels without repeaters, and
+2-strength buffers on two of them made those bank pins up to 0.5 ns late,
+which every other branch then waited for. That raised the insertion delay
+of Release 1.0 from 2.78 to 3.33 ns (run record Release 1.1, section 2).
+
+The built trees are listed below, as the sign-off command's clock check
+measured them at the slow corner, with the bank pins' late arrival on the
+flow's extraction.
+
+=========================  ========  ==================  ==================
+Figure                     Target    Release 1.0         Release 1.1
+                                     (``top_route_5``)   (``top_route_6``)
+=========================  ========  ==================  ==================
+Bank pins, late arrival    1.75 ns   1.83 to 2.44 ns     1.37 to 1.55 ns
+Insertion delay            3.1 ns    3.33 ns             3.04 ns
+Skew among the registers   0.55 ns   0.62 ns             0.43 ns
+Port registers from mean   0.30 ns   0.33 ns             0.29 ns
+=========================  ========  ==================  ==================
 
 5. Power domains and power control
 ==================================
@@ -1155,8 +1213,9 @@ Scan chains            6 a bank, 4 core and 1 APB  6 of at most 547, 4 of at mos
                                                    (``top_place_12``, 204f1f2)
 Scan ports             11 inputs, 29 outputs       11 inputs, 29 outputs           9
 Idle read latency      9 cycles                    9 (run ``stream``, 0952b4f)     2.1
-Hold repair            about 500 delay cells a     484 cells in the routed bank    3
-                       bank                        (``bank_route_2``, 204f1f2)
+Hold repair            about 500 delay cells a     869 cells in the routed bank    3
+                       bank                        (``bank_route_4``, 204f1f2),
+                                                   over the budget of DR-16
 Static IR drop         0.8% a level                bank 0.05%, top 0.63%           8.5
                                                    (sign-off of 3ea941e)
 =====================  ==========================  ==============================  ===========

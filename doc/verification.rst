@@ -472,6 +472,13 @@ Flat timing across the hierarchy, in which the top's final netlist is timed
 with the netlist and parasitics of every bank, is an own check as well, and
 its results stand in its own run record.
 
+The stricter antenna deck (``make antenna-strict``) runs outside the
+sign-off command on the block's GDS. Its broken case (``make
+antenna-strict-case``) draws a gate of 0.13 um2 on 200 um2 of Metal1 whose
+diode joins it only on Metal2, and fails unless the deck gives markers. The
+stricter deck gave 7 markers on it (``Ant.b`` on every metal layer) and the
+kit's own deck none (run record Release 1.1, section 6).
+
 6. Sign-off command
 ===================
 

@@ -148,3 +148,33 @@ there, over the 500 of DR-16's budget; the top's ECO added 1,025 against
 +0.103 ns.
 
 Noise on quiet nets (glitches) was not analysed.
+
+6. Release 1.1
+==============
+
+The bank's timing views of Release 1.1 hold the arcs of every mode (run
+record Release 1.1, section 1), so the top's ECO sees the bank's part of
+the BIST start path. Four top builds then left port paths of the top short
+under the bound, each for a reason read from its paths: unrepeated wires of
+1 to 2 mm between the columns (up to 0.8 ns each under the bound), a port
+reference 0.3 ns apart between the top's timing and the flat timing, and a
+1-strength repeater at ``scan_out[10]`` that repair did not size. The top
+now buffers wires over 1 mm, its ECO keeps 0.4 ns of setup in hand, and a
+1-strength buffer at a port is swapped for the port buffer. The runs are
+listed below (``make crosstalk``, worst slack over every mode).
+
+============  =========================  ==========  ==========  ========
+Run           Change                     Flat setup  Flat hold   Failing
+============  =========================  ==========  ==========  ========
+``xtalk_7``   Views of every mode        -0.600 ns   +0.044 ns   228
+``xtalk_8``   Repeaters over 1 mm        -0.380 ns   +0.043 ns   9
+``xtalk_9``   ECO margin 0.3 ns          -0.642 ns   +0.045 ns   1
+``xtalk_10``  Port buffers swapped       -0.028 ns   +0.036 ns   1
+``xtalk_11``  ECO margin 0.4 ns          +0.074 ns   +0.035 ns   0
+============  =========================  ==========  ==========  ========
+
+``xtalk_11`` is the release's layouts (``bank_route_4``, ``top_route_6``).
+The bank meets the bound with +0.074 ns of setup and +0.087 ns of hold, and
+the flat top with +0.074 ns of setup, which is a path inside a bank, and
++0.035 ns of hold, in every mode at both corners. The BIST start path of
+Release 1.0 meets it. Noise on quiet nets was not analysed.

@@ -44,3 +44,15 @@ spares_base,kittiwake_mfe,204f1f2,final,,,,,,8783749,23319,2628,spares.rst
 spares_bank_1,mfe_bank,204f1f2,final,0.632,0.000,0.128,,0,1711531,21176,3293,spares.rst
 spares_top_1,kittiwake_mfe,204f1f2,final,0.095,0.000,0.138,,0,8783749,23782,2642,spares.rst
 spares_top_2,kittiwake_mfe,204f1f2,final,0.095,0.000,0.138,,0,8783749,23782,2642,spares.rst
+bank_clk_1,mfe_bank,204f1f2,crosstalk bound,-0.317,-3.240,,,,1711531,,3281,release_1_1.rst
+bank_clk_2,mfe_bank,204f1f2,crosstalk bound,-0.297,,,,,1711531,,3281,release_1_1.rst
+bank_clk_3,mfe_bank,204f1f2,crosstalk bound,-0.613,-17.253,,,,1711531,,3281,release_1_1.rst
+bank_clk_4,mfe_bank,204f1f2,crosstalk bound,-0.293,-10.070,,,,1711531,,3281,release_1_1.rst
+xtalk_7,kittiwake_mfe,204f1f2,crosstalk bound,-0.600,-32.082,0.044,,,,,,crosstalk.rst
+xtalk_8,kittiwake_mfe,204f1f2,crosstalk bound,-0.380,-1.584,0.043,,,,,,crosstalk.rst
+xtalk_9,kittiwake_mfe,204f1f2,crosstalk bound,-0.642,-0.642,0.045,,,,,,crosstalk.rst
+xtalk_10,kittiwake_mfe,204f1f2,crosstalk bound,-0.028,-0.028,0.036,,,,,,crosstalk.rst
+xtalk_11,kittiwake_mfe,204f1f2,crosstalk bound,0.074,0.000,0.035,,,,,,crosstalk.rst
+top_grt_4,kittiwake_mfe,204f1f2,global route,,,,10,,8783749,,2642,release_1_1.rst
+bank_route_4,mfe_bank,204f1f2,final,0.632,0.000,0.128,0,0,1711531,21176,3293,release_1_1.rst
+top_route_6,kittiwake_mfe,204f1f2,final,0.954,0.000,0.147,10,0,8783749,26366,2642,release_1_1.rst

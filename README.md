@@ -10,74 +10,75 @@ behind isolation clamps in the always-on top `kittiwake_mfe`.
 
 ![Routed top with its four bank strips](runs/kittiwake_mfe_final.png)
 
-The picture is the routed top of the release layouts (`top_route_5` in
-`runs/top_route.rst`, flow of commit d8f5c89, RTL 204f1f2), made by `make
-runs/kittiwake_mfe_final.png`.
+The picture is the routed top of the Release 1.1 layouts (`top_route_6` in
+`runs/release_1_1.rst`, flow of commit bfb7776, RTL 204f1f2), made by
+`make runs/kittiwake_mfe_final.png`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit of that message. Its figures come from one `make
-release` run (`make signoff` with the sign-off command's release bars at
-both levels) from a clean checkout of its parent, commit 73f721e, with an
-empty build folder, recorded in `runs/release_run.rst` (section 2). The
-release commit adds only documents and run records to 73f721e, no file that
-the build reads, and a second `make release` from a clean checkout of the
-release commit itself gave the same verdicts and record figures (section 3
-of that record).
+Release 1.1 is the commit of that message, on the frozen RTL 204f1f2 and
+the locked limits of Release 1.0. Its layouts were signed off with
+`--record` at both levels in the working checkout (the figures below), and
+`make release` from a clean checkout of the release commit with an empty
+build folder is recorded in `runs/release_1_1.rst`, section 8.
 
-| Level | Sign-off command with `--release` | Record |
+| Level | Sign-off command | Record |
 |---|---|---|
-| `mfe_bank` | SIGNOFF PASS, 29 checks passed | `runs/bank_route.rst` |
-| `kittiwake_mfe` | SIGNOFF PASS, 30 checks passed | `runs/top_route.rst` |
+| `mfe_bank` | SIGNOFF PASS, 29 checks passed (`--record`) | `runs/release_1_1.rst` |
+| `kittiwake_mfe` | SIGNOFF PASS, 30 checks passed (`--record`) | `runs/release_1_1.rst` |
 
-Every own check passed in the same run: scan shift through all 29 chains,
-the four-state reset check, the isolation and BIST power-cycle simulations,
-the supply strap check for DR-9, the floorplan and scan checks and the flat
-timing across the hierarchy, each also failing on its broken input
-(`runs/netlist_simulations.rst`, `runs/flat_timing.rst`). The run took 63
-minutes. `make handoff` builds the hand-off set of both levels from
-the built layouts (never committed), and `make handoff-read` times the
-block from that set alone; every mode matched the sign-off figures to the
-picosecond (`runs/handoff_read.rst`). The integration notes are
-`doc/integration.rst`.
+Every own check passed on the same layouts: scan shift through all 29
+chains, the four-state reset check, the isolation and BIST power-cycle
+simulations, the supply strap check for DR-9, the floorplan and scan checks
+and the flat timing across the hierarchy, each also failing on its broken
+input. `make crosstalk` met the bound at both levels in every mode and at
+both corners (`xtalk_11` in `runs/crosstalk.rst`).
 
-Closed in this release: the locked outline goals at both levels; the reset
-ports held by case analysis in scan shift (2,552 excepted endpoints, each
-class accounted in Kittiwake-MFE Specification, section 4.3); the exact
-BIST run length (5,128 cycles, section 3.1) held by the testbench; a
-crosstalk bound at both levels with the ECO repairing against it
-(`runs/crosstalk.rst`); the hand-off set and its integrator-style read.
+Closed in this release:
+
+- Bank views of every mode: the bank's timing models hold the arcs of
+  every mode, so the top's timing, its ECO and the crosstalk bound see the
+  bank's part of the BIST start and scan paths. The hand-off names them
+  `mfe_bank_all_modes_CORNER.lib`, and the manifest names the modes of each
+  model and constraint file.
+- Crosstalk bound met in every mode at both levels and both corners (flat
+  worst +0.074 ns setup, +0.035 ns hold); the BIST start path of Release 1.0
+  meets it.
+- Clock tree: the rise from 2.78 to 3.33 ns came from 2-strength buffers on
+  the unrepeated channel wires to the banks' clock pins; the tree now uses
+  4, 8 and 16-strength buffers and is built to targets derived in
+  Kittiwake-MFE Specification, section 4.4 (insertion delay 3.04 ns,
+  skew 430 ps, port registers 285 ps from their mean).
+- Spare cells: 12 clusters in the bank and 14 at the top (Specification,
+  section 6.7), with no sign-off entry needed.
+- The stricter antenna deck's broken case (`make antenna-strict-case`).
+- The cause of the bank's mutant survivors 97, 99, 104 and 105 at a
+  release: a release counts the main testbench alone, and none of them
+  reaches a port of the top (`doc/verification.rst`, section 6).
+
+Release 1.0 is commit f869e7f, whose layouts stay buildable from that
+commit (`runs/release_run.rst`).
 
 Open items:
 
-- DR-7: the top's global route leaves 13 gcell edges over the adjusted
-  capacity by 19 tracks, all in the east column, after three attempts at
-  the cause; the best build left 3 edges by 3 tracks (`top_grt_3`). The
-  detailed route ends with no marker.
-- Crosstalk bound: one path, the BIST start into `u_bank2`, misses the
-  setup bound by 0.213 ns in `bist`, since the bank's views are written in
-  `func` and the top's repair does not see the bank's part of it. Every
-  other mode and both levels meet the bound (`runs/crosstalk.rst`). Noise
-  on quiet nets was not analysed, and the sign-off extraction itself holds
-  no coupling.
-- DR-16: the bank holds 791 hold cells against the 500 budgeted, since its
-  ECO repairs hold with every coupling left out.
-- Mutant survivors: 23, 25, 93 and 109 at the top, and 8, 95, 97, 99, 104
-  and 105 at the bank, whose release figures rest on the main testbench
-  alone; both levels pass their mutant limits. Five of them (top 23 and
-  109, bank 8, 97 and 104) sit in the BIST failure report, which needs a
-  faulty SRAM model that the sign-off runs don't have; a separate fault run
-  (`make tb-fault-simulator`, in CI) catches them on hand-made RTL copies.
-  Top 25 and 93 and bank 95 were judged unobservable by reading, also after
-  directed cases. Bank 97, 99, 104 and 105 were never caught at a release.
-  The first release run left them as well, and its record lists only two
-  survivors of each draw. Each shows at a port of the bank, where the
-  bank's own bench catches 99, 104 and 105, but that bench does not count
-  at a release. By reading, none shows at a port of the top, which is all
-  that the main testbench sees (`doc/verification.rst`, section 6).
+- DR-16: the bank holds 869 hold cells against the 500 budgeted. The
+  budget's derivation left out the ECO's hold repair under the bound's
+  fast side. Clocking the macros ahead of the registers took the count to
+  229, but the read-modify-write path into the macros then missed the
+  crosstalk bound in four builds, so it was not kept (`runs/release_1_1.rst`,
+  section 3). The top holds 986 hold cells (882 in Release 1.0).
+- DR-7: the top's global route leaves 10 gcell edges over the adjusted
+  capacity by 14 tracks at the south end of the east column (13 by 19 in
+  Release 1.0); the detailed route ends with no marker.
+- Mutant survivors: 23, 25, 93 and 109 at the top. At the bank 8, 95 and
+  97 survive both benches, and 99, 104 and 105 are caught only by the
+  bank's own bench, which does not count at a release (main testbench
+  alone: 96.7% and 75.0%), with the reasons in `doc/verification.rst`,
+  section 6.
+- The block's own timing models hold its functional mode only.
 - Not analysed: the kit's extra DRC rules (over 10,000 cells), density and
-  fill, current density, glitch power, and a full read-back of the UPF
-  (`doc/integration.rst`, section 10).
+  fill, current density, glitch power, noise on quiet nets, and a full
+  read-back of the UPF (`doc/integration.rst`, section 10).
 
 ## Targets and results
 
@@ -87,28 +88,31 @@ release commit, on the frozen RTL (204f1f2).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained RMW beats per 1,000 cycles | at least 1,000 | 1,000 | release run, bench `test=workload` |
-| Read beats per 1,000 cycles | at least 1,000 | 1,000 | release run, bench `test=stream` |
-| Idle read latency | at most 11 cycles | 9 | release run, bench `test=stream` |
-| Cycles per RMW to one word | at most 2 | 2 | release run, bench `test=stream` |
+| Sustained RMW beats per 1,000 cycles | at least 1,000 | 1,000 | record run, bench `test=workload` |
+| Read beats per 1,000 cycles | at least 1,000 | 1,000 | record run, bench `test=stream` |
+| Idle read latency | at most 11 cycles | 9 | record run, bench `test=stream` |
+| Cycles per RMW to one word | at most 2 | 2 | record run, bench `test=stream` |
 | BIST run length | 5,128 cycles (Specification 3.1) | 5,128, every run | testbench, 1fa4867 |
-| Bank cells (estimate 15,000) | 30,000 at sign-off | 14,849 synthesized, 20,872 placed | release run |
-| Top cells (estimate 12,500) | 25,000 at sign-off | 15,870 synthesized, 23,319 placed | release run |
-| Bank routed setup / hold slack | at least 0 | +0.567 / +0.106 ns | release run |
-| Top routed setup / hold slack (bank views, estimate) | at least 0 | +0.288 / +0.126 ns | release run |
-| Flat setup / hold slack, both levels | at least 0 | +0.103 / +0.115 ns | release run, `make flat-timing` |
-| Crosstalk bound, setup / hold | at least 0 | bank +0.197 / +0.100 ns; flat +0.029 / +0.111 ns, one `bist` path -0.213 ns | `xtalk_6`, d8f5c89 |
-| Bank utilization | 53% | 55.4% routed | release run |
-| Static IR drop | at most 0.8% a level | bank 0.06%, top 0.61% | release run |
-| Port register skew (top, `clk`) | at most 500 ps | 331 ps | release run |
-| Line / branch coverage (top) | at least 90% | 98.4% / 97.7% | release run |
-| Mutants caught, all / control (top) | at least 85% / 70% | 93.3% / 90.0% | release run |
+| Synthesized cells, bank (setting 30,000, at most 1.5 times) | 45,000 | 14,849 synthesized, 21,176 placed | `bank_route_4` |
+| Synthesized cells, top (setting 25,000, at most 1.5 times) | 37,500 | 15,690 synthesized, 26,366 placed | `top_route_6` |
+| Bank routed setup / hold slack | at least 0 | +0.632 / +0.128 ns | `bank_route_4` |
+| Top routed setup / hold slack (bank views, estimate) | at least 0 | +0.954 / +0.147 ns | `top_route_6` |
+| Flat setup / hold slack, both levels | at least 0 | +0.605 / +0.108 ns | `make flat-timing`, release layouts |
+| Crosstalk bound, setup / hold | at least 0 | bank +0.074 / +0.087 ns, flat +0.074 / +0.035 ns | `xtalk_11` |
+| Bank utilization | 53% | 55.4% routed | `bank_route_4` |
+| Static IR drop | at most 0.8% a level | bank 0.08%, top 0.68% | record runs |
+| Clock insertion delay (top, slow corner) | at most 3.1 ns (Specification 4.4) | 3.04 ns | `top_route_6` |
+| Clock skew among the top's registers | at most 0.55 ns (Specification 4.4) | 430 ps | `top_route_6` |
+| Port register skew (top, `clk`) | at most 0.30 ns (Specification 4.4), 500 ps at sign-off | 285 ps | `top_route_6` |
+| Hold cells a bank | 500 (DR-16) | 869, over budget | `bank_route_4` |
+| Line / branch coverage (top) | at least 90% | 98.4% / 97.7% | record run |
+| Mutants caught, all / control (top) | at least 85% / 70% | 93.3% / 90.0% | record run |
 | Scan chains | at most 800 flops | bank 6 of 546 to 547, top 4 of 636 to 637 and 1 of 82 | release layouts |
-| Die | 4,191.36 x 2,095.68 um, channels at most 40 um | as locked, channels 24 um | sign-off goals, release run |
+| Die | 4,191.36 x 2,095.68 um, channels at most 40 um | as locked, channels 24 um | sign-off goals |
 
-Earlier versions of this table gave the port register skew a target of
-300 ps, which no document of the project derives; the sign-off command's
-limit for it is 500 ps, and the release's 331 ps lies between the two.
+The port register skew had a README target of 300 ps in Release 1.0
+without a derivation. Kittiwake-MFE Specification, section 4.4, now derives
+0.30 ns from the port budgets; the sign-off command's limit stays 500 ps.
 
 ## Building and testing
 
@@ -125,7 +129,8 @@ which tool runs each step.
 | `make handoff` | The hand-off set of both levels in `build/handoff`, from the built layouts and sign-off reports |
 | `make handoff-read` | The block timed from the hand-off set alone in every mode, compared with sign-off, and its UPF read |
 | `make crosstalk` | The crosstalk bound of both levels (couplings doubled for setup, left out for hold) |
-| `make antenna-strict` | The stricter antenna deck on the block's GDS |
+| `make antenna-strict`, `make antenna-strict-case` | The stricter antenna deck on the block's GDS, and on a broken layout that must give markers |
+| `make hold-cells` | Each level's hold cells by class of path, stage and corner |
 | `make excepted-endpoints` | The top's excepted endpoints by mode and class |
 | `make bank-gds bank-views`, `make top-gds top-views` | One level to GDS and its hand-off views |
 | `make flat-timing` | Flat timing of the top with its four bank copies, every mode, slow and fast corners |
