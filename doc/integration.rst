@@ -385,9 +385,9 @@ Antennas across the bank's edge  The sign-off antenna check passes. A
                                  stricter copy of the kit's deck, in which
                                  only a diode protects a gate (``make
                                  antenna-strict``), is run on the block's
-                                 GDS outside the sign-off run; its result is
-                                 in the run record Top routing, ECO and
-                                 sign-off
+                                 GDS outside the sign-off run, and gave 0
+                                 markers on the GDS of Release 1.1 (run
+                                 record Release 1.1, section 6)
 Timing across the hierarchy      The top's sign-off figures rest on the
                                  bank's timing views and are estimates of
                                  that kind. Flat timing of both final

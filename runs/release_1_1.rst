@@ -52,10 +52,10 @@ Mode             Setup,      Hold,       Setup,      Hold,
 The flat figures are lower because the flat timing counts the port delays
 from the mean clock arrival of every register, the banks' included, which
 lies 0.3 ns earlier than the top's own mean, and because it times the
-banks' insides as well. The BIST start path of Release 1.0 now shows in the top's own timing, and
-the crosstalk bound meets it (run record Crosstalk bound, section 6). The
-integrator-style read of the hand-off set (``make handoff-read``) is
-recorded with the release run in section 8.
+banks' insides as well. The BIST start path of Release 1.0 now shows in the
+top's own timing, and the crosstalk bound meets it (run record Crosstalk
+bound, section 6). The integrator-style read of the hand-off set (``make
+handoff-read``) is recorded with the release run in section 8.
 
 2. Clock tree
 =============
@@ -86,8 +86,8 @@ Bank's own insertion       1.33 ns      1.40 ns      1.40 ns      1.40 ns
 Channel drivers            buf_8, 16    buf_4        buf_2, 4, 8  buf_4, 8, 16
 =========================  ===========  ===========  ===========  ===========
 
-The 0.07 ns of the first rise came from the bank's own insertion delay, the
-rest from the trees built on the new placements. The ECOs resized 12 to 23
+Of the first rise of 0.26 ns, 0.07 ns came from the bank's own insertion
+delay and the rest from the tree built on the new placement. The ECOs resized 12 to 23
 sink flops and rerouted 6 to 13 clock nets by 17 to 45 um, which moved the
 mean latency by 0.007 ns at most. Without the 2-strength buffer the tree on
 the release placement met every target of Kittiwake-MFE Specification,
@@ -96,8 +96,8 @@ section 4.4, and on four placements its bank pins stayed at or below
 a bank pin or the registers' mean misses its target on the placement's
 estimates.
 
-After the change the tree on the release placement reads as listed below
-(sign-off clock check, slow corner). Every figure meets its target.
+The tree of the Release 1.1 layouts reads as listed below (sign-off clock
+check, slow corner). Every figure meets its target.
 
 =========================  ========  ============  ============
 Figure                     Target    Release 1.0   Release 1.1
@@ -146,15 +146,23 @@ because the read-modify-write path into the macros (capture, decode, merge
 and encode) loses the same time, and in Release 1.0 it met the bound by
 only 0.197 ns.
 
-===================================  ===========  ==============  =========
-Build                                Hold cells   Bound (slow)    Nominal
-===================================  ===========  ==============  =========
-Macros on the register tree (1.0)    791          +0.197 ns       +0.534 ns
-Own branch, 0.5 ns (0.9 ns ahead)    229          -0.317 ns       +0.706 ns
-Own branch, 0.7 ns (0.7 ns ahead)    about 330    -0.297 ns       +0.635 ns
-The same, repair at high effort      about 330    -0.613 ns       +0.611 ns
-The same, repeaters over 600 um      about 300    -0.293 ns       +0.463 ns
-===================================  ===========  ==============  =========
+=====================================  ===========  ==============  =========
+Build (run)                            Hold cells   Bound (slow)    Nominal
+=====================================  ===========  ==============  =========
+Macros on the register tree (1.0)      791          +0.197 ns       +0.534 ns
+Own branch, 0.5 ns (``bank_clk_1``)    229          -0.317 ns       +0.706 ns
+Own branch, 0.7 ns (``bank_clk_2``)    about 340    -0.297 ns       +0.635 ns
+The same, repair at high effort        about 310    -0.613 ns       +0.611 ns
+(``bank_clk_3``)
+The same, repeaters over 600 um        318          -0.293 ns       +0.463 ns
+(``bank_clk_4``)
+=====================================  ===========  ==============  =========
+
+The first two counts are those of ``make hold-cells``, the others the sums
+of the repair stages' logs, where the global route's share of
+``bank_clk_2`` and ``bank_clk_3`` was not kept and is taken as that of
+``bank_clk_4`` (20). The bound of ``bank_clk_2`` is the ECO's own report
+before its last round, which changed no cell on the failing paths.
 
 A smaller lead saves few cells, because the fast corner binds at the end
 and there a lead of 0.3 ns at the slow corner is worth about 0.14 ns. The
@@ -184,8 +192,7 @@ The top holds 986 hold cells (882 in Release 1.0). The ROB's data registers,
 which take the banks' returns, hold 360, the dispatch registers 192, the
 banks' inputs 111 and the request skid 83. The route stage added 535 of
 them after the repeaters on wires over 1 mm (run record Crosstalk bound,
-section 6), where Release 1.0's
-ECO added 400.
+section 6), where Release 1.0's ECO added 400.
 
 4. Spare cells
 ==============
@@ -215,7 +222,9 @@ release.
 ``make antenna-strict-case`` runs the stricter antenna deck on a drawn
 layout, a gate of 0.13 um2 on 200 um2 of Metal1 whose diode joins it only on
 Metal2. The stricter deck gives 7 markers (``Ant.b`` on every layer) and the
-kit's own deck none, and the rule fails unless markers come.
+kit's own deck none, and the rule fails unless markers come. On the block's
+GDS of Release 1.1 the stricter deck (``make antenna-strict``) gave 0
+markers.
 
 DR-7 was judged again on the Release 1.1 top (``top_grt_4``). The global
 route leaves 10 gcell edges over the adjusted capacity by 14 tracks, against
@@ -271,6 +280,35 @@ Both levels were signed off with ``--record`` in the working checkout on
 the layouts of bfb7776 (SIGNOFF PASS, the bank with 29 checks and the top
 with 30), and ``runs/signoff.csv`` holds their figures. Every own check
 passed on the same layouts (``make signoff-checks``), and ``make crosstalk``
-met the bound (``xtalk_11``). The run of ``make release`` from a clean
-checkout of the release commit, with ``make crosstalk``, ``make handoff``
-and ``make handoff-read`` after it, is recorded below once made.
+met the bound (``xtalk_11``).
+
+``make release`` then ran from a clean checkout of the release commit
+(c886002) with an empty build folder, beside the project's shared folder so
+that the lock check ran. It rebuilt both levels byte for byte as the record
+layouts (the same DEF at both levels) and ended as listed below, in 58
+minutes 51 seconds.
+
+::
+
+    SIGNOFF PASS mfe_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kittiwake_mfe: 31 passed; not applicable: frozen, rebuilt, faults
+    CHECK scan_shift: passed
+    CHECK four_state: passed
+    CHECK isolation: passed
+    CHECK bist_power_cycle: passed
+    CHECK supply_straps: passed
+    CHECK floorplan: passed
+    CHECK flat_timing: passed
+
+The record check passed at both levels (19 and 20 figures), so every
+figure of the release run equals the record within the command's bounds.
+In the same checkout ``make crosstalk`` met the bound at both levels in
+every mode and at both corners (the figures of ``xtalk_11``), ``make
+handoff`` built both folders, and ``make handoff-read`` timed the block
+from the set alone within 3 ps of sign-off in every mode and corner::
+
+    handoff_compare: every mode and corner within 3 ps of sign-off
+
+The UPF read in the layout tool took 1 of its 24 commands, as in Release
+1.0. CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of the
+release commit in 9 minutes 54 seconds.

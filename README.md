@@ -16,23 +16,28 @@ The picture is the routed top of the Release 1.1 layouts (`top_route_6` in
 
 ## Release 1.1
 
-Release 1.1 is the commit of that message, on the frozen RTL 204f1f2 and
-the locked limits of Release 1.0. Its layouts were signed off with
-`--record` at both levels in the working checkout (the figures below), and
-`make release` from a clean checkout of the release commit with an empty
-build folder is recorded in `runs/release_1_1.rst`, section 8.
+Release 1.1 is commit c886002, on the frozen RTL 204f1f2 and the locked
+limits of Release 1.0. Its layouts were signed off with `--record` at both
+levels in the working checkout (the figures below). `make release` from a
+clean checkout of the release commit with an empty build folder rebuilt
+the same layouts and gave SIGNOFF PASS with `--release` at both levels, with
+every own check passing, in 59 minutes (`runs/release_1_1.rst`, section 8).
 
-| Level | Sign-off command | Record |
+| Level | Sign-off command with `--release` | Record |
 |---|---|---|
-| `mfe_bank` | SIGNOFF PASS, 29 checks passed (`--record`) | `runs/release_1_1.rst` |
-| `kittiwake_mfe` | SIGNOFF PASS, 30 checks passed (`--record`) | `runs/release_1_1.rst` |
+| `mfe_bank` | SIGNOFF PASS, 30 checks passed | `runs/release_1_1.rst` |
+| `kittiwake_mfe` | SIGNOFF PASS, 31 checks passed | `runs/release_1_1.rst` |
 
 Every own check passed on the same layouts: scan shift through all 29
 chains, the four-state reset check, the isolation and BIST power-cycle
 simulations, the supply strap check for DR-9, the floorplan and scan checks
 and the flat timing across the hierarchy, each also failing on its broken
-input. `make crosstalk` met the bound at both levels in every mode and at
-both corners (`xtalk_11` in `runs/crosstalk.rst`).
+input. In the same clean checkout `make crosstalk` met the bound at both
+levels in every mode and at both corners (`xtalk_11` in
+`runs/crosstalk.rst`), `make handoff` built the hand-off set, and `make
+handoff-read` timed the block from it within 3 ps of sign-off in every
+mode. CI (`.ci/run` with an empty `HOME`) passed on a clean clone of
+c886002.
 
 Closed in this release:
 
@@ -88,10 +93,10 @@ release commit, on the frozen RTL (204f1f2).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained RMW beats per 1,000 cycles | at least 1,000 | 1,000 | record run, bench `test=workload` |
-| Read beats per 1,000 cycles | at least 1,000 | 1,000 | record run, bench `test=stream` |
-| Idle read latency | at most 11 cycles | 9 | record run, bench `test=stream` |
-| Cycles per RMW to one word | at most 2 | 2 | record run, bench `test=stream` |
+| Sustained RMW beats per 1,000 cycles | at least 1,000 | 1,000 | release run, bench `test=workload` |
+| Read beats per 1,000 cycles | at least 1,000 | 1,000 | release run, bench `test=stream` |
+| Idle read latency | at most 11 cycles | 9 | release run, bench `test=stream` |
+| Cycles per RMW to one word | at most 2 | 2 | release run, bench `test=stream` |
 | BIST run length | 5,128 cycles (Specification 3.1) | 5,128, every run | testbench, 1fa4867 |
 | Synthesized cells, bank (setting 30,000, at most 1.5 times) | 45,000 | 14,849 synthesized, 21,176 placed | `bank_route_4` |
 | Synthesized cells, top (setting 25,000, at most 1.5 times) | 37,500 | 15,690 synthesized, 26,366 placed | `top_route_6` |
