@@ -283,10 +283,10 @@ passed on the same layouts (``make signoff-checks``), and ``make crosstalk``
 met the bound (``xtalk_11``).
 
 ``make release`` then ran from a clean checkout of the release commit
-(c886002) with an empty build folder, beside the project's shared folder so
-that the lock check ran. It rebuilt both levels byte for byte as the record
-layouts (the same DEF at both levels) and ended as listed below, in 58
-minutes 51 seconds.
+(c886002) with an empty build folder, and its lock check passed at both
+levels. It rebuilt both levels byte for byte as the record layouts (the
+same DEF at both levels) and ended as listed below, in 58 minutes 51
+seconds.
 
 ::
 
