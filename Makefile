@@ -51,6 +51,7 @@ include flow/flat.mk
 include flow/analysis.mk
 include flow/crosstalk.mk
 include flow/handoff.mk
+include flow/current_density.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -99,7 +100,7 @@ ci-top-early: $(TOP_NETLIST) $(foreach c,$(VIEW_CORNERS),$(BANK_VIEWS)/mfe_bank_
 FINAL_NETLISTS := NETLIST_BANK=$(BANK_LAYOUT)/6_final.v NETLIST_TOP=$(TOP_LAYOUT)/6_final.v \
                   NETLIST_SIM=$(BUILD)/netlist_sim_final
 OWN_CHECKS     := check-scan-shift check-four-state check-isolation check-bist check-supply-straps \
-                  check-floorplan check-flat-timing
+                  check-floorplan check-flat-timing check-current-density
 
 # SIGNOFF_FLAGS=--release applies the release bars at both levels.
 SIGNOFF_FLAGS ?=
@@ -141,3 +142,6 @@ check-floorplan:
 
 check-flat-timing:
 	scripts/run_listed.sh flat_timing $(MAKE) flat-timing flat-timing-case
+
+check-current-density:
+	scripts/run_listed.sh current_density $(MAKE) current-density current-density-case
