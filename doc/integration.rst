@@ -327,6 +327,11 @@ Power                    141.1 mW on the sustained RMW workload
                          (estimate: each bank counts with the power of its
                          own run)
 Static IR drop           0.68% on VDD at the top, 0.08% in the bank
+Current density          At 1.25 times the workload's power, at most 39.5%
+                         of the technology LEF's limit (TopMetal2, middle
+                         south VSS strap and tap at the top, 63.2 mA), and
+                         under 4% in the bank (Kittiwake-MFE Specification,
+                         section 8.7)
 Read latency             9 cycles to an idle bank (testbench run
                          ``stream``)
 Slack, sign-off          +0.954 ns setup at the slow corner and
@@ -364,10 +369,12 @@ The kit's extra DRC rules        Not run at either level. Both levels have
 Density and metal fill           Not checked, and no metal fill is inserted.
                                  The chip's fill must cover the block, whose
                                  LEF blocks every layer it uses
-Current density and              Not analysed. The IR drop figures are
-electromigration                 static, with ideal supplies at the taps;
-                                 no current limit of the technology LEF was
-                                 checked, and no dynamic drop was run
+RMS current of signal and        Not analysed, since the flow's tools give
+clock wires                      no RMS current of a signal wire. The
+                                 supply grids' DC current density is
+                                 checked (section 9). The IR drop figures
+                                 are static, with ideal supplies at the
+                                 taps, and no dynamic drop was run
 Crosstalk                        The sign-off extraction holds no coupling.
                                  A bound outside the sign-off run (run
                                  record Crosstalk bound) times every

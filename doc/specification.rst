@@ -1139,6 +1139,66 @@ output register, and in the west column it selects the next slot count and
 both next values of the slot count, are prepared a cycle ahead, so the loop
 of ready check, advance, 16-way select and handshake closes in one cycle.
 
+8.7 Supply-grid current density
+-------------------------------
+
+Every wire piece, via cut and tap of both levels' grids is held to the DC
+current density of the technology LEF (``DCCURRENTDENSITY AVERAGE``) at 1.25
+times the power of the sustained RMW workload. Each instance takes its row
+of the sign-off command's power table, and each bank at the top the total of
+its own level's table. Each supply net is fed where the sign-off IR run
+feeds it, the bank at its TopMetal1 supply pins and the top at its TopMetal2
+taps, and every layer has the technology LEF's resistance, as in that run.
+The LEF gives one value a layer, with no width table and no temperature. The
+kit's SG13G2 Process Specification (section 2.15, Maximum Current Densities)
+gives the same values per um of width and per via, for 11 years at 105 C, so
+a wire's limit is the density times its drawn width and a via's limit is per
+cut. Note that the slow corner's 125 C lies above that temperature, and no
+derating is applied. The taps of each net deliver its power at 1.2 V to
+within 0.01%.
+
+The worst piece of each layer over all nets is listed below, with the limit
+of that piece (``make current-density`` on the Release 1.1 layouts, reports
+in ``build/current_density/<level>/report.txt``). A cut's current is its
+share of the via group that the grid solver runs as one resistor. No piece
+is over its limit.
+
+=======  ====================  ======  ============  ======  ===========================================
+Level    Layer                 Share   Current       Limit   Net and place (um)
+=======  ====================  ======  ============  ======  ===========================================
+Bank     Metal1                3.7%    0.016 mA      0.44    VSS rail of 0.44 um at (2773.96, 234.36)
+Bank     Via1 to Via4          2.6%    0.010 mA      0.4     VSS stack of 5 cuts to TopMetal1 at
+                                       a cut                 (2509.36, 196.56)
+Bank     Metal4 (SRAM pins)    0.1%    0.007 mA      5.62    VDD pin of 2.81 um at (3206.57, 308.38)
+Bank     Metal5                0.6%    0.024 mA      4.0     VDD strap of 2.0 um at (1639.89, 278.38)
+Bank     TopVia1               1.9%    0.026 mA      1.4     VSS stack at (2509.36, 196.56)
+                                       a cut
+Bank     TopMetal1             0.0%    0             33.0    Supply pins, fed along their whole length
+Top      Metal1                36.1%   0.159 mA      0.44    VSS rail of 0.44 um at (3860.06, 1610.28)
+Top      Via1 to Via4          14.8%   0.059 mA      0.4     VSS stack of 5 cuts under the middle strap
+                                       a cut                 at (2083.46, 1602.72)
+Top      TopVia1               10.5%   0.148 mA      1.4     Same stack
+                                       a cut
+Top      TopMetal1             8.7%    30.6 mA       352.5   VSS south bar of 23.5 um at
+                                                             (2046.27, 38.25)
+Top      TopMetal1 (bank       2.5%    0.82 mA       33.0    VDD_SW bank strap under the top strap at
+         pins)                                               (534.76, 2022.55)
+Top      TopVia2               14.8%   1.48 mA       10.0    Middle VSS strap onto the VSS south bar
+                                       a cut                 at (2083.09, 41.19)
+Top      TopMetal2             39.5%   63.2 mA       160.0   Middle VSS strap of 10 um above its south
+                                                             tap, at (2084.56, 15.71)
+Top      TopMetal2 tap         39.5%   63.2 mA       160.0   Middle south VSS tap, 10 um wide
+=======  ====================  ======  ============  ======  ===========================================
+
+Limits are in mA, per cut for vias. The south taps of VDD and VSS carry most
+of the current, because every VDD and VSS strap over the banks starts at a
+south bar, and only the column straps and the middle ones reach the north
+edge. The four VDD_SW taps carry 12.4 to 17.5 mA each (at most 10.9% of
+their limit), and the north bar that joins them at most 12.4 mA (5.2% of its
+15 um). The grid therefore needs no change for current density. The clock
+trunk's RMS current was not analysed, since the flow's tools give no RMS
+current of a signal wire.
+
 9. Scan
 =======
 
@@ -1218,6 +1278,10 @@ Hold repair            about 500 delay cells a     869 cells in the routed bank 
                                                    over the budget of DR-16
 Static IR drop         0.8% a level                bank 0.05%, top 0.63%           8.5
                                                    (sign-off of 3ea941e)
+Current density        at most the technology      39.5% of the limit, middle      8.7
+                       LEF's                       south VSS strap at the top
+                                                   (``current-density``, Release
+                                                   1.1 layouts)
 =====================  ==========================  ==============================  ===========
 
 11. RTL freeze

@@ -466,6 +466,12 @@ Floorplan and scan check     Utilization, keep-outs, channel widths, outline   B
 Combined IR drop             The two levels' static drops, added and scaled    No script is committed yet, and no result
                              to 1.25 times the workload's power, are at        is recorded
                              most 2.0%
+Supply current density       No wire piece, via cut or tap of either level's   Release 1.1 layouts: at most 39.5% of the
+                             grid is over the technology LEF's DC current      limit, at the top's middle south VSS strap
+                             density at 1.25 times the workload's power. The   (``build/current_density``). The narrowed
+                             top with each strap of a south tap narrowed to    straps fail with 2 pieces at 165%, and the
+                             2 um, a line cut short, a net without rows and a  cut results fail on each of the three
+                             missing file must each fail                       faults (``build/current_density/case``)
 ===========================  ================================================  =============================================
 
 Flat timing across the hierarchy, in which the top's final netlist is timed
