@@ -327,11 +327,15 @@ Power                    141.1 mW on the sustained RMW workload
                          (estimate: each bank counts with the power of its
                          own run)
 Static IR drop           0.68% on VDD at the top, 0.08% in the bank
-Current density          At 1.25 times the workload's power, at most 39.5%
-                         of the technology LEF's limit (TopMetal2, middle
-                         south VSS strap and tap at the top, 63.2 mA), and
-                         under 4% in the bank (Kittiwake-MFE Specification,
-                         section 8.7)
+Current density          Worst share of the technology LEF's limit at 1.25
+                         times the workload's power, at the top: Metal1
+                         36.1% (VSS rail), Via1 to Via4 14.8% and TopVia1
+                         10.5% (VSS stack under the middle strap),
+                         TopMetal1 8.7% (VSS south bar), TopVia2 14.8%
+                         (middle VSS strap onto its bar), TopMetal2 39.5%
+                         (middle south VSS tap and strap, 63.2 mA). Every
+                         layer of the bank is under 4%. Places are in the
+                         Kittiwake-MFE Specification, section 8.7
 Read latency             9 cycles to an idle bank (testbench run
                          ``stream``)
 Slack, sign-off          +0.954 ns setup at the slow corner and
