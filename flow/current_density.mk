@@ -17,9 +17,9 @@ CURRENT_VOLTS   := 1.2
 CURRENT_THREADS := 4
 CURRENT_SIGNOFF := $(BUILD)/signoff
 
-CURRENT_NETS_mfe_bank      := VDD VSS
-CURRENT_NETS_kittiwake_mfe := VDD VDD_SW VSS
-CURRENT_TAPS_kittiwake_mfe := --taps
+CURRENT_NETS_mfe_bank        := VDD VSS
+CURRENT_NETS_kittiwake_mfe   := VDD VDD_SW VSS
+CURRENT_TAPS_kittiwake_mfe   := --taps
 CURRENT_BLOCKS_kittiwake_mfe := mfe_bank $(CURRENT_SIGNOFF)/mfe_bank/power/instances.tsv
 
 # $(call current_solve,LEVEL,OUT FOLDER,CASE SCRIPT)
