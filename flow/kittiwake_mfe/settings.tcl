@@ -118,9 +118,10 @@ set cts_cluster_diameter  60.0
 set cts_buffer_distance   300.0
 set cts_max_skew          0.15
 # The tree leaves the 1.5 to 2 mm wires across the channels to the banks'
-# clock pins without repeaters, and a buf_2 on one of them made that pin
-# 0.5 ns late, which the whole tree then waited for.
-set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# clock pins without repeaters. A buf_2 on one of them made that pin 0.5 ns
+# late, and buf_4 on two of them 0.3 ns late, which the whole tree then
+# waited for.
+set cts_buffers           {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer       sg13g2_buf_16
 # Targets of Kittiwake-MFE Specification, section 4.4, at the slow corner,
 # held on the placement's estimates, which routing moved by -0.13 to +0.1 ns
@@ -154,8 +155,10 @@ set route_iterations      64
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Plain fill only, because the decap cells break the kit's rule M1.b.
-set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap cells fill the rows first, because plain fill cells leave the
+# active area under the kit's global density minimum of 35 %. Placed after
+# routing, they left Metal1 clean in the kit's deck.
+set fill_cells            {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ----------------------------------------------------------------------------
 # ECO on the routed top

@@ -134,8 +134,10 @@ set route_iterations      64
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Plain fill only, because the decap cells break the kit's rule M1.b.
-set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap cells fill the rows first, because plain fill cells leave the
+# active area under the kit's global density minimum of 35 %. Placed after
+# routing, they left Metal1 clean in the kit's deck.
+set fill_cells            {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ----------------------------------------------------------------------------
 # ECO on the routed bank
