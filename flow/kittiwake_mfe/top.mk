@@ -95,12 +95,25 @@ TOP_CELL_GDS  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                  $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 
 top-gds: $(TOP_LAYOUT)/6_final.gds
-$(TOP_LAYOUT)/6_final.gds: $(TOP_LAYOUT)/6_final.odb flow/lib/merge_gds.py $(BANK_GDS)
+$(TOP_LAYOUT)/6_stream.gds: $(TOP_LAYOUT)/6_final.odb flow/lib/merge_gds.py $(BANK_GDS)
 	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd def_file=$(TOP_LAYOUT)/6_final.def -rd out_file=$@ \
 	  -rd lef_list='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(BANK_VIEW_LEF)' \
 	  -rd gds_list='$(TOP_CELL_GDS) $(BANK_GDS)' -rd skip_known=1 \
 	  -rd layer_map=$(LAYER_MAP) -rd top_cell=kittiwake_mfe > $(TOP_LAYOUT)/6_gds.log 2>&1 \
 	  || { grep -v '^Warning: No mapping' $(TOP_LAYOUT)/6_gds.log | tail -20; exit 1; }
+
+# The top fills around the filled banks and leaves every layer over them to
+# the banks' own fill, TopMetal2 between its straps included.
+TOP_FILL_WORK := $(TOP_LAYOUT)/fill
+TOP_FILL_ARGS := -rd blocked='mfe_bank:Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2' \
+                 -rd topup=Activ,Metal1,Metal2,Metal3,Metal4,Metal5 -rd replace=Metal2,Metal3 -rd metal_space_um=0.21
+
+$(TOP_LAYOUT)/6_final.gds: $(TOP_LAYOUT)/6_stream.gds $(FILL_SCRIPTS)
+	rm -rf $(TOP_FILL_WORK)
+	PDK=ihp-sg13g2 $(KLAYOUT) -zz -r flow/lib/fill_gds.py -rd in_file=$< -rd out_file=$@ -rd top_cell=kittiwake_mfe \
+	  -rd work_dir=$(TOP_FILL_WORK) -rd kit_filler=$(KIT_FILLER) -rd threads=$(FILL_THREADS) -rd klayout=$(KLAYOUT) \
+	  $(TOP_FILL_ARGS) > $(TOP_LAYOUT)/6_fill.log 2>&1 || { tail -20 $(TOP_LAYOUT)/6_fill.log; exit 1; }
+	@grep '^fill_gds:' $(TOP_LAYOUT)/6_fill.log
 
 # Abstract, netlist, constraints and parasitics of the routed top
 top-views: $(TOP_LAYOUT)/views/kittiwake_mfe.lef $(foreach c,$(VIEW_CORNERS),$(TOP_LAYOUT)/views/kittiwake_mfe_$(c).lib)

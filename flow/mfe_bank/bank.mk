@@ -82,11 +82,35 @@ BANK_CELL_GDS  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                   $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 
 bank-gds: $(BANK_LAYOUT)/6_final.gds
-$(BANK_LAYOUT)/6_final.gds: $(BANK_LAYOUT)/6_final.odb flow/lib/merge_gds.py
+$(BANK_LAYOUT)/6_stream.gds: $(BANK_LAYOUT)/6_final.odb flow/lib/merge_gds.py
 	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd def_file=$(BANK_LAYOUT)/6_final.def -rd out_file=$@ \
 	  -rd lef_list='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)' -rd gds_list='$(BANK_CELL_GDS)' \
 	  -rd layer_map=$(LAYER_MAP) -rd top_cell=mfe_bank > $(BANK_LAYOUT)/6_gds.log 2>&1 \
 	  || { grep -v '^Warning: No mapping' $(BANK_LAYOUT)/6_gds.log | tail -20; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Metal and active fill
+# ----------------------------------------------------------------------------
+# The SRAMs' abstracts block Metal1 to Metal4, so those stay unfilled over
+# them. TopMetal2 fill keeps clear of the top's straps over the bank: a
+# 10 um strap above each of the bank's supply straps (37.8 um apart from
+# 9.56 um) and the VDD trunk at 1918.46 um, as the top's floorplan places
+# them. The top's DRC and LVS see any strap that moves.
+FILL_THREADS     := 8
+KIT_FILLER       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
+FILL_SCRIPTS     := flow/lib/fill_gds.py flow/lib/fill_topup.py
+BANK_FILL_WORK   := $(BANK_LAYOUT)/fill
+BANK_FILL_ARGS   := -rd blocked='RM_IHPSG13_*:Metal1,Metal2,Metal3,Metal4' \
+                    -rd topup=Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal2 -rd replace=Metal2,Metal3,TopMetal2 \
+                    -rd metal_space_um=0.21 \
+                    -rd reserved_columns=TopMetal2:9.56:37.8:10:98 -rd reserved=TopMetal2:1918.46,-1,1928.46,462.2
+
+$(BANK_LAYOUT)/6_final.gds: $(BANK_LAYOUT)/6_stream.gds $(FILL_SCRIPTS)
+	rm -rf $(BANK_FILL_WORK)
+	PDK=ihp-sg13g2 $(KLAYOUT) -zz -r flow/lib/fill_gds.py -rd in_file=$< -rd out_file=$@ -rd top_cell=mfe_bank \
+	  -rd work_dir=$(BANK_FILL_WORK) -rd kit_filler=$(KIT_FILLER) -rd threads=$(FILL_THREADS) -rd klayout=$(KLAYOUT) \
+	  $(BANK_FILL_ARGS) > $(BANK_LAYOUT)/6_fill.log 2>&1 || { tail -20 $(BANK_LAYOUT)/6_fill.log; exit 1; }
+	@grep '^fill_gds:' $(BANK_LAYOUT)/6_fill.log
 
 # ----------------------------------------------------------------------------
 # Sign-off of the routed bank
