@@ -90,3 +90,41 @@ $(HOLD_OUT)/%.txt: $(BUILD)/%/layout/6_final.odb scripts/hold_cells.tcl
 	  HOLD_TABLE=$@ HOLD_LIST=$(HOLD_OUT)/$*/cells.txt \
 	  $(call layout,scripts/hold_cells.tcl,$(HOLD_OUT)/$*/hold_cells.log)
 	@cat $@
+
+# ----------------------------------------------------------------------------
+# Full DRC deck
+# ----------------------------------------------------------------------------
+# A release leaves the kit's extra rules out at this size, so the full deck
+# runs here on the same GDS, one level after the other, each in a folder of
+# its own. The top's extra rules take over an hour. A run of some checks
+# ends as partial whatever they find, so the drc check's own status counts.
+DRC_FULL_OUT  := $(BUILD)/drc_full
+DRC_FULL_JOBS := 8
+
+.PHONY: drc-full
+drc-full:
+	@test -s $(BANK_LAYOUT)/6_final.gds -a -s $(TOP_LAYOUT)/6_final.gds || { echo "drc-full: a final GDS is missing"; exit 1; }
+	@for level in mfe_bank kittiwake_mfe; do \
+	  signoff run signoff/$$level.toml --only drc -j $(DRC_FULL_JOBS) --out $(DRC_FULL_OUT)/$$level || exit 1; \
+	  python3 -c 'import json, sys; status = json.load(open(sys.argv[1]))["checks"]["drc"]["status"]; \
+	    print(f"drc-full: {sys.argv[2]} drc {status}"); sys.exit(status != "pass")' $(DRC_FULL_OUT)/$$level/report.json $$level || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Density by window
+# ----------------------------------------------------------------------------
+# Lowest and highest window of each layer in the filled GDS, for the
+# specification. The kit's density rules themselves run in sign-off.
+DENSITY_OUT := $(BUILD)/density
+
+.PHONY: density-windows
+density-windows:
+	@mkdir -p $(DENSITY_OUT)
+	@for level in mfe_bank kittiwake_mfe; do \
+	  layout=$$( [ $$level = mfe_bank ] && echo $(BANK_LAYOUT) || echo $(TOP_LAYOUT) ); \
+	  test -s $$layout/6_final.gds || { echo "density-windows: $$layout/6_final.gds is missing"; exit 1; }; \
+	  $(KLAYOUT) -zz -r scripts/density_windows.py -rd gds_file=$$layout/6_final.gds -rd top_cell=$$level \
+	    -rd out_file=$(DENSITY_OUT)/$$level.txt -rd threads=4 > $(DENSITY_OUT)/$$level.log 2>&1 \
+	    || { tail -5 $(DENSITY_OUT)/$$level.log; exit 1; }; \
+	  cat $(DENSITY_OUT)/$$level.txt; \
+	done

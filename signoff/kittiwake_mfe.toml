@@ -5,6 +5,7 @@
 
 include = "signoff/kittiwake_mfe.limits.toml"
 design = "design.json"
+patience = 2
 
 [vars]
 bank_views = "build/mfe_bank/layout/views"
@@ -162,7 +163,8 @@ reason = "the response is held from the core side's acknowledge until the next r
 # ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
-# The top has over 10,000 cells, so a release leaves the kit's extra rules
-# out, as for the bank. With them the top's DRC ran for over an hour.
+# The GDS carries the fill, so the kit's density rules run too. A release
+# leaves the kit's extra rules out at this size; every other run takes the
+# full deck, which with the density rules needs more than the default time.
 [decks]
-extra_rules = false
+density = true

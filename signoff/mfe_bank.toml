@@ -88,8 +88,8 @@ reason = "the top releases the bank's reset and bypasses its synchronizer in tes
 # ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
-# The bank has over 10,000 cells, so a release leaves the kit's extra rules
-# out too. They ran clean on the routed bank before its port buffers were
-# added, and took 45 of the run's 50 minutes on one core.
+# The GDS carries the fill, so the kit's density rules run too. A release
+# leaves the kit's extra rules out at this size; every other run takes the
+# full deck.
 [decks]
-extra_rules = false
+density = true
