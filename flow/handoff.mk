@@ -15,6 +15,7 @@ HANDOFF_THREADS  := 4
 HANDOFF_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 HANDOFF_LEVELS   := mfe_bank kittiwake_mfe
+HANDOFF_FILL_LAYERS := Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
 
 HANDOFF_MODES_mfe_bank      := func scan_shift bist
 HANDOFF_MODES_kittiwake_mfe := func func_sw_off scan_shift bist
@@ -75,7 +76,8 @@ handoff-$(1):
 	cp $(HANDOFF_LAYOUT_$(1))/6_final.v $(HANDOFF)/$(1)/$(1)_final.v
 	$(if $(filter kittiwake_mfe,$(1)),cp constraints/kittiwake_mfe/kittiwake_mfe.upf $(HANDOFF)/$(1)/kittiwake_mfe.upf)
 	$(KLAYOUT) -zz -r scripts/check_handoff_gds.py -rd gds_file=$(HANDOFF)/$(1)/$(1).gds -rd top_cell=$(1) \
-	  $(if $(filter kittiwake_mfe,$(1)),-rd block_gds=$(HANDOFF)/mfe_bank/mfe_bank.gds -rd block_cell=mfe_bank) \
+	  $(if $(filter kittiwake_mfe,$(1)),-rd block_gds=$(HANDOFF)/mfe_bank/mfe_bank.gds -rd block_cell=mfe_bank \
+	    -rd lef_file=$(HANDOFF)/$(1)/$(1).lef -rd fill_layers=$(HANDOFF_FILL_LAYERS)) \
 	  > $(HANDOFF_WORK)/$(1)/gds_check.log 2>&1 || { cat $(HANDOFF_WORK)/$(1)/gds_check.log; exit 1; }
 	@grep '^check_handoff_gds:' $(HANDOFF_WORK)/$(1)/gds_check.log
 
@@ -222,5 +224,14 @@ handoff-case:
 	  cat $(HANDOFF_CASE)/gds.log; echo "GDS check passed the bank as the block"; exit 1; \
 	elif ! grep '^check_handoff_gds: FAIL .*top cells' $(HANDOFF_CASE)/gds.log; then \
 	  cat $(HANDOFF_CASE)/gds.log; echo "GDS check failed for another reason"; exit 1; \
+	fi; \
+	awk '/^    LAYER TopMetal2 ;/ { skip = 2 } skip > 0 { skip--; next } { print }' \
+	  $(HANDOFF)/kittiwake_mfe/kittiwake_mfe.lef > $(HANDOFF_CASE)/open_topmetal2.lef; \
+	if $(KLAYOUT) -zz -r scripts/check_handoff_gds.py -rd gds_file=$(HANDOFF)/kittiwake_mfe/kittiwake_mfe.gds \
+	    -rd top_cell=kittiwake_mfe -rd lef_file=$(HANDOFF_CASE)/open_topmetal2.lef -rd fill_layers=$(HANDOFF_FILL_LAYERS) \
+	    > $(HANDOFF_CASE)/lef.log 2>&1; then \
+	  cat $(HANDOFF_CASE)/lef.log; echo "GDS check passed an abstract that leaves TopMetal2 open"; exit 1; \
+	elif ! grep '^check_handoff_gds: FAIL .*leaves TopMetal2 open' $(HANDOFF_CASE)/lef.log; then \
+	  cat $(HANDOFF_CASE)/lef.log; echo "GDS check failed for another reason"; exit 1; \
 	fi; \
 	echo "hand-off checks failed on every broken input for its reason"
