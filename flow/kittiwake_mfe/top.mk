@@ -106,7 +106,7 @@ $(TOP_LAYOUT)/6_stream.gds: $(TOP_LAYOUT)/6_final.odb flow/lib/merge_gds.py $(BA
 # the banks' own fill, TopMetal2 between its straps included.
 TOP_FILL_WORK := $(TOP_LAYOUT)/fill
 TOP_FILL_ARGS := -rd blocked='mfe_bank:Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2' \
-                 -rd topup=Activ,Metal1,Metal2,Metal3,Metal4,Metal5 -rd replace=Metal2,Metal3 -rd metal_space_um=0.21
+                 -rd topup=Activ,Metal1,Metal2,Metal3,Metal4,Metal5 -rd replace=Metal2,Metal3 -rd metal_space_um=0.22
 
 $(TOP_LAYOUT)/6_final.gds: $(TOP_LAYOUT)/6_stream.gds $(FILL_SCRIPTS)
 	rm -rf $(TOP_FILL_WORK)

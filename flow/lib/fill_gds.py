@@ -122,15 +122,20 @@ half_gap = int(round(1.6 / dbu))
 ring_width = int(round(20.0 / dbu))
 seal = layout.layer(*EDGE_SEAL)
 
+def on_grid(value):
+    grid = int(round(0.01 / dbu))
+    return value // grid * grid
+
+
 columns = max(1, -(-ring_inner.width() // tile))
 rows = max(1, -(-ring_inner.height() // tile))
 jobs = []
 for column in range(columns):
     for row in range(rows):
-        x1 = ring_inner.left + column * ring_inner.width() // columns
-        x2 = ring_inner.left + (column + 1) * ring_inner.width() // columns
-        y1 = ring_inner.bottom + row * ring_inner.height() // rows
-        y2 = ring_inner.bottom + (row + 1) * ring_inner.height() // rows
+        x1 = on_grid(ring_inner.left + column * ring_inner.width() // columns)
+        x2 = on_grid(ring_inner.left + (column + 1) * ring_inner.width() // columns)
+        y1 = on_grid(ring_inner.bottom + row * ring_inner.height() // rows)
+        y2 = on_grid(ring_inner.bottom + (row + 1) * ring_inner.height() // rows)
         opening = pya.Box(x1 + (half_gap if column else 0), y1 + (half_gap if row else 0),
                           x2 - (half_gap if column < columns - 1 else 0), y2 - (half_gap if row < rows - 1 else 0))
         clip_index = layout.clip(design.cell_index(), pya.Box(x1, y1, x2, y2).enlarged(border, border))
@@ -213,6 +218,11 @@ for name, scratch_in, scratch_out, opening in jobs:
 summary = []
 for layer_name, number in LAYERS.items():
     shapes = collected[layer_name]
+    grid = int(round(0.005 / dbu))
+    off_grid = [polygon for polygon in shapes.each()
+                if any(point.x % grid or point.y % grid for point in polygon.each_point_hull())]
+    if off_grid:
+        fail(f"{len(off_grid)} {layer_name} fill shapes off the 5 nm grid, first at {off_grid[0].bbox().to_dtype(dbu)}")
     result_top.shapes(result.layer(number, FILL)).insert(shapes)
     summary.append(f"{layer_name} {shapes.count()} shapes {shapes.area() * dbu * dbu:.0f} um2")
 

@@ -73,8 +73,23 @@ def fill(free, number, name):
         footprint = pya.Box(0, 0, um(x_pitch), um(y_pitch))
         left = pya.Region()
         top.fill_region_multi(remaining, cell.cell_index(), footprint, pya.Vector(um(x_pitch), 0),
-                              pya.Vector(0, um(y_pitch)), pya.Vector(), left, pya.Box())
+                              pya.Vector(0, um(y_pitch)), pya.Vector(um(0.01), um(0.01)), left, pya.Box())
         remaining = left
+        snap_to_grid(cell)
+
+
+# The fill centres each array in its area, off the kit's 5 nm drawing grid.
+# Each array moves to the nearest grid point, within the 10 nm that the
+# spacings and the margin between arrays keep beyond the rules.
+def snap_to_grid(cell):
+    grid = um(0.005)
+    for inst in list(top.each_inst()):
+        if inst.cell_index != cell.cell_index():
+            continue
+        trans = inst.trans
+        x = int(round(trans.disp.x / grid)) * grid
+        y = int(round(trans.disp.y / grid)) * grid
+        inst.trans = pya.Trans(trans.rot, trans.is_mirror(), x, y)
 
 
 def drop_kit_fill(number):
@@ -110,7 +125,7 @@ for name in [entry.strip() for entry in layers.split(",") if entry.strip()]:
         if name in replaced:
             drop_kit_fill(number)
         metal = shapes(number, 0) + shapes(number, 2)
-        avoid = metal.sized(um(1.5)) + trans_layer.sized(um(3.4)) + shapes(number, NO_FILL) \
+        avoid = metal.sized(um(1.51)) + trans_layer.sized(um(3.41)) + shapes(number, NO_FILL) \
             + shapes(number, SLIT) + no_metal_fill
     else:
         print(f"fill_topup: FAIL layer {name} has no second pass")

@@ -102,7 +102,7 @@ FILL_SCRIPTS     := flow/lib/fill_gds.py flow/lib/fill_topup.py
 BANK_FILL_WORK   := $(BANK_LAYOUT)/fill
 BANK_FILL_ARGS   := -rd blocked='RM_IHPSG13_*:Metal1,Metal2,Metal3,Metal4' \
                     -rd topup=Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal2 -rd replace=Metal2,Metal3,TopMetal2 \
-                    -rd metal_space_um=0.21 \
+                    -rd metal_space_um=0.22 \
                     -rd reserved_columns=TopMetal2:9.56:37.8:10:98 -rd reserved=TopMetal2:1918.46,-1,1928.46,462.2
 
 $(BANK_LAYOUT)/6_final.gds: $(BANK_LAYOUT)/6_stream.gds $(FILL_SCRIPTS)
