@@ -103,16 +103,30 @@ $(TOP_LAYOUT)/6_final.gds: $(TOP_LAYOUT)/6_final.odb flow/lib/merge_gds.py $(BAN
 	  || { grep -v '^Warning: No mapping' $(TOP_LAYOUT)/6_gds.log | tail -20; exit 1; }
 
 # Abstract, netlist, constraints and parasitics of the routed top
-top-views: $(TOP_LAYOUT)/views/kittiwake_mfe.lef $(foreach c,$(VIEW_CORNERS),$(TOP_LAYOUT)/views/kittiwake_mfe_$(c).lib)
+TOP_VIEW_MODES := func func_sw_off scan_shift bist
+TOP_VIEW_LIBS  := $(foreach m,$(TOP_VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(TOP_LAYOUT)/views/kittiwake_mfe_$(m)_$(c).lib))
+
+top-views: $(TOP_LAYOUT)/views/kittiwake_mfe.lef $(TOP_VIEW_LIBS)
 $(TOP_LAYOUT)/views/kittiwake_mfe.lef: $(TOP_LAYOUT)/6_final.odb flow/kittiwake_mfe/views.tcl
 	$(TOP_CORNER_ENV) $(call layout,flow/kittiwake_mfe/views.tcl,$(TOP_LAYOUT)/views.log)
 
-# Timing views of the block, one corner a session, with the bank's view of
-# the same corner
-$(TOP_LAYOUT)/views/kittiwake_mfe_%.lib: $(TOP_LAYOUT)/6_final.odb flow/kittiwake_mfe/timing_view.tcl \
-                                         $(BANK_VIEWS)/mfe_bank_%.lib
-	$(TOP_CORNER_ENV) FLOW_VIEW_CORNER=$* FLOW_CORNER_LIBS='$(CORNER_LIBS_$*) $(BANK_VIEWS)/mfe_bank_$*.lib' \
-	  $(call layout,flow/kittiwake_mfe/timing_view.tcl,$(TOP_LAYOUT)/timing_view_$*.log)
+# Timing views of the block, one mode and corner a session, with the bank's
+# view of the same corner. The standard cells are read with the Liberty
+# that sign-off times with (handoff.mk), since the kit's newer revision
+# gave clock-to-output arcs 0.1 to 0.2 ns slower than the signed-off
+# netlist. The sessions of one corner share the extraction's files, so they
+# must not run side by side.
+.NOTPARALLEL: $(TOP_VIEW_LIBS)
+
+# $(call top_timing_view,MODE,CORNER)
+define top_timing_view
+$(TOP_LAYOUT)/views/kittiwake_mfe_$(1)_$(2).lib: $(TOP_LAYOUT)/6_final.odb flow/kittiwake_mfe/timing_view.tcl \
+        constraints/kittiwake_mfe/$(1).sdc constraints/kittiwake_mfe/clock.sdc constraints/kittiwake_mfe/interface.sdc \
+        $(BANK_VIEWS)/mfe_bank_$(2).lib
+	$$(TOP_CORNER_ENV) FLOW_VIEW_MODE=$(1) FLOW_VIEW_CORNER=$(2) FLOW_CORNER_LIBS='$$(SIGNOFF_CELL_LIB_$(2)) $$(HANDOFF_SRAM_$(2)) $$(BANK_VIEWS)/mfe_bank_$(2).lib' \
+	  $$(call layout,flow/kittiwake_mfe/timing_view.tcl,$(TOP_LAYOUT)/timing_view_$(1)_$(2).log)
+endef
+$(foreach m,$(TOP_VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(eval $(call top_timing_view,$(m),$(c)))))
 
 top-signoff: $(TOP_LAYOUT)/6_final.gds
 	signoff run signoff/kittiwake_mfe.toml -j $(TOP_THREADS)
