@@ -24,10 +24,11 @@ HANDOFF_VIEWS_mfe_bank       := $(BANK_VIEWS)
 HANDOFF_VIEWS_kittiwake_mfe  := $(TOP_LAYOUT)/views
 HANDOFF_SYNTH_mfe_bank       := $(BANK_NETLIST)
 HANDOFF_SYNTH_kittiwake_mfe  := $(TOP_NETLIST)
-# The bank's timing models hold every mode's arcs, the block's its
-# functional mode's.
-HANDOFF_LIB_MODE_mfe_bank      := all_modes
-HANDOFF_LIB_MODE_kittiwake_mfe := func
+# The bank's timing models hold every mode's arcs in one model a corner. The
+# block has one model for each mode and corner (top.mk).
+HANDOFF_LIB_MODES_mfe_bank      := all_modes
+HANDOFF_LIB_MODES_kittiwake_mfe := $(TOP_VIEW_MODES)
+HANDOFF_LIB_MODE_mfe_bank       := all_modes
 
 # Sign-off times the standard cells with the flow platform's Liberty, an
 # older revision than the kit's, and the SRAMs with the kit's.
@@ -46,6 +47,10 @@ HANDOFF_SRAM_fast_1p32V_m40C     := $(SRAM_FAST)
 handoff_lefs = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(if $(filter kittiwake_mfe,$(1)),$(HANDOFF)/mfe_bank/mfe_bank.lef)
 handoff_libs = $(3) $(HANDOFF_SRAM_$(2)) $(if $(filter kittiwake_mfe,$(1)),$(HANDOFF)/mfe_bank/mfe_bank_$(HANDOFF_LIB_MODE_mfe_bank)_$(2).lib)
 
+# $(call handoff_view_lib,LEVEL,MODE,CORNER) is a timing model in the level's
+# views. The bank's views carry no mode in their names.
+handoff_view_lib = $(HANDOFF_VIEWS_$(1))/$(1)_$(if $(filter all_modes,$(2)),,$(2)_)$(3).lib
+
 # $(call handoff_need,FILES) stops on the first missing or empty file. It is
 # expanded twice, once by the level's recipe and once by make.
 handoff_need = for file in $(1); do \
@@ -62,7 +67,7 @@ define handoff_level
 handoff-$(1):
 	@$(call handoff_need,$(HANDOFF_LAYOUT_$(1))/6_final.gds $(HANDOFF_LAYOUT_$(1))/6_final.def \
 	  $(HANDOFF_LAYOUT_$(1))/6_final.v $(HANDOFF_SYNTH_$(1)) $(HANDOFF_VIEWS_$(1))/$(1).lef \
-	  $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS_$(1))/$(1)_$(c).lib) \
+	  $(foreach m,$(HANDOFF_LIB_MODES_$(1)),$(foreach c,$(HANDOFF_CORNERS),$(call handoff_view_lib,$(1),$(m),$(c)))) \
 	  $(foreach m,$(HANDOFF_MODES_$(1)),constraints/$(1)/$(m).sdc))
 	rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
@@ -70,7 +75,8 @@ handoff-$(1):
 # Layout, abstract, timing models and netlists
 	cp $(HANDOFF_LAYOUT_$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(HANDOFF_VIEWS_$(1))/$(1).lef $(HANDOFF)/$(1)/$(1).lef
-	$(foreach c,$(HANDOFF_CORNERS),cp $(HANDOFF_VIEWS_$(1))/$(1)_$(c).lib $(HANDOFF)/$(1)/$(1)_$(HANDOFF_LIB_MODE_$(1))_$(c).lib;)
+	$(foreach m,$(HANDOFF_LIB_MODES_$(1)),$(foreach c,$(HANDOFF_CORNERS),\
+	  cp $(call handoff_view_lib,$(1),$(m),$(c)) $(HANDOFF)/$(1)/$(1)_$(m)_$(c).lib;))
 	cp $(HANDOFF_SYNTH_$(1)) $(HANDOFF)/$(1)/$(1)_synth.v
 	cp $(HANDOFF_LAYOUT_$(1))/6_final.v $(HANDOFF)/$(1)/$(1)_final.v
 	$(if $(filter kittiwake_mfe,$(1)),cp constraints/kittiwake_mfe/kittiwake_mfe.upf $(HANDOFF)/$(1)/kittiwake_mfe.upf)
@@ -107,8 +113,7 @@ handoff-$(1):
 	cd $(HANDOFF)/$(1) && for file in $$$$(ls | grep -v '^MANIFEST.txt$$$$' | sort); do \
 	  case $$$$file in \
 	    *_all_modes_*.lib) modes=$(subst $(eval) ,$(comma),$(HANDOFF_MODES_$(1)));; \
-	    *.lib) modes=$(HANDOFF_LIB_MODE_$(1));; \
-	    *.sdc) modes=$$$${file#$(1)_}; modes=$$$${modes%_*_*_*};; \
+	    *.lib|*.sdc) modes=$$$${file#$(1)_}; modes=$$$${modes%_*_*_*};; \
 	    *) modes=-;; \
 	  esac; \
 	  printf '%-44s %12s  %s  %s\n' $$$$file $$$$(stat -c %s $$$$file) $$$$(sha256sum $$$$file | cut -d' ' -f1) $$$$modes; \
@@ -138,11 +143,34 @@ handoff_read_env = READ_TOP=kittiwake_mfe READ_LABEL=$(1) READ_MODE=$(2) READ_CO
 	READ_SDC=$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_$(2)_$(3).sdc \
 	READ_LIBS='$(call handoff_libs,kittiwake_mfe,$(3),$(4))' READ_OUT=$(5)
 
-# $(call handoff_read_one,LABEL,MODE,CORNER,CELL LIBRARY)
+# $(call handoff_read_one,LABEL,MODE,CORNER,CELL LIBRARY) also writes the
+# port paths of the read with sign-off's cells, for the model read.
 handoff_read_one = $(call handoff_read_env,$(1),$(2),$(3),$(4),$(HANDOFF_READ)/$(1)_$(2)_$(3).txt) \
+	$(if $(filter signoff,$(1)),READ_PORTS=$(HANDOFF_READ)/netlist_$(2)_$(3).ports) \
 	$(STA) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_read.tcl > $(HANDOFF_READ)/$(1)_$(2)_$(3).log 2>&1 \
 	|| { tail -5 $(HANDOFF_READ)/$(1)_$(2)_$(3).log; exit 1; }; \
 	grep '^handoff_read:' $(HANDOFF_READ)/$(1)_$(2)_$(3).log;
+
+# The block through its own model of the mode, in a wrapper with the mode's
+# constraints on the ports, against the netlist read's port paths. A model
+# holds its tables at a few slews and loads, so it may read some
+# picoseconds off the netlist, and HANDOFF_MODEL_TOLERANCE_PS allows that.
+HANDOFF_MODEL_TOLERANCE_PS := 10
+
+# $(call handoff_model_env,MODE,CORNER,MODEL,NETLIST PORTS,OUT FILE,WORK)
+handoff_model_env = READ_TOP=kittiwake_mfe READ_MODE=$(1) READ_CORNER=$(2) READ_MODEL=$(3) \
+	READ_CELL_LIB=$(SIGNOFF_CELL_LIB_$(2)) READ_NETLIST=$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_final.v \
+	READ_SDC=$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_$(1)_$(2).sdc READ_REFERENCE=$(4) READ_OUT=$(5) READ_WORK=$(6)
+
+# $(call handoff_model_one,MODE,CORNER)
+handoff_model_one = $(call handoff_model_env,$(1),$(2),$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_$(1)_$(2).lib,\
+	  $(HANDOFF_READ)/netlist_$(1)_$(2).ports,$(HANDOFF_READ)/model_$(1)_$(2).ports,$(HANDOFF_READ)/model) \
+	$(STA) -no_splash -exit scripts/handoff_model_read.tcl > $(HANDOFF_READ)/model_$(1)_$(2).log 2>&1 \
+	|| { tail -5 $(HANDOFF_READ)/model_$(1)_$(2).log; exit 1; }; \
+	grep '^handoff_model_read:' $(HANDOFF_READ)/model_$(1)_$(2).log;
+
+HANDOFF_MODEL_PAIRS = $(foreach m,$(HANDOFF_MODES_kittiwake_mfe),$(foreach c,$(HANDOFF_READ_CORNERS),\
+	$(m):$(c):$(HANDOFF_READ)/netlist_$(m)_$(c).ports:$(HANDOFF_READ)/model_$(m)_$(c).ports))
 
 HANDOFF_UPF_ENV = READ_TOP=kittiwake_mfe READ_UPF=$(HANDOFF)/kittiwake_mfe/kittiwake_mfe.upf \
 	READ_NETLIST=$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_final.v \
@@ -159,10 +187,14 @@ handoff-read:
 	  $(foreach m,$(HANDOFF_MODES_kittiwake_mfe),$(foreach c,$(HANDOFF_READ_CORNERS),\
 	    $(HANDOFF_READ)/signoff_$(m)_$(c).txt $(HANDOFF_READ)/kit_$(m)_$(c).txt)); \
 	compared=$$?; \
+	$(foreach m,$(HANDOFF_MODES_kittiwake_mfe),$(foreach c,$(HANDOFF_READ_CORNERS),$(call handoff_model_one,$(m),$(c)))) \
+	scripts/handoff_model_compare.py $(HANDOFF_REPORT) $(HANDOFF_MODEL_TOLERANCE_PS) $(HANDOFF_TOLERANCE_PS) \
+	  $(HANDOFF_READ)/model_table.txt $(HANDOFF_MODEL_PAIRS); \
+	modeled=$$?; \
 	$(HANDOFF_UPF_ENV) READ_WORK=$(HANDOFF_READ)/upf $(OPENROAD) -no_init -exit scripts/handoff_upf.tcl \
 	  > $(HANDOFF_READ)/upf.log 2>&1 || { tail -5 $(HANDOFF_READ)/upf.log; exit 1; }; \
 	grep '^handoff_upf:' $(HANDOFF_READ)/upf.log; \
-	exit $$compared
+	[ $$compared -eq 0 ] && [ $$modeled -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Broken inputs
@@ -200,6 +232,32 @@ handoff-read-case:
 	  tail -20 $$log; echo "power intent read failed for another reason"; exit 1; \
 	fi; \
 	echo "handoff read failed on every broken input for its reason"
+
+# The func model offered for func_sw_off must fail on the scan outputs of
+# u_bank0 and u_bank1, which the clamps cut in func_sw_off and which the
+# func model still times.
+HANDOFF_MODEL_CASE   := $(HANDOFF_READ)/case/model
+HANDOFF_MODEL_REASON := handoff_model_compare: FAIL func_sw_off slow_1p08V_125C: .*scan_out\[[0-9]+\] (setup|hold): netlist - ns
+
+.PHONY: handoff-model-case
+handoff-model-case:
+	@mkdir -p $(HANDOFF_MODEL_CASE); \
+	log=$(HANDOFF_MODEL_CASE)/func_model_for_func_sw_off.log; \
+	{ $(call handoff_read_env,signoff,func_sw_off,slow_1p08V_125C,$(SIGNOFF_CELL_LIB_slow_1p08V_125C),$(HANDOFF_MODEL_CASE)/netlist.txt) \
+	    READ_PORTS=$(HANDOFF_MODEL_CASE)/netlist.ports \
+	    $(STA) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_read.tcl && \
+	  $(call handoff_model_env,func_sw_off,slow_1p08V_125C,$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_func_slow_1p08V_125C.lib,\
+	      $(HANDOFF_MODEL_CASE)/netlist.ports,$(HANDOFF_MODEL_CASE)/model.ports,$(HANDOFF_MODEL_CASE)/work) \
+	    $(STA) -no_splash -exit scripts/handoff_model_read.tcl && \
+	  scripts/handoff_model_compare.py $(HANDOFF_REPORT) $(HANDOFF_MODEL_TOLERANCE_PS) $(HANDOFF_TOLERANCE_PS) \
+	    $(HANDOFF_MODEL_CASE)/table.txt \
+	    func_sw_off:slow_1p08V_125C:$(HANDOFF_MODEL_CASE)/netlist.ports:$(HANDOFF_MODEL_CASE)/model.ports; } > $$log 2>&1; \
+	if [ $$? -eq 0 ]; then \
+	  grep '^handoff_model_compare:' $$log; echo "model read passed the func model in func_sw_off"; exit 1; \
+	elif ! grep -E '^$(HANDOFF_MODEL_REASON)' $$log; then \
+	  tail -20 $$log; echo "model read failed on the func model in func_sw_off for another reason"; exit 1; \
+	fi; \
+	echo "model read failed on the func model in func_sw_off for its reason"
 
 # The set's own checks on broken copies: written constraints with one case
 # analysis left out, and the bank's GDS offered as the block's.

@@ -97,6 +97,41 @@ if {![string is double -strict $setup] || ![string is double -strict $hold]} {
 report_checks -path_delay max -group_path_count 3 -format end > $::env(READ_OUT).paths
 report_checks -path_delay min -group_path_count 3 -format end >> $::env(READ_OUT).paths
 
+# ----------------------------------------------------------------------------
+# Port paths
+# ----------------------------------------------------------------------------
+# For the read of the block's own timing model: the slacks of the port paths
+# and the clock arrival at each register that the port delays count from.
+if {[info exists ::env(READ_PORTS)]} {
+    source scripts/handoff_ports.tcl
+    lassign [port_constraints $sdc] ports references
+    set stream [open $::env(READ_PORTS) w]
+    foreach pin $references {
+        puts $stream "reference $pin [join [lmap time [port_clock_arrival $pin] {format %.6f $time}]]"
+    }
+    # The clock port's driver and wire end at the loads of its net, where
+    # the block's clock tree starts.
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set name [get_full_name $source]
+            set early {}
+            set late {}
+            foreach load [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"] {
+                lassign [port_clock_arrival [get_full_name $load]] min max
+                lappend early $min
+                lappend late $max
+            }
+            if {![llength $late]} {
+                error "handoff_read: clock port $name drives no pin"
+            }
+            puts $stream [format "clock %s %s %.6f %.6f" [get_name $clock] $name \
+                              [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+        }
+    }
+    port_figures $stream $ports
+    close $stream
+}
+
 set line "handoff_read: $label $mode $corner setup [format %.6f $setup] hold [format %.6f $hold] unannotated $unannotated"
 puts $line
 set stream [open $::env(READ_OUT) w]
