@@ -83,12 +83,11 @@ if {![link_design ${top}_chip]} {
 # which the model does not have. They are moved onto the clock at the
 # block's pin by that register's clock latency from the pin in the netlist
 # read, the late one for -max and the early one for -min: added to an input
-# delay, taken from an output delay. The clock pins are driven ideally, as
-# the chip's clock tree drives them. The model's clock arcs are tabled
-# against the slew at its clock pin, and they grow by 0.1 ns from 0 to
-# 0.4 ns of slew where the netlist grows by 0.01 ns. Case analysis on pins
-# inside the block is left out, since the model of the mode was written
-# with it.
+# delay, taken from an output delay. The clock ports get no driving cell,
+# because the model's clock arcs grow by about 0.1 ns from 0 to 0.4 ns of
+# slew at its clock pin, and the buffer put the first reads 0.1 to 0.2 ns
+# off the netlist. Case analysis on pins inside the block is left out,
+# since the model of the mode was written with it.
 set references {}
 set clock_ports {}
 set stream [open $reference]
