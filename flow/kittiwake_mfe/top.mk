@@ -112,10 +112,9 @@ $(TOP_LAYOUT)/views/kittiwake_mfe.lef: $(TOP_LAYOUT)/6_final.odb flow/kittiwake_
 
 # Timing views of the block, one mode and corner a session, with the bank's
 # view of the same corner. The standard cells are read with the Liberty
-# that sign-off times with (handoff.mk), since the kit's newer revision
-# gave clock-to-output arcs 0.1 to 0.2 ns slower than the signed-off
-# netlist. The sessions of one corner share the extraction's files, so they
-# must not run side by side.
+# that sign-off times with (handoff.mk), so that the models describe the
+# signed-off netlist. The sessions of one corner share the extraction's
+# files, so they must not run side by side.
 .NOTPARALLEL: $(TOP_VIEW_LIBS)
 
 # $(call top_timing_view,MODE,CORNER)
