@@ -255,11 +255,33 @@ The bank's timing models were written with ``scan_mode``, ``scan_en`` and
 ``bist_enable`` left free, so one model at each corner serves every mode of
 the block: ``func``, ``func_sw_off``, ``scan_shift`` and ``bist``. The
 block's case analysis on those bank pins turns off the arcs that start at
-them, and the other arcs give the worst of all modes. The block's own
-models hold its ``func`` mode alone. A chip that times the block in a test
-mode must use the block's netlist and parasitics with the mode's
-constraints, as the integrator-style read does (run record Hand-off set and
-integrator read).
+them, and the other arcs give the worst of all modes.
+
+The block has one model for each mode and corner, because the model writer
+keeps no condition on an arc and ``func_sw_off`` and ``bist`` are set by
+case analysis on pins inside the block, which the chip cannot reach through
+the ports. The models serve the modes listed below.
+
+=================================  ==========================================
+Model                              Modes
+=================================  ==========================================
+``mfe_bank_all_modes_CORNER.lib``  ``func``, ``func_sw_off``, ``scan_shift``
+                                   and ``bist`` of the block
+``kittiwake_mfe_MODE_CORNER.lib``  ``MODE`` alone. The ``func_sw_off`` model
+                                   lacks the scan outputs of ``u_bank0`` and
+                                   ``u_bank1``, which the clamps hold low
+=================================  ==========================================
+
+With a model, the port delays of a mode count from the clock at the block's
+``clk`` or ``apb_pclk`` pin, moved by the clock latency from that pin to the
+register that the constraint file names with ``-reference_pin``.
+``make handoff-read`` times each mode through its model in this way and
+compares every port with the final netlist. On the Release 1.1 layouts the
+models differ from the netlist by up to 0.17 ns a port, so they do not yet
+stand in for the netlist (run record Block timing models by mode). Until
+they do, a chip that times the block must use the block's netlist and
+parasitics with the mode's constraints, as the integrator-style read does
+(run record Hand-off set and integrator read).
 
 ============================  ===============================================
 File                          Content
@@ -273,9 +295,9 @@ File                          Content
 ``LEVEL_MODES_CORNER.lib``    Timing model, written without a driver on the
                               inputs. The bank's (``MODES`` is
                               ``all_modes``) holds the arcs of every mode,
-                              the block's (``func``) those of its
-                              functional mode, and carries the clock's
-                              insertion delay (section 3)
+                              each of the block's those of the mode in its
+                              name. Each carries the clock's insertion
+                              delay (section 3)
 ``LEVEL_synth.v``             Synthesized netlist
 ``LEVEL_final.v``             Final netlist of the routed layout, scan
                               included
