@@ -163,8 +163,8 @@ handoff_model_env = READ_TOP=kittiwake_mfe READ_MODE=$(1) READ_CORNER=$(2) READ_
 	READ_SDC=$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_$(1)_$(2).sdc READ_REFERENCE=$(4) READ_OUT=$(5) READ_WORK=$(6)
 
 # $(call handoff_model_one,MODE,CORNER)
-handoff_model_one = $(call handoff_model_env,$(1),$(2),$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_$(1)_$(2).lib,\
-	  $(HANDOFF_READ)/netlist_$(1)_$(2).ports,$(HANDOFF_READ)/model_$(1)_$(2).ports,$(HANDOFF_READ)/model) \
+handoff_model_lib  = $(HANDOFF)/kittiwake_mfe/kittiwake_mfe_$(1)_$(2).lib
+handoff_model_one = $(call handoff_model_env,$(1),$(2),$(call handoff_model_lib,$(1),$(2)),$(HANDOFF_READ)/netlist_$(1)_$(2).ports,$(HANDOFF_READ)/model_$(1)_$(2).ports,$(HANDOFF_READ)/model) \
 	$(STA) -no_splash -exit scripts/handoff_model_read.tcl > $(HANDOFF_READ)/model_$(1)_$(2).log 2>&1 \
 	|| { tail -5 $(HANDOFF_READ)/model_$(1)_$(2).log; exit 1; }; \
 	grep '^handoff_model_read:' $(HANDOFF_READ)/model_$(1)_$(2).log;
@@ -246,8 +246,7 @@ handoff-model-case:
 	{ $(call handoff_read_env,signoff,func_sw_off,slow_1p08V_125C,$(SIGNOFF_CELL_LIB_slow_1p08V_125C),$(HANDOFF_MODEL_CASE)/netlist.txt) \
 	    READ_PORTS=$(HANDOFF_MODEL_CASE)/netlist.ports \
 	    $(STA) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_read.tcl && \
-	  $(call handoff_model_env,func_sw_off,slow_1p08V_125C,$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_func_slow_1p08V_125C.lib,\
-	      $(HANDOFF_MODEL_CASE)/netlist.ports,$(HANDOFF_MODEL_CASE)/model.ports,$(HANDOFF_MODEL_CASE)/work) \
+	  $(call handoff_model_env,func_sw_off,slow_1p08V_125C,$(call handoff_model_lib,func,slow_1p08V_125C),$(HANDOFF_MODEL_CASE)/netlist.ports,$(HANDOFF_MODEL_CASE)/model.ports,$(HANDOFF_MODEL_CASE)/work) \
 	    $(STA) -no_splash -exit scripts/handoff_model_read.tcl && \
 	  scripts/handoff_model_compare.py $(HANDOFF_REPORT) $(HANDOFF_MODEL_TOLERANCE_PS) $(HANDOFF_TOLERANCE_PS) \
 	    $(HANDOFF_MODEL_CASE)/table.txt \
