@@ -81,9 +81,11 @@ if {![link_design ${top}_chip]} {
 # ----------------------------------------------------------------------------
 # Port delays of the hand-off SDC count from a register inside the block,
 # which the model does not have. They are moved onto the clock at the
-# block's pin by that register's clock latency from the pin in the netlist
-# read, the late one for -max and the early one for -min: added to an input
-# delay, taken from an output delay. The clock ports get no driving cell,
+# block's pin by that register's clock latency in the netlist read, the
+# late one for -max and the early one for -min, less the clock's arrival at
+# the pin: added to an input delay, taken from an output delay. The model's
+# arcs count from its clock pin at the capturing edge's side, so an input
+# delay takes off the pin's arrival of the other side (early for -max). The clock ports get no driving cell,
 # because the model's clock arcs grow by about 0.1 ns from 0 to 0.4 ns of
 # slew at its clock pin, and the buffer put the first reads 0.1 to 0.2 ns
 # off the netlist. Case analysis on pins inside the block is left out,
@@ -126,13 +128,16 @@ foreach line [split $text \n] {
         } else {
             stop constraints "a delay without -min or -max: $line"
         }
-        set shift [expr {[lindex [dict get $references $pin] $index] - [lindex [dict get $clock_ports $clock] [expr {$index + 1}]]}]
         if {![regexp {^(set_(?:input|output)_delay) (\S+) (.*)$} $line -> command value rest]} {
             stop constraints "unparsed delay: $line"
         }
         set rest [string map [list $clause ""] $rest]
-        if {$command eq "set_output_delay"} {
-            set shift [expr {-$shift}]
+        set latency [lindex [dict get $references $pin] $index]
+        if {$command eq "set_input_delay"} {
+            set pin_side [expr {1 - $index}]
+            set shift [expr {$latency - [lindex [dict get $clock_ports $clock] [expr {$pin_side + 1}]]}]
+        } else {
+            set shift [expr {[lindex [dict get $clock_ports $clock] [expr {$index + 1}]] - $latency}]
         }
         lappend kept "$command [format %.6f [expr {$value + $shift}]] $rest"
     } elseif {[string match "set_driving_cell *" $line]
