@@ -51,27 +51,29 @@ netlist's against the sign-off report's port figures within 3 ps.
 The netlist's port figures equal sign-off's in every mode and corner. The
 models do not. The class figures of ``func`` are listed below
 (``build/handoff/read/model_table.txt``). ``func_sw_off`` and ``bist``
-read the same, and ``scan_shift`` differs by up to 104 ps.
+read the same, and ``scan_shift`` differs by up to 104 ps. At the slow
+corner every class is off by 37 to 49 ps, the model's clock latency
+reading about 40 ps short on both sides.
 
 ===================  ======  =====================  =====================
 Class                Corner  Setup netlist / model  Hold netlist / model
 ===================  ======  =====================  =====================
-Input to register    slow    0.954 / 0.946 ns       0.433 / 0.487 ns
+Input to register    slow    0.954 / 0.912 ns       0.433 / 0.482 ns
 Register to output   slow    1.269 / 1.306 ns       0.442 / 0.399 ns
-Input to register    fast    2.802 / 2.811 ns       0.147 / 0.168 ns
+Input to register    fast    2.802 / 2.795 ns       0.147 / 0.166 ns
 Register to output   fast    2.918 / 2.983 ns       0.152 / 0.134 ns
 ===================  ======  =====================  =====================
 
 No path runs from an input to an output in either read. Over the ports,
-446 to 523 figures of each mode and corner differ by more than 10 ps, the
+256 to 603 figures of each mode and corner differ by more than 10 ps, the
 worst by 170 ps (``scan_out[1]`` setup in ``scan_shift`` at the slow
 corner). The make target fails, as it must.
 
 3. What limits the models
 =========================
 
-The causes found are listed below. The first two were met in the wrapper
-and the model writing, the last two were not fixed.
+The causes found are listed below. The first three were met in the model
+writing and the wrapper, the last two were not fixed.
 
 * The models were first written with the kit's cell Liberty, and the
   netlist read uses sign-off's. They are now written with sign-off's. This
@@ -79,7 +81,12 @@ and the model writing, the last two were not fixed.
 * The models' clock arcs grow by about 0.1 ns from 0 to 0.4 ns of slew at
   the clock pin, which the constraint file's driving cell on ``clk`` gives.
   The wrapper now drives the clock pins ideally, as a chip's clock tree
-  does. The worst port still differs by over 0.1 ns.
+  does. The worst port still differs by over 0.1 ns. A model written with
+  that driving cell on the clock ports was the same file, so the writer
+  leaves the driver out as well.
+* An input delay first took off the clock pin's arrival of its own side.
+  The check arcs count from the pin at the capturing side, so it now takes
+  off the other side's (35 ps apart at the slow corner).
 * The writer leaves out the timing derates. A slow ``func`` model written
   with every derate at 1.0 equals the model written with the derates
   (``build/handoff/work/diagnostics``). The wrapper keeps the mode's
