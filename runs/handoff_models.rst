@@ -72,8 +72,8 @@ corner). The make target fails, as it must.
 3. What limits the models
 =========================
 
-The causes found are listed below. The first three were met in the model
-writing and the wrapper, the last two were not fixed.
+The causes found are listed below. The first four were met in the model
+writing and the wrapper, the last two were not.
 
 * The models were first written with the kit's cell Liberty, and the
   netlist read uses sign-off's. They are now written with sign-off's. This
@@ -87,19 +87,22 @@ writing and the wrapper, the last two were not fixed.
 * An input delay first took off the clock pin's arrival of its own side.
   The check arcs count from the pin at the capturing side, so it now takes
   off the other side's (35 ps apart at the slow corner).
-* The writer leaves out the timing derates. A slow ``func`` model written
-  with every derate at 1.0 equals the model written with the derates
-  (``build/handoff/work/diagnostics``). The wrapper keeps the mode's
-  derates, which scale a clock-to-output arc whole but leave a setup or
-  hold arc unscaled.
-* Without derates in either read, the models' setup arcs at the inputs are
-  up to 0.36 ns larger than the netlist's nominal paths
-  (``diagnostics/nominal_compare.log``), so the writer's arcs are neither
-  the nominal nor the derated paths. The largest differences with derates
-  are at the scan outputs that leave the banks, whose paths run through
-  the bank's own model.
+* The writer applies the mode's derates to the setup and hold arcs and
+  leaves them out of the clock-to-output arcs. A slow ``func`` model
+  written with every derate at 1.0 differs from the released one in its
+  setup, hold, pulse-width and period checks alone, and its 292
+  clock-to-output arcs are the same (``build/handoff/work/diagnostics``). The wrapper keeps
+  the mode's derates, which scale the clock-to-output arcs as cell delays
+  and leave the check arcs as written.
+* The models' clock latency reads about 40 ps short of the netlist's at
+  the slow corner on both sides, as if the tree took the clock at 0 ns of
+  slew. The netlist's tree starts from 0.4 ns, and the models' own slew
+  axis overstates that by about 0.06 ns. This was not fixed.
+* The scan outputs that leave the banks differ most, by up to 170 ps, in
+  opposite directions for setup and hold. Their paths run through the
+  bank's own model. The cause was not found.
 
-The derates and the bank's arcs are the writer's own and were not fixed.
+The last two lie in the writer and were not fixed.
 A chip must time the block with its netlist and parasitics until the
 models agree, which the integration notes say.
 

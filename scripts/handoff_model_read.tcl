@@ -160,6 +160,9 @@ set stream [open $chip_sdc w]
 puts $stream [join $kept \n]
 close $stream
 
+# The mode's derates stay. The writer puts them into the model's setup and
+# hold arcs and leaves its clock-to-output arcs nominal, which the derates
+# then scale as cell delays.
 sta::redirect_string_begin
 set failed [catch {read_sdc $chip_sdc} message]
 set text [sta::redirect_string_end]
