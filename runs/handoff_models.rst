@@ -95,9 +95,15 @@ writing and the wrapper, the last two were not.
   the mode's derates, which scale the clock-to-output arcs as cell delays
   and leave the check arcs as written.
 * The models' clock latency reads about 40 ps short of the netlist's at
-  the slow corner on both sides, as if the tree took the clock at 0 ns of
-  slew. The netlist's tree starts from 0.4 ns, and the models' own slew
-  axis overstates that by about 0.06 ns. This was not fixed.
+  the slow corner on both sides. The writer ignores the driving cell and
+  the input transition on the clock ports (models written with either
+  were the same file) and tables the slew itself. With the clock ports
+  ideal in both reads of ``func`` at the slow corner, hold agreed within
+  5 ps for each class and the APB ports within 15 ps (but ``apb_psel``
+  and ``apb_penable``, 45 ps), while the ports of ``clk`` differed by 50
+  to 135 ps (``diagnostics/ideal_clock_table.txt``). The writer's
+  latency of the core clock tree is therefore off by itself. This was not
+  fixed.
 * The scan outputs that leave the banks differ most, by up to 170 ps, in
   opposite directions for setup and hold. Their paths run through the
   bank's own model. The cause was not found.
