@@ -100,8 +100,8 @@ writing and the wrapper, the last two were not.
   were the same file) and tables the slew itself. With the clock ports
   ideal in both reads of ``func`` at the slow corner, hold agreed within
   5 ps for each class and the APB ports within 15 ps (but ``apb_psel``
-  and ``apb_penable``, 45 ps), while the ports of ``clk`` differed by 50
-  to 135 ps (``diagnostics/ideal_clock_table.txt``). The writer's
+  and ``apb_penable``, 45 ps), while the ports of ``clk`` differed by up
+  to 160 ps (``diagnostics/ideal_clock_ports.txt``). The writer's
   latency of the core clock tree is therefore off by itself. This was not
   fixed.
 * The scan outputs that leave the banks differ most, by up to 170 ps, in
