@@ -4,8 +4,6 @@
 # ============================================================================
 
 source flow/lib/setup.tcl
-source flow/lib/routing.tcl
-source tools/layout_hooks.tcl
 
 set out_dir $::env(FLOW_OUT)
 set mode    $::env(FLOW_VIEW_MODE)
@@ -21,7 +19,7 @@ file mkdir $view_dir
 set ::block_views 1
 set ::clock_tree_built 1
 flow_open $out_dir/6_final.odb constraints/kittiwake_mfe/$mode.sdc
-flow_extract
+read_spef $::env(FLOW_VIEW_SPEF)
 
 write_timing_model -library_name kittiwake_mfe_${mode}_$corner -cell_name kittiwake_mfe \
     $view_dir/kittiwake_mfe_${mode}_$corner.lib

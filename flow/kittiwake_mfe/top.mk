@@ -110,19 +110,33 @@ top-views: $(TOP_LAYOUT)/views/kittiwake_mfe.lef $(TOP_VIEW_LIBS)
 $(TOP_LAYOUT)/views/kittiwake_mfe.lef: $(TOP_LAYOUT)/6_final.odb flow/kittiwake_mfe/views.tcl
 	$(TOP_CORNER_ENV) $(call layout,flow/kittiwake_mfe/views.tcl,$(TOP_LAYOUT)/views.log)
 
+# Parasitics of the timing views, extracted as for the hand-off set
+# (handoff.mk). The layout database keeps the kit's estimated via
+# resistances, and a model written from its own extraction read the clock
+# tree up to 0.16 ns off the netlist that sign-off times.
+TOP_VIEW_RC      := $(TOP_LAYOUT)/views/parasitics
+TOP_VIEW_SPEFS   := $(foreach c,$(VIEW_CORNERS),$(TOP_VIEW_RC)/kittiwake_mfe_$(c).spef)
+
+$(TOP_VIEW_SPEFS) &: $(TOP_LAYOUT)/6_final.def flow/handoff_spef.tcl
+	mkdir -p $(TOP_VIEW_RC)
+	HANDOFF_LEVEL=kittiwake_mfe HANDOFF_DIR=$(TOP_VIEW_RC) HANDOFF_WORK=$(TOP_VIEW_RC) \
+	  HANDOFF_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(BANK_VIEW_LEF)' HANDOFF_DEF=$(TOP_LAYOUT)/6_final.def \
+	  HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_CORNERS='$(VIEW_CORNERS)' \
+	  $(OPENROAD) -no_init -threads 4 -exit flow/handoff_spef.tcl > $(TOP_VIEW_RC)/spef.log 2>&1 \
+	  || { tail -20 $(TOP_VIEW_RC)/spef.log; exit 1; }
+
 # Timing views of the block, one mode and corner a session, with the bank's
 # view of the same corner. The standard cells are read with the Liberty
 # that sign-off times with (handoff.mk), so that the models describe the
-# signed-off netlist. The sessions of one corner share the extraction's
-# files, so they must not run side by side.
-.NOTPARALLEL: $(TOP_VIEW_LIBS)
+# signed-off netlist.
 
 # $(call top_timing_view,MODE,CORNER)
 define top_timing_view
 $(TOP_LAYOUT)/views/kittiwake_mfe_$(1)_$(2).lib: $(TOP_LAYOUT)/6_final.odb flow/kittiwake_mfe/timing_view.tcl \
         constraints/kittiwake_mfe/$(1).sdc constraints/kittiwake_mfe/clock.sdc constraints/kittiwake_mfe/interface.sdc \
-        $(BANK_VIEWS)/mfe_bank_$(2).lib
+        $(BANK_VIEWS)/mfe_bank_$(2).lib $(TOP_VIEW_RC)/kittiwake_mfe_$(2).spef
 	$$(TOP_CORNER_ENV) FLOW_VIEW_MODE=$(1) FLOW_VIEW_CORNER=$(2) FLOW_CORNER_LIBS='$$(SIGNOFF_CELL_LIB_$(2)) $$(HANDOFF_SRAM_$(2)) $$(BANK_VIEWS)/mfe_bank_$(2).lib' \
+	  FLOW_VIEW_SPEF=$(TOP_VIEW_RC)/kittiwake_mfe_$(2).spef \
 	  $$(call layout,flow/kittiwake_mfe/timing_view.tcl,$(TOP_LAYOUT)/timing_view_$(1)_$(2).log)
 endef
 $(foreach m,$(TOP_VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(eval $(call top_timing_view,$(m),$(c)))))
