@@ -107,12 +107,25 @@ handoff-$(1):
 	scripts/check_handoff_sdc.py $(foreach m,$(HANDOFF_MODES_$(1)),$(foreach c,$(HANDOFF_CORNERS),\
 	  $(HANDOFF_WORK)/$(1)/$(m)_$(c).asked $(HANDOFF)/$(1)/$(1)_$(m)_$(c).sdc))
 
+# Constraints of every mode and corner for the block's timing models
+	@$(if $(filter kittiwake_mfe,$(1)),$(foreach m,$(HANDOFF_MODES_$(1)),$(foreach c,$(HANDOFF_CORNERS),\
+	  for step in driver ramp; do \
+	    MODEL_TOP=$(1) MODEL_MODE=$(m) MODEL_CORNER=$(c) MODEL_STEP=$$$$step \
+	    MODEL_LIBS='$(call handoff_libs,$(1),$(c),$(SIGNOFF_CELL_LIB_$(c)))' \
+	    MODEL_NETLIST=$(HANDOFF)/$(1)/$(1)_final.v MODEL_SPEF=$(HANDOFF)/$(1)/$(1)_$(c).spef \
+	    MODEL_SDC=$(HANDOFF)/$(1)/$(1)_$(m)_$(c).sdc MODEL_OUT=$(HANDOFF)/$(1)/$(1)_$(m)_$(c)_model.sdc \
+	    MODEL_FIGURES=$(HANDOFF_WORK)/$(1)/model_$(m)_$(c).arrivals \
+	    $$(STA) -no_splash -exit scripts/handoff_model_sdc.tcl >> $(HANDOFF_WORK)/$(1)/model_sdc_$(m)_$(c).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/$(1)/model_sdc_$(m)_$(c).log; exit 1; }; done; \
+	  grep '^handoff_model_sdc:' $(HANDOFF_WORK)/$(1)/model_sdc_$(m)_$(c).log;)))
+
 # Notes and manifest
 	cp flow/handoff_readme.txt $(HANDOFF)/$(1)/README.txt
 # Each timing model and constraint file names the modes that it serves.
 	cd $(HANDOFF)/$(1) && for file in $$$$(ls | grep -v '^MANIFEST.txt$$$$' | sort); do \
 	  case $$$$file in \
 	    *_all_modes_*.lib) modes=$(subst $(eval) ,$(comma),$(HANDOFF_MODES_$(1)));; \
+	    *_model.sdc) modes=$$$${file#$(1)_}; modes=$$$${modes%_*_*_*_*};; \
 	    *.lib|*.sdc) modes=$$$${file#$(1)_}; modes=$$$${modes%_*_*_*};; \
 	    *) modes=-;; \
 	  esac; \
@@ -157,14 +170,16 @@ handoff_read_one = $(call handoff_read_env,$(1),$(2),$(3),$(4),$(HANDOFF_READ)/$
 # picoseconds off the netlist, and HANDOFF_MODEL_TOLERANCE_PS allows that.
 HANDOFF_MODEL_TOLERANCE_PS := 10
 
-# $(call handoff_model_env,MODE,CORNER,MODEL,NETLIST PORTS,OUT FILE,WORK)
+# $(call handoff_model_env,MODE,CORNER,MODEL,OUT FILE,WORK) reads the set
+# alone: the model, the final netlist for its port list, and the mode's
+# constraints for model use.
 handoff_model_env = READ_TOP=kittiwake_mfe READ_MODE=$(1) READ_CORNER=$(2) READ_MODEL=$(3) \
 	READ_CELL_LIB=$(SIGNOFF_CELL_LIB_$(2)) READ_NETLIST=$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_final.v \
-	READ_SDC=$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_$(1)_$(2).sdc READ_REFERENCE=$(4) READ_OUT=$(5) READ_WORK=$(6)
+	READ_SDC=$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_$(1)_$(2)_model.sdc READ_OUT=$(4) READ_WORK=$(5)
 
 # $(call handoff_model_one,MODE,CORNER)
 handoff_model_lib  = $(HANDOFF)/kittiwake_mfe/kittiwake_mfe_$(1)_$(2).lib
-handoff_model_one = $(call handoff_model_env,$(1),$(2),$(call handoff_model_lib,$(1),$(2)),$(HANDOFF_READ)/netlist_$(1)_$(2).ports,$(HANDOFF_READ)/model_$(1)_$(2).ports,$(HANDOFF_READ)/model) \
+handoff_model_one = $(call handoff_model_env,$(1),$(2),$(call handoff_model_lib,$(1),$(2)),$(HANDOFF_READ)/model_$(1)_$(2).ports,$(HANDOFF_READ)/model) \
 	$(STA) -no_splash -exit scripts/handoff_model_read.tcl > $(HANDOFF_READ)/model_$(1)_$(2).log 2>&1 \
 	|| { tail -5 $(HANDOFF_READ)/model_$(1)_$(2).log; exit 1; }; \
 	grep '^handoff_model_read:' $(HANDOFF_READ)/model_$(1)_$(2).log;
@@ -246,7 +261,7 @@ handoff-model-case:
 	{ $(call handoff_read_env,signoff,func_sw_off,slow_1p08V_125C,$(SIGNOFF_CELL_LIB_slow_1p08V_125C),$(HANDOFF_MODEL_CASE)/netlist.txt) \
 	    READ_PORTS=$(HANDOFF_MODEL_CASE)/netlist.ports \
 	    $(STA) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_read.tcl && \
-	  $(call handoff_model_env,func_sw_off,slow_1p08V_125C,$(call handoff_model_lib,func,slow_1p08V_125C),$(HANDOFF_MODEL_CASE)/netlist.ports,$(HANDOFF_MODEL_CASE)/model.ports,$(HANDOFF_MODEL_CASE)/work) \
+	  $(call handoff_model_env,func_sw_off,slow_1p08V_125C,$(call handoff_model_lib,func,slow_1p08V_125C),$(HANDOFF_MODEL_CASE)/model.ports,$(HANDOFF_MODEL_CASE)/work) \
 	    $(STA) -no_splash -exit scripts/handoff_model_read.tcl && \
 	  scripts/handoff_model_compare.py $(HANDOFF_REPORT) $(HANDOFF_MODEL_TOLERANCE_PS) $(HANDOFF_TOLERANCE_PS) \
 	    $(HANDOFF_MODEL_CASE)/table.txt \

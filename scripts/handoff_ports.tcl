@@ -151,6 +151,7 @@ proc port_constraints {sdc} {
 
 # Early and late arrival of the rising clock at a pin
 proc port_clock_arrival {name} {
+    sta::find_timing
     set vertex [lindex [[get_pins $name] vertices] 0]
     set times {}
     foreach side {min max} {
@@ -170,4 +171,19 @@ proc port_clock_arrival {name} {
         lappend times $worst
     }
     return $times
+}
+
+# Early and late clock arrival at the loads of a clock port's net
+proc port_source_arrival {port} {
+    set early {}
+    set late {}
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet $port] -filter "direction == input"] {
+        lassign [port_clock_arrival [get_full_name $load]] min max
+        lappend early $min
+        lappend late $max
+    }
+    if {![llength $late]} {
+        error "handoff_ports: clock port $port drives no pin"
+    }
+    return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
 }
