@@ -41,8 +41,7 @@ if {![dict size $clock_ports]} {
     stop constraints "$sdc creates no clock on a port"
 }
 
-# The second step reads the clock ports without their driving cell, so
-# that an input transition can stand in for it.
+# The second step reads the clock ports without their driving cell.
 set session $sdc
 if {$step eq "ramp"} {
     set session [file rootname $figures]_ramp.sdc
@@ -72,18 +71,13 @@ foreach line $lines {
 # ----------------------------------------------------------------------------
 # Clock arrivals with sign-off's drivers
 # ----------------------------------------------------------------------------
-# The reference registers' arrivals, and each clock port's driver and wire
-# up to the loads of its net, where the block's clock tree starts
 if {$step eq "driver"} {
     set stream [open $figures w]
     foreach pin $references {
         puts $stream "reference $pin [join [lmap time [port_clock_arrival $pin] {format %.6f $time}]]"
     }
-    dict for {clock port} $clock_ports {
-        puts $stream "clock $clock $port [join [lmap time [port_source_arrival $port] {format %.6f $time}]]"
-    }
     close $stream
-    puts "handoff_model_sdc: $mode $corner arrivals of [llength $references] registers and [dict size $clock_ports] clock ports"
+    puts "handoff_model_sdc: $mode $corner arrivals of [llength $references] registers"
     exit 0
 }
 
@@ -91,55 +85,36 @@ set arrival {}
 set source {}
 set stream [open $figures]
 foreach line [split [read $stream] \n] {
-    switch -- [lindex $line 0] {
-        reference {dict set arrival [lindex $line 1] [lrange $line 2 3]}
-        clock     {dict set source [lindex $line 1] [lrange $line 3 4]}
+    if {[lindex $line 0] eq "reference"} {
+        dict set arrival [lindex $line 1] [lrange $line 2 3]
     }
 }
 close $stream
 
 # ----------------------------------------------------------------------------
-# Input transition for each clock port
+# Clock pins driven ideally
 # ----------------------------------------------------------------------------
-# The model lumps the clock port's net into its pin, and the timer puts the
-# wire of that net into a driving cell's delay, so a chip's driver on the
-# pin reads the block's clock tree up to 0.1 ns later than the netlist
-# does. Each clock pin therefore gets the input transition at which the
-# netlist's latency from the pin to the reference register equals its
-# latency behind sign-off's driver, found by bisection.
-set transitions {}
+# The model lumps a clock port's net into its pin, and the timer puts the
+# wire of that net into a driving cell's delay, so sign-off's driver cannot
+# be carried over to the model's pin. The pins take an ideal clock instead,
+# and the part of the reference register's arrival that the block's tree
+# does not give from an ideal pin counts as the clock's arrival at the pin.
+dict for {clock port} $clock_ports {
+    set_input_transition 0.0 [get_ports $port]
+}
 dict for {clock port} $clock_ports {
     if {![dict exists $reference_of $clock]} {
-        dict set transitions $port 0.0
         continue
     }
     set pin [dict get $reference_of $clock]
-    if {![dict exists $arrival $pin] || ![dict exists $source $clock]} {
-        stop figures "no arrival of $pin or of clock port $port in $figures"
+    if {![dict exists $arrival $pin]} {
+        stop figures "no arrival of $pin in $figures"
     }
-    set target [expr {[lindex [dict get $arrival $pin] 1] - [lindex [dict get $source $clock] 1]}]
-    set low 0.0
-    set high 1.0
-    set_input_transition $low [get_ports $port]
-    set floor [lindex [port_clock_arrival $pin] 1]
-    if {$floor >= $target} {
-        set high 0.0
-    } else {
-        for {set step_count 0} {$step_count < 14} {incr step_count} {
-            set middle [expr {($low + $high) / 2.0}]
-            set_input_transition $middle [get_ports $port]
-            if {[lindex [port_clock_arrival $pin] 1] < $target} {
-                set low $middle
-            } else {
-                set high $middle
-            }
-        }
-    }
-    set_input_transition $high [get_ports $port]
-    set reached [lindex [port_clock_arrival $pin] 1]
-    dict set transitions $port [format %.4f $high]
-    puts [format "handoff_model_sdc: %s %s %s transition %.4f ns, latency %.4f ns against %.4f ns" \
-              $mode $corner $port $high $reached $target]
+    lassign [dict get $arrival $pin] early late
+    lassign [port_clock_arrival $pin] tree_early tree_late
+    dict set source $clock [list [expr {$early - $tree_early}] [expr {$late - $tree_late}]]
+    puts [format "handoff_model_sdc: %s %s %s arrival at the pin %.4f %.4f ns, latency from the pin %.4f %.4f ns" \
+              $mode $corner $port {*}[dict get $source $clock] $tree_early $tree_late]
 }
 
 # ----------------------------------------------------------------------------
@@ -149,7 +124,7 @@ dict for {clock port} $clock_ports {
 # reference register's late arrival is used for -max and its early one for
 # -min, as the timer reads -reference_pin. The model's check arcs count
 # from the pin at the capturing side, so an input delay takes off the
-# driver's arrival of the other side.
+# pin's arrival of the other side.
 set kept {}
 set inner 0
 foreach line $lines {
@@ -159,7 +134,7 @@ foreach line $lines {
             stop constraints "a delay without a clock: $line"
         }
         if {![dict exists $arrival $pin] || ![dict exists $source $clock]} {
-            stop constraints "no arrival of $pin or of clock $clock"
+            stop constraints "no arrival of $pin or of clock $clock at its pin"
         }
         if {[regexp -- {-max } $line]} {
             set other 0
@@ -182,8 +157,8 @@ foreach line $lines {
         lappend kept "$command [format %.6f [expr {$value + $shift}]] [string map [list "$clause " ""] $rest]"
     } elseif {[string match "set_driving_cell *" $line]
               && [regexp {\[get_ports \{?([^\]\}\s]+)\}?\]\s*$} $line -> port]
-              && [dict exists $transitions $port]} {
-        lappend kept "set_input_transition [dict get $transitions $port] \[get_ports {$port}\]"
+              && $port in [dict values $clock_ports]} {
+        lappend kept "set_input_transition 0.0 \[get_ports {$port}\]"
     } elseif {[string match "current_design *" $line]} {
         continue
     } elseif {[regexp {\[get_(pins|cells|nets) } $line]} {

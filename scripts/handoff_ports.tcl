@@ -172,18 +172,3 @@ proc port_clock_arrival {name} {
     }
     return $times
 }
-
-# Early and late clock arrival at the loads of a clock port's net
-proc port_source_arrival {port} {
-    set early {}
-    set late {}
-    foreach load [get_pins -quiet -of_objects [get_nets -quiet $port] -filter "direction == input"] {
-        lassign [port_clock_arrival [get_full_name $load]] min max
-        lappend early $min
-        lappend late $max
-    }
-    if {![llength $late]} {
-        error "handoff_ports: clock port $port drives no pin"
-    }
-    return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
-}
