@@ -273,15 +273,23 @@ Model                              Modes
 =================================  ==========================================
 
 With a model, the port delays of a mode count from the clock at the block's
-``clk`` or ``apb_pclk`` pin, moved by the clock latency from that pin to the
-register that the constraint file names with ``-reference_pin``.
-``make handoff-read`` times each mode through its model in this way and
-compares every port with the final netlist. On the Release 1.1 layouts the
-models differ from the netlist by up to 0.17 ns a port, so they do not yet
-stand in for the netlist (run record Block timing models by mode). Until
-they do, a chip that times the block must use the block's netlist and
-parasitics with the mode's constraints, as the integrator-style read does
-(run record Hand-off set and integrator read).
+``clk`` or ``apb_pclk`` pin rather than from the register that the
+constraint file names with ``-reference_pin``. The set therefore holds the
+constraints of each mode and corner a second time for model use
+(``kittiwake_mfe_MODE_CORNER_model.sdc``). Each port delay is moved by that
+register's latency from the pin. The clock pins are driven ideally
+instead of by sign-off's driving cell, because the model lumps the clock
+port's net into its pin, and the rest of the register's arrival counts as
+the clock's arrival at the pin.
+``make handoff-read`` times each mode through its model with these files
+and the set alone, and compares every port with the final netlist within
+10 ps (run record Block timing models by mode). The classes of port path
+agree within 7 ps in every mode at the slow and fast corners. In ``func``
+and ``bist`` the scan outputs ``scan_out[0]`` to ``scan_out[10]`` read up
+to 0.06 ns more setup slack through the model, so a chip must
+time those ports, and any port where the margin is that small, with the
+block's netlist and parasitics and the mode's constraints, as the
+integrator-style read does (run record Hand-off set and integrator read).
 
 ============================  ===============================================
 File                          Content
@@ -313,6 +321,10 @@ File                          Content
                               (``-reference_pin``), so each corner has its
                               own file. No file sources another or names a
                               path of the build machine
+``*_model.sdc``               The block's constraints of each mode and
+                              corner for use with its timing model
+                              (``kittiwake_mfe_MODE_CORNER_model.sdc``),
+                              with port delays counted from the clock pins
 ``kittiwake_mfe.upf``         Power intent of the block: domains ``PD_AON``
                               (VDD) and ``PD_SW`` (VDD_SW, ``u_bank0`` and
                               ``u_bank1``), supplies, the isolation strategy
