@@ -7,126 +7,168 @@
 Block timing models by mode, run record
 =======================================
 
-The block's timing models of Release 1.1 held ``func`` alone. They are now
-written for every mode and corner from the Release 1.1 layout
-(``top_route_6``), and ``make handoff-read`` times each mode through its
-model and compares the port paths with the final netlist. This record
-covers the runs of ``make top-views``, ``make handoff``,
-``make handoff-read`` and ``make handoff-model-case`` in the build folder
-of the models branch. The models do not yet agree with the netlist.
+The block has one timing model for each mode and corner, written by the
+layout tool from the Release 1.1 layout (``top_route_6``). ``make
+handoff-read`` times each mode through its model, with the hand-off set
+alone, and compares every port with the final netlist within 10 ps. The
+classes of port path now agree in every mode at the slow and fast corners
+within 6.4 ps. Ten scan outputs in ``func`` and ``bist`` and one scan input
+on ``apb_pclk`` still differ by up to 61 ps, so the target fails. The runs
+were ``make top-views`` (timing views only), ``make handoff``, ``make
+handoff-read``, ``make handoff-model-case`` and ``make handoff-read-case``
+in the build folder of the models branch (logs in ``build/models_logs``).
 
-1. One model per mode
-=====================
+1. Causes and fixes
+===================
 
-The model writer keeps no condition on an arc, so case analysis on a mode
-pin at the chip only turns off the arcs that start at that pin. The block's
-``func_sw_off`` and ``bist`` are set by case analysis inside the block (the
-clamps' enables and ``u_bist.enable_q*``), which no port reaches. An
-all-modes model was therefore not written. The arcs of the models at the
-slow corner compare as listed below (``views/kittiwake_mfe_MODE_slow_1p08V_125C.lib``).
+1.1 Parasitics of the writer's session
+--------------------------------------
 
-===============  =======================================================
-Model            Arcs against ``func``
-===============  =======================================================
-``func_sw_off``  12 fewer: clock to ``scan_out[0]`` to ``scan_out[11]``,
-                 the scan outputs of ``u_bank0`` and ``u_bank1``
-``scan_shift``   3 fewer: the reset ports' arcs, held by case analysis
-``bist``         the same file but for the library name
-===============  =======================================================
+The models were written from the layout tool's own extraction of the
+database, which keeps the kit's estimated via resistances, a tenth of the
+technology LEF's. The clock tree has many vias, so the models read the core
+clock's latency up to 0.16 ns off. The views are now written from
+parasitics extracted as for the hand-off set (``flow/handoff_spef.tcl``).
+With the earlier wrapper, the ``func`` classes at the slow corner moved from
+-42.7 and +36.8 ps of setup to -5.0 and -1.5 ps
+(``build/handoff/work/exp/spef_func_slow.table``).
 
-The models are written with the cell Liberty that sign-off timed with, as
-the netlist read is. The first models were written with the kit's newer
-revision, as the bank's are.
+1.2 Clock pins
+--------------
 
-2. Read through the model
-=========================
+The model lumps the clock port's net into its pin (0.249 pF on ``clk``),
+and the timer puts the wire of that net into a driving cell's delay. With
+sign-off's buffer on ``clk`` the port net shows 0.337 ns at the driver and
+no wire delay. With a ramp at the pin the same wire reads 0.087 ns.
+Sign-off's driver in the wrapper therefore read the core clock tree 72 to
+116 ps late through the model, and an ideal pin read ``apb_pclk`` 38 ps
+early, because there the driver's slew counts. Two fixes were tried:
 
-A wrapper instantiates the model with every pin on a port, and takes the
-mode's hand-off SDC. Case analysis on pins inside the block is left out.
-Each port delay is moved from its reference register to the clock at the
-block's pin by that register's latency in the netlist read. The port paths
-of both reads are then compared port by port, within 10 ps, and the
-netlist's against the sign-off report's port figures within 3 ps.
+* an input transition on each clock pin, fitted so that the netlist's
+  latency from the pin to the reference register equals its latency behind
+  the driver (0.0125 ns on ``clk`` and 0.0645 ns on ``apb_pclk`` at the
+  slow corner). At the fast corner even 0 ns read 58 ps over the target
+  (1.228 against 1.170 ns), and the ``clk`` ports differed by up to 62 ps
+  (``build/models_logs/attempt_transition``);
+* ideal clock pins, with the reference register's arrival less its latency
+  from an ideal pin counted as the clock's arrival at the pin. This one is
+  kept.
 
-The netlist's port figures equal sign-off's in every mode and corner. The
-models do not. The class figures of ``func`` are listed below
-(``build/handoff/read/model_table.txt``). ``func_sw_off`` and ``bist``
-read the same, and ``scan_shift`` differs by up to 104 ps. At the slow
-corner every class is off by 37 to 49 ps, the model's clock latency
-reading about 40 ps short on both sides.
+1.3 Derates
+-----------
 
-===================  ======  =====================  =====================
-Class                Corner  Setup netlist / model  Hold netlist / model
-===================  ======  =====================  =====================
-Input to register    slow    0.954 / 0.912 ns       0.433 / 0.482 ns
-Register to output   slow    1.269 / 1.306 ns       0.442 / 0.399 ns
-Input to register    fast    2.802 / 2.795 ns       0.147 / 0.166 ns
-Register to output   fast    2.918 / 2.983 ns       0.152 / 0.134 ns
-===================  ======  =====================  =====================
+The writer puts the mode's derates into the setup and hold arcs and leaves
+the clock-to-output arcs nominal. At the grid points tried, the model's
+arc of ``rsp_valid`` (rise, 0 and 0.6408 ns of clock slew, 0.078 pF) equals
+the netlist's nominal arrival within 1.5 ps. Derates applied to the model
+cell as cell delays scale those arcs as the netlist's paths are scaled,
+and leave the check arcs as written. The reverse (no derates in the
+writer's session) would lose the spread between data and clock inside the
+check arcs, which no derate on the model cell restores. No change was made.
 
-No path runs from an input to an output in either read. Over the ports,
-256 to 603 figures of each mode and corner differ by more than 10 ps, the
-worst by 170 ps (``scan_out[1]`` setup in ``scan_shift`` at the slow
-corner). The make target fails, as it must.
+1.4 Scan outputs of the banks
+-----------------------------
 
-3. What limits the models
-=========================
+In ``func`` and ``bist`` the worst setup path of ``scan_out[0]`` to
+``scan_out[10]`` starts at a clamp's isolate register and ends on a long
+output wire behind a ``max_length`` buffer (0.09 to 0.24 pF, which the
+model puts into the output pin). On the same parasitics, at 0 pF on the
+port and without derates, the layout tool's timer reads ``scan_out[7]``
+at 4.996 ns, its model at 5.004 ns and sign-off's timer at 5.061 ns. With
+0.36 pF more load the layout tool adds 0.50 ns, sign-off's timer 0.12 ns.
+The layout tool keeps its delay calculator (``dmp_ceff_two_pole`` and
+``arnoldi`` are refused), so the writer cannot follow sign-off there. The
+open timer's ``write_timing_model``, written from the same session, gave the
+register-to-output class within 3 ps, but the input classes 257 ps off and
+the scan outputs' hold up to 598 ps off, because it writes one arc for
+early and late paths. It does not stand in. These ports stay failing.
+``scan_in[10]`` (the chain on ``apb_pclk``) differs by 14 ps at the slow
+corner, which was not analysed further.
 
-The causes found are listed below. The first four were met in the model
-writing and the wrapper, the last two were not.
+2. Constraints for model use
+============================
 
-* The models were first written with the kit's cell Liberty, and the
-  netlist read uses sign-off's. They are now written with sign-off's. This
-  moved the clock-to-output arc of ``rsp_valid`` by about 20 ps.
-* The models' clock arcs grow by about 0.1 ns from 0 to 0.4 ns of slew at
-  the clock pin, which the constraint file's driving cell on ``clk`` gives.
-  The wrapper now drives the clock pins ideally, as a chip's clock tree
-  does. The worst port still differs by over 0.1 ns. A model written with
-  that driving cell on the clock ports was the same file, so the writer
-  leaves the driver out as well.
-* An input delay first took off the clock pin's arrival of its own side.
-  The check arcs count from the pin at the capturing side, so it now takes
-  off the other side's (35 ps apart at the slow corner).
-* The writer applies the mode's derates to the setup and hold arcs and
-  leaves them out of the clock-to-output arcs. A slow ``func`` model
-  written with every derate at 1.0 differs from the released one in its
-  setup, hold, pulse-width and period checks alone, and its 292
-  clock-to-output arcs are the same (``build/handoff/work/diagnostics``). The wrapper keeps
-  the mode's derates, which scale the clock-to-output arcs as cell delays
-  and leave the check arcs as written.
-* The models' clock latency reads about 40 ps short of the netlist's at
-  the slow corner on both sides. The writer ignores the driving cell and
-  the input transition on the clock ports (models written with either
-  were the same file) and tables the slew itself. With the clock ports
-  ideal in both reads of ``func`` at the slow corner, hold agreed within
-  5 ps for each class and the APB ports within 15 ps (but ``apb_psel``
-  and ``apb_penable``, 45 ps), while the ports of ``clk`` differed by up
-  to 160 ps (``diagnostics/ideal_clock_ports.txt``). The writer's
-  latency of the core clock tree is therefore off by itself. This was not
-  fixed.
-* The scan outputs that leave the banks differ most, by up to 170 ps, in
-  opposite directions for setup and hold. Their paths run through the
-  bank's own model. The cause was not found.
+``make handoff`` writes ``kittiwake_mfe_MODE_CORNER_model.sdc`` for every
+mode and corner (``scripts/handoff_model_sdc.tcl``), listed in the manifest
+with its mode. A first session with sign-off's constraints records the
+reference registers' arrivals. A second one drives the clock pins ideally
+and measures the latency from the pin. Each ``-reference_pin`` delay is
+then moved onto the clock pin, the clock pins get an input transition of
+0 ns instead of the driving cell, and the case analysis inside the block is
+left to the model. The model read takes that file, the model, the final
+netlist's port list and the cell Liberty, and no figure of the netlist
+read. The clock's arrival at the pin came to 0.325/0.359 ns on ``clk`` and
+0.082/0.090 ns on ``apb_pclk`` (early/late) at the slow corner
+(``build/handoff/work/kittiwake_mfe/model_sdc_func_slow_1p08V_125C.log``).
 
-The last two lie in the writer and were not fixed.
-A chip must time the block with its netlist and parasitics until the
-models agree, which the integration notes say.
-
-4. Broken case
-==============
-
-``make handoff-model-case`` offers the ``func`` model for ``func_sw_off``
-at the slow corner. It failed for its reason, the scan outputs of the
-switched banks that the model times and the netlist does not::
-
-  handoff_model_compare: FAIL func_sw_off slow_1p08V_125C: 523 port figures
-  differ by over 10 ps, worst scan_out[0] setup: netlist - ns, model 1.899 ns
-
-5. Not run
+3. Results
 ==========
 
-The reset ports, which carry ``set_max_delay -ignore_clock_latency`` and no
-port delay, are not compared, since a model's arc holds the capture clock's
-latency that such a bound leaves out. The typical corner's models were
-written and handed off, and not read. Sign-off was not run again, since no
-layout changed.
+The class figures of ``func`` before and after are listed below (model
+minus netlist in ps, ``build/handoff/read/model_table.txt``). The other
+modes read the same within 1.7 ps.
+
+===================  ======  =============  =============  ===========  ===========
+Class                Corner  Setup before   Setup after    Hold before  Hold after
+===================  ======  =============  =============  ===========  ===========
+Input to register    slow    -42.7          +0.5           +48.7        -5.7
+Register to output   slow    +36.8          -6.4           -42.2        -0.1
+Input to register    fast    -6.8           +0.1           +18.8        -1.3
+Register to output   fast    +64.5          -3.1           -17.8        -0.1
+===================  ======  =============  =============  ===========  ===========
+
+The port figures over 10 ps after the fix are listed below.
+
+===============  ======  ============  ==========================================
+Mode             Corner  Over 10 ps    Worst
+===============  ======  ============  ==========================================
+``func``         slow    11 (was 603)  ``scan_out[7]`` setup +60.8 ps
+``func``         fast    5 (was 280)   ``scan_out[10]`` setup +19.9 ps
+``func_sw_off``  slow    2 (was 579)   ``scan_in[10]`` setup -14.1 ps
+``func_sw_off``  fast    0 (was 256)   -
+``scan_shift``   slow    2 (was 603)   ``scan_in[10]`` setup -14.1 ps
+``scan_shift``   fast    0 (was 279)   -
+``bist``         slow    11 (was 603)  ``scan_out[7]`` setup +60.8 ps
+``bist``         fast    5 (was 280)   ``scan_out[10]`` setup +19.9 ps
+===============  ======  ============  ==========================================
+
+The netlist's port figures equal sign-off's within 3 ps in every mode and
+corner. ``make handoff-read`` fails on the ports above, as it must::
+
+  handoff_model_compare: FAIL func slow_1p08V_125C: 11 port figures differ
+  by over 10 ps, worst scan_out[7] setup +60.8 ps; scan_out[9] setup
+  +60.4 ps; scan_out[10] setup +59.7 ps
+
+4. Tolerance
+============
+
+The comparison keeps 10 ps a port and a class. The model's own interpolation
+error was estimated from its tables: a quadratic through three grid points
+against the linear read between two, at 0.02 pF on the outputs and 0.05 ns
+of slew on the inputs, with the clock pin at 0 ns (a grid point). It is at
+most 1.9 ps on a clock-to-output arc and 0.6 ps on a setup or hold arc at
+the slow corner, and 1.2 ps at the fast one
+(``build/handoff/work/exp/interp_lib.txt``). The rest of the 10 ps covers
+the writer's delay calculation on ordinary nets, which read ``rsp_valid``
+within 1 ps of sign-off's timer.
+
+5. Broken cases
+===============
+
+``make handoff-model-case`` (the ``func`` model offered for
+``func_sw_off``) failed for its reason, the switched banks' scan outputs
+that the netlist does not time::
+
+  handoff_model_compare: FAIL func_sw_off slow_1p08V_125C: 26 port figures
+  differ by over 10 ps, worst scan_out[0] setup: netlist - ns, model 1.846 ns
+
+``make handoff-read-case`` failed on every broken input for its reason.
+
+6. Not run
+==========
+
+The typical corner's models and constraints are handed off and not read.
+The reset ports, which carry no port delay, are not compared. Sign-off was
+not run again, since no layout changed. The interpolation estimate and the
+comparisons of section 1 were made by hand in ``build/handoff/work/exp``
+and are not part of the flow.
