@@ -255,11 +255,41 @@ The bank's timing models were written with ``scan_mode``, ``scan_en`` and
 ``bist_enable`` left free, so one model at each corner serves every mode of
 the block: ``func``, ``func_sw_off``, ``scan_shift`` and ``bist``. The
 block's case analysis on those bank pins turns off the arcs that start at
-them, and the other arcs give the worst of all modes. The block's own
-models hold its ``func`` mode alone. A chip that times the block in a test
-mode must use the block's netlist and parasitics with the mode's
-constraints, as the integrator-style read does (run record Hand-off set and
-integrator read).
+them, and the other arcs give the worst of all modes.
+
+The block has one model for each mode and corner, because the model writer
+keeps no condition on an arc and ``func_sw_off`` and ``bist`` are set by
+case analysis on pins inside the block, which the chip cannot reach through
+the ports. The models serve the modes listed below.
+
+=================================  ==========================================
+Model                              Modes
+=================================  ==========================================
+``mfe_bank_all_modes_CORNER.lib``  ``func``, ``func_sw_off``, ``scan_shift``
+                                   and ``bist`` of the block
+``kittiwake_mfe_MODE_CORNER.lib``  ``MODE`` alone. The ``func_sw_off`` model
+                                   lacks the scan outputs of ``u_bank0`` and
+                                   ``u_bank1``, which the clamps hold low
+=================================  ==========================================
+
+With a model, the port delays of a mode count from the clock at the block's
+``clk`` or ``apb_pclk`` pin rather than from the register that the
+constraint file names with ``-reference_pin``. The set therefore holds the
+constraints of each mode and corner a second time for model use
+(``kittiwake_mfe_MODE_CORNER_model.sdc``). Each port delay is moved by that
+register's latency from the pin. The clock pins are driven ideally
+instead of by sign-off's driving cell, because the model lumps the clock
+port's net into its pin, and the rest of the register's arrival counts as
+the clock's arrival at the pin.
+``make handoff-read`` times each mode through its model with these files
+and the set alone, and compares every port with the final netlist within
+10 ps (run record Block timing models by mode). The classes of port path
+agree within 7 ps in every mode at the slow and fast corners. In ``func``
+and ``bist`` the scan outputs ``scan_out[0]`` to ``scan_out[10]`` read up
+to 0.06 ns more setup slack through the model, so a chip must
+time those ports, and any port where the margin is that small, with the
+block's netlist and parasitics and the mode's constraints, as the
+integrator-style read does (run record Hand-off set and integrator read).
 
 ============================  ===============================================
 File                          Content
@@ -273,9 +303,9 @@ File                          Content
 ``LEVEL_MODES_CORNER.lib``    Timing model, written without a driver on the
                               inputs. The bank's (``MODES`` is
                               ``all_modes``) holds the arcs of every mode,
-                              the block's (``func``) those of its
-                              functional mode, and carries the clock's
-                              insertion delay (section 3)
+                              each of the block's those of the mode in its
+                              name. Each carries the clock's insertion
+                              delay (section 3)
 ``LEVEL_synth.v``             Synthesized netlist
 ``LEVEL_final.v``             Final netlist of the routed layout, scan
                               included
@@ -291,6 +321,10 @@ File                          Content
                               (``-reference_pin``), so each corner has its
                               own file. No file sources another or names a
                               path of the build machine
+``*_model.sdc``               The block's constraints of each mode and
+                              corner for use with its timing model
+                              (``kittiwake_mfe_MODE_CORNER_model.sdc``),
+                              with port delays counted from the clock pins
 ``kittiwake_mfe.upf``         Power intent of the block: domains ``PD_AON``
                               (VDD) and ``PD_SW`` (VDD_SW, ``u_bank0`` and
                               ``u_bank1``), supplies, the isolation strategy
