@@ -478,9 +478,15 @@ branch crosses each channel to the bank's ``clk`` pin in the middle of that
 bank's south edge. Each bank has a tree of its own, and the top balances its
 registers against the bank's own insertion delay, which the bank's timing
 model states as ``max_clock_tree_path``. Inside the bank the five macros are
-clocked from a branch of their own, about 0.7 ns ahead of the bank's
-registers, because the macros hold their data and mask inputs 1.05 ns after
-the clock at the slow corner and give read data 6.4 ns after it (section 3).
+clocked from leaves of the register tree, balanced with the bank's registers
+like any other sink. This holds for every build since Release 1.1
+(``bank_route_4``, and the Release 1.2 layouts, whose routing is unchanged).
+A branch of their own about 0.7 ns ahead of the registers would suit the
+macros' 1.05 ns hold on their data and mask inputs at the slow corner
+(section 3), and it took the hold cells from 791 to between 229 and about 340 in
+four trial builds, but the read-modify-write path into the macros then missed the
+crosstalk bound by 0.29 to 0.61 ns, so it was not kept (run record
+Release 1.1, section 3).
 
 The targets of the top's tree are derived below at the slow corner, as the
 sign-off command measures them. The insertion delay is the mean clock
@@ -513,11 +519,16 @@ mean                                 a register that far off moves its path by a
 The flow's clock tree stage stops when a bank pin is later than 1.75 ns or
 the mean of the top's registers later than 3.1 ns, on the placement's
 estimates, which routing moved by -0.13 to +0.1 ns in the built trees. The
-tree is built from 4, 8 and 16-strength buffers only. The tree builder
+tree is built from 8 and 16-strength buffers only. The tree builder
 leaves the 1.5 to 2 mm wires across the channels without repeaters, and
 2-strength buffers on two of them made those bank pins up to 0.5 ns late,
 which every other branch then waited for. That raised the insertion delay
 of Release 1.0 from 2.78 to 3.33 ns (run record Release 1.1, section 2).
+In Release 1.2 the bank's decap cells changed its timing views by a few
+picoseconds, the top's tree took another shape, and 4-strength buffers on
+two channel wires left three bank pins at 1.91 to 2.03 ns and the mean at
+3.15 ns, which the stage stopped on. Without them the same placement gave
+1.57 to 1.70 ns and 2.93 ns (run record Release 1.2, section 2).
 
 The built trees are listed below, as the sign-off command's clock check
 measured them at the slow corner, with the bank pins' late arrival on the
