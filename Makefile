@@ -52,6 +52,7 @@ include flow/analysis.mk
 include flow/crosstalk.mk
 include flow/handoff.mk
 include flow/current_density.mk
+include flow/fill_timing.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
