@@ -14,7 +14,7 @@
 # but fails when a step or a figure is missing, and when the GDS holds no
 # fill.
 FILL_TIMING_LEVEL   ?= mfe_bank
-FILL_TIMING_OUT     := $(BUILD)/fill_timing/$(FILL_TIMING_LEVEL)
+FILL_TIMING_OUT     ?= $(BUILD)/fill_timing/$(FILL_TIMING_LEVEL)
 FILL_TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 FILL_TIMING_THREADS := 4
 
@@ -27,11 +27,13 @@ FILL_MODES_mfe_bank      := func scan_shift bist
 FILL_MODES_kittiwake_mfe := func func_sw_off scan_shift bist
 FILL_MODES := $(FILL_MODES_$(FILL_TIMING_LEVEL))
 
-# The top reads the bank through its abstract and timing views.
-FILL_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
-	$(if $(filter kittiwake_mfe,$(FILL_TIMING_LEVEL)),$(BANK_VIEWS)/mfe_bank.lef)
-fill_libs = $(SIGNOFF_CELL_LIB_$(1)) $(HANDOFF_SRAM_$(1)) \
-	$(if $(filter kittiwake_mfe,$(FILL_TIMING_LEVEL)),$(BANK_VIEWS)/mfe_bank_$(1).lib)
+# Each reading takes the cell libraries of the rule that it repeats:
+# sign-off's for sign-off's reading, the kit's for the crosstalk bound. The
+# top reads the bank through its abstract and timing views.
+FILL_BANK_VIEW = $(if $(filter kittiwake_mfe,$(FILL_TIMING_LEVEL)),$(1))
+FILL_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(call FILL_BANK_VIEW,$(BANK_VIEWS)/mfe_bank.lef)
+FILL_LIBS_signoff = $(SIGNOFF_CELL_LIB_$(1)) $(HANDOFF_SRAM_$(1)) $(call FILL_BANK_VIEW,$(BANK_VIEWS)/mfe_bank_$(1).lib)
+FILL_LIBS_bound   = $(CORNER_LIBS_$(1)) $(call FILL_BANK_VIEW,$(BANK_VIEWS)/mfe_bank_$(1).lib)
 
 # Coupling factor of the crosstalk bound at each corner
 FILL_BOUND_slow_1p08V_125C := $(CROSSTALK_MILLER)
@@ -45,7 +47,7 @@ fill_extract = HANDOFF_LEVEL=$(FILL_TIMING_LEVEL) HANDOFF_DIR=$$out/$(1) HANDOFF
 	HANDOFF_CORNERS= \
 	$(OPENROAD) -no_init -threads $(FILL_TIMING_THREADS) -exit flow/handoff_spef.tcl > $$out/$(1)/extract.log 2>&1 \
 	|| { tail -20 $$out/$(1)/extract.log; echo "fill timing: extraction of $(1) failed"; exit 1; }; \
-	grep '^handoff_spef:' $$out/$(1)/extract.log; \
+	[ -s $$out/$(1)/$(FILL_TIMING_LEVEL)_nominal.spef ] || { echo "fill timing: no parasitics of $(1)"; exit 1; }; \
 	CROSSTALK_DB=$(2) CROSSTALK_RULES=$(CROSSTALK_RULES) CROSSTALK_SPEF=$$out/$(1)/coupled_nominal.spef \
 	$(call layout_status,scripts/crosstalk_extract.tcl,$$out/$(1)/extract_coupled.log) \
 	|| { tail -20 $$out/$(1)/extract_coupled.log; echo "fill timing: coupled extraction of $(1) failed"; exit 1; }; \
@@ -55,7 +57,7 @@ fill_extract = HANDOFF_LEVEL=$(FILL_TIMING_LEVEL) HANDOFF_DIR=$$out/$(1) HANDOFF
 fill_time = log=$$out/$(1)/$(2)_$(3)_$(4).log; \
 	FILL_DB=$(FILL_TIMING_DB) FILL_SPEF=$$out/$(1)/$(5) FILL_CORNER=$(3) FILL_COUPLING=$(6) \
 	FILL_SDC=constraints/$(FILL_TIMING_LEVEL)/$(2).sdc FILL_OUT=$$out/$(1)/$(2)_$(3)_$(4) \
-	FILL_LIBS='$(call fill_libs,$(3))' \
+	FILL_LIBS='$(call FILL_LIBS_$(4),$(3))' \
 	$(call layout_status,scripts/fill_timing.tcl,$$log) \
 	|| { tail -20 $$log; echo "fill timing: $(1) $(2) $(3) $(4) failed"; exit 1; }; \
 	grep '^fill_timing:' $$log;

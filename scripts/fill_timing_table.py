@@ -196,26 +196,27 @@ for reading, title in (("signoff", "Sign-off reading (couplings to ground once)"
 # without fill, with what the fill adds to them and the coupling that the
 # crosstalk bound already adds once more.
 path_row = "{:>4} {:>8} {:>8} {:>8} {:>8} {:>9} {:>9}  {}"
-for mode in modes:
-    for corner in corners:
-        bare = timing["bare", mode, corner, "signoff"]
-        filled = timing["filled", mode, corner, "signoff"]
-        emit(f"Ten worst setup paths, {mode} at {corner} (ns, fF)")
-        emit(path_row.format("rank", "slack", "slack", "delay", "nets", "fill", "coupling", "endpoint"))
-        emit(path_row.format("", "bare", "filled", "change", "", "adds", "bound adds", ""))
-        for rank in sorted(bare[2]):
-            end, nets = bare[2][rank]
-            if end not in bare[1]["setup"] or end not in filled[1]["setup"]:
-                stop(f"{mode} {corner}: worst path {rank} to {end} has no match")
-            for net in nets:
-                if net not in spef["bare"]:
-                    stop(f"net {net} of path {rank} is not in the extraction")
-            fill_adds = sum(added[net] for net in nets)
-            bound_adds = sum(coupling[net] for net in nets)
-            emit(path_row.format(rank, f"{bare[1]['setup'][end][0]:.3f}", f"{filled[1]['setup'][end][0]:.3f}",
-                                 f"{filled[1]['setup'][end][1] - bare[1]['setup'][end][1]:+.3f}", len(nets),
-                                 f"{1000 * fill_adds:.1f}", f"{1000 * bound_adds:.1f}", end))
-        emit()
+for reading, title in (("signoff", "sign-off reading"), ("bound", "crosstalk bound")):
+    for mode in modes:
+        for corner in corners:
+            bare = timing["bare", mode, corner, reading]
+            filled = timing["filled", mode, corner, reading]
+            emit(f"Ten worst setup paths, {title}, {mode} at {corner} (ns, fF)")
+            emit(path_row.format("rank", "slack", "slack", "delay", "nets", "fill", "coupling", "endpoint"))
+            emit(path_row.format("", "bare", "filled", "change", "", "adds", "bound adds", ""))
+            for rank in sorted(bare[2]):
+                end, nets = bare[2][rank]
+                if end not in bare[1]["setup"] or end not in filled[1]["setup"]:
+                    stop(f"{mode} {corner} {reading}: worst path {rank} to {end} has no match")
+                for net in nets:
+                    if net not in spef["bare"]:
+                        stop(f"net {net} of path {rank} is not in the extraction")
+                fill_adds = sum(added[net] for net in nets)
+                bound_adds = sum(coupling[net] for net in nets)
+                emit(path_row.format(rank, f"{bare[1]['setup'][end][0]:.3f}", f"{filled[1]['setup'][end][0]:.3f}",
+                                     f"{filled[1]['setup'][end][1] - bare[1]['setup'][end][1]:+.3f}", len(nets),
+                                     f"{1000 * fill_adds:.1f}", f"{1000 * bound_adds:.1f}", end))
+            emit()
 
 text = "\n".join(lines)
 with open(os.path.join(folder, "table.txt"), "w") as stream:
