@@ -128,6 +128,10 @@ foreach {delay check} {max setup min hold} {
     puts "fill_timing: [file tail $out] worst $check [format %.3f [expr {$worst * 1e9}]] ns over [llength $ends] endpoints"
 }
 
+# Slew, capacitance and fanout over their limits
+puts $stream [join [list electrical [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]] \t]
+
 # Nets of the ten worst setup paths over every path group
 set count 0
 set ends [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]

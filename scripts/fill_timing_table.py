@@ -61,6 +61,7 @@ def read_timing(path):
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         stop(f"{path} is missing or empty")
     worst = {}
+    electrical = None
     ends = {"setup": {}, "hold": {}}
     paths = {}
     with open(path) as stream:
@@ -68,6 +69,8 @@ def read_timing(path):
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "worst" and len(fields) == 3:
                 worst[fields[1]] = float(fields[2])
+            elif fields[0] == "electrical" and len(fields) == 4:
+                electrical = sum(int(count) for count in fields[1:])
             elif fields[0] in ends and len(fields) == 5:
                 ends[fields[0]][fields[1]] = (float(fields[2]), float(fields[3]), fields[4])
             elif fields[0] == "net" and len(fields) == 4:
@@ -83,7 +86,9 @@ def read_timing(path):
             stop(f"{path} has no {check} figure")
     if len(paths) == 0:
         stop(f"{path} names no worst setup path")
-    return worst, ends, paths
+    if electrical is None:
+        stop(f"{path} has no slew, capacitance and fanout count")
+    return worst, ends, paths, electrical
 
 
 parser = argparse.ArgumentParser()
@@ -162,13 +167,14 @@ for variant in VARIANTS:
                 path = os.path.join(folder, variant, f"{mode}_{corner}_{reading}.tsv")
                 timing[variant, mode, corner, reading] = read_timing(path)
 
-row = "{:<11} {:<16} {:>8} {:>8} {:>8}  {:>8} {:>8} {:>8}  {:>9} {:>15}  {}"
+row = "{:<11} {:<16} {:>8} {:>8} {:>8}  {:>8} {:>8} {:>8}  {:>11}  {:>9} {:>15}  {}"
 for reading, title in (("signoff", "Sign-off reading (couplings to ground once)"),
                        ("bound", "Crosstalk bound (couplings twice for setup at slow, none for hold at fast)")):
     emit(title + ", slacks and changes in ns")
-    emit(row.format("mode", "corner", "setup", "setup", "change", "hold", "hold", "change",
+    emit(row.format("mode", "corner", "setup", "setup", "change", "hold", "hold", "change", "electrical",
                     "path delay", "its slack", "endpoint of the largest path delay increase"))
-    emit(row.format("", "", "bare", "filled", "", "bare", "filled", "", "increase", "bare -> filled", ""))
+    emit(row.format("", "", "bare", "filled", "", "bare", "filled", "", "bare/filled",
+                    "increase", "bare -> filled", ""))
     for mode in modes:
         for corner in corners:
             bare = timing["bare", mode, corner, reading]
@@ -184,7 +190,7 @@ for reading, title in (("signoff", "Sign-off reading (couplings to ground once)"
             emit(row.format(mode, corner, f"{bare[0]['setup']:.3f}", f"{filled[0]['setup']:.3f}",
                             f"{filled[0]['setup'] - bare[0]['setup']:+.3f}",
                             f"{bare[0]['hold']:.3f}", f"{filled[0]['hold']:.3f}",
-                            f"{filled[0]['hold'] - bare[0]['hold']:+.3f}",
+                            f"{filled[0]['hold'] - bare[0]['hold']:+.3f}", f"{bare[3]}/{filled[3]}",
                             f"{changes[worst_end]:+.3f}", slacks, worst_end))
     emit()
 
