@@ -118,11 +118,11 @@ foreach {delay check} {max setup min hold} {
     if {![string is double -strict $worst] || abs($worst) > 1e3} {
         stop paths "no $check path"
     }
-    puts $stream [join [list worst $check [format %.4f [expr {$worst * 1e9}]]] \t]
+    puts $stream [join [list worst $check [format %.6f [expr {$worst * 1e9}]]] \t]
     set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
     foreach end $ends {
         puts $stream [join [list $check [get_full_name [$end pin]] \
-            [format %.4f [expr {[$end slack] * 1e9}]] [format %.4f [expr {[$end data_arrival_time] * 1e9}]] \
+            [format %.6f [expr {[$end slack] * 1e9}]] [format %.6f [expr {[$end data_arrival_time] * 1e9}]] \
             [get_full_name [get_property $end startpoint]]] \t]
     }
     puts "fill_timing: [file tail $out] worst $check [format %.3f [expr {$worst * 1e9}]] ns over [llength $ends] endpoints"
