@@ -1199,6 +1199,41 @@ their limit), and the north bar that joins them at most 12.4 mA (5.2% of its
 trunk's RMS current was not analysed, since the flow's tools give no RMS
 current of a signal wire.
 
+8.8 Metal fill and timing
+-------------------------
+
+Release 1.2 adds metal fill to the final GDS of both levels. Sign-off
+extracts the database, which holds no fill, so the fill's capacitance is
+covered by margin. The fill keeps at least 0.42 um from drawn metal on
+Metal1 to Metal5, twice the 0.21 um minimum spacing of Metal2 to Metal5,
+and 3 um on the top metals. ``make fill-timing`` adds the fill of a filled
+GDS to a copy of the level's database as grounded metal, which bounds
+floating fill, extracts both copies as sign-off and the crosstalk bound
+extract them, and times every mode at the slow and fast corners.
+
+On a sample of the bank's fill (run ``fill_1``, ``build/fill_timing/fill_1``)
+the fill adds 25.6 pF (9.9%) to the bank's 259.7 pF of wire capacitance, and
+at most 70.4 fF (101%) to one net. The worst slacks of ``func`` and ``bist``
+without and with the fill are listed below. ``scan_shift`` keeps over 24.9
+ns of setup and the same hold.
+
+===================================  ==================  ==================
+Reading                              Setup, slow (ns)    Hold, fast (ns)
+===================================  ==================  ==================
+Sign-off (couplings grounded once)   +0.632 / +0.583     +0.128 / +0.127
+Crosstalk bound                      +0.070 / +0.021     +0.088 / +0.106
+===================================  ==================  ==================
+
+The fill takes 0.048 ns of the bank's setup margin at the slow corner and
+0.001 ns of its hold margin at the fast one. The crosstalk bound already
+counts every coupling once more, 159.5 pF over the bank, which is six times
+what the fill adds. On the ten worst paths the fill adds at most 29% of the
+bound's extra capacitance, and the bound still holds with the fill. The
+bound does not cover a long wire without neighbours, whose capacitance the
+fill can double. The largest such delay increase, +0.533 ns to the output
+``evt_row[7]``, leaves 2.41 ns of slack. The top has not been timed with
+fill.
+
 9. Scan
 =======
 
@@ -1282,6 +1317,9 @@ Current density        at most the technology      39.5% of the limit, middle   
                        LEF's                       south VSS strap at the top
                                                    (``current-density``, Release
                                                    1.1 layouts)
+Metal fill, bank       none                        setup -0.048 ns, hold -0.001    8.8
+                                                   ns on sign-off's reading
+                                                   (``fill_1``, sample fill)
 =====================  ==========================  ==============================  ===========
 
 11. RTL freeze

@@ -56,3 +56,4 @@ xtalk_11,kittiwake_mfe,204f1f2,crosstalk bound,0.074,0.000,0.035,,,,,,crosstalk.
 top_grt_4,kittiwake_mfe,204f1f2,global route,,,,10,,8783749,,2642,release_1_1.rst
 bank_route_4,mfe_bank,204f1f2,final,0.632,0.000,0.128,0,0,1711531,21176,3293,release_1_1.rst
 top_route_6,kittiwake_mfe,204f1f2,final,0.954,0.000,0.147,10,0,8783749,26366,2642,release_1_1.rst
+fill_1,mfe_bank,204f1f2,fill timing,0.583,0.000,0.127,,,,,,fill_timing.rst
