@@ -1207,9 +1207,10 @@ extracts the database, which holds no fill, so the fill's capacitance is
 covered by margin. The fill keeps at least 0.42 um from drawn metal on
 Metal1 to Metal5, twice the 0.21 um minimum spacing of Metal2 to Metal5,
 and 3 um on the top metals. ``make fill-timing`` adds the fill of a filled
-GDS to a copy of the level's database as grounded metal, which bounds
-floating fill, extracts both copies as sign-off and the crosstalk bound
-extract them, and times every mode at the slow and fast corners.
+GDS to a copy of the level's database as grounded metal, which bounds the
+load of floating fill on each net. It extracts both copies as sign-off and
+the crosstalk bound extract them, and times every mode at the slow and fast
+corners.
 
 On a sample of the bank's fill (run ``fill_1``, ``build/fill_timing/fill_1``)
 the fill adds 25.6 pF (9.9%) to the bank's 259.7 pF of wire capacitance, and

@@ -40,8 +40,9 @@ Database        Release 1.1 bank with decap cells in       57,874,382      2026-
 The rule reads the fill boxes of Metal1 to TopMetal2 (``scripts/fill_shapes.py``)
 and adds each one as a special wire of a net of its own, ``metal_fill``, of
 use GROUND, to a copy of the database (``scripts/fill_insert.tcl``). The
-fill is therefore modelled as grounded metal. Floating fill couples less,
-so the figures below bound it. Activ and GatPoly fill are left out. Both
+fill is therefore modelled as grounded metal. A floating fill box has less
+capacitance to a wire than a grounded one, so this bounds the fill's load
+on each net. Activ and GatPoly fill are left out. Both
 variants, without fill ("bare") and with it ("filled"), are extracted twice:
 
 - as the hand-off set extracts (``flow/handoff_spef.tcl``, the technology
@@ -189,5 +190,6 @@ Release 1.1 top GDS.
 The top was not timed with fill, because no filled GDS of the top was
 available. The rule takes ``FILL_TIMING_LEVEL=kittiwake_mfe`` and the top's
 modes, but has not run past the fill step there. Fill was not modelled as
-floating metal, and noise on quiet nets was not analysed. The typical
+floating metal, so the coupling that a floating box passes from one wire
+to another is not counted, and noise on quiet nets was not analysed. The typical
 corner was not timed. The sign-off command was not run on a filled layout.

@@ -31,8 +31,8 @@ write_def $bare_def
 # ----------------------------------------------------------------------------
 # Each fill box becomes a special wire of a ground net of its own. The
 # extraction takes special nets as ground, so a signal wire's capacitance
-# to the fill lands in its capacitance to ground. Floating fill couples
-# less than that, so grounded fill bounds it.
+# to the fill lands in its capacitance to ground. A floating box has less
+# capacitance to a wire than a grounded one, so this bounds the load.
 if {[$block findNet metal_fill] ne "NULL"} {
     stop input "$database already has a net metal_fill"
 }
