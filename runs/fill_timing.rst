@@ -188,8 +188,11 @@ Release 1.1 top GDS.
 ==========
 
 The top was not timed with fill, because no filled GDS of the top was
-available. The rule takes ``FILL_TIMING_LEVEL=kittiwake_mfe`` and the top's
-modes, but has not run past the fill step there. Fill was not modelled as
+available. A trial at the top with a throwaway GDS of 20 boxes inside a
+bank's outline ran every step. Its timing without fill gave the top's
+sign-off slacks (``func`` setup +0.953 ns at slow, hold +0.146 ns at fast,
+``scan_shift`` setup +3.042 ns), and the table step refused the run because
+the boxes added no capacitance. Fill was not modelled as
 floating metal, so the coupling that a floating box passes from one wire
 to another is not counted, and noise on quiet nets was not analysed. The typical
 corner was not timed. The sign-off command was not run on a filled layout.
