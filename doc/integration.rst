@@ -294,12 +294,14 @@ integrator-style read does (run record Hand-off set and integrator read).
 ============================  ===============================================
 File                          Content
 ============================  ===============================================
-``LEVEL.gds``                 Final layout. The block's holds the bank's
-                              layout, merged
+``LEVEL.gds``                 Final layout with its metal and active fill
+                              in its own top cell. The block's holds the
+                              bank's filled layout, merged
 ``LEVEL.lef``                 Abstract with pins and supply taps. The bank's
                               keeps its real shapes within 2 um of its
-                              edges and blocks the rest, the block's blocks
-                              every layer it uses
+                              edges and blocks the rest up to TopMetal1,
+                              the block's blocks Metal1 to TopMetal2 over
+                              its whole outline
 ``LEVEL_MODES_CORNER.lib``    Timing model, written without a driver on the
                               inputs. The bank's (``MODES`` is
                               ``all_modes``) holds the arcs of every mode,
@@ -397,16 +399,21 @@ cover them.
 ===============================  =============================================
 Item                             State and reason
 ===============================  =============================================
-The kit's extra DRC rules        Not run at either level. Both levels have
-                                 over 10,000 cells, where the sign-off
-                                 command's release leaves them out
-                                 (``decks.extra_rules`` false). They ran
-                                 clean once on the routed bank before its
-                                 port buffers were added, and with them the
-                                 top's DRC ran for over an hour
-Density and metal fill           Not checked, and no metal fill is inserted.
-                                 The chip's fill must cover the block, whose
-                                 LEF blocks every layer it uses
+The kit's extra DRC rules        Left out of the release runs, since both
+                                 levels have over 10,000 cells. They run on
+                                 the same filled GDS in ``make drc-full``
+                                 (the sign-off command's DRC check without
+                                 the release bars), whose result is in the
+                                 README's release section
+Metal fill over the block        The block is filled on Activ, GatPoly,
+                                 Metal1 to Metal5, TopMetal1 and TopMetal2,
+                                 and passes the kit's density rules alone
+                                 (Kittiwake-MFE Specification, section 6.8).
+                                 The chip's fill must keep out of its
+                                 outline, as its LEF obstructions state.
+                                 Sign-off extraction holds no fill; its
+                                 effect on timing was estimated on a sample
+                                 of the bank (Specification, section 8.8)
 RMS current of signal and        Not analysed, since the flow's tools give
 clock wires                      no RMS current of a signal wire. The
                                  supply grids' DC current density is

@@ -985,6 +985,69 @@ An ECO clears dont_touch on a spare and on its tie net before it moves the
 spare's inputs onto logic. A spare flop taken into use is outside the scan
 chains and stays so, which the fix must accept or stitch itself.
 
+6.8 Metal fill and density
+--------------------------
+
+Both levels are filled after the final GDS is streamed, and the fill lies
+in each level's own top cell on the kit's fill datatype (22). The rows are
+filled with decap cells ahead of plain fill cells (``decap_8``, ``decap_4``,
+then ``fill_2`` and ``fill_1``), which raises the bank's active area from
+33.3% to 37.2% before any fill. The GDS fill then runs in two passes.
+
+1. The kit's fill generator, run from the kit unchanged, fills every layer
+   with a density rule: Activ and GatPoly, Metal1 to Metal5 and TopMetal1
+   and TopMetal2. It fills only inside a seal ring and runs flat, so the
+   stage clips the design into tiles of at most 400 um with 10 um of
+   context and gives each a temporary ring whose opening stops 1.6 um
+   short of the tile's edge. Fill of neighbouring tiles thus keeps 3.2 um
+   apart, more than the widest fill spacing (3 um on the top metals).
+2. A second pass fills what the generator left on Activ and Metal1 to
+   Metal5, and in the bank on TopMetal2, at the rules' spacings: at least 0.43 um
+   to metal and 0.42 um between fill on the lower metals, 3 um on the top
+   metals. It uses squares of 1 to 4 um and bars along each layer's routing
+   direction, all on the kit's 5 nm grid, and replaces the generator's
+   Metal2, Metal3 and (in the bank) TopMetal2 fill.
+
+The generator keeps 1.5 to 2 um from metal and places one fixed grid of
+shapes, which left the routed bank under the kit's global minimum of 35%
+on Activ (34.0%) and on every metal from Metal1 to Metal5 (24.3 to 28.6%),
+and its 5 um columns on an 8.05 um grid fit only two between the top's
+TopMetal2 straps over the bank (14.8% against 25%). The second pass closes
+these.
+
+Fill keeps off the following areas.
+
+======================  =====================================================
+Area                    Layers left unfilled
+======================  =====================================================
+Any cell                Activ and GatPoly, so that no device layer lies over
+                        a cell
+The SRAMs               Metal1 to Metal4, which their abstracts block
+A 3 um band inside      Every layer, so that the level above keeps its
+each outline            spacing to the fill
+The top's straps over   TopMetal2 in the bank keeps 3 um from the top's 10 um
+the bank                straps above each bank strap (37.8 um apart from
+                        9.56 um) and from the VDD trunk at 1,918.46 um, which
+                        the top's floorplan places there
+The banks, at the top   Every layer. Each bank's own fill covers its area,
+                        TopMetal2 between the top's straps included
+======================  =====================================================
+
+The kit's density rules run in both levels' sign-off (``decks.density``).
+Their limits are a global density of 35 to 55% on Activ, at least 15% on
+GatPoly, 35 to 60% on Metal1 to Metal5 and 25 to 70% on the top metals,
+and in every 800 um window (stepping 400 um) 25 to 65% on Activ and 25 to
+75% on Metal1 to Metal5. The table gives each layer's figures on the
+release layouts (``make density-windows``, windows on 100 um tiles).
+
+@DENSITY_TABLE@
+
+The chip's fill must keep out of the block's outline. The block's abstract
+obstructs Metal1 to TopMetal2 over the whole outline, and the hand-off
+check fails if a filled layer is left open there. The bank's abstract does
+not obstruct TopMetal2, since the top's straps run over it; the top's DRC
+and LVS check the straps against the bank's TopMetal2 fill.
+
 7. Port budgets
 ===============
 
