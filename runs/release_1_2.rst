@@ -1,0 +1,109 @@
+.. ==========================================================================
+.. release_1_2.rst
+.. Release 1.2 against Release 1.1
+.. ==========================================================================
+
+======================
+Release 1.2 run record
+======================
+
+Release 1.2 keeps the frozen RTL (204f1f2) and the locked limits, and adds
+metal and active fill to both levels, the kit's density rules and full DRC
+deck, a current-density check of the supply grids and timing models of the
+block for every mode. Each section below gives the cause, the fix and the
+runs. The last sections compare the two releases and record the release
+run.
+
+1. Fill and density
+===================
+
+The kit's fill generator fills only inside a seal ring and runs flat. On
+the whole bank its active step had not ended after 10 minutes, so the fill
+stage clips each level into tiles of at most 400 um, gives each a
+temporary ring and runs the generator on eight tiles at a time (bank 20
+tiles in about 7 minutes, top 66 in about 15). With the generator alone
+the bank stayed under the kit's global minimum of 35% on every layer but
+the top metals, as the kit's density deck gave them:
+
+==========  =============  ==============  ===================  ============
+Layer       Unfilled       Generator       Generator, decaps,   Release
+                                           second pass          layout
+==========  =============  ==============  ===================  ============
+Activ       33.3%          34.0%           38.3%                38.3%
+Metal1      27.4%          28.0%           39.9%                40.0%
+Metal2      16.3%          25.9%           33.9%                42.7%
+Metal3      22.9%          26.9%           34.3%                40.0%
+Metal4      17.2%          28.6%           39.1%                39.5%
+Metal5      17.6%          24.3%           41.3%                41.8%
+TopMetal1   5.8%           29.0%           29.0%                29.0%
+TopMetal2   0.0%           41.2%           32.0%                32.0%
+==========  =============  ==============  ===================  ============
+
+The generator keeps 1.5 to 2 um from metal and places one fixed grid. Fill
+is not allowed over a cell on Activ, and the bank's free area outside its
+cells is 4.3% of its outline, so active fill alone could not reach 35%.
+Decap cells in place of plain fill cells raised the unfilled bank's active
+area to 37.2%, and the kit's main deck then gave no Metal1 marker (the
+earlier note that decap cells break M1.b no longer held on this layout).
+The generator's TopMetal2 columns gave 41.2% only with no room left for
+the top's straps; with 3 um kept from them two 5 um columns fit between
+straps (14.8%). A second pass at the rules' spacings on Activ, Metal1 to
+Metal5 and the bank's TopMetal2, which replaces the generator's Metal2,
+Metal3 and TopMetal2 fill, took every layer over its minimum (fourth
+column: the bank with decaps before the Metal2 and Metal3 fill was
+replaced, which still left those two at 33.9 and 34.3%).
+
+The first full-deck run on the filled bank (``build/so_bank_deck``, 48
+minutes) passed LVS and every DRC and density rule but the off-grid rules
+of the second pass's layers (89,940 Metal5 markers and fewer on the
+others): the fill centred each array in its area, off the 5 nm grid. The
+arrays now move to the grid, the stage fails on any fill shape off it,
+and the spacings keep 10 nm in hand for the move.
+
+2. Clock tree of the top
+========================
+
+The decap cells change the bank's timing views by a few picoseconds,
+because their Metal1 lies under the bank's wires. The top's synthesis and
+placement then came out differently, and the tree stage stopped on its
+targets (Kittiwake-MFE Specification, section 4.4):
+
+=========================  ===============  ===============  ===============
+Figure, slow corner        Release 1.1      1.2, buf_4 too   1.2, buf_8 and
+                                                             buf_16 only
+=========================  ===============  ===============  ===============
+``u_bank0`` clock pin      1.591 ns         2.033 ns         1.699 ns
+``u_bank1`` clock pin      1.485 ns         1.740 ns         1.565 ns
+``u_bank2`` clock pin      1.566 ns         2.014 ns         1.697 ns
+``u_bank3`` clock pin      1.592 ns         1.914 ns         1.619 ns
+Register mean              about 3.0 ns     3.150 ns         2.929 ns
+=========================  ===============  ===============  ===============
+
+The tree builder drove the 1.9 mm channel wires to ``u_bank0`` and
+``u_bank2`` with 4-strength buffers (0.43 ns for one stage). Repeaters on
+clock wires over 400 or 600 um made every pin later (2.5 to 3.3 ns), and
+upsizing the buffers on wires over 500 um after the tree gave 1.69 to
+1.78 ns and a mean of 3.106 ns, still over. Without 4-strength buffers in
+the tree's list the same placement met both targets.
+
+3. Working checkout
+===================
+
+The layouts of the release commit were built in the working checkout and
+renewed in ``runs/signoff.csv`` with ``--record --only`` the checks whose
+figures moved (placement, routing, power, slack, size, constrained,
+exceptions). The top's power counts each bank with its own run, which the
+command finds only in a run of the bank that read its GDS and measured its
+power, so the bank's LVS and power were run once more on the final GDS
+first. Figures: bank setup +0.632 ns and hold +0.128 ns as in Release 1.1,
+power 29.49 mW; top setup +0.886 ns, hold +0.117 ns, 15,745 synthesized
+cells, 144.3 mW. The filled GDS gave the window densities of
+Kittiwake-MFE Specification, section 6.8. CI (``.ci/run``, empty
+``HOME``) passed on a clean clone in 773 s.
+
+4. Release run
+==============
+
+The release run from a clean checkout of the release commit is recorded
+here once it has ended.
+

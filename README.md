@@ -10,80 +10,70 @@ behind isolation clamps in the always-on top `kittiwake_mfe`.
 
 ![Routed top with its four bank strips](runs/kittiwake_mfe_final.png)
 
-The picture is the routed top of the Release 1.1 layouts (`top_route_6` in
-`runs/release_1_1.rst`, flow of commit bfb7776, RTL 204f1f2), made by
-`make runs/kittiwake_mfe_final.png`.
+The picture is the routed top of the Release 1.2 layouts (flow of the
+release commit, RTL 204f1f2), made by `make runs/kittiwake_mfe_final.png`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit c886002, on the frozen RTL 204f1f2 and the locked
-limits of Release 1.0. Its layouts were signed off with `--record` at both
-levels in the working checkout (the figures below). `make release` from a
-clean checkout of the release commit with an empty build folder rebuilt
-the same layouts and gave SIGNOFF PASS with `--release` at both levels, with
-every own check passing, in 59 minutes (`runs/release_1_1.rst`, section 8).
-
-| Level | Sign-off command with `--release` | Record |
-|---|---|---|
-| `mfe_bank` | SIGNOFF PASS, 30 checks passed | `runs/release_1_1.rst` |
-| `kittiwake_mfe` | SIGNOFF PASS, 31 checks passed | `runs/release_1_1.rst` |
-
-Every own check passed on the same layouts: scan shift through all 29
-chains, the four-state reset check, the isolation and BIST power-cycle
-simulations, the supply strap check for DR-9, the floorplan and scan checks
-and the flat timing across the hierarchy, each also failing on its broken
-input. In the same clean checkout `make crosstalk` met the bound at both
-levels in every mode and at both corners (`xtalk_11` in
-`runs/crosstalk.rst`), `make handoff` built the hand-off set, and `make
-handoff-read` timed the block from it within 3 ps of sign-off in every
-mode. CI (`.ci/run` with an empty `HOME`) passed on a clean clone of
-c886002.
+Release 1.2 is the commit whose message is "Release 1.2", on the frozen
+RTL 204f1f2 and the locked limits. It adds metal and active fill to both
+levels, the kit's density rules and full DRC deck, a current-density check
+of the supply grids and the block's own timing models for every mode
+(`runs/release_1_2.rst`). Its layouts were recorded with `--record` in
+the working checkout (`runs/signoff.csv`), and the release run from a
+clean checkout of the release commit is recorded in `runs/release_1_2.rst`,
+section 4.
 
 Closed in this release:
 
-- Bank views of every mode: the bank's timing models hold the arcs of
-  every mode, so the top's timing, its ECO and the crosstalk bound see the
-  bank's part of the BIST start and scan paths. The hand-off names them
-  `mfe_bank_all_modes_CORNER.lib`, and the manifest names the modes of each
-  model and constraint file.
-- Crosstalk bound met in every mode at both levels and both corners (flat
-  worst +0.074 ns setup, +0.035 ns hold); the BIST start path of Release 1.0
-  meets it.
-- Clock tree: the rise from 2.78 to 3.33 ns came from 2-strength buffers on
-  the unrepeated channel wires to the banks' clock pins; the tree now uses
-  4, 8 and 16-strength buffers and is built to targets derived in
-  Kittiwake-MFE Specification, section 4.4 (insertion delay 3.04 ns,
-  skew 430 ps, port registers 285 ps from their mean).
-- Spare cells: 12 clusters in the bank and 14 at the top (Specification,
-  section 6.7), with no sign-off entry needed.
-- The stricter antenna deck's broken case (`make antenna-strict-case`).
-- The cause of the bank's mutant survivors 97, 99, 104 and 105 at a
-  release: a release counts the main testbench alone, and none of them
-  reaches a port of the top (`doc/verification.rst`, section 6).
-
-Release 1.0 is commit f869e7f, whose layouts stay buildable from that
-commit (`runs/release_run.rst`).
+- Fill and density: both levels are filled in their own top cells by the
+  kit's fill generator, run from the kit on tiles, and a second pass at the
+  rules' spacings, with decap cells in the rows. The kit's density rules
+  run in both levels' sign-off and pass in every window (Kittiwake-MFE
+  Specification, section 6.8). The hand-off GDS is the filled one, and the
+  block's abstract obstructs every filled layer over its outline.
+- Full DRC deck: every sign-off run but a release takes the kit's extra
+  rules, and `make drc-full` runs the full deck on the filled GDS of both
+  levels (`runs/release_1_2.rst`, section 4).
+- Supply-grid current density (`make current-density`, an own check of the
+  release): worst share of the technology LEF's limit at 1.25 times the
+  workload's power, at most 39.5% on the Release 1.1 layouts
+  (Specification, section 8.7).
+- Fill's effect on timing, estimated by `make fill-timing` on a sample of
+  the bank with the fill as grounded metal: 0.048 ns of setup on
+  sign-off's reading, and the crosstalk bound at +0.021 ns with fill
+  (Specification, section 8.8).
+- Specification, section 4.4, says how the bank's macros are clocked as
+  built (from the register tree's leaves).
 
 Open items:
 
-- DR-16: the bank holds 869 hold cells against the 500 budgeted. The
-  budget's derivation left out the ECO's hold repair under the bound's
-  fast side. Clocking the macros ahead of the registers took the count to
-  229, but the read-modify-write path into the macros then missed the
-  crosstalk bound in four builds, so it was not kept (`runs/release_1_1.rst`,
-  section 3). The top holds 986 hold cells (882 in Release 1.0).
-- DR-7: the top's global route leaves 10 gcell edges over the adjusted
-  capacity by 14 tracks at the south end of the east column (13 by 19 in
-  Release 1.0); the detailed route ends with no marker.
-- Mutant survivors: 23, 25, 93 and 109 at the top. At the bank 8, 95 and
+- The block's own timing models (one per mode and corner, from the
+  hand-off parasitics) match the netlist within 6.4 ps in every class of
+  port path and mode, but eleven scan outputs in `func` and `bist` (up to
+  61 ps) and `scan_in[10]` (14 ps) miss the 10 ps tolerance, so `make
+  handoff-read` fails; the integration notes tell a chip to time those
+  ports from the netlist (`runs/handoff_models.rst`).
+- DR-16: the bank holds more hold cells than the 500 budgeted (869 in
+  Release 1.1, with the reason in `runs/release_1_1.rst`, section 3).
+- DR-7: the top's global route leaves gcell edges over the adjusted
+  capacity at the south end of the east column; the detailed route ends
+  with no marker.
+- Mutant survivors: 23, 25, 93 and 109 at the top; at the bank 8, 95 and
   97 survive both benches, and 99, 104 and 105 are caught only by the
-  bank's own bench, which does not count at a release (main testbench
-  alone: 96.7% and 75.0%), with the reasons in `doc/verification.rst`,
-  section 6.
-- The block's own timing models hold its functional mode only.
-- Not analysed: the kit's extra DRC rules (over 10,000 cells), density and
-  fill, current density, glitch power, noise on quiet nets, and a full
-  read-back of the UPF (`doc/integration.rst`, section 10).
+  bank's own bench (`doc/verification.rst`, section 6).
+- Not analysed: RMS current of signal and clock wires, glitch power, noise
+  on quiet nets, fill as floating metal, and a full read-back of the UPF
+  (`doc/integration.rst`, section 10).
+
+## Release 1.1
+
+Release 1.1 is commit c886002, whose `make release` from a clean checkout
+gave SIGNOFF PASS with `--release` at both levels in 59 minutes, with every
+own check, the crosstalk bound and the integrator-style read passing
+(`runs/release_1_1.rst`, section 8). Its layouts stay buildable from that
+commit, as do those of Release 1.0 (commit f869e7f,
+`runs/release_run.rst`).
 
 ## Targets and results
 
