@@ -344,8 +344,8 @@ read).
 ==========
 
 The figures that the chip needs are listed below, from the record runs of
-both levels on the Release 1.1 layouts (``bank_route_4`` and
-``top_route_6``, frozen RTL 204f1f2). Figures of the top that rest on the
+both levels on the Release 1.2 layouts (frozen RTL 204f1f2) where they
+moved, and otherwise from Release 1.1 (``bank_route_4``, ``top_route_6``). Figures of the top that rest on the
 bank's timing views are marked as estimates; the flat timing of both final
 netlists is the figure without that estimate.
 
@@ -359,23 +359,23 @@ Spare cells              132 in each bank and 154 at the top (Kittiwake-MFE
                          Specification, section 6.7)
 Scan                     11 inputs and 29 outputs, 6 chains a bank, longest
                          chain 637 flops
-Power                    141.1 mW on the sustained RMW workload
+Power                    144.3 mW on the sustained RMW workload
                          (estimate: each bank counts with the power of its
                          own run)
 Static IR drop           0.68% on VDD at the top, 0.08% in the bank
 Current density          Worst share of the technology LEF's limit at 1.25
                          times the workload's power, at the top: Metal1
-                         36.1% (VSS rail), Via1 to Via4 14.8% and TopVia1
-                         10.5% (VSS stack under the middle strap),
-                         TopMetal1 8.7% (VSS south bar), TopVia2 14.8%
-                         (middle VSS strap onto its bar), TopMetal2 39.5%
-                         (middle south VSS tap and strap, 63.2 mA). Every
+                         35.1% (VSS rail), Via1 to Via4 15.8% and TopVia1
+                         11.3% (VSS stack under the middle strap),
+                         TopMetal1 8.8% (VSS south bar), TopVia2 15.0%
+                         (middle VSS strap onto its bar), TopMetal2 40.1%
+                         (middle south VSS tap and strap, 64.1 mA). Every
                          layer of the bank is under 4%. Places are in the
                          Kittiwake-MFE Specification, section 8.7
 Read latency             9 cycles to an idle bank (testbench run
                          ``stream``)
-Slack, sign-off          +0.954 ns setup at the slow corner and
-                         +0.147 ns hold at the fast corner at the top
+Slack, sign-off          +0.886 ns setup at the slow corner and
+                         +0.117 ns hold at the fast corner at the top
                          (estimates, timed with the bank's views); the bank
                          alone +0.632 ns and +0.128 ns
 Slack, flat              +0.605 ns setup at the slow corner and +0.108 ns

@@ -1284,7 +1284,15 @@ of the current, because every VDD and VSS strap over the banks starts at a
 south bar, and only the column straps and the middle ones reach the north
 edge. The four VDD_SW taps carry 12.4 to 17.5 mA each (at most 10.9% of
 their limit), and the north bar that joins them at most 12.4 mA (5.2% of its
-15 um). The grid therefore needs no change for current density. The clock
+15 um). The grid therefore needs no change for current density.
+
+On the Release 1.2 layouts, whose rows hold decap cells and whose top was
+built again, the same check passes at both levels (``make current-density``
+in the working checkout of the release commit). The top's worst pieces are
+the middle south VSS tap and strap on TopMetal2 at 40.1% (64.1 mA), the VSS
+rail on Metal1 at 35.1%, the VSS stack under the middle strap at 15.8% a
+cut, TopVia2 at 15.0%, the VSS south bar on TopMetal1 at 8.8% and the
+VDD_SW taps at most 10.9%. Every layer of the bank stays under 4%. The clock
 trunk's RMS current was not analysed, since the flow's tools give no RMS
 current of a signal wire.
 

@@ -37,8 +37,9 @@ Closed in this release:
   levels (`runs/release_1_2.rst`, section 4).
 - Supply-grid current density (`make current-density`, an own check of the
   release): worst share of the technology LEF's limit at 1.25 times the
-  workload's power, at most 39.5% on the Release 1.1 layouts
-  (Specification, section 8.7).
+  workload's power: at most 40.1% at the top (middle south VSS tap) and
+  under 4% in the bank on the Release 1.2 layouts (Specification, section
+  8.7).
 - Fill's effect on timing, estimated by `make fill-timing` on a sample of
   the bank with the fill as grounded metal: 0.048 ns of setup on
   sign-off's reading, and the crosstalk bound at +0.021 ns with fill
@@ -96,7 +97,7 @@ release commit, on the frozen RTL (204f1f2).
 | Crosstalk bound, setup / hold | at least 0 | bank +0.074 / +0.087 ns, flat +0.074 / +0.035 ns | `xtalk_11` |
 | Bank utilization | 53% | 55.4% routed | `bank_route_4` |
 | Static IR drop | at most 0.8% a level | bank 0.08%, top 0.68% | record runs |
-| Supply current density at 1.25 times the workload (Specification 8.7) | at most the technology LEF's limit | top at most 39.5%, bank under 4% | `make current-density`, release layouts |
+| Supply current density at 1.25 times the workload (Specification 8.7) | at most the technology LEF's limit | top at most 40.1%, bank under 4% | `make current-density`, Release 1.2 layouts |
 | Clock insertion delay (top, slow corner) | at most 3.1 ns (Specification 4.4) | 3.04 ns | `top_route_6` |
 | Clock skew among the top's registers | at most 0.55 ns (Specification 4.4) | 430 ps | `top_route_6` |
 | Port register skew (top, `clk`) | at most 0.30 ns (Specification 4.4), 500 ps at sign-off | 285 ps | `top_route_6` |
