@@ -104,6 +104,20 @@ Kittiwake-MFE Specification, section 6.8. CI (``.ci/run``, empty
 4. Release run
 ==============
 
-The release run from a clean checkout of the release commit is recorded
-here once it has ended.
+``make release`` was started at 13:16 UTC from a clean checkout of the
+release commit b4928c3 with an empty build folder
+(``/var/cache/kittiwake/rel12_logs`` on the build machine). The bank was
+rebuilt, filled and signed off with ``--release`` in 50 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1963 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mfe_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The density rules are among the drc check's items, and the record
+figures of the working checkout held. The top's part of the run is
+recorded below when it has ended. The full deck (``make drc-full``) was
+started at 13:27 in the working checkout on the same layouts, since the
+top's extra rules alone take over an hour.
 
