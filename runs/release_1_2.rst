@@ -119,5 +119,15 @@ The density rules are among the drc check's items, and the record
 figures of the working checkout held. The top's part of the run is
 recorded below when it has ended. The full deck (``make drc-full``) was
 started at 13:27 in the working checkout on the same layouts, since the
-top's extra rules alone take over an hour.
+top's extra rules alone take over an hour. A digest of each level's top
+cell (shape count and area of every layer, fill included, and every
+placed instance) is equal in the working checkout and in the release
+checkout at both levels.
+
+==============================  ===============  ===========  ========  =========
+Run                             Rules            Time         Markers   Result
+==============================  ===============  ===========  ========  =========
+Bank, release (main deck)       590 and density  1,963 s      0         pass
+Bank, ``make drc-full``         862 and density  3,715 s      0         pass
+==============================  ===============  ===========  ========  =========
 
