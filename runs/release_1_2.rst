@@ -131,3 +131,25 @@ Bank, release (main deck)       590 and density  1,963 s      0         pass
 Bank, ``make drc-full``         862 and density  3,715 s      0         pass
 ==============================  ===============  ===========  ========  =========
 
+The top was rebuilt, filled (66 tiles) and its sign-off started at 14:20.
+By 15:20 every check but drc had passed (lock, design, size, structure,
+placement, crossings, equiv, grid, antenna, macros, bench, parasitics, rtl,
+electrical, slack, corners, power, coverage, clocks, constrained,
+exceptions, sdc, routing, gatesim, lvs, ir, mutants). The drc check's main
+deck gave 10 M1.b markers, all inside ``u_bank1`` at bank-relative
+y = 1.465 um, each between a flop's Metal1 pin and the router's via patch
+on it, for example:
+
+.. code-block:: text
+
+   'M1.b' kittiwake_mfe edge-pair: (987.575,1131.785;987.8,1131.785)|(987.8,1131.895;987.695,1131.895)
+
+The bank's own release run and its full deck, on the same bank GDS, found
+no marker there, and the top of Release 1.1 found none. The top's deck
+runs in tiles at this size, and the cause was not analysed before the
+session ended, so the top's release run counts as failed on drc. Its
+density rules were still running at 15:20 (Metal1 window rules alone took
+17 minutes), as was the top's full deck in the working checkout.
+``make crosstalk``, ``make handoff`` and ``make handoff-read`` were not
+reached in the release checkout.
+

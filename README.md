@@ -20,9 +20,12 @@ RTL 204f1f2 and the locked limits. It adds metal and active fill to both
 levels, the kit's density rules and full DRC deck, a current-density check
 of the supply grids and the block's own timing models for every mode
 (`runs/release_1_2.rst`). Its layouts were recorded with `--record` in
-the working checkout (`runs/signoff.csv`), and the release run from a
-clean checkout of the release commit is recorded in `runs/release_1_2.rst`,
-section 4.
+the working checkout (`runs/signoff.csv`). `make release` from a clean
+checkout of the release commit gave SIGNOFF PASS with `--release` at the
+bank, density rules included (30 checks). At the top every check but drc
+passed, and the drc check's main deck gave 10 M1.b markers inside
+`u_bank1` that the bank's own runs do not show, so the top is not signed
+off (`runs/release_1_2.rst`, section 4).
 
 Closed in this release:
 
@@ -34,7 +37,9 @@ Closed in this release:
   block's abstract obstructs every filled layer over its outline.
 - Full DRC deck: every sign-off run but a release takes the kit's extra
   rules, and `make drc-full` runs the full deck on the filled GDS of both
-  levels (`runs/release_1_2.rst`, section 4).
+  levels: the bank passes it (862 rules and the density rules, no
+  marker); the top's run had not ended (`runs/release_1_2.rst`,
+  section 4).
 - Supply-grid current density (`make current-density`, an own check of the
   release): worst share of the technology LEF's limit at 1.25 times the
   workload's power: at most 40.1% at the top (middle south VSS tap) and
@@ -49,6 +54,11 @@ Closed in this release:
 
 Open items:
 
+- The top's release run: 10 M1.b markers inside `u_bank1` in the top's
+  tiled main deck, not seen by the bank's own runs; cause not analysed.
+  The top's density result and full deck were still running at the end
+  of the session, and the crosstalk bound, hand-off and integrator read
+  were not rerun on the 1.2 layouts.
 - The block's own timing models (one per mode and corner, from the
   hand-off parasitics) match the netlist within 6.4 ps in every class of
   port path and mode, but eleven scan outputs in `func` and `bist` (up to
