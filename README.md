@@ -15,7 +15,7 @@ release commit, RTL 204f1f2), made by `make runs/kittiwake_mfe_final.png`.
 
 ## Release 1.2
 
-Release 1.2 is the commit whose message is "Release 1.2", on the frozen
+Release 1.2 is commit b4928c3 ("Release 1.2"), on the frozen
 RTL 204f1f2 and the locked limits. It adds metal and active fill to both
 levels, the kit's density rules and full DRC deck, a current-density check
 of the supply grids and the block's own timing models for every mode
