@@ -154,6 +154,23 @@ pin and the router's via patch on it, for example:
 The command takes the bank as a black box checked in its own run, which
 passed on the same bank GDS, as did the bank's full deck, so they do not
 count. Why the top's deck, which runs in tiles at this size, reports them
-in one of the four identical banks alone was not analysed. The own checks,
-the top's full deck, ``make crosstalk``, ``make handoff`` and ``make
-handoff-read`` were still running or not reached when the session ended.
+in one of the four identical banks alone was not analysed.
+
+``make release`` ended with exit 0 after 2 hours 35 minutes, and every own
+check passed with its broken input (scan shift, four-state reset,
+isolation, BIST power cycle, supply straps, floorplan, flat timing and the
+new current-density check). ``make crosstalk`` in the same checkout met
+the bound in the bank (+0.070 ns setup, +0.088 ns hold) but not in the
+flat top, whose rebuilt layout misses it in setup:
+
+.. code-block:: text
+
+   flat  func        slow_1p08V_125C  setup    0.462   -0.109   -0.571     -3.696       79
+   flat  func        fast_1p32V_m40C  hold     0.094    0.086   -0.008      0.000        0
+
+The worst path runs from ``u_decode_a/tail_q[3]`` to ``u_rob/seen_rob_q[3]``
+(79 endpoints in ``func`` and ``bist``, 66 in ``func_sw_off``). The top's
+ECO against the bound had ended at +0.002 ns on its own estimate, against
++0.289 ns in Release 1.1, so the rebuilt top keeps less in hand. This item
+is open. ``make handoff`` and ``make handoff-read``, and the top's full
+deck, had not ended when the session ended.

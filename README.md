@@ -24,9 +24,9 @@ the working checkout (`runs/signoff.csv`). `make release` from a clean
 checkout of the release commit with an empty build folder gave SIGNOFF
 PASS with `--release` at both levels, the kit's density rules included
 (bank 30 checks, top 31, record figures held; `runs/release_1_2.rst`,
-section 4). The release's own checks, the top's full deck, the crosstalk
-bound and the hand-off read on the 1.2 layouts had not ended when the
-session ended.
+section 4), and every own check passed, the current-density check
+included. The crosstalk bound is met in the bank but missed in the flat
+top by 0.109 ns (setup, 79 endpoints), so Release 1.2 is not closed.
 
 Closed in this release:
 
@@ -55,12 +55,14 @@ Closed in this release:
 
 Open items:
 
-- Not yet run to their end on the 1.2 layouts: the own checks of the
-  release, the top's full DRC deck, `make crosstalk` (the bank sample
-  with fill gave +0.021 ns), `make handoff` and `make handoff-read`. The
-  top's main deck reports 10 M1.b markers inside `u_bank1`, which the
-  command leaves to the bank's own runs (both clean); why only one bank
-  shows them is not analysed.
+- Crosstalk bound of the flat top on the 1.2 layouts: -0.109 ns setup
+  (79 endpoints, `u_decode_a/tail_q[3]` to `u_rob/seen_rob_q[3]`); the
+  rebuilt top's ECO ended at +0.002 ns under the bound, against +0.289 ns
+  in Release 1.1. The bank meets it (+0.070 / +0.088 ns).
+- Not run to their end on the 1.2 layouts: the top's full DRC deck,
+  `make handoff` and `make handoff-read`. The top's main deck reports 10
+  M1.b markers inside `u_bank1`, which the command leaves to the bank's
+  own runs (both clean); why only one bank shows them is not analysed.
 - The block's own timing models (one per mode and corner, from the
   hand-off parasitics) match the netlist within 6.4 ps in every class of
   port path and mode, but eleven scan outputs in `func` and `bist` (up to
@@ -106,7 +108,7 @@ release commit, on the frozen RTL (204f1f2).
 | Bank routed setup / hold slack | at least 0 | +0.632 / +0.128 ns | `bank_route_4` |
 | Top routed setup / hold slack (bank views, estimate) | at least 0 | +0.954 / +0.147 ns | `top_route_6` |
 | Flat setup / hold slack, both levels | at least 0 | +0.605 / +0.108 ns | `make flat-timing`, release layouts |
-| Crosstalk bound, setup / hold | at least 0 | bank +0.074 / +0.087 ns, flat +0.074 / +0.035 ns | `xtalk_11` |
+| Crosstalk bound, setup / hold | at least 0 | Release 1.2: bank +0.070 / +0.088 ns, flat -0.109 / +0.086 ns (missed) | release checkout, `runs/release_1_2.rst` |
 | Bank utilization | 53% | 55.4% routed | `bank_route_4` |
 | Static IR drop | at most 0.8% a level | bank 0.08%, top 0.68% | record runs |
 | Supply current density at 1.25 times the workload (Specification 8.7) | at most the technology LEF's limit | top at most 40.1%, bank under 4% | `make current-density`, Release 1.2 layouts |
