@@ -15,17 +15,20 @@ CURRENT_OUT     := $(BUILD)/current_density
 CURRENT_SCALE   := 1.25
 CURRENT_VOLTS   := 1.2
 CURRENT_THREADS := 4
-CURRENT_SIGNOFF := $(BUILD)/signoff
+
+# The optional fourth argument of current_solve names another build folder,
+# whose layouts and power tables are then read in place of this one's.
+current_build   = $(or $(4),$(BUILD))
 
 CURRENT_NETS_mfe_bank        := VDD VSS
 CURRENT_NETS_kittiwake_mfe   := VDD VDD_SW VSS
 CURRENT_TAPS_kittiwake_mfe   := --taps
-CURRENT_BLOCKS_kittiwake_mfe := mfe_bank $(CURRENT_SIGNOFF)/mfe_bank/power/instances.tsv
+CURRENT_BLOCKS_kittiwake_mfe  = mfe_bank $(current_build)/signoff/mfe_bank/power/instances.tsv
 
-# $(call current_solve,LEVEL,OUT FOLDER,CASE SCRIPT)
+# $(call current_solve,LEVEL,OUT FOLDER,CASE SCRIPT[,BUILD FOLDER])
 current_solve = mkdir -p $(2) && \
-	CURRENT_DB=$(BUILD)/$(1)/layout/6_final.odb CURRENT_OUT=$(2) CURRENT_CASE=$(3) \
-	CURRENT_POWER=$(CURRENT_SIGNOFF)/$(1)/power/instances.tsv \
+	CURRENT_DB=$(current_build)/$(1)/layout/6_final.odb CURRENT_OUT=$(2) CURRENT_CASE=$(3) \
+	CURRENT_POWER=$(current_build)/signoff/$(1)/power/instances.tsv \
 	CURRENT_BLOCK_POWERS='$(CURRENT_BLOCKS_$(1))' CURRENT_NETS='$(CURRENT_NETS_$(1))' \
 	CURRENT_SCALE=$(CURRENT_SCALE) CURRENT_VOLTS=$(CURRENT_VOLTS) CURRENT_TECH_LEF=$(TECH_LEF) \
 	$(call layout,scripts/current_density.tcl,$(2)/solve.log)
