@@ -128,3 +128,90 @@ density-windows:
 	    || { tail -5 $(DENSITY_OUT)/$$level.log; exit 1; }; \
 	  cat $(DENSITY_OUT)/$$level.txt; \
 	done
+
+# ----------------------------------------------------------------------------
+# Release against release
+# ----------------------------------------------------------------------------
+# One table of two releases, each from its build folder of make release in a
+# clean checkout (RELEASE_OLD and RELEASE_NEW). A release folder is only read.
+# The density windows of its final GDS, and its current density where it has
+# none of its own, are measured into this build folder. A window run takes
+# minutes on a filled top, so one that names the same GDS and is newer than
+# it is kept.
+RELEASE_OLD_LABEL := 1.1
+RELEASE_NEW_LABEL := 1.2
+COMPARE_OUT       := $(BUILD)/release_compare
+
+# $(call compare_folders,RELEASE FOLDER,LABEL) sets density and current to
+# the release's own results where it holds them for both levels, or else to
+# folders of this build.
+compare_folders = \
+	density=$(1)/density; current=$(1)/current_density; \
+	[ -s $$density/mfe_bank.txt -a -s $$density/kittiwake_mfe.txt ] || density=$(COMPARE_OUT)/$(2)/density; \
+	[ -s $$current/mfe_bank/report.txt -a -s $$current/kittiwake_mfe/report.txt ] || current=$(COMPARE_OUT)/$(2)/current_density
+
+# $(call compare_measure,RELEASE FOLDER,LABEL) measures what the release
+# lacks. The judge's exit 1 is a piece over its limit and still a result.
+compare_measure = \
+	$(call compare_folders,$(1),$(2)); \
+	if [ $$density = $(COMPARE_OUT)/$(2)/density ]; then \
+	  mkdir -p $$density; \
+	  for level in mfe_bank kittiwake_mfe; do \
+	    gds=$(1)/$$level/layout/6_final.gds; \
+	    test -s $$gds || { echo "release-compare: $$gds is missing"; exit 1; }; \
+	    if head -1 $$density/$$level.txt 2>/dev/null | grep -qF "\# $$gds, cell $$level," && [ $$density/$$level.txt -nt $$gds ]; then \
+	      echo "release-compare: $(2) $$level windows kept from $$density/$$level.txt"; continue; fi; \
+	    $(KLAYOUT) -zz -r scripts/density_windows.py -rd gds_file=$$gds -rd top_cell=$$level \
+	      -rd out_file=$$density/$$level.txt -rd threads=4 > $$density/$$level.log 2>&1 \
+	      || { tail -5 $$density/$$level.log; rm -f $$density/$$level.txt; exit 1; }; \
+	  done; \
+	fi; \
+	if [ $$current = $(COMPARE_OUT)/$(2)/current_density ]; then \
+	  $(foreach level,mfe_bank kittiwake_mfe,\
+	    rm -rf $$current/$(level); \
+	    $(call current_solve,$(level),$$current/$(level),,$(1)) || exit 1; \
+	    $(call current_judge,$(level),$$current/$(level)) > $$current/$(level)/report.txt; \
+	    [ $$? -le 1 ] || { cat $$current/$(level)/report.txt; exit 1; };) \
+	fi
+
+.PHONY: release-compare release-compare-case
+release-compare: TOOL_THREADS := 4
+release-compare:
+	@test -d "$(RELEASE_OLD)" -a -d "$(RELEASE_NEW)" || { echo "release-compare: set RELEASE_OLD and RELEASE_NEW to two release build folders"; exit 1; }
+	@mkdir -p $(COMPARE_OUT); \
+	$(call compare_measure,$(RELEASE_OLD),$(RELEASE_OLD_LABEL)); old="$$density $$current"; \
+	$(call compare_measure,$(RELEASE_NEW),$(RELEASE_NEW_LABEL)); new="$$density $$current"; \
+	python3 scripts/release_compare.py --release $(RELEASE_OLD_LABEL) $(RELEASE_OLD) $$old \
+	  --release $(RELEASE_NEW_LABEL) $(RELEASE_NEW) $$new > $(COMPARE_OUT)/table.rst || exit 1; \
+	cat $(COMPARE_OUT)/table.rst
+
+# A copy of the new release's top report without its drc check, and of its
+# crosstalk table with one line cut short, must each be refused by name,
+# and nothing else. The copies stand in a folder whose other entries lead to
+# the release, and the table must first be written from the release itself.
+COMPARE_CASE_OUT           := $(COMPARE_OUT)/case
+COMPARE_CASE_REPORT_REASON := ^release_compare: FAIL .*/case/build/signoff/kittiwake_mfe/report\.json: no section checks\.drc$$
+COMPARE_CASE_LINE_REASON   := ^release_compare: FAIL .*/case/build/crosstalk/table\.txt:8: line not understood
+
+release-compare-case:
+	@test -d "$(RELEASE_OLD)" -a -d "$(RELEASE_NEW)" || { echo "release-compare-case: set RELEASE_OLD and RELEASE_NEW to two release build folders"; exit 1; }
+	@case=$(abspath $(COMPARE_CASE_OUT))/build; new=$(abspath $(RELEASE_NEW)); \
+	rm -rf $(COMPARE_CASE_OUT) && mkdir -p $$case/signoff/kittiwake_mfe $$case/crosstalk; \
+	$(call compare_folders,$(RELEASE_OLD),$(RELEASE_OLD_LABEL)); old="$$density $$current"; \
+	$(call compare_folders,$(RELEASE_NEW),$(RELEASE_NEW_LABEL)); \
+	python3 scripts/release_compare.py --release $(RELEASE_OLD_LABEL) $(RELEASE_OLD) $$old \
+	  --release $(RELEASE_NEW_LABEL) $(RELEASE_NEW) $$density $$current > $(COMPARE_CASE_OUT)/good.rst \
+	  || { echo "release-compare-case: the releases themselves give no table, run release-compare first"; exit 1; }; \
+	ln -s $$new/mfe_bank $$new/kittiwake_mfe $$case/; \
+	ln -s $$new/signoff/mfe_bank $$case/signoff/; \
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["drc"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $$new/signoff/kittiwake_mfe/report.json $$case/signoff/kittiwake_mfe/report.json || exit 1; \
+	awk 'NR == 8 { NF = 6 } 1' $$new/crosstalk/table.txt > $$case/crosstalk/table.txt; \
+	if python3 scripts/release_compare.py --release $(RELEASE_OLD_LABEL) $(RELEASE_OLD) $$old \
+	    --release $(RELEASE_NEW_LABEL) $$case $$density $$current > $(COMPARE_CASE_OUT)/table.rst 2> $(COMPARE_CASE_OUT)/errors.txt; then \
+	  echo "release-compare-case: the table was written from a broken report and table"; exit 1; \
+	elif ! grep -E '$(COMPARE_CASE_REPORT_REASON)' $(COMPARE_CASE_OUT)/errors.txt \
+	    || ! grep -E '$(COMPARE_CASE_LINE_REASON)' $(COMPARE_CASE_OUT)/errors.txt || [ $$(wc -l < $(COMPARE_CASE_OUT)/errors.txt) -ne 2 ]; then \
+	  cat $(COMPARE_CASE_OUT)/errors.txt; echo "release-compare-case: refused for another reason"; exit 1; \
+	fi; \
+	echo "release-compare-case: both broken inputs refused for their reasons"
