@@ -36,3 +36,10 @@ proc hook_tree_options {max_skew} {
 proc hook_no_noise_repair {} {
     set_signoff_parts -noise_cures 0
 }
+
+# Speed priced higher against area than the default, under which repair
+# stops short of its margin once a step costs more area than its share of
+# the period is worth
+proc hook_repair_closing {area_per_period} {
+    set_opt_config -area_per_period $area_per_period
+}
