@@ -26,9 +26,14 @@ proc top_free_ports {patterns} {
     return $ports
 }
 
-proc top_budget {outside budget inputs outputs} {
+# The layout's last repair times the core inputs from the reference of the
+# flat timing (top_core_input_lead), whose mean arrival the banks' registers
+# put later than the top's own.
+set core_input_lead [expr {[info exists ::top_core_input_lead] ? $::top_core_input_lead : 0.0}]
+
+proc top_budget {outside budget inputs outputs {lead 0.0}} {
     if {[llength $inputs]} {
-        set_input_delay {*}$outside -max $budget $inputs
+        set_input_delay {*}$outside -max [expr {$budget + $lead}] $inputs
         set_input_delay {*}$outside -min 0.0     $inputs
     }
     if {[llength $outputs]} {
@@ -39,11 +44,11 @@ proc top_budget {outside budget inputs outputs} {
 
 # Request channel, west edge
 top_budget $core_outside 3.9 [get_ports {req_valid req_addr* req_write req_len* req_tag* req_strb* req_wdata* req_last}] \
-    [get_ports req_ready]
+    [get_ports req_ready] $core_input_lead
 
 # Response channel, east edge
 top_budget $core_outside 4.35 [get_ports rsp_ready] \
-    [get_ports {rsp_valid rsp_data* rsp_tag* rsp_status* rsp_last rsp_write}]
+    [get_ports {rsp_valid rsp_data* rsp_tag* rsp_status* rsp_last rsp_write}] $core_input_lead
 
 # APB slave on its own clock, south edge
 top_budget $apb_outside 12.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}] \
@@ -51,7 +56,7 @@ top_budget $apb_outside 12.0 [get_ports {apb_psel apb_penable apb_pwrite apb_pad
 
 # Safety and power controls, south edge
 top_budget $core_outside 4.35 [get_ports {pwr_sw_off_req pwr_sw_good}] \
-    [get_ports {saf_* pwr_sw_off_ack}]
+    [get_ports {saf_* pwr_sw_off_ack}] $core_input_lead
 
 # Scan, south edge
 # The APB domain's chain runs from scan_in[10] to scan_out[28], so those two
@@ -69,5 +74,5 @@ foreach port [get_ports scan_out*] {
         lappend core_scan_outputs $port
     }
 }
-top_budget $core_outside $top_scan_budget $core_scan_inputs $core_scan_outputs
+top_budget $core_outside $top_scan_budget $core_scan_inputs $core_scan_outputs $core_input_lead
 top_budget $apb_outside $top_scan_budget [get_ports {scan_in[10]}] [get_ports {scan_out[28]}]

@@ -12,6 +12,25 @@ source tools/layout_hooks.tcl
 source flow/kittiwake_mfe/settings.tcl
 
 set out_dir $::env(FLOW_OUT)
+
+# Repeaters that repairs added on the worst path of each end under a slack
+proc eco_failing_repeaters {corner slack} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -corner $corner -slack_max $slack \
+            -group_path_count 1000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set inst [[get_property $point pin] instance]
+            if {$inst eq "NULL"} continue
+            set name [get_full_name $inst]
+            if {[regexp {^(load_slew|rebuffer|max_length)} [file tail $name]]
+                && [string match sg13g2_buf_* [get_property $inst ref_name]]} {
+                lappend names $name
+            }
+        }
+    }
+    return $names
+}
+
 set ::clock_tree_built 1
 flow_open_corners $out_dir/5_3_route.odb $::env(FLOW_SDC)
 file mkdir $out_dir/reports
@@ -40,15 +59,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 # twice to ground at the slow corner and left out at the fast one. The
 # second round meets it again on the wires that the first round's routing
 # changed.
-# A last round on the flow's own extraction keeps what sign-off reads: hold
+# A round on the flow's own extraction keeps what sign-off reads: hold
 # cells padded against the bound's fast corner had left an output port's
 # path short there, because its budget counts from a register's clock,
-# which the bound delays more than the delay cells.
-for {set bound_round 1} {$bound_round <= $eco_bound_rounds + 1} {incr bound_round} {
-    if {$bound_round <= $eco_bound_rounds} {
-        flow_extract_bound
-    } else {
+# which the bound delays more than the delay cells. Its routing moved the
+# couplings again and left paths up to 0.4 ns under the bound, so a last
+# round under the bound repairs setup, and hold only where it misses.
+hook_repair_closing $eco_area_per_period
+set ::top_core_input_lead $eco_core_input_lead
+set bound_round 0
+foreach round_kind $eco_round_kinds {
+    incr bound_round
+    if {$round_kind eq "flow"} {
         flow_extract
+        flow_wire_rc
+    } else {
+        flow_extract_bound
+        flow_bound_wire_rc $eco_bound_estimate_scale
     }
     foreach mode $eco_modes {
         flow_read_sdc constraints/kittiwake_mfe/$mode.sdc
@@ -72,17 +99,42 @@ for {set bound_round 1} {$bound_round <= $eco_bound_rounds + 1} {incr bound_roun
         puts "eco: [llength $weak] weak buffers at ports swapped"
     }
 
+    if {$round_kind ne "flow"} {
+        set_max_transition $eco_bound_max_slew [current_design]
+    }
+    # Repair on routed wires only sizes, and chains of repeaters that
+    # earlier repairs left on the paths near or under the bound can't be
+    # sized out. They are taken out and the paths buffered again.
+    if {$round_kind eq "setup"} {
+        set chains {}
+        foreach mode $eco_modes {
+            flow_read_sdc constraints/kittiwake_mfe/$mode.sdc
+            lappend chains {*}[eco_failing_repeaters slow $eco_rebuffer_slack]
+        }
+        flow_read_sdc $::env(FLOW_SDC)
+        set chains [lsort -unique $chains]
+        puts "eco: [llength $chains] repeaters taken off the paths near the bound"
+        if {[llength $chains]} {
+            remove_buffers {*}$chains
+        }
+    }
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
         -max_wire_length $place_max_wire_um
     foreach mode $eco_modes {
         flow_read_sdc constraints/kittiwake_mfe/$mode.sdc
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
     }
-    repair_timing -hold -hold_margin $eco_hold_margin
+    if {$round_kind eq "setup"} {
+        repair_timing -hold -hold_margin 0.0
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+    } else {
+        repair_timing -hold -hold_margin $eco_hold_margin
 
-    # Hold repair takes setup slack on the port paths, whose budgets leave
-    # little, so setup is repaired once more where the hold cells allow.
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+        # Hold repair takes setup slack on the port paths, whose budgets
+        # leave little, so setup is repaired once more where the hold cells
+        # allow.
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+    }
     detailed_placement
     global_route -end_incremental -congestion_report_file $out_dir/reports/5_4_congestion.rpt
     check_placement -verbose
@@ -117,8 +169,17 @@ for {set bound_round 1} {$bound_round <= $eco_bound_rounds + 1} {incr bound_roun
         set antennas [check_antennas -report_file $out_dir/reports/5_4_antenna_before.rpt]
         puts "eco: antenna round $round leaves $antennas nets"
     }
-    puts "eco: bound round $bound_round ends"
+    puts "eco: round $bound_round ($round_kind) ends"
 }
+
+# Bound of the routed result
+flow_extract_bound
+foreach mode $eco_modes {
+    flow_read_sdc constraints/kittiwake_mfe/$mode.sdc
+    flow_report_corners $out_dir/reports/5_4_eco_bound_final_$mode.timing
+    puts "eco: $mode under the bound, setup [format %.3f [worst_slack -max -corner slow]] ns, hold [format %.3f [worst_slack -min -corner fast]] ns"
+}
+flow_read_sdc $::env(FLOW_SDC)
 
 hook_route_check $out_dir/reports/5_4_eco_check.rpt $route_bottom_layer $route_top_layer
 set markers [flow_route_markers $out_dir/reports/5_4_eco_check.rpt]

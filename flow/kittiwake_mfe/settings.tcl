@@ -167,15 +167,39 @@ set fill_cells            {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fi
 # register, the banks' included, which lay 0.3 ns earlier than the top's own
 # mean at the slow corner. Setup keeps that in hand on top of 0.1 ns.
 set eco_setup_margin      0.40
+# The core inputs are timed from the flat timing's reference, which lay
+# 0.37 ns later than the top's own at the slow corner on the Release 1.2
+# layouts (crosstalk bound of the ECO trials). The margin above covers what
+# is left.
+set eco_core_input_lead   0.40
 set eco_hold_margin       0.05
-# Rounds of repair against the crosstalk bound, each routed and followed by
-# one on the flow's own extraction (eco.tcl). A second round left the BIST
-# start into u_bank2 0.21 ns short of the bound after routing, so there are
-# three.
-set eco_bound_rounds      3
+# Routed rounds of repair (eco.tcl): under the crosstalk bound, on the flow's
+# own extraction, and a last one of setup alone under the bound. Two bound
+# rounds left the BIST start into u_bank2 0.21 ns short of the bound after
+# routing, so there are three.
+set eco_round_kinds       {bound bound bound flow setup}
+# Repair against the bound in Release 1.2 stopped short of its margin at
+# every round, on its default price of area against period, with 270% of the
+# cells' area still free, and the routed top read 0.18 ns under the bound.
+# Area counts for little at the top, so speed is priced higher.
+set eco_area_per_period   20
 # Sign-off extracts with 12% more resistance and capacitance than the flow,
 # so the ECO keeps that much of each slew and load limit in hand.
 set eco_slew_margin       15
+# Under the bound, repair kept slews of 1 to 1.5 ns from weak drivers on
+# long wires, which the library's limits allow.
+set eco_bound_max_slew    0.8
+# Nets that a repair under the bound changes are timed from estimates. Their
+# capacitance takes the bound's share: couplings were 61% of the top's
+# capacitance on the Release 1.2 layouts (crosstalk bound), so the slow
+# corner counts 1.61 times the nominal, and 1.12 on top as sign-off does,
+# and the fast corner 0.39 times, and 0.88 on top.
+set eco_bound_estimate_scale {slow 1.80 fast 0.34}
+# The last round takes the repeaters off every path within this much of
+# the bound: a path at the bound before that round's routing missed it by
+# 0.15 ns after, through a chain of eight repeaters out and back on 1.7 mm
+# of Metal5.
+set eco_rebuffer_slack    0.2
 set eco_cap_margin        15
 # Every port that switches meets a buffer of its own, which repairs may not
 # take out.

@@ -100,3 +100,21 @@ proc flow_extract_bound {} {
 proc flow_wiring_loops {report} {
     return [regexp -all -line {^Loop\s} $report]
 }
+
+# Estimates for the nets that repair changes under the bound. Those nets
+# lose their extracted parasitics and are timed from the platform's wire
+# values, which hold no coupling, so each corner's capacitance is scaled as
+# the bound scales the extracted nets. The resistance stays.
+proc flow_bound_wire_rc {scales} {
+    set stream [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    dict for {corner scale} $scales {
+        foreach line $lines {
+            if {[regexp {^\s*(set_layer_rc -layer \S+|set_wire_rc -\w+) -resistance (\S+) -capacitance (\S+)} \
+                    $line -> command resistance capacitance]} {
+                {*}$command -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
+            }
+        }
+    }
+}
