@@ -100,11 +100,14 @@ $(HOLD_OUT)/%.txt: $(BUILD)/%/layout/6_final.odb scripts/hold_cells.tcl
 # ends as partial whatever they find, so the drc check's own status counts.
 DRC_FULL_OUT  := $(BUILD)/drc_full
 DRC_FULL_JOBS := 8
+# A level whose GDS has not changed since its last full deck can be left
+# out on the command line.
+DRC_FULL_LEVELS := mfe_bank kittiwake_mfe
 
 .PHONY: drc-full
 drc-full:
 	@test -s $(BANK_LAYOUT)/6_final.gds -a -s $(TOP_LAYOUT)/6_final.gds || { echo "drc-full: a final GDS is missing"; exit 1; }
-	@for level in mfe_bank kittiwake_mfe; do \
+	@for level in $(DRC_FULL_LEVELS); do \
 	  signoff run signoff/$$level.toml --only drc -j $(DRC_FULL_JOBS) --out $(DRC_FULL_OUT)/$$level || exit 1; \
 	  python3 -c 'import json, sys; status = json.load(open(sys.argv[1]))["checks"]["drc"]["status"]; \
 	    print(f"drc-full: {sys.argv[2]} drc {status}"); sys.exit(status != "pass")' $(DRC_FULL_OUT)/$$level/report.json $$level || exit 1; \
