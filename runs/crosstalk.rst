@@ -178,3 +178,72 @@ The bank meets the bound with +0.074 ns of setup and +0.087 ns of hold, and
 the flat top with +0.074 ns of setup, which is a path inside a bank, and
 +0.035 ns of hold, in every mode at both corners. The BIST start path of
 Release 1.0 meets it. Noise on quiet nets was not analysed.
+
+7. Release 1.2
+==============
+
+The first build of Release 1.2 (b4928c3) rebuilt the top on the bank's new
+views and clock tree, and its flat top missed the bound by 0.109 ns in
+setup at 79 endpoints (``xtalk_12``). The top's ECO had ended at +0.002 ns
+on its own reading. Its logs and the paths showed four causes:
+
+* The repair stopped at every round with most of the core free, because
+  its price of area against period held it back, and on routed wires it
+  only resizes cells. Chains of 1-strength repeaters on long Metal5 wires
+  (one went out and back over 1.7 mm, with 150 fF of coupling to one
+  neighbour) stayed on the failing paths.
+* Nets that a repair changes are timed from the platform's wire values,
+  which hold no coupling. The repair read a path as met that missed the
+  bound by 0.15 ns once routed and extracted.
+* Inputs are timed in the flat top from the mean arrival of every
+  register, the banks' included, which lay 0.37 ns later than the top's own
+  at the slow corner, while the ECO keeps 0.4 ns of margin for all paths.
+* The last round on the flow's own extraction was routed after the last
+  reading under the bound, and left paths up to 0.4 ns under it.
+
+The ECO (``flow/kittiwake_mfe/eco.tcl``) now prices speed higher against
+area, holds slews to 0.8 ns under the bound, estimates changed nets with
+the bound's capacitance (1.80 times the nominal at the slow corner and
+0.34 at the fast one, from the 61% coupling share of the first build),
+times the core inputs from a reference 0.4 ns later, and ends with a
+routed round under the bound that takes the repeaters off every path
+within 0.2 ns of the bound and repairs it again. The trials were run on
+copies of the first build's routed top (``5_3_route``), each through the
+ECO, the final stage, the views and ``make crosstalk`` (worst setup over
+every mode, slow corner).
+
+==========  ==================================================  ==========  =======
+Trial       Change                                              Flat setup  Failing
+==========  ==================================================  ==========  =======
+xtalk_12    First build of Release 1.2                          -0.109 ns   79
+A           Higher effort and price of area                     -0.422 ns   37
+C           Price of area alone                                 -0.210 ns   67
+G           C, slews under the bound held to 0.8 ns             -0.052 ns   1
+I           G, core inputs from the flat reference              -0.130 ns   6
+K           I, last routed round under the bound                -0.180 ns   14
+M           K, changed nets estimated under the bound           -0.123 ns   7
+N           M, repeaters off the failing paths                  -0.148 ns   10
+P           N, repeaters off every path within 0.2 ns           +0.070 ns   0
+==========  ==================================================  ==========  =======
+
+Between the trials the paths that failed moved from the decoder to the
+reorder buffer's input and status paths, as each fix closed the one
+before it and the routing of the new cells moved the couplings again.
+Higher effort in ``A`` placed the new logic again and rebuilt the
+``rsp_ready`` fan-out into trees of 2-strength buffers. Where the ECO's
+own reading under the bound was compared with the flat bound on a path
+inside the top, the two agreed (first build: both -0.109 ns on the
+decoder path; K: -0.17 and -0.18 ns on the status path). ``P`` is the layout of the release: the flat top's
+worst path under the bound is the bank's own (+0.070 ns), the worst path
+that starts or ends in the top has +0.224 ns, and hold has +0.046 ns. On
+the ECO's own reading the worst path of ``func`` stays 0.087 ns under the
+bound, and the last round's repair ended with two scan outputs under it
+(``scan_out[1]`` the worst). The flat timing, whose output reference is
+later, reads these as met. The ECO added 4,564 cells against 438 in the first build.
+
+Trials B, D, H, J, L, O and Q repeated C, I, K, M and N with a port buffer
+added at every port whose buffer stood over 100 um from its pin, for the
+block's timing models (``runs/handoff_models.rst``). Each missed the bound
+(-0.13 to -0.46 ns), so the rule was not kept. Trial E, which let the
+repair go on past the ends it could not reach, ended with the same cells
+and slacks as C.
