@@ -284,9 +284,11 @@ the clock's arrival at the pin.
 ``make handoff-read`` times each mode through its model with these files
 and the set alone, and compares every port with the final netlist within
 10 ps (run record Block timing models by mode). The classes of port path
-agree within 7 ps in every mode at the slow and fast corners. In ``func``
-and ``bist`` the scan outputs ``scan_out[0]`` to ``scan_out[10]`` read up
-to 0.06 ns more setup slack through the model, so a chip must
+agree within 8 ps in every mode at the slow and fast corners. Up to seven
+ports a mode and corner differ by more than 10 ps: ``req_valid`` reads
+24 ps less hold slack through the model, and the far scan ports
+(``scan_in[8]``, ``scan_in[10]``, ``scan_out[6]`` to ``scan_out[10]``) up
+to 17 ps (run record Block timing models by mode, section 7). A chip must
 time those ports, and any port where the margin is that small, with the
 block's netlist and parasitics and the mode's constraints, as the
 integrator-style read does (run record Hand-off set and integrator read).
@@ -374,16 +376,16 @@ Current density          Worst share of the technology LEF's limit at 1.25
                          Kittiwake-MFE Specification, section 8.7
 Read latency             9 cycles to an idle bank (testbench run
                          ``stream``)
-Slack, sign-off          +0.886 ns setup at the slow corner and
-                         +0.117 ns hold at the fast corner at the top
+Slack, sign-off          +0.844 ns setup at the slow corner and
+                         +0.118 ns hold at the fast corner at the top
                          (estimates, timed with the bank's views); the bank
                          alone +0.632 ns and +0.128 ns
 Slack, flat              +0.605 ns setup at the slow corner and +0.108 ns
                          hold at the fast corner, both levels' final
                          netlists with their own parasitics
-Crosstalk bound          Met in every mode at both corners: flat +0.074 ns
-                         setup and +0.035 ns hold, bank +0.074 ns and
-                         +0.087 ns (run record Crosstalk bound, section 6)
+Crosstalk bound          Met in every mode at both corners: flat +0.070 ns
+                         setup and +0.046 ns hold, bank +0.070 ns and
+                         +0.088 ns (run record Release 1.2, section 6)
 Clock                    3.04 ns of latency at the slow corner,
                          285 ps between the port registers and their
                          mean (estimates)

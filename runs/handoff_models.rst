@@ -172,3 +172,36 @@ The reset ports, which carry no port delay, are not compared. Sign-off was
 not run again, since no layout changed. The interpolation estimate and the
 comparisons of section 1 were made by hand in ``build/handoff/work/exp``
 and are not part of the flow.
+
+7. Second build of Release 1.2
+==============================
+
+The top's ECO of the second build (run record Crosstalk bound, section 7)
+changed the block's port paths. ``make handoff`` and ``make handoff-read``
+were run on its layouts in the working checkout (``build/handoff/read``).
+The netlist read equals sign-off within 3 ps in every mode and corner, and
+the classes of port path agree within 7.6 ps. The ports over 10 ps are
+fewer and nearer than before:
+
+===============  ======  ============  ==========================================
+Mode             Corner  Over 10 ps    Worst
+===============  ======  ============  ==========================================
+``func``         slow    5             ``req_valid`` hold -24.2 ps
+``func``         fast    7             ``scan_out[10]`` setup +16.8 ps
+``func_sw_off``  slow    5             ``req_valid`` hold -24.2 ps
+``func_sw_off``  fast    3             ``req_valid`` hold -12.0 ps
+``scan_shift``   slow    5             ``req_valid`` hold -24.2 ps
+``scan_shift``   fast    3             ``req_valid`` hold -12.0 ps
+``bist``         slow    5             ``req_valid`` hold -24.2 ps
+``bist``         fast    7             ``scan_out[10]`` setup +16.8 ps
+===============  ======  ============  ==========================================
+
+The scan outputs still end on long port wires (0.8 to 1 mm behind their
+last repeater), and ``scan_in[8]`` and ``scan_in[10]`` start on them. A
+port buffer at every port whose buffer stood over 100 um from its pin
+would take those wires off the ports, but each ECO trial with that rule
+missed the crosstalk bound by 0.13 to 0.46 ns, so it was not kept.
+``req_valid`` drives a hold cell of the skid buffer 113 um from its pin
+(``u_skid/hold9398``, sized to an 8-strength buffer), and the model reads
+its hold 24 ps early; this was not analysed further.
+``make handoff-read`` therefore still fails, and the item stays open.

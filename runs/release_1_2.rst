@@ -153,8 +153,15 @@ pin and the router's via patch on it, for example:
 
 The command takes the bank as a black box checked in its own run, which
 passed on the same bank GDS, as did the bank's full deck, so they do not
-count. Why the top's deck, which runs in tiles at this size, reports them
-in one of the four identical banks alone was not analysed.
+count. The layout itself holds the patch in all four copies: the top's
+final GDS covers the patch at each marker in every bank, and so does the
+bank's own GDS. The flattened copy that the command checks
+(``drc/checked.gds`` of its run folder) lacks it in ``u_bank1`` alone, at
+each of the 10 places, which leaves a notch of 0.11 um between the pin
+and the rest of the shape, and M1.b reports that notch. The markers
+therefore come from the command's preparation of the layout, not from
+the layout. They change no verdict, so no pending row was written, and
+the command was not changed.
 
 ``make release`` ended with exit 0 after 2 hours 35 minutes, and every own
 check passed with its broken input (scan shift, four-state reset,
