@@ -260,3 +260,36 @@ to -0.109 ns because its ECO against the bound ended with less in hand
 (section 4). The rise of the top's power by 3.1 mW was not analysed, and
 the kit's extra DRC rules were left out of both release runs, as the
 reports note.
+
+6. Second build and release run
+===============================
+
+The flat top of the first build missed the crosstalk bound, so the top's
+ECO was changed (run record Crosstalk bound, section 7) and the top
+rebuilt from its routed stage in the working checkout. The ECO's result
+was byte-equal to its trial. The moved figures were renewed with
+``--record --only`` placement, routing, power, slack, size, constrained
+and exceptions (setup +0.844 ns, hold +0.118 ns, 418,664 um2 of cells
+against 362,216, 145.1 mW against 144.3), and the block's models were
+read again (run record Block timing models by mode, section 7). CI
+(``.ci/run``, empty ``HOME``) passed on a clean clone of the release
+commit in 504 s.
+
+``make release`` was started at 18:50 UTC from a clean checkout of the
+release commit af12e3f with an empty build folder
+(``/var/cache/kittiwake/rel12b_logs`` on the build machine). The bank's
+layout equals that of the first build (same final DEF), and it gave
+SIGNOFF PASS with ``--release`` at 30 checks again. The top's routed ECO
+equals the working checkout's (same DEF). ``make crosstalk`` in the same
+checkout met the bound in every mode at both corners:
+
+.. code-block:: text
+
+   crosstalk: flat func slow_1p08V_125C setup 0.510 0.070 -0.440 0.000 0 0.844 0.224
+   crosstalk: every mode of flat meets its bound at slow_1p08V_125C
+   crosstalk: flat func fast_1p32V_m40C hold 0.049 0.046 -0.003 0.000 0 0.213 0.142
+   crosstalk: every mode of flat meets its bound at fast_1p32V_m40C
+
+The worst setup path under the bound is the bank's own
+(``u_scheduler.capture_stage[33]`` to ``u_datapath.forward_check[10]``,
++0.070 ns), and the worst that starts or ends in the top has +0.224 ns.

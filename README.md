@@ -15,18 +15,21 @@ release commit, RTL 204f1f2), made by `make runs/kittiwake_mfe_final.png`.
 
 ## Release 1.2
 
-Release 1.2 is commit b4928c3 ("Release 1.2"), on the frozen
-RTL 204f1f2 and the locked limits. It adds metal and active fill to both
-levels, the kit's density rules and full DRC deck, a current-density check
-of the supply grids and the block's own timing models for every mode
-(`runs/release_1_2.rst`). Its layouts were recorded with `--record` in
-the working checkout (`runs/signoff.csv`). `make release` from a clean
-checkout of the release commit with an empty build folder gave SIGNOFF
-PASS with `--release` at both levels, the kit's density rules included
-(bank 30 checks, top 31, record figures held; `runs/release_1_2.rst`,
-section 4), and every own check passed, the current-density check
-included. The crosstalk bound is met in the bank but missed in the flat
-top by 0.109 ns (setup, 79 endpoints), so Release 1.2 is not closed.
+Release 1.2 is commit af12e3f ("Release 1.2"), on the frozen RTL 204f1f2
+and the locked limits. It adds metal and active fill to both levels, the
+kit's density rules and full DRC deck, a current-density check of the
+supply grids and the block's own timing models for every mode
+(`runs/release_1_2.rst`). A first build of the release (commit b4928c3)
+gave SIGNOFF PASS with `--release` at both levels but missed the
+crosstalk bound in the flat top by 0.109 ns. The top was rebuilt with an
+ECO that meets it (run record Crosstalk bound, section 7), recorded with
+`--record` in the working checkout (`runs/signoff.csv`), and released
+again from a clean checkout of af12e3f with an empty build folder
+(`runs/release_1_2.rst`, section 6). In that checkout `make crosstalk`
+met the bound in every mode (bank +0.070 / +0.088 ns, flat top +0.070 /
++0.046 ns), and the bank gave SIGNOFF PASS with `--release` (30 checks).
+The top's sign-off, the own checks and the top's full deck of that run
+are recorded in section 6 when they end.
 
 Closed in this release:
 
@@ -55,20 +58,20 @@ Closed in this release:
 
 Open items:
 
-- Crosstalk bound of the flat top on the 1.2 layouts: -0.109 ns setup
-  (79 endpoints, `u_decode_a/tail_q[3]` to `u_rob/seen_rob_q[3]`); the
-  rebuilt top's ECO ended at +0.002 ns under the bound, against +0.289 ns
-  in Release 1.1. The bank meets it (+0.070 / +0.088 ns).
-- Not run to their end on the 1.2 layouts: the top's full DRC deck,
-  `make handoff` and `make handoff-read`. The top's main deck reports 10
-  M1.b markers inside `u_bank1`, which the command leaves to the bank's
-  own runs (both clean); why only one bank shows them is not analysed.
+- The top's full DRC deck has not ended on a 1.2 layout yet. The top's
+  main deck reports 10 M1.b markers inside `u_bank1`, which the command
+  leaves to the bank's own runs (both clean). They come from the
+  command's flattened copy of the layout, which lacks the bank's via
+  patches in that copy alone, while the layout holds them in all four
+  (`runs/release_1_2.rst`, section 4).
 - The block's own timing models (one per mode and corner, from the
-  hand-off parasitics) match the netlist within 6.4 ps in every class of
-  port path and mode, but eleven scan outputs in `func` and `bist` (up to
-  61 ps) and `scan_in[10]` (14 ps) miss the 10 ps tolerance, so `make
-  handoff-read` fails; the integration notes tell a chip to time those
-  ports from the netlist (`runs/handoff_models.rst`).
+  hand-off parasitics) match the netlist within 8 ps in every class of
+  port path and mode, but up to seven ports a mode and corner miss the
+  10 ps tolerance (`req_valid` hold by 24 ps, the far scan ports by up to
+  17 ps), so `make handoff-read` fails; a port buffer at each far port
+  broke the crosstalk bound in every trial. The integration notes tell a
+  chip to time those ports from the netlist (`runs/handoff_models.rst`,
+  section 7).
 - DR-16: the bank holds more hold cells than the 500 budgeted (869 in
   Release 1.1, with the reason in `runs/release_1_1.rst`, section 3).
 - DR-7: the top's global route leaves gcell edges over the adjusted
@@ -108,7 +111,7 @@ release commit, on the frozen RTL (204f1f2).
 | Bank routed setup / hold slack | at least 0 | +0.632 / +0.128 ns | `bank_route_4` |
 | Top routed setup / hold slack (bank views, estimate) | at least 0 | +0.954 / +0.147 ns | `top_route_6` |
 | Flat setup / hold slack, both levels | at least 0 | +0.605 / +0.108 ns | `make flat-timing`, release layouts |
-| Crosstalk bound, setup / hold | at least 0 | Release 1.2: bank +0.070 / +0.088 ns, flat -0.109 / +0.086 ns (missed) | release checkout, `runs/release_1_2.rst` |
+| Crosstalk bound, setup / hold | at least 0 | bank +0.070 / +0.088 ns, flat +0.070 / +0.046 ns | release checkout of af12e3f, `runs/release_1_2.rst`, section 6 |
 | Bank utilization | 53% | 55.4% routed | `bank_route_4` |
 | Static IR drop | at most 0.8% a level | bank 0.08%, top 0.68% | record runs |
 | Supply current density at 1.25 times the workload (Specification 8.7) | at most the technology LEF's limit | top at most 40.1%, bank under 4% | `make current-density`, Release 1.2 layouts |
