@@ -293,3 +293,50 @@ checkout met the bound in every mode at both corners:
 The worst setup path under the bound is the bank's own
 (``u_scheduler.capture_stage[33]`` to ``u_datapath.forward_check[10]``,
 +0.070 ns), and the worst that starts or ends in the top has +0.224 ns.
+
+The top's sign-off started at 19:43 and gave SIGNOFF PASS with
+``--release`` at 31 checks, the density rules and the record included:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3852 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kittiwake_mfe: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make release`` ended with exit 0 after 2 hours 15 minutes, and every own
+check passed with its broken input: scan shift, four-state reset,
+isolation, BIST power cycle, supply straps, floorplan, flat timing (every
+mode meets, +0.510 ns setup at the slow corner and +0.049 ns hold at the
+fast one over both levels) and current density (top at most 40.2% of the
+limit, at the middle south VSS tap, 64.25 mA). The top's figures of the
+run are listed below beside those of the first build.
+
+======================  ===============  ===============
+Figure                  First build      Release run
+======================  ===============  ===============
+Setup / hold (ns)       +0.886 / +0.117  +0.844 / +0.118
+Flat setup / hold (ns)  +0.462 / +0.094  +0.510 / +0.049
+Crosstalk bound (ns)    -0.109 / +0.086  +0.070 / +0.046
+Placed cells            23,242           27,340
+Cell area (um2)         362,216          418,664
+Power (mW)              144.26           145.11
+Static IR drop (%)      0.730            0.720
+======================  ===============  ===============
+
+The top's full deck (``make drc-full DRC_FULL_LEVELS=kittiwake_mfe``)
+ran on the same GDS beside the release run, with 862 rules and the
+density rules, in 3,359 s, and passed with no marker counted:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3354 s
+           note: black boxes, not checked inside: mfe_bank (passed in build/signoff/mfe_bank/report.json)
+   drc-full: kittiwake_mfe drc pass
+
+Its report files hold 28 markers, all inside the four bank copies, which
+the command leaves to the bank's own runs: the 10 M1.b markers of section
+4 in ``u_bank1`` again, and 18 minimum-area markers of the extra rules
+(M1.d 2, M2.d 10, M3.d 4, M4.d 2), each a small shape at a bank's edge or
+at one place repeated in all four copies. The bank's own full deck on the
+same bank layout has no marker. The minimum-area markers were not traced
+shape by shape.

@@ -10,8 +10,9 @@ behind isolation clamps in the always-on top `kittiwake_mfe`.
 
 ![Routed top with its four bank strips](runs/kittiwake_mfe_final.png)
 
-The picture is the routed top of the Release 1.2 layouts (flow of the
-release commit, RTL 204f1f2), made by `make runs/kittiwake_mfe_final.png`.
+The picture is the routed top of Release 1.2 (af12e3f, RTL 204f1f2),
+made by `make runs/kittiwake_mfe_final.png` in the working checkout, whose
+top layout equals the release run's.
 
 ## Release 1.2
 
@@ -20,16 +21,18 @@ and the locked limits. It adds metal and active fill to both levels, the
 kit's density rules and full DRC deck, a current-density check of the
 supply grids and the block's own timing models for every mode
 (`runs/release_1_2.rst`). A first build of the release (commit b4928c3)
-gave SIGNOFF PASS with `--release` at both levels but missed the
-crosstalk bound in the flat top by 0.109 ns. The top was rebuilt with an
-ECO that meets it (run record Crosstalk bound, section 7), recorded with
-`--record` in the working checkout (`runs/signoff.csv`), and released
-again from a clean checkout of af12e3f with an empty build folder
-(`runs/release_1_2.rst`, section 6). In that checkout `make crosstalk`
-met the bound in every mode (bank +0.070 / +0.088 ns, flat top +0.070 /
-+0.046 ns), and the bank gave SIGNOFF PASS with `--release` (30 checks).
-The top's sign-off, the own checks and the top's full deck of that run
-are recorded in section 6 when they end.
+missed the crosstalk bound in the flat top by 0.109 ns, so the top was
+rebuilt with an ECO that meets it (run record Crosstalk bound, section 7)
+and recorded again with `--record` (`runs/signoff.csv`). `make release`
+from a clean checkout of af12e3f with an empty build folder gave SIGNOFF
+PASS with `--release` at both levels, the kit's density rules and the
+record included (bank 30 checks, top 31), and every own check passed,
+the current-density check included. In the same checkout `make
+crosstalk` met the bound in every mode (bank +0.070 / +0.088 ns, flat top
++0.070 / +0.046 ns), and the kit's full deck passed on the top's GDS
+(`runs/release_1_2.rst`, section 6). The figures of this page come from
+that run unless a row names another. `make handoff-read` still fails on
+the block's models, so Release 1.2 is not closed.
 
 Closed in this release:
 
@@ -41,13 +44,19 @@ Closed in this release:
   block's abstract obstructs every filled layer over its outline.
 - Full DRC deck: every sign-off run but a release takes the kit's extra
   rules, and `make drc-full` runs the full deck on the filled GDS of both
-  levels: the bank passes it (862 rules and the density rules, no
-  marker); the top's run had not ended (`runs/release_1_2.rst`,
-  section 4).
+  levels. Both pass it with 862 rules and the density rules and no marker
+  counted: the bank on its 1.2 layout (3,715 s, the same layout in both
+  builds), the top on the release run's GDS (3,359 s). The top's report
+  files hold 28 markers inside the bank copies, which the command leaves
+  to the bank's own runs (`runs/release_1_2.rst`, sections 4 and 6).
+- Crosstalk bound: met in every mode at both corners in the release
+  checkout, after the top's ECO was changed to repair against it with
+  the bound's own estimates and to take repeater chains off the paths
+  near it (run record Crosstalk bound, section 7).
 - Supply-grid current density (`make current-density`, an own check of the
   release): worst share of the technology LEF's limit at 1.25 times the
-  workload's power: at most 40.1% at the top (middle south VSS tap) and
-  under 4% in the bank on the Release 1.2 layouts (Specification, section
+  workload's power: at most 40.2% at the top (middle south VSS tap) and
+  under 4% in the bank in the release run (Specification, section
   8.7).
 - Fill's effect on timing, estimated by `make fill-timing` on a sample of
   the bank with the fill as grounded metal: 0.048 ns of setup on
@@ -58,12 +67,13 @@ Closed in this release:
 
 Open items:
 
-- The top's full DRC deck has not ended on a 1.2 layout yet. The top's
-  main deck reports 10 M1.b markers inside `u_bank1`, which the command
-  leaves to the bank's own runs (both clean). They come from the
-  command's flattened copy of the layout, which lacks the bank's via
-  patches in that copy alone, while the layout holds them in all four
-  (`runs/release_1_2.rst`, section 4).
+- The top's main deck reports 10 M1.b markers inside `u_bank1`, and its
+  full deck 18 minimum-area markers inside the bank copies, which the
+  command leaves to the bank's own runs (both clean). The M1.b markers
+  come from the command's flattened copy of the layout, which lacks the
+  bank's via patches in that copy alone, while the layout holds them in
+  all four; the minimum-area markers were not traced shape by shape
+  (`runs/release_1_2.rst`, sections 4 and 6).
 - The block's own timing models (one per mode and corner, from the
   hand-off parasitics) match the netlist within 8 ps in every class of
   port path and mode, but up to seven ports a mode and corner miss the
@@ -107,14 +117,14 @@ release commit, on the frozen RTL (204f1f2).
 | Cycles per RMW to one word | at most 2 | 2 | release run, bench `test=stream` |
 | BIST run length | 5,128 cycles (Specification 3.1) | 5,128, every run | testbench, 1fa4867 |
 | Synthesized cells, bank (setting 30,000, at most 1.5 times) | 45,000 | 14,849 synthesized, 21,176 placed | `bank_route_4` |
-| Synthesized cells, top (setting 25,000, at most 1.5 times) | 37,500 | 15,690 synthesized, 26,366 placed | `top_route_6` |
+| Synthesized cells, top (setting 25,000, at most 1.5 times) | 37,500 | 15,745 synthesized, 27,340 placed | release run of af12e3f |
 | Bank routed setup / hold slack | at least 0 | +0.632 / +0.128 ns | `bank_route_4` |
-| Top routed setup / hold slack (bank views, estimate) | at least 0 | +0.954 / +0.147 ns | `top_route_6` |
-| Flat setup / hold slack, both levels | at least 0 | +0.605 / +0.108 ns | `make flat-timing`, release layouts |
+| Top setup / hold slack (sign-off, bank views) | at least 0 | +0.844 / +0.118 ns | release run of af12e3f |
+| Flat setup / hold slack, both levels | at least 0 | +0.510 / +0.049 ns | `make flat-timing`, release run of af12e3f |
 | Crosstalk bound, setup / hold | at least 0 | bank +0.070 / +0.088 ns, flat +0.070 / +0.046 ns | release checkout of af12e3f, `runs/release_1_2.rst`, section 6 |
 | Bank utilization | 53% | 55.4% routed | `bank_route_4` |
-| Static IR drop | at most 0.8% a level | bank 0.08%, top 0.68% | record runs |
-| Supply current density at 1.25 times the workload (Specification 8.7) | at most the technology LEF's limit | top at most 40.1%, bank under 4% | `make current-density`, Release 1.2 layouts |
+| Static IR drop | at most 0.8% a level | bank 0.08%, top 0.72% | release run of af12e3f |
+| Supply current density at 1.25 times the workload (Specification 8.7) | at most the technology LEF's limit | top at most 40.2%, bank under 4% | `make current-density`, release run of af12e3f |
 | Clock insertion delay (top, slow corner) | at most 3.1 ns (Specification 4.4) | 3.04 ns | `top_route_6` |
 | Clock skew among the top's registers | at most 0.55 ns (Specification 4.4) | 430 ps | `top_route_6` |
 | Port register skew (top, `clk`) | at most 0.30 ns (Specification 4.4), 500 ps at sign-off | 285 ps | `top_route_6` |
