@@ -361,17 +361,17 @@ Spare cells              132 in each bank and 154 at the top (Kittiwake-MFE
                          Specification, section 6.7)
 Scan                     11 inputs and 29 outputs, 6 chains a bank, longest
                          chain 637 flops
-Power                    144.3 mW on the sustained RMW workload
+Power                    145.1 mW on the sustained RMW workload
                          (estimate: each bank counts with the power of its
                          own run)
-Static IR drop           0.68% on VDD at the top, 0.08% in the bank
+Static IR drop           0.72% on VDD at the top, 0.08% in the bank
 Current density          Worst share of the technology LEF's limit at 1.25
                          times the workload's power, at the top: Metal1
-                         35.1% (VSS rail), Via1 to Via4 15.8% and TopVia1
-                         11.3% (VSS stack under the middle strap),
+                         36.9% (VDD rail), Via1 to Via4 15.9% and TopVia1
+                         11.4% (VSS stack under the middle strap),
                          TopMetal1 8.8% (VSS south bar), TopVia2 15.0%
-                         (middle VSS strap onto its bar), TopMetal2 40.1%
-                         (middle south VSS tap and strap, 64.1 mA). Every
+                         (middle VSS strap onto its bar), TopMetal2 40.2%
+                         (middle south VSS tap and strap, 64.25 mA). Every
                          layer of the bank is under 4%. Places are in the
                          Kittiwake-MFE Specification, section 8.7
 Read latency             9 cycles to an idle bank (testbench run
@@ -380,7 +380,7 @@ Slack, sign-off          +0.844 ns setup at the slow corner and
                          +0.118 ns hold at the fast corner at the top
                          (estimates, timed with the bank's views); the bank
                          alone +0.632 ns and +0.128 ns
-Slack, flat              +0.605 ns setup at the slow corner and +0.108 ns
+Slack, flat              +0.510 ns setup at the slow corner and +0.049 ns
                          hold at the fast corner, both levels' final
                          netlists with their own parasitics
 Crosstalk bound          Met in every mode at both corners: flat +0.070 ns

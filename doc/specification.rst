@@ -1288,11 +1288,11 @@ their limit), and the north bar that joins them at most 12.4 mA (5.2% of its
 
 On the Release 1.2 layouts, whose rows hold decap cells and whose top was
 built again, the same check passes at both levels (``make current-density``
-in the working checkout of the release commit). The top's worst pieces are
-the middle south VSS tap and strap on TopMetal2 at 40.1% (64.1 mA), the VSS
-rail on Metal1 at 35.1%, the VSS stack under the middle strap at 15.8% a
-cut, TopVia2 at 15.0%, the VSS south bar on TopMetal1 at 8.8% and the
-VDD_SW taps at most 10.9%. Every layer of the bank stays under 4%. The clock
+in the release run of af12e3f). The top's worst pieces are the middle
+south VSS tap and strap on TopMetal2 at 40.2% (64.25 mA), a VDD rail on
+Metal1 at 36.9% (at (2111.81, 1606.50)), the VSS stack under the middle
+strap at 15.9% a cut, TopVia2 at 15.0%, TopVia1 at 11.4%, the VSS south
+bar on TopMetal1 at 8.8% and the VDD_SW taps at most 10.9%. Every layer of the bank stays under 4%. The clock
 trunk's RMS current was not analysed, since the flow's tools give no RMS
 current of a signal wire.
 
