@@ -1038,21 +1038,21 @@ Their limits are a global density of 35 to 55% on Activ, at least 15% on
 GatPoly, 35 to 60% on Metal1 to Metal5 and 25 to 70% on the top metals,
 and in every 800 um window (stepping 400 um) 25 to 65% on Activ and 25 to
 75% on Metal1 to Metal5. The table gives each layer's figures in percent on
-the Release 1.2 layouts (``make density-windows`` in the working checkout
-of the release commit, windows on 100 um tiles). The kit's rules judge
+the Release 1.2 layouts (``make density-windows`` in the release run of
+af12e3f, windows on 100 um tiles). The kit's rules judge
 windows on Activ and Metal1 to Metal5 only.
 
 ==========  ======================  =====================  ====================
 Layer       Limit, global (window)  Bank: global, window   Top: global, window
                                     lowest to highest      lowest to highest
 ==========  ======================  =====================  ====================
-Activ       35 to 55 (25 to 65) %   38.3, 37.2 to 39.7     38.2, 35.9 to 40.1
-GatPoly     at least 15 %           25.3, 21.1 to 30.5     25.6, 20.2 to 32.4
+Activ       35 to 55 (25 to 65) %   38.3, 37.2 to 39.7     38.3, 35.9 to 40.1
+GatPoly     at least 15 %           25.3, 21.1 to 30.5     25.4, 20.2 to 32.3
 Metal1      35 to 60 (25 to 75) %   40.0, 38.9 to 41.5     40.5, 38.6 to 42.6
-Metal2      35 to 60 (25 to 75) %   42.7, 35.6 to 58.0     44.9, 36.3 to 60.4
-Metal3      35 to 60 (25 to 75) %   40.0, 34.6 to 48.7     43.0, 34.7 to 53.9
+Metal2      35 to 60 (25 to 75) %   42.7, 35.6 to 58.0     44.8, 36.3 to 60.2
+Metal3      35 to 60 (25 to 75) %   40.0, 34.6 to 48.7     42.8, 34.7 to 53.5
 Metal4      35 to 60 (25 to 75) %   39.5, 32.3 to 43.2     38.4, 25.9 to 43.1
-Metal5      35 to 60 (25 to 75) %   41.8, 36.3 to 47.2     40.6, 28.1 to 48.2
+Metal5      35 to 60 (25 to 75) %   41.8, 36.3 to 47.2     40.6, 28.0 to 48.2
 TopMetal1   25 to 70 %              29.0, 24.2 to 30.7     30.2, 24.6 to 33.7
 TopMetal2   25 to 70 %              32.0, 25.5 to 35.0     54.8, 42.9 to 61.1
 ==========  ======================  =====================  ====================
