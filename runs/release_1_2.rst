@@ -342,3 +342,17 @@ the command leaves to the bank's own runs: the 10 M1.b markers of section
 at one place repeated in all four copies. The bank's own full deck on the
 same bank layout has no marker. The minimum-area markers were not traced
 shape by shape.
+
+After the release run, ``make handoff`` (1,156 s) wrote both levels' sets,
+and ``make handoff-read`` read the block's set alone: the netlist equals
+sign-off within 3 ps in every mode and corner, and the models miss the
+10 ps tolerance at the ports of the run record Block timing models by
+mode, section 7 (worst ``req_valid`` hold by 24.2 ps), so the target
+fails. ``make handoff-case``, ``make handoff-read-case`` and ``make
+handoff-model-case`` failed on every broken input for its reason, among
+them an abstract that leaves TopMetal2 open inside the outline::
+
+  check_handoff_gds: FAIL build/handoff/kittiwake_mfe/kittiwake_mfe.gds: build/handoff/work/case/open_topmetal2.lef leaves TopMetal2 open inside the outline
+
+``make density-windows`` gave the bank's windows of the first build again
+and the top's of Kittiwake-MFE Specification, section 6.8.
