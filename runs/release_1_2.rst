@@ -341,7 +341,9 @@ the command leaves to the bank's own runs: the 10 M1.b markers of section
 (M1.d 2, M2.d 10, M3.d 4, M4.d 2), each a small shape at a bank's edge or
 at one place repeated in all four copies. The bank's own full deck on the
 same bank layout has no marker. The minimum-area markers were not traced
-shape by shape.
+shape by shape. The bank's full deck then ran on the release run's bank
+GDS and passed with no marker in any report file (862 rules and the
+density rules, 4,196 s).
 
 After the release run, ``make handoff`` (1,156 s) wrote both levels' sets,
 and ``make handoff-read`` read the block's set alone: the netlist equals

@@ -29,7 +29,7 @@ PASS with `--release` at both levels, the kit's density rules and the
 record included (bank 30 checks, top 31), and every own check passed,
 the current-density check included. In the same checkout `make
 crosstalk` met the bound in every mode (bank +0.070 / +0.088 ns, flat top
-+0.070 / +0.046 ns), and the kit's full deck passed on the top's GDS
++0.070 / +0.046 ns), and the kit's full deck passed on both levels' GDS
 (`runs/release_1_2.rst`, section 6). The figures of this page come from
 that run unless a row names another. `make handoff-read` still fails on
 the block's models, so Release 1.2 is not closed.
@@ -45,8 +45,8 @@ Closed in this release:
 - Full DRC deck: every sign-off run but a release takes the kit's extra
   rules, and `make drc-full` runs the full deck on the filled GDS of both
   levels. Both pass it with 862 rules and the density rules and no marker
-  counted: the bank on its 1.2 layout (3,715 s, the same layout in both
-  builds), the top on the release run's GDS (3,359 s). The top's report
+  counted, on the release run's GDS: the bank in 4,196 s, the top in
+  3,359 s. The top's report
   files hold 28 markers inside the bank copies, which the command leaves
   to the bank's own runs (`runs/release_1_2.rst`, sections 4 and 6).
 - Crosstalk bound: met in every mode at both corners in the release
