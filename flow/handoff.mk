@@ -12,6 +12,8 @@
 HANDOFF          := $(BUILD)/handoff
 HANDOFF_WORK     := $(HANDOFF)/work
 HANDOFF_THREADS  := 4
+# Sessions side by side, of two threads each, for the block's models
+HANDOFF_CHAR_JOBS := 4
 HANDOFF_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 HANDOFF_LEVELS   := mfe_bank kittiwake_mfe
@@ -108,6 +110,17 @@ handoff-$(1):
 	  grep '^handoff_sdc:' $(HANDOFF_WORK)/$(1)/sdc_$(m)_$(c).log;))
 	scripts/check_handoff_sdc.py $(foreach m,$(HANDOFF_MODES_$(1)),$(foreach c,$(HANDOFF_CORNERS),\
 	  $(HANDOFF_WORK)/$(1)/$(m)_$(c).asked $(HANDOFF)/$(1)/$(1)_$(m)_$(c).sdc))
+
+# Timing models of every mode and corner: the layout tool's model, with the
+# values of its check and clock-to-output tables from the open timer
+# (scripts/model_char.py), since the layout tool's own timer read some arcs
+# up to 26 ps off sign-off's
+	@$(if $(filter kittiwake_mfe,$(1)),$(foreach m,$(HANDOFF_MODES_$(1)),$(foreach c,$(HANDOFF_CORNERS),\
+	  STA=$$(STA) scripts/model_char.sh $(call handoff_view_lib,$(1),$(m),$(c)) $(HANDOFF)/$(1)/$(1)_$(m)_$(c).sdc \
+	    $(HANDOFF)/$(1)/$(1)_final.v $(HANDOFF)/$(1)/$(1)_$(c).spef $(HANDOFF_WORK)/$(1)/model_$(m)_$(c) \
+	    $(HANDOFF)/$(1)/$(1)_$(m)_$(c).lib $(HANDOFF_CHAR_JOBS) $(call handoff_libs,$(1),$(c),$(SIGNOFF_CELL_LIB_$(c))) \
+	    > $(HANDOFF_WORK)/$(1)/model_$(m)_$(c).log 2>&1 || { tail -5 $(HANDOFF_WORK)/$(1)/model_$(m)_$(c).log; exit 1; }; \
+	  grep '^model_char:' $(HANDOFF_WORK)/$(1)/model_$(m)_$(c).log;)))
 
 # Constraints of every mode and corner for the block's timing models
 	@$(if $(filter kittiwake_mfe,$(1)),$(foreach m,$(HANDOFF_MODES_$(1)),$(foreach c,$(HANDOFF_CORNERS),\

@@ -10,7 +10,7 @@ source flow/kittiwake_mfe/settings.tcl
 
 set out_dir $::env(FLOW_OUT)
 set ::clock_tree_built 1
-flow_open $out_dir/5_4_eco.odb $::env(FLOW_SDC)
+flow_open $out_dir/5_5_port_eco.odb $::env(FLOW_SDC)
 file mkdir $out_dir/reports
 
 filler_placement $fill_cells
@@ -18,8 +18,9 @@ global_connect
 check_placement -verbose
 
 # The fill cells carry rails alone, so they must add no marker to those
-# that the routed database already had. Those stand in the ECO's report.
-set before [flow_route_markers $out_dir/reports/5_4_eco_check.rpt]
+# that the routed database already had. Those stand in the port stage's
+# report.
+set before [flow_route_markers $out_dir/reports/5_5_port_eco_check.rpt]
 hook_route_check $out_dir/reports/6_final_check.rpt $route_bottom_layer $route_top_layer
 set markers [flow_route_markers $out_dir/reports/6_final_check.rpt]
 puts "fill: $markers router markers, $before before fill"

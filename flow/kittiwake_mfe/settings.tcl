@@ -206,6 +206,13 @@ set eco_cap_margin        15
 set eco_port_input_buffer  sg13g2_buf_4
 set eco_port_output_buffer sg13g2_buf_2
 set eco_clock_ports        {clk apb_pclk}
+# After the ECO, an input whose one cell stands over this far from its pin
+# gets a repeater at the pin (port_eco.tcl). On the Release 1.2 layouts
+# scan_in[8] and scan_in[10] ran 745 um to their first cell, and the
+# block's models read them up to 16 ps off the netlist; the next input lay
+# 140 um from its cell.
+set port_eco_reach_um      400
+set port_eco_input_buffer  sg13g2_buf_8
 # The functional repairs leave the reset port's path in scan shift, which
 # the synchronizer bypass opens, so that mode is repaired first. The BIST
 # start and status paths are timed in bist alone, which the crosstalk bound

@@ -83,9 +83,16 @@ $(TOP_LAYOUT)/5_4_eco.odb: $(TOP_LAYOUT)/5_3_route.odb flow/kittiwake_mfe/eco.tc
 	  FLOW_FAST_LIBS='$(FAST_LIB) $(SRAM_FAST) $(BANK_BOUND_VIEWS)/mfe_bank_fast_1p32V_m40C.lib' \
 	  $(call layout,flow/kittiwake_mfe/eco.tcl,$(TOP_LAYOUT)/5_4_eco.log)
 
+# Repeaters at the far ports, for the block's timing models
+$(TOP_LAYOUT)/5_5_port_eco.odb: $(TOP_LAYOUT)/5_4_eco.odb flow/kittiwake_mfe/port_eco.tcl \
+                                $(foreach c,$(BOUND_CORNERS),$(BANK_BOUND_VIEWS)/mfe_bank_$(c).lib)
+	$(TOP_CORNER_ENV) FLOW_SLOW_LIBS='$(SLOW_LIB) $(SRAM_SLOW) $(BANK_BOUND_VIEWS)/mfe_bank_slow_1p08V_125C.lib' \
+	  FLOW_FAST_LIBS='$(FAST_LIB) $(SRAM_FAST) $(BANK_BOUND_VIEWS)/mfe_bank_fast_1p32V_m40C.lib' \
+	  $(call layout,flow/kittiwake_mfe/port_eco.tcl,$(TOP_LAYOUT)/5_5_port_eco.log)
+
 top-final: $(TOP_LAYOUT)/6_final.odb
 $(TOP_LAYOUT)/6_final.def $(TOP_LAYOUT)/6_final.v: $(TOP_LAYOUT)/6_final.odb
-$(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/5_4_eco.odb flow/kittiwake_mfe/fill.tcl
+$(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/5_5_port_eco.odb flow/kittiwake_mfe/fill.tcl
 	$(TOP_CORNER_ENV) $(call layout,flow/kittiwake_mfe/fill.tcl,$(TOP_LAYOUT)/6_final.log)
 
 # The bank is taken whole from its own GDS, the kit's cells and SRAMs from
