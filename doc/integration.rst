@@ -281,17 +281,20 @@ register's latency from the pin. The clock pins are driven ideally
 instead of by sign-off's driving cell, because the model lumps the clock
 port's net into its pin, and the rest of the register's arrival counts as
 the clock's arrival at the pin.
-``make handoff-read`` times each mode through its model with these files
-and the set alone, and compares every port with the final netlist within
-10 ps (run record Block timing models by mode). The classes of port path
-agree within 8 ps in every mode at the slow and fast corners. Up to seven
-ports a mode and corner differ by more than 10 ps: ``req_valid`` reads
-24 ps less hold slack through the model, and the far scan ports
-(``scan_in[8]``, ``scan_in[10]``, ``scan_out[6]`` to ``scan_out[10]``) up
-to 17 ps (run record Block timing models by mode, section 7). A chip must
-time those ports, and any port where the margin is that small, with the
-block's netlist and parasitics and the mode's constraints, as the
-integrator-style read does (run record Hand-off set and integrator read).
+The layout tool writes each model's pins, pin capacitances, arcs and
+table points, and the values of its setup, hold and clock-to-output tables
+come from OpenSTA on the hand-off netlist, parasitics and constraints of
+the mode and corner, at the same table points (run record Block timing
+models by mode, section 8). An output pin's capacitance holds the block's
+own port wire, which the tables' load points count, as a timer does that
+adds it to the chip's load on the port. ``make handoff-read`` times each
+mode through its model with these files and the set alone, and compares
+every port with the final netlist within 10 ps: every port of every mode
+agrees within 5 ps at the slow and fast corners (run record Block timing
+models by mode, section 8, and Release 1.2 run record, section 7). The
+typical corner's models are written the same way and not read. Two scan
+inputs, ``scan_in[8]`` and ``scan_in[10]``, start on a repeater at their
+pins, since their first cells stand over 700 um inside the block.
 
 ============================  ===============================================
 File                          Content

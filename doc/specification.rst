@@ -532,17 +532,22 @@ two channel wires left three bank pins at 1.91 to 2.03 ns and the mean at
 
 The built trees are listed below, as the sign-off command's clock check
 measured them at the slow corner, with the bank pins' late arrival on the
-flow's extraction.
+flow's extraction. For Release 1.2 (release run of c08d4c7) the insertion
+delay and the port registers come from the sign-off command's clock check;
+the bank pins and the skew were read with OpenSTA from the hand-off set of
+the same run (the ``func`` constraints with sign-off's driver on ``clk``,
+the hand-off parasitics), the skew as the spread of the late arrival over
+the top's 2,560 registers on ``clk`` (2.595 to 2.926 ns).
 
-=========================  ========  ==================  ==================
-Figure                     Target    Release 1.0         Release 1.1
-                                     (``top_route_5``)   (``top_route_6``)
-=========================  ========  ==================  ==================
-Bank pins, late arrival    1.75 ns   1.83 to 2.44 ns     1.37 to 1.55 ns
-Insertion delay            3.1 ns    3.33 ns             3.04 ns
-Skew among the registers   0.55 ns   0.62 ns             0.43 ns
-Port registers from mean   0.30 ns   0.33 ns             0.29 ns
-=========================  ========  ==================  ==================
+=========================  ========  ==================  ==================  ==================
+Figure                     Target    Release 1.0         Release 1.1         Release 1.2
+                                     (``top_route_5``)   (``top_route_6``)   (release run)
+=========================  ========  ==================  ==================  ==================
+Bank pins, late arrival    1.75 ns   1.83 to 2.44 ns     1.37 to 1.55 ns     1.41 to 1.67 ns
+Insertion delay            3.1 ns    3.33 ns             3.04 ns             2.68 ns
+Skew among the registers   0.55 ns   0.62 ns             0.43 ns             0.33 ns
+Port registers from mean   0.30 ns   0.33 ns             0.29 ns             0.11 ns
+=========================  ========  ==================  ==================  ==================
 
 5. Power domains and power control
 ==================================
@@ -1288,7 +1293,8 @@ their limit), and the north bar that joins them at most 12.4 mA (5.2% of its
 
 On the Release 1.2 layouts, whose rows hold decap cells and whose top was
 built again, the same check passes at both levels (``make current-density``
-in the release run of af12e3f). The top's worst pieces are the middle
+in the release runs of af12e3f and of c08d4c7, with the same figures).
+The top's worst pieces are the middle
 south VSS tap and strap on TopMetal2 at 40.2% (64.25 mA), a VDD rail on
 Metal1 at 36.9% (at (2111.81, 1606.50)), the VSS stack under the middle
 strap at 15.9% a cut, TopVia2 at 15.0%, TopVia1 at 11.4%, the VSS south

@@ -7,16 +7,19 @@
 Block timing models by mode, run record
 =======================================
 
-The block has one timing model for each mode and corner, written by the
-layout tool from the Release 1.1 layout (``top_route_6``). ``make
+The block has one timing model for each mode and corner. ``make
 handoff-read`` times each mode through its model, with the hand-off set
-alone, and compares every port with the final netlist within 10 ps. The
-classes of port path now agree in every mode at the slow and fast corners
-within 6.4 ps. Ten scan outputs in ``func`` and ``bist`` and one scan input
-on ``apb_pclk`` still differ by up to 61 ps, so the target fails. The runs
-were ``make top-views`` (timing views only), ``make handoff``, ``make
-handoff-read``, ``make handoff-model-case`` and ``make handoff-read-case``
-in the build folder of the models branch (logs in ``build/models_logs``).
+alone, and compares every port with the final netlist within 10 ps.
+Sections 1 to 6 record the first fixes, on the Release 1.1 layout
+(``top_route_6``): the classes of port path then agreed within 6.4 ps, but
+up to eleven ports a mode and corner differed by up to 61 ps (runs of
+``make top-views``, ``make handoff``, ``make handoff-read``, ``make
+handoff-model-case`` and ``make handoff-read-case`` in the build folder of
+the models branch, logs in ``build/models_logs``). Section 7
+records the second build of Release 1.2, where up to seven ports still
+differed by up to 24 ps. Section 8 records the fixes that took every port
+of every mode within 5 ps at the slow and fast corners: the models' tables
+from the open timer, and repeaters at the two far scan inputs.
 
 1. Causes and fixes
 ===================
@@ -205,3 +208,126 @@ missed the crosstalk bound by 0.13 to 0.46 ns, so it was not kept.
 (``u_skid/hold9398``, sized to an 8-strength buffer), and the model reads
 its hold 24 ps early; this was not analysed further.
 ``make handoff-read`` therefore still fails, and the item stays open.
+
+8. Tables from the open timer
+=============================
+
+8.1 Causes of the last differences
+----------------------------------
+
+The differences that section 7 left were traced on the second build's
+layout in the working checkout (the same layout as the release run's).
+
+* ``req_valid`` hold: the worst hold path runs through ``u_skid/_1453_``
+  (``sg13g2_a22oi_1``, pin B2 to Y, 0.107 ns at the input, 0.0174 pF on
+  the output). The layout tool's timer, which writes the model, takes
+  0.1795 ns for that arc on an early path and 0.2080 ns on a late one,
+  while its own ``report_dcalc`` lists 0.2071 to 0.2080 ns for every arc
+  of that pin. OpenSTA, whose read of the hand-off netlist equals
+  sign-off's port figures within 3 ps, takes 0.2078 ns on both. Only the
+  one delay calculator (``dmp_ceff_elmore``) is offered by the layout tool.
+  The model's hold arc of ``req_valid`` was therefore 24.6 ps larger than
+  the netlist's path gives (1.5828 against 1.5582 ns at the read's slews).
+* ``scan_out[6]`` to ``scan_out[10]`` at the fast corner: the layout
+  tool's worst late path to ``scan_out[10]`` ends with a falling output
+  and OpenSTA's with a rising one, so the two timers' delays differ on
+  these paths; they were not traced arc by arc. A repeater at each far
+  scan output's pin left the differences about as they were (trial
+  ``ports``, below: 16.5 ps on ``scan_out[10]``), so the long port wire is
+  not their cause.
+* ``scan_in[8]`` and ``scan_in[10]``: each reaches its first cell over
+  745 um of wire, which the model holds in the pin's capacitance
+  (lumped), so sign-off's driving cell sees a larger load through the
+  model than through the wire's resistance.
+
+OpenSTA's own ``write_timing_model``, run on the netlist read's session of
+``func`` at the slow corner, read input setup up to 273 ps and output hold
+up to 695 ps off the netlist, so it does not stand in for the writer.
+
+8.2 Fixes
+---------
+
+* ``make handoff`` keeps the layout tool's model of each mode and corner
+  for its pins, pin capacitances, arcs and table points, and takes every
+  value of its setup, hold and clock-to-output tables from OpenSTA
+  (``scripts/model_char.sh``, ``model_char.py`` and ``model_char.tcl``).
+  OpenSTA reads the hand-off netlist, parasitics and constraints of the
+  mode and corner with every port delay at 0 from its clock and no clock
+  uncertainty, and sets each port's slew or load to the table's points:
+  a check arc is the capturing clock's period (or the bound of a
+  ``set_max_delay`` on the path) less the port's worst setup slack, or
+  its worst hold slack negated, with the mode's derates; a
+  clock-to-output arc is the arrival at the port divided by the mode's
+  derate, so that the model's derate on cell delays gives it back; the
+  group with an ``sdf_cond`` holds the early figures, as in the layout
+  tool's model; an output's load point counts the model pin's own
+  capacitance, as the timer does when it reads the model. Each table
+  column is timed in a session of its own, because OpenSTA keeps a net's
+  reduced parasitics at the load of its first reading: a port read after
+  its load had been changed twice in one session came 25 ps off a
+  session started at that load (``saf_ecc_corrected``, 3.0854 against
+  3.1108 ns). Twelve models take about a minute each with four sessions
+  of two threads side by side.
+* A stage after the top's ECO (``5_5_port_eco``) puts a repeater
+  (``sg13g2_buf_8``) at the pin of every input whose one cell stands over
+  400 um away, with every other cell locked and only the changed nets
+  routed again. On the second build's layout it takes ``scan_in[8]`` and
+  ``scan_in[10]``; the next input reaches its cell in 140 um. The stage's
+  own reading under the crosstalk bound equals the ECO's (``func``
+  -0.087 ns, hold +0.116 ns), and its routing ended with no marker and no
+  wiring fault.
+
+Trial ``ports`` put a repeater at every port over 400 um from its cell,
+the eleven far scan outputs included (``sg13g2_buf_2``), on a copy of the
+second build's ECO database. With the layout tool's own models, the two
+scan inputs came within 10 ps, but ``req_valid`` and the scan outputs at
+the fast corner stayed as before, and ``make crosstalk`` read the flat top
+0.014 ns under the bound in ``func`` and ``bist`` (``scan_out[5]``, from
+the bank's BIST register through a clamp), so outputs keep their wires.
+
+8.3 Results in the working checkout
+-----------------------------------
+
+``make top-gds top-views``, ``make handoff`` and ``make handoff-read`` ran
+on commit 4b7fc92 in the working checkout (the same bank, and the top of
+the second build with the new stage). The model read was compared with
+the netlist read's port files; the comparison with sign-off's report was
+left to the release run, since the top was not signed off in that folder.
+Model minus netlist, in ps:
+
+===============  ======  ======================  =========================================
+Mode             Corner  Classes (setup, hold)   Worst port
+===============  ======  ======================  =========================================
+``func``         slow    within 1.6              ``scan_out[19]`` hold -3.8
+``func``         fast    within 0.9              ``scan_out[12]`` setup +2.0
+``func_sw_off``  slow    within 2.3              ``scan_out[19]`` hold -3.8
+``func_sw_off``  fast    within 0.9              ``scan_out[12]`` setup +2.0
+``scan_shift``   slow    within 1.6              ``scan_out[19]`` hold -3.8
+``scan_shift``   fast    within 0.9              ``scan_out[12]`` setup +2.0
+``bist``         slow    within 1.6              ``scan_out[19]`` hold -3.8
+``bist``         fast    within 0.9              ``scan_out[12]`` setup +2.0
+===============  ======  ======================  =========================================
+
+No port of any mode differs by over 5 ps at either corner, where up to
+seven differed by over 10 ps before. The typical corner's models are
+written the same way and not read.
+
+8.4 Release run
+---------------
+
+The release run of Release 1.2 (clean checkout of 4b7fc92, whose tree the
+release commit c08d4c7 holds unchanged; Release 1.2 run record, section 7)
+ran ``make handoff`` and ``make handoff-read`` after ``make release``. The
+top's final DEF equals the working checkout's, and so do every netlist and
+model port file of the read, so the table of section 8.3 stands for the
+release run too. ``make handoff-read`` passed::
+
+  handoff_compare: every mode and corner within 3 ps of sign-off
+  handoff_model_compare: every mode and corner within 10 ps of the netlist
+
+Its table (``build/handoff/read/model_table.txt``) gives, for ``func`` at
+the slow corner, the classes input to register -0.2 / +0.5 ps and register
+to output +1.6 / +0.0 ps (setup / hold, model minus netlist), with 0 of 320
+port figures over 10 ps; no mode and corner has one. ``make
+handoff-model-case`` (the ``func`` model offered for ``func_sw_off``) and
+``make handoff-read-case`` failed on every broken input for their reasons.

@@ -11,8 +11,10 @@ Release 1.2 keeps the frozen RTL (204f1f2) and the locked limits, and adds
 metal and active fill to both levels, the kit's density rules and full DRC
 deck, a current-density check of the supply grids and timing models of the
 block for every mode. Each section below gives the cause, the fix and the
-runs. The last sections compare the two releases and record the release
-run.
+runs. Sections 5 and 6 compare the two releases and record the release
+run of af12e3f, whose block models missed the netlist by up to 24 ps.
+Section 7 records the third build and the release run of the release
+commit c08d4c7, which closes every item.
 
 1. Fill and density
 ===================
@@ -358,3 +360,91 @@ them an abstract that leaves TopMetal2 open inside the outline::
 
 ``make density-windows`` gave the bank's windows of the first build again
 and the top's of Kittiwake-MFE Specification, section 6.8.
+
+7. Third build and release run
+==============================
+
+The block's models of the second build missed the netlist at up to seven
+ports a mode and corner (run record Block timing models by mode, section
+7). Their tables now come from OpenSTA at the layout tool's table points,
+and a stage after the top's ECO puts a repeater at the pins of
+``scan_in[8]`` and ``scan_in[10]``, whose first cells stood 745 um inside
+the block (same record, section 8). The bank and the top up to its ECO are
+unchanged; the top has two cells more (27,342 placed).
+
+``make release`` was started at 23:50 UTC from a clean checkout of 4b7fc92
+with an empty build folder (``/var/cache/kittiwake/rel13_logs`` on the
+build machine). The release commit c08d4c7 was made after the run on the
+same tree (both commits hold tree 67384eb). The run ended with exit 0 in
+4,554 s, with SIGNOFF PASS and ``--release`` at both levels, the density
+rules and the record included:
+
+.. code-block:: text
+
+   SIGNOFF PASS mfe_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kittiwake_mfe: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check passed with its broken input: scan shift, four-state
+reset, isolation, BIST power cycle, supply straps, floorplan, flat timing
+(+0.510 ns setup at the slow corner, +0.049 ns hold at the fast one) and
+current density (no piece over its limit at either level; the top's
+largest share 40.2% at the middle south VSS tap, 64.25 mA, and 36.9% on
+Metal1 of VDD, as in the second build). The record check passed on the figures of
+``runs/signoff.csv`` as recorded for the second build (cell area 418,710
+against 418,664 um2, wire length 2,765,800 against 2,765,700 um, every
+other figure equal), so the table was not renewed.
+
+In the same checkout:
+
+===============================  =========================================
+Run                              Result
+===============================  =========================================
+``make drc-full``, bank          862 rules and density, 1,668 s, pass, no
+                                 marker in any report file
+``make drc-full``, top           862 rules and density, 2,021 s, pass;
+                                 the report files hold the 28 markers
+                                 inside the bank copies of section 6 (10
+                                 M1.b, 18 M1.d to M4.d), which the command
+                                 leaves to the bank's own run
+``make crosstalk``               met in every mode at both corners: bank
+                                 +0.070 / +0.088 ns, flat top +0.070 /
+                                 +0.046 ns, crossing paths +0.224 /
+                                 +0.142 ns
+``make handoff``                 both sets written (bank 20 files, block
+                                 45)
+``make handoff-read``            pass: netlist within 3 ps of sign-off,
+                                 models within 10 ps of the netlist in
+                                 every mode and corner (every port within
+                                 5 ps; run record Block timing models by
+                                 mode, section 8)
+``make handoff-case``,           each broken input failed for its reason
+``handoff-read-case``,
+``handoff-model-case``
+===============================  =========================================
+
+The two full decks ran side by side with the release's sign-off, with
+four jobs each. The top's figures against the second build's release
+run (``top_route_7`` and ``top_route_8`` in ``runs/runs.csv``):
+
+======================  ===============  ===============
+Figure                  af12e3f          c08d4c7
+======================  ===============  ===============
+Setup / hold (ns)       +0.844 / +0.118  +0.844 / +0.118
+Flat setup / hold (ns)  +0.510 / +0.049  +0.510 / +0.049
+Crosstalk bound (ns)    +0.070 / +0.046  +0.070 / +0.046
+Placed cells            27,340           27,342
+Cell area (um2)         418,664          418,710
+Power (mW)              145.11           145.11
+Static IR drop (%)      0.720            0.720
+======================  ===============  ===============
+
+The clock tree of the release run, at the slow corner: bank pins 1.41 to
+1.67 ns, insertion delay (mean of the port registers, sign-off's clock
+check) 2.68 ns, port registers at most 0.11 ns from their mean, and the
+top's 2,560 registers on ``clk`` between 2.595 and 2.926 ns (OpenSTA on
+the hand-off set; Kittiwake-MFE Specification, section 4.4). CI
+(``.ci/run``, empty ``HOME``) passed on a clean clone of 4b7fc92 in 387 s.
+The hand-off README's paragraph on how the models' tables are made
+(``flow/handoff_readme.txt``) was added after the release run, so the
+release run's set holds the text before it.

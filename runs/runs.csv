@@ -57,3 +57,5 @@ top_grt_4,kittiwake_mfe,204f1f2,global route,,,,10,,8783749,,2642,release_1_1.rs
 bank_route_4,mfe_bank,204f1f2,final,0.632,0.000,0.128,0,0,1711531,21176,3293,release_1_1.rst
 top_route_6,kittiwake_mfe,204f1f2,final,0.954,0.000,0.147,10,0,8783749,26366,2642,release_1_1.rst
 fill_1,mfe_bank,204f1f2,fill timing,0.583,0.000,0.127,,,,,,fill_timing.rst
+top_route_7,kittiwake_mfe,204f1f2,final,0.844,0.000,0.118,,0,8783749,27340,,release_1_2.rst
+top_route_8,kittiwake_mfe,204f1f2,final,0.844,0.000,0.118,,0,8783749,27342,,release_1_2.rst

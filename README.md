@@ -10,29 +10,34 @@ behind isolation clamps in the always-on top `kittiwake_mfe`.
 
 ![Routed top with its four bank strips](runs/kittiwake_mfe_final.png)
 
-The picture is the routed top of Release 1.2 (af12e3f, RTL 204f1f2),
-made by `make runs/kittiwake_mfe_final.png` in the working checkout, whose
-top layout equals the release run's.
+The picture is the routed top of Release 1.2 (c08d4c7, RTL 204f1f2),
+made by `make runs/kittiwake_mfe_final.png` in the release run's checkout.
 
 ## Release 1.2
 
-Release 1.2 is commit af12e3f ("Release 1.2"), on the frozen RTL 204f1f2
+Release 1.2 is commit c08d4c7 ("Release 1.2"), on the frozen RTL 204f1f2
 and the locked limits. It adds metal and active fill to both levels, the
 kit's density rules and full DRC deck, a current-density check of the
 supply grids and the block's own timing models for every mode
-(`runs/release_1_2.rst`). A first build of the release (commit b4928c3)
-missed the crosstalk bound in the flat top by 0.109 ns, so the top was
-rebuilt with an ECO that meets it (run record Crosstalk bound, section 7)
-and recorded again with `--record` (`runs/signoff.csv`). `make release`
-from a clean checkout of af12e3f with an empty build folder gave SIGNOFF
-PASS with `--release` at both levels, the kit's density rules and the
-record included (bank 30 checks, top 31), and every own check passed,
-the current-density check included. In the same checkout `make
+(`runs/release_1_2.rst`). `make release` from a clean checkout of 4b7fc92
+(the same tree as c08d4c7, which was committed after the run) with an
+empty build folder gave SIGNOFF PASS with `--release` at both levels, the
+kit's density rules and the record included (bank 30 checks, top 31), and
+every own check passed, the current-density check included (4,554 s). In
+the same checkout the kit's full deck passed on both levels' GDS, `make
 crosstalk` met the bound in every mode (bank +0.070 / +0.088 ns, flat top
-+0.070 / +0.046 ns), and the kit's full deck passed on both levels' GDS
-(`runs/release_1_2.rst`, section 6). The figures of this page come from
-that run unless a row names another. `make handoff-read` still fails on
-the block's models, so Release 1.2 is not closed.
++0.070 / +0.046 ns), `make handoff` wrote both sets, and `make
+handoff-read` passed: the netlist within 3 ps of sign-off and the block's
+models within 10 ps of the netlist in every mode and corner
+(`runs/release_1_2.rst`, section 7). CI passed on a clean clone of the
+same tree in 387 s. The figures of this page come from that run unless a
+row names another.
+
+Two earlier candidates are recorded: b4928c3, whose flat top missed the
+crosstalk bound by 0.109 ns, and af12e3f, which met it but whose models
+missed the netlist by up to 24 ps (`runs/release_1_2.rst`, sections 4 to
+6). Release 1.2 has every layout of af12e3f but two repeaters at the top's
+far scan inputs.
 
 Closed in this release:
 
@@ -45,8 +50,8 @@ Closed in this release:
 - Full DRC deck: every sign-off run but a release takes the kit's extra
   rules, and `make drc-full` runs the full deck on the filled GDS of both
   levels. Both pass it with 862 rules and the density rules and no marker
-  counted, on the release run's GDS: the bank in 4,196 s, the top in
-  3,359 s. The top's report
+  counted, on the release run's GDS: the bank in 1,668 s, the top in
+  2,021 s, side by side with the release's sign-off. The top's report
   files hold 28 markers inside the bank copies, which the command leaves
   to the bank's own runs (`runs/release_1_2.rst`, sections 4 and 6).
 - Crosstalk bound: met in every mode at both corners in the release
@@ -64,6 +69,15 @@ Closed in this release:
   (Specification, section 8.8).
 - Specification, section 4.4, says how the bank's macros are clocked as
   built (from the register tree's leaves).
+- Block timing models for every mode: one model a mode and corner, with
+  the modes in their names and in the manifest. The layout tool writes
+  each model's pins, arcs and table points, and OpenSTA gives its check
+  and clock-to-output tables on the hand-off netlist, since the layout
+  tool's timer read some early-path arcs up to 26 ps off sign-off's; a
+  stage after the top's ECO puts a repeater at the two scan inputs whose
+  first cells stood 745 um inside. Every port of every mode is within
+  5 ps of the netlist at the slow and fast corners
+  (`runs/handoff_models.rst`, section 8).
 
 Open items:
 
@@ -74,14 +88,6 @@ Open items:
   bank's via patches in that copy alone, while the layout holds them in
   all four; the minimum-area markers were not traced shape by shape
   (`runs/release_1_2.rst`, sections 4 and 6).
-- The block's own timing models (one per mode and corner, from the
-  hand-off parasitics) match the netlist within 8 ps in every class of
-  port path and mode, but up to seven ports a mode and corner miss the
-  10 ps tolerance (`req_valid` hold by 24 ps, the far scan ports by up to
-  17 ps), so `make handoff-read` fails; a port buffer at each far port
-  broke the crosstalk bound in every trial. The integration notes tell a
-  chip to time those ports from the netlist (`runs/handoff_models.rst`,
-  section 7).
 - DR-16: the bank holds more hold cells than the 500 budgeted (869 in
   Release 1.1, with the reason in `runs/release_1_1.rst`, section 3).
 - DR-7: the top's global route leaves gcell edges over the adjusted
@@ -92,7 +98,16 @@ Open items:
   bank's own bench (`doc/verification.rst`, section 6).
 - Not analysed: RMS current of signal and clock wires, glitch power, noise
   on quiet nets, fill as floating metal, and a full read-back of the UPF
-  (`doc/integration.rst`, section 10).
+  (`doc/integration.rst`, section 10); the top's power rose by 4.0 mW
+  over Release 1.1 (145.1 against 141.1 mW) with the cells of the new ECO,
+  which was not analysed further.
+- The top ECO's own reading under the crosstalk bound leaves the scan
+  outputs 0.087 ns under it in `func`; the flat check, whose output
+  reference is the mean of every register, reads them as met, and the
+  ECO's result moved by about 0.1 ns between trials (run record Crosstalk
+  bound, section 7).
+- The typical corner's block models are written and handed off but not
+  read.
 
 ## Release 1.1
 
@@ -117,17 +132,17 @@ release commit, on the frozen RTL (204f1f2).
 | Cycles per RMW to one word | at most 2 | 2 | release run, bench `test=stream` |
 | BIST run length | 5,128 cycles (Specification 3.1) | 5,128, every run | testbench, 1fa4867 |
 | Synthesized cells, bank (setting 30,000, at most 1.5 times) | 45,000 | 14,849 synthesized, 21,176 placed | `bank_route_4` |
-| Synthesized cells, top (setting 25,000, at most 1.5 times) | 37,500 | 15,745 synthesized, 27,340 placed | release run of af12e3f |
+| Synthesized cells, top (setting 25,000, at most 1.5 times) | 37,500 | 15,745 synthesized, 27,342 placed | release run of c08d4c7 |
 | Bank routed setup / hold slack | at least 0 | +0.632 / +0.128 ns | `bank_route_4` |
-| Top setup / hold slack (sign-off, bank views) | at least 0 | +0.844 / +0.118 ns | release run of af12e3f |
-| Flat setup / hold slack, both levels | at least 0 | +0.510 / +0.049 ns | `make flat-timing`, release run of af12e3f |
-| Crosstalk bound, setup / hold | at least 0 | bank +0.070 / +0.088 ns, flat +0.070 / +0.046 ns | release checkout of af12e3f, `runs/release_1_2.rst`, section 6 |
+| Top setup / hold slack (sign-off, bank views) | at least 0 | +0.844 / +0.118 ns | release run of c08d4c7 |
+| Flat setup / hold slack, both levels | at least 0 | +0.510 / +0.049 ns | `make flat-timing`, release run of c08d4c7 |
+| Crosstalk bound, setup / hold | at least 0 | bank +0.070 / +0.088 ns, flat +0.070 / +0.046 ns | release checkout of c08d4c7, `runs/release_1_2.rst`, section 7 |
 | Bank utilization | 53% | 55.4% routed | `bank_route_4` |
-| Static IR drop | at most 0.8% a level | bank 0.08%, top 0.72% | release run of af12e3f |
-| Supply current density at 1.25 times the workload (Specification 8.7) | at most the technology LEF's limit | top at most 40.2%, bank under 4% | `make current-density`, release run of af12e3f |
-| Clock insertion delay (top, slow corner) | at most 3.1 ns (Specification 4.4) | 3.04 ns | `top_route_6` |
-| Clock skew among the top's registers | at most 0.55 ns (Specification 4.4) | 430 ps | `top_route_6` |
-| Port register skew (top, `clk`) | at most 0.30 ns (Specification 4.4), 500 ps at sign-off | 285 ps | `top_route_6` |
+| Static IR drop | at most 0.8% a level | bank 0.08%, top 0.72% | release run of c08d4c7 |
+| Supply current density at 1.25 times the workload (Specification 8.7) | at most the technology LEF's limit | top at most 40.2%, bank under 4% | `make current-density`, release run of c08d4c7 |
+| Clock insertion delay (top, slow corner, mean of the port registers) | at most 3.1 ns (Specification 4.4) | 2.68 ns | release run of c08d4c7 |
+| Clock skew among the top's registers | at most 0.55 ns (Specification 4.4) | 331 ps (late arrivals, OpenSTA on the hand-off set) | release run of c08d4c7 |
+| Port register skew (top, `clk`) | at most 0.30 ns (Specification 4.4), 500 ps at sign-off | 106 ps | release run of c08d4c7 |
 | Hold cells a bank | 500 (DR-16) | 869, over budget | `bank_route_4` |
 | Line / branch coverage (top) | at least 90% | 98.4% / 97.7% | record run |
 | Mutants caught, all / control (top) | at least 85% / 70% | 93.3% / 90.0% | record run |
