@@ -439,6 +439,27 @@ Power (mW)              145.11           145.11
 Static IR drop (%)      0.720            0.720
 ======================  ===============  ===============
 
+The top's power (145.11 mW) counts each bank with its own run (29.49 mW,
+four copies), so the top's own cells draw 27.16 mW, against about 23.3 mW
+in Release 1.1 (141.12 mW less four banks of 29.45). The sign-off run's
+per-cell figures (``power/instances.tsv``), split by the cells of the
+routed stage before the ECO, give:
+
+============================  ==============  ======  =========
+Cells                         Stage           Count   Power
+============================  ==============  ======  =========
+Registers                     before the ECO  2,642   13.03 mW
+Clock tree                    before the ECO  701     10.16 mW
+Logic and repeaters           before the ECO  18,760  1.87 mW
+Logic and repeaters           ECO and later   4,545   2.06 mW
+Fill, decap, diodes, ties     all             112,133 0.05 mW
+============================  ==============  ======  =========
+
+The cells that this ECO added draw 2.06 mW, about half the rise; its
+resized cells count with the cells before it. Release 1.1's ECO added
+cells too, and its per-cell figures are not at hand, so the rise was not
+split further between the ECOs, the clock tree and the registers.
+
 The clock tree of the release run, at the slow corner: bank pins 1.41 to
 1.67 ns, insertion delay (mean of the port registers, sign-off's clock
 check) 2.68 ns, port registers at most 0.11 ns from their mean, and the

@@ -99,8 +99,9 @@ Open items:
 - Not analysed: RMS current of signal and clock wires, glitch power, noise
   on quiet nets, fill as floating metal, and a full read-back of the UPF
   (`doc/integration.rst`, section 10); the top's power rose by 4.0 mW
-  over Release 1.1 (145.1 against 141.1 mW) with the cells of the new ECO,
-  which was not analysed further.
+  over Release 1.1 (145.1 against 141.1 mW); the 4,545 cells that the
+  top's ECO added draw 2.06 mW of it, and the rest was not split further
+  (`runs/release_1_2.rst`, section 7).
 - The top ECO's own reading under the crosstalk bound leaves the scan
   outputs 0.087 ns under it in `func`; the flat check, whose output
   reference is the mean of every register, reads them as met, and the
