@@ -104,3 +104,9 @@ max = 2
 [[goal]]
 figure = "die_area_um2"
 max = 8783750
+
+# Power recovery after Release 1.2: the workload's power at 145.11 mW, four
+# banks at 29.49 mW and the top's own cells at 27.16 mW
+[[goal]]
+figure = "power_mw"
+max = 110.0

@@ -26,3 +26,9 @@ uncertainty_ns = [0.05, 0.26]
 [[goal]]
 figure = "die_area_um2"
 max = 1711531
+
+# Power recovery after Release 1.2: the workload's power at 29.49 mW, of
+# which the header queue's flops drew 11.3 mW and the clock buffers 5.4 mW
+[[goal]]
+figure = "power_mw"
+max = 22.0
