@@ -549,6 +549,84 @@ Skew among the registers   0.55 ns   0.62 ns             0.43 ns             0.3
 Port registers from mean   0.30 ns   0.33 ns             0.29 ns             0.11 ns
 =========================  ========  ==================  ==================  ==================
 
+4.5 Clock gating
+----------------
+
+Release 1.3 gates the clock of every register group that holds its value
+over idle cycles and is large enough to pay for its gate. Function, ports,
+latencies and throughput are those of Release 1.2; the reason for the change
+is the workload power of Release 1.2 (29.49 mW a bank, 145.11 mW the block,
+typical corner), of which the bank's header queue drew 11.3 mW and the
+bank's clock tree 5.4 mW, while the queue loads at most one of its 48
+entries in four cycles.
+
+Every gate is the wrapper ``mfe_clock_gate`` (``sg13g2_slgcp_1``: a latch
+that is open while the clock is low, and an AND of the latched enable with
+the clock). Its test enable is the level's ``scan_en``, so every gate is
+open in ``scan_shift``, and in capture (``scan_en`` low) each gate follows
+its functional enable. A gated register has no hold multiplexer: it loads
+whenever its gate passes an edge. Every enable is a function of registers
+and ports that are timed in the mode, and it must meet the latch's setup
+against the gate's clock, which arrives ahead of the gated registers' clock
+by the delay of the gated branch.
+
+The gated groups and their enables are listed below.
+
+====================  ==========  ======  ===========================================
+Group                 Unit        Gates   Enable
+====================  ==========  ======  ===========================================
+Header queue entry    bank queue  48      ``push`` and the write pointer equal to the
+``e`` (50 flops)                  a bank  entry's index; ``push`` is ``dsp_valid``,
+                                          ``dsp_last`` and not ``bypass_done``
+Strobe assembly       bank queue  1       ``dsp_valid``
+(34 flops)
+ROB entry data ``i``  top ROB     16      ``data_load[i]``: a read return from any
+(64 flops)                                bank names entry ``i`` in this cycle
+ROB entry fields      top ROB     16      the registered allocation hits entry ``i``
+set at allocation
+Skid head and spare   top skid    2       the loads of the head and spare registers
+registers
+Decode piece          top decode  1 a     the decode's ``step``
+registers                         decoder
+Dispatch holding      top         1 a     the holding register's load
+registers             dispatch    bank
+Register file         top regs    by      the write strobe of each register or
+configuration words               word    group of registers
+====================  ==========  ======  ===========================================
+
+Groups that stay clocked on every cycle are those whose enable lies in the
+reorder buffer's retirement loop (its output and head registers, section
+8.6), pointers, counters and state machines that change in most cycles, and
+groups whose gate would draw more than it saves; each is listed with its
+figure in the power table of the release record.
+
+If the enable of the header queue's entries misses the latch's setup at the
+slow corner with the derates and uncertainty, the enable is formed from
+registered state one cycle ahead (a registered one-hot copy of the write
+pointer), with the queue's behaviour at its ports unchanged.
+
+The gates change the reset, power and test behaviour as follows.
+
+- Reset: gated registers keep their reset where they had one. The gate's
+  latch has no reset; it is transparent while the clock is low, so it holds
+  the enable's value from the first low phase after reset or power-on. The
+  queue's entries have no reset and are read only below the count, as in
+  Release 1.2.
+- VDD_SW: the switched banks' gates lose their state with the supply and are
+  rewritten in the first low clock phase after the supply returns. The
+  bank's reset from the power controller holds the pointers and count at
+  zero, so no entry is read before it is written again.
+- Scan: every gate is open in shift, so each gated flop shifts on every
+  clock. Chains stay at most 800 flops and within one clock and one power
+  domain; the gates are not scan cells. In capture each gate takes its
+  enable from the functional logic.
+- BIST: the BIST engines use the macros' BIST ports and do not pass
+  through the gated groups; the datapath's four gates (section 3) are
+  unchanged.
+- Clock trees: each gate stands beside its flops and is a sink of the
+  level's tree; the gated flops hang on a short local tree below it. The
+  hold of the gated branches is checked at both corners like any other.
+
 5. Power domains and power control
 ==================================
 
