@@ -570,7 +570,10 @@ and ports that are timed in the mode, and it must meet the latch's setup
 against the gate's clock, which arrives ahead of the gated registers' clock
 by the delay of the gated branch.
 
-The gated groups and their enables are listed below.
+The gated groups and their enables are listed below. A group holds only
+registers that change on its enable alone, so a flag that is cleared without
+a load (a valid bit, a count, a status that a return or an error moves) stays
+on the free clock.
 
 ====================  ==========  ======  ===========================================
 Group                 Unit        Gates   Enable
@@ -582,28 +585,56 @@ Strobe assembly       bank queue  1       ``dsp_valid``
 (34 flops)
 ROB entry data ``i``  top ROB     16      ``data_load[i]``: a read return from any
 (64 flops)                                bank names entry ``i`` in this cycle
-ROB entry fields      top ROB     16      the registered allocation hits entry ``i``
-set at allocation
-Skid head and spare   top skid    2       the loads of the head and spare registers
-registers
-Decode piece          top decode  1 a     the decode's ``step``
-registers                         decoder
-Dispatch holding      top         1 a     the holding register's load
-registers             dispatch    bank
-Register file         top regs    by      the write strobe of each register or
-configuration words               word    group of registers
+ROB entry ``i``       top ROB     16      the registered allocation hits entry ``i``
+allocation fields
+(``write_q``,
+``last_q``,
+``flash_q``,
+``ram_q``,
+``tag_q``: 8 flops)
+Dispatch payload of   top         1 a     the holding register's ``load``
+bank ``b`` (92        dispatch    bank
+flops, ``write_q``
+to ``rob_q``)
 ====================  ==========  ======  ===========================================
 
-Groups that stay clocked on every cycle are those whose enable lies in the
-reorder buffer's retirement loop (its output and head registers, section
-8.6), pointers, counters and state machines that change in most cycles, and
-groups whose gate would draw more than it saves; each is listed with its
-figure in the power table of the release record.
+The groups below stay on the free clock, for the reason given.
 
-If the enable of the header queue's entries misses the latch's setup at the
-slow corner with the derates and uncertainty, the enable is formed from
-registered state one cycle ahead (a registered one-hot copy of the write
-pointer), with the queue's behaviour at its ports unchanged.
+====================  ===============================================================
+Group                 Reason
+====================  ===============================================================
+ROB ``seen_q``,       Returns, errors, ``seen`` and the isolation of the flash banks
+``status_q``,         change them without an allocation.
+``outstanding_q``
+ROB output and head   They lie in the retirement loop (section 8.6).
+registers
+Skid head and spare   They are the ``req_`` port registers. Behind a gate they would
+                      stand one gate and branch late against the mean that the port
+                      budgets count from (section 7), and at one beat a cycle they
+                      load in every cycle, so a gate saves nothing.
+Decode registers      At the sustained workload a request is allocated in every
+                      cycle, so their gate would never close. Their loads also differ
+                      register by register (first step, every step).
+Dispatch ``valid_q``  It is rewritten in every cycle.
+Register file         Its words are written from the APB side's held address and
+                      data. A gate there would take its enable across the clock
+                      crossing, and the group holds about 60 flops.
+Pointers, counts,     They change in most cycles, or their gate would draw more than
+state machines        it saves. The power table of the release record gives each
+                      group's figure.
+====================  ===============================================================
+
+The tree builder takes each gate as a point of the tree and balances the
+gated flops against the free ones, so each gate's clock arrives ahead of the
+mean by the delay of its branch (about 0.2 to 0.5 ns at the slow corner with
+the kit's only gate cell, ``sg13g2_slgcp_1``). Each enable therefore has that
+much less of the cycle than its flops' data had, and it is read at placement
+at the slow corner with the derates and uncertainty. The header queue's
+``push`` comes from the bank's input pins within the 4.35 ns input budget
+(section 7), and a missed setup there is repaired by placing the gates
+beside the pins' logic and buffering ``push``, never by moving the entry
+write by a cycle, which would break a two-beat read whose first beat issues
+by bypass from an empty queue.
 
 The gates change the reset, power and test behaviour as follows.
 
@@ -618,8 +649,10 @@ The gates change the reset, power and test behaviour as follows.
   zero, so no entry is read before it is written again.
 - Scan: every gate is open in shift, so each gated flop shifts on every
   clock. Chains stay at most 800 flops and within one clock and one power
-  domain; the gates are not scan cells. In capture each gate takes its
-  enable from the functional logic.
+  domain, and the gates are not scan cells. Chains are stitched by place, so
+  a gated flop can follow a free one, and the skew between them is held in
+  ``scan_shift`` at the fast corner like any hold path. In capture each gate
+  takes its enable from the functional logic.
 - BIST: the BIST engines use the macros' BIST ports and do not pass
   through the gated groups; the datapath's four gates (section 3) are
   unchanged.
