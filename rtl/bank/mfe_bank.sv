@@ -133,6 +133,7 @@ module mfe_bank
   ) u_header_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .dsp_valid   (dsp_valid),
     .dsp_write   (dsp_write),
     .dsp_first   (dsp_first),

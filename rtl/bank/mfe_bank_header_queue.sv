@@ -10,6 +10,7 @@ module mfe_bank_header_queue
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        dsp_valid,
   input  logic        dsp_write,
@@ -51,11 +52,18 @@ module mfe_bank_header_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dsp_valid) begin
-      assembly_beat   <= beat + 2'd1;
-      assembly_strobe <= strobe;
-    end
+  logic assembly_clock;
+
+  mfe_clock_gate u_assembly_gate (
+    .clk         (clk),
+    .enable      (dsp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (assembly_clock)
+  );
+
+  always_ff @(posedge assembly_clock) begin
+    assembly_beat   <= beat + 2'd1;
+    assembly_strobe <= strobe;
   end
 
   // A one-beat read that issued straight from the port never enters
@@ -69,10 +77,22 @@ module mfe_bank_header_queue
     push_header.strobe  = strobe;
   end
 
-  // Storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_header;
+  // Storage, one clock gate an entry
+  for (genvar index = 0; index < HDR_DEPTH; index++) begin : g_entry
+    logic entry_load;
+    logic entry_clock;
+
+    assign entry_load = push & (write_pointer == POINTER_WIDTH'(index));
+
+    mfe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry[index] <= push_header;
     end
   end
 
