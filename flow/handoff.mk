@@ -159,7 +159,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # kit's own revision is shown beside it.
 STA                 ?= sta
 HANDOFF_READ        := $(HANDOFF)/read
-HANDOFF_READ_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+HANDOFF_READ_CORNERS := $(HANDOFF_CORNERS)
 HANDOFF_TOLERANCE_PS := 3
 HANDOFF_REPORT      := $(BUILD)/signoff/kittiwake_mfe/report.json
 HANDOFF_KIT_LEFS    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
