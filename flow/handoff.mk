@@ -263,30 +263,42 @@ handoff-read-case:
 	fi; \
 	echo "handoff read failed on every broken input for its reason"
 
-# The func model offered for func_sw_off must fail on the scan outputs of
-# u_bank0 and u_bank1, which the clamps cut in func_sw_off and which the
-# func model still times.
-HANDOFF_MODEL_CASE   := $(HANDOFF_READ)/case/model
-HANDOFF_MODEL_REASON := handoff_model_compare: FAIL func_sw_off slow_1p08V_125C: .*scan_out\[[0-9]+\] (setup|hold): netlist - ns
+# Each case offers the model of another mode or corner and must fail for the
+# reason beside it. The func model in func_sw_off times the scan outputs of
+# u_bank0 and u_bank1, which the clamps cut there. The slow corner's func
+# model read as the typical one is the mix-up of a corner's file.
+HANDOFF_MODEL_CASE  := $(HANDOFF_READ)/case/model
+HANDOFF_MODEL_CASES := func_model_for_func_sw_off slow_model_for_typ
+
+# Mode and corner read, then mode and corner of the model offered
+HANDOFF_MODEL_CASE_func_model_for_func_sw_off := func_sw_off slow_1p08V_125C func slow_1p08V_125C
+HANDOFF_MODEL_CASE_slow_model_for_typ         := func typ_1p20V_25C func slow_1p08V_125C
+HANDOFF_MODEL_REASON_func_model_for_func_sw_off := handoff_model_compare: FAIL func_sw_off slow_1p08V_125C: .*scan_out\[[0-9]+\] (setup|hold): netlist - ns
+HANDOFF_MODEL_REASON_slow_model_for_typ         := handoff_model_compare: FAIL (setup|hold) func typ_1p20V_25C (input_to_register|register_to_output): netlist
+
+# $(call handoff_model_case,CASE,MODE,CORNER,MODEL MODE,MODEL CORNER)
+handoff_model_case = \
+	folder=$(HANDOFF_MODEL_CASE)/$(1); log=$(HANDOFF_MODEL_CASE)/$(1).log; rm -rf $$folder; mkdir -p $$folder; \
+	{ $(call handoff_read_env,signoff,$(2),$(3),$(SIGNOFF_CELL_LIB_$(3)),$$folder/netlist.txt) \
+	    READ_PORTS=$$folder/netlist.ports \
+	    $(STA) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_read.tcl && \
+	  $(call handoff_model_env,$(2),$(3),$(call handoff_model_lib,$(4),$(5)),$$folder/model.ports,$$folder/work) \
+	    $(STA) -no_splash -exit scripts/handoff_model_read.tcl && \
+	  scripts/handoff_model_compare.py $(HANDOFF_REPORT) $(HANDOFF_MODEL_TOLERANCE_PS) $(HANDOFF_TOLERANCE_PS) \
+	    $$folder/table.txt $(2):$(3):$$folder/netlist.ports:$$folder/model.ports; } > $$log 2>&1; \
+	if [ $$? -eq 0 ]; then \
+	  grep '^handoff_model_compare:' $$log; echo "model read passed the $(4) $(5) model in $(2) at $(3)"; exit 1; \
+	elif ! grep -E '^$(HANDOFF_MODEL_REASON_$(1))' $$log; then \
+	  tail -20 $$log; echo "model read failed on $(1) for another reason"; exit 1; \
+	fi;
+
+# $(call handoff_model_case_of,CASE) spreads the case's words over the call
+handoff_model_case_of = $(call handoff_model_case,$(1),$(word 1,$(HANDOFF_MODEL_CASE_$(1))),$(word 2,$(HANDOFF_MODEL_CASE_$(1))),$(word 3,$(HANDOFF_MODEL_CASE_$(1))),$(word 4,$(HANDOFF_MODEL_CASE_$(1))))
 
 .PHONY: handoff-model-case
 handoff-model-case:
-	@mkdir -p $(HANDOFF_MODEL_CASE); \
-	log=$(HANDOFF_MODEL_CASE)/func_model_for_func_sw_off.log; \
-	{ $(call handoff_read_env,signoff,func_sw_off,slow_1p08V_125C,$(SIGNOFF_CELL_LIB_slow_1p08V_125C),$(HANDOFF_MODEL_CASE)/netlist.txt) \
-	    READ_PORTS=$(HANDOFF_MODEL_CASE)/netlist.ports \
-	    $(STA) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_read.tcl && \
-	  $(call handoff_model_env,func_sw_off,slow_1p08V_125C,$(call handoff_model_lib,func,slow_1p08V_125C),$(HANDOFF_MODEL_CASE)/model.ports,$(HANDOFF_MODEL_CASE)/work) \
-	    $(STA) -no_splash -exit scripts/handoff_model_read.tcl && \
-	  scripts/handoff_model_compare.py $(HANDOFF_REPORT) $(HANDOFF_MODEL_TOLERANCE_PS) $(HANDOFF_TOLERANCE_PS) \
-	    $(HANDOFF_MODEL_CASE)/table.txt \
-	    func_sw_off:slow_1p08V_125C:$(HANDOFF_MODEL_CASE)/netlist.ports:$(HANDOFF_MODEL_CASE)/model.ports; } > $$log 2>&1; \
-	if [ $$? -eq 0 ]; then \
-	  grep '^handoff_model_compare:' $$log; echo "model read passed the func model in func_sw_off"; exit 1; \
-	elif ! grep -E '^$(HANDOFF_MODEL_REASON)' $$log; then \
-	  tail -20 $$log; echo "model read failed on the func model in func_sw_off for another reason"; exit 1; \
-	fi; \
-	echo "model read failed on the func model in func_sw_off for its reason"
+	@$(foreach case,$(HANDOFF_MODEL_CASES),$(call handoff_model_case_of,$(case))) \
+	echo "model read failed on every offered model for its reason"
 
 # The set's own checks on broken copies: written constraints with one case
 # analysis left out, and the bank's GDS offered as the block's.
