@@ -110,6 +110,7 @@ def main():
         # Every port on its own, so that a missing or changed arc shows even
         # where it is not the worst of its class.
         over = []
+        worst = (0.0, "none")
         for port in sorted(set(netlist[1]) | set(model[1])):
             if port not in netlist[1] or port not in model[1]:
                 over.append((float("inf"), f"{port} is in one read only"))
@@ -119,8 +120,11 @@ def main():
                 if delta is None:
                     over.append((float("inf"), f"{port} {side}: netlist {shown(netlist[1][port][index])} ns, "
                                                f"model {shown(model[1][port][index])} ns"))
-                elif abs(delta) > model_ps:
-                    over.append((abs(delta), f"{port} {side} {delta:+.1f} ps"))
+                else:
+                    if abs(delta) > abs(worst[0]):
+                        worst = (delta, f"{port} {side} {delta:+.1f} ps")
+                    if abs(delta) > model_ps:
+                        over.append((abs(delta), f"{port} {side} {delta:+.1f} ps"))
         over.sort(key=lambda item: -item[0])
         if over:
             failures.append(f"{mode} {corner}: {len(over)} port figures differ by over {model_ps:g} ps, "
@@ -130,7 +134,8 @@ def main():
                   "Hold netlist", "Hold model", "Diff ps", "Hold sign-off"]
         widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
         rule = "  ".join("=" * width for width in widths)
-        text += [f"{mode} at {corner}, {len(netlist[1])} ports, {len(over)} port figures over {model_ps:g} ps", "",
+        text += [f"{mode} at {corner}, {len(netlist[1])} ports, {len(over)} port figures over {model_ps:g} ps, "
+                 f"worst port {worst[1]}", "",
                  rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)), rule]
         text += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)) for row in rows]
         text += [rule, ""]
