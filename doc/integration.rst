@@ -290,11 +290,11 @@ own port wire, which the tables' load points count, as a timer does that
 adds it to the chip's load on the port. ``make handoff-read`` times each
 mode through its model with these files and the set alone, and compares
 every port with the final netlist within 10 ps: every port of every mode
-agrees within 5 ps at the slow and fast corners (run record Block timing
-models by mode, section 8, and Release 1.2 run record, section 7). The
-typical corner's models are written the same way and not read. Two scan
-inputs, ``scan_in[8]`` and ``scan_in[10]``, start on a repeater at their
-pins, since their first cells stand over 700 um inside the block.
+agrees within 5 ps at the slow, typical and fast corners (run record Block
+timing models by mode, sections 8 and 9, and Release 1.2 run record,
+section 7). Two scan inputs, ``scan_in[8]`` and ``scan_in[10]``, start on
+a repeater at their pins, since their first cells stand over 700 um inside
+the block.
 
 ============================  ===============================================
 File                          Content

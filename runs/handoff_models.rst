@@ -19,7 +19,8 @@ the models branch, logs in ``build/models_logs``). Section 7
 records the second build of Release 1.2, where up to seven ports still
 differed by up to 24 ps. Section 8 records the fixes that took every port
 of every mode within 5 ps at the slow and fast corners: the models' tables
-from the open timer, and repeaters at the two far scan inputs.
+from the open timer, and repeaters at the two far scan inputs. Section 9
+adds the typical corner to the read.
 
 1. Causes and fixes
 ===================
@@ -170,8 +171,8 @@ that the netlist does not time::
 6. Not run
 ==========
 
-The typical corner's models and constraints are handed off and not read.
-The reset ports, which carry no port delay, are not compared. Sign-off was
+The typical corner's models and constraints were handed off and not read
+until section 9. The reset ports, which carry no port delay, are not compared. Sign-off was
 not run again, since no layout changed. The interpolation estimate and the
 comparisons of section 1 were made by hand in ``build/handoff/work/exp``
 and are not part of the flow.
@@ -310,7 +311,7 @@ Mode             Corner  Classes (setup, hold)   Worst port
 
 No port of any mode differs by over 5 ps at either corner, where up to
 seven differed by over 10 ps before. The typical corner's models are
-written the same way and not read.
+written the same way, and section 9 reads them.
 
 8.4 Release run
 ---------------
@@ -331,3 +332,65 @@ to output +1.6 / +0.0 ps (setup / hold, model minus netlist), with 0 of 320
 port figures over 10 ps; no mode and corner has one. ``make
 handoff-model-case`` (the ``func`` model offered for ``func_sw_off``) and
 ``make handoff-read-case`` failed on every broken input for their reasons.
+
+9. Typical corner
+=================
+
+The hand-off set already holds the typical corner's models, model
+constraints, constraints and parasitics for every mode, and sign-off
+reports every mode at ``typ_1p20V_25C`` beside the slow and fast corners
+(``setup_slack_func_typ_1p20V_25C_ns`` and the ``output_setup`` and
+``output_hold`` items of the slack check). Nothing was missing, and only
+``make handoff-read`` left the corner out. Its corner list is now the set's
+own (``HANDOFF_READ_CORNERS`` is ``HANDOFF_CORNERS``), so the typical
+corner is held to the same 3 ps against sign-off and 10 ps a port against
+the netlist as the other two.
+
+``make handoff-read``, ``make handoff-model-case`` and ``make
+handoff-read-case`` ran on commit 1cfe5b7 of the ``typ`` branch, in the
+build folder ``/var/cache/kittiwake/typ``. That folder links the Release 1.2
+release run's hand-off set (``handoff/kittiwake_mfe`` and
+``handoff/mfe_bank``), its layouts and its sign-off report, so the read
+took the release set as handed off and nothing was rebuilt. The read
+passed in 4 min 22 s with four timer threads. The release run's read of
+two corners took about 3 min 6 s, judged from its files' times::
+
+  handoff_compare: every mode and corner within 3 ps of sign-off
+  handoff_model_compare: every mode and corner within 10 ps of the netlist
+
+Its port files and slack lines at the slow and fast corners are
+byte-for-byte those of the release run's read. The typical corner read as
+listed below (slacks in ns, model minus netlist in ps, setup / hold). The
+netlist read equals sign-off's figure to the picosecond in every mode, and
+the kit's cell Liberty is shown as before.
+
+===============  ==============  ==============  =============  ================  ===========================
+Mode             Setup           Hold            Kit diff ps    Classes, model    Worst port, model
+                 sign-off, read  sign-off, read  setup / hold   minus netlist ps  minus netlist ps
+===============  ==============  ==============  =============  ================  ===========================
+``func``         2.102, 2.102    0.210, 0.210    -8.1 / -10.3   within 1.9        ``scan_out[19]`` setup +2.9
+``func_sw_off``  2.102, 2.102    0.210, 0.210    -8.1 / -10.3   within 1.9        ``scan_out[19]`` setup +2.9
+``scan_shift``   5.170, 5.170    0.210, 0.210    -75.9 / -10.3  within 1.9        ``scan_out[19]`` setup +2.9
+``bist``         2.102, 2.102    0.210, 0.210    -8.1 / -10.3   within 1.9        ``scan_out[19]`` setup +2.9
+===============  ==============  ==============  =============  ================  ===========================
+
+No port of any mode differs by over 5 ps at the typical corner, as at the
+other two (``scan_out[19]`` hold -3.8 ps at the slow corner and
+``scan_out[12]`` setup +2.0 ps at the fast one). The model table now names
+the worst port of each mode and corner, so a pass records its margin.
+
+``make handoff-model-case`` has a second case, the slow corner's ``func``
+model offered as the typical one, which the read must refuse. It failed
+for its reason on every class, and the ``func`` model in ``func_sw_off``
+still failed for its own::
+
+  handoff_model_compare: FAIL setup func typ_1p20V_25C input_to_register:
+  netlist 2.242 ns, model 1.680 ns
+  handoff_model_compare: FAIL setup func typ_1p20V_25C register_to_output:
+  netlist 2.102 ns, model 0.073 ns
+  model read failed on every offered model for its reason
+
+``make handoff-read-case`` failed on every broken input for its reason, as
+before. Sign-off and ``make handoff`` were not run again, so the set's own
+``README.txt`` keeps the release's text, and ``make handoff-case`` was not
+run.
