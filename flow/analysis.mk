@@ -186,6 +186,9 @@ release-compare:
 	$(call compare_measure,$(RELEASE_NEW),$(RELEASE_NEW_LABEL)); new="$$density $$current"; \
 	python3 scripts/release_compare.py --release $(RELEASE_OLD_LABEL) $(RELEASE_OLD) $$old \
 	  --release $(RELEASE_NEW_LABEL) $(RELEASE_NEW) $$new > $(COMPARE_OUT)/table.rst || exit 1; \
+	python3 scripts/power_table.py --sections kind --release $(RELEASE_OLD_LABEL) $(RELEASE_OLD) \
+	  --release $(RELEASE_NEW_LABEL) $(RELEASE_NEW) --rst $(COMPARE_OUT)/power.rst || exit 1; \
+	{ echo; cat $(COMPARE_OUT)/power.rst; } >> $(COMPARE_OUT)/table.rst; \
 	cat $(COMPARE_OUT)/table.rst
 
 # A copy of the new release's top report without its drc check, and of its
@@ -218,3 +221,66 @@ release-compare-case:
 	  cat $(COMPARE_CASE_OUT)/errors.txt; echo "release-compare-case: refused for another reason"; exit 1; \
 	fi; \
 	echo "release-compare-case: both broken inputs refused for their reasons"
+
+# ----------------------------------------------------------------------------
+# Power by unit and kind
+# ----------------------------------------------------------------------------
+# Workload power of two build folders (POWER_OLD and POWER_NEW) at both
+# levels, from each level's sign-off power table and routed layout. Both
+# folders are only read.
+POWER_OLD_LABEL := 1.2
+POWER_NEW_LABEL := 1.3
+POWER_OUT       := $(BUILD)/power_table
+
+.PHONY: power-table power-table-case
+power-table:
+	@test -d "$(POWER_OLD)" -a -d "$(POWER_NEW)" || { echo "power-table: set POWER_OLD and POWER_NEW to two build folders"; exit 1; }
+	@mkdir -p $(POWER_OUT)
+	python3 scripts/power_table.py --release $(POWER_OLD_LABEL) $(POWER_OLD) --release $(POWER_NEW_LABEL) $(POWER_NEW) \
+	  --rst $(POWER_OUT)/table.rst --text $(POWER_OUT)/table.txt
+	@cat $(POWER_OUT)/table.txt
+
+# Three copies of POWER_OLD, each of links to it but for one level's power
+# table: the top's missing, the bank's with a line that holds no number,
+# and the bank's cut short so that it no longer sums to sign-off's total.
+# Each must be refused for its reason alone.
+POWER_CASE_OUT            := $(POWER_OUT)/case
+POWER_CASE_LEVEL_missing  := kittiwake_mfe
+POWER_CASE_LEVEL_line     := mfe_bank
+POWER_CASE_LEVEL_total    := mfe_bank
+POWER_CASE_REASON_missing := /missing/signoff/kittiwake_mfe/power/instances\.tsv: no such file$$
+POWER_CASE_REASON_line    := /line/signoff/mfe_bank/power/instances\.tsv:5: line not understood
+POWER_CASE_REASON_total   := /total/signoff/mfe_bank/power/instances\.tsv: cells sum to [0-9.]+ mW, sign-off.s total is [0-9.]+ mW
+
+# $(call power_case_folder,CASE FOLDER,BUILD FOLDER,LEVEL WITHOUT TABLE)
+power_case_folder = \
+	rm -rf $(1) && mkdir -p $(1)/signoff && ln -s $(2)/mfe_bank $(2)/kittiwake_mfe $(1)/ && \
+	for part in mfe_bank kittiwake_mfe; do \
+	  mkdir -p $(1)/signoff/$$part/power; \
+	  for entry in $(2)/signoff/$$part/*; do [ $${entry\#\#*/} = power ] || ln -s $$entry $(1)/signoff/$$part/; done; \
+	  for entry in $(2)/signoff/$$part/power/*; do \
+	    [ $${entry\#\#*/} = instances.tsv -a $$part = $(3) ] || ln -s $$entry $(1)/signoff/$$part/power/; done; \
+	done
+
+# $(call power_case,NAME,BUILD FOLDER,COMMAND WRITING THE TABLE FROM $$tsv)
+power_case = \
+	case=$(abspath $(POWER_CASE_OUT))/$(1); \
+	$(call power_case_folder,$$case,$(2),$(POWER_CASE_LEVEL_$(1))) || exit 1; \
+	tsv=$(2)/signoff/$(POWER_CASE_LEVEL_$(1))/power/instances.tsv; \
+	$(3) $(if $(3),> $$case/signoff/$(POWER_CASE_LEVEL_$(1))/power/instances.tsv;) \
+	python3 scripts/power_table.py --release $(POWER_OLD_LABEL) $(2) --release case $$case \
+	  --rst $$case/table.rst 2> $$case/errors.txt; status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  cat $$case/errors.txt; echo "power-table-case: $(1): exit $$status, not 1"; exit 1; \
+	elif ! grep -E '^power_table: FAIL Release case: .*$(POWER_CASE_REASON_$(1))' $$case/errors.txt \
+	    || [ $$(wc -l < $$case/errors.txt) -ne 1 ]; then \
+	  cat $$case/errors.txt; echo "power-table-case: $(1): refused for another reason"; exit 1; \
+	fi
+
+power-table-case:
+	@test -d "$(POWER_OLD)" || { echo "power-table-case: set POWER_OLD to a build folder"; exit 1; }
+	@$(call power_case,missing,$(abspath $(POWER_OLD)),)
+	@$(call power_case,line,$(abspath $(POWER_OLD)),\
+	  { head -4 $$tsv; printf 'u_bist.broken\tsg13g2_inv_1\tnone\t0.0\t0.0\t0.0\n'; tail -n +5 $$tsv | head -20; })
+	@$(call power_case,total,$(abspath $(POWER_OLD)),head -1001 $$tsv)
+	@echo "power-table-case: every broken folder refused for its reason"
