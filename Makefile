@@ -4,7 +4,7 @@
 # ============================================================================
 
 include tools/tools.mk
--include tb/tb.mk model/model.mk tests/bank/bank.mk sim/netlist/netlist.mk
+-include tb/tb.mk model/model.mk tests/bank/bank.mk sim/netlist/netlist.mk tests/gating/gating.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
