@@ -48,6 +48,10 @@ equivalence = sed -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(3),
 	if [ $$status -eq 0 ] && ! grep -q 'Verdict: EQUIVALENT (exit 0)' eqcheck.log; then status=1; fi; \
 	exit $$status
 
+# $(call equivalence_differs,FOLDER) succeeds only when the run in the folder
+# found a difference, for the cases that must fail
+equivalence_differs = grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(1)/eqcheck.log
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
