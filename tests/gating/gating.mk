@@ -64,6 +64,6 @@ $(foreach unit,$(GATING_UNITS),gating-equivalence-case-$(unit)): gating-equivale
 	  --out $(GATING_BUILD)/case/rtl/$(notdir $(GATING_$*_RTL))
 	@$(call gating_prove,$*,$(GATING_BUILD)/case/$*,$(GATING_BUILD)/case/rtl/$(notdir $(GATING_$*_RTL))); status=$$?; \
 	if [ $$status -eq 0 ]; then echo "gating-equivalence-case-$*: the planted difference was proved equal"; exit 1; \
-	elif [ $$status -ne 1 ] || ! grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(GATING_BUILD)/case/$*/eqcheck.log; then \
+	elif [ $$status -ne 1 ] || ! $(call equivalence_differs,$(GATING_BUILD)/case/$*); then \
 	  echo "gating-equivalence-case-$*: no verdict of a difference (exit $$status)"; exit 1; \
 	else echo "gating-equivalence-case-$*: the planted difference was found, as it must"; fi
