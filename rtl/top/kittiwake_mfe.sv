@@ -860,6 +860,7 @@ module kittiwake_mfe (
   mfe_rob u_rob (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .flash_isolated (isolated_east),
     .alloc_valid    (copy_a_alloc_valid),
     .alloc_rob      (copy_a_alloc_rob),
