@@ -432,6 +432,7 @@ module kittiwake_mfe (
   ) u_dispatch (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .issue_valid (copy_a_issue_valid),
     .issue_bank  (copy_a_step_bank),
     .issue_write (copy_a_issue_write),
