@@ -91,9 +91,13 @@ module mfe_bank_header_queue
       .gated_clk   (entry_clock)
     );
 
+    header_t entry_q;
+
     always_ff @(posedge entry_clock) begin
-      entry[index] <= push_header;
+      entry_q <= push_header;
     end
+
+    assign entry[index] = entry_q;
   end
 
   // Pointers are reset synchronously because they reach the macro enables
