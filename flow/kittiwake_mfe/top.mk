@@ -7,9 +7,10 @@
 # Top
 # ----------------------------------------------------------------------------
 # The bank is a hardened block here, read through its abstract and its
-# timing view, so its RTL but for the package stays out of the top's synthesis.
+# timing view, so its RTL but for the package and the shared units stays out
+# of the top's synthesis.
 TOP_DESIGN      := design.json
-TOP_SOURCES     := $(filter-out $(filter-out %_pkg.sv,$(BANK_SOURCES)),$(call design_files,$(TOP_DESIGN)))
+TOP_SOURCES     := $(filter-out $(filter-out %_pkg.sv rtl/common/%,$(BANK_SOURCES)),$(call design_files,$(TOP_DESIGN)))
 TOP_SYNTH       := $(BUILD)/kittiwake_mfe/synth
 TOP_NETLIST     := $(TOP_SYNTH)/kittiwake_mfe.v
 TOP_SDC         := constraints/kittiwake_mfe/func.sdc
