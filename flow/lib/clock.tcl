@@ -55,7 +55,8 @@ proc clock_net_root {net} {
 }
 
 # Leaf nets of the ungated tree from the given port: driven by a cell that
-# the tree added, loading registers. Each entry holds the net, its driver's
+# the tree added, loading registers. A net that loads only clock gates lies
+# a gate and a branch ahead of the registers, so it does not count. Each entry holds the net, its driver's
 # place in dbu and its load count.
 proc clock_leaf_nets {names_before port} {
     set leaves {}
@@ -72,7 +73,10 @@ proc clock_leaf_nets {names_before port} {
             foreach load [$net getITerms] {
                 if {[$load isOutputSignal]} continue
                 incr loads
-                if {[[[$load getInst] getMaster] isSequential]} { incr registers }
+                set load_master [[$load getInst] getMaster]
+                if {[$load_master isSequential] && [$load_master findMTerm GCLK] eq "NULL"} {
+                    incr registers
+                }
             }
             if {$registers == 0 || [clock_net_root $net] ne $port} continue
             lassign [$inst getLocation] x y

@@ -96,10 +96,14 @@ set scan_avoid_ends   {*stage1* *sync*stage1*}
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The kit's fanout limit of 8 holds on clock nets too.
+# The kit's fanout limit of 8 holds on clock nets too. The header queue's
+# entries are gated, and their flops lie spread along the head read's
+# columns, so wide clusters keep each gated branch to two levels (diameter
+# 60 gave a bank insertion of 1.71 ns and 1,540 buffers, 200 gave 1.50 ns
+# and 620 at the tree stage).
 set cts_fanout_limit      8
 set cts_cluster_size      8
-set cts_cluster_diameter  60.0
+set cts_cluster_diameter  200.0
 set cts_buffer_distance   300.0
 set cts_max_skew          0.15
 set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
