@@ -111,10 +111,14 @@ set place_channel_window       300.0
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-# The kit's Liberty allows a fanout of 8, which binds the trees too.
+# The kit's Liberty allows a fanout of 8, which binds the trees too. The
+# ROB's gated entries spread over 1.3 mm of the east column, and wide
+# clusters keep their branches short: at 300 um the tree had 555 buffers
+# and met every target below, where 60 um gave 1,125 and a register mean of
+# 3.11 ns (at 200, 250, 400 and 500 um a bank pin was over its limit).
 set cts_fanout_limit      8
 set cts_cluster_size      8
-set cts_cluster_diameter  60.0
+set cts_cluster_diameter  300.0
 set cts_buffer_distance   300.0
 set cts_max_skew          0.15
 # The tree leaves the 1.5 to 2 mm wires across the channels to the banks'
