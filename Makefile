@@ -53,6 +53,7 @@ include flow/crosstalk.mk
 include flow/handoff.mk
 include flow/current_density.mk
 include flow/fill_timing.mk
+include flow/markers.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
