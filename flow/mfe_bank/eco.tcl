@@ -41,6 +41,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # changed.
 for {set bound_round 1} {$bound_round <= $eco_bound_rounds} {incr bound_round} {
     flow_extract_bound
+    flow_bound_wire_rc $eco_bound_estimate_scale
+    set_max_transition $eco_bound_max_slew [current_design]
     foreach mode $eco_modes {
         flow_read_sdc constraints/mfe_bank/$mode.sdc
         flow_report_corners $out_dir/reports/5_4_eco_bound${bound_round}_$mode.timing

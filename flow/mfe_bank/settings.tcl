@@ -148,12 +148,23 @@ set fill_cells            {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fi
 # ----------------------------------------------------------------------------
 # Margins under the crosstalk bound (eco.tcl). Routing each round's changes
 # moved the bound of the ECC decode paths by up to 0.27 ns after a repair to
-# 0.02 ns, so setup keeps 0.25 ns in hand, and a third round meets the bound
-# on the second round's wires.
-set eco_setup_margin      0.25
+# 0.02 ns, and with the gated queue the read-modify-write forward path ended
+# 0.05 ns under the bound at a margin of 0.25 ns, so setup keeps 0.40 ns in
+# hand, as at the top.
+set eco_setup_margin      0.40
 set eco_hold_margin       0.05
 # Rounds of repair against the crosstalk bound, each routed (eco.tcl)
-set eco_bound_rounds      3
+set eco_bound_rounds      4
+# Nets that a round changes are timed from estimates, which count no
+# coupling. Couplings were 60% of the bank's capacitance on the gated
+# layout, as at the top, so the estimates take the same shares: 1.60 times
+# the nominal and 1.12 on top at the slow corner, 0.40 and 0.88 at the fast.
+set eco_bound_estimate_scale {slow 1.80 fast 0.35}
+# Repair on routed wires only sizes cells, and xor2_1 and a22oi_1 have no
+# larger size. Under the bound they drove the forward path's long nets with
+# slews of 0.7 to 0.84 ns, 2.2 ns of its 8 ns. A slew limit of 0.5 ns makes
+# repair buffer those nets: the bound went from -0.34 ns to +0.38 ns.
+set eco_bound_max_slew    0.5
 # Every port meets a buffer of its own, which repairs may not take out.
 set eco_port_input_buffer  sg13g2_buf_4
 set eco_port_output_buffer sg13g2_buf_2
