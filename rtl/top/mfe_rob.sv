@@ -211,7 +211,6 @@ module mfe_rob (
   // Gated fields of each entry
   for (genvar i = 0; i < 16; i++) begin : g_entry
     logic        alloc_clock;
-    logic        data_clock;
     logic        write_q;
     logic        last_q;
     logic        flash_q;
@@ -242,19 +241,29 @@ module mfe_rob (
       end
     end
 
-    mfe_clock_gate u_data_gate (
-      .clk         (clk),
-      .enable      (data_load[i]),
-      .test_enable (scan_en),
-      .gated_clk   (data_clock)
-    );
+    // One gate for each quarter of the word, since an entry's bits lie
+    // along the whole height of the return columns. A gate for the whole
+    // word left each entry's branch 0.9 ns long at the slow corner.
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+      logic        data_clock;
+      logic [15:0] part_q;
 
-    always_ff @(posedge data_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        data_q <= '0;
-      end else begin
-        data_q <= data_next[i];
+      mfe_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (data_load[i]),
+        .test_enable (scan_en),
+        .gated_clk   (data_clock)
+      );
+
+      always_ff @(posedge data_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          part_q <= '0;
+        end else begin
+          part_q <= data_next[i][16*quarter +: 16];
+        end
       end
+
+      assign data_q[16*quarter +: 16] = part_q;
     end
 
     assign entry_write[i] = write_q;
