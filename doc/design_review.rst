@@ -257,3 +257,79 @@ Since 204f1f2 the decode keeps a cut request cut until its last beat, and
 the case passes in both simulators.
 MT7 cannot fill the header queue of ``u_bank0`` from the ports, because the
 ROB holds 16 beats, so its read waits behind six queued reads instead.
+
+4. Clock-gating change
+======================
+
+The clock gating of Release 1.3 (Kittiwake-MFE Specification, section 4.5)
+was reviewed before its RTL was written, by a reviewer who had no part in
+the change and read only the specification with the change and the Release
+1.2 RTL. The cases that it found are listed below, with the fix now in
+section 4.5 and the run that covers each. Testbench runs are those of the
+locked testbench on the gated RTL, in Verilator and in the four-state
+simulator.
+
+=====  ========  ==================================  ==================================  ====================================  ====================
+ID     Severity  Failing case                        Fix                                 Covered by                            Status
+=====  ========  ==================================  ==================================  ====================================  ====================
+CG-1   serious   The decode's registers that load    The decoders stay on the free       ``stream``, ``edges`` and             passed
+                 at a request's first step           clock. At the sustained workload a  ``workload`` runs of the locked
+                 (``piece0_*``, ``piece1_*``,        request is allocated in every       testbench
+                 ``len_q``, ``tail_q`` and others)   cycle, so their gate would never
+                 gated on ``step`` reload on every   close (Specification, section
+                 later step. ``tail_q`` then moves   4.5).
+                 twice for a four-beat read in two
+                 pieces, and ROB entries between
+                 head and tail keep stale state.
+CG-2   serious   Groups named by unit held           Each group names its registers,     Every run of the locked testbench,    passed
+                 registers that change without the   and a flag cleared without a load   ``power/loss_mid_traffic`` among
+                 group's load. ROB                   stays on the free clock. The ROB    them; ``make gating-equivalence``
+                 ``outstanding_q`` under the         gates ``write_q``, ``last_q``,      (ROB against Release 1.2)
+                 allocation gate never clears on a   ``flash_q``, ``ram_q`` and
+                 return, so retirement stops. Skid   ``tag_q``, and the dispatch its
+                 ``head_valid_q`` stays set after a  payload only.
+                 pop, and dispatch ``valid_q``
+                 under ``load`` stays 1 and sends a
+                 beat in every cycle.
+CG-3   serious   The skid's head and spare           The skid stays on the free clock.   Sign-off ``clocks`` and ``slack`` at  open
+                 registers are the ``req_`` port                                         the top
+                 registers. Behind a gate they
+                 stand one branch late against the
+                 mean that the port budgets count
+                 from, over the 0.30 ns limit, and
+                 at one beat a cycle they load in
+                 every cycle.
+CG-4   serious   With three quarters of each         The tree builder balances the       Enable slack at placement; sign-off   open
+                 level's flops behind gates, either  gated flops with the free ones,     ``slack`` and ``clocks`` at both
+                 the gated branches arrive late and  with wider clusters that keep each  levels; ``make crosstalk``
+                 move the mean that every port       gated branch short, and each
+                 budget counts from, or the tree     enable is read at placement at the
+                 balances them and each enable       slow corner.
+                 loses the branch delay.
+CG-5   minor     A registered one-hot write pointer  The fallback is dropped. A missed   Enable slack at placement;            passed
+                 would remove only the pointer       ``push`` setup is repaired in       ``stream`` two-beat reads to an idle
+                 compare, and a ``push`` registered  place, never by moving the entry    bank
+                 a cycle ahead would write the       write.
+                 entry a cycle late, so a two-beat
+                 read from an empty queue would
+                 issue its second beat to a stale
+                 address.
+CG-6   minor     Sign-off's equivalence compares     ``make gating-equivalence`` proves  ``make gating-equivalence``, ``make   passed
+                 the Release 1.3 netlist with the    the gated header queue and ROB      gating-equivalence-case``
+                 Release 1.3 RTL, so a wrong enable  equal at their ports to their
+                 written into the RTL would pass     Release 1.2 RTL, from reset with
+                 it.                                 each gate read as an enable, and
+                                                     its case plants a wrong enable
+                                                     that must be found.
+CG-7   minor     Chains stitched by place let a      The skew is held like any hold      Sign-off ``slack`` (hold,             open
+                 gated flop follow a free one, with  path in ``scan_shift`` at the fast  ``scan_shift``, fast corner) at both
+                 the gated branch's skew and no      corner, by the flow's hold repair.  levels; ``make hold-cells``; scan-
+                 logic between them in                                                   shift simulation of the final
+                 ``scan_shift``.                                                         netlists
+CG-8   minor     Register-file gates would take      The register file stays on the      Sign-off ``crossings`` and            open
+                 their enables from the APB side's   free clock.                         ``exceptions`` at the top
+                 held address and write flag,
+                 across the clock crossing, and add
+                 endpoints to the crossing's
+                 bounds.
+=====  ========  ==================================  ==================================  ====================================  ====================
