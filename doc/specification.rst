@@ -583,8 +583,9 @@ Header queue entry    bank queue  48      ``push`` and the write pointer equal t
                                           ``dsp_last`` and not ``bypass_done``
 Strobe assembly       bank queue  1       ``dsp_valid``
 (34 flops)
-ROB entry data ``i``  top ROB     16      ``data_load[i]``: a read return from any
-(64 flops)                                bank names entry ``i`` in this cycle
+ROB entry data ``i``  top ROB     64, 4   ``data_load[i]``: a read return from any
+(4 gates of 16                    an      bank names entry ``i`` in this cycle
+flops)                            entry
 ROB entry ``i``       top ROB     16      the registered allocation hits entry ``i``
 allocation fields
 (``write_q``,
@@ -859,32 +860,37 @@ height ``H = 4h + 3c + 160 um + m``, with channels of width ``c`` and a north
 margin ``m``. The plan's estimates and the figures as built are listed
 below.
 
-=================  =====================================  ==================  ========================
-Figure             Formula                                Plan estimate       Built (run)
-=================  =====================================  ==================  ========================
-Bank cell area     ``A_cells``, after clock tree and      0.42 mm2 (15,000    0.266 mm2 synthesized,
-                   repair                                 cells, 3,300 scan   before scan and repair
+=================  =====================================  ==================  ========================  ========================
+Figure             Formula                                Plan estimate       Built to Release 1.2      Release 1.3
+=================  =====================================  ==================  ========================  ========================
+Bank cell area     ``A_cells``, after clock tree and      0.42 mm2 (15,000    0.266 mm2 synthesized,    0.268 mm2 synthesized,
+                   repair                                 cells, 3,300 scan   before scan and repair    with scan flops
                                                           flops at 69 um2)    (``bank_depth_48``)
-Bank core area     ``A_core = (A_cells + 0.572) / 0.53``  1.87 mm2            1.711 mm2, 53.9% used
+Bank core area     ``A_core = (A_cells + 0.572) / 0.53``  1.87 mm2            1.711 mm2, 53.9% used     1.620 mm2
                                                                               after placement
                                                                               (``bank_place_4``)
-Bank core width    ``w = 10 + sqrt(100 + 8 A_core)``      3,880 um            3,709.44 um
-                   (um)
-Bank core height   ``h = A_core / w``                     482 um              461.16 um
-Bank outline       abstract placed in the top                                 3,711.36 x 461.16 um
-Outline            ``W = w + 480``, ``H = W / 2``         4,360 x 2,180 um    4,191.36 x 2,095.68 um
+Bank core width    ``w = 10 + sqrt(100 + 8 A_core)``      3,880 um            3,709.44 um               3,631.68 um, set by the
+                   (um)                                                                                 macro row
+Bank core height   ``h = A_core / w``                     482 um              461.16 um                 446.04 um
+Bank outline       abstract placed in the top                                 3,711.36 x 461.16 um      3,633.60 x 446.04 um
+Outline            ``W = w + 480``, ``H = W / 2``         4,360 x 2,180 um    4,191.36 x 2,095.68 um    4,113.60 x 2,056.80 um
                                                                               (``top_place_4``)
-Outline area       ``W x H``                              9.5 mm2             8.78 mm2
-Channels           ``c``                                  30 um               24 um
-North margin       ``m = H - 4h - 3c - 160``              0                   19.04 um
-=================  =====================================  ==================  ========================
+Outline area       ``W x H``                              9.5 mm2             8.78 mm2                  8.46 mm2
+Channels           ``c``                                  30 um               24 um                     24 um
+North margin       ``m = H - 4h - 3c - 160``              0                   19.04 um                  40.64 um
+=================  =====================================  ==================  ========================  ========================
 
 The synthesized area of the bank at ``HDR_DEPTH`` 48 is 838,682 um2 with the
 five macros (RTL eac3045). The cell area above is that less the macros, so
-scan, the clock tree and repair still add to it. The outline of the top was
-fixed from the placed bank's size (RTL 8b32ddd). The macro row leaves 198 um
-of the bank core's width free, and 270 um of rows lie below it for the
-logic.
+scan, the clock tree and repair still add to it. The outline of the top is
+derived from the bank's size at every build. In Release 1.3 the header
+queue's entries lost their hold multiplexers to the clock gates (section
+4.5), so the bank's cells took 268,344 um2 at the floorplan against 313,681
+um2 in Release 1.2, both with scan flops. The core width then follows from
+the macro row with its margins rather than from the 2:1 outline, and the
+outline of the block shrank by 3.6%. The macro row leaves 198 um of the
+bank core's width free in Release 1.2, and 270 um of rows lie below it for
+the logic.
 
 The top's first full placement (run ``top_place_11``, RTL 950c940) holds
 31,524 instances with 2,622 registers and 8,281 buffers added by repair, on

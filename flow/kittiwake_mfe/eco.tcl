@@ -14,14 +14,15 @@ source flow/kittiwake_mfe/settings.tcl
 set out_dir $::env(FLOW_OUT)
 
 # Repeaters that repairs added on the worst path of each end under a slack.
-# Paths to asynchronous reset pins are left out: their repeaters are the
-# reset's fanout tree, and taking them off left a reset net with hundreds of
-# loads 5 ns under the bound.
+# Paths from the reset synchronizers are left out: their repeaters are the
+# resets' fanout trees, and taking them off left a reset net with hundreds of
+# loads 3.7 to 5 ns under the bound.
 proc eco_failing_repeaters {corner slack} {
     set names {}
     foreach path [find_timing_paths -path_delay max -corner $corner -slack_max $slack \
             -group_path_count 1000 -endpoint_path_count 1] {
         if {[string match */RESET_B [get_full_name [get_property $path endpoint]]]} continue
+        if {[string match u_rst_* [get_full_name [get_property $path startpoint]]]} continue
         foreach point [get_property $path points] {
             set inst [[get_property $point pin] instance]
             if {$inst eq "NULL"} continue
