@@ -111,21 +111,12 @@ set place_channel_window       300.0
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-# The kit's Liberty allows a fanout of 8, which binds the trees too. The
-# ROB's gated entries spread over 1.3 mm of the east column, and wide
-# clusters keep their branches short: at 300 um the tree had 555 buffers
-# and met every target below, where 60 um gave 1,125 and a register mean of
-# 3.11 ns (at 200, 250, 400 and 500 um a bank pin was over its limit).
+# The kit's Liberty allows a fanout of 8, which binds the trees too.
 set cts_fanout_limit      8
 set cts_cluster_size      8
-set cts_cluster_diameter  300.0
+set cts_cluster_diameter  60.0
 set cts_buffer_distance   300.0
-# With the gated branches the tree builder keeps back about 230 ps for what
-# legalizing and routing may add, more than a bound of 0.15 ns, and at that
-# bound it led u_bank0's pin through the west column (1.75 ns). At 0.25 ns,
-# within the register skew target of 0.55 ns, the bank pins came at 1.38 to
-# 1.64 ns and the register mean at 2.77 ns on the same placement.
-set cts_max_skew          0.25
+set cts_max_skew          0.15
 # The tree leaves the 1.5 to 2 mm wires across the channels to the banks'
 # clock pins without repeaters. A buf_2 on one of them made that pin 0.5 ns
 # late, and buf_4 on two of them 0.3 ns late, which the whole tree then

@@ -432,7 +432,6 @@ module kittiwake_mfe (
   ) u_dispatch (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
     .issue_valid (copy_a_issue_valid),
     .issue_bank  (copy_a_step_bank),
     .issue_write (copy_a_issue_write),
@@ -861,7 +860,6 @@ module kittiwake_mfe (
   mfe_rob u_rob (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
     .flash_isolated (isolated_east),
     .alloc_valid    (copy_a_alloc_valid),
     .alloc_rob      (copy_a_alloc_rob),

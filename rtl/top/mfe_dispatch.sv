@@ -8,7 +8,6 @@ module mfe_dispatch #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
 
   input  logic             issue_valid,
   input  logic [1:0]       issue_bank,
@@ -73,7 +72,6 @@ module mfe_dispatch #(
 
     logic        load;
     logic        valid_q;
-    logic        payload_clock;
     logic        write_q;
     logic        first_q;
     logic        last_q;
@@ -88,21 +86,6 @@ module mfe_dispatch #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
-      end else begin
-        valid_q <= load & ~bank_held[b];
-      end
-    end
-
-    // Payload
-    mfe_clock_gate u_payload_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_en),
-      .gated_clk   (payload_clock)
-    );
-
-    always_ff @(posedge payload_clock or negedge rst_n) begin
-      if (!rst_n) begin
         write_q <= 1'b0;
         first_q <= 1'b0;
         last_q  <= 1'b0;
@@ -112,14 +95,17 @@ module mfe_dispatch #(
         data_q  <= '0;
         rob_q   <= '0;
       end else begin
-        write_q <= issue_write;
-        first_q <= issue_first;
-        last_q  <= issue_last;
-        addr_q  <= issue_addr;
-        beats_q <= issue_beats;
-        strb_q  <= issue_strb;
-        data_q  <= issue_data;
-        rob_q   <= issue_rob;
+        valid_q <= load & ~bank_held[b];
+        if (load) begin
+          write_q <= issue_write;
+          first_q <= issue_first;
+          last_q  <= issue_last;
+          addr_q  <= issue_addr;
+          beats_q <= issue_beats;
+          strb_q  <= issue_strb;
+          data_q  <= issue_data;
+          rob_q   <= issue_rob;
+        end
       end
     end
 

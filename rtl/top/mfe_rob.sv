@@ -6,7 +6,6 @@
 module mfe_rob (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            scan_en,
 
   input  logic            flash_isolated,
 
@@ -102,21 +101,22 @@ module mfe_rob (
   // Entries
   // ==========================================================================
 
-  logic [15:0]       entry_write;
-  logic [15:0]       entry_last;
-  logic [15:0]       entry_flash;
-  logic [15:0]       entry_ram;
-  logic [15:0][3:0]  entry_tag;
-  logic [15:0][63:0] entry_data;
+  logic [15:0]       write_q;
+  logic [15:0]       last_q;
   logic [15:0]       seen_q;
+  logic [15:0]       flash_q;
+  logic [15:0]       ram_q;
+  logic [15:0][3:0]  tag_q;
   logic [15:0][1:0]  status_q;
   logic [15:0][1:0]  outstanding_q;
+  logic [15:0][63:0] data_q;
 
-  logic [15:0]       alloc_hit;
-  logic [15:0]       alloc_last;
   logic [15:0]       write_next;
+  logic [15:0]       last_next;
   logic [15:0]       seen_next;
   logic [15:0]       flash_next;
+  logic [15:0]       ram_next;
+  logic [15:0][3:0]  tag_next;
   logic [15:0][1:0]  status_next;
   logic [15:0][1:0]  outstanding_next;
   logic [15:0]       data_load;
@@ -126,6 +126,7 @@ module mfe_rob (
     for (int i = 0; i < 16; i++) begin
       logic [3:0] alloc_offset;
       logic [3:0] error_offset;
+      logic       alloc_hit;
       logic       error_hit;
       logic       seen_hit;
       logic [2:0] hit_count;
@@ -134,27 +135,32 @@ module mfe_rob (
       logic [1:0] remaining;
       logic [63:0] data;
 
-      alloc_offset  = 4'(i) - alloc_rob_q;
-      error_offset  = 4'(i) - error_rob_q;
-      alloc_hit[i]  = alloc_valid_q & ({1'b0, alloc_offset} < {2'b00, alloc_count_q});
-      alloc_last[i] = alloc_write_q | ({1'b0, alloc_offset} == {2'b00, alloc_count_q} - 5'd1);
-      error_hit     = error_valid_q & (error_write_q ? (error_offset == 4'd0)
-                                                     : ({1'b0, error_offset} < {2'b00, error_count_q}));
-      seen_hit      = seen_valid_q & (seen_rob_q == 4'(i));
+      alloc_offset = 4'(i) - alloc_rob_q;
+      error_offset = 4'(i) - error_rob_q;
+      alloc_hit    = alloc_valid_q & ({1'b0, alloc_offset} < {2'b00, alloc_count_q});
+      error_hit    = error_valid_q & (error_write_q ? (error_offset == 4'd0)
+                                                    : ({1'b0, error_offset} < {2'b00, error_count_q}));
+      seen_hit     = seen_valid_q & (seen_rob_q == 4'(i));
 
       // Allocation
-      if (alloc_hit[i]) begin
-        write_next[i] = alloc_write_q;
-        seen_next[i]  = ~alloc_write_q;
-        flash_next[i] = alloc_flash_q;
-        status        = 2'b00;
-        remaining     = (alloc_write_q & alloc_split_q) ? 2'd2 : 2'd1;
+      if (alloc_hit) begin
+        write_next[i]       = alloc_write_q;
+        last_next[i]        = alloc_write_q | ({1'b0, alloc_offset} == {2'b00, alloc_count_q} - 5'd1);
+        seen_next[i]        = ~alloc_write_q;
+        flash_next[i]       = alloc_flash_q;
+        ram_next[i]         = alloc_ram_q;
+        tag_next[i]         = alloc_tag_q;
+        status              = 2'b00;
+        remaining           = (alloc_write_q & alloc_split_q) ? 2'd2 : 2'd1;
       end else begin
-        write_next[i] = entry_write[i];
-        seen_next[i]  = seen_q[i];
-        flash_next[i] = entry_flash[i];
-        status        = status_q[i];
-        remaining     = outstanding_q[i];
+        write_next[i]       = write_q[i];
+        last_next[i]        = last_q[i];
+        seen_next[i]        = seen_q[i];
+        flash_next[i]       = flash_q[i];
+        ram_next[i]         = ram_q[i];
+        tag_next[i]         = tag_q[i];
+        status              = status_q[i];
+        remaining           = outstanding_q[i];
       end
 
       // Bank returns and local errors
@@ -195,83 +201,38 @@ module mfe_rob (
     end
   end
 
-  // Completion state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_q       <= '0;
+      last_q        <= '0;
       seen_q        <= '1;
+      flash_q       <= '0;
+      ram_q         <= '0;
+      tag_q         <= '0;
       status_q      <= '0;
       outstanding_q <= '0;
     end else begin
+      write_q       <= write_next;
+      last_q        <= last_next;
       seen_q        <= seen_next;
+      flash_q       <= flash_next;
+      ram_q         <= ram_next;
+      tag_q         <= tag_next;
       status_q      <= status_next;
       outstanding_q <= outstanding_next;
     end
   end
 
-  // Gated fields of each entry
-  for (genvar i = 0; i < 16; i++) begin : g_entry
-    logic        alloc_clock;
-    logic        write_q;
-    logic        last_q;
-    logic        flash_q;
-    logic        ram_q;
-    logic [3:0]  tag_q;
-    logic [63:0] data_q;
-
-    mfe_clock_gate u_alloc_gate (
-      .clk         (clk),
-      .enable      (alloc_hit[i]),
-      .test_enable (scan_en),
-      .gated_clk   (alloc_clock)
-    );
-
-    always_ff @(posedge alloc_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        write_q <= 1'b0;
-        last_q  <= 1'b0;
-        flash_q <= 1'b0;
-        ram_q   <= 1'b0;
-        tag_q   <= '0;
-      end else begin
-        write_q <= alloc_write_q;
-        last_q  <= alloc_last[i];
-        flash_q <= alloc_flash_q;
-        ram_q   <= alloc_ram_q;
-        tag_q   <= alloc_tag_q;
-      end
-    end
-
-    // One gate for each quarter of the word, since an entry's bits lie
-    // along the whole height of the return columns. A gate for the whole
-    // word left each entry's branch 0.9 ns long at the slow corner.
-    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
-      logic        data_clock;
-      logic [15:0] part_q;
-
-      mfe_clock_gate u_data_gate (
-        .clk         (clk),
-        .enable      (data_load[i]),
-        .test_enable (scan_en),
-        .gated_clk   (data_clock)
-      );
-
-      always_ff @(posedge data_clock or negedge rst_n) begin
-        if (!rst_n) begin
-          part_q <= '0;
-        end else begin
-          part_q <= data_next[i][16*quarter +: 16];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_q <= '0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        if (data_load[i]) begin
+          data_q[i] <= data_next[i];
         end
       end
-
-      assign data_q[16*quarter +: 16] = part_q;
     end
-
-    assign entry_write[i] = write_q;
-    assign entry_last[i]  = last_q;
-    assign entry_flash[i] = flash_q;
-    assign entry_ram[i]   = ram_q;
-    assign entry_tag[i]   = tag_q;
-    assign entry_data[i]  = data_q;
   end
 
   // ==========================================================================
@@ -309,7 +270,7 @@ module mfe_rob (
 
   assign head_index = head_q[3:0];
   assign head_ready = (outstanding_q[head_index] == 2'd0) & seen_q[head_index] & (head_q != tail_q);
-  assign head_zero  = entry_write[head_index] | (status_q[head_index] == Decerr);
+  assign head_zero  = write_q[head_index] | (status_q[head_index] == Decerr);
   assign load       = ~rsp_valid | rsp_ready;
   assign advance    = load & head_ready;
 
@@ -335,12 +296,12 @@ module mfe_rob (
         rsp_valid <= head_ready;
       end
       if (advance) begin
-        rsp_data      <= head_zero ? 64'd0 : entry_data[head_index];
-        rsp_tag       <= entry_tag[head_index];
+        rsp_data      <= head_zero ? 64'd0 : data_q[head_index];
+        rsp_tag       <= tag_q[head_index];
         rsp_status    <= status_q[head_index];
-        rsp_last      <= entry_last[head_index];
-        rsp_write     <= entry_write[head_index];
-        out_channel_q <= {entry_ram[head_index], entry_flash[head_index]};
+        rsp_last      <= last_q[head_index];
+        rsp_write     <= write_q[head_index];
+        out_channel_q <= {ram_q[head_index], flash_q[head_index]};
       end
     end
   end
@@ -356,8 +317,8 @@ module mfe_rob (
   logic [1:0] channel_busy_next;
   logic [1:0] channel_busy_q;
 
-  assign channel_busy_next[0] = (alloc_valid_q & alloc_flash_q) | (|(in_use & entry_flash)) | (rsp_valid & out_channel_q[0]);
-  assign channel_busy_next[1] = (alloc_valid_q & alloc_ram_q) | (|(in_use & entry_ram)) | (rsp_valid & out_channel_q[1]);
+  assign channel_busy_next[0] = (alloc_valid_q & alloc_flash_q) | (|(in_use & flash_q)) | (rsp_valid & out_channel_q[0]);
+  assign channel_busy_next[1] = (alloc_valid_q & alloc_ram_q) | (|(in_use & ram_q)) | (rsp_valid & out_channel_q[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -372,7 +333,7 @@ module mfe_rob (
   always_comb begin
     flash_owed = 1'b0;
     for (int i = 0; i < 16; i++) begin
-      flash_owed = flash_owed | (entry_flash[i] & (outstanding_q[i] != 2'd0));
+      flash_owed = flash_owed | (flash_q[i] & (outstanding_q[i] != 2'd0));
     end
   end
 
