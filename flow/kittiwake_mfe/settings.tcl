@@ -116,7 +116,12 @@ set cts_fanout_limit      8
 set cts_cluster_size      8
 set cts_cluster_diameter  60.0
 set cts_buffer_distance   300.0
-set cts_max_skew          0.15
+# The tree builder keeps back 0.3 to 0.4 ns for what legalizing and routing
+# may add (CTS-0911), more than a bound of 0.15 ns, and on the Release 1.3
+# placement it then balanced the bank pins at 1.68 to 1.92 ns through detours.
+# At 0.25 ns, within the register skew target of 0.55 ns, the pins came at
+# 1.45 to 1.52 ns and the register mean at 2.59 ns, and 0.40 ns gave the same.
+set cts_max_skew          0.25
 # The tree leaves the 1.5 to 2 mm wires across the channels to the banks'
 # clock pins without repeaters. A buf_2 on one of them made that pin 0.5 ns
 # late, and buf_4 on two of them 0.3 ns late, which the whole tree then
