@@ -552,13 +552,12 @@ Port registers from mean   0.30 ns   0.33 ns             0.29 ns             0.1
 4.5 Clock gating
 ----------------
 
-Release 1.3 gates the clock of every register group that holds its value
-over idle cycles and is large enough to pay for its gate. Function, ports,
-latencies and throughput are those of Release 1.2; the reason for the change
-is the workload power of Release 1.2 (29.49 mW a bank, 145.11 mW the block,
-typical corner), of which the bank's header queue drew 11.3 mW and the
-bank's clock tree 5.4 mW, while the queue loads at most one of its 48
-entries in four cycles.
+Release 1.3 gates the clock of the bank's register groups that hold their
+values over idle cycles. Function, ports, latencies and throughput are those
+of Release 1.2. The reason for the change is the workload power of Release
+1.2 (29.49 mW a bank, 145.11 mW the block, typical corner), of which the
+bank's header queue drew 11.3 mW and the bank's clock tree 5.4 mW, while
+the queue loads at most one of its 48 entries in four cycles.
 
 Every gate is the wrapper ``mfe_clock_gate`` (``sg13g2_slgcp_1``: a latch
 that is open while the clock is low, and an AND of the latched enable with
@@ -583,27 +582,28 @@ Header queue entry    bank queue  48      ``push`` and the write pointer equal t
                                           ``dsp_last`` and not ``bypass_done``
 Strobe assembly       bank queue  1       ``dsp_valid``
 (34 flops)
-ROB entry data ``i``  top ROB     64, 4   ``data_load[i]``: a read return from any
-(4 gates of 16                    an      bank names entry ``i`` in this cycle
-flops)                            entry
-ROB entry ``i``       top ROB     16      the registered allocation hits entry ``i``
-allocation fields
-(``write_q``,
-``last_q``,
-``flash_q``,
-``ram_q``,
-``tag_q``: 8 flops)
-Dispatch payload of   top         1 a     the holding register's ``load``
-bank ``b`` (92        dispatch    bank
-flops, ``write_q``
-to ``rob_q``)
+Macro capture         bank        4       unchanged since Release 1.0 (section 3)
+registers             datapath
 ====================  ==========  ======  ===========================================
 
-The groups below stay on the free clock, for the reason given.
+The groups below stay on the free clock, for the reason given. The figures
+are each unit's power in the Release 1.2 release run.
 
 ====================  ===============================================================
 Group                 Reason
 ====================  ===============================================================
+ROB entries (data     Gated in three trial builds of this release (one gate an
+and allocation        entry's data, four gates an entry's data, and one gate an
+fields, 1,152 flops)  entry's allocation fields, with the dispatch payload below).
+and dispatch          The top's own cells then drew 16.05 mW against 27.16 mW. But
+payload (368 flops)   an entry's data lies along 1.3 mm of the return columns, so
+                      each gated branch took 0.6 to 1.0 ns, the tree balanced every
+                      sink to those branches (bank pins up to 2.55 ns against their
+                      limit of 1.75 ns), and in the build that met the tree's
+                      targets the placement drew the ROB's allocation registers
+                      into a bank channel and the routed top missed setup by 1.9 ns
+                      before its ECO. Without them the block's power goal is met
+                      with room (section 8.9). ROB 7.84 mW, dispatch 3.43 mW.
 ROB ``seen_q``,       Returns, errors, ``seen`` and the isolation of the flash banks
 ``status_q``,         change them without an allocation.
 ``outstanding_q``
@@ -612,30 +612,31 @@ registers
 Skid head and spare   They are the ``req_`` port registers. Behind a gate they would
                       stand one gate and branch late against the mean that the port
                       budgets count from (section 7), and at one beat a cycle they
-                      load in every cycle, so a gate saves nothing.
+                      load in every cycle, so a gate saves nothing. Skid 2.04 mW.
 Decode registers      At the sustained workload a request is allocated in every
                       cycle, so their gate would never close. Their loads also differ
-                      register by register (first step, every step).
+                      register by register (first step, every step). 1.38 mW.
 Dispatch ``valid_q``  It is rewritten in every cycle.
 Register file         Its words are written from the APB side's held address and
                       data. A gate there would take its enable across the clock
-                      crossing, and the group holds about 60 flops.
-Pointers, counts,     They change in most cycles, or their gate would draw more than
-state machines        it saves. The power table of the release record gives each
-                      group's figure.
+                      crossing, and the group holds about 60 flops. 1.24 mW.
+Bank pipeline and     They load on most accesses (the macro, capture, decode and
+return registers      return stages), or change in most cycles (pointers, counts,
+                      state machines).
 ====================  ===============================================================
 
 The tree builder takes each gate as a point of the tree and balances the
 gated flops against the free ones, so each gate's clock arrives ahead of the
-mean by the delay of its branch (about 0.2 to 0.5 ns at the slow corner with
-the kit's only gate cell, ``sg13g2_slgcp_1``). Each enable therefore has that
-much less of the cycle than its flops' data had, and it is read at placement
-at the slow corner with the derates and uncertainty. The header queue's
-``push`` comes from the bank's input pins within the 4.35 ns input budget
-(section 7), and a missed setup there is repaired by placing the gates
-beside the pins' logic and buffering ``push``, never by moving the entry
-write by a cycle, which would break a two-beat read whose first beat issues
-by bypass from an empty queue.
+mean by the delay of its branch. Each enable therefore has that much less of
+the cycle than its flops' data had, and it is read at placement at the slow
+corner with the derates and uncertainty. The header queue's ``push`` comes
+from the bank's input pins within the 4.35 ns input budget (section 7), and
+a missed setup there would be repaired by placing the gates beside the
+pins' logic and buffering ``push``, never by moving the entry write by a
+cycle, which would break a two-beat read whose first beat issues by bypass
+from an empty queue. At placement the queue's enables met the latch's setup
+by 1.96 ns on ideal clocks, and the gated branches of the built tree are
+given in section 4.4.
 
 The gates change the reset, power and test behaviour as follows.
 
