@@ -73,7 +73,9 @@ for {set x [expr {$x0 % ($pitch / 2)}]} {$x + $half_tm2 < $width} {incr x [expr 
 }
 
 # Taps in the middle of the north and south edges: the VSS strap nearest the
-# middle, and a VDD trunk halfway to the next VDD strap.
+# middle, and a VDD trunk halfway to the next VDD strap on the middle's side.
+# The VSS strap can stand up to a quarter pitch from the middle, and a trunk
+# always to its east stood 39 um from it on the Release 1.3 outline.
 set middle [expr {$width / 2}]
 set middle_vss ""
 foreach position $lattice {
@@ -82,7 +84,8 @@ foreach position $lattice {
         set middle_vss $x
     }
 }
-set trunk_x [expr {$middle_vss + $pitch / 4}]
+set trunk_side [expr {$middle >= $middle_vss ? 1 : -1}]
+set trunk_x [expr {$middle_vss + $trunk_side * $pitch / 4}]
 
 # ----------------------------------------------------------------------------
 # Bars
@@ -105,8 +108,8 @@ set north_strip_y [[[$block findInst [lindex $top_banks 0]] getBBox] yMax]
 set north_bar_y1 [expr {$height - [um $pdn_north_bar]}]
 set bar_x1 [expr {$width / 8 - [um $pdn_tap_width]}]
 set bar_x2 [expr {7 * $width / 8 + [um $pdn_tap_width]}]
-set cross_x1 [expr {$middle_vss - $half_tm2 - $gap}]
-set cross_x2 [expr {$trunk_x + [um $pdn_trunk_width] / 2 + $gap}]
+set cross_x1 [expr {min($middle_vss - $half_tm2, $trunk_x - [um $pdn_trunk_width] / 2) - $gap}]
+set cross_x2 [expr {max($middle_vss + $half_tm2, $trunk_x + [um $pdn_trunk_width] / 2) + $gap}]
 if {$north_bar_y1 - $gap < $north_strip_y + [um 1.0]} {
     error "pdn: north bar does not fit the margin"
 }
