@@ -22,15 +22,15 @@ mfe_bank,bench_idle_read_latency_cycles,9
 mfe_bank,bench_read_beats_per_kcycle,1000
 mfe_bank,bench_rmw_bank_cycles,2
 mfe_bank,bench_rmw_beats_per_kcycle,1000
-mfe_bank,cell_area_um2,375740
-mfe_bank,core_area_um2,1.71065e+06
-mfe_bank,die_area_um2,1.71153e+06
+mfe_bank,cell_area_um2,339155
+mfe_bank,core_area_um2,1.61987e+06
+mfe_bank,die_area_um2,1.62073e+06
 mfe_bank,excepted_endpoints,0
 mfe_bank,exceptions,8
-mfe_bank,hold_slack_ns,0.127667
+mfe_bank,hold_slack_ns,0.067796
 mfe_bank,period_ns,8.695
-mfe_bank,power_mw,29.4869
-mfe_bank,setup_slack_ns,0.631685
-mfe_bank,synth_cells,14849
-mfe_bank,timed_endpoints,22933
-mfe_bank,wire_length_um,1.70716e+06
+mfe_bank,power_mw,15.3276
+mfe_bank,setup_slack_ns,0.696637
+mfe_bank,synth_cells,9167
+mfe_bank,timed_endpoints,23080
+mfe_bank,wire_length_um,1.52822e+06
