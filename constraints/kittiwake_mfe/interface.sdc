@@ -31,24 +31,29 @@ proc top_free_ports {patterns} {
 # put later than the top's own.
 set core_input_lead [expr {[info exists ::top_core_input_lead] ? $::top_core_input_lead : 0.0}]
 
-proc top_budget {outside budget inputs outputs {lead 0.0}} {
+# The same reference lies later at the fast corner too, which shortens the
+# hold of the core outputs against it (top_core_output_hold_lead).
+set core_output_hold_lead [expr {[info exists ::top_core_output_hold_lead] ? $::top_core_output_hold_lead : 0.0}]
+
+proc top_budget {outside budget inputs outputs {lead 0.0} {hold_lead 0.0}} {
     if {[llength $inputs]} {
         set_input_delay {*}$outside -max [expr {$budget + $lead}] $inputs
         set_input_delay {*}$outside -min 0.0     $inputs
     }
     if {[llength $outputs]} {
         set_output_delay {*}$outside -max $budget $outputs
-        set_output_delay {*}$outside -min 0.0     $outputs
+        set_output_delay {*}$outside -min [expr {-$hold_lead}] $outputs
     }
 }
 
 # Request channel, west edge
 top_budget $core_outside 3.9 [get_ports {req_valid req_addr* req_write req_len* req_tag* req_strb* req_wdata* req_last}] \
-    [get_ports req_ready] $core_input_lead
+    [get_ports req_ready] $core_input_lead $core_output_hold_lead
 
 # Response channel, east edge
 top_budget $core_outside 4.35 [get_ports rsp_ready] \
-    [get_ports {rsp_valid rsp_data* rsp_tag* rsp_status* rsp_last rsp_write}] $core_input_lead
+    [get_ports {rsp_valid rsp_data* rsp_tag* rsp_status* rsp_last rsp_write}] $core_input_lead \
+    $core_output_hold_lead
 
 # APB slave on its own clock, south edge
 top_budget $apb_outside 12.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}] \
@@ -56,7 +61,7 @@ top_budget $apb_outside 12.0 [get_ports {apb_psel apb_penable apb_pwrite apb_pad
 
 # Safety and power controls, south edge
 top_budget $core_outside 4.35 [get_ports {pwr_sw_off_req pwr_sw_good}] \
-    [get_ports {saf_* pwr_sw_off_ack}] $core_input_lead
+    [get_ports {saf_* pwr_sw_off_ack}] $core_input_lead $core_output_hold_lead
 
 # Scan, south edge
 # The APB domain's chain runs from scan_in[10] to scan_out[28], so those two
@@ -74,5 +79,6 @@ foreach port [get_ports scan_out*] {
         lappend core_scan_outputs $port
     }
 }
-top_budget $core_outside $top_scan_budget $core_scan_inputs $core_scan_outputs $core_input_lead
+top_budget $core_outside $top_scan_budget $core_scan_inputs $core_scan_outputs $core_input_lead \
+    $core_output_hold_lead
 top_budget $apb_outside $top_scan_budget [get_ports {scan_in[10]}] [get_ports {scan_out[28]}]

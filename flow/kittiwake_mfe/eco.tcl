@@ -72,6 +72,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # round under the bound repairs setup, and hold only where it misses.
 hook_repair_closing $eco_area_per_period
 set ::top_core_input_lead $eco_core_input_lead
+set ::top_core_output_hold_lead $eco_core_output_hold_lead
 set bound_round 0
 foreach round_kind $eco_round_kinds {
     incr bound_round

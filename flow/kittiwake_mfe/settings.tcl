@@ -178,6 +178,12 @@ set eco_setup_margin      0.40
 # is left.
 set eco_core_input_lead   0.40
 set eco_hold_margin       0.05
+# At the fast corner the flat timing's reference lay 0.09 ns later than the
+# top's own on the Release 1.3 layouts, and the response outputs read 0.034 ns
+# under the crosstalk bound's hold there after an ECO that held them at
+# +0.10 ns against the top's own reference. Hold at the core outputs keeps
+# that much in hand.
+set eco_core_output_hold_lead 0.12
 # Routed rounds of repair (eco.tcl): under the crosstalk bound, on the flow's
 # own extraction, and a last one of setup alone under the bound. Two bound
 # rounds left the BIST start into u_bank2 0.21 ns short of the bound after
