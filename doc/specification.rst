@@ -1329,6 +1329,14 @@ hardened block (run ``top_synthesis_2``, RTL 950c940) gives 15,694 cells
 besides the four banks, with 2,622 registers. The block then holds about
 75,100 cells before scan and repair, against 72,500 planned.
 
+In Release 1.3 the clock gates took the queue entries' hold multiplexers
+away, and the bank synthesizes to 9,167 cells (sign-off's count, 53 clock
+gates and 3,281 registers among them) against 14,849 in Release 1.2 and the
+estimate of 15,000, with the depth at 48 as planned. Placed and repaired,
+the bank holds 15,792 cells against 21,176. The top's RTL is that of
+Release 1.2, and it synthesizes to 15,680 cells against the estimate of
+12,500.
+
 8.5 Static IR drop
 ------------------
 
@@ -1547,9 +1555,12 @@ Metal fill, bank       none                        setup -0.048 ns, hold -0.001 
 11. RTL freeze
 ==============
 
-The RTL of both levels is frozen at commit 204f1f2, the last change to
-``rtl/``. Routing, sign-off and the project's own checks on the final
-netlists were run on that RTL. From the freeze on, an RTL change needs a
+The RTL of both levels is frozen at commit f748cee for Release 1.3, the last
+change to ``rtl/``. It differs from the freeze of Releases 1.0 to 1.2
+(204f1f2) in the bank's header queue alone, whose entries and strobe
+assembly are clock-gated (section 4.5), for the power report of Release 1.2.
+Routing, sign-off and the project's own checks on the final netlists were
+run on that RTL. From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and a record in the run
 records. CI runs the coverage check with the function checks from the
 freeze on, and the outline of section 6.6 joins the limits.
