@@ -163,3 +163,123 @@ The gates moved the scan-shift class. Chains are stitched by place, so a
 gated flop follows a free one at many junctions, and the gated branches'
 skew there is held at the fast corner in ``scan_shift`` (design review
 CG-7). DR-16 stays open.
+
+6. Power
+========
+
+The table below compares the power of Release 1.2 (its release run) with
+this checkout's whole sign-off runs at both levels, by kind of cell, as
+``make power-table`` writes it from the sign-off command's power reports
+(typical corner, workload activity). At the top each bank counts with the
+power of its own run.
+
+=========================  ===========  ===========  ===========  ===========
+Kind                       Bank 1.2     Bank 1.3     Top 1.2      Top 1.3
+                           (mW)         (mW)         (mW)         (mW)
+=========================  ===========  ===========  ===========  ===========
+Registers                  15.373       4.172        13.032       13.037
+Clock tree                 5.394        2.251        10.157       9.779
+Clock gates                0.018        0.107        0            0
+Logic and repeaters        2.817        2.907        3.928        4.038
+Macros (banks at the top)  5.851        5.857        117.947      61.310
+Fill, decap, diodes, ties  0.034        0.033        0.047        0.044
+Total                      29.487       15.328       145.111      88.208
+Of which the top's ECO                                2.062        1.967
+cells
+Leakage                    0.040        0.038        0.216        0.205
+=========================  ===========  ===========  ===========  ===========
+
+Both goals are met: 15.33 mW a bank against 22.0 mW, and 88.21 mW for the
+block against 110.0 mW. The header queue fell from 12.31 to 1.10 mW and the
+bank's tree from 5.39 to 2.25 mW (620 buffers against 736). The 53 gates
+draw 0.11 mW. The decoders and the BIST engine drew 0.5 mW more, because
+their logic was placed and repaired anew around the smaller queue. The top
+ECO added 5,352 cells, which draw 1.97 mW.
+
+Each macro's chip enable is high only in the cycles that access it, and
+the power table gives the share of the workload's time: 22.0% for
+``u_data0``, 21.9% for ``u_data1``, 43.8% for ``u_check`` and 21.9% (port A)
+and 42.5% (port B) for each write buffer. The macros draw 5.86 mW a bank,
+as in Release 1.2.
+
+7. The top's clock tree
+=======================
+
+The top's tree drew 10.16 mW in Release 1.2 and 9.78 mW now (656 buffers).
+Its 541 leaf buffers draw 6.58 mW, since they drive the clock pins of the
+top's 2,560 registers on ``clk`` at every edge, and the 115 buffers above
+them 3.19 mW. Each bank's clock pin is reached in three stages, as read on
+the final layout with the flow's extraction at the slow corner.
+
+========  ===========================  =============  ==========  =========
+Bank      Stage driving the channel    Channel wire   Pin         Stage
+          wire                         (um)           arrival     power
+                                                      (ns)        (mW)
+========  ===========================  =============  ==========  =========
+u_bank0   ``clkbuf_2_3__f_clk``,       1,959          1.132       0.049
+          buf_16 in the east column
+u_bank1   ``clkbuf_2_2__f_clk``,       1,778          1.179       0.035
+          buf_8
+u_bank2   ``clkbuf_2_1__f_clk``,       1,689          1.246       0.046
+          buf_8
+u_bank3   ``clkbuf_2_0__f_clk``,       641 (south     1.051       0.035
+          buf_16                       band)
+========  ===========================  =============  ==========  =========
+
+Root, channel stages and the four buffers at the pins draw 0.35 mW
+together, so fewer or stronger stages on the channel wires, or another
+trunk route, can save at most a few tenths of a milliwatt. What the top's
+tree draws is its leaves, and only gating the registers that they clock
+would lower it (section 2). The skew bound of 0.25 ns (section 3) took the
+tree from 701 to 656 buffers.
+
+8. Typical corner models
+========================
+
+``make handoff-read`` reads the typical corner's block models too: every
+mode against sign-off's typical figures within 3 ps, and through the
+typical models within 10 ps a port of the netlist (run record Block timing
+models by mode, section 9, on the Release 1.2 hand-off set). The model
+cases now include the slow model offered as the typical one, which must
+fail.
+
+9. Sign-off of the working checkout
+===================================
+
+The whole sign-off of both levels ran on this checkout's layouts with
+``--record`` and renewed ``runs/signoff.csv``: SIGNOFF PASS at the bank (29
+checks, 1,691 s) and at the top (30 checks, the two power goals included,
+2,289 s). On the same layouts ``make crosstalk`` met the bound in every mode
+(bank +0.380 / +0.091 ns, flat +0.380 / +0.087 ns), the flat timing of both
+levels met every mode (+0.615 ns setup, +0.098 ns hold), and the netlist
+simulations, the supply-strap and floorplan checks passed, each with its
+broken case failing. CI (``.ci/run``, empty HOME, four sign-off jobs) passed
+on a clean clone of 1da3358 in 588 s.
+
+The supply check first failed on the rebuilt top: the middle VDD tap stood
+39 um from the middle of the narrower outline, because the trunk of that tap
+always stood east of the middle VSS strap. It now stands on the middle's
+side. The top's ECO first left the response outputs 0.034 ns under the
+crosstalk bound's hold, because the flat timing's reference lies later than
+the top's own at the fast corner, and the core outputs now keep 0.12 ns of
+hold in hand in the ECO, as the core inputs keep setup.
+
+=====================  =============  =============
+Figure                 Release 1.2    Release 1.3
+=====================  =============  =============
+Bank setup / hold      +0.632 /       +0.697 /
+(sign-off, ns)         +0.128         +0.068
+Top setup / hold       +0.844 /       +0.778 /
+(sign-off, ns)         +0.118         +0.130
+Bank cells,            14,849 /       9,167 /
+synthesized / placed   21,176         15,792
+Top cells,             15,745 /       15,680 /
+synthesized / placed   27,342         28,849
+Outline (um)           4,191.36 x     4,113.60 x
+                       2,095.68       2,056.80
+Power, bank / block    29.49 /        15.33 /
+(mW)                   145.11         88.21
+IR drop, top           0.72%          0.57%
+Clock insertion, top   2.68 ns        2.46 ns
+Port skew, top         106 ps         176 ps
+=====================  =============  =============
