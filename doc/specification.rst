@@ -477,7 +477,11 @@ tree runs from there into the east column and north through it, and a
 branch crosses each channel to the bank's ``clk`` pin in the middle of that
 bank's south edge. Each bank has a tree of its own, and the top balances its
 registers against the bank's own insertion delay, which the bank's timing
-model states as ``max_clock_tree_path``. Inside the bank the five macros are
+model states as ``max_clock_tree_path``. Since Release 1.3 the bank's tree
+also feeds the header queue's 49 clock gates, each a point of the tree with
+its entry's flops on a branch of two levels below it (section 4.5). The
+bank's clusters span up to 200 um for that, and the bank's insertion delay
+is 1.42 ns at the lowest load point of its model (1.51 ns in Release 1.2). Inside the bank the five macros are
 clocked from leaves of the register tree, balanced with the bank's registers
 like any other sink. This holds for every build since Release 1.1
 (``bank_route_4``, and the Release 1.2 layouts, whose routing is unchanged).
@@ -529,6 +533,11 @@ picoseconds, the top's tree took another shape, and 4-strength buffers on
 two channel wires left three bank pins at 1.91 to 2.03 ns and the mean at
 3.15 ns, which the stage stopped on. Without them the same placement gave
 1.57 to 1.70 ns and 2.93 ns (run record Release 1.2, section 2).
+In Release 1.3 the tree builder asked for 0.3 to 0.4 ns of room for skew
+that legalizing and routing may add, and at its bound of 0.15 ns it led
+the bank pins through detours to 1.68 to 1.92 ns. The bound is 0.25 ns,
+within the skew target, and the pins came at 1.04 to 1.40 ns at the stage
+(run record Release 1.3, section 3).
 
 The built trees are listed below, as the sign-off command's clock check
 measured them at the slow corner, with the bank pins' late arrival on the
@@ -537,17 +546,21 @@ delay and the port registers come from the sign-off command's clock check;
 the bank pins and the skew were read with OpenSTA from the hand-off set of
 the same run (the ``func`` constraints with sign-off's driver on ``clk``,
 the hand-off parasitics), the skew as the spread of the late arrival over
-the top's 2,560 registers on ``clk`` (2.595 to 2.926 ns).
+the top's 2,560 registers on ``clk`` (2.595 to 2.926 ns). For Release 1.3 the
+insertion delay, the port registers and the skew are the sign-off command's
+clock check on the working checkout's layouts, and the bank pins are read on
+the final layout with the flow's extraction.
 
-=========================  ========  ==================  ==================  ==================
-Figure                     Target    Release 1.0         Release 1.1         Release 1.2
-                                     (``top_route_5``)   (``top_route_6``)   (release run)
-=========================  ========  ==================  ==================  ==================
-Bank pins, late arrival    1.75 ns   1.83 to 2.44 ns     1.37 to 1.55 ns     1.41 to 1.67 ns
-Insertion delay            3.1 ns    3.33 ns             3.04 ns             2.68 ns
-Skew among the registers   0.55 ns   0.62 ns             0.43 ns             0.33 ns
-Port registers from mean   0.30 ns   0.33 ns             0.29 ns             0.11 ns
-=========================  ========  ==================  ==================  ==================
+=========================  ========  ==================  ==================  ==================  ==================
+Figure                     Target    Release 1.0         Release 1.1         Release 1.2         Release 1.3
+                                     (``top_route_5``)   (``top_route_6``)   (release run)       (working
+                                                                                                 checkout)
+=========================  ========  ==================  ==================  ==================  ==================
+Bank pins, late arrival    1.75 ns   1.83 to 2.44 ns     1.37 to 1.55 ns     1.41 to 1.67 ns     1.05 to 1.25 ns
+Insertion delay            3.1 ns    3.33 ns             3.04 ns             2.68 ns             2.46 ns
+Skew among the registers   0.55 ns   0.62 ns             0.43 ns             0.33 ns             0.41 ns
+Port registers from mean   0.30 ns   0.33 ns             0.29 ns             0.11 ns             0.18 ns
+=========================  ========  ==================  ==================  ==================  ==================
 
 4.5 Clock gating
 ----------------
@@ -1464,6 +1477,35 @@ fill can double. The largest such delay increase, +0.533 ns to the output
 ``evt_row[7]``, leaves 2.41 ns of slack. The top has not been timed with
 fill.
 
+8.9 Workload power
+------------------
+
+The specification's limits set goals on the power of the sustained
+read-modify-write workload at the typical corner, as the sign-off command's
+power check measures it from a simulation of the workload: at most 22.0 mW
+for a bank and 110.0 mW for the block, where each bank counts with the power
+of its own run. The figures of Release 1.2 and of the Release 1.3 working
+checkout are listed below by kind of cell (run record Release 1.3, section
+6, where the table by unit and the macros' enable shares stand too).
+
+=========================  ===========  ===========  ===========  ===========
+Kind                       Bank 1.2     Bank 1.3     Block 1.2    Block 1.3
+                           (mW)         (mW)         (mW)         (mW)
+=========================  ===========  ===========  ===========  ===========
+Registers                  15.37        4.17         13.03        13.04
+Clock tree                 5.39         2.25         10.16        9.78
+Clock gates                0.02         0.11         0            0
+Logic and repeaters        2.82         2.91         3.93         4.04
+Macros (banks in the       5.85         5.86         117.95       61.31
+block)
+Total                      29.49        15.33        145.11       88.21
+=========================  ===========  ===========  ===========  ===========
+
+The header queue's gates (section 4.5) take the bank from 29.49 to 15.33 mW,
+and with it the block from 145.11 to 88.21 mW. The static drop of section
+8.5 and the current density of section 8.7 are judged at 1.25 times these
+figures.
+
 9. Scan
 =======
 
@@ -1521,28 +1563,31 @@ on typical data, or has not been measured yet.
 =====================  ==========================  ==============================  ===========
 Figure                 Plan estimate               Now (run, RTL)                  Section
 =====================  ==========================  ==============================  ===========
-Cells a bank           15,000                      14,849 synthesized (sign-off    8.4
-                                                   of 3ea941e, 204f1f2)
-Cells at the top       12,500                      15,720 synthesized (sign-off    8.4
-                                                   of 3ea941e, 204f1f2)
+Cells a bank           15,000                      9,167 synthesized (sign-off     8.4
+                                                   of the Release 1.3 working
+                                                   checkout, f748cee)
+Cells at the top       12,500                      15,680 synthesized (same run)   8.4
 ``HDR_DEPTH``          48                          48                              8.4
-Bank core              1.87 mm2, 3,880 x 482 um    1.711 mm2, 3,709.44 x 461.16    6.4
-                                                   um, 53.9% used
-                                                   (``bank_place_4``, eac3045)
-Outline                4,360 x 2,180 um, 9.5 mm2   4,191.36 x 2,095.68 um,         6.4
-                                                   8.78 mm2 (``top_place_4``,
-                                                   7b8fad0)
+Bank core              1.87 mm2, 3,880 x 482 um    1.620 mm2, 3,631.68 x 446.04    6.4
+                                                   um, 56.3% used (same run)
+Outline                4,360 x 2,180 um, 9.5 mm2   4,113.60 x 2,056.80 um,         6.4
+                                                   8.46 mm2 (same run)
 Channels               30 um                       24 um                           6.1
 Scan chains            6 a bank, 4 core and 1 APB  6 of at most 547, 4 of at most  9
                        at the top                  637 and 1 of 82
                                                    (``top_place_12``, 204f1f2)
 Scan ports             11 inputs, 29 outputs       11 inputs, 29 outputs           9
 Idle read latency      9 cycles                    9 (run ``stream``, 0952b4f)     2.1
-Hold repair            about 500 delay cells a     869 cells in the routed bank    3
-                       bank                        (``bank_route_4``, 204f1f2),
-                                                   over the budget of DR-16
-Static IR drop         0.8% a level                bank 0.05%, top 0.63%           8.5
-                                                   (sign-off of 3ea941e)
+Hold repair            about 500 delay cells a     1,007 cells in the routed bank  3
+                       bank                        (Release 1.3 working checkout,
+                                                   ``make hold-cells``), over the
+                                                   budget of DR-16
+Static IR drop         0.8% a level                bank 0.08%, top 0.57%           8.5
+                                                   (sign-off of the Release 1.3
+                                                   working checkout)
+Workload power         none                        15.33 mW a bank, 88.21 mW the   8.9
+                                                   block (same run); goals 22.0
+                                                   and 110.0 mW
 Current density        at most the technology      39.5% of the limit, middle      8.7
                        LEF's                       south VSS strap at the top
                                                    (``current-density``, Release
