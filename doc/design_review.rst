@@ -267,7 +267,11 @@ the change and read only the specification with the change and the Release
 1.2 RTL. The cases that it found are listed below, with the fix now in
 section 4.5 and the run that covers each. Testbench runs are those of the
 locked testbench on the gated RTL, in Verilator and in the four-state
-simulator.
+simulator, and sign-off runs are the whole runs of both levels on the
+working checkout of Release 1.3 (run record Release 1.3, section 9). CG-2's
+fix was built in three trial builds of the top, whose gated ROB and
+dispatch were not kept (run record Release 1.3, section 2), and CG-7 left
+172 scan-shift hold cells in the bank (section 5 there).
 
 =====  ========  ==================================  ==================================  ====================================  ====================
 ID     Severity  Failing case                        Fix                                 Covered by                            Status
@@ -281,17 +285,17 @@ CG-1   serious   The decode's registers that load    The decoders stay on the fr
                  twice for a four-beat read in two
                  pieces, and ROB entries between
                  head and tail keep stale state.
-CG-2   serious   Groups named by unit held           Each group names its registers,     Every run of the locked testbench,    passed
+CG-2   serious   Groups named by unit held           Each group names its registers,     Every run of the locked testbench,    passed, top ungated
                  registers that change without the   and a flag cleared without a load   ``power/loss_mid_traffic`` among
-                 group's load. ROB                   stays on the free clock. The ROB    them; ``make gating-equivalence``
-                 ``outstanding_q`` under the         gates ``write_q``, ``last_q``,      (ROB against Release 1.2)
-                 allocation gate never clears on a   ``flash_q``, ``ram_q`` and
-                 return, so retirement stops. Skid   ``tag_q``, and the dispatch its
-                 ``head_valid_q`` stays set after a  payload only.
+                 group's load. ROB                   stays on the free clock. The ROB    them, on the trial RTL and the
+                 ``outstanding_q`` under the         and the dispatch were gated so in   release RTL; ``make
+                 allocation gate never clears on a   three trial builds, and stay on     gating-equivalence`` (ROB against
+                 return, so retirement stops. Skid   the free clock in this release      Release 1.2)
+                 ``head_valid_q`` stays set after a  (Specification, section 4.5).
                  pop, and dispatch ``valid_q``
                  under ``load`` stays 1 and sends a
                  beat in every cycle.
-CG-3   serious   The skid's head and spare           The skid stays on the free clock.   Sign-off ``clocks`` and ``slack`` at  open
+CG-3   serious   The skid's head and spare           The skid stays on the free clock.   Sign-off ``clocks`` and ``slack`` at  passed
                  registers are the ``req_`` port                                         the top
                  registers. Behind a gate they
                  stand one branch late against the
@@ -299,13 +303,15 @@ CG-3   serious   The skid's head and spare           The skid stays on the free 
                  from, over the 0.30 ns limit, and
                  at one beat a cycle they load in
                  every cycle.
-CG-4   serious   With three quarters of each         The tree builder balances the       Enable slack at placement; sign-off   open
+CG-4   serious   With three quarters of each         The tree builder balances the       Enable slack at placement; sign-off   passed
                  level's flops behind gates, either  gated flops with the free ones,     ``slack`` and ``clocks`` at both
-                 the gated branches arrive late and  with wider clusters that keep each  levels; ``make crosstalk``
-                 move the mean that every port       gated branch short, and each
-                 budget counts from, or the tree     enable is read at placement at the
-                 balances them and each enable       slow corner.
-                 loses the branch delay.
+                 the gated branches arrive late and  with wider clusters in the bank     levels; ``make crosstalk``
+                 move the mean that every port       that keep each gated branch to two
+                 budget counts from, or the tree     levels, and each enable is read at
+                 balances them and each enable       placement at the slow corner. At
+                 loses the branch delay.             the top the gated ROB branches
+                                                     made the tree miss its targets, so
+                                                     the top stays ungated (CG-2).
 CG-5   minor     A registered one-hot write pointer  The fallback is dropped. A missed   Enable slack at placement;            passed
                  would remove only the pointer       ``push`` setup is repaired in       ``stream`` two-beat reads to an idle
                  compare, and a ``push`` registered  place, never by moving the entry    bank
@@ -321,15 +327,16 @@ CG-6   minor     Sign-off's equivalence compares     ``make gating-equivalence``
                  it.                                 each gate read as an enable, and
                                                      its case plants a wrong enable
                                                      that must be found.
-CG-7   minor     Chains stitched by place let a      The skew is held like any hold      Sign-off ``slack`` (hold,             open
+CG-7   minor     Chains stitched by place let a      The skew is held like any hold      Sign-off ``slack`` (hold,             passed, 172 cells
                  gated flop follow a free one, with  path in ``scan_shift`` at the fast  ``scan_shift``, fast corner) at both
-                 the gated branch's skew and no      corner, by the flow's hold repair.  levels; ``make hold-cells``; scan-
-                 logic between them in                                                   shift simulation of the final
+                 the gated branch's skew and no      corner, by the flow's hold repair.  levels; ``make hold-cells``;
+                 logic between them in                                                   scan-shift simulation of the final
                  ``scan_shift``.                                                         netlists
-CG-8   minor     Register-file gates would take      The register file stays on the      Sign-off ``crossings`` and            open
+CG-8   minor     Register-file gates would take      The register file stays on the      Sign-off ``crossings`` and            passed
                  their enables from the APB side's   free clock.                         ``exceptions`` at the top
                  held address and write flag,
                  across the clock crossing, and add
                  endpoints to the crossing's
                  bounds.
 =====  ========  ==================================  ==================================  ====================================  ====================
+
