@@ -599,6 +599,26 @@ control  ``u_bank3.u_bist``            Bit 1 of ``first_macro``  The failing mac
                                                                  fail in simulation (below)
 =======  ============================  ========================  ======================================
 
+On the Release 1.3 RTL (f748cee, gated header queue) the top's mutant run of
+the working checkout caught 93.3% of all and 85.0% of the control mutants
+(limits 85% and 70%). The four survivors above stand as 23, 25, 94 and 110
+in its numbering, and one is new, listed in ``tb/pending`` with its cause.
+
+=======  ============================  ========================  ======================================
+Draw     Place                         Change                    Why no port shows it
+=======  ============================  ========================  ======================================
+control  ``u_bank3.u_header_queue``,   ``push`` held at 1 in     The entry at the write pointer is
+         entry 17's load               the entry's load          free, so it loads an unused header.
+                                                                 The queue never fills, because the
+                                                                 ROB holds 16 beats and the queue 48
+                                                                 headers, so that entry is always
+                                                                 pushed again before it is read
+=======  ============================  ========================  ======================================
+
+The bank's run on the same RTL caught 96.7% of all and 90.0% of the control
+mutants, and its survivors are those of Release 1.2 (8, 96 and 98 in this
+numbering).
+
 Directed cases were added to the testbench for the survivors that were
 judged unobservable by reading, and for the two that only the bank's
 release runs leave, where the bank's own bench does not count:
