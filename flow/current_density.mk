@@ -65,7 +65,10 @@ CURRENT_CASE_LINE_REASON     := ^current_density: FAIL kittiwake_mfe VDD: .*VDD\
 CURRENT_CASE_EMPTY_REASON    := ^current_density: FAIL kittiwake_mfe VSS: .*VSS\.current\.csv: no rows
 CURRENT_CASE_MISSING_REASON  := ^current_density: FAIL kittiwake_mfe VDD_SW: .*VDD_SW\.shapes\.csv: no such file
 
+# At the Release 1.3 workload the narrowed straps carry 93% of their limit,
+# so the case draws twice the check's scale, where they must be over it.
 current-density-case: TOOL_THREADS := $(CURRENT_THREADS)
+current-density-case: CURRENT_SCALE := 2.5
 current-density-case:
 	@rm -rf $(CURRENT_CASE_OUT) && mkdir -p $(CURRENT_CASE_OUT); \
 	out=$(CURRENT_CASE_OUT)/narrow; \
