@@ -348,51 +348,53 @@ read).
 9. Figures
 ==========
 
-The figures that the chip needs are listed below, from the record runs of
-both levels on the Release 1.2 layouts (frozen RTL 204f1f2) where they
-moved, and otherwise from Release 1.1 (``bank_route_4``, ``top_route_6``). Figures of the top that rest on the
-bank's timing views are marked as estimates; the flat timing of both final
+The figures that the chip needs are listed below, from the whole sign-off
+runs of both levels on the Release 1.3 layouts of the working checkout
+(RTL f748cee, run record Release 1.3, section 9), and the project's own
+checks on the same layouts. Figures of the top that rest on the bank's
+timing views are marked as estimates; the flat timing of both final
 netlists is the figure without that estimate.
 
 =======================  ====================================================
 Figure                   Value
 =======================  ====================================================
-Outline                  4,191.36 um by 2,095.68 um (8.78 mm2)
-Cells                    21,176 placed in each bank and 26,366 at the
-                         top, fill left out, spare cells included
+Outline                  4,113.60 um by 2,056.80 um (8.46 mm2); 4,191.36 um
+                         by 2,095.68 um up to Release 1.2
+Cells                    15,792 placed in each bank and 28,849 at the top,
+                         fill left out, spare cells included
 Spare cells              132 in each bank and 154 at the top (Kittiwake-MFE
                          Specification, section 6.7)
 Scan                     11 inputs and 29 outputs, 6 chains a bank, longest
                          chain 637 flops
-Power                    145.1 mW on the sustained RMW workload
-                         (estimate: each bank counts with the power of its
-                         own run)
-Static IR drop           0.72% on VDD at the top, 0.08% in the bank
+Power                    88.2 mW on the sustained RMW workload, 15.3 mW a
+                         bank (estimate: each bank counts with the power of
+                         its own run); 145.1 mW in Release 1.2
+Static IR drop           0.57% on VDD at the top, 0.08% in the bank
 Current density          Worst share of the technology LEF's limit at 1.25
-                         times the workload's power, at the top: Metal1
-                         36.9% (VDD rail), Via1 to Via4 15.9% and TopVia1
-                         11.4% (VSS stack under the middle strap),
-                         TopMetal1 8.8% (VSS south bar), TopVia2 15.0%
-                         (middle VSS strap onto its bar), TopMetal2 40.2%
-                         (middle south VSS tap and strap, 64.25 mA). Every
-                         layer of the bank is under 4%. Places are in the
-                         Kittiwake-MFE Specification, section 8.7
+                         times the workload's power: 22.0% at the top
+                         (TopMetal2, middle south VSS strap, 35.15 mA), under
+                         4% in the bank
 Read latency             9 cycles to an idle bank (testbench run
                          ``stream``)
-Slack, sign-off          +0.844 ns setup at the slow corner and
-                         +0.118 ns hold at the fast corner at the top
+Slack, sign-off          +0.778 ns setup at the slow corner and
+                         +0.130 ns hold at the fast corner at the top
                          (estimates, timed with the bank's views); the bank
-                         alone +0.632 ns and +0.128 ns
-Slack, flat              +0.510 ns setup at the slow corner and +0.049 ns
+                         alone +0.697 ns and +0.068 ns
+Slack, flat              +0.615 ns setup at the slow corner and +0.098 ns
                          hold at the fast corner, both levels' final
                          netlists with their own parasitics
-Crosstalk bound          Met in every mode at both corners: flat +0.070 ns
-                         setup and +0.046 ns hold, bank +0.070 ns and
-                         +0.088 ns (run record Release 1.2, section 6)
-Clock                    3.04 ns of latency at the slow corner,
-                         285 ps between the port registers and their
+Crosstalk bound          Met in every mode at both corners: flat +0.380 ns
+                         setup and +0.087 ns hold, bank +0.380 ns and
+                         +0.091 ns
+Clock                    2.46 ns of latency at the slow corner,
+                         176 ps between the port registers and their
                          mean (estimates)
 =======================  ====================================================
+
+The power of Release 1.3 comes from the clock gates of the banks' header
+queues (Kittiwake-MFE Specification, section 4.5). The workload keeps each
+queue mostly idle, so a workload that pushes a header in more cycles draws
+more: each push clocks one entry's 50 flops and its gate.
 
 10. Not analysed or left out
 ============================
