@@ -13,6 +13,68 @@ behind isolation clamps in the always-on top `kittiwake_mfe`.
 The picture is the routed top of Release 1.2 (c08d4c7, RTL 204f1f2),
 made by `make runs/kittiwake_mfe_final.png` in the release run's checkout.
 
+## Release 1.3
+
+Release 1.3 recovers workload power with clock gates on the banks' header
+queues: each of the 48 entries of a bank's queue and its strobe assembly
+has a gate of its own, and the entries lost their hold multiplexers
+(Kittiwake-MFE Specification, section 4.5, and `runs/release_1_3.rst`).
+Function, ports, latencies and throughput are those of Release 1.2, the
+testbench is locked as it stood in Release 1.2, and the RTL is frozen again
+at f748cee. The change was reviewed before its RTL was written, and each of
+its eight findings has its fix and its run (`doc/design_review.rst`,
+section 4).
+
+The figures of this section come from the whole sign-off runs of both
+levels in the working checkout, on layouts built from the files of 1da3358
+(later commits change documents and `runs/signoff.csv` only) (`runs/release_1_3.rst`,
+section 9): SIGNOFF PASS at the bank (29 checks) and at the top (30
+checks, both power goals included), with `runs/signoff.csv` renewed from
+them. The release run of 74677b1 from a clean checkout with an empty build
+folder is described in `runs/release_1_3.rst`, section 10.
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Workload power, bank (goal at most 22.0 mW) | 29.49 mW | 15.33 mW |
+| Workload power, block (goal at most 110.0 mW) | 145.11 mW | 88.21 mW |
+| Bank cells, synthesized / placed | 14,849 / 21,176 | 9,167 / 15,792 |
+| Outline | 4,191.36 x 2,095.68 um | 4,113.60 x 2,056.80 um |
+| Crosstalk bound, flat setup / hold | +0.070 / +0.046 ns | +0.380 / +0.087 ns |
+| Hold cells a bank (DR-16 budget 500) | 869 | 1,007 |
+
+Closed in this release:
+
+- Power: the bank's queue fell from 12.31 to 1.10 mW and its clock tree
+  from 5.39 to 2.25 mW; `make power-table` gives both releases by unit and
+  by kind, the top ECO's cells (1.97 mW) and each macro's power with the
+  share of time its chip enable is high.
+- Clock trees: the bank's clusters span up to 200 um so that each gated
+  entry has a branch of two levels, and the top's tree has the skew bound
+  of 0.25 ns that its builder asks for (bank pins 1.05 to 1.25 ns, register
+  mean 2.46 ns against 3.1 ns). The top tree's channel stages draw 0.35 mW
+  of its 9.78 mW, and its leaves 6.58 mW (`runs/release_1_3.rst`, section 7).
+- Crosstalk bound: the bank's ECO estimates its changed nets with their
+  couplings and a slew limit of 0.5 ns, which took the gated bank from
+  0.343 ns under the bound to 0.380 ns over it.
+- The gated queue and the ROB are proven equal at their ports to their
+  Release 1.2 RTL (`make gating-equivalence`), and the netlist simulations
+  pass on the final netlists with the gates in.
+- The typical corner's block models are read in `make handoff-read`.
+
+Open items:
+
+- The top's register groups stay on the free clock: three trial builds of
+  the gated ROB and dispatch drew 16.05 mW for the top's own cells against
+  27.16 mW, but the tree balanced every sink to the ROB's 1.3 mm branches
+  or the placement pulled ROB registers into a bank channel, and the routed
+  top missed setup (`runs/release_1_3.rst`, section 2).
+- DR-16: 1,007 hold cells a bank against 500, 172 of them on scan-shift
+  junctions between gated and free flops.
+- Mutant survivors: at the top 23, 25, 94 and 110 as in Release 1.2 and 92
+  (the queue's entry load with `push` held at 1, listed in `tb/pending`);
+  at the bank 8, 96 and 98 (`doc/verification.rst`, section 6).
+- DR-7, and the items not analysed that Release 1.2 lists below.
+
 ## Release 1.2
 
 Release 1.2 is commit c08d4c7 ("Release 1.2"), on the frozen RTL 204f1f2
@@ -108,7 +170,7 @@ Open items:
   ECO's result moved by about 0.1 ns between trials (run record Crosstalk
   bound, section 7).
 - The typical corner's block models are written and handed off but not
-  read.
+  read (read since Release 1.3).
 
 ## Release 1.1
 
@@ -123,7 +185,8 @@ commit, as do those of Release 1.0 (commit f869e7f,
 
 The table compares the specification's targets with the measured figures.
 Each figure names its run; "release run" is the `make release` run on the
-release commit, on the frozen RTL (204f1f2).
+release commit, and "Release 1.3 working checkout" the whole sign-off runs
+and own checks of section Release 1.3, on the RTL frozen at f748cee.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -132,23 +195,24 @@ release commit, on the frozen RTL (204f1f2).
 | Idle read latency | at most 11 cycles | 9 | release run, bench `test=stream` |
 | Cycles per RMW to one word | at most 2 | 2 | release run, bench `test=stream` |
 | BIST run length | 5,128 cycles (Specification 3.1) | 5,128, every run | testbench, 1fa4867 |
-| Synthesized cells, bank (setting 30,000, at most 1.5 times) | 45,000 | 14,849 synthesized, 21,176 placed | `bank_route_4` |
-| Synthesized cells, top (setting 25,000, at most 1.5 times) | 37,500 | 15,745 synthesized, 27,342 placed | release run of c08d4c7 |
-| Bank routed setup / hold slack | at least 0 | +0.632 / +0.128 ns | `bank_route_4` |
-| Top setup / hold slack (sign-off, bank views) | at least 0 | +0.844 / +0.118 ns | release run of c08d4c7 |
-| Flat setup / hold slack, both levels | at least 0 | +0.510 / +0.049 ns | `make flat-timing`, release run of c08d4c7 |
-| Crosstalk bound, setup / hold | at least 0 | bank +0.070 / +0.088 ns, flat +0.070 / +0.046 ns | release checkout of c08d4c7, `runs/release_1_2.rst`, section 7 |
-| Bank utilization | 53% | 55.4% routed | `bank_route_4` |
-| Static IR drop | at most 0.8% a level | bank 0.08%, top 0.72% | release run of c08d4c7 |
-| Supply current density at 1.25 times the workload (Specification 8.7) | at most the technology LEF's limit | top at most 40.2%, bank under 4% | `make current-density`, release run of c08d4c7 |
-| Clock insertion delay (top, slow corner, mean of the port registers) | at most 3.1 ns (Specification 4.4) | 2.68 ns | release run of c08d4c7 |
-| Clock skew among the top's registers | at most 0.55 ns (Specification 4.4) | 331 ps (late arrivals, OpenSTA on the hand-off set) | release run of c08d4c7 |
-| Port register skew (top, `clk`) | at most 0.30 ns (Specification 4.4), 500 ps at sign-off | 106 ps | release run of c08d4c7 |
-| Hold cells a bank | 500 (DR-16) | 869, over budget | `bank_route_4` |
-| Line / branch coverage (top) | at least 90% | 98.4% / 97.7% | record run |
-| Mutants caught, all / control (top) | at least 85% / 70% | 93.3% / 90.0% | record run |
-| Scan chains | at most 800 flops | bank 6 of 546 to 547, top 4 of 636 to 637 and 1 of 82 | release layouts |
-| Die | 4,191.36 x 2,095.68 um, channels at most 40 um | as locked, channels 24 um | sign-off goals |
+| Synthesized cells, bank (setting 30,000, at most 1.5 times) | 45,000 | 9,167 synthesized, 15,792 placed | Release 1.3 working checkout |
+| Synthesized cells, top (setting 25,000, at most 1.5 times) | 37,500 | 15,680 synthesized, 28,849 placed | Release 1.3 working checkout |
+| Bank routed setup / hold slack | at least 0 | +0.697 / +0.068 ns | Release 1.3 working checkout |
+| Top setup / hold slack (sign-off, bank views) | at least 0 | +0.778 / +0.130 ns | Release 1.3 working checkout |
+| Flat setup / hold slack, both levels | at least 0 | +0.615 / +0.098 ns | `make flat-timing`, Release 1.3 working checkout |
+| Crosstalk bound, setup / hold | at least 0 | bank +0.380 / +0.091 ns, flat +0.380 / +0.087 ns | `make crosstalk`, Release 1.3 working checkout |
+| Bank utilization | 53% | 56.3% routed | Release 1.3 working checkout |
+| Static IR drop | at most 0.8% a level | bank 0.08%, top 0.57% | Release 1.3 working checkout |
+| Supply current density at 1.25 times the workload (Specification 8.7) | at most the technology LEF's limit | top at most 22.0%, bank under 4% | `make current-density`, Release 1.3 working checkout |
+| Clock insertion delay (top, slow corner, mean of the port registers) | at most 3.1 ns (Specification 4.4) | 2.46 ns | Release 1.3 working checkout |
+| Clock skew among the top's registers | at most 0.55 ns (Specification 4.4) | 414 ps (sign-off's clock check) | Release 1.3 working checkout |
+| Port register skew (top, `clk`) | at most 0.30 ns (Specification 4.4), 500 ps at sign-off | 176 ps | Release 1.3 working checkout |
+| Hold cells a bank | 500 (DR-16) | 1,007, over budget | `make hold-cells`, Release 1.3 working checkout |
+| Line / branch coverage (top) | at least 90% | 98.4% / 97.7% | Release 1.3 working checkout |
+| Mutants caught, all / control (top) | at least 85% / 70% | 93.3% / 85.0% | Release 1.3 working checkout |
+| Scan chains | at most 800 flops | bank 6 of 546 to 547, top 4 of 636 to 637 and 1 of 82 | Release 1.3 working checkout |
+| Workload power, bank / block | at most 22.0 / 110.0 mW (goals of the limits) | 15.33 / 88.21 mW | sign-off, Release 1.3 working checkout |
+| Die | at most 8.78 mm2 (4,191.36 x 2,095.68 um), channels at most 40 um | 4,113.60 x 2,056.80 um (8.46 mm2), channels 24 um | sign-off goals, Release 1.3 working checkout |
 
 The port register skew had a README target of 300 ps in Release 1.0
 without a derivation. Kittiwake-MFE Specification, section 4.4, now derives
