@@ -103,7 +103,7 @@ leaf that drove only clock gates counted as one, so ``u_check``'s clock
 came 0.5 ns early. Leaves that drive only gates no longer count.
 
 At the top the tree builder asked for about 0.3 to 0.4 ns of skew room
-(CTS-0911), more than the bound of 0.15 ns, and on the Release 1.3
+(its own report), more than the bound of 0.15 ns, and on the Release 1.3
 placement it balanced the bank pins at 1.68 to 1.92 ns through detours into
 the west column. At 0.25 ns the pins came at 1.45 to 1.52 ns and the
 register mean at 2.59 ns, and 0.40 ns gave the same tree. The top's tree

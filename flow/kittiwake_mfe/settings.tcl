@@ -117,7 +117,7 @@ set cts_cluster_size      8
 set cts_cluster_diameter  60.0
 set cts_buffer_distance   300.0
 # The tree builder keeps back 0.3 to 0.4 ns for what legalizing and routing
-# may add (CTS-0911), more than a bound of 0.15 ns, and on the Release 1.3
+# may add, more than a bound of 0.15 ns, and on the Release 1.3
 # placement it then balanced the bank pins at 1.68 to 1.92 ns through detours.
 # At 0.25 ns, within the register skew target of 0.55 ns, the pins came at
 # 1.45 to 1.52 ns and the register mean at 2.59 ns, and 0.40 ns gave the same.
