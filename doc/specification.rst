@@ -806,7 +806,9 @@ RAM banks           two southern       ``u_bank2`` and ``u_bank3`` on VDD
                     strips
 Channels            24 um (limit 40)   Clock branches, reset, scan enable, ROB
                                        credit return and the local error port
-North margin        19.04 um           VDD_SW bar joining the four taps
+North margin        19.04 um (40.64    VDD_SW bar joining the four taps
+                    um in Release
+                    1.3)
 East column         300 um, full       East clamp groups, status stage,
                     height             response merge and ROB, response pins
 South band          160 um, full       APB bridge, register file, BIST and power
@@ -971,6 +973,12 @@ Die width             ``180 + 3,711.36 + 300``               4,191.36 um
 Die height            ``W / 2``                              2,095.68 um
 Die area              ``W x H``                              8,783,749 um2
 ====================  =====================================  ===============
+
+The specification's limits hold the die area at most at that figure. The
+gated bank of Release 1.3 (RTL f748cee) is smaller, 3,633.60 x 446.04 um,
+and the outline follows it by the same derivation: 4,113.60 x 2,056.80 um
+(8,460,852 um2), with the same columns, band and channels and a north
+margin of 40.64 um.
 
 6.7 Spare cells
 ---------------
