@@ -59,5 +59,5 @@ top_route_6,kittiwake_mfe,204f1f2,final,0.954,0.000,0.147,10,0,8783749,26366,264
 fill_1,mfe_bank,204f1f2,fill timing,0.583,0.000,0.127,,,,,,fill_timing.rst
 top_route_7,kittiwake_mfe,204f1f2,final,0.844,0.000,0.118,,0,8783749,27340,,release_1_2.rst
 top_route_8,kittiwake_mfe,204f1f2,final,0.844,0.000,0.118,,0,8783749,27342,,release_1_2.rst
-bank_route_5,mfe_bank,f748cee,final,0.697,0.000,0.068,,0,1620734,15792,3281,release_1_3.rst
+bank_route_5,mfe_bank,f748cee,final,0.697,0.000,0.068,,0,1620731,15792,3281,release_1_3.rst
 top_route_9,kittiwake_mfe,f748cee,final,0.778,0.000,0.130,,0,8460852,28849,2642,release_1_3.rst
