@@ -438,6 +438,12 @@ Glitch power                     Left out: the power figure's activity comes
                                  from a simulation without cell delays
 Inside the bank and the SRAMs    The top's DRC and LVS take the bank as a
                                  black box, checked in the bank's own run.
+                                 The top's decks report 17 minimum-area
+                                 markers inside the bank copies, from the
+                                 sign-off command's copy of the layout; none
+                                 of them is in the hand-off GDS, by its shapes
+                                 and by the kit's deck on windows about each
+                                 (run record Release 1.3, section 10).
                                  The SRAM macros are the kit's, taken as
                                  delivered
 Antennas across the bank's edge  The sign-off antenna check passes. A

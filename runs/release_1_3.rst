@@ -283,3 +283,91 @@ IR drop, top           0.72%          0.57%
 Clock insertion, top   2.68 ns        2.46 ns
 Port skew, top         106 ps         176 ps
 =====================  =============  =============
+
+10. Markers of the top's decks inside the bank copies
+=====================================================
+
+The top's decks report markers inside the four bank copies, which the
+sign-off command leaves to the bank's own runs (both clean). Each was traced
+in the hand-off GDS itself with KLayout (``make trace-markers``,
+``scripts/trace_markers.py``): the script maps each marker into the bank
+cell, lists every shape of every layer and datatype at its place in the
+bank cell and in the top cell, measures the merged shape that the rule
+judges, and compares the same place in the other copies and in the bank's
+own hand-off GDS. ``make trace-markers-deck`` then runs the kit's DRC deck
+flat on a window about each marker, once cut from the hand-off GDS and once
+from the GDS that the command's deck read. ``make trace-markers-case``
+removes the shapes that close two markers from a copy of the hand-off GDS,
+and the script then reports them as held, as it must (run record Top DRC markers inside the
+bank copies).
+
+On the Release 1.2 GDS the 28 markers (10 M1.b in ``u_bank1``, 18 minimum
+area) all came from the deck's input: the command's copy of the layout
+keeps only fragments of the bank's routing (47 to 59 of about 1,235,000
+Via1 shapes a copy), and at each marker it lacks exactly the bank shapes
+that close the gap or make up the area. In the release run of 74677b1
+(section 11) the top's full deck reported 17 minimum-area markers inside
+the bank copies, and no M1.b.
+
+=====  ========================  ========  ==============================================
+Rule   Copies                    Markers   In the hand-off GDS
+=====  ========================  ========  ==============================================
+M2.d   ``u_bank0``, ``u_bank3``  4         merged areas 0.1449 to 0.7210 um2, the limit
+                                           0.144 um2
+M4.d   ``u_bank1``, ``u_bank2``  12        0.1449 to 4.5850 um2
+M5.d   ``u_bank2``               1         9.6490 um2
+=====  ========================  ========  ==============================================
+
+The hand-off layout holds none of them: every shape meets its rule there,
+the bank cell equals the bank's own hand-off GDS at each place, and the
+kit's deck on the hand-off windows finds no marker more than 1.5 um inside
+a window, while it finds every one of the 17 in the deck's input. Several
+shapes pass by little (0.1449 um2 against 0.144 um2). Nothing was fixed in
+the flow, since no marker is in the layout. Why the command keeps only some
+of the bank's shapes in its copy was not traced, since that is the
+command's own selection.
+
+11. Release runs
+================
+
+The release run of 74677b1 started from a clean checkout with an empty build
+folder and rebuilt both levels from committed files, the same layouts as
+the working checkout to the byte (the bank's netlist and routed DEF
+compared). Its results are listed below.
+
+====================================  ==============================================
+Step                                  Result
+====================================  ==============================================
+``make release`` (3,732 s)            SIGNOFF PASS with ``--release`` at the bank
+                                      (30 checks) and the top (31 checks), the lock,
+                                      both power goals and the record included
+Own checks                            Scan shift, four-state reset, isolation, BIST
+                                      after power returns, supply straps, floorplan
+                                      and flat timing passed, each with its broken
+                                      case failing. The current-density check passed
+                                      on the layouts (at most 22.0% of the limit at
+                                      the top), but its broken case did not fail: at
+                                      the lower power the narrowed straps carried
+                                      93% of their limit
+``make drc-full``                     Pass at both levels (bank 1,333 s, top 1,743
+                                      s), 17 markers inside the bank copies at the
+                                      top, traced in section 10
+``make crosstalk``                    Met in every mode: bank +0.380 / +0.091 ns,
+                                      flat +0.380 / +0.087 ns
+Hand-off set and read                 Netlist within 3 ps of sign-off and models
+                                      within 10 ps of the netlist in every mode at
+                                      the slow, typical and fast corners (worst port
+                                      ``saf_power_loss`` hold -2.7 ps at the slow
+                                      corner, ``scan_out[3]`` hold -3.1 ps at the
+                                      fast). The UPF read takes 1 of 24 commands, as
+                                      before
+Hand-off cases                        Each failed for its reason
+``make gating-equivalence``           Queue and ROB equal to Release 1.2, and the
+                                      cases found their planted differences
+Power table and release comparison    Section 6 to the digit, ECO cells 5,352 at
+                                      1.967 mW
+====================================  ==============================================
+
+Since its current-density case did not fail, 74677b1 is not the release.
+The case now draws twice the check's scale (04482b4), and the release run of
+that commit, the same layouts, was started from a clean checkout.

@@ -10,8 +10,8 @@ behind isolation clamps in the always-on top `kittiwake_mfe`.
 
 ![Routed top with its four bank strips](runs/kittiwake_mfe_final.png)
 
-The picture is the routed top of Release 1.2 (c08d4c7, RTL 204f1f2),
-made by `make runs/kittiwake_mfe_final.png` in the release run's checkout.
+The picture is the routed top of Release 1.3 (RTL f748cee), made by `make
+runs/kittiwake_mfe_final.png` in the checkout of the release run of 74677b1.
 
 ## Release 1.3
 
@@ -31,7 +31,15 @@ levels in the working checkout, on layouts built from the files of 1da3358
 section 9): SIGNOFF PASS at the bank (29 checks) and at the top (30
 checks, both power goals included), with `runs/signoff.csv` renewed from
 them. The release run of 74677b1 from a clean checkout with an empty build
-folder is described in `runs/release_1_3.rst`, section 10.
+folder rebuilt the same layouts and gave SIGNOFF PASS with `--release` at
+both levels (bank 30 checks, top 31, in 3,732 s), the full deck passed at
+both levels, `make crosstalk` met the bound in every mode and `make
+handoff-read` passed in every mode at the slow, typical and fast corners.
+Its current-density check passed on the layouts, but the check's broken
+case no longer failed at the lower power, so that commit is not the
+release: the case was mended in 04482b4, whose release run was under way
+when this page was written (`runs/release_1_3.rst`, section 11). Release
+1.3 is therefore not yet named by a commit.
 
 | Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
@@ -60,6 +68,12 @@ Closed in this release:
   Release 1.2 RTL (`make gating-equivalence`), and the netlist simulations
   pass on the final netlists with the gates in.
 - The typical corner's block models are read in `make handoff-read`.
+- The top decks' markers inside the bank copies (17 minimum-area markers
+  in this release, 28 in Release 1.2) were traced in the hand-off GDS with
+  KLayout (`make trace-markers`, `make trace-markers-deck`): none is in the
+  hand-off layout, and each comes from the sign-off command's copy of the
+  layout, which lacks part of the bank's shapes (`runs/release_1_3.rst`,
+  section 10).
 
 Open items:
 
