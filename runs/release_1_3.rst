@@ -369,5 +369,16 @@ Power table and release comparison    Section 6 to the digit, ECO cells 5,352 at
 ====================================  ==============================================
 
 Since its current-density case did not fail, 74677b1 is not the release.
-The case now draws twice the check's scale (04482b4), and the release run of
-that commit, the same layouts, was started from a clean checkout.
+The case now draws twice the check's scale (04482b4). The release run of
+04482b4, again from a clean checkout with an empty build folder, rebuilt
+the same layouts and passed every step: ``make release`` in 3,763 s with
+SIGNOFF PASS and ``--release`` at the bank (30 checks) and the top (31),
+every own check with its broken case failing (the current-density case
+among them), ``make drc-full`` at both levels (bank 1,307 s, top 1,756 s,
+the same 17 markers traced as absent from the hand-off GDS), ``make
+crosstalk`` (bank +0.380 / +0.091 ns, flat +0.380 / +0.087 ns), ``make
+handoff`` and ``make handoff-read`` (netlist within 3 ps of sign-off, models
+within 10 ps of the netlist in every mode and corner), the hand-off cases,
+``make gating-equivalence``, the power table (section 6, to the digit) and
+``make release-compare``. Release 1.3 is commit db8b42f ("Release 1.3"),
+whose tree equals that of 04482b4.

@@ -30,16 +30,18 @@ levels in the working checkout, on layouts built from the files of 1da3358
 (later commits change documents and `runs/signoff.csv` only) (`runs/release_1_3.rst`,
 section 9): SIGNOFF PASS at the bank (29 checks) and at the top (30
 checks, both power goals included), with `runs/signoff.csv` renewed from
-them. The release run of 74677b1 from a clean checkout with an empty build
-folder rebuilt the same layouts and gave SIGNOFF PASS with `--release` at
-both levels (bank 30 checks, top 31, in 3,732 s), the full deck passed at
-both levels, `make crosstalk` met the bound in every mode and `make
-handoff-read` passed in every mode at the slow, typical and fast corners.
-Its current-density check passed on the layouts, but the check's broken
-case no longer failed at the lower power, so that commit is not the
-release: the case was mended in 04482b4, whose release run was under way
-when this page was written (`runs/release_1_3.rst`, section 11). Release
-1.3 is therefore not yet named by a commit.
+them. Release 1.3 is commit db8b42f ("Release 1.3"), whose tree equals
+that of 04482b4, the commit of its release run. `make release` from a clean
+checkout of 04482b4 with an empty build folder rebuilt the same layouts and
+gave SIGNOFF PASS with `--release` at both levels (bank 30 checks, top 31,
+the lock, both power goals and the record included, 3,763 s), and every own
+check passed, each with its broken case failing. In the same checkout the
+full deck passed at both levels, `make crosstalk` met the bound in every
+mode, `make handoff-read` passed in every mode at the slow, typical and fast
+corners, and the top decks' markers were traced (`runs/release_1_3.rst`,
+section 11). An earlier release run, of 74677b1, passed the same but for
+the current-density check's broken case, which no longer failed at the
+lower power and was mended in 04482b4.
 
 | Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
