@@ -356,10 +356,22 @@ Offset   Name                Type  Content
 0x018    ``SAFETY``          W1C   Bits 3:0 bank decoder mismatch seen, bit 4
                                    decode mismatch seen, bit 5 corrected
                                    error seen, bit 6 uncorrectable error seen
-0x020    ``ECC_LOG0``        RC    Last error event of ``u_bank0``
-0x024    ``ECC_LOG1``        RC    Last error event of ``u_bank1``
-0x028    ``ECC_LOG2``        RC    Last error event of ``u_bank2``
-0x02C    ``ECC_LOG3``        RC    Last error event of ``u_bank3``
+0x020    ``ECC_LOG0``        RC    Logged error event of ``u_bank0``:
+                                   the first uncorrectable or address
+                                   error since the last clear, else the
+                                   last corrected one (section 6.1)
+0x024    ``ECC_LOG1``        RC    Logged error event of ``u_bank1``:
+                                   the first uncorrectable or address
+                                   error since the last clear, else the
+                                   last corrected one (section 6.1)
+0x028    ``ECC_LOG2``        RC    Logged error event of ``u_bank2``:
+                                   the first uncorrectable or address
+                                   error since the last clear, else the
+                                   last corrected one (section 6.1)
+0x02C    ``ECC_LOG3``        RC    Logged error event of ``u_bank3``:
+                                   the first uncorrectable or address
+                                   error since the last clear, else the
+                                   last corrected one (section 6.1)
 0x030    ``ECC_COUNT``       RC    Bits 15:0 corrected events, bits 31:16
                                    uncorrectable events, each saturating
 0x040    ``BIST_CTRL``       WO    Bits 3:0, write 1 to start BIST on a bank
@@ -443,10 +455,74 @@ decoded, while the request is carried out as the first copy decoded it.
 Each bank reports at most one error event for each read beat. When both
 granules of a beat have errors, the event of the more severe is reported, and
 the lower half where they are equal. Events from a partial write's old data
-are reported too, by the same rule. Each event updates the bank's ``ECC_LOG`` register,
-``ECC_COUNT`` and the ``SAFETY`` bits, and pulses ``saf_ecc_corrected`` or
+are reported too, by the same rule. Each event updates the bank's ``ECC_LOG`` register
+as section 6.1 says, ``ECC_COUNT`` and the ``SAFETY`` bits, and pulses ``saf_ecc_corrected`` or
 ``saf_ecc_uncorrectable`` for one cycle. Pulses of several banks in one cycle
 appear as one.
+
+6.1 Error log
+-------------
+
+Each bank has one ``ECC_LOG`` register. Its content follows one rule:
+
+- An uncorrectable or address-error event stays in its bank's log until
+  software clears it. Later events of that bank still count in
+  ``ECC_COUNT``, set the ``SAFETY`` bits and pulse the safety outputs, but
+  do not overwrite it.
+- A corrected event in the log is replaced by any later event of its bank,
+  and an empty log takes any event.
+- A write of any value to the bank's ``ECC_LOG`` clears it. An event in the
+  cycle of that write is logged into the cleared log, whatever its kind, so
+  no event is lost between a read and its clear.
+
+The kind field tells a held entry from a replaceable one: bit 30 set (kinds
+10 and 11) is held. No register bit is added. The cases where events and the
+clear meet are listed below, for one bank unless the row says otherwise;
+C stands for a corrected event, U for an uncorrectable one and A for an
+address error.
+
+==============================================  ============================
+Case                                            The log afterwards
+==============================================  ============================
+C, then C                                       The second C
+C, then U or A                                  The U or A
+U or A, then C                                  The first event, unchanged
+U, then U; A, then A; U, then A; A, then U      The first event, unchanged
+Two events of one bank in consecutive cycles    As the two rows above
+A clear, with no event in its cycle             Empty (reads 0)
+An event in the cycle of a clear                That event, whatever the
+                                                log held before
+A clear in the cycle after a held event         Empty; the next event is
+                                                logged
+Events of several banks in one cycle            Each bank's log by its own
+                                                rule; ``ECC_COUNT`` adds them
+                                                all, the pulses appear as one
+A write to another bank's ``ECC_LOG``           No effect on this log
+A write to ``ECC_COUNT`` or ``SAFETY``          No effect on the logs
+``rst_n``                                       Every log empty
+VDD_SW lost, or switched off and on again       The logs are in the always-on
+                                                top and keep their content;
+                                                while ``u_bank0`` and
+                                                ``u_bank1`` are isolated they
+                                                report no events, so their
+                                                logs stay as they were
+Error injection (section 6)                     Injected errors raise events
+                                                like any other, under the
+                                                same rule
+BIST (section 8)                                A BIST run raises no error
+                                                events and leaves the logs as
+                                                they were; reads after it
+                                                follow the rule
+==============================================  ============================
+
+The safety software's handler reads ``SAFETY``, then the ``ECC_LOG`` of each
+bank whose event it handles, acts on the row, macro and half of a held entry,
+and then clears that log by a write. An uncorrectable event that arrives
+after the read and before the clear is logged by the rule above if it comes
+in the clear's cycle; one that comes earlier is not logged, since the log
+still held the first, but ``ECC_COUNT`` and ``SAFETY`` show it. The handler
+therefore compares ``ECC_COUNT`` before and after and reads again when it
+grew.
 
 7. Power control
 ================

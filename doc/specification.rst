@@ -1129,6 +1129,40 @@ An ECO clears dont_touch on a spare and on its tie net before it moves the
 spare's inputs onto logic. A spare flop taken into use is outside the scan
 chains and stays so, which the fix must accept or stitch itself.
 
+6.7.1 Error-log fix of Release 1.4
+----------------------------------
+
+Release 1.4 changes the load of the four ``ECC_LOG`` registers (Kittiwake-MFE
+Interface, section 6.1) on the Release 1.3 top, with the bank unchanged. The
+fix is wired from the top's spare cells with new metal alone, so the base
+layers, placement, clock tree, pins and outline stay those of Release 1.3.
+
+In the Release 1.3 netlist each log bit is an AND-OR of its hold term and
+``status_evt_valid[b]`` with its data, and a long tree of repeaters carries
+``status_evt_valid[b]`` from the east column to the register file in the
+south band. The tree also feeds the two gates that count the bank's
+corrected and uncorrectable events. The fix of each bank has four parts:
+
+- The held condition ``x = ~ecc_log_q[32b+30] | clear`` from two spare NAND
+  gates, where ``clear`` is the write decode of the bank's ``ECC_LOG``
+  already present at the log's hold gate.
+- A spare AND (a ``mux2`` with one data input left on its tie cell) in the
+  lowest net of the tree that feeds every log bit, so that the whole log
+  sees ``status_evt_valid[b] & x``.
+- The two counting gates taken back onto the ungated tree net, with a spare
+  inverter where the polarity differs, so that counts, ``SAFETY`` and the
+  safety pulses keep every event.
+- The counting gate for corrected events also gives log bit 29 its data
+  term, so that bit gets its own gated term from spare cells. Bits 30 and 31
+  need none, because a held entry has both set.
+
+Each bank takes one cluster: the three south-band clusters first, then the
+nearest other one. The paths into the logs have at least 3.2 ns of setup
+slack and 0.62 ns of hold slack at the slow corner in Release 1.3 (timing of
+its signed-off database with its sign-off parasitics), which leaves room for
+the longer wires to the clusters. The start database is the Release 1.3 top
+rebuilt from the committed flow, with the Release 1.3 register file.
+
 6.8 Metal fill and density
 --------------------------
 
