@@ -206,11 +206,22 @@ module mfe_regfile (
   endfunction
 
   logic [3:0][31:0] ecc_log_q;
+  logic [3:0]       log_clear;
+  logic [3:0]       log_held;
+  logic [3:0]       log_load;
   logic [15:0]      corrected_total_q;
   logic [15:0]      uncorrectable_total_q;
   logic             count_clear;
 
   assign count_clear = write & (access_word == WordEccCount);
+
+  // An uncorrectable or address-error entry (kind bit 1 set) stays until it
+  // is cleared. An event in the clear's cycle is still logged.
+  for (genvar b = 0; b < 4; b++) begin : g_log
+    assign log_clear[b] = write & (access_word == WordEccLog0 + 10'(b));
+    assign log_held[b]  = ecc_log_q[b][30];
+    assign log_load[b]  = evt_valid[b] & (~log_held[b] | log_clear[b]);
+  end
 
   // A clear loads the new events' count, so that no event is lost. It
   // selects last, which keeps the APB decode off the carry.
@@ -221,9 +232,9 @@ module mfe_regfile (
       uncorrectable_total_q <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (evt_valid[b]) begin
+        if (log_load[b]) begin
           ecc_log_q[b] <= {1'b1, evt_kind[b], evt_macro[b], evt_half[b], 2'b00, evt_row[b], 8'h00, evt_syndrome[b]};
-        end else if (write && access_word == WordEccLog0 + 10'(b)) begin
+        end else if (log_clear[b]) begin
           ecc_log_q[b] <= '0;
         end
       end
