@@ -118,7 +118,7 @@ release:
 signoff-bank: bank-gds bank-views
 	signoff run signoff/mfe_bank.toml -j $(BANK_THREADS) $(SIGNOFF_FLAGS)
 
-signoff-top: top-gds top-views runs/kittiwake_mfe_final.png
+signoff-top: top-gds top-views top-r13 runs/kittiwake_mfe_final.png
 	signoff run signoff/kittiwake_mfe.toml -j $(TOP_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-checks: $(OWN_CHECKS)

@@ -178,6 +178,34 @@ A partial write to a granule that holds no code word returns UNCORRECTABLE
 and leaves the granule unwritten. This is why the first write of every
 granule after one of these events must be a full one.
 
+From Release 1.4 an uncorrectable or address-error event stays in its
+bank's ``ECC_LOG`` until software clears it, and later events of the bank
+only count (Kittiwake-MFE Interface, section 6.1). The error handler
+should work as listed below.
+
+=======================  =====================================================
+Step                     Software must
+=======================  =====================================================
+On a safety pulse or     Read ``SAFETY`` and ``ECC_COUNT``, then the
+an interrupt from it     ``ECC_LOG`` of each bank. A log with kind 10 or 11
+                         gives the row, macro and half of the first
+                         uncorrectable or address error since its last
+                         clear. A log with kind 01 gives the last corrected
+                         event.
+After acting on a log    Clear the log with a write of any value, but only a
+                         log that was read with bit 30 set (kind 10 or 11).
+                         Leave a log that held a corrected event or nothing,
+                         because an uncorrectable event may have replaced it
+                         since the read and a clear would wipe it. Clear the
+                         ``SAFETY`` bits with a write of ones. Read
+                         ``ECC_COUNT`` again and, if it grew, read the logs
+                         once more.
+=======================  =====================================================
+
+A Release 1.3 handler that read a log after every pulse keeps working, but
+it may now find the first uncorrectable event where it found the last
+corrected one. Nothing else in the register map changed.
+
 6. Safety outputs
 =================
 

@@ -493,7 +493,9 @@ A clear, with no event in its cycle             Empty (reads 0)
 An event in the cycle of a clear                That event, whatever the
                                                 log held before
 A clear in the cycle after a held event         Empty; the next event is
-                                                logged
+                                                logged. The handler clears
+                                                only a held entry that it
+                                                has read (see below)
 Events of several banks in one cycle            Each bank's log by its own
                                                 rule; ``ECC_COUNT`` adds them
                                                 all, the pulses appear as one
@@ -515,14 +517,17 @@ BIST (section 8)                                A BIST run raises no error
                                                 follow the rule
 ==============================================  ============================
 
-The safety software's handler reads ``SAFETY``, then the ``ECC_LOG`` of each
-bank whose event it handles, acts on the row, macro and half of a held entry,
-and then clears that log by a write. An uncorrectable event that arrives
-after the read and before the clear is logged by the rule above if it comes
-in the clear's cycle; one that comes earlier is not logged, since the log
-still held the first, but ``ECC_COUNT`` and ``SAFETY`` show it. The handler
-therefore compares ``ECC_COUNT`` before and after and reads again when it
-grew.
+Kinds 10 and 11 are held alike, so an address error that follows a held
+uncorrectable event of the same bank shows only in ``ECC_COUNT``, which
+counts both kinds as uncorrectable.
+
+The handler must clear a bank's ``ECC_LOG`` only after it has read that
+log with bit 30 set, and it must leave a log that held a corrected event or
+nothing. A clear based on an older read can wipe an uncorrectable event
+that replaced a corrected entry after the read, and that event's location
+would then be lost. A corrected entry needs no clear, since any later event
+replaces it. When ``ECC_COUNT`` has grown since the handler read the logs,
+it reads them again.
 
 7. Power control
 ================

@@ -1035,6 +1035,11 @@ Top      South band      ``u_apb``, ``u_regs``, ``u_bist``,   3         x = 1,85
                          ``u_rst_apb``
 =======  ==============  ===================================  ========  ===============================
 
+The places move with the outline and the logic. In the Release 1.3 top the
+south band's clusters stand at x = 671, 1,764 and 2,152 um, and only the
+last two lie within 1,000 um of the register file's error logs (section
+6.7.1).
+
 A level has about one cluster for 1,200 of its logic cells, with at least
 three in a region and four in the west column for its length. Note that the
 west column's units gather beside the two middle banks, so the dispatch
@@ -1133,35 +1138,54 @@ chains and stays so, which the fix must accept or stitch itself.
 ----------------------------------
 
 Release 1.4 changes the load of the four ``ECC_LOG`` registers (Kittiwake-MFE
-Interface, section 6.1) on the Release 1.3 top, with the bank unchanged. The
-fix is wired from the top's spare cells with new metal alone, so the base
-layers, placement, clock tree, pins and outline stay those of Release 1.3.
-
-In the Release 1.3 netlist each log bit is an AND-OR of its hold term and
+Interface, section 6.1). It was planned as a metal-only change of the
+Release 1.3 top on its spare cells, with the bank unchanged. In the Release
+1.3 netlist each log bit is an AND-OR of its hold term and
 ``status_evt_valid[b]`` with its data, and a long tree of repeaters carries
 ``status_evt_valid[b]`` from the east column to the register file in the
 south band. The tree also feeds the two gates that count the bank's
-corrected and uncorrectable events. The fix of each bank has four parts:
+corrected and uncorrectable events. The fix of each bank needs the
+two-input gates listed below.
 
-- The held condition ``x = ~ecc_log_q[32b+30] | clear`` from two spare NAND
-  gates, where ``clear`` is the write decode of the bank's ``ECC_LOG``
-  already present at the log's hold gate.
-- A spare AND (a ``mux2`` with one data input left on its tie cell) in the
-  lowest net of the tree that feeds every log bit, so that the whole log
-  sees ``status_evt_valid[b] & x``.
-- The two counting gates taken back onto the ungated tree net, with a spare
-  inverter where the polarity differs, so that counts, ``SAFETY`` and the
-  safety pulses keep every event.
-- The counting gate for corrected events also gives log bit 29 its data
-  term, so that bit gets its own gated term from spare cells. Bits 30 and 31
-  need none, because a held entry has both set.
+==========================================  ===============================
+Part of the fix                             Two-input spares
+==========================================  ===============================
+Held condition ``~ecc_log_q[32b+30] |       One where the log's hold gate
+clear`` from the clear decode at the hold   takes the inverted clear
+gate                                        (``u_bank1``), two elsewhere
+Gate in the lowest tree net that feeds      One
+every log bit
+Own gated term for log bit 29, whose data   One
+gate also counts corrected events
+==========================================  ===============================
 
-Each bank takes one cluster: the three south-band clusters first, then the
-nearest other one. The paths into the logs have at least 3.2 ns of setup
-slack and 0.62 ns of hold slack at the slow corner in Release 1.3 (timing of
-its signed-off database with its sign-off parasitics), which leaves room for
-the longer wires to the clusters. The start database is the Release 1.3 top
-rebuilt from the committed flow, with the Release 1.3 register file.
+The four banks need 15 such gates. A spare must stand within about
+1,000 um of the register file, since a longer wire exceeds the 0.3 pF that
+the kit's Liberty allows the single-strength spares and the log's flops to
+drive (0.29 fF/um on the Release 1.3 routes at the slow corner). Only the
+clusters ``spare_south1`` and ``spare_south2`` lie within that distance,
+with 8 two-input gates, and ``spare_south0`` stands 1,338 um away
+(``scripts/log_cone.py`` on the Release 1.3 netlist and DEF). The spares in
+reach therefore cannot carry the rule, and Release 1.4 is an all-layer
+revision of the top from the changed RTL. It keeps the Release 1.3 ports,
+pins, pin order and outline, which sign-off's frozen check holds against
+the Release 1.3 top rebuilt from the committed flow.
+
+For the next base the south band's spares are revised as listed below,
+to give a fix of this size room beside the register file.
+
+=====================  ======================  ================================
+Item                   Release 1.3 base        Next base
+=====================  ======================  ================================
+South-band clusters    3, over the span of     6, over the span of
+                       the band's cells        ``u_regs`` alone
+Cluster mix            As listed above         ``sg13g2_xor2_1`` replaced by a
+                                               third ``sg13g2_nand2_1``, still
+                                               16 tied inputs
+Two-input gates in     8                       30
+1,000 um of the
+register file
+=====================  ======================  ================================
 
 6.8 Metal fill and density
 --------------------------

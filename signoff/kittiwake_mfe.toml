@@ -18,6 +18,17 @@ def   = "$top_layout/6_final.def"
 gds   = "$top_layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Release 1.3 outline
+# ----------------------------------------------------------------------------
+# Release 1.4 changes the error log's load from the RTL with every layer
+# rebuilt (Kittiwake-MFE Specification, section 6.7.1). The block's abstract
+# stays that of Release 1.3.
+[frozen]
+start  = "build/kittiwake_mfe_r13/layout/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the error-log fix of Release 1.4 keeps the Release 1.3 ports, pins and outline, so the integrator's abstract is unchanged"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

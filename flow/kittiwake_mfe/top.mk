@@ -174,6 +174,28 @@ runs/kittiwake_mfe_final.png: $(TOP_LAYOUT)/6_final.def scripts/layout_image.tcl
 	  $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(TOP_LAYOUT)/final_image.log 2>&1 || { tail $(TOP_LAYOUT)/final_image.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Release 1.3 top
+# ----------------------------------------------------------------------------
+# The Release 1.3 top is rebuilt by the same rules from the Release 1.3
+# register file, which the reverse of the Release 1.4 change restores. Its
+# layout is the start that sign-off holds the ports, pins and outline to.
+R13_DIR         := $(BUILD)/kittiwake_mfe_r13
+R13_REGFILE     := $(R13_DIR)/rtl/mfe_regfile.sv
+R13_REGFILE_SUM := 4b5081cdad0c1882a49e48e014c58a68c2fc443d00ab3fc78752b0a929a0a2fe
+R13_CHANGE      := flow/kittiwake_mfe/release_1_4_regfile.patch
+R13_SOURCES      = $(patsubst rtl/top/mfe_regfile.sv,$(R13_REGFILE),$(TOP_SOURCES))
+TOP_START_DEF   := $(R13_DIR)/layout/6_final.def
+
+$(R13_REGFILE): rtl/top/mfe_regfile.sv $(R13_CHANGE)
+	mkdir -p $(@D)
+	patch -s -R -o - rtl/top/mfe_regfile.sv < $(R13_CHANGE) > $@
+	echo "$(R13_REGFILE_SUM)  $@" | sha256sum -c --quiet
+
+.PHONY: top-r13
+top-r13: $(R13_REGFILE)
+	$(MAKE) top-gds TOP_SYNTH=$(R13_DIR)/synth TOP_LAYOUT=$(R13_DIR)/layout TOP_SOURCES='$(R13_SOURCES)'
+
+# ----------------------------------------------------------------------------
 # Supply check
 # ----------------------------------------------------------------------------
 # Every bank strap under a strap of its own net with vias along it, and the
