@@ -54,6 +54,7 @@ include flow/handoff.mk
 include flow/current_density.mk
 include flow/fill_timing.mk
 include flow/markers.mk
+include flow/layout_compare.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
