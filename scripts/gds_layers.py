@@ -14,6 +14,7 @@
 
 import argparse
 import csv
+import multiprocessing
 import os
 import re
 import sys
@@ -21,8 +22,6 @@ import time
 import xml.etree.ElementTree as ElementTree
 from concurrent.futures import ProcessPoolExecutor
 from concurrent.futures.process import BrokenProcessPool
-
-import multiprocessing
 
 import klayout.db as db
 
