@@ -326,6 +326,7 @@ package mfe_ref_pkg;
     // Error events
     logic [31:0] log_value [4];
     bit          log_exact [4];
+    logic [31:0] event_values [4][$];
     int          corrected_events;
     int          uncorrectable_events;
     int          total_corrected;
@@ -391,6 +392,7 @@ package mfe_ref_pkg;
       for (int b = 0; b < 4; b++) begin
         log_value[b] = '0;
         log_exact[b] = 1;
+        event_values[b].delete();
       end
       corrected_events = 0;
       uncorrectable_events = 0;
@@ -426,8 +428,19 @@ package mfe_ref_pkg;
       end
       forget_bank(0);
       forget_bank(1);
-      for (int b = 0; b < 2; b++) log_exact[b] = 0;
-      events_exact = 0;
+
+      // Only work still owed by a switched bank can raise an event there
+      if (flash_owed()) begin
+        for (int b = 0; b < 2; b++) log_exact[b] = 0;
+        events_exact = 0;
+      end
+    endfunction
+
+    function bit flash_owed();
+      foreach (expected[i]) begin
+        if (expected[i].flash) return 1;
+      end
+      return assembling && window_of(write_address) == WINDOW_FLASH;
     endfunction
 
     // Used where a test knows that the request was still owed at the loss
@@ -453,7 +466,8 @@ package mfe_ref_pkg;
       value[27] = channel_address[2];
       value[24:16] = 9'(row_of(channel_address));
       value[7:0] = result.syndrome;
-      log_value[bank] = value;
+      event_values[bank].push_back(value);
+      log_event(bank, value);
       if (result.kind == KIND_CORRECTED) begin
         corrected_events++;
         total_corrected++;
@@ -463,6 +477,11 @@ package mfe_ref_pkg;
         total_uncorrectable++;
         uncorrectable_seen = 1;
       end
+    endfunction
+
+    // An uncorrectable or address-error entry (bit 30) is held until cleared
+    function void log_event(int bank, logic [31:0] value);
+      if (!log_value[bank][30]) log_value[bank] = value;
     endfunction
 
     // At most one event for each beat: the more severe, the lower half on a tie
