@@ -71,7 +71,8 @@
    "+test=safety",
    "+test=edges",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=log"
   ],
   "timescale": "1ns/1ps"
  },

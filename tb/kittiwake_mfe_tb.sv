@@ -118,6 +118,8 @@ module kittiwake_mfe_tb;
   string test_name;
   int    seed;
   bit    trace;
+  string only_case;
+  int    only_bank;
 
   mfe_ref_model model;
 
@@ -128,6 +130,8 @@ module kittiwake_mfe_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    if (!$value$plusargs("case=%s", only_case)) only_case = "";
+    if (!$value$plusargs("bank=%d", only_bank)) only_bank = -1;
   end
 
   initial begin
@@ -208,6 +212,9 @@ module kittiwake_mfe_tb;
   int max_outstanding;
   int corrected_pulses;
   int uncorrectable_pulses;
+  int event_pulse_cycles[$];
+  int corrected_pulse_cycles[$];
+  int uncorrectable_pulse_cycles[$];
   int decode_mismatch_pulses;
   int bank_mismatch_pulses [4];
   bit expect_mismatch_pulses;
@@ -456,6 +463,9 @@ module kittiwake_mfe_tb;
 
     if (saf_ecc_corrected) corrected_pulses++;
     if (saf_ecc_uncorrectable) uncorrectable_pulses++;
+    if (saf_ecc_corrected === 1'b1) corrected_pulse_cycles.push_back(cycle);
+    if (saf_ecc_uncorrectable === 1'b1) uncorrectable_pulse_cycles.push_back(cycle);
+    if (saf_ecc_corrected === 1'b1 || saf_ecc_uncorrectable === 1'b1) event_pulse_cycles.push_back(cycle);
     if (saf_decode_mismatch) decode_mismatch_pulses++;
     for (int b = 0; b < 4; b++) begin
       if (saf_bank_mismatch[b]) bank_mismatch_pulses[b]++;
@@ -534,6 +544,10 @@ module kittiwake_mfe_tb;
   bit apb_busy;
   int apb_setup_cycle;
 
+  // Cycle of the first rising clk edge after the access phase's first
+  // apb_pclk edge; a write takes effect a fixed number of edges later
+  int apb_access_edge;
+
   initial begin
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -570,6 +584,13 @@ module kittiwake_mfe_tb;
     apb_pwdata = write ? value : $urandom;
     @(negedge apb_pclk);
     apb_penable = 1'b1;
+    fork
+      begin
+        @(posedge apb_pclk);
+        @(posedge clk);
+        apb_access_edge = cycle;
+      end
+    join_none
     waited = 0;
     forever begin
       #(APB_PERIOD_NS / 4.0);
@@ -830,6 +851,7 @@ module kittiwake_mfe_tb;
 
   int bist_write_setup;
   int bist_write_end;
+  int bist_write_edge;
 
   // Start BIST, see it run, time each bank's run on its own, and check that it
   // passed. The start write takes effect between its setup phase and its end,
@@ -850,6 +872,7 @@ module kittiwake_mfe_tb;
     apb_write(REG_BIST_CTRL, {28'h0, banks});
     bist_write_setup = apb_setup_cycle;
     bist_write_end = cycle;
+    bist_write_edge = apb_access_edge;
     for (int b = 0; b < 4; b++) begin
       if (banks[b]) begin
         bist_active[b] = 1;
@@ -1585,6 +1608,12 @@ module kittiwake_mfe_tb;
     apb_check(REG_ECC_LOG0 + 12'(4 * bank));
   endtask
 
+  // A held entry stays until software clears it, so each case that expects a
+  // new entry starts from empty logs
+  task automatic clear_logs();
+    for (int b = 0; b < 4; b++) apb_write(REG_ECC_LOG0 + 12'(4 * b), 32'h0);
+  endtask
+
   task automatic test_safety();
     logic [31:0] address;
     int pairs [4][2];
@@ -1615,7 +1644,7 @@ module kittiwake_mfe_tb;
     apb_check(REG_SAFETY);
     apb_write(REG_ECC_COUNT, 32'h0);
     apb_check(REG_ECC_COUNT);
-    for (int b = 0; b < 4; b++) apb_write(REG_ECC_LOG0 + 12'(4 * b), 32'h0);
+    clear_logs();
     apb_check(REG_ECC_LOG0);
 
     start_case("rmw_corrected");
@@ -1648,6 +1677,7 @@ module kittiwake_mfe_tb;
     end
 
     start_case("address_error");
+    clear_logs();
     apb_write(REG_INJ_DATA, 32'h0);
     apb_write(REG_INJ_CHECK, 32'h0);
     apb_write(REG_INJ_CTRL, 32'h0F | INJ_ADDR);
@@ -1661,6 +1691,7 @@ module kittiwake_mfe_tb;
     check_log(address, KIND_ADDRESS, address_column(6));
 
     start_case("wrong_hash");
+    clear_logs();
     apb_write(REG_HASH_RAM, 32'h0000_0040);
     for (int i = 0; i < 8; i++) send_read(RAM_BASE + 32'(i * 64 + 32'h18));
     wait_idle();
@@ -1718,6 +1749,7 @@ module kittiwake_mfe_tb;
     // data macros and halves, so that every bit of the logged row is seen set
     // and clear
     start_case("high_rows");
+    clear_logs();
     for (int i = 0; i < 12; i++) begin
       logic [8:0] rows [3];
       logic [8:0] row;
@@ -1740,6 +1772,61 @@ module kittiwake_mfe_tb;
       check_log(address, KIND_CORRECTED, stored_column(2 * i + 1));
     end
     apb_write(REG_INJ_DATA, 32'h0);
+  endtask
+
+  // BIST of u_bank2 alone closes the whole RAM window. A read a cycle to
+  // u_bank3 times the closure at the request port. The reads can start only
+  // once the start write has ended, because the write is refused while the
+  // channel holds a request, but they run on past the reopening, so only the
+  // end of the closure is seen to the cycle.
+  task automatic time_ram_closure(int first_slot);
+    closure_first = -1;
+    closure_last = -1;
+    closure_reopen = -1;
+    closure_served_early = 0;
+    closure_twice = 0;
+    fork
+      run_bist(4'b0100);
+      begin
+        int slot;
+        slot = 0;
+        while (!bist_active[2]) @(negedge clk);
+        announce(WINDOW_RAM, BIST_CYCLES + 400);
+        closure_watch = 1;
+        while (closure_reopen < 0 && cycle - bist_write_end < BIST_CYCLES + 200) begin
+          if (stimulus.size() < 2) begin
+            send_read(bank_address(WINDOW_RAM, 1, first_slot + slot % 16));
+            slot++;
+          end
+          @(negedge clk);
+        end
+        wait_idle();
+        closure_watch = 0;
+      end
+    join
+
+    // The long hold ends with the case
+    window_hold_until[WINDOW_RAM] = cycle + 8;
+    if (closure_served_early != 0) begin
+      fail($sformatf("%0d reads accepted after the BIST start took effect were served", closure_served_early));
+    end
+    if (closure_first < 0 || closure_reopen < 0) fail("RAM window not closed and reopened around the BIST run");
+    if (closure_twice) fail("RAM window closed again after the BIST run ended");
+
+    // Reads accepted in cycles E to E + 5,127 get DECERR, where E is the
+    // cycle in which the start took effect, somewhere within its write.
+    begin
+      int longest;
+      int shortest;
+      longest = closure_reopen - bist_write_setup;
+      shortest = closure_last + 1 - bist_write_end;
+      $display("RAM window closed for %0d to %0d cycles by the BIST of u_bank2, reopened at the read of cycle %0d after %0d with DECERR",
+               shortest, longest, closure_reopen, closure_last);
+      if (longest < BIST_CYCLES || shortest > BIST_CYCLES) begin
+        fail($sformatf("RAM window closed for %0d to %0d cycles, which excludes the %0d of a BIST run",
+                       shortest, longest, BIST_CYCLES));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1989,59 +2076,8 @@ module kittiwake_mfe_tb;
       ram_tail();
     end
 
-    // BIST of u_bank2 alone closes the whole RAM window. A read a cycle to
-    // u_bank3 times the closure at the request port. The reads can start only
-    // once the start write has ended, because the write is refused while the
-    // channel holds a request, but they run on past the reopening, so only the
-    // end of the closure is seen to the cycle.
     start_case("bist_window");
-    closure_first = -1;
-    closure_last = -1;
-    closure_reopen = -1;
-    closure_served_early = 0;
-    closure_twice = 0;
-    fork
-      run_bist(4'b0100);
-      begin
-        int slot;
-        slot = 0;
-        while (!bist_active[2]) @(negedge clk);
-        announce(WINDOW_RAM, BIST_CYCLES + 400);
-        closure_watch = 1;
-        while (closure_reopen < 0 && cycle - bist_write_end < BIST_CYCLES + 200) begin
-          if (stimulus.size() < 2) begin
-            send_read(bank_address(WINDOW_RAM, 1, slot % 16));
-            slot++;
-          end
-          @(negedge clk);
-        end
-        wait_idle();
-        closure_watch = 0;
-      end
-    join
-
-    // The long hold ends with the case
-    window_hold_until[WINDOW_RAM] = cycle + 8;
-    if (closure_served_early != 0) begin
-      fail($sformatf("%0d reads accepted after the BIST start took effect were served", closure_served_early));
-    end
-    if (closure_first < 0 || closure_reopen < 0) fail("RAM window not closed and reopened around the BIST run");
-    if (closure_twice) fail("RAM window closed again after the BIST run ended");
-
-    // Reads accepted in cycles E to E + 5,127 get DECERR, where E is the
-    // cycle in which the start took effect, somewhere within its write.
-    begin
-      int longest;
-      int shortest;
-      longest = closure_reopen - bist_write_setup;
-      shortest = closure_last + 1 - bist_write_end;
-      $display("RAM window closed for %0d to %0d cycles by the BIST of u_bank2, reopened at the read of cycle %0d after %0d with DECERR",
-               shortest, longest, closure_reopen, closure_last);
-      if (longest < BIST_CYCLES || shortest > BIST_CYCLES) begin
-        fail($sformatf("RAM window closed for %0d to %0d cycles, which excludes the %0d of a BIST run",
-                       shortest, longest, BIST_CYCLES));
-      end
-    end
+    time_ram_closure(0);
 
     // A second run of u_bank2 must clear the done bit of the first
     start_case("bist_repeat");
@@ -2080,6 +2116,532 @@ module kittiwake_mfe_tb;
     initialize(RAM_BASE, 16);
     read_back(FLASH_BASE, 16);
     read_back(RAM_BASE, 16);
+  endtask
+
+  // ==========================================================================
+  // log
+  // ==========================================================================
+
+  // Error settings of the planted granules
+  localparam int ERROR_C1 = 0;
+  localparam int ERROR_C2 = 1;
+  localparam int ERROR_U1 = 2;
+  localparam int ERROR_U2 = 3;
+  localparam int ERROR_A  = 4;
+
+  localparam logic [31:0] ERROR_DATA  [5] = '{32'h0000_0008, 32'h0, 32'h0000_0201, 32'h0010_0000, 32'h0};
+  localparam logic [7:0]  ERROR_CHECK [5] = '{8'h00, 8'h20, 8'h00, 8'h02, 8'h00};
+
+  // Orders of two events: the first in beat 0 of block p, the second in beat 1
+  localparam int    ORDER_FIRST  [9] = '{ERROR_C1, ERROR_C1, ERROR_C1, ERROR_U1, ERROR_A, ERROR_U1, ERROR_A, ERROR_U1, ERROR_A};
+  localparam int    ORDER_SECOND [9] = '{ERROR_C2, ERROR_U1, ERROR_A, ERROR_C1, ERROR_C1, ERROR_U2, ERROR_A, ERROR_A, ERROR_U2};
+
+  // Blocks of each bank beyond the orders
+  localparam int BLOCK_SWEEP = 9;
+  localparam int BLOCK_HELD  = 10;
+  localparam int BLOCK_SAME  = 11;
+  localparam int LOG_BLOCKS  = 24;
+
+  // Edges from the write's access edge (apb_access_edge) to the edge at which
+  // it takes effect, timed by the BIST closure
+  int clear_shift;
+  int event_latency;
+
+  // The clear's transfer starts this many apb_pclk cycles after the timing
+  // starts, so that the read can be accepted ahead of it
+  localparam int CLEAR_DELAY = 4;
+
+  function automatic string order_name(int order);
+    case (order)
+      0:       return "c_then_c";
+      1:       return "c_then_u";
+      2:       return "c_then_a";
+      3:       return "u_then_c";
+      4:       return "a_then_c";
+      5:       return "u_then_u";
+      6:       return "a_then_a";
+      7:       return "u_then_a";
+      default: return "a_then_u";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] log_address(int bank, int block, int beat);
+    return bank_address(bank / 2, bank % 2, 4 * block + beat);
+  endfunction
+
+  function automatic bit case_selected(string name);
+    return only_case == "" || only_case == name;
+  endfunction
+
+  function automatic bit bank_selected(int bank);
+    return only_bank < 0 || only_bank == bank;
+  endfunction
+
+  // Kind of the granule planted at a bank's block and beat, or -1
+  function automatic int planted_error(int bank, int block, int beat);
+    if (block < 9 && beat == 0) return ORDER_FIRST[block];
+    if (block < 9 && beat == 1) return ORDER_SECOND[block];
+    if (block == BLOCK_SWEEP && beat == 0) return ERROR_U1;
+    if (block == BLOCK_SWEEP && beat == 1) return ERROR_C2;
+    if (block == BLOCK_HELD && beat == 0) return ERROR_U2;
+    if (block == BLOCK_HELD && beat == 1) return ERROR_C1;
+    if (block == BLOCK_SAME && beat == 3 - bank) begin
+      case (bank)
+        0:       return ERROR_C1;
+        1:       return ERROR_U1;
+        2:       return ERROR_A;
+        default: return ERROR_U2;
+      endcase
+    end
+    return -1;
+  endfunction
+
+  // Clean blocks, then one bad granule in each planted beat, the lower half
+  // in even beats and the upper in odd ones
+  task automatic plant_errors(logic [3:0] banks);
+    for (int b = 0; b < 4; b++) begin
+      if (!banks[b]) continue;
+      for (int block = 0; block < LOG_BLOCKS; block++) send_write(log_address(b, block, 0), 3);
+    end
+    wait_idle();
+    for (int kind = 0; kind < 5; kind++) begin
+      apb_write(REG_INJ_DATA, ERROR_DATA[kind]);
+      apb_write(REG_INJ_CHECK, {24'h0, ERROR_CHECK[kind]});
+      apb_write(REG_INJ_CTRL, {25'h0, (kind == ERROR_A) ? INJ_ADDR : 7'h00} | {28'h0, banks});
+      for (int b = 0; b < 4; b++) begin
+        if (!banks[b]) continue;
+        for (int block = 0; block < LOG_BLOCKS; block++) begin
+          for (int beat = 0; beat < 4; beat++) begin
+            if (planted_error(b, block, beat) == kind) begin
+              send_write(log_address(b, block, beat), 0, (beat % 2 == 1) ? 8'hF0 : 8'h0F);
+            end
+          end
+        end
+      end
+      wait_idle();
+    end
+    apb_write(REG_INJ_CTRL, 32'h0);
+    apb_write(REG_INJ_DATA, 32'h0);
+    apb_write(REG_INJ_CHECK, 32'h0);
+  endtask
+
+  task automatic clear_log(int bank);
+    apb_write(REG_ECC_LOG0 + 12'(4 * bank), 32'h0);
+  endtask
+
+  // One read beat with its event, and the event's log value
+  task automatic raise_event(int bank, int block, int beat, output logic [31:0] value);
+    model.event_values[bank].delete();
+    send_read(log_address(bank, block, beat));
+    wait_idle();
+    expect_pulses();
+    if (model.event_values[bank].size() != 1) fail($sformatf("no single event at u_bank%0d block %0d beat %0d", bank, block, beat));
+    value = model.event_values[bank][0];
+  endtask
+
+  // The model must follow the rule as the test states it before the register
+  // is compared with it
+  task automatic expect_log(int bank, logic [31:0] value);
+    if (model.log_value[bank] !== value) begin
+      fail($sformatf("model holds 0x%08h in ECC_LOG%0d, the rule gives 0x%08h", model.log_value[bank], bank, value));
+    end
+    apb_check(REG_ECC_LOG0 + 12'(4 * bank));
+  endtask
+
+  task automatic expect_counts();
+    expect_pulses();
+    apb_check(REG_ECC_COUNT);
+    apb_check(REG_SAFETY);
+  endtask
+
+  // Two orders of one bank: events far apart, with the log read between
+  task automatic order_case(int bank, int order);
+    logic [31:0] first;
+    logic [31:0] second;
+    clear_log(bank);
+    raise_event(bank, order, 0, first);
+    expect_log(bank, first);
+    raise_event(bank, order, 1, second);
+    expect_log(bank, first[30] ? first : second);
+    expect_counts();
+  endtask
+
+  // The same two granules read as one burst, so the events are one cycle apart
+  task automatic consecutive_case(int bank, int order);
+    logic [31:0] first;
+    logic [31:0] second;
+    clear_log(bank);
+    model.event_values[bank].delete();
+    event_pulse_cycles.delete();
+    send_read(log_address(bank, order, 0), 1);
+    wait_idle();
+    expect_pulses();
+    if (event_pulse_cycles.size() != 2 || event_pulse_cycles[1] != event_pulse_cycles[0] + 1) begin
+      fail($sformatf("%s: %0d event pulses, not two in consecutive cycles", order_name(order),
+                     event_pulse_cycles.size()));
+    end
+    first = model.event_values[bank][0];
+    second = model.event_values[bank][1];
+    expect_log(bank, first[30] ? first : second);
+    expect_counts();
+  endtask
+
+  // A read is placed a chosen number of cycles after the start of a clear's
+  // transfer. Where each falls is told afterwards: the event's edge from its
+  // pulse, and the clear's edge from its access edge and clear_shift.
+  task automatic timed_clear(int bank, logic [31:0] address, int length, int lead,
+                             output int event_edge, output int clear_edge);
+    logic [31:0] unused;
+    bit error;
+    bit abandoned;
+    int start;
+    while (apb_busy) @(negedge apb_pclk);
+    @(negedge apb_pclk);
+    start = cycle;
+    event_pulse_cycles.delete();
+    fork
+      begin
+        repeat (CLEAR_DELAY) @(negedge apb_pclk);
+        apb_access(1, REG_ECC_LOG0 + 12'(4 * bank), 32'h0, unused, error, abandoned, 1);
+      end
+      begin
+        forever begin
+          @(negedge clk);
+          #(period_ns * 3.0 / 8.0);
+          if (cycle >= start + lead - 1) break;
+        end
+        send_read(address, length);
+      end
+    join
+    wait_idle();
+    wait_cycles(6);
+    if (error || abandoned) fail($sformatf("clear of ECC_LOG%0d: pslverr %0d abandoned %0d", bank, error, abandoned));
+    if (event_pulse_cycles.size() == 0) fail("no event pulse from the timed read");
+    event_edge = event_pulse_cycles[0] - 1;
+    clear_edge = apb_access_edge + clear_shift;
+  endtask
+
+  // Edges from the start of timed_clear's transfer to its clear, seen from a
+  // clear with no event
+  task automatic clear_offset(int bank, output int offset);
+    logic [31:0] unused;
+    bit error;
+    bit abandoned;
+    int start;
+    while (apb_busy) @(negedge apb_pclk);
+    @(negedge apb_pclk);
+    start = cycle;
+    repeat (CLEAR_DELAY) @(negedge apb_pclk);
+    apb_access(1, REG_ECC_LOG0 + 12'(4 * bank), 32'h0, unused, error, abandoned, 1);
+    if (error || abandoned) fail($sformatf("clear of ECC_LOG%0d: pslverr %0d abandoned %0d", bank, error, abandoned));
+    model.register_write(REG_ECC_LOG0 + 12'(4 * bank), 32'h0);
+    offset = apb_access_edge + clear_shift - start;
+  endtask
+
+  // Held U, then a U and a C in consecutive cycles around the clear:
+  // d = -1 puts the C in the clear's cycle, d = 0 the U
+  task automatic clear_cycle_case(int bank);
+    int hits [int];
+    int offset;
+    logic [31:0] held;
+    for (int d = -3; d <= 2; d++) hits[d] = 0;
+    clear_offset(bank, offset);
+    for (int trial = 0; trial < 12; trial++) begin
+      int target;
+      int event_edge;
+      int clear_edge;
+      int d;
+      logic [31:0] first;
+      logic [31:0] second;
+      logic [31:0] expected;
+      if (trial >= 6 && hits[-1] > 0 && hits[0] > 0) break;
+      target = (trial < 6) ? trial - 3 : -(trial % 2);
+      clear_log(bank);
+      raise_event(bank, BLOCK_HELD, 0, held);
+      expect_log(bank, held);
+      model.event_values[bank].delete();
+      timed_clear(bank, log_address(bank, BLOCK_SWEEP, 0), 1, offset - event_latency + target,
+                  event_edge, clear_edge);
+      if (event_pulse_cycles.size() != 2 || event_pulse_cycles[1] != event_pulse_cycles[0] + 1) begin
+        fail($sformatf("%0d event pulses, not two in consecutive cycles", event_pulse_cycles.size()));
+      end
+      first = model.event_values[bank][0];
+      second = model.event_values[bank][1];
+      d = event_edge - clear_edge;
+      $display("u_bank%0d: events in edges %0d and %0d, clear in edge %0d", bank, event_edge,
+               event_edge + 1, clear_edge);
+      model.register_write(REG_ECC_LOG0 + 12'(4 * bank), 32'h0);
+      if (d == -1) model.log_event(bank, second);
+      if (d >= 0) begin
+        model.log_event(bank, first);
+        model.log_event(bank, second);
+      end
+      expected = (d <= -2) ? 32'h0 : (d == -1) ? second : first;
+      expect_log(bank, expected);
+      expect_counts();
+      if (hits.exists(d)) hits[d]++;
+    end
+    if (hits[-1] == 0 || hits[0] == 0) begin
+      fail($sformatf("the clear met the C in %0d trials and the U in %0d, both are needed", hits[-1], hits[0]));
+    end
+  endtask
+
+  // A held U in the cycle before the clear is cleared, and the next event
+  // is logged; d = -1 is that case
+  task automatic clear_after_held_case(int bank);
+    int hits [int];
+    int offset;
+    for (int d = -3; d <= 2; d++) hits[d] = 0;
+    clear_offset(bank, offset);
+    for (int trial = 0; trial < 12; trial++) begin
+      int target;
+      int event_edge;
+      int clear_edge;
+      int d;
+      logic [31:0] held;
+      logic [31:0] later;
+      if (trial >= 6 && hits[-1] > 0 && hits[0] > 0) break;
+      target = (trial < 6) ? trial - 3 : -(trial % 2);
+      clear_log(bank);
+      model.event_values[bank].delete();
+      timed_clear(bank, log_address(bank, BLOCK_HELD, 0), 0, offset - event_latency + target,
+                  event_edge, clear_edge);
+      held = model.event_values[bank][0];
+      d = event_edge - clear_edge;
+      $display("u_bank%0d: event in edge %0d, clear in edge %0d", bank, event_edge, clear_edge);
+      model.register_write(REG_ECC_LOG0 + 12'(4 * bank), 32'h0);
+      if (d >= 0) model.log_event(bank, held);
+      expect_log(bank, (d >= 0) ? held : 32'h0);
+      raise_event(bank, BLOCK_HELD, 1, later);
+      expect_log(bank, (d >= 0) ? held : later);
+      expect_counts();
+      if (hits.exists(d)) hits[d]++;
+    end
+    if (hits[-1] == 0 || hits[0] == 0) begin
+      fail($sformatf("the clear fell in the cycle after the held event in %0d trials and in its cycle in %0d, both are needed",
+                     hits[-1], hits[0]));
+    end
+  endtask
+
+  task automatic test_log();
+    logic [31:0] value;
+    logic [31:0] held [4];
+    bit timing_needed;
+    bring_up();
+    for (int w = 0; w < 2; w++) initialize(window_base(w), 2 * LOG_BLOCKS);
+    plant_errors(4'b1111);
+    expect_pulses();
+
+    // Events far apart, with the log read after each
+    for (int order = 0; order < 9; order++) begin
+      if (!case_selected(order_name(order))) continue;
+      for (int b = 0; b < 4; b++) begin
+        if (!bank_selected(b)) continue;
+        start_case($sformatf("%s_bank%0d", order_name(order), b));
+        order_case(b, order);
+      end
+    end
+
+    // Every order again with its two events in consecutive cycles
+    if (case_selected("consecutive")) begin
+      for (int b = 0; b < 4; b++) begin
+        if (!bank_selected(b)) continue;
+        start_case($sformatf("consecutive_bank%0d", b));
+        for (int order = 0; order < 9; order++) consecutive_case(b, order);
+      end
+    end
+
+    // Clears with no event: of an empty, a corrected and a held log
+    if (case_selected("clear_alone")) begin
+      for (int b = 0; b < 4; b++) begin
+        if (!bank_selected(b)) continue;
+        start_case($sformatf("clear_alone_bank%0d", b));
+        clear_log(b);
+        expect_log(b, 32'h0);
+        raise_event(b, 0, 0, value);
+        clear_log(b);
+        expect_log(b, 32'h0);
+        raise_event(b, 3, 0, value);
+        expect_log(b, value);
+        clear_log(b);
+        expect_log(b, 32'h0);
+        raise_event(b, 0, 1, value);
+        expect_log(b, value);
+        expect_counts();
+      end
+    end
+
+    // Writes to the other logs, ECC_COUNT and SAFETY leave a held entry
+    if (case_selected("other_writes")) begin
+      for (int b = 0; b < 4; b++) begin
+        if (!bank_selected(b)) continue;
+        start_case($sformatf("other_writes_bank%0d", b));
+        for (int other = 0; other < 4; other++) clear_log(other);
+        raise_event(b, 3, 0, held[b]);
+        raise_event((b + 1) % 4, 0, 0, value);
+        expect_log((b + 1) % 4, value);
+        for (int other = 0; other < 4; other++) if (other != b) clear_log(other);
+        apb_write(REG_ECC_COUNT, 32'hFFFF_FFFF);
+        apb_write(REG_SAFETY, 32'h7F);
+        for (int other = 0; other < 4; other++) expect_log(other, (other == b) ? held[b] : 32'h0);
+        expect_counts();
+      end
+    end
+
+    // BIST of u_bank2 with a read a cycle to u_bank3, whose reopening gives
+    // the edge at which the BIST_CTRL write took effect. Every log holds an
+    // entry across the run.
+    timing_needed = case_selected("clear_cycle") || case_selected("clear_after_held");
+    if (case_selected("bist") || timing_needed) begin
+      start_case("bist");
+      for (int b = 0; b < 4; b++) clear_log(b);
+      raise_event(0, 3, 0, held[0]);
+      raise_event(1, 0, 0, held[1]);
+      raise_event(2, 4, 0, held[2]);
+      raise_event(3, 3, 0, held[3]);
+      apb_check(REG_ECC_COUNT);
+      time_ram_closure(4 * (BLOCK_SAME + 1));
+      if (closure_reopen != closure_last + 1) fail("end of the RAM window's closure not seen to the cycle");
+      clear_shift = closure_reopen - BIST_CYCLES - bist_write_edge;
+      $display("BIST_CTRL write took effect %0d edges after its access edge", clear_shift);
+      for (int b = 0; b < 4; b++) expect_log(b, held[b]);
+      expect_counts();
+
+      // The run left no code words in u_bank2, which gets its granules again
+      plant_errors(4'b0100);
+      if (case_selected("bist")) begin
+        raise_event(2, 0, 0, value);
+        expect_log(2, held[2]);
+        raise_event(2, 3, 0, value);
+        expect_log(2, held[2]);
+        expect_counts();
+      end
+    end
+
+    // Edges from a read's acceptance to its event
+    if (timing_needed) begin
+      clear_log(0);
+      event_pulse_cycles.delete();
+      send_read(log_address(0, 0, 0));
+      wait_idle();
+      wait_cycles(6);
+      event_latency = event_pulse_cycles[0] - 1 - first_beat_cycles[first_beat_cycles.size() - 1];
+      $display("events %0d edges after the read's acceptance", event_latency);
+      expect_pulses();
+    end
+
+    if (case_selected("clear_cycle")) begin
+      for (int b = 0; b < 4; b++) begin
+        if (!bank_selected(b)) continue;
+        start_case($sformatf("clear_cycle_bank%0d", b));
+        clear_cycle_case(b);
+      end
+    end
+
+    if (case_selected("clear_after_held")) begin
+      for (int b = 0; b < 4; b++) begin
+        if (!bank_selected(b)) continue;
+        start_case($sformatf("clear_after_held_bank%0d", b));
+        clear_after_held_case(b);
+      end
+    end
+
+    // Four-beat reads to the four banks in consecutive cycles put the bad
+    // beats, the fourth of u_bank0 to the first of u_bank3, in one cycle
+    if (case_selected("same_cycle")) begin
+      start_case("same_cycle");
+      for (int b = 0; b < 4; b++) clear_log(b);
+      raise_event(0, BLOCK_HELD, 0, held[0]);
+      raise_event(1, BLOCK_HELD, 1, held[1]);
+      raise_event(3, 6, 0, held[3]);
+      for (int b = 0; b < 4; b++) model.event_values[b].delete();
+      event_pulse_cycles.delete();
+      corrected_pulse_cycles.delete();
+      uncorrectable_pulse_cycles.delete();
+      first_beat_cycles.delete();
+      for (int b = 0; b < 4; b++) send_read(log_address(b, BLOCK_SAME, 0), 3);
+      wait_idle();
+      wait_cycles(6);
+      if (first_beat_cycles.size() != 4 || first_beat_cycles[3] != first_beat_cycles[0] + 3) begin
+        fail("the four reads were not accepted in consecutive cycles");
+      end
+      if (event_pulse_cycles.size() != 1 || corrected_pulse_cycles.size() != 1
+          || uncorrectable_pulse_cycles.size() != 1) begin
+        fail($sformatf("events of the four banks pulsed in %0d cycles (corrected %0d, uncorrectable %0d), expected one",
+                       event_pulse_cycles.size(), corrected_pulse_cycles.size(),
+                       uncorrectable_pulse_cycles.size()));
+      end
+
+      // Pulses of one cycle appear as one
+      corrected_pulses = model.total_corrected;
+      uncorrectable_pulses = model.total_uncorrectable;
+      expect_log(0, held[0]);
+      expect_log(1, model.event_values[1][0]);
+      expect_log(2, model.event_values[2][0]);
+      expect_log(3, held[3]);
+      expect_counts();
+    end
+
+    // VDD_SW lost with no flash traffic, then switched off and on: the
+    // flash-cache banks' logs keep their entries
+    if (case_selected("supply")) begin
+      int start;
+      start_case("supply");
+      for (int b = 0; b < 4; b++) clear_log(b);
+      raise_event(0, BLOCK_HELD, 0, held[0]);
+      raise_event(1, 6, 0, held[1]);
+      raise_event(2, 0, 0, held[2]);
+      raise_event(3, 3, 0, held[3]);
+      lose_supply();
+      wait_cycles(12);
+      for (int b = 0; b < 4; b++) expect_log(b, held[b]);
+      send_read(log_address(0, 0, 0));
+      send_read(log_address(1, 3, 0));
+      wait_idle();
+      for (int b = 0; b < 4; b++) expect_log(b, held[b]);
+      expect_counts();
+      restore_supply();
+      clear_loss();
+      for (int b = 0; b < 4; b++) expect_log(b, held[b]);
+      plant_errors(4'b0011);
+      raise_event(0, 0, 0, value);
+      expect_log(0, held[0]);
+      raise_event(1, 3, 0, value);
+      expect_log(1, held[1]);
+      expect_counts();
+
+      pwr_sw_off_req = 1'b1;
+      wait_for_ack(1'b1, 2000);
+      announce(WINDOW_FLASH);
+      pwr_sw_good = 1'b0;
+      model.forget_bank(0);
+      model.forget_bank(1);
+      wait_cycles(20);
+      for (int b = 0; b < 4; b++) expect_log(b, held[b]);
+      raise_supply_good(start);
+      measure_on_sequence(start, 1);
+      for (int b = 0; b < 4; b++) expect_log(b, held[b]);
+      expect_counts();
+    end
+
+    // rst_n empties every log, held or not
+    if (case_selected("reset")) begin
+      int start;
+      start_case("reset");
+      for (int b = 0; b < 4; b++) clear_log(b);
+      raise_event(2, 3, 0, value);
+      raise_event(3, 0, 0, value);
+      assert_core_reset();
+      wait_cycles(3);
+      release_core_reset();
+      start = cycle;
+      measure_on_sequence(start);
+      for (int b = 0; b < 4; b++) expect_log(b, 32'h0);
+      apb_check(REG_ECC_COUNT);
+      apb_check(REG_SAFETY);
+      raise_event(2, 0, 0, value);
+      expect_log(2, value);
+    end
   endtask
 
   // ==========================================================================
@@ -2171,6 +2733,7 @@ module kittiwake_mfe_tb;
       "safety":     test_safety();
       "edges":      test_edges();
       "random":     test_random();
+      "log":        test_log();
       "bist_fault": test_bist_fault();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
