@@ -65,8 +65,9 @@ flatten the macro instance names. The run is listed in
 ``tb/fault_runs.txt``, outside the sign-off command's list. ``make
 tb-fault-verilator`` and ``make tb-fault-simulator`` run it.
 
-The eight runs are listed in ``tb/runs.txt``, and the design description
-gives the sign-off command the same list. ``make tb-verilator`` and ``make
+The nine runs are listed in ``tb/runs.txt``, and the design description
+gives the sign-off command the same list. The run ``log`` came with Release
+1.4, and its figures stand in section 2.1. ``make tb-verilator`` and ``make
 tb-simulator`` run them in Verilator and in the four-state simulator, the
 latter with its seed 1. On the frozen RTL (204f1f2), with the testbench that
 adds the cases ``core_short_pulse``, ``bank_event_after_reset``,
@@ -231,6 +232,207 @@ Run             Case                             Checks
 
 ``mt5_cut_write_late`` has passed since the decode keeps a flash-cache
 request that a supply loss cut as cut until its last beat (commit 204f1f2).
+
+2.1 Error-log cases of Release 1.4
+----------------------------------
+
+The run ``log`` checks the error-log rule of Kittiwake-MFE Interface,
+section 6.1, in each of the four banks. Every event is made by error
+injection. After full writes of 24 blocks of each bank, single granules are
+written again with ``INJ_CTRL.ARM`` set for the bank and one of the settings
+below, so that a read of the double word raises one event of a known kind,
+row, macro, half and syndrome. Beat 0 of a block carries its bad granule in
+the lower half and beat 1 in the upper half.
+
+========  ===============  =============  =================  ==============  ========
+Setting   ``INJ_DATA``     ``INJ_CHECK``  ``INJ_CTRL.ADDR``  Event           Syndrome
+========  ===============  =============  =================  ==============  ========
+C1        0x0000_0008      0x00           0                  Corrected       0x0E
+C2        0x0000_0000      0x20           0                  Corrected       0x20
+U1        0x0000_0201      0x00           0                  Uncorrectable   0x1B
+U2        0x0010_0000      0x02           0                  Uncorrectable   0x41
+A         0x0000_0000      0x00           1                  Address error   0x85
+========  ===============  =============  =================  ==============  ========
+
+Each case compares ``ECC_LOG`` with the reference model after every event
+and every clear, and then ``ECC_COUNT`` and ``SAFETY``. The pulses of
+``saf_ecc_corrected`` and ``saf_ecc_uncorrectable`` are counted against the
+model's events, so events that are not logged must still be counted. Before
+each comparison the testbench also checks the model's log against the value
+that the rule gives for the case, so that a fault of the model does not pass
+as a fault of the RTL. ``+case=NAME`` runs one case alone and ``+bank=N``
+restricts the per-bank cases to one bank. The run takes 34,211 cycles.
+
+An event in the cycle of a clear needs the cycle at which the APB write
+takes effect in the core domain. The bridge's synchronizers fix it for a
+given start of the transfer, but no port shows it for an ``ECC_LOG`` write.
+The testbench therefore marks the access edge of every transfer, the first
+rising edge of ``clk`` after the first ``apb_pclk`` edge of its access phase,
+and times one write exactly in the case ``bist``. There ``u_bank2`` runs
+BIST with a read to ``u_bank3`` in every cycle, and the first read served
+after the run is accepted exactly 5,128 cycles after the edge at which the
+``BIST_CTRL`` write took effect (Kittiwake-MFE Specification, section 3.1).
+The write took effect two edges after its access edge, in both simulators,
+and the testbench applies this offset to every register write. An event's
+edge is the edge before the first cycle in which its pulse is seen.
+
+The cases ``clear_cycle`` and ``clear_after_held`` start a clear and place a
+read at six offsets from it, so that the distance ``d`` from the clear's edge
+to the event's edge runs from -4 or -3 to +2. Each trial is judged by its
+measured ``d``, and a case fails unless both ``d = -1`` and ``d = 0``
+occurred in every bank.
+
+The cases are listed below. They run in each bank unless the row says
+otherwise, and every one passed on the Release 1.4 register file.
+
+========================  ====================================================
+Case                      Checks
+========================  ====================================================
+Nine orders               The nine orders of two events of one bank, in the
+                          cases ``c_then_c``, ``c_then_u``, ``c_then_a``,
+                          ``u_then_c``, ``a_then_c``, ``u_then_u``,
+                          ``a_then_a``, ``u_then_a`` and ``a_then_u``. The
+                          log is read after each event
+``consecutive``           The same nine orders as the two beats of one
+                          burst, with the pulses in consecutive cycles
+``clear_alone``           Clears with no event of an empty, a corrected and
+                          a held log, then an event into the cleared log
+``other_writes``          Writes to the other three logs, ``ECC_COUNT`` and
+                          ``SAFETY`` leave a held entry
+``bist``                  All four logs, two of them held, keep their
+                          entries across BIST of ``u_bank2``. Afterwards a C
+                          and a U in ``u_bank2`` leave its held A in place
+``clear_cycle``           A held U, then a U and a C in consecutive cycles
+                          around the clear. At ``d = -1`` the C falls in the
+                          clear's cycle and is logged in place of the held
+                          U. At ``d = 0`` the U is logged and the C does not
+                          replace it
+``clear_after_held``      A U event and a clear at every distance, then a C.
+                          At ``d = -1`` the clear empties the log in the cycle
+                          after the held event, and the C is logged
+``same_cycle``            Four-beat reads to the four banks in consecutive
+                          cycles put one bad beat of each bank in one cycle:
+                          a C on a held U (``u_bank0``), a U on a C
+                          (``u_bank1``), an A on an empty log (``u_bank2``)
+                          and a U on a held A (``u_bank3``). Exactly one
+                          pulse of each safety output, and ``ECC_COUNT``
+                          adds all four
+``supply``                Loss of VDD_SW with the flash-cache logs held,
+                          reads to the closed window, the on sequence, BIST
+                          of ``u_bank0`` and ``u_bank1`` and the clear of the
+                          loss flag, then a planned off and on sequence. No
+                          log changes, and later events of ``u_bank0`` and
+                          ``u_bank1`` keep their held entries
+``reset``                 ``rst_n`` empties every log, and the next event is
+                          logged
+========================  ====================================================
+
+The ``safety`` run clears the logs ahead of ``address_error``,
+``wrong_hash`` and ``high_rows``, because a held entry from the case before
+would keep their new events out of the log.
+
+With the Release 1.4 register file applied to the tree of 506101a, every run
+of ``tb/runs.txt`` passed in Verilator (``make tb-verilator``) and in the
+four-state simulator with seed 1 (``make tb-simulator``), as listed below.
+The fault run of section 1 passed in the simulator. It was not rebuilt in
+Verilator, whose build of the bench took 721 s with four compile jobs while
+other work loaded the machine.
+
+=====================  ===========  ===========  =============  =============
+Run                    Cycles,      Cycles,      Verilator (s)  Simulator (s)
+                       Verilator    simulator
+=====================  ===========  ===========  =============  =============
+``workload``           1,857        1,857        0.07           0.58
+``stream``             2,148        2,148        0.06           0.40
+``resets``             8,169        8,606        0.20           0.72
+``power``              105,054      104,847      2.01           1.59
+``safety``             7,130        7,130        0.18           0.58
+``edges``              17,005       17,212       0.43           0.78
+``random`` seed 1      11,655       13,084       0.33           0.68
+``random`` seed 2      12,276       11,945       0.33           0.75
+``log``                34,211       34,211       0.74           1.19
+All                                              4.50           7.43
+=====================  ===========  ===========  =============  =============
+
+The ``log`` run gave the same cycle of every event and clear in both
+simulators. The sign-off command's testbench check, which builds the bench
+in Verilator on its own, passed all nine runs on the same tree.
+
+Each case was run alone on the Release 1.3 register file (tree of 506101a)
+in the four-state simulator with seed 1, bank by bank where the case runs per
+bank. Verilator ran the same cases with a build of the testbench that
+differed only in the case ``bist``, and every case that does not time the
+clear gave the same lines. The results are listed below. A case that stops at its first
+failure names the first bank that differs.
+
+========================  ==========  ==============================================
+Case                      Banks       Result on the Release 1.3 register file
+========================  ==========  ==============================================
+``c_then_c``              0 to 3      Passes. The later event replaces the log in
+                                      both releases
+``c_then_u``              0 to 3      Passes, as above
+``c_then_a``              0 to 3      Passes, as above
+``u_then_c``              0 to 3      ``register 0x020 reads 0xb806000e, expected
+                                      0xc006001b`` (``0x024``, ``0x028``, ``0x02c``
+                                      for banks 1 to 3, same values)
+``a_then_c``              0 to 3      ``reads 0xb808000e, expected 0xe0080085``
+``u_then_u``              0 to 3      ``reads 0xd80a0041, expected 0xc00a001b``
+``a_then_a``              0 to 3      ``reads 0xf80c0085, expected 0xe00c0085``
+``u_then_a``              0 to 3      ``reads 0xf80e0085, expected 0xc00e001b``
+``a_then_u``              0 to 3      ``reads 0xd8100041, expected 0xe0100085``
+``consecutive``           0 to 3      ``reads 0xb806000e, expected 0xc006001b``, at
+                                      the first order that differs (U then C)
+``clear_alone``           0 to 3      Passes. A clear without an event acts alike
+                                      in both
+``other_writes``          0 to 3      Passes. Both releases decode the clear of each
+                                      log alone
+``bist``                  2           ``register 0x028 reads 0xa000000e, expected
+                                      0xe0080085``: the C after the run replaced
+                                      the held A. The logs themselves were kept
+                                      across the run
+``clear_cycle``           0 to 3      ``reads 0xb8120020, expected 0xc012001b`` at
+                                      ``d = 0``: the U was logged in the clear's
+                                      cycle and the C one cycle later replaced it.
+                                      At ``d = -1`` both releases log the C
+``clear_after_held``      0 to 3      ``reads 0xb814000e, expected 0xc0140041`` at
+                                      ``d = 0``. At ``d = -1`` both releases
+                                      empty the log and take the C
+``same_cycle``            0           ``register 0x020 reads 0xb817000e, expected
+                                      0xc0140041``: the C replaced the held U
+``supply``                0           ``register 0x020 reads 0xa000000e, expected
+                                      0xc0140041``, at the first event after the
+                                      loss flag was cleared. The logs were kept
+                                      across the loss, the BIST run and the on
+                                      sequence
+``reset``                 All         Passes. ``rst_n`` empties the logs in both
+========================  ==========  ==============================================
+
+Release 1.3 already logs an event that comes in the cycle of a clear, so the
+clear's cycle alone cannot tell the releases apart. ``clear_cycle`` and
+``clear_after_held`` fail on Release 1.3 through the event that follows in
+the same trial.
+
+No mutant of the sign-off command's draw falls in the new load of the logs
+(section 6). Five changes to copies of the Release 1.4 register file, kept
+outside the repository, were therefore run once with the whole ``log`` run
+in the simulator, and each failed as listed below. A sixth change, in which
+the clear wins over every event in its cycle, failed ``clear_cycle`` and
+``clear_after_held`` of ``u_bank2`` when each was run alone, with
+``ECC_LOG2`` reading 0x0000_0000 where the event was due.
+
+==========================================  ===================================================
+Change                                      First failure
+==========================================  ===================================================
+A held log drops an event at its clear      ``clear_cycle_bank0``: ``register 0x020 reads
+                                            0x00000000, expected 0xb8120020``
+The held bit is bit 29 of the entry         ``c_then_c_bank0``: ``reads 0xa000000e, expected
+                                            0xb8000020``
+The held bit is the valid bit 31            ``c_then_c_bank0``, as above
+No entry is held (the Release 1.3 load)     ``u_then_c_bank0``: ``reads 0xb806000e, expected
+                                            0xc006001b``
+Every log's clear decodes ``ECC_LOG0``      ``consecutive_bank1``: ``register 0x024 reads
+                                            0xd802001b, expected 0xf8040085``
+==========================================  ===================================================
 
 3. Figures
 ==========
@@ -618,6 +820,15 @@ control  ``u_bank3.u_header_queue``,   ``push`` held at 1 in     The entry at th
 The bank's run on the same RTL caught 96.7% of all and 90.0% of the control
 mutants, and its survivors are those of Release 1.2 (8, 96 and 98 in this
 numbering).
+
+With the Release 1.4 register file and the run ``log``, the top's function
+checks (lock, design, testbench, coverage and mutants, on four jobs) passed.
+Coverage reached 98.4% of lines (898 of 913) and 97.7% of branches (380 of
+389). The mutant run caught 28 of 30 mutants (93.3%) and 17 of 20 control
+mutants (85.0%), with one more control mutant proved equivalent, in 422 s.
+The survivors are 23, 25, 92, 94 and 110, the five of Release 1.3 above, so
+no new survivor needs a cause. No mutant of this draw falls in the new load
+of the logs, which section 2.1 covers with changes made by hand instead.
 
 Directed cases were added to the testbench for the survivors that were
 judged unobservable by reading, and for the two that only the bank's
