@@ -340,3 +340,78 @@ CG-8   minor     Register-file gates would take      The register file stays on 
                  bounds.
 =====  ========  ==================================  ==================================  ====================================  ====================
 
+5. Error-log change
+===================
+
+The error-log rule of Release 1.4 (Kittiwake-MFE Interface, section 6.1)
+and its plan as a metal-only change on the top's spare cells (Kittiwake-MFE
+Specification, section 6.7.1, as first written) were reviewed before the
+RTL was committed, by a reviewer who had no part in the change. The
+reviewer read the specification and interface with the rule, the proposed
+register-file change and the Release 1.3 top's netlist, DEF and sign-off
+parasitics, and timed the Release 1.3 paths into the logs at both corners
+in func, scan_shift and bist (not func_sw_off, and bist only at the fast
+corner). No simulation or equivalence run was part of the review. The
+findings are listed below.
+
+=====  ========  ==================================  ==================================  ====================================  ====================
+ID     Severity  Failing case                        Fix                                 Covered by                            Status
+=====  ========  ==================================  ==================================  ====================================  ====================
+DR-17  serious   Release 1.3: every error event      An uncorrectable or address-error   Bench run log in every bank, failing  see run record
+                 overwrites its bank's ECC_LOG.      entry stays until software clears   on the Release 1.3 RTL                Release 1.4
+                 Bank 2 reads row 5 with two         it, and an event in the clear's     (Verification, section 7); sign-off
+                 flipped bits (uncorrectable) and a  cycle is logged (Interface,         equiv of the final netlist with the
+                 few cycles later row 9 with one.    section 6.1). Register file         changed RTL; frozen ports, pins and
+                 ECC_LOG2 then shows the corrected   changed at RTL 0ba6643. Built as    outline against the rebuilt Release
+                 event at row 9, and the location    an all-layer revision of the top    1.3 top
+                 of the uncorrectable one is lost    (LR-2).
+                 while ECC_COUNT and SAFETY report
+                 it.
+LR-1   serious   The handler reads a log that holds  The handler clears only a log that  A bench case per bank with a          documented; bench
+                 a corrected event or nothing. An    it read with bit 30 set, and        corrected entry read, an              case open
+                 uncorrectable event then replaces   leaves a corrected or empty log,    uncorrectable event before the
+                 it, and the handler's clear, based  which any later event replaces      handler's decision and the rule
+                 on its read, wipes it. The          (Interface, section 6.1;            applied
+                 location is lost as in DR-17.       Integration notes, section 5). The
+                                                     rule itself is unchanged.
+LR-2   serious   The spares cannot carry the fix     Release 1.4 is an all-layer         scripts/log_cone.py on the Release    accepted, metal-only
+                 within the kit's limits. Three of   revision of the top from the        1.3 netlist and DEF (15 needed, 8 in  not built
+                 the four banks' cones can use only  changed RTL, with the Release 1.3   reach); sign-off frozen check
+                 spare_south1 and spare_south2 (8    ports, pins, pin order and outline
+                 two-input gates). spare_south0      held by sign-off's frozen check.
+                 stands 1,338 um from the logs and   The south band's spare mix is
+                 the others about 1,960 um, so       revised for the next base
+                 their wires exceed the 0.3 pF that  (Specification, section 6.7.1).
+                 a single-strength spare or the
+                 log's flop may drive.
+LR-3   serious   A uniform recipe does not fit the   No gate-level patch was built       Equivalence of the final netlist      closed by LR-2
+                 netlist. Bank 0's cut net carries   (LR-2). The cone script counts      with the changed RTL at sign-off
+                 the inverted valid, so an AND with  each bank's gates from its own
+                 its free input on the low tie       hold-gate form.
+                 would load the log in every cycle
+                 while it holds an entry. The clear
+                 decode has three forms, and the
+                 counting gates and the bit-29 term
+                 differ per bank.
+LR-4   moderate  The plan quoted hold only at the    The rebuilt top is timed at both    Sign-off slack and make crosstalk on  see run record
+                 slow corner. At the fast corner     corners in every mode and under     the Release 1.4 top                   Release 1.4
+                 the log's D pins have 0.23 ns and   the crosstalk bound.
+                 the counters 0.26 ns in Release
+                 1.3.
+LR-5   minor     A timing probe named the macros'    Probe only, not in the project.     none needed                           closed
+                 fast Liberty by the cells' corner   Sign-off and the flow name the
+                 (m40C), so only the slow corner     macros' corners themselves.
+                 ran.
+LR-6   minor     A pattern spare_* also matches the  The cone script takes spares by a   scripts/log_cone.py lists 14          closed
+                 skid buffer's registers             top-level name spare_REGION_CELL_N  clusters of 11 cells
+                 u_skid/spare_q, which are logic.    alone.
+LR-7   minor     Kinds 10 and 11 are held alike, so  Stated in Interface, section 6.1.   Bench case U then A in each bank      documented
+                 an address error after a held       No register bit may be added.       (log unchanged, count grows)
+                 uncorrectable event of the same
+                 bank leaves no sign of its kind.
+LR-8   minor     Spares taken into use would need    Not applicable to the all-layer     Scan-shift netlist simulation on the  closed by LR-2
+                 the scan test of the changed        revision, whose spares stay         Release 1.4 netlist
+                 netlist rerun, and a mux input      unused.
+                 left on a tie adds untestable
+                 faults.
+=====  ========  ==================================  ==================================  ====================================  ====================
