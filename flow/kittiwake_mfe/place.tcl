@@ -7,6 +7,7 @@ source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/gates.tcl
 source flow/lib/spares.tcl
+source flow/lib/ports.tcl
 source flow/kittiwake_mfe/settings.tcl
 source tools/layout_hooks.tcl
 
@@ -144,8 +145,13 @@ puts "place: [expr {[llength $bank_boxes] - 1}] channels open only within $place
 # ----------------------------------------------------------------------------
 global_placement -density $place_density
 
-# Pins follow their logic along the edge of their interface.
-place_pins -hor_layers $top_pin_layer_h -ver_layers $top_pin_layer_v -min_distance 2 -min_distance_in_tracks
+# Pins follow their logic along the edge of their interface, unless the
+# build keeps the pins of an earlier release's layout.
+if {[info exists ::env(FLOW_PIN_DEF)] && $::env(FLOW_PIN_DEF) ne ""} {
+    puts "place: [ports_pins_from_def $::env(FLOW_PIN_DEF)] pins taken from $::env(FLOW_PIN_DEF)"
+} else {
+    place_pins -hor_layers $top_pin_layer_h -ver_layers $top_pin_layer_v -min_distance 2 -min_distance_in_tracks
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains by clock domain

@@ -50,8 +50,12 @@ $(TOP_LAYOUT)/2_pdn.odb: $(TOP_LAYOUT)/1_floorplan.odb flow/kittiwake_mfe/pdn.tc
 $(TOP_LAYOUT)/%.def: $(TOP_LAYOUT)/%.odb ;
 
 top-place: $(TOP_LAYOUT)/3_place.odb
-$(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_pdn.odb flow/kittiwake_mfe/place.tcl flow/kittiwake_mfe/settings.tcl
-	$(TOP_FLOW_ENV) $(call layout,flow/kittiwake_mfe/place.tcl,$(TOP_LAYOUT)/3_place.log)
+# Release 1.4 keeps the pins of the Release 1.3 top (section "Release 1.3
+# top" below), whose own build places them.
+TOP_PIN_DEF     ?= $(BUILD)/kittiwake_mfe_r13/layout/6_final.def
+
+$(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_pdn.odb flow/kittiwake_mfe/place.tcl flow/kittiwake_mfe/settings.tcl $(TOP_PIN_DEF)
+	$(TOP_FLOW_ENV) FLOW_PIN_DEF=$(TOP_PIN_DEF) $(call layout,flow/kittiwake_mfe/place.tcl,$(TOP_LAYOUT)/3_place.log)
 
 # Both corners from here on, the bank's views with the kit's libraries
 TOP_CORNER_ENV   = FLOW_OUT=$(TOP_LAYOUT) FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(TOP_THREADS) \
@@ -193,7 +197,7 @@ $(R13_REGFILE): rtl/top/mfe_regfile.sv $(R13_CHANGE)
 
 .PHONY: top-r13
 top-r13: $(R13_REGFILE)
-	$(MAKE) top-gds TOP_SYNTH=$(R13_DIR)/synth TOP_LAYOUT=$(R13_DIR)/layout TOP_SOURCES='$(R13_SOURCES)'
+	$(MAKE) top-gds TOP_SYNTH=$(R13_DIR)/synth TOP_LAYOUT=$(R13_DIR)/layout TOP_SOURCES='$(R13_SOURCES)' TOP_PIN_DEF=
 
 # ----------------------------------------------------------------------------
 # Supply check
@@ -258,3 +262,9 @@ top-check-routed-case: $(TOP_LAYOUT)/6_final.def
 	elif ! grep -q '^FAIL signal_wires' $(TOP_LAYOUT)/check_routed_case.log; then \
 	  tail $(TOP_LAYOUT)/check_routed_case.log; echo "check failed for another reason"; exit 1; \
 	else grep -E '^FAIL|passed,' $(TOP_LAYOUT)/check_routed_case.log; fi
+
+# The pins of the Release 1.4 top come from the Release 1.3 top's layout.
+ifneq ($(TOP_PIN_DEF),)
+$(TOP_PIN_DEF): $(R13_REGFILE) $(TOP_FLOW_LIB) $(wildcard flow/kittiwake_mfe/*.tcl)
+	$(MAKE) top-r13
+endif

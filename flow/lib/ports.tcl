@@ -74,3 +74,47 @@ proc ports_size_weak_buffers {weak_master input_master output_master} {
     }
     return $swapped
 }
+
+# Pins taken from an earlier layout's DEF, shape for shape, so that a
+# rebuilt block keeps the abstract that the chip was built with. Every
+# signal port must have its pin there. Returns the count placed.
+proc ports_pins_from_def {def_file} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set stream [open $def_file]
+    set text [read $stream]
+    close $stream
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} {
+        error "ports: no PINS section in $def_file"
+    }
+
+    set placed 0
+    foreach entry [regexp -all -inline {\n\s*- [^;]*;} $pins] {
+        if {![regexp {USE SIGNAL} $entry]} continue
+        if {![regexp {^\s*- (\S+) } [string trim $entry] -> name]} continue
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2]} {
+            error "ports: pin $name in $def_file has no shape"
+        }
+        if {![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N } $entry -> x y]} {
+            error "ports: pin $name in $def_file is not placed with orientation N"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "ports: $def_file has pin $name, which the design lacks"
+        }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
+            [expr {$x + $x2}] [expr {$y + $y2}]
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] ne "SIGNAL"} continue
+        if {[llength [$bterm getBPins]] == 0} {
+            error "ports: port [$bterm getName] has no pin in $def_file"
+        }
+    }
+    return $placed
+}
