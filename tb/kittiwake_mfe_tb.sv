@@ -2423,6 +2423,45 @@ module kittiwake_mfe_tb;
     end
   endtask
 
+  // The handler reads a log with bit 30 clear, and a U arrives after the
+  // read. With clear_anyway it clears the log all the same, which the rule
+  // forbids, and the U is left only in ECC_COUNT and SAFETY.
+  task automatic read_window_case(int bank, bit corrected_first, bit clear_anyway);
+    logic [31:0] entry;
+    logic [31:0] seen;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] uncorrectable;
+    int block;
+    clear_log(bank);
+    entry = 32'h0;
+    if (corrected_first) raise_event(bank, 0, 0, entry);
+
+    // Handler reads SAFETY, ECC_COUNT and the log, then clears SAFETY
+    apb_check(REG_SAFETY);
+    apb_read(REG_ECC_COUNT, count_before);
+    apb_read(REG_ECC_LOG0 + 12'(4 * bank), seen);
+    if (seen !== entry) fail($sformatf("ECC_LOG%0d reads 0x%08h before the U, expected 0x%08h", bank, seen, entry));
+    if (seen[30]) fail($sformatf("ECC_LOG%0d read with bit 30 set, no window to test", bank));
+    apb_write(REG_SAFETY, 32'h7F);
+
+    // U after the read, in another row than the C
+    block = corrected_first ? BLOCK_HELD : 3;
+    raise_event(bank, block, 0, uncorrectable);
+    if (uncorrectable[30:29] != 2'b10) fail($sformatf("event 0x%08h is not uncorrectable", uncorrectable));
+    if (corrected_first && uncorrectable[24:16] == entry[24:16]) fail("the U and the C share a row");
+    if (clear_anyway) clear_log(bank);
+
+    // ECC_COUNT grew, so the handler reads the log again
+    apb_read(REG_ECC_COUNT, count_after);
+    if (count_after !== count_before + 32'h0001_0000) begin
+      fail($sformatf("ECC_COUNT went from 0x%08h to 0x%08h over one U", count_before, count_after));
+    end
+    apb_expect(REG_SAFETY, 32'h40, 32'h40);
+    expect_log(bank, clear_anyway ? 32'h0 : uncorrectable);
+    expect_counts();
+  endtask
+
   task automatic test_log();
     logic [31:0] value;
     logic [31:0] held [4];
@@ -2485,6 +2524,26 @@ module kittiwake_mfe_tb;
         apb_write(REG_SAFETY, 32'h7F);
         for (int other = 0; other < 4; other++) expect_log(other, (other == b) ? held[b] : 32'h0);
         expect_counts();
+      end
+    end
+
+    // A U after the handler read a corrected or empty log: kept when the
+    // handler follows the rule, lost when it clears anyway
+    if (case_selected("read_then_u")) begin
+      for (int b = 0; b < 4; b++) begin
+        if (!bank_selected(b)) continue;
+        start_case($sformatf("read_then_u_bank%0d", b));
+        read_window_case(b, 1, 0);
+        read_window_case(b, 0, 0);
+      end
+    end
+
+    if (case_selected("read_then_clear")) begin
+      for (int b = 0; b < 4; b++) begin
+        if (!bank_selected(b)) continue;
+        start_case($sformatf("read_then_clear_bank%0d", b));
+        read_window_case(b, 1, 1);
+        read_window_case(b, 0, 1);
       end
     end
 
