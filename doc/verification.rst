@@ -261,7 +261,7 @@ model's events, so events that are not logged must still be counted. Before
 each comparison the testbench also checks the model's log against the value
 that the rule gives for the case, so that a fault of the model does not pass
 as a fault of the RTL. ``+case=NAME`` runs one case alone and ``+bank=N``
-restricts the per-bank cases to one bank. The run takes 34,211 cycles.
+restricts the per-bank cases to one bank. The run takes 38,095 cycles.
 
 An event in the cycle of a clear needs the cycle at which the APB write
 takes effect in the core domain. The bridge's synchronizers fix it for a
@@ -299,6 +299,19 @@ Nine orders               The nine orders of two events of one bank, in the
                           a held log, then an event into the cleared log
 ``other_writes``          Writes to the other three logs, ``ECC_COUNT`` and
                           ``SAFETY`` leave a held entry
+``read_then_u``           The handler reads a log that holds a C, and in a
+                          second window an empty log, with bit 30 clear. A U
+                          of another row follows the read, and the handler
+                          leaves the log (Kittiwake-MFE Integration Notes,
+                          section 5). The log must then hold the U, and
+                          ``ECC_COUNT`` must have grown by exactly one
+                          uncorrectable event since the read
+``read_then_clear``       The same two windows, but the handler clears the
+                          log after the U although it read bit 30 clear.
+                          The log reads 0, while ``ECC_COUNT`` and
+                          ``SAFETY`` bit 6 still show the U. This is the
+                          loss of which Kittiwake-MFE Interface, section
+                          6.1, warns
 ``bist``                  All four logs, two of them held, keep their
                           entries across BIST of ``u_bank2``. Afterwards a C
                           and a U in ``u_bank2`` leave its held A in place
@@ -331,27 +344,27 @@ The ``safety`` run clears the logs ahead of ``address_error``,
 ``wrong_hash`` and ``high_rows``, because a held entry from the case before
 would keep their new events out of the log.
 
-With the Release 1.4 register file applied to the tree of 506101a, every run
-of ``tb/runs.txt`` passed in Verilator (``make tb-verilator``) and in the
-four-state simulator with seed 1 (``make tb-simulator``), as listed below.
-The fault run of section 1 passed in the simulator. It was not rebuilt in
-Verilator, whose build of the bench took 721 s with four compile jobs while
-other work loaded the machine.
+On the Release 1.4 RTL (0ba6643), with the cases ``read_then_u`` and
+``read_then_clear``, every run of ``tb/runs.txt`` passed in Verilator
+(``make tb-verilator``) and in the four-state simulator with seed 1 (``make
+tb-simulator``), as listed below. Verilator built the bench in 1,088 s with
+four compile jobs while other work loaded the machine. The fault run of
+section 1 was not run again, since its bench did not change.
 
 =====================  ===========  ===========  =============  =============
 Run                    Cycles,      Cycles,      Verilator (s)  Simulator (s)
                        Verilator    simulator
 =====================  ===========  ===========  =============  =============
-``workload``           1,857        1,857        0.07           0.58
-``stream``             2,148        2,148        0.06           0.40
-``resets``             8,169        8,606        0.20           0.72
-``power``              105,054      104,847      2.01           1.59
-``safety``             7,130        7,130        0.18           0.58
-``edges``              17,005       17,212       0.43           0.78
-``random`` seed 1      11,655       13,084       0.33           0.68
-``random`` seed 2      12,276       11,945       0.33           0.75
-``log``                34,211       34,211       0.74           1.19
-All                                              4.50           7.43
+``workload``           1,857        1,857        0.05           0.37
+``stream``             2,148        2,148        0.06           0.46
+``resets``             8,169        8,606        0.21           0.54
+``power``              105,054      104,847      2.38           0.99
+``safety``             7,130        7,130        0.15           0.53
+``edges``              17,005       17,212       0.43           0.67
+``random`` seed 1      11,655       13,084       0.31           0.90
+``random`` seed 2      12,276       11,945       0.32           0.82
+``log``                38,095       38,095       0.87           1.28
+All                                              4.94           6.72
 =====================  ===========  ===========  =============  =============
 
 The ``log`` run gave the same cycle of every event and clear in both
@@ -386,6 +399,11 @@ Case                      Banks       Result on the Release 1.3 register file
                                       in both
 ``other_writes``          0 to 3      Passes. Both releases decode the clear of each
                                       log alone
+``read_then_u``           0 to 3      Passes. Release 1.3 also logs the U over the
+                                      C or the empty log, and no later event
+                                      comes before the handler reads again
+``read_then_clear``       0 to 3      Passes. The clear empties the log in both
+                                      releases
 ``bist``                  2           ``register 0x028 reads 0xa000000e, expected
                                       0xe0080085``: the C after the run replaced
                                       the held A. The logs themselves were kept
@@ -411,6 +429,25 @@ Release 1.3 already logs an event that comes in the cycle of a clear, so the
 clear's cycle alone cannot tell the releases apart. ``clear_cycle`` and
 ``clear_after_held`` fail on Release 1.3 through the event that follows in
 the same trial.
+
+The cases ``read_then_u`` and ``read_then_clear`` were run in the simulator
+alone on the Release 1.3 register file of db8b42f, with the rest of the RTL
+of 0ba6643, which is the same. They pass there as on Release 1.4, because
+both releases log a U that follows a corrected entry or an empty log, and a
+clear empties the log in both. They hold the block to the handler's window
+of Kittiwake-MFE Interface, section 6.1, rather than to the change of
+Release 1.4. Two changes to copies of the Release 1.4 register file, kept
+outside the repository, show that they catch a fault of the log, as listed
+below.
+
+==================================  ==========================================  ==========================================
+Change                              ``read_then_u``                             ``read_then_clear``
+==================================  ==========================================  ==========================================
+The held bit is the valid bit 31    ``register 0x020 reads 0xa000000e,          Passes
+                                    expected 0xc0140041`` in bank 0
+A held entry survives its clear     ``ECC_LOG0 reads 0xc0140041 before the U,   ``register 0x020 reads 0xc0140041,
+                                    expected 0x00000000`` in bank 0             expected 0x00000000`` in bank 0
+==================================  ==========================================  ==========================================
 
 No mutant of the sign-off command's draw falls in the new load of the logs
 (section 6). Five changes to copies of the Release 1.4 register file, kept
@@ -829,6 +866,9 @@ mutants (85.0%), with one more control mutant proved equivalent, in 422 s.
 The survivors are 23, 25, 92, 94 and 110, the five of Release 1.3 above, so
 no new survivor needs a cause. No mutant of this draw falls in the new load
 of the logs, which section 2.1 covers with changes made by hand instead.
+The same checks passed again on three jobs once the cases ``read_then_u``
+and ``read_then_clear`` were added, with the same figures and survivors and
+a mutant check of 531 s.
 
 Directed cases were added to the testbench for the survivors that were
 judged unobservable by reading, and for the two that only the bank's
