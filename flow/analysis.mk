@@ -141,8 +141,8 @@ density-windows:
 # none of its own, are measured into this build folder. A window run takes
 # minutes on a filled top, so one that names the same GDS and is newer than
 # it is kept.
-RELEASE_OLD_LABEL := 1.2
-RELEASE_NEW_LABEL := 1.3
+RELEASE_OLD_LABEL := 1.3
+RELEASE_NEW_LABEL := 1.4
 COMPARE_OUT       := $(BUILD)/release_compare
 
 # $(call compare_folders,RELEASE FOLDER,LABEL) sets density and current to

@@ -268,3 +268,32 @@ ifneq ($(TOP_PIN_DEF),)
 $(TOP_PIN_DEF): $(R13_REGFILE) $(TOP_FLOW_LIB) $(wildcard flow/kittiwake_mfe/*.tcl)
 	$(MAKE) top-r13
 endif
+
+# ----------------------------------------------------------------------------
+# Abstract against Release 1.3
+# ----------------------------------------------------------------------------
+# The abstract must keep the Release 1.3 size, pins and obstructions. Its
+# antenna figures follow the rebuilt wiring and are left out. The broken
+# case moves one pin by a track and must fail.
+R13_LEF          := $(R13_DIR)/layout/views/kittiwake_mfe.lef
+ABSTRACT_COMPARE  = diff <(grep -v ANTENNA $(1)) <(grep -v ANTENNA $(2)) > /dev/null
+
+.PHONY: top-abstract
+top-abstract: $(TOP_LAYOUT)/views/kittiwake_mfe.lef
+
+ifneq ($(TOP_PIN_DEF),)
+$(R13_LEF): $(TOP_PIN_DEF) flow/kittiwake_mfe/views.tcl
+	$(MAKE) top-abstract TOP_SYNTH=$(R13_DIR)/synth TOP_LAYOUT=$(R13_DIR)/layout TOP_SOURCES='$(R13_SOURCES)' TOP_PIN_DEF=
+endif
+
+.PHONY: top-abstract-compare top-abstract-compare-case
+top-abstract-compare: $(TOP_LAYOUT)/views/kittiwake_mfe.lef $(R13_LEF)
+	@$(call ABSTRACT_COMPARE,$<,$(R13_LEF)) \
+	  || { echo "top-abstract-compare: the abstract differs from Release 1.3"; exit 1; }
+	@echo "top-abstract-compare: size, pins and obstructions as in Release 1.3 ($(R13_LEF))"
+
+top-abstract-compare-case: $(TOP_LAYOUT)/views/kittiwake_mfe.lef $(R13_LEF)
+	awk '/^ *PIN / {pin = 1} pin && !done && /^ *RECT / {$$2 = $$2 + 0.48; $$4 = $$4 + 0.48; done = 1} {print}' $< > $(TOP_LAYOUT)/views/abstract_case.lef
+	@if $(call ABSTRACT_COMPARE,$(TOP_LAYOUT)/views/abstract_case.lef,$(R13_LEF)); then \
+	  echo "top-abstract-compare-case: a moved pin was not seen"; exit 1; \
+	else echo "top-abstract-compare-case: the moved pin was seen"; fi
