@@ -368,9 +368,9 @@ DR-17  serious   Release 1.3: every error event      An uncorrectable or address
                  while ECC_COUNT and SAFETY report
                  it.
 LR-1   serious   The handler reads a log that holds  The handler clears only a log that  A bench case per bank with a          documented; bench
-                 a corrected event or nothing. An    it read with bit 30 set, and        corrected entry read, an              case open
-                 uncorrectable event then replaces   leaves a corrected or empty log,    uncorrectable event before the
-                 it, and the handler's clear, based  which any later event replaces      handler's decision and the rule
+                 a corrected event or nothing. An    it read with bit 30 set, and        corrected entry read, an              cases read_then_u
+                 uncorrectable event then replaces   leaves a corrected or empty log,    uncorrectable event before the        and read_then_clear
+                 it, and the handler's clear, based  which any later event replaces      handler's decision and the rule       pass
                  on its read, wipes it. The          (Interface, section 6.1;            applied
                  location is lost as in DR-17.       Integration notes, section 5). The
                                                      rule itself is unchanged.

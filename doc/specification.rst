@@ -1666,10 +1666,14 @@ Metal fill, bank       none                        setup -0.048 ns, hold -0.001 
 11. RTL freeze
 ==============
 
-The RTL of both levels is frozen at commit f748cee for Release 1.3, the last
-change to ``rtl/``. It differs from the freeze of Releases 1.0 to 1.2
-(204f1f2) in the bank's header queue alone, whose entries and strobe
-assembly are clock-gated (section 4.5), for the power report of Release 1.2.
+The RTL of both levels is frozen at commit 0ba6643 for Release 1.4, the last
+change to ``rtl/``. It differs from the Release 1.3 freeze (f748cee) in the
+register file alone, whose error logs hold an uncorrectable or
+address-error entry until it is cleared (Kittiwake-MFE Interface, section
+6.1), for review finding DR-17. The Release 1.3 freeze differs from that of
+Releases 1.0 to 1.2 (204f1f2) in the bank's header queue alone, whose
+entries and strobe assembly are clock-gated (section 4.5), for the power
+report of Release 1.2.
 Routing, sign-off and the project's own checks on the final netlists were
 run on that RTL. From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and a record in the run

@@ -10,8 +10,36 @@ behind isolation clamps in the always-on top `kittiwake_mfe`.
 
 ![Routed top with its four bank strips](runs/kittiwake_mfe_final.png)
 
-The picture is the routed top of Release 1.3 (RTL f748cee), made by `make
-runs/kittiwake_mfe_final.png` in the checkout of the release run of 74677b1.
+The picture is the routed top of Release 1.4 (RTL 0ba6643), made by `make
+runs/kittiwake_mfe_final.png` in the working checkout from the layout built
+from the files of 341adad.
+
+## Release 1.4
+
+Release 1.4 mends the error log of review finding DR-17: an uncorrectable
+or address-error event now stays in its bank's `ECC_LOG` until software
+clears it, later events of the bank only count, and an event in the cycle
+of a clear is logged (Kittiwake-MFE Interface, section 6.1). Only the
+register file changed, and the RTL is frozen again at 0ba6643. Software
+must clear a log only after reading it with bit 30 set (review finding
+LR-1, Integration notes, section 5). The change and its plan were reviewed
+before the RTL was committed (`doc/design_review.rst`, section 5), and the
+testbench run `log` checks every case of the rule in each bank, each case
+that can differ failing on the Release 1.3 RTL (`doc/verification.rst`,
+section 2.1).
+
+The fix was planned as a metal-only ECO on the top's spare cells. It needs
+15 two-input spares, and only 8 stand within the 1,000 um of the error logs
+that a single-strength spare can drive (`scripts/log_cone.py`, Specification
+section 6.7.1). Release 1.4 is therefore an all-layer revision of the top
+from the changed RTL, with the Release 1.3 ports, pins, pin order and
+outline kept (sign-off's frozen check against the Release 1.3 top, which
+`make top-r13` rebuilds identical to its release run), and the spare mix of
+the south band is revised for the next base. The bank is that of Release
+1.3, rebuilt identical. Every mask of the top but TopVia2 and TopMetal2
+changed (`make eco-masks`). The record is `runs/release_1_4.rst`.
+
+README_STATUS
 
 ## Release 1.3
 
