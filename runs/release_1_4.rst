@@ -159,4 +159,55 @@ changed but ``TopVia2`` and ``TopMetal2``, which hold only the supply straps::
 No spare cell was taken into use, and the spares stand where the new
 placement put them.
 
-SIGNOFF_RESULTS
+7. Sign-off
+===========
+
+Both levels were signed off in the working checkout, the bank first. The
+bank gave SIGNOFF PASS (30 checks). The top failed only its record::
+
+    PASS  frozen       4 of 4 items passed, 169 s
+    PASS  equiv        6 of 6 items passed, 453 s
+    PASS  slack        90 of 90 items passed, 528 s
+    FAIL  record       18 of 20 items passed, 0 s
+            fail cell_area_um2: 3.9729e+05, recorded as 4.349e+05 (within 8.7e+03)
+            fail setup_slack_ns: 1.0565, recorded as 0.7778 (within 0.174)
+    SIGNOFF FAIL kittiwake_mfe (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+
+Both figures improved. ``runs/signoff.csv`` was renewed for them by a run
+of the placement, parasitics and slack checks with ``--record``, and the
+whole top sign-off was not run again in this session, so Release 1.4 is not
+signed off. The first whole top run was stopped once, while the bank had
+not been signed off in this build folder, and its LVS check reported the
+bank as not shown clean; that run is not counted.
+
+The project's own checks on the final netlists passed, each with its broken
+case failing: scan shift, reset in four states, isolation with RAM traffic,
+BIST after power returns, supply straps, floorplan and flat timing. The
+full deck passed at the top (``make drc-full``, the top only, since the
+bank's GDS equals that of Release 1.3, whose full deck passed). The top's
+figures from sign-off are listed below.
+
+==========================================  ======================  ======================
+Figure                                      Release 1.3             Release 1.4
+==========================================  ======================  ======================
+Setup / hold slack                          +0.778 / +0.130 ns      +1.056 / +0.117 ns
+Workload power, block                       88.21 mW                87.49 mW
+Cells synthesized / placed                  15,680 / 28,849         15,771 / 25,714
+Cell area                                   434,900 um2 (record)    397,294 um2
+Clock insertion (``clk``, slow)             2.46 ns                 2.50 ns
+Register skew (Specification 4.4: 0.55 ns)  414 ps                  910 ps
+Port register skew                          176 ps                  220 ps
+Static IR drop                              0.57%                   0.55%
+==========================================  ======================  ======================
+
+The register skew misses its target of Specification 4.4, although
+sign-off's clock check passed. Its cause was not analysed in this session.
+
+8. Not run
+==========
+
+The following were not run for Release 1.4: the top's whole sign-off after
+the record renewal, ``make release`` on a clean checkout, ``make handoff``
+and ``make handoff-read`` with the renewed top views (the hand-off set of
+Release 1.3 stands), ``make release-compare`` of 1.3 against 1.4, the
+current-density check, and a metal-only ECO attempt on the spares.

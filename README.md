@@ -39,7 +39,47 @@ the south band is revised for the next base. The bank is that of Release
 1.3, rebuilt identical. Every mask of the top but TopVia2 and TopMetal2
 changed (`make eco-masks`). The record is `runs/release_1_4.rst`.
 
-README_STATUS
+The figures below come from the working checkout, whose layouts were built
+from the files of 341adad (`runs/release_1_4.rst`, section 7). The bank
+gave SIGNOFF PASS (30 checks). The top passed 31 checks, the frozen check,
+equivalence with the changed RTL and both power goals among them, and
+failed only the record: its cell area (397,294 against 434,900 um2) and
+setup slack (+1.056 against +0.778 ns) moved past the record's 2%, so it is
+not signed off. `runs/signoff.csv` was renewed for those figures by a run
+of the placement, parasitics and slack checks with `--record`; the whole
+top sign-off and the release run on a clean checkout are still to be run.
+The full deck passed at the top (`make drc-full`), `make crosstalk` met the
+bound in every mode, flat timing met at both corners, and the netlist
+simulations (scan shift, reset, isolation with RAM traffic, BIST after
+power returns) passed on the final netlists with their broken cases
+failing.
+
+| Figure | Release 1.3 | Release 1.4 |
+|---|---|---|
+| Top setup / hold slack (sign-off) | +0.778 / +0.130 ns | +1.056 / +0.117 ns |
+| Flat setup / hold | +0.615 / +0.098 ns | +0.666 / +0.098 ns |
+| Crosstalk bound, flat setup / hold | +0.380 / +0.087 ns | +0.371 / +0.091 ns |
+| Workload power, block (goal at most 110.0 mW) | 88.21 mW | 87.49 mW |
+| Top cells, synthesized / placed | 15,680 / 28,849 | 15,771 / 25,714 |
+| Clock skew among the top's registers (at most 0.55 ns) | 414 ps | 910 ps, unmet |
+| Port register skew (at most 0.30 ns) | 176 ps | 220 ps |
+| Static IR drop, top | 0.57% | 0.55% |
+| Masks changed against Release 1.3 | | 16 of 18 (TopVia2 and TopMetal2 kept) |
+
+Open items:
+
+- Release 1.4 is not signed off: the top's whole sign-off after the record
+  renewal, `make release` on a clean checkout, `make handoff` and `make
+  handoff-read` with the renewed top views, and `make release-compare` of
+  1.3 against 1.4 were not run in this session.
+- The top's register skew rose to 910 ps against the 0.55 ns of
+  Specification 4.4; its cause was not analysed.
+- The metal-only ECO was not built: the count of spares in reach rests on
+  `scripts/log_cone.py`, not on a routed attempt.
+- The hand-off LEF keeps the Release 1.3 size, pins and obstructions, but
+  its antenna figures changed with the rebuilt wiring.
+- DR-16, the top's register groups on the free clock, DR-7 and the mutant
+  survivors stay open as in Release 1.3.
 
 ## Release 1.3
 
@@ -227,7 +267,8 @@ commit, as do those of Release 1.0 (commit f869e7f,
 
 ## Targets and results
 
-The table compares the specification's targets with the measured figures.
+The table compares the specification's targets with the measured figures of
+Release 1.3. Release 1.4's figures that moved are in its section above.
 Each figure names its run; "release run" is the `make release` run on the
 release commit, and "Release 1.3 working checkout" the whole sign-off runs
 and own checks of section Release 1.3, on the RTL frozen at f748cee.
