@@ -174,11 +174,17 @@ bank gave SIGNOFF PASS (30 checks). The top failed only its record::
     SIGNOFF FAIL kittiwake_mfe (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
 
 Both figures improved. ``runs/signoff.csv`` was renewed for them by a run
-of the placement, parasitics and slack checks with ``--record``, and the
-whole top sign-off was not run again in this session, so Release 1.4 is not
-signed off. The first whole top run was stopped once, while the bank had
-not been signed off in this build folder, and its LVS check reported the
-bank as not shown clean; that run is not counted.
+of the placement, parasitics and slack checks with ``--record`` (d3a508c),
+and the whole top sign-off was then run again on the same layout::
+
+    PASS  drc          3 of 3 items passed, 2629 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS kittiwake_mfe: 32 passed; not applicable: rebuilt, faults
+
+Its figures equal those of the first run. An earlier whole top run, started
+while the bank had not yet been signed off in this build folder, was
+stopped, and its LVS check had reported the bank as not shown clean. It is
+not counted.
 
 The project's own checks on the final netlists passed, each with its broken
 case failing: scan shift, reset in four states, isolation with RAM traffic,
@@ -206,8 +212,8 @@ sign-off's clock check passed. Its cause was not analysed in this session.
 8. Not run
 ==========
 
-The following were not run for Release 1.4: the top's whole sign-off after
-the record renewal, ``make release`` on a clean checkout, ``make handoff``
+The following were not run for Release 1.4: ``make release`` on a clean
+checkout, ``make handoff``
 and ``make handoff-read`` with the renewed top views (the hand-off set of
 Release 1.3 stands), ``make release-compare`` of 1.3 against 1.4, the
 current-density check, and a metal-only ECO attempt on the spares.

@@ -39,20 +39,18 @@ the south band is revised for the next base. The bank is that of Release
 1.3, rebuilt identical. Every mask of the top but TopVia2 and TopMetal2
 changed (`make eco-masks`). The record is `runs/release_1_4.rst`.
 
-The figures below come from the working checkout, whose layouts were built
-from the files of 341adad (`runs/release_1_4.rst`, section 7). The bank
-gave SIGNOFF PASS (30 checks). The top passed 31 checks, the frozen check,
-equivalence with the changed RTL and both power goals among them, and
-failed only the record: its cell area (397,294 against 434,900 um2) and
-setup slack (+1.056 against +0.778 ns) moved past the record's 2%, so it is
-not signed off. `runs/signoff.csv` was renewed for those figures by a run
-of the placement, parasitics and slack checks with `--record`; the whole
-top sign-off and the release run on a clean checkout are still to be run.
-The full deck passed at the top (`make drc-full`), `make crosstalk` met the
-bound in every mode, flat timing met at both corners, and the netlist
+The figures below come from the whole sign-off runs of both levels in the
+working checkout, whose layouts were built from the files of 341adad
+(`runs/release_1_4.rst`, section 7): SIGNOFF PASS at the bank (30 checks)
+and at the top (32 checks, the frozen check, equivalence with the changed
+RTL, both power goals and the record included). A first top run had failed
+only its record, as setup slack and cell area moved past 2%, and
+`runs/signoff.csv` was renewed for them with `--record` before the passing
+run. The full deck passed at the top (`make drc-full`), `make crosstalk` met
+the bound in every mode, flat timing met at both corners, and the netlist
 simulations (scan shift, reset, isolation with RAM traffic, BIST after
 power returns) passed on the final netlists with their broken cases
-failing.
+failing. There is no release run yet, so there is no Release 1.4 commit.
 
 | Figure | Release 1.3 | Release 1.4 |
 |---|---|---|
@@ -68,10 +66,10 @@ failing.
 
 Open items:
 
-- Release 1.4 is not signed off: the top's whole sign-off after the record
-  renewal, `make release` on a clean checkout, `make handoff` and `make
-  handoff-read` with the renewed top views, and `make release-compare` of
-  1.3 against 1.4 were not run in this session.
+- Release 1.4 has no release run: `make release` on a clean checkout,
+  `make handoff` and `make handoff-read` with the renewed top views, `make
+  release-compare` of 1.3 against 1.4 and the current-density check were
+  not run for it.
 - The top's register skew rose to 910 ps against the 0.55 ns of
   Specification 4.4; its cause was not analysed.
 - The metal-only ECO was not built: the count of spares in reach rests on
