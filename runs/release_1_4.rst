@@ -163,7 +163,7 @@ placement put them.
 ===========
 
 Both levels were signed off in the working checkout, the bank first. The
-bank gave SIGNOFF PASS (30 checks). The top failed only its record::
+bank gave SIGNOFF PASS (30 checks). The first top run failed only its record::
 
     PASS  frozen       4 of 4 items passed, 169 s
     PASS  equiv        6 of 6 items passed, 453 s
