@@ -913,6 +913,7 @@ module kittiwake_mfe (
     .apb_pclk     (apb_pclk),
     .apb_rst_n    (apb_rst_n),
     .apb_presetn  (apb_presetn),
+    .scan_mode    (scan_mode),
     .apb_psel     (apb_psel),
     .apb_penable  (apb_penable),
     .apb_pwrite   (apb_pwrite),

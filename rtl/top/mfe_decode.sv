@@ -103,12 +103,13 @@ module mfe_decode (
   assign addr0 = head_addr[10:0];
   assign addr1 = {head_addr[10:2] + 9'd1, 2'b00};
 
-  // Piece 1 leaves the 16 KB region of piece 0 only when bits 13:5 are all ones
+  // Piece 1 leaves the 16 KB region of piece 0 only when bits 13:5 are all
+  // ones. A request that does not split has no piece 1 and so no window of it.
   assign carry  = &head_addr[10:2];
   assign flash0 = head_addr[28:11] == 18'h04000;
   assign ram0   = head_addr[28:11] == 18'h08000;
-  assign flash1 = carry ? (head_addr[28:11] == 18'h03FFF) : flash0;
-  assign ram1   = carry ? (head_addr[28:11] == 18'h07FFF) : ram0;
+  assign flash1 = split & (carry ? (head_addr[28:11] == 18'h03FFF) : flash0);
+  assign ram1   = split & (carry ? (head_addr[28:11] == 18'h07FFF) : ram0);
 
   assign mask0 = flash0 ? hash_flash : hash_ram;
   assign mask1 = flash1 ? hash_flash : hash_ram;
@@ -266,7 +267,7 @@ module mfe_decode (
         piece1_addr_q  <= addr1;
         piece1_bank_q  <= {ram1, hash1};
         piece1_error_q <= ~open1;
-        piece1_flash_q <= flash1 & open1 & split;
+        piece1_flash_q <= flash1 & open1;
       end else begin
         busy_q <= ~request_end;
         beat_q <= beat_q + 2'd1;
