@@ -617,7 +617,9 @@ values. The contents of the macros are kept, including a write in progress,
 because the flops that drive the macro enables are reset synchronously.
 While the core domain is in reset, ``req_ready``, ``rsp_valid`` and
 ``apb_pready`` are low, and an APB transfer waits until the core domain has
-left reset. After ``rst_n`` is released, ``req_ready`` rises within 4 cycles,
+left reset. A transfer whose register access the core domain had already
+made when the reset came is made again after it, and completes with the data
+and error of that second access. After ``rst_n`` is released, ``req_ready`` rises within 4 cycles,
 except when ``pwr_sw_good`` is high and ``pwr_sw_off_req`` is low: then it
 rises when the on sequence has ended, so that no flash-cache request can reach
 a bank in reset.

@@ -416,8 +416,14 @@ through a two-flop synchronizer. ``rst_n`` resets the core domain, the
 register file and the banks included, and leaves the memory contents in
 place. ``apb_presetn`` resets only the APB side of the bridge, and a
 synchronized copy clears the core side of the handshake so that an APB reset
-never leaves half a transfer. What each reset does at the ports is given in
-Kittiwake-MFE Interface, section 9.
+never leaves half a transfer. A copy of the core reset in the APB domain,
+asserted with ``rst_n`` and released through two ``apb_pclk`` flops, clears
+the bridge's acknowledge synchronizer and ``apb_pready``. A transfer met by
+``rst_n`` therefore never completes in the reset, and its request, which
+stays held, is served after it. The held address, write data and direction
+and the response register have no reset, so that neither reset changes a
+field while the other clock domain may still sample it. What each reset does
+at the ports is given in Kittiwake-MFE Interface, section 9.
 
 The flops that drive the macro enables are reset synchronously. An
 asynchronous reset edge therefore never falls inside a macro's setup window,

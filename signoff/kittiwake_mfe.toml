@@ -26,7 +26,7 @@ gds   = "$top_layout/6_final.gds"
 [frozen]
 start  = "build/kittiwake_mfe_r13/layout/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the error-log fix of Release 1.4 keeps the Release 1.3 ports, pins and outline, so the integrator's abstract is unchanged"
+reason = "the releases after 1.3 keep its ports, pins and outline, so the integrator's abstract is unchanged"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -162,14 +162,20 @@ to     = ["u_apb.u_presetn_sync.stage1"]
 reason = "APB reset, whose synchronized copy clears the core side of the handshake"
 
 [[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_apb.u_link_rst.stage1", "u_apb.u_link_rst.stage2"]
+reason = "core reset, whose copy in the APB domain clears the bridge's acknowledge synchronizer and apb_pready at once and is released through two apb_pclk flops"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_apb.hold_wdata_q", "u_apb.hold_word_q", "u_apb.hold_write_q"]
-reason = "address, data and direction are held from the APB request until its acknowledge returns, and the core side takes them only on its synchronized request"
+reason = "address, data and direction load only when an APB request starts and have no reset, so they hold from the request until the core side has dropped it, across either reset, and the core side takes them only on its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.response_error_q", "u_apb.response_rdata_q"]
-reason = "the response is held from the core side's acknowledge until the next request, and the APB side takes it only on its synchronized acknowledge"
+reason = "the response loads only with a core-side access and has no reset, so it holds from the acknowledge until the next request, across either reset, and the APB side takes it only on its synchronized acknowledge, which a core reset clears"
 
 # ----------------------------------------------------------------------------
 # Decks

@@ -50,8 +50,8 @@ $(TOP_LAYOUT)/2_pdn.odb: $(TOP_LAYOUT)/1_floorplan.odb flow/kittiwake_mfe/pdn.tc
 $(TOP_LAYOUT)/%.def: $(TOP_LAYOUT)/%.odb ;
 
 top-place: $(TOP_LAYOUT)/3_place.odb
-# Release 1.4 keeps the pins of the Release 1.3 top (section "Release 1.3
-# top" below), whose own build places them.
+# Every release after 1.3 keeps the pins of the Release 1.3 top (section
+# "Release 1.3 top" below), whose own build places them.
 TOP_PIN_DEF     ?= $(BUILD)/kittiwake_mfe_r13/layout/6_final.def
 
 $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_pdn.odb flow/kittiwake_mfe/place.tcl flow/kittiwake_mfe/settings.tcl $(TOP_PIN_DEF)
@@ -180,20 +180,28 @@ runs/kittiwake_mfe_final.png: $(TOP_LAYOUT)/6_final.def scripts/layout_image.tcl
 # ----------------------------------------------------------------------------
 # Release 1.3 top
 # ----------------------------------------------------------------------------
-# The Release 1.3 top is rebuilt by the same rules from the Release 1.3
-# register file, which the reverse of the Release 1.4 change restores. Its
-# layout is the start that sign-off holds the ports, pins and outline to.
+# The Release 1.3 top is rebuilt by the same rules from the Release 1.3 RTL,
+# which the reverse of each later release's change restores, newest first.
+# Its layout is the start that sign-off holds the ports, pins and outline to.
 R13_DIR         := $(BUILD)/kittiwake_mfe_r13
-R13_REGFILE     := $(R13_DIR)/rtl/mfe_regfile.sv
-R13_REGFILE_SUM := 4b5081cdad0c1882a49e48e014c58a68c2fc443d00ab3fc78752b0a929a0a2fe
-R13_CHANGE      := flow/kittiwake_mfe/release_1_4_regfile.patch
-R13_SOURCES      = $(patsubst rtl/top/mfe_regfile.sv,$(R13_REGFILE),$(TOP_SOURCES))
+R13_CHANGES     := flow/kittiwake_mfe/release_1_5_rtl.patch flow/kittiwake_mfe/release_1_4_regfile.patch
+R13_RESTORED    := mfe_regfile mfe_apb_bridge mfe_decode kittiwake_mfe
+R13_SUM_mfe_regfile    := 4b5081cdad0c1882a49e48e014c58a68c2fc443d00ab3fc78752b0a929a0a2fe
+R13_SUM_mfe_apb_bridge := 22757e48339a957e93b2f7c7b7057b9c140ba22dd09043d8c92158c65df6d821
+R13_SUM_mfe_decode     := 2c295bb60252d62bc29faee70c173141adf94b47b2e1974d80bc7998c4b07452
+R13_SUM_kittiwake_mfe  := e8a421fc4042bdb72c5bf4295c60b026e1c4aa91b39094c6b60ee6c3b0e2a52a
+R13_NOW         := $(foreach f,$(R13_RESTORED),rtl/top/$(f).sv)
+R13_FILES       := $(foreach f,$(R13_RESTORED),$(R13_DIR)/rtl/top/$(f).sv)
+R13_SOURCES      = $(foreach f,$(TOP_SOURCES),$(if $(filter $(f),$(R13_NOW)),$(R13_DIR)/$(f),$(f)))
+R13_REGFILE     := $(R13_DIR)/rtl/.restored
 TOP_START_DEF   := $(R13_DIR)/layout/6_final.def
 
-$(R13_REGFILE): rtl/top/mfe_regfile.sv $(R13_CHANGE)
-	mkdir -p $(@D)
-	patch -s -R -o - rtl/top/mfe_regfile.sv < $(R13_CHANGE) > $@
-	echo "$(R13_REGFILE_SUM)  $@" | sha256sum -c --quiet
+$(R13_REGFILE): $(R13_NOW) $(R13_CHANGES)
+	rm -rf $(R13_DIR)/rtl && mkdir -p $(R13_DIR)/rtl/top
+	cp $(R13_NOW) $(R13_DIR)/rtl/top/
+	$(foreach c,$(R13_CHANGES),patch -s -R -p1 -d $(R13_DIR) < $(c) &&) true
+	$(foreach f,$(R13_RESTORED),echo "$(R13_SUM_$(f))  $(R13_DIR)/rtl/top/$(f).sv" | sha256sum -c --quiet &&) true
+	touch $@
 
 .PHONY: top-r13
 top-r13: $(R13_REGFILE)
@@ -263,7 +271,7 @@ top-check-routed-case: $(TOP_LAYOUT)/6_final.def
 	  tail $(TOP_LAYOUT)/check_routed_case.log; echo "check failed for another reason"; exit 1; \
 	else grep -E '^FAIL|passed,' $(TOP_LAYOUT)/check_routed_case.log; fi
 
-# The pins of the Release 1.4 top come from the Release 1.3 top's layout.
+# The pins of the later releases come from the Release 1.3 top's layout.
 ifneq ($(TOP_PIN_DEF),)
 $(TOP_PIN_DEF): $(R13_REGFILE) $(TOP_FLOW_LIB) $(wildcard flow/kittiwake_mfe/*.tcl)
 	$(MAKE) top-r13
