@@ -73,21 +73,32 @@ Kittiwake-MFE Specification, section 7. Inputs should come from flops near
 the block's edge, because the request channel's budget allows only 3.9 ns
 outside the block.
 
-The block's own clock tree takes 3.04 ns from the ``clk`` pin to the
-mean arrival at its port registers at the slow corner, with 285 ps
-between the port registers and that mean and 430 ps among all its
-registers (record run of Release 1.1, ``top_route_6``, timed with the
-bank's views, so an estimate of that kind). The targets and their
-derivation are given in Kittiwake-MFE Specification, section 4.4. The
-block's Liberty carries this insertion delay as ``max_clock_tree_path`` and
-``min_clock_tree_path`` on ``clk``. The port budgets count from the clock at
-the block's port registers, so the chip's clock tree must treat the ``clk``
-pin as a sink with that insertion delay and deliver the clock to the chip's
-own flops on the request, response and control paths about 3.04 ns
-after it reaches the pin at the slow corner. A clock tree builder that reads
-the Liberty's clock tree paths does this by itself. ``apb_pclk`` has
-0.46 ns of insertion delay, which the same rule covers for the APB
-flops.
+The clock trees of the hand-off layout at the slow corner are listed below,
+as sign-off's clock check measured them on the top of Release 1.4 (run
+record Release 1.4, section 7). The top is timed with the bank's views, so
+these are estimates of that kind. The targets and their derivation are
+given in Kittiwake-MFE Specification, section 4.4.
+
+======================================  =====================================
+Figure                                  Value
+======================================  =====================================
+``clk`` insertion delay, from the pin   2.50 ns
+to the mean arrival at the port
+registers
+Port registers from that mean           220 ps
+Skew among all registers on ``clk``     910 ps
+``apb_pclk`` insertion delay            0.46 ns (Release 1.1 layout, not
+                                        measured since)
+======================================  =====================================
+
+The block's Liberty carries the insertion delay as ``max_clock_tree_path``
+and ``min_clock_tree_path`` on ``clk``. The port budgets count from the
+clock at the block's port registers, so the chip's clock tree must treat
+the ``clk`` pin as a sink with that insertion delay, and deliver the clock
+to the chip's own flops on the request, response and control paths that
+much later than it reaches the pin. A clock tree builder that reads the
+Liberty's clock tree paths does this by itself. The same rule covers the
+APB flops with the insertion delay of ``apb_pclk``.
 
 ``pwr_sw_off_req`` and ``pwr_sw_good`` are synchronous to ``clk``. A
 regulator's power-good signal must therefore be synchronized to ``clk`` at
@@ -221,27 +232,29 @@ The block has full scan with chains of at most 800 flops, each within one
 clock domain and one power domain. The four banks are identical, so their
 chains share scan inputs as a scan tree (Reducing Scan Shifts Using
 Configurations of Compatible and Folding Scan Trees, Section 2). Each bank
-chain is observed at its own output. The connection as built, with the
-chain lengths of the placed bank (run ``bank_place_4``) and the placed top
-(run ``top_place_11``), is listed below.
+chain is observed at its own output. The connection of the hand-off layout
+is listed below, with the length of every chain as the placement stitched
+it and the shift cycles of one load.
 
-=====================  =================================================  =========
+=====================  =================================================  ============
 Ports                  Chains                                             Flops
-=====================  =================================================  =========
+=====================  =================================================  ============
 ``scan_in[5:0]``       Chains 0 to 5 of every bank, shared by the four    546, then
                        banks                                              547 x 5
-``scan_in[9:6]``       Core chains 0 to 3 of the top                      635 each
+``scan_in[9:6]``       Core chains 0 to 3 of the top                      636, 637,
+                                                                          636, 637
 ``scan_in[10]``        APB chain of the top                               82
 ``scan_out[23:0]``     Chain ``c`` of ``u_bank<b>`` at bit ``6b + c``
 ``scan_out[27:24]``    Core chains 0 to 3 of the top
 ``scan_out[28]``       APB chain of the top
-=====================  =================================================  =========
+All chains             One load, in shift cycles (the longest chain)      637
+=====================  =================================================  ============
 
 Test patterns must load the same values into the four banks' chains, since
 they share inputs, and each bank's responses are compared at its own
-outputs. Shift runs at 25 MHz with ``scan_mode`` and ``scan_en`` high, and a
-load takes 636 shift cycles. The scan shift simulation of the placed netlists
-passes through all 29 chains (netlist simulation record, 0003d61).
+outputs. Shift runs at 25 MHz with ``scan_mode`` and ``scan_en`` high. The
+scan shift simulation of the placed netlists passes through all 29 chains
+(netlist simulation record, 0003d61).
 
 The test-mode rules are listed below.
 
@@ -392,8 +405,8 @@ Cells                    15,792 placed in each bank and 28,849 at the top,
                          fill left out, spare cells included
 Spare cells              132 in each bank and 154 at the top (Kittiwake-MFE
                          Specification, section 6.7)
-Scan                     11 inputs and 29 outputs, 6 chains a bank, longest
-                         chain 637 flops
+Scan                     11 inputs and 29 outputs, 6 chains a bank. Chain
+                         lengths and shift cycles in section 7
 Power                    88.2 mW on the sustained RMW workload, 15.3 mW a
                          bank (estimate: each bank counts with the power of
                          its own run); 145.1 mW in Release 1.2
@@ -414,9 +427,8 @@ Slack, flat              +0.615 ns setup at the slow corner and +0.098 ns
 Crosstalk bound          Met in every mode at both corners: flat +0.380 ns
                          setup and +0.087 ns hold, bank +0.380 ns and
                          +0.091 ns
-Clock                    2.46 ns of latency at the slow corner,
-                         176 ps between the port registers and their
-                         mean (estimates)
+Clock                    Insertion delay and skew of the hand-off layout
+                         in section 3
 =======================  ====================================================
 
 The power of Release 1.3 comes from the clock gates of the banks' header

@@ -1581,24 +1581,24 @@ that the header queue depth and repeater registers can still move them.
 Since the four banks are identical, their chains share scan inputs as a scan
 tree (Reducing Scan Shifts Using Configurations of Compatible and Folding
 Scan Trees, Section 2). Every bank chain receives the same pattern, and each
-is observed at a scan output of its own. The counts are derived below, with
-the plan's estimates and the chains as stitched in the placed bank (run
-``bank_place_4``, RTL eac3045) and the placed top (run ``top_place_11``, RTL
-950c940).
+is observed at a scan output of its own. The counts are derived below with
+the plan's estimates. The chains as built, with their lengths and the shift
+cycles of one load, are listed in Kittiwake-MFE Integration Notes, section
+7.
 
-=================  =====================================  ==============  ====================
-Figure             Formula                                Plan estimate   Built
-=================  =====================================  ==============  ====================
-Bank flops         ``F_bank``                             3,300 to 4,200  3,281
-Bank chains        ``C_bank = ceil(F_bank / 700)``        6               6, of 546 and 547
-                                                                          flops
-Top core flops     ``F_top``                              2,300 to 2,700  2,540
-Top core chains    ``C_top = ceil(F_top / 700)``          4               4, of 635 flops
-APB chains         1                                      1               1, of 82 flops
-Scan inputs        ``C_bank + C_top + 1``                 11              11
-Scan outputs       ``4 C_bank + C_top + 1``               29              29
-Shift cycles       longest chain, at most 800, plus one   801             636
-=================  =====================================  ==============  ====================
+=================  =====================================  ==============
+Figure             Formula                                Plan estimate
+=================  =====================================  ==============
+Bank flops         ``F_bank``                             3,300 to 4,200
+Bank chains        ``C_bank = ceil(F_bank / 700)``        6
+Top core flops     ``F_top``                              2,300 to 2,700
+Top core chains    ``C_top = ceil(F_top / 700)``          4
+APB chains         1                                      1
+Scan inputs        ``C_bank + C_top + 1``                 11
+Scan outputs       ``4 C_bank + C_top + 1``               29
+Shift cycles of    longest chain, at most 800             800
+one load
+=================  =====================================  ==============
 
 Every chain of the switched banks lies in ``PD_SW`` and every core chain of
 the top in ``PD_AON``. The APB chain is the only chain on ``apb_pclk``. The
@@ -1639,9 +1639,8 @@ Bank core              1.87 mm2, 3,880 x 482 um    1.620 mm2, 3,631.68 x 446.04 
 Outline                4,360 x 2,180 um, 9.5 mm2   4,113.60 x 2,056.80 um,         6.4
                                                    8.46 mm2 (same run)
 Channels               30 um                       24 um                           6.1
-Scan chains            6 a bank, 4 core and 1 APB  6 of at most 547, 4 of at most  9
-                       at the top                  637 and 1 of 82
-                                                   (``top_place_12``, 204f1f2)
+Scan chains            6 a bank, 4 core and 1 APB  Kittiwake-MFE Integration       9
+                       at the top                  Notes, section 7
 Scan ports             11 inputs, 29 outputs       11 inputs, 29 outputs           9
 Idle read latency      9 cycles                    9 (run ``stream``, 0952b4f)     2.1
 Hold repair            about 500 delay cells a     1,007 cells in the routed bank  3
