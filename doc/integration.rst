@@ -114,9 +114,10 @@ The board regulator switches VDD_SW. The chip's power manager drives
 ====  ========================================================================
 Step  Action
 ====  ========================================================================
-1     Raise ``pwr_sw_off_req`` and keep it high while VDD_SW is off. New
-      flash-cache requests get DECERR from the next cycle, and requests
-      already accepted are completed.
+1     Raise ``pwr_sw_off_req`` and keep it high while VDD_SW is off. A
+      flash-cache request gets DECERR when ``pwr_sw_off_req`` is sampled
+      high with the request's first beat, and requests accepted before
+      are completed.
 2     Wait until ``pwr_sw_off_ack`` is high. The switched banks are then
       isolated and in reset.
 3     Cut VDD_SW. ``pwr_sw_good`` may fall at any time from here on.
@@ -138,9 +139,9 @@ Step  Action
 ====  ========================================================================
 
 VDD_SW must never be cut while ``pwr_sw_off_ack`` is low. If
-``pwr_sw_good`` falls then, during the drain of step 1 included, the block
-takes it as a supply loss. It isolates the switched banks at once, raises
-``saf_power_loss``, and completes every flash-cache response that it owed
+``pwr_sw_good`` falls while the switched banks are not isolated, which
+includes the drain of step 1, the block takes it as a supply loss. It
+isolates the switched banks at once, raises ``saf_power_loss``, and completes every flash-cache response that it owed
 with DECERR, while RAM traffic goes on in order. The flash-cache window then
 stays closed, even after VDD_SW returns, until software has cleared the loss
 flag.

@@ -220,15 +220,16 @@ severe of their statuses.
 A window is closed in the cases below, and every piece that is decoded into a
 closed window gets DECERR without reaching a bank. The decision is taken when
 the piece is decoded, one cycle after the request beat is accepted, except for
-``pwr_sw_off_req``, which is sampled with each request beat, and for a write,
-whose window is decided by its first beat for all its pieces.
+``pwr_sw_off_req``, which is sampled with the request's first beat, and for a
+write, whose window is decided by its first beat for all its pieces.
 ``saf_decode_mismatch`` compares the decode of every request beat.
 
 =========================================================  =================
 Case                                                       Window
 =========================================================  =================
 VDD_SW is not in the on state of section 7                 Flash cache
-``pwr_sw_off_req`` has been high for one cycle or more     Flash cache
+``pwr_sw_off_req`` sampled high with the request's first   Flash cache
+beat
 The loss flag is set (section 7.3)                         Flash cache
 BIST has been started on one of the window's banks and     That window
 has not ended                                              
@@ -549,16 +550,17 @@ the reset, releases the isolation 4 cycles later and lowers
 ``pwr_sw_off_ack``. The on sequence has then ended and the flash-cache window
 opens.
 
-The off sequence starts when ``pwr_sw_off_req`` is high. From the next cycle
-every new request to the flash-cache window gets DECERR. The controller waits
-until no piece is owed by the switched banks, then asserts the isolation,
-then the switched banks' reset, and then raises ``pwr_sw_off_ack``, one cycle
-apart. VDD_SW may be removed only while ``pwr_sw_off_ack`` is high. A write
+The off sequence starts when ``pwr_sw_off_req`` is high. A request to the
+flash-cache window gets DECERR when ``pwr_sw_off_req`` is sampled high with
+the request's first beat. The controller waits until no piece is owed by the
+switched banks, then asserts the isolation, then the switched banks' reset,
+and then raises ``pwr_sw_off_ack``, one cycle apart. VDD_SW may be removed only while ``pwr_sw_off_ack`` is high. A write
 whose first beat was accepted before ``pwr_sw_off_req`` rose is carried out
 whole, and the drain waits for it. If ``pwr_sw_off_req`` falls before the
 isolation is asserted, the off sequence is abandoned and the window reopens.
 Once the isolation is asserted, the sequence completes, and the on sequence
-follows as soon as its condition holds.
+follows as soon as its condition holds. The switched banks' reset keeps the
+macro contents, as ``rst_n`` does.
 
 7.3 Supply loss
 ---------------
@@ -591,7 +593,9 @@ Granules of a write cut by the loss            Not specified, since the bank
 ``pwr_sw_good`` falling during the on          Not a loss, because the
 sequence                                       isolation is still asserted:
                                                the controller returns to the
-                                               off state
+                                               off state. A low level sampled
+                                               at the edge that releases the
+                                               isolation is a loss
 =============================================  ==============================
 
 8. BIST
@@ -602,8 +606,9 @@ bank ``b`` through their BIST ports. The bank's channel is closed from then
 until the run ends (section 3.6). A run takes 5,128 cycles of the core clock
 from the start (Kittiwake-MFE Specification, section 3.1). At its end
 ``BIST_STATUS`` shows done, and failed where any read disagreed, with the
-first failure in ``BIST_FAIL``. The contents of the bank's macros are not
-code words afterwards (section 4.4).
+first failure in ``BIST_FAIL``. An isolation of ``u_bank0`` or ``u_bank1``
+ends its run at once, without done or passed. The contents of the bank's
+macros are not code words afterwards (section 4.4).
 
 9. Resets
 =========

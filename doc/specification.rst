@@ -333,11 +333,12 @@ BIST (Kittiwake-MFE Interface, section 4.4).
 -------------------
 
 A BIST run takes exactly 5,128 cycles of the core clock: it holds the running
-bit of ``BIST_STATUS`` set, and its channel's window closed, for 5,128 cycles
-from the edge at which the ``BIST_CTRL`` write takes effect in the core
-domain. March C- makes ten accesses to every word (w0; r0 w1 and r1 w0
-ascending; r0 w1 and r1 w0 descending; r0), one a cycle, on macros of 512
-words with one port, which takes 5,120 cycles. The five macros of a bank run
+bit of ``BIST_STATUS`` set for 5,128 cycles from the edge at which the
+``BIST_CTRL`` write takes effect in the core domain. Requests to the channel
+accepted from that edge to 5,127 edges later get DECERR, and one accepted
+5,128 edges later is served. March C- makes ten accesses to every word (w0;
+r0 w1 and r1 w0 ascending; r0 w1 and r1 w0 descending; r0), one a cycle, on
+macros of 512 words with one port, which takes 5,120 cycles. The five macros of a bank run
 in step, and the write buffer's 256 words are tested in the lower half of the
 same sweep. The other eight cycles are registers, listed below in the order
 of the run.
@@ -737,10 +738,10 @@ the banks are still isolated and nothing can be owed.
 5.3 Off and on sequences
 ------------------------
 
-The off sequence starts when ``pwr_sw_off_req`` is high in On. From the next
-cycle every new piece to the flash-cache window gets DECERR. In Drain the
-controller waits until both switched banks have returned all their credits
-and no ROB entry waits on them. It then asserts the isolation, the banks'
+The off sequence starts when ``pwr_sw_off_req`` is high in On. Which
+flash-cache requests then get DECERR is given in Kittiwake-MFE Interface,
+section 3.6. In Drain the controller waits until both switched banks have
+returned all their credits and no ROB entry waits on them. It then asserts the isolation, the banks'
 reset and ``pwr_sw_off_ack`` in three successive cycles. The regulator may
 remove VDD_SW only after that.
 
