@@ -103,7 +103,7 @@ Port                       Dir    Width  Description
                                          disagreement)
 ``saf_bank_mismatch``      out    4      The two ECC decoder copies of bank
                                          ``b`` disagreed on a read (bit ``b``,
-                                         one cycle for each read beat)
+                                         one cycle for each read, section 6)
 ``saf_ecc_corrected``      out    1      A corrected error was logged (one
                                          cycle for each event)
 ``saf_ecc_uncorrectable``  out    1      An uncorrectable or address error
@@ -392,9 +392,14 @@ Offset   Name                Type  Content
 =======  ==================  ====  ==========================================
 
 Type RC means that a read returns the register and a write of any value
-clears it. W1C means that a 1 written to a bit clears it. A write-only (WO)
-register reads as zero. The passed bits of ``BIST_STATUS`` are cleared for
-every bank when an on sequence of VDD_SW ends, and set by each passing run.
+clears it. W1C means that a 1 written to a bit clears it. An event in the
+cycle of a clear of ``ECC_COUNT`` or ``SAFETY`` counts after the clear. A
+write-only (WO) register reads as zero. The passed bits of ``BIST_STATUS``
+are cleared for every bank when an on sequence of VDD_SW ends, and set by
+each passing run. The done and failed bits of a bank and its ``BIST_FAIL``
+register are cleared by ``rst_n``, by the bank's next start and, for
+``u_bank0`` and ``u_bank1``, by their reset in the power sequences. Those of
+``u_bank0`` and ``u_bank1`` read 0 while the banks are isolated.
 
 The error log registers have the fields below.
 
@@ -447,16 +452,20 @@ writes has the bits of ``INJ_DATA`` and ``INJ_CHECK`` inverted in its stored
 code word. With ``INJ_CTRL.ADDR`` also set, the check byte of those granules
 is computed with address bit 6 inverted, so a later read of the granule gives
 an address error. While ``INJ_CTRL.DECODER`` is set, the second decoder copy
-of every bank sees its syndrome bit 0 inverted, so every read beat raises that
-bank's ``saf_bank_mismatch`` bit while the returned data stays correct. While
-``INJ_CTRL.DECODE`` is set, the second decode copy inverts its bank select, so
-``saf_decode_mismatch`` is high in every cycle in which a request beat is
-decoded, while the request is carried out as the first copy decoded it.
+of every bank sees its syndrome bit 0 inverted, so that bank's
+``saf_bank_mismatch`` bit is high for one cycle on every read beat and on the
+old-data read of each partial write, while the returned data stays correct.
+While ``INJ_CTRL.DECODE`` is set, the second decode copy inverts its bank
+select, and the request is carried out as the first copy decoded it.
+``saf_decode_mismatch`` is then high for one cycle for each write beat and
+each read piece that the decode passes on, so two for a read of two pieces,
+and none while a beat waits for a credit.
 
 Each bank reports at most one error event for each read beat. When both
 granules of a beat have errors, the event of the more severe is reported, and
-the lower half where they are equal. Events from a partial write's old data
-are reported too, by the same rule. Each event updates the bank's ``ECC_LOG`` register
+the lower half where they are equal. An address error ranks above an
+uncorrectable error. Events from a partial write's old data are reported
+too, by the same rule. Each event updates the bank's ``ECC_LOG`` register
 as section 6.1 says, ``ECC_COUNT`` and the ``SAFETY`` bits, and pulses ``saf_ecc_corrected`` or
 ``saf_ecc_uncorrectable`` for one cycle. Pulses of several banks in one cycle
 appear as one.

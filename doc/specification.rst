@@ -185,7 +185,9 @@ Read or partial write   correctable    Takes the merged granule and check byte
                                        forwarded from the pending write. The
                                        forwarded granule is a new code word,
                                        so the access sees no error and logs no
-                                       event.
+                                       event. With injection armed, the
+                                       forwarded granule carries the injected
+                                       bits, as the stored one does.
 Read or partial write   uncorrectable  Takes the old code word, which the RMW
                                        writes back unchanged, decodes it and
                                        reports UNCORRECTABLE too. A merge
