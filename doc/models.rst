@@ -75,15 +75,18 @@ the header queues have 1 entry.
 
 The decode accepts a request only while the ROB has room for it. A read of
 ``n`` beats takes ``n`` entries and a write takes one. Requests are split at
-line boundaries, and the window of each piece is checked when its first beat
-is decoded. The pieces leave the decode in request order, each spending a
-credit of its bank, and the decode stalls on a piece whose bank has no
-credit. A bank serves its header queue in order and returns one answer for
-each read beat (ROB index ``dsp_rob + k``) and one for each write piece. A
-write piece is served only when all its beats have arrived. The header leaves
-the queue with its last access and its credit travels back to the counter on
-its own. Pieces in a closed or unmapped window are completed by the local
-port. The ROB retires its head entry once every piece of it is complete.
+line boundaries. A write's window is decided by its first beat for all its
+pieces (Kittiwake-MFE Interface, section 3.6), so a write whose first beat
+meets a closed window writes neither piece, and only a supply loss cuts a
+later piece (D4). The message model differs here (section 2.4). The pieces
+leave the decode in request order, each spending a credit of its bank, and
+the decode stalls on a piece whose bank has no credit. A bank serves its
+header queue in order and returns one answer for each read beat (ROB index
+``dsp_rob + k``) and one for each write piece. A write piece is served only
+when all its beats have arrived. The header leaves the queue with its last
+access and its credit travels back to the counter on its own. Pieces in a
+closed or unmapped window are completed by the local port. The ROB retires
+its head entry once every piece of it is complete.
 
 The power controller follows section 7 of the interface specification. The
 off request closes the flash-cache window, the drain waits until no ROB entry
@@ -155,6 +158,11 @@ unchecked by the model.
 * The ROB pointers return to 0 whenever the ROB is empty, because such states
   differ only by rotation.
 * Software holds ``pwr_sw_off_req`` high until ``pwr_sw_off_ack`` rises.
+* The model checks the window of a write piece when that piece's first beat
+  is decoded, not at the write's first beat. A write whose pieces straddle
+  the closing of the window therefore gets DECERR for its second piece in
+  the model, while the design writes both. That case is left to the
+  testbench (MT10).
 * Timing, RMW, the CORRECTED and UNCORRECTABLE statuses, hash changes, BIST
   of the RAM banks, the core reset, APB and tags are not modelled.
 
@@ -248,10 +256,11 @@ D4      On a loss the decode drops the pieces for the switched banks that it
         has not dispatched. A write piece to a switched bank that a loss cut
         stays cut, and its later beats are accepted and dropped even after
         the on sequence has ended.
-D5      The window of a piece is checked at its first beat. A write whose
-        first piece was decoded while the window was open and whose second
-        piece was decoded after it closed writes the first piece and returns
-        DECERR.
+D5      A write's window is decided by its first beat for all its pieces.
+        A write whose first beat meets a closed window writes neither
+        piece, and one whose first beat meets an open window writes both,
+        unless a supply loss cuts the later one (D4). The message model
+        checks each piece at its own first beat (section 2.4).
 D6      The drain ends only when no ROB entry is owed by a switched bank and
         every switched credit is home. Credits alone miss a piece that the
         decode has not yet dispatched.
@@ -352,8 +361,8 @@ MT9     R1      Two-beat write from 0x2000_0018 (``u_bank2`` then
                 one of the settings. Exactly one OKAY write response in
                 every setting, and the following requests complete.
 MT10    D5      Two-beat write from 0x1000_0018 with ``pwr_sw_off_req``
-                raised between its beats. The first piece is written, the
-                write returns one DECERR response after its second beat, and
+                raised between its beats. Both pieces are written, the write
+                returns one OKAY response after its second beat, and
                 ``pwr_sw_off_ack`` rises only after that response.
 ======  ======  ============================================================
 

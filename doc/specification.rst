@@ -397,10 +397,10 @@ Mode             Meaning                         Held by case analysis
 ===============  ==============================  ============================
 ``func``         Both supplies on, traffic on    ``scan_mode`` 0, ``scan_en``
                  both channels                   0, bank ``bist_enable`` 0
-``func_sw_off``  VDD_SW off, clamps active, RAM  As ``func``, and the power
-                 traffic only                    controller's and the four
-                                                 clamp groups' isolation flops
-                                                 at 1
+``func_sw_off``  VDD_SW off, clamps active, RAM  As ``func``, and the enable
+                 traffic only                    pin of every clamp of
+                                                 ``u_bank0`` and ``u_bank1``
+                                                 at 0
 ``scan_shift``   Shift through every chain at    ``scan_mode`` 1, ``scan_en``
                  25 MHz                          1, ``rst_n`` 1,
                                                  ``apb_presetn`` 1
