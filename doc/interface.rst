@@ -103,7 +103,7 @@ Port                       Dir    Width  Description
                                          disagreement)
 ``saf_bank_mismatch``      out    4      The two ECC decoder copies of bank
                                          ``b`` disagreed on a read (bit ``b``,
-                                         one cycle for each read beat)
+                                         one cycle for each read, section 6)
 ``saf_ecc_corrected``      out    1      A corrected error was logged (one
                                          cycle for each event)
 ``saf_ecc_uncorrectable``  out    1      An uncorrectable or address error
@@ -220,15 +220,16 @@ severe of their statuses.
 A window is closed in the cases below, and every piece that is decoded into a
 closed window gets DECERR without reaching a bank. The decision is taken when
 the piece is decoded, one cycle after the request beat is accepted, except for
-``pwr_sw_off_req``, which is sampled with each request beat, and for a write,
-whose window is decided by its first beat for all its pieces.
+``pwr_sw_off_req``, which is sampled with the request's first beat, and for a
+write, whose window is decided by its first beat for all its pieces.
 ``saf_decode_mismatch`` compares the decode of every request beat.
 
 =========================================================  =================
 Case                                                       Window
 =========================================================  =================
 VDD_SW is not in the on state of section 7                 Flash cache
-``pwr_sw_off_req`` has been high for one cycle or more     Flash cache
+``pwr_sw_off_req`` sampled high with the request's first   Flash cache
+beat
 The loss flag is set (section 7.3)                         Flash cache
 BIST has been started on one of the window's banks and     That window
 has not ended                                              
@@ -391,9 +392,14 @@ Offset   Name                Type  Content
 =======  ==================  ====  ==========================================
 
 Type RC means that a read returns the register and a write of any value
-clears it. W1C means that a 1 written to a bit clears it. A write-only (WO)
-register reads as zero. The passed bits of ``BIST_STATUS`` are cleared for
-every bank when an on sequence of VDD_SW ends, and set by each passing run.
+clears it. W1C means that a 1 written to a bit clears it. An event in the
+cycle of a clear of ``ECC_COUNT`` or ``SAFETY`` counts after the clear. A
+write-only (WO) register reads as zero. The passed bits of ``BIST_STATUS``
+are cleared for every bank when an on sequence of VDD_SW ends, and set by
+each passing run. The done and failed bits of a bank and its ``BIST_FAIL``
+register are cleared by ``rst_n``, by the bank's next start and, for
+``u_bank0`` and ``u_bank1``, by their reset in the power sequences. Those of
+``u_bank0`` and ``u_bank1`` read 0 while the banks are isolated.
 
 The error log registers have the fields below.
 
@@ -446,16 +452,20 @@ writes has the bits of ``INJ_DATA`` and ``INJ_CHECK`` inverted in its stored
 code word. With ``INJ_CTRL.ADDR`` also set, the check byte of those granules
 is computed with address bit 6 inverted, so a later read of the granule gives
 an address error. While ``INJ_CTRL.DECODER`` is set, the second decoder copy
-of every bank sees its syndrome bit 0 inverted, so every read beat raises that
-bank's ``saf_bank_mismatch`` bit while the returned data stays correct. While
-``INJ_CTRL.DECODE`` is set, the second decode copy inverts its bank select, so
-``saf_decode_mismatch`` is high in every cycle in which a request beat is
-decoded, while the request is carried out as the first copy decoded it.
+of every bank sees its syndrome bit 0 inverted, so that bank's
+``saf_bank_mismatch`` bit is high for one cycle on every read beat and on the
+old-data read of each partial write, while the returned data stays correct.
+While ``INJ_CTRL.DECODE`` is set, the second decode copy inverts its bank
+select, and the request is carried out as the first copy decoded it.
+``saf_decode_mismatch`` is then high for one cycle for each write beat and
+each read piece that the decode passes on, so two for a read of two pieces,
+and none while a beat waits for a credit.
 
 Each bank reports at most one error event for each read beat. When both
 granules of a beat have errors, the event of the more severe is reported, and
-the lower half where they are equal. Events from a partial write's old data
-are reported too, by the same rule. Each event updates the bank's ``ECC_LOG`` register
+the lower half where they are equal. An address error ranks above an
+uncorrectable error. Events from a partial write's old data are reported
+too, by the same rule. Each event updates the bank's ``ECC_LOG`` register
 as section 6.1 says, ``ECC_COUNT`` and the ``SAFETY`` bits, and pulses ``saf_ecc_corrected`` or
 ``saf_ecc_uncorrectable`` for one cycle. Pulses of several banks in one cycle
 appear as one.
@@ -549,16 +559,17 @@ the reset, releases the isolation 4 cycles later and lowers
 ``pwr_sw_off_ack``. The on sequence has then ended and the flash-cache window
 opens.
 
-The off sequence starts when ``pwr_sw_off_req`` is high. From the next cycle
-every new request to the flash-cache window gets DECERR. The controller waits
-until no piece is owed by the switched banks, then asserts the isolation,
-then the switched banks' reset, and then raises ``pwr_sw_off_ack``, one cycle
-apart. VDD_SW may be removed only while ``pwr_sw_off_ack`` is high. A write
+The off sequence starts when ``pwr_sw_off_req`` is high. A request to the
+flash-cache window gets DECERR when ``pwr_sw_off_req`` is sampled high with
+the request's first beat. The controller waits until no piece is owed by the
+switched banks, then asserts the isolation, then the switched banks' reset,
+and then raises ``pwr_sw_off_ack``, one cycle apart. VDD_SW may be removed only while ``pwr_sw_off_ack`` is high. A write
 whose first beat was accepted before ``pwr_sw_off_req`` rose is carried out
 whole, and the drain waits for it. If ``pwr_sw_off_req`` falls before the
 isolation is asserted, the off sequence is abandoned and the window reopens.
 Once the isolation is asserted, the sequence completes, and the on sequence
-follows as soon as its condition holds.
+follows as soon as its condition holds. The switched banks' reset keeps the
+macro contents, as ``rst_n`` does.
 
 7.3 Supply loss
 ---------------
@@ -591,7 +602,9 @@ Granules of a write cut by the loss            Not specified, since the bank
 ``pwr_sw_good`` falling during the on          Not a loss, because the
 sequence                                       isolation is still asserted:
                                                the controller returns to the
-                                               off state
+                                               off state. A low level sampled
+                                               at the edge that releases the
+                                               isolation is a loss
 =============================================  ==============================
 
 8. BIST
@@ -602,8 +615,9 @@ bank ``b`` through their BIST ports. The bank's channel is closed from then
 until the run ends (section 3.6). A run takes 5,128 cycles of the core clock
 from the start (Kittiwake-MFE Specification, section 3.1). At its end
 ``BIST_STATUS`` shows done, and failed where any read disagreed, with the
-first failure in ``BIST_FAIL``. The contents of the bank's macros are not
-code words afterwards (section 4.4).
+first failure in ``BIST_FAIL``. An isolation of ``u_bank0`` or ``u_bank1``
+ends its run at once, without done or passed. The contents of the bank's
+macros are not code words afterwards (section 4.4).
 
 9. Resets
 =========

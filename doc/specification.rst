@@ -185,7 +185,9 @@ Read or partial write   correctable    Takes the merged granule and check byte
                                        forwarded from the pending write. The
                                        forwarded granule is a new code word,
                                        so the access sees no error and logs no
-                                       event.
+                                       event. With injection armed, the
+                                       forwarded granule carries the injected
+                                       bits, as the stored one does.
 Read or partial write   uncorrectable  Takes the old code word, which the RMW
                                        writes back unchanged, decodes it and
                                        reports UNCORRECTABLE too. A merge
@@ -333,11 +335,12 @@ BIST (Kittiwake-MFE Interface, section 4.4).
 -------------------
 
 A BIST run takes exactly 5,128 cycles of the core clock: it holds the running
-bit of ``BIST_STATUS`` set, and its channel's window closed, for 5,128 cycles
-from the edge at which the ``BIST_CTRL`` write takes effect in the core
-domain. March C- makes ten accesses to every word (w0; r0 w1 and r1 w0
-ascending; r0 w1 and r1 w0 descending; r0), one a cycle, on macros of 512
-words with one port, which takes 5,120 cycles. The five macros of a bank run
+bit of ``BIST_STATUS`` set for 5,128 cycles from the edge at which the
+``BIST_CTRL`` write takes effect in the core domain. Requests to the channel
+accepted from that edge to 5,127 edges later get DECERR, and one accepted
+5,128 edges later is served. March C- makes ten accesses to every word (w0;
+r0 w1 and r1 w0 ascending; r0 w1 and r1 w0 descending; r0), one a cycle, on
+macros of 512 words with one port, which takes 5,120 cycles. The five macros of a bank run
 in step, and the write buffer's 256 words are tested in the lower half of the
 same sweep. The other eight cycles are registers, listed below in the order
 of the run.
@@ -394,10 +397,10 @@ Mode             Meaning                         Held by case analysis
 ===============  ==============================  ============================
 ``func``         Both supplies on, traffic on    ``scan_mode`` 0, ``scan_en``
                  both channels                   0, bank ``bist_enable`` 0
-``func_sw_off``  VDD_SW off, clamps active, RAM  As ``func``, and the power
-                 traffic only                    controller's and the four
-                                                 clamp groups' isolation flops
-                                                 at 1
+``func_sw_off``  VDD_SW off, clamps active, RAM  As ``func``, and the enable
+                 traffic only                    pin of every clamp of
+                                                 ``u_bank0`` and ``u_bank1``
+                                                 at 0
 ``scan_shift``   Shift through every chain at    ``scan_mode`` 1, ``scan_en``
                  25 MHz                          1, ``rst_n`` 1,
                                                  ``apb_presetn`` 1
@@ -743,10 +746,10 @@ the banks are still isolated and nothing can be owed.
 5.3 Off and on sequences
 ------------------------
 
-The off sequence starts when ``pwr_sw_off_req`` is high in On. From the next
-cycle every new piece to the flash-cache window gets DECERR. In Drain the
-controller waits until both switched banks have returned all their credits
-and no ROB entry waits on them. It then asserts the isolation, the banks'
+The off sequence starts when ``pwr_sw_off_req`` is high in On. Which
+flash-cache requests then get DECERR is given in Kittiwake-MFE Interface,
+section 3.6. In Drain the controller waits until both switched banks have
+returned all their credits and no ROB entry waits on them. It then asserts the isolation, the banks'
 reset and ``pwr_sw_off_ack`` in three successive cycles. The regulator may
 remove VDD_SW only after that.
 
@@ -1587,24 +1590,24 @@ that the header queue depth and repeater registers can still move them.
 Since the four banks are identical, their chains share scan inputs as a scan
 tree (Reducing Scan Shifts Using Configurations of Compatible and Folding
 Scan Trees, Section 2). Every bank chain receives the same pattern, and each
-is observed at a scan output of its own. The counts are derived below, with
-the plan's estimates and the chains as stitched in the placed bank (run
-``bank_place_4``, RTL eac3045) and the placed top (run ``top_place_11``, RTL
-950c940).
+is observed at a scan output of its own. The counts are derived below with
+the plan's estimates. The chains as built, with their lengths and the shift
+cycles of one load, are listed in Kittiwake-MFE Integration Notes, section
+7.
 
-=================  =====================================  ==============  ====================
-Figure             Formula                                Plan estimate   Built
-=================  =====================================  ==============  ====================
-Bank flops         ``F_bank``                             3,300 to 4,200  3,281
-Bank chains        ``C_bank = ceil(F_bank / 700)``        6               6, of 546 and 547
-                                                                          flops
-Top core flops     ``F_top``                              2,300 to 2,700  2,540
-Top core chains    ``C_top = ceil(F_top / 700)``          4               4, of 635 flops
-APB chains         1                                      1               1, of 82 flops
-Scan inputs        ``C_bank + C_top + 1``                 11              11
-Scan outputs       ``4 C_bank + C_top + 1``               29              29
-Shift cycles       longest chain, at most 800, plus one   801             636
-=================  =====================================  ==============  ====================
+=================  =====================================  ==============
+Figure             Formula                                Plan estimate
+=================  =====================================  ==============
+Bank flops         ``F_bank``                             3,300 to 4,200
+Bank chains        ``C_bank = ceil(F_bank / 700)``        6
+Top core flops     ``F_top``                              2,300 to 2,700
+Top core chains    ``C_top = ceil(F_top / 700)``          4
+APB chains         1                                      1
+Scan inputs        ``C_bank + C_top + 1``                 11
+Scan outputs       ``4 C_bank + C_top + 1``               29
+Shift cycles of    longest chain, at most 800             800
+one load
+=================  =====================================  ==============
 
 Every chain of the switched banks lies in ``PD_SW`` and every core chain of
 the top in ``PD_AON``. The APB chain is the only chain on ``apb_pclk``. The
@@ -1645,9 +1648,8 @@ Bank core              1.87 mm2, 3,880 x 482 um    1.620 mm2, 3,631.68 x 446.04 
 Outline                4,360 x 2,180 um, 9.5 mm2   4,113.60 x 2,056.80 um,         6.4
                                                    8.46 mm2 (same run)
 Channels               30 um                       24 um                           6.1
-Scan chains            6 a bank, 4 core and 1 APB  6 of at most 547, 4 of at most  9
-                       at the top                  637 and 1 of 82
-                                                   (``top_place_12``, 204f1f2)
+Scan chains            6 a bank, 4 core and 1 APB  Kittiwake-MFE Integration       9
+                       at the top                  Notes, section 7
 Scan ports             11 inputs, 29 outputs       11 inputs, 29 outputs           9
 Idle read latency      9 cycles                    9 (run ``stream``, 0952b4f)     2.1
 Hold repair            about 500 delay cells a     1,007 cells in the routed bank  3
