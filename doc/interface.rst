@@ -553,11 +553,11 @@ reset and ``pwr_sw_off_ack`` high.
 ------------------------
 
 The on sequence starts when ``pwr_sw_good`` is high and ``pwr_sw_off_req`` is
-low. Both inputs are sampled by a flop, so the window opens 22 cycles after
-the first edge at which ``pwr_sw_good`` is high. The controller holds the switched banks in reset for 16 cycles, releases
-the reset, releases the isolation 4 cycles later and lowers
-``pwr_sw_off_ack``. The on sequence has then ended and the flash-cache window
-opens.
+low. Both inputs are sampled by a flop. The controller holds the switched
+banks in reset for 16 cycles, releases the reset, releases the isolation 4
+cycles later and lowers ``pwr_sw_off_ack``. The on sequence has then ended and the flash-cache window
+opens: the first flash-cache request served is one accepted 21 edges after
+the first edge at which ``pwr_sw_good`` is sampled high.
 
 The off sequence starts when ``pwr_sw_off_req`` is high. A request to the
 flash-cache window gets DECERR when ``pwr_sw_off_req`` is sampled high with
