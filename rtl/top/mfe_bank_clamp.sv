@@ -30,7 +30,12 @@ module mfe_bank_clamp #(
   end
 
   // Scan mode forces the clamps open so that the switched chains shift
-  assign enable   = scan_mode | ~isolate_q;
+  mfe_iso_enable u_enable (
+    .scan_mode (scan_mode),
+    .isolate   (isolate_q),
+    .enable    (enable)
+  );
+
   assign isolated = isolate_q;
 
   for (genvar i = 0; i < WIDTH; i++) begin : g_bit
