@@ -3,7 +3,6 @@
  "files": [
   "rtl/common/mfe_clock_gate.sv",
   "rtl/common/mfe_iso_and.sv",
-  "rtl/common/mfe_iso_enable.sv",
   "rtl/common/mfe_reset_sync.sv",
   "rtl/common/mfe_sync.sv",
   "rtl/bank/mfe_bank_pkg.sv",

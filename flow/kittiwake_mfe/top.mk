@@ -181,13 +181,11 @@ runs/kittiwake_mfe_final.png: $(TOP_LAYOUT)/6_final.def scripts/layout_image.tcl
 # Release 1.3 top
 # ----------------------------------------------------------------------------
 # The Release 1.3 top is rebuilt by the same rules from the Release 1.3 RTL,
-# which the reverse of each later release's change restores, newest first,
-# without the files that later releases added.
+# which the reverse of each later release's change restores, newest first.
 # Its layout is the start that sign-off holds the ports, pins and outline to.
 R13_DIR         := $(BUILD)/kittiwake_mfe_r13
 R13_CHANGES     := flow/kittiwake_mfe/release_1_5_rtl.patch flow/kittiwake_mfe/release_1_4_regfile.patch
 R13_RESTORED    := mfe_regfile mfe_apb_bridge mfe_decode mfe_bank_clamp kittiwake_mfe
-R13_ADDED       := rtl/common/mfe_iso_enable.sv
 R13_SUM_mfe_regfile    := 4b5081cdad0c1882a49e48e014c58a68c2fc443d00ab3fc78752b0a929a0a2fe
 R13_SUM_mfe_apb_bridge := 22757e48339a957e93b2f7c7b7057b9c140ba22dd09043d8c92158c65df6d821
 R13_SUM_mfe_decode     := 2c295bb60252d62bc29faee70c173141adf94b47b2e1974d80bc7998c4b07452
@@ -195,7 +193,7 @@ R13_SUM_mfe_bank_clamp := 157d22a7dee356d7889e76495921ee3612027ac89abacbd15206cc
 R13_SUM_kittiwake_mfe  := e8a421fc4042bdb72c5bf4295c60b026e1c4aa91b39094c6b60ee6c3b0e2a52a
 R13_NOW         := $(foreach f,$(R13_RESTORED),rtl/top/$(f).sv)
 R13_FILES       := $(foreach f,$(R13_RESTORED),$(R13_DIR)/rtl/top/$(f).sv)
-R13_SOURCES      = $(foreach f,$(filter-out $(R13_ADDED),$(TOP_SOURCES)),$(if $(filter $(f),$(R13_NOW)),$(R13_DIR)/$(f),$(f)))
+R13_SOURCES      = $(foreach f,$(TOP_SOURCES),$(if $(filter $(f),$(R13_NOW)),$(R13_DIR)/$(f),$(f)))
 R13_REGFILE     := $(R13_DIR)/rtl/.restored
 TOP_START_DEF   := $(R13_DIR)/layout/6_final.def
 

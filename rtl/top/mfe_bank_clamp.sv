@@ -19,7 +19,10 @@ module mfe_bank_clamp #(
   // next state and reset, so it never differs from the original, and the
   // enable fans out only along this group of pins.
   logic isolate_q;
-  logic enable;
+
+  // Kept so that the enable net keeps its name in the netlist, where the
+  // power intent names it as the group's isolation signal
+  (* keep *) logic enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -30,12 +33,7 @@ module mfe_bank_clamp #(
   end
 
   // Scan mode forces the clamps open so that the switched chains shift
-  mfe_iso_enable u_enable (
-    .scan_mode (scan_mode),
-    .isolate   (isolate_q),
-    .enable    (enable)
-  );
-
+  assign enable   = scan_mode | ~isolate_q;
   assign isolated = isolate_q;
 
   for (genvar i = 0; i < WIDTH; i++) begin : g_bit
