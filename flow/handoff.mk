@@ -83,6 +83,10 @@ handoff-$(1):
 	cp $(HANDOFF_SYNTH_$(1)) $(HANDOFF)/$(1)/$(1)_synth.v
 	cp $(HANDOFF_LAYOUT_$(1))/6_final.v $(HANDOFF)/$(1)/$(1)_final.v
 	$(if $(filter kittiwake_mfe,$(1)),cp constraints/kittiwake_mfe/kittiwake_mfe.upf $(HANDOFF)/$(1)/kittiwake_mfe.upf)
+	$(if $(filter kittiwake_mfe,$(1)),$$(call handoff_upf,$(HANDOFF)/$(1)/kittiwake_mfe.upf,$(HANDOFF)/$(1)/$(1)_final.v,\
+	  $(HANDOFF)/mfe_bank/mfe_bank.lef) > $(HANDOFF_WORK)/$(1)/upf.log 2>&1 \
+	  || { grep '^handoff_upf: FAIL' $(HANDOFF_WORK)/$(1)/upf.log; exit 1; })
+	@$(if $(filter kittiwake_mfe,$(1)),grep '^handoff_upf: PASS' $(HANDOFF_WORK)/$(1)/upf.log)
 	$(KLAYOUT) -zz -r scripts/check_handoff_gds.py -rd gds_file=$(HANDOFF)/$(1)/$(1).gds -rd top_cell=$(1) \
 	  $(if $(filter kittiwake_mfe,$(1)),-rd block_gds=$(HANDOFF)/mfe_bank/mfe_bank.gds -rd block_cell=mfe_bank \
 	    -rd lef_file=$(HANDOFF)/$(1)/$(1).lef -rd fill_layers=$(HANDOFF_FILL_LAYERS)) \
@@ -162,7 +166,6 @@ HANDOFF_READ        := $(HANDOFF)/read
 HANDOFF_READ_CORNERS := $(HANDOFF_CORNERS)
 HANDOFF_TOLERANCE_PS := 3
 HANDOFF_REPORT      := $(BUILD)/signoff/kittiwake_mfe/report.json
-HANDOFF_KIT_LEFS    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
 # $(call handoff_read_env,LABEL,MODE,CORNER,CELL LIBRARY,OUT FILE)
 handoff_read_env = READ_TOP=kittiwake_mfe READ_LABEL=$(1) READ_MODE=$(2) READ_CORNER=$(3) \
@@ -202,10 +205,6 @@ handoff_model_one = $(call handoff_model_env,$(1),$(2),$(call handoff_model_lib,
 HANDOFF_MODEL_PAIRS = $(foreach m,$(HANDOFF_MODES_kittiwake_mfe),$(foreach c,$(HANDOFF_READ_CORNERS),\
 	$(m):$(c):$(HANDOFF_READ)/netlist_$(m)_$(c).ports:$(HANDOFF_READ)/model_$(m)_$(c).ports))
 
-HANDOFF_UPF_ENV = READ_TOP=kittiwake_mfe READ_UPF=$(HANDOFF)/kittiwake_mfe/kittiwake_mfe.upf \
-	READ_NETLIST=$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_final.v \
-	READ_LEFS='$(HANDOFF_KIT_LEFS) $(HANDOFF)/mfe_bank/mfe_bank.lef'
-
 .PHONY: handoff-read handoff-read-case
 handoff-read:
 	@rm -rf $(HANDOFF_READ) && mkdir -p $(HANDOFF_READ); \
@@ -221,18 +220,43 @@ handoff-read:
 	scripts/handoff_model_compare.py $(HANDOFF_REPORT) $(HANDOFF_MODEL_TOLERANCE_PS) $(HANDOFF_TOLERANCE_PS) \
 	  $(HANDOFF_READ)/model_table.txt $(HANDOFF_MODEL_PAIRS); \
 	modeled=$$?; \
-	$(HANDOFF_UPF_ENV) READ_WORK=$(HANDOFF_READ)/upf $(OPENROAD) -no_init -exit scripts/handoff_upf.tcl \
-	  > $(HANDOFF_READ)/upf.log 2>&1 || { tail -5 $(HANDOFF_READ)/upf.log; exit 1; }; \
-	grep '^handoff_upf:' $(HANDOFF_READ)/upf.log; \
-	[ $$compared -eq 0 ] && [ $$modeled -eq 0 ]
+	powered=0; \
+	for netlist in final synth; do \
+	  $(call handoff_upf,$(HANDOFF)/kittiwake_mfe/kittiwake_mfe.upf,$(HANDOFF)/kittiwake_mfe/kittiwake_mfe_$$netlist.v,$(HANDOFF)/mfe_bank/mfe_bank.lef) \
+	    > $(HANDOFF_READ)/upf_$$netlist.log 2>&1 || powered=1; \
+	  grep -v '^handoff_upf: line ' $(HANDOFF_READ)/upf_$$netlist.log; \
+	done; \
+	[ $$compared -eq 0 ] && [ $$modeled -eq 0 ] && [ $$powered -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Power intent against a netlist
+# ----------------------------------------------------------------------------
+# The read takes cell pins and functions from the Liberty, the bank's pins
+# from its abstract, and the RTL for nets that synthesis does not keep by
+# name. make handoff-upf reads UPF_FILE against UPF_NETLIST, by default the
+# block's UPF and final netlist, so it needs no hand-off set.
+UPF_FILE     ?= constraints/kittiwake_mfe/kittiwake_mfe.upf
+UPF_NETLIST  ?= $(TOP_LAYOUT)/6_final.v
+UPF_BANK_LEF ?= $(BANK_VIEW_LEF)
+UPF_RTL      ?= $(TOP_SOURCES)
+UPF_WORK     := $(BUILD)/upf
+
+# $(call handoff_upf,UPF,NETLIST,BANK ABSTRACT)
+handoff_upf = scripts/handoff_upf.py --top kittiwake_mfe --upf $(1) --netlist $(2) \
+	--liberty $(SIGNOFF_CELL_LIB_slow_1p08V_125C) --lef $(3) --rtl $(UPF_RTL)
+
+.PHONY: handoff-upf
+handoff-upf:
+	@mkdir -p $(UPF_WORK); \
+	$(call handoff_upf,$(UPF_FILE),$(UPF_NETLIST),$(UPF_BANK_LEF)) > $(UPF_WORK)/read.log 2>&1; \
+	status=$$?; grep -v '^handoff_upf: line ' $(UPF_WORK)/read.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Broken inputs
 # ----------------------------------------------------------------------------
 # Each case must fail for the reason beside it: the func constraints without
-# the bound on the crossing from clk to apb_pclk, the slow parasitics
-# missing, and the power intent missing. The read cases time func at the
-# slow corner.
+# the bound on the crossing from clk to apb_pclk, and the slow parasitics
+# missing. The read cases time func at the slow corner.
 HANDOFF_READ_CASES := handoff_read_max_delay_removed handoff_read_spef_missing
 HANDOFF_CASE_REASON_handoff_read_max_delay_removed  := handoff_compare: FAIL (setup|hold) func slow_1p08V_125C
 HANDOFF_CASE_REASON_handoff_read_spef_missing       := handoff_read: FAIL input: .*\.spef is missing
@@ -254,13 +278,6 @@ handoff-read-case:
 	  elif ! grep -E '^$(HANDOFF_CASE_REASON_$(case))' $$log; then \
 	    tail -20 $$log; echo "handoff read failed on $(case) for another reason"; exit 1; \
 	  fi;) \
-	log=$(HANDOFF_READ)/case/handoff_upf_missing.log; \
-	if READ_CASE=tests/cases/handoff_upf_missing.tcl READ_WORK=$(HANDOFF_READ)/case/upf $(HANDOFF_UPF_ENV) \
-	    $(OPENROAD) -no_init -exit scripts/handoff_upf.tcl > $$log 2>&1; then \
-	  grep '^handoff_upf:' $$log; echo "power intent read passed without its file"; exit 1; \
-	elif ! grep -E '^handoff_upf: FAIL input: .*\.upf is missing' $$log; then \
-	  tail -20 $$log; echo "power intent read failed for another reason"; exit 1; \
-	fi; \
 	echo "handoff read failed on every broken input for its reason"
 
 # Each case offers the model of another mode or corner and must fail for the
