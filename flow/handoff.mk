@@ -245,18 +245,55 @@ UPF_WORK     := $(BUILD)/upf
 handoff_upf = scripts/handoff_upf.py --top kittiwake_mfe --upf $(1) --netlist $(2) \
 	--liberty $(SIGNOFF_CELL_LIB_slow_1p08V_125C) --lef $(3) --rtl $(UPF_RTL)
 
-.PHONY: handoff-upf
+# Each broken input must fail for the reason beside it. A case with a sed
+# script edits the UPF, or the netlist for netlist_*, and release_1_4 is the
+# UPF of Release 1.4 as it was handed over.
+HANDOFF_UPF_CASES := release_1_4 group_left_out instance_missing other_signal sense_high unknown_option \
+                     netlist_enable_moved netlist_clamp_or upf_missing
+
+HANDOFF_UPF_REASON_release_1_4          := FAIL name: .*isolation signal clamp_enable is not in the netlist
+HANDOFF_UPF_REASON_group_left_out       := FAIL isolation: 1 output .*clamped by no strategy: u_bank1/crd_return$$
+HANDOFF_UPF_REASON_instance_missing     := FAIL name: iso_bank0_east .*clamp u_clamp0_east/g_bit\[116\]/u_clamp/u_clamp is no cell
+HANDOFF_UPF_REASON_other_signal         := FAIL clamp: iso_bank0_east .*isolation signal u_clamp1_east/enable does not reach
+HANDOFF_UPF_REASON_sense_high           := FAIL clamp: iso_bank1_east .*116 clamps of sg13g2_and2_1 that would not clamp low
+HANDOFF_UPF_REASON_unknown_option       := FAIL option: .*set_isolation has no option -clamp
+HANDOFF_UPF_REASON_netlist_enable_moved := FAIL clamp: iso_bank0_east .*no one net reaches every enable pin
+HANDOFF_UPF_REASON_netlist_clamp_or     := FAIL clamp: iso_bank1_west .*1 clamp of sg13g2_or2_1 that would not clamp low
+HANDOFF_UPF_REASON_upf_missing          := FAIL input: .*\.upf is missing
+
+# $(call handoff_upf_case,CASE,UPF,NETLIST,BANK ABSTRACT,WORK)
+handoff_upf_case = \
+	upf=$(strip $(2)); netlist=$(strip $(3)); log=$(5)/$(1).log; \
+	case $(1) in \
+	  release_1_4) upf=tests/cases/handoff_upf_release_1_4.upf;; \
+	  upf_missing) upf=$(5)/missing.upf; rm -f $$upf;; \
+	  netlist_*) netlist=$(5)/$(1).v; sed -f tests/cases/handoff_upf_$(1).sed $(strip $(3)) > $$netlist;; \
+	  *) upf=$(5)/$(1).upf; sed -f tests/cases/handoff_upf_$(1).sed $(strip $(2)) > $$upf;; \
+	esac; \
+	if $(call handoff_upf,$$upf,$$netlist,$(4)) > $$log 2>&1; then \
+	  grep '^handoff_upf: PASS' $$log; echo "power intent read passed the broken input of $(1)"; exit 1; \
+	elif ! grep -E '^handoff_upf: $(HANDOFF_UPF_REASON_$(1))' $$log; then \
+	  grep '^handoff_upf: FAIL' $$log; echo "power intent read failed on $(1) for another reason"; exit 1; \
+	fi;
+
+.PHONY: handoff-upf handoff-upf-case
 handoff-upf:
 	@mkdir -p $(UPF_WORK); \
 	$(call handoff_upf,$(UPF_FILE),$(UPF_NETLIST),$(UPF_BANK_LEF)) > $(UPF_WORK)/read.log 2>&1; \
 	status=$$?; grep -v '^handoff_upf: line ' $(UPF_WORK)/read.log; exit $$status
+
+handoff-upf-case:
+	@mkdir -p $(UPF_WORK)/case; \
+	$(foreach case,$(HANDOFF_UPF_CASES),$(call handoff_upf_case,$(case),$(UPF_FILE),$(UPF_NETLIST),$(UPF_BANK_LEF),$(UPF_WORK)/case)) \
+	echo "power intent read failed on every broken input for its reason"
 
 # ----------------------------------------------------------------------------
 # Broken inputs
 # ----------------------------------------------------------------------------
 # Each case must fail for the reason beside it: the func constraints without
 # the bound on the crossing from clk to apb_pclk, and the slow parasitics
-# missing. The read cases time func at the slow corner.
+# missing. The read cases time func at the slow corner. The power intent
+# cases follow (handoff-upf-case), on the set's UPF and final netlist.
 HANDOFF_READ_CASES := handoff_read_max_delay_removed handoff_read_spef_missing
 HANDOFF_CASE_REASON_handoff_read_max_delay_removed  := handoff_compare: FAIL (setup|hold) func slow_1p08V_125C
 HANDOFF_CASE_REASON_handoff_read_spef_missing       := handoff_read: FAIL input: .*\.spef is missing
@@ -278,6 +315,9 @@ handoff-read-case:
 	  elif ! grep -E '^$(HANDOFF_CASE_REASON_$(case))' $$log; then \
 	    tail -20 $$log; echo "handoff read failed on $(case) for another reason"; exit 1; \
 	  fi;) \
+	mkdir -p $(HANDOFF_READ)/case/upf; \
+	$(foreach case,$(HANDOFF_UPF_CASES),$(call handoff_upf_case,$(case),$(HANDOFF)/kittiwake_mfe/kittiwake_mfe.upf,\
+	  $(HANDOFF)/kittiwake_mfe/kittiwake_mfe_final.v,$(HANDOFF)/mfe_bank/mfe_bank.lef,$(HANDOFF_READ)/case/upf))) \
 	echo "handoff read failed on every broken input for its reason"
 
 # Each case offers the model of another mode or corner and must fail for the
