@@ -44,9 +44,11 @@ specification's limit.
 
 The UPF of the block has the domains ``PD_AON`` (VDD) and ``PD_SW``
 (VDD_SW). The isolation clamps are ordinary AND gates inside the always-on
-top and clamp every output of the switched banks low. The chip needs no
-isolation cells or level shifters of its own at the block's ports, because
-every port is on VDD.
+top and clamp every output of the switched banks low. The UPF names each of
+these gates in the isolation strategy of its group, so the chip's
+power-aware tools find the isolation in place and insert none (section 8).
+The chip needs no isolation cells or level shifters of its own at the
+block's ports, because every port is on VDD.
 
 3. Clocks and resets
 ====================
@@ -360,12 +362,50 @@ File                          Content
                               corner for use with its timing model
                               (``kittiwake_mfe_MODE_CORNER_model.sdc``),
                               with port delays counted from the clock pins
-``kittiwake_mfe.upf``         Power intent of the block: domains ``PD_AON``
-                              (VDD) and ``PD_SW`` (VDD_SW, ``u_bank0`` and
-                              ``u_bank1``), supplies, the isolation strategy
-                              that describes the clamps, and the power
-                              states
+``kittiwake_mfe.upf``         Power intent of the block in UPF 2.1: domains
+                              ``PD_AON`` (VDD) and ``PD_SW`` (VDD_SW,
+                              ``u_bank0`` and ``u_bank1``), supplies, one
+                              isolation strategy for each clamp group with
+                              its gates, and the power states
 ============================  ===============================================
+
+The UPF names objects of the RTL hierarchy, with ``/`` between levels. In
+the hand-off netlists the clamp groups are flattened, and a flattened path
+is one escaped name with ``.`` between its levels. Units that a netlist
+keeps as modules of their own are entered level by level by the same rule.
+The names of the UPF map as in the examples below.
+
+==========================================  ===========================================
+UPF name                                    Netlist object
+==========================================  ===========================================
+``u_bank0``                                 Instance ``u_bank0``
+``u_bank0/ret_data[5]``                     Pin ``ret_data[5]`` of ``u_bank0``
+``u_clamp0_east/g_bit[5]/u_clamp/u_clamp``  ``\u_clamp0_east.g_bit[5].u_clamp.u_clamp``
+``u_clamp0_east/enable``                    No net of this name (see below)
+==========================================  ===========================================
+
+Synthesis keeps only ports and register outputs by name, so a clamp
+group's ``enable`` is an unnamed net in both netlists: the output of an OR
+gate for a west group, and of a NOR gate and an inverter tree for an east
+group. A tool that reads the UPF against a netlist must take the isolation
+signal as the net that reaches the enable pins of the strategy's gates.
+
+``make handoff`` builds the block's folder only when its UPF passes the read
+against the final netlist, and ``make handoff-read`` reads it against both
+netlists of the set. The read takes every command and fails on an unknown
+command or option, a name that neither the netlist nor the RTL holds, an
+output of ``PD_SW`` that is not clamped by exactly one strategy through a
+gate that the strategy names, an isolation signal that does not reach a
+gate's enable pin past buffers and inverters, and a gate whose Liberty
+function would not hold 0 while the signal is low. A net that the netlist
+does not name must be declared in the RTL of its scope, and it is taken as
+the one net that reaches every enable pin of the strategy and is driven
+from that scope. ``make handoff-upf`` reads ``UPF_FILE`` against
+``UPF_NETLIST`` without a set, and ``make handoff-upf-case`` runs broken
+copies of the UPF and netlist, each of which must fail for its own reason.
+The UPF passes on the synthesized and routed netlists of the Release 1.3
+and Release 1.4 tops, with all 234 outputs of ``u_bank0`` and ``u_bank1``
+clamped by their own gates.
 
 Sign-off timed the standard cells with the cell Liberty that the flow's
 platform carries (revision 0.1.3). The kit holds revision 0.1.4, with which
@@ -487,9 +527,9 @@ Timing across the hierarchy      The top's sign-off figures rest on the
                                  netlists with their own parasitics
                                  (``make flat-timing``) is the figure
                                  without that estimate
-Power intent in the open tools   The layout tool's reader takes only the
-                                 domain commands of the UPF (run record
-                                 Hand-off set and integrator read). The UPF
-                                 follows UPF 2.0 and was written for a full
-                                 reader
+Power intent in other tools      OpenROAD's UPF reader takes from this
+                                 file only ``create_power_domain PD_SW``, and
+                                 no commercial power-aware tool has read it.
+                                 The project's own read checks every
+                                 command against both netlists (section 8)
 ===============================  =============================================

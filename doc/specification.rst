@@ -699,6 +699,23 @@ of the power controller's isolation flop, with the same next state and
 reset. The kit has no power switch cell, and VDD_SW is switched by the
 board regulator.
 
+The UPF describes the clamps as the four isolation strategies of ``PD_SW``
+listed below, one for each clamp group. Each strategy pairs every AND gate
+of its group with the bank output that the gate clamps (``-instance`` of
+UPF 2.1), so a power-aware tool takes the gates as the isolation and adds no
+cell. The isolation signal is the group's ``enable`` net (for example
+``u_clamp0_east/enable``), and every strategy clamps to 0 while it is low,
+at location parent, on VDD and VSS.
+
+==================  =================  =========================================
+Strategy            Clamp group        Outputs
+==================  =================  =========================================
+``iso_bank0_west``  ``u_clamp0_west``  ``crd_return`` of ``u_bank0``
+``iso_bank0_east``  ``u_clamp0_east``  The other 116 outputs of ``u_bank0``
+``iso_bank1_west``  ``u_clamp1_west``  ``crd_return`` of ``u_bank1``
+``iso_bank1_east``  ``u_clamp1_east``  The other 116 outputs of ``u_bank1``
+==================  =================  =========================================
+
 5.2 Controller states
 ---------------------
 

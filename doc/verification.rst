@@ -711,6 +711,13 @@ Supply current density       No wire piece, via cut or tap of either level's   R
                              top with each strap of a south tap narrowed to    straps fail with 2 pieces at 165%, and the
                              2 um, a line cut short, a net without rows and a  cut results fail on each of the three
                              missing file must each fail                       faults (``build/current_density/case``)
+Power intent read            Every command of the block's UPF is read and      Synthesized and routed netlists of the
+                             every name resolves in the netlist or the RTL.    Release 1.3 and Release 1.4 tops: 4
+                             Each output of ``u_bank0`` and ``u_bank1`` is     strategies, 234 of 234 outputs clamped
+                             clamped by exactly one strategy through a gate    (``make handoff-upf``). All nine broken
+                             that it names, which the isolation signal         inputs fail for their reason on both routed
+                             reaches past buffers and which holds 0 while      netlists (``make handoff-upf-case``)
+                             the signal is low. Nine broken inputs must fail
 ===========================  ================================================  =============================================
 
 Flat timing across the hierarchy, in which the top's final netlist is timed
