@@ -631,14 +631,23 @@ class Rtl:
 
 
 # A net keeps its name in the netlist when synthesis keeps it (a port, or
-# the output of a register that was not inverted). A register that
+# the output of a register that was not inverted), and a pin of a cell
+# stands for the net on it. A register that
 # synthesis inverted keeps its name only on its flop, so its value cannot be
 # read. Any other net of the RTL has no name in the netlist and is found
 # through the clamps of the strategy that names it.
 def resolve_net(design, rtl, name):
     module, path, rest, leaf = locate(design, name)
-    if leaf is not None or not rest:
-        return None, f"{name} is an instance or pin of a cell, not a net"
+    if leaf is not None:
+        resolved, error = resolve_pin(design, name)
+        if resolved is None or len(resolved[1]) != 1:
+            return None, error or f"{name} is a bus, not one net"
+        pins = design.leaves[leaf][1]
+        if resolved[1][0] not in pins:
+            return None, f"{name} is not connected"
+        return ("net", design.find(pins[resolved[1][0]])), None
+    if not rest:
+        return None, f"{name} is a kept module, not a net"
     joined = ".".join(rest)
     bit = pin_key(joined)
     if bit[0] not in module.declared:
