@@ -398,9 +398,9 @@ output of ``PD_SW`` that is not clamped by exactly one strategy through a
 gate that the strategy names, an isolation signal that does not reach a
 gate's enable pin past buffers and inverters, and a gate whose Liberty
 function would not hold 0 while the signal is low. A net that the netlist
-does not name must be declared in the RTL of its scope, and it is taken as
-the one net that reaches every enable pin of the strategy and is driven
-from that scope. ``make handoff-upf`` reads ``UPF_FILE`` against
+does not name must be declared in the RTL of its scope and connected there
+to the enable pin of each of the strategy's gates, and it is taken as the
+one net that reaches all those pins and is driven from that scope. ``make handoff-upf`` reads ``UPF_FILE`` against
 ``UPF_NETLIST`` without a set, and ``make handoff-upf-case`` runs broken
 copies of the UPF and netlist, each of which must fail for its own reason.
 The UPF passes on the synthesized and routed netlists of the Release 1.3

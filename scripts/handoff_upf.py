@@ -625,6 +625,26 @@ class Rtl:
             module = instance.group(1)
         return module, None
 
+    def reaches(self, module, net, parts, pin):
+        """Whether the RTL connects NET of MODULE to PIN of the cell at PARTS below it."""
+        text = self.modules.get(module)
+        if text is None:
+            return False
+        while parts and re.fullmatch(r"\w+\[\d+\]", parts[0]) and re.search(
+                r"\bbegin\s*:\s*" + parts[0].split("[")[0] + r"\b", text):
+            parts = parts[1:]
+        if not parts:
+            return False
+        instance = re.search(r"\b(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?" + re.escape(parts[0])
+                             + r"\s*\((.*?)\)\s*;", text, re.S)
+        if not instance:
+            return False
+        ports = [port for port, expression in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", instance.group(2))
+                 if expression == net]
+        if len(parts) == 1:
+            return pin in ports
+        return any(self.reaches(instance.group(1), port, parts[1:], pin) for port in ports)
+
     def declares(self, module, name):
         return re.search(r"\b(?:input|output|inout|logic|wire|reg|bit)\b(?:\s+(?:logic|wire|reg|signed|unsigned))*"
                          r"\s*(?:\[[^\]]*\]\s*)*\s" + re.escape(name) + r"\b", self.modules[module]) is not None
@@ -634,8 +654,9 @@ class Rtl:
 # the output of a register that was not inverted), and a pin of a cell
 # stands for the net on it. A register that
 # synthesis inverted keeps its name only on its flop, so its value cannot be
-# read. Any other net of the RTL has no name in the netlist and is found
-# through the clamps of the strategy that names it.
+# read. Any other net of the RTL has no name in the netlist. It is found
+# through the clamps of the strategy that names it, whose enable pins the
+# RTL must connect to it.
 def resolve_net(design, rtl, name):
     module, path, rest, leaf = locate(design, name)
     if leaf is not None:
@@ -1103,6 +1124,13 @@ def check_strategy(intent, design, rtl, name, strategy, switched, clamped_by, do
         enables = {}
         for bit in enable_pins:
             chain, root = design.trace_back(design.find(pins[bit]))
+            if signal is not None and signal[0] == "rtl":
+                scope_path = "".join(part + "/" for part in signal_name.split("/")[:-1])
+                if not instance.startswith(scope_path) or not rtl.reaches(
+                        signal[1], signal_name.split("/")[-1], instance[len(scope_path):].split("/"), bit_name(bit)):
+                    flaw(f"with an enable pin that the RTL does not connect to {signal_name}",
+                         f"{instance}/{bit_name(bit)}")
+                    continue
             if signal is not None and signal[0] == "net":
                 parities = [parity for net, parity in chain if net == signal[1]]
                 if not parities:
