@@ -1,7 +1,6 @@
 # ============================================================================
-# handoff_upf_missing.tcl
-# Power intent read without its file
+# handoff_upf_instance_missing.sed
+# Power intent naming a clamp that does not exist
 # ============================================================================
 
-set upf $work_dir/[file tail $upf]
-file delete $upf
+s|{u_clamp0_east/g_bit\[100\]/|{u_clamp0_east/g_bit[116]/|
