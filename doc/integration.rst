@@ -395,14 +395,12 @@ UPF name                                    Netlist object
 ``u_bank0``                                 Instance ``u_bank0``
 ``u_bank0/ret_data[5]``                     Pin ``ret_data[5]`` of ``u_bank0``
 ``u_clamp0_east/g_bit[5]/u_clamp/u_clamp``  ``\u_clamp0_east.g_bit[5].u_clamp.u_clamp``
-``u_clamp0_east/enable``                    No net of this name (see below)
+``u_clamp0_east/enable``                    Net ``\u_clamp0_east.enable``
 ==========================================  ===========================================
 
-Synthesis keeps only ports and register outputs by name, so a clamp
-group's ``enable`` is an unnamed net in both netlists: the output of an OR
-gate for a west group, and of a NOR gate and an inverter tree for an east
-group. A tool that reads the UPF against a netlist must take the isolation
-signal as the net that reaches the enable pins of the strategy's gates.
+The RTL keeps each clamp group's ``enable`` net, so it stands by name in
+both netlists. In the final netlist it drives the enable pins of its gates
+through the buffers that layout added.
 
 ``make handoff`` builds the block's folder only when its UPF passes the read
 against the final netlist, and ``make handoff-read`` reads it against both

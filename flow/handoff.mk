@@ -254,10 +254,10 @@ HANDOFF_UPF_CASES := release_1_4 group_left_out instance_missing other_signal se
 HANDOFF_UPF_REASON_release_1_4          := FAIL name: .*isolation signal clamp_enable is not in the netlist
 HANDOFF_UPF_REASON_group_left_out       := FAIL isolation: 1 output .*clamped by no strategy: u_bank1/crd_return$$
 HANDOFF_UPF_REASON_instance_missing     := FAIL name: iso_bank0_east .*clamp u_clamp0_east/g_bit\[116\]/u_clamp/u_clamp is no cell
-HANDOFF_UPF_REASON_other_signal         := FAIL clamp: iso_bank0_east .*116 clamps with an enable pin that the RTL does not connect to u_clamp1_east/enable
+HANDOFF_UPF_REASON_other_signal         := FAIL clamp: iso_bank0_east .*116 clamps (not reached by|with an enable pin that the RTL does not connect to) u_clamp1_east/enable
 HANDOFF_UPF_REASON_sense_high           := FAIL clamp: iso_bank1_east .*116 clamps of sg13g2_and2_1 that would not clamp low
 HANDOFF_UPF_REASON_unknown_option       := FAIL option: .*set_isolation has no option -clamp
-HANDOFF_UPF_REASON_netlist_enable_moved := FAIL clamp: iso_bank0_east .*no one net reaches every enable pin
+HANDOFF_UPF_REASON_netlist_enable_moved := FAIL clamp: iso_bank0_east .*(no one net reaches every enable pin|1 clamp not reached by u_clamp0_east/enable: .* from net scan_mode)
 HANDOFF_UPF_REASON_netlist_clamp_or     := FAIL clamp: iso_bank1_west .*1 clamp of sg13g2_or2_1 that would not clamp low
 HANDOFF_UPF_REASON_upf_missing          := FAIL input: .*\.upf is missing
 
