@@ -246,7 +246,7 @@ Ports                  Chains                                             Flops
                        banks                                              547 x 5
 ``scan_in[9:6]``       Core chains 0 to 3 of the top                      636, 637,
                                                                           636, 637
-``scan_in[10]``        APB chain of the top                               82
+``scan_in[10]``        APB chain of the top                               84
 ``scan_out[23:0]``     Chain ``c`` of ``u_bank<b>`` at bit ``6b + c``
 ``scan_out[27:24]``    Core chains 0 to 3 of the top
 ``scan_out[28]``       APB chain of the top

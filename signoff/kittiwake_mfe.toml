@@ -163,9 +163,9 @@ reason = "APB reset, whose synchronized copy clears the core side of the handsha
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n"]
+from   = ["u_rst_core.stage2"]
 to     = ["u_apb.u_link_rst.stage1", "u_apb.u_link_rst.stage2"]
-reason = "core reset, whose copy in the APB domain clears the bridge's acknowledge synchronizer and apb_pready at once and is released through two apb_pclk flops"
+reason = "core reset, whose copy in the APB domain clears the bridge's acknowledge synchronizer and apb_pready at once with rst_n and is released through two apb_pclk flops"
 
 [[crossing]]
 scheme = "qualified"
