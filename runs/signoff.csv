@@ -4,19 +4,19 @@ kittiwake_mfe,bench_idle_read_latency_cycles,9
 kittiwake_mfe,bench_read_beats_per_kcycle,1000
 kittiwake_mfe,bench_rmw_bank_cycles,2
 kittiwake_mfe,bench_rmw_beats_per_kcycle,1000
-kittiwake_mfe,cell_area_um2,397294
+kittiwake_mfe,cell_area_um2,446272
 kittiwake_mfe,core_area_um2,8.07014e+06
 kittiwake_mfe,die_area_um2,8.46085e+06
-kittiwake_mfe,excepted_endpoints,2552
+kittiwake_mfe,excepted_endpoints,2570
 kittiwake_mfe,exceptions,19
-kittiwake_mfe,hold_slack_ns,0.116909
+kittiwake_mfe,hold_slack_ns,0.128021
 kittiwake_mfe,max_delays_ns,8.695
 kittiwake_mfe,period_ns,8.695
 kittiwake_mfe,power_mw,88.2084
-kittiwake_mfe,setup_slack_ns,1.05648
+kittiwake_mfe,setup_slack_ns,0.662151
 kittiwake_mfe,synth_cells,15680
 kittiwake_mfe,timed_endpoints,31726
-kittiwake_mfe,wire_length_um,2.68735e+06
+kittiwake_mfe,wire_length_um,2.81934e+06
 mfe_bank,bench_cycles,1857
 mfe_bank,bench_idle_read_latency_cycles,9
 mfe_bank,bench_read_beats_per_kcycle,1000
