@@ -450,29 +450,30 @@ recovery and removal against the shift clock was the other choice, and it was
 not taken because a reset pulse during shift would destroy the pattern in any
 case.
 
-The sign-off command counts 2,552 excepted endpoints at the top (record
-run of the release layouts), the sum over
+The sign-off command counts 2,570 excepted endpoints at the top (record
+run of the Release 1.5 layouts), the sum over
 the four modes of the endpoints under each of the six exception commands of
 the clock constraints (a bound and a hold false path each for the reset ports
 and for the two crossing directions). ``make excepted-endpoints`` lists them by
 class at the slow corner, and the table below gives the endpoints of each
 bound. The reset class holds the six synchronizer flops' reset pins, the first
-stage of the APB reset's copy in the core domain, and the five bypass
+stage of the APB reset's copy in the core domain, and the six bypass
 multiplexers' reset inputs, which case analysis leaves as dead ends outside
 ``scan_shift``. From ``apb_pclk`` to ``clk`` the bounds reach the registers that
 the held address and write data load (register file, BIST and power
 controls) and the bridge's response register. From ``clk`` to ``apb_pclk``
-they reach ``apb_prdata``, ``apb_pslverr`` and the first stage of the
-acknowledge synchronizer.
+they reach ``apb_prdata``, ``apb_pslverr``, the first stage of the
+acknowledge synchronizer and the reset pins of the core reset's copy in the
+APB domain.
 
 ===============  ======  ============  ============  ==========
 Mode             Resets  APB to core   Core to APB   Both kinds
 ===============  ======  ============  ============  ==========
-``func``         12      277           34            646
-``func_sw_off``  12      277           34            646
+``func``         13      277           36            652
+``func_sw_off``  13      277           36            652
 ``scan_shift``   0       277           34            622
-``bist``         12      273           34            638
-Total                                                2,552
+``bist``         13      273           36            644
+Total                                                2,570
 ===============  ======  ============  ============  ==========
 
 Before the case analysis the count was 7,824, because the bounds from the
