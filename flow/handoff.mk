@@ -317,7 +317,7 @@ handoff-read-case:
 	  fi;) \
 	mkdir -p $(HANDOFF_READ)/case/upf; \
 	$(foreach case,$(HANDOFF_UPF_CASES),$(call handoff_upf_case,$(case),$(HANDOFF)/kittiwake_mfe/kittiwake_mfe.upf,\
-	  $(HANDOFF)/kittiwake_mfe/kittiwake_mfe_final.v,$(HANDOFF)/mfe_bank/mfe_bank.lef,$(HANDOFF_READ)/case/upf))) \
+	  $(HANDOFF)/kittiwake_mfe/kittiwake_mfe_final.v,$(HANDOFF)/mfe_bank/mfe_bank.lef,$(HANDOFF_READ)/case/upf)) \
 	echo "handoff read failed on every broken input for its reason"
 
 # Each case offers the model of another mode or corner and must fail for the

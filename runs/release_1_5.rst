@@ -1,0 +1,146 @@
+.. ==========================================================================
+.. release_1_5.rst
+.. Release 1.5 against Release 1.4
+.. ==========================================================================
+
+======================
+Release 1.5 run record
+======================
+
+Release 1.5 mends four faults of the top found after Release 1.4: the APB
+bridge across a reset of one clock domain (two faults), the channel marks
+of a request just below a window, and the hand-off UPF. The bank is that
+of Release 1.3, rebuilt identical. The top was laid out again on every layer
+from the mended RTL, with the Release 1.3 ports, pins, pin order and outline
+kept, as for Release 1.4. Each section below gives the cause, the fix and
+the runs. The layouts were built in the working checkout from the files of
+df1e46f (later commits change documents, constraints of sign-off and the
+power intent read).
+
+1. APB transfer met by the core reset
+=====================================
+
+``rst_n`` cleared the bridge's acknowledge flop and its response register
+while the acknowledge could already sit in the synchronizer of the APB
+side, which only the APB reset cleared. The APB side then raised
+``apb_pready`` during the reset with the cleared response, and the request,
+still held, was served a second time after the reset, so that its
+acknowledge completed the next transfer with the first one's data.
+
+A copy of the core reset in the APB domain (``u_apb.u_link_rst``, asserted
+with ``rst_n`` and released through two ``apb_pclk`` flops) now clears the
+acknowledge synchronizer and ``apb_pready``. The held request is served once
+the core domain has left reset, and its transfer completes with that
+access's data (Kittiwake-MFE Interface, section 9; Specification, section
+4.3). Sign-off's crossing check lists the new crossing from
+``u_rst_core.stage2``, and the clock constraints' bound from ``clk`` to
+``apb_pclk`` covers its reset pins.
+
+2. APB reset and the held transfer
+==================================
+
+The held address, write data and direction carried the APB reset, while
+the core side samples them on its synchronized request, which falls only
+two core edges after the APB reset. A reset in the cycle before an access
+edge could give the register file a mix of old and cleared bits, for
+example a write of 1 to ``BIST_CTRL`` instead of one to ``PWR_CTRL``. The
+response register had the same fault under ``rst_n``. Both now load only
+with their own handshake step and have no reset, so the sign-off crossing
+waivers ("held from the request until the core side has dropped it", "held
+from the acknowledge until the next request") hold across either reset.
+
+3. Request just below a window
+==============================
+
+The decode took the window of a second piece from the carry out of address
+bits 13:5 whether the request split or not, so a request whose beats all
+lay in the last 32 bytes below a window marked that window's channel busy,
+and a hash or BIST write was refused while the request waited. The window
+of a second piece is now taken only for a request that splits.
+
+4. Hand-off UPF
+===============
+
+The UPF named an isolation signal ``clamp_enable`` that does not exist and
+clamp instances ``u_clamp0`` and ``u_clamp1`` that do not exist, and mapped
+none of the AND gates, so a chip tool would have added a second set. It now
+has one isolation strategy for each of the four clamp groups, with the bank
+outputs of the group as elements, the group's ``enable`` net as isolation
+signal (sense low, clamp 0, location parent) and each AND gate paired with
+its output through ``-instance`` (UPF 2.1). The RTL keeps the ``enable`` net
+by name (``(* keep *)``), so it stands in the netlist. The read of the
+hand-off UPF (``scripts/handoff_upf.py``, ``make handoff-upf``) resolves
+every name against the netlist and fails on each broken copy for its
+reason. On the final netlist of the new top::
+
+    handoff_upf: iso_bank0_east: 116 of 116 outputs of PD_SW clamped to 0 by sg13g2_and2_1 in PD_AON
+                 while u_clamp0_east/enable is low, u_clamp0_east/enable being net u_clamp0_east.enable
+    handoff_upf: 26 commands read, 2 domains, 4 strategies, 234 clamp cells named for 234 switched outputs
+    handoff_upf: PASS constraints/kittiwake_mfe/kittiwake_mfe.upf
+
+The Release 1.4 UPF fails there::
+
+    handoff_upf: FAIL name: iso_switched_banks (line 40): isolation signal clamp_enable is not in
+                 the netlist, nor a net of module kittiwake_mfe in the RTL
+
+``make handoff-upf-case`` failed every one of its nine broken inputs for its
+reason on the routed netlists of the new top and of the rebuilt Release 1.3
+top.
+
+5. Testbench
+============
+
+TESTBENCH
+
+6. Layout
+=========
+
+The Release 1.3 top is rebuilt by ``make top-r13``, which now reverses this
+release's RTL change (``flow/kittiwake_mfe/release_1_5_rtl.patch``) before
+the Release 1.4 one and checks each restored file by its SHA-256. The
+rebuild and the bank came out equal to the Release 1.3 release run (top
+``6_final.def`` md5 ``360f2db7...``, netlist ``f742370e...``, bank
+``6_final.def`` ``b6bdd139...``).
+
+A first build of the mended top without the kept ``enable`` nets passed its
+clock tree stage. A second, with a kept gate for each enable, stopped there
+on a bank pin (``u_bank2`` 1.770 ns against the stage's 1.75 ns); the gate
+was replaced by the kept net, and the third build, the one signed off, gave
+bank pins of 1.20 to 1.41 ns and a register mean of 2.76 ns at the stage.
+Its ECO added 5,264 cells (Release 1.3: 5,352), so the cell area returned
+to that of Release 1.3, and the record (``runs/signoff.csv``) was renewed
+for the moved figures with ``--record`` on the placement, parasitics,
+routing, slack and exception checks.
+
+==========================================  ======================  ======================
+Figure                                      Release 1.4             Release 1.5
+==========================================  ======================  ======================
+Top cells, synthesized                      15,771                  15,863
+Cell area                                   397,294 um2             446,272 um2
+Setup / hold slack (sign-off)               +1.056 / +0.117 ns      +0.662 / +0.128 ns
+Flat timing, setup / hold                   +0.666 / +0.098 ns      +0.591 / +0.098 ns
+Crosstalk bound, flat setup / hold          +0.371 / +0.091 ns      +0.146 / +0.076 ns
+Crosstalk bound, bank setup / hold          +0.380 / +0.091 ns      +0.380 / +0.091 ns
+Workload power, block                       87.49 mW                87.49 mW
+Clock insertion (``clk``, slow)             2.50 ns                 2.71 ns
+Register skew (Specification 4.4: 0.55 ns)  910 ps                  316 ps
+Port register skew (0.30 ns)                220 ps                  184 ps
+Excepted endpoints                          2,552                   2,570
+Scan chains of the top                      636, 637, 636, 637, 82  636, 637, 636, 637, 84
+==========================================  ======================  ======================
+
+The insertion delay and port register skew are the sign-off command's
+clock check at the slow corner. The register skew is the spread of the
+late clock arrival over the top's 2,560 registers on ``clk`` (2.728 to
+3.044 ns), read with OpenSTA on sign-off's database, slow parasitics and
+``func`` constraints; the Release 1.4 figure was not read again.
+
+7. Sign-off
+===========
+
+SIGNOFF
+
+8. Not run
+==========
+
+NOTRUN
