@@ -72,7 +72,8 @@
    "+test=edges",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=log"
+   "+test=log",
+   "+test=apb_core_reset"
   ],
   "timescale": "1ns/1ps"
  },

@@ -106,7 +106,6 @@ module kittiwake_mfe_tb;
   // Settings and clocks
   // ==========================================================================
 
-  localparam real APB_PERIOD_NS = 25.0;
   localparam int  CYCLE_LIMIT   = 150000;
   localparam int  STALL_LIMIT   = 3000;
 
@@ -140,10 +139,30 @@ module kittiwake_mfe_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // The APB clock runs free at 25 ns, or locked at three core periods for a
+  // run that sets apb_locked before its first edge. A locked clock rises 3/16
+  // of a core period after every third core edge, so that no edge of one
+  // clock meets an edge of the other and their phase holds over the run.
+  real apb_period_ns = 25.0;
+  bit  apb_locked = 0;
+
   initial begin
     apb_pclk = 1'b0;
     #3;
-    forever #(APB_PERIOD_NS / 2.0) apb_pclk = ~apb_pclk;
+    forever begin
+      if (apb_locked) begin
+        @(posedge clk);
+        #(period_ns * 3.0 / 16.0);
+        apb_pclk = 1'b1;
+        @(negedge clk);
+        @(negedge clk);
+        #(period_ns * 3.0 / 16.0);
+        apb_pclk = 1'b0;
+        @(posedge clk);
+      end else begin
+        #(apb_period_ns / 2.0) apb_pclk = ~apb_pclk;
+      end
+    end
   end
 
   // ==========================================================================
@@ -541,8 +560,9 @@ module kittiwake_mfe_tb;
   // APB master
   // ==========================================================================
 
-  bit apb_busy;
-  int apb_setup_cycle;
+  bit      apb_busy;
+  int      apb_setup_cycle;
+  realtime apb_done_time;
 
   // Cycle of the first rising clk edge after the access phase's first
   // apb_pclk edge; a write takes effect a fixed number of edges later
@@ -557,18 +577,65 @@ module kittiwake_mfe_tb;
     apb_busy = 0;
   end
 
+  // The master takes apb_pready this long before the rising edge, so that it
+  // sees the value that the edge samples even where rst_n falls late in the
+  // cycle and clears it.
+  localparam real APB_SAMPLE_EARLY_NS = 0.05;
+
+  // The core domain is in reset from the fall of rst_n to the second rising
+  // clk edge after its release, where the synchronizer lets go.
+  int core_release_edges;
+  bit core_in_reset;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_release_edges = 0;
+    end else if (core_release_edges < 2) begin
+      core_release_edges++;
+    end
+    core_in_reset = !rst_n || core_release_edges < 2;
+  end
+
   // No transfer may complete while the logic behind the port is in reset
   always @(negedge apb_pclk) begin
-    #(APB_PERIOD_NS / 4.0);
+    #(apb_period_ns / 4.0);
     if (reset_seen && !rst_n && apb_pready !== 1'b0) fail("apb_pready high during rst_n");
     if (apb_psel && apb_penable && !apb_presetn && apb_pready === 1'b1) begin
       fail("apb_pready high during apb_presetn");
     end
   end
 
+  always @(negedge apb_pclk) begin
+    #(apb_period_ns / 2.0 - APB_SAMPLE_EARLY_NS);
+    if (reset_seen && core_in_reset && apb_pready !== 1'b0) begin
+      fail($sformatf("apb_pready %b at an apb_pclk edge while the core domain is in reset (rst_n %b)",
+                     apb_pready, rst_n));
+    end
+  end
+
+  // Error and read data that the register map gives for every transfer.
+  // Refused writes and the registers that traffic changes are left to the
+  // caller.
+  task automatic check_apb_response(bit write, logic [11:0] address, logic [31:0] value, bit error);
+    logic [31:0] expected_value;
+    if (!model.register_listed(address)) begin
+      if (!error) begin
+        fail($sformatf("APB %s of unlisted offset 0x%03h completed without pslverr (prdata 0x%08h)",
+                       write ? "write" : "read", address, value));
+      end
+      return;
+    end
+    if (error && !(write && model.register_refusable(address))) begin
+      fail($sformatf("APB %s of 0x%03h completed with pslverr", write ? "write" : "read", address));
+    end
+    if (!write && model.register_settled(address, expected_value) && value !== expected_value) begin
+      fail($sformatf("APB read of 0x%03h gave 0x%08h, expected 0x%08h", address, value, expected_value));
+    end
+  endtask
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value,
                             output logic [31:0] read_value, output bit error, output bit abandoned,
-                            input bit at_once = 0);
+                            input bit at_once = 0, input bit judge = 1);
     int waited;
     while (apb_busy) @(negedge apb_pclk);
     apb_busy = 1;
@@ -593,7 +660,7 @@ module kittiwake_mfe_tb;
     join_none
     waited = 0;
     forever begin
-      #(APB_PERIOD_NS / 4.0);
+      #(apb_period_ns / 2.0 - APB_SAMPLE_EARLY_NS);
       if (!apb_presetn) begin
         abandoned = 1;
         break;
@@ -605,6 +672,8 @@ module kittiwake_mfe_tb;
         end
         read_value = apb_prdata;
         error = apb_pslverr;
+        apb_done_time = $realtime;
+        if (judge) check_apb_response(write, address, read_value, error);
         break;
       end
       @(negedge apb_pclk);
@@ -1166,10 +1235,10 @@ module kittiwake_mfe_tb;
       begin
         @(posedge apb_pclk);
         @(negedge apb_pclk);
-        #(APB_PERIOD_NS / 8.0);
+        #(apb_period_ns / 8.0);
         apb_presetn = 1'b0;
         repeat (3) @(negedge apb_pclk);
-        #(APB_PERIOD_NS / 8.0);
+        #(apb_period_ns / 8.0);
         apb_presetn = 1'b1;
       end
     join
@@ -1193,10 +1262,10 @@ module kittiwake_mfe_tb;
       logic [31:0] data_value;
       data_value = 32'hA5C3_0F96 ^ 32'(delay);
       @(negedge apb_pclk);
-      #(APB_PERIOD_NS / 8.0);
+      #(apb_period_ns / 8.0);
       apb_presetn = 1'b0;
       repeat (3) @(negedge apb_pclk);
-      #(APB_PERIOD_NS / 8.0);
+      #(apb_period_ns / 8.0);
       apb_presetn = 1'b1;
       repeat (delay) @(negedge apb_pclk);
       apb_access(1, REG_INJ_DATA, data_value, unused, error, abandoned, 1);
@@ -2777,6 +2846,112 @@ module kittiwake_mfe_tb;
   endtask
 
   // ==========================================================================
+  // apb_core_reset
+  // ==========================================================================
+
+  // rst_n falls a whole number of eighths of an APB period after the setup
+  // phase of a transfer began, while a read of the unlisted offset 0x01C
+  // follows it back to back. The grid is moved by a thirty-second of a period
+  // so that no fall meets a clock edge, and it runs from the setup phase of
+  // the first transfer past the end of the second. Both transfers must wait
+  // for the core domain and then complete as the register map gives. A write
+  // met by the reset may have taken effect before it, so INJ_DATA must then
+  // hold either the value written or its reset value.
+  localparam int RESET_EIGHTHS = 104;
+
+  int met_first;
+  int met_second;
+  int writes_kept;
+
+  task automatic transfer_across_reset(bit write, int hold_cycles, int eighths);
+    logic [31:0] data_value;
+    logic [31:0] value;
+    bit error;
+    bit abandoned;
+    realtime fall_time;
+    realtime first_done;
+    realtime second_done;
+    data_value = 32'hA5C3_0000 | 32'(hold_cycles << 8) | 32'(eighths);
+    if (trace) $display("%0d rst_n to fall %0d/8 and 1/32 APB periods after the setup phase", cycle, eighths);
+
+    @(negedge apb_pclk);
+    fork
+      begin
+        apb_access(write, write ? REG_INJ_DATA : REG_ID, data_value, value, error, abandoned, 1);
+        first_done = apb_done_time;
+        apb_access(0, 12'h01C, 32'h0, value, error, abandoned, 1);
+        second_done = apb_done_time;
+      end
+      begin
+        #(eighths * apb_period_ns / 8.0 + apb_period_ns / 32.0);
+        fall_time = $realtime;
+        rst_n = 1'b0;
+        model.core_reset();
+        await_on_sequence = 0;
+        ready_deadline = 0;
+        repeat (hold_cycles) @(posedge clk);
+        #(period_ns * 3.0 / 8.0);
+        rst_n = 1'b1;
+        await_on_sequence = pwr_sw_good && !pwr_sw_off_req;
+        if (!await_on_sequence) ready_deadline = cycle + 4;
+      end
+    join
+    if (first_done > fall_time) met_first++;
+    else if (second_done > fall_time) met_second++;
+
+    // A write completed before the fall is cleared by the reset
+    if (write) begin
+      apb_access(0, REG_INJ_DATA, 32'h0, value, error, abandoned, 0, 0);
+      if (first_done < fall_time && value !== 32'h0) begin
+        fail($sformatf("INJ_DATA reads 0x%08h after rst_n, which followed the write of 0x%08h", value,
+                       data_value));
+      end
+      if (value !== data_value && value !== 32'h0) begin
+        fail($sformatf("INJ_DATA reads 0x%08h after a write of 0x%08h met by rst_n, expected either or zero",
+                       value, data_value));
+      end
+      if (value === data_value) writes_kept++;
+      model.register_write(REG_INJ_DATA, value);
+    end
+    wait_for_ack(1'b0, 400);
+    wait_cycles(6);
+  endtask
+
+  task automatic test_apb_core_reset();
+    apb_locked = 1;
+    apb_period_ns = 3.0 * period_ns;
+    bring_up();
+
+    for (int write = 0; write < 2; write++) begin
+      for (int hold = 0; hold < 2; hold++) begin
+        string name;
+        int hold_cycles;
+        hold_cycles = hold ? 2 : 8;
+        name = $sformatf("%s_reset_%0d", write ? "write" : "read", hold_cycles);
+        if (!case_selected(name)) continue;
+        start_case(name);
+        met_first = 0;
+        met_second = 0;
+        writes_kept = 0;
+        for (int eighths = 0; eighths <= RESET_EIGHTHS; eighths++) begin
+          transfer_across_reset(write, hold_cycles, eighths);
+        end
+        $display("rst_n met the first transfer in %0d and the second in %0d of %0d trials", met_first,
+                 met_second, RESET_EIGHTHS + 1);
+        if (write) $display("INJ_DATA held the value written after %0d of the writes met", writes_kept);
+        if (met_first == 0 || met_second == 0) fail("rst_n did not meet both transfers");
+      end
+    end
+
+    start_case("traffic_after");
+    initialize(FLASH_BASE, 4);
+    initialize(RAM_BASE, 4);
+    read_back(FLASH_BASE, 4);
+    read_back(RAM_BASE, 4);
+    apb_check(REG_INJ_DATA);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2785,16 +2960,17 @@ module kittiwake_mfe_tb;
     void'($urandom(seed));
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload":   test_workload();
-      "stream":     test_stream();
-      "resets":     test_resets();
-      "power":      test_power();
-      "safety":     test_safety();
-      "edges":      test_edges();
-      "random":     test_random();
-      "log":        test_log();
-      "bist_fault": test_bist_fault();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":       test_workload();
+      "stream":         test_stream();
+      "resets":         test_resets();
+      "power":          test_power();
+      "safety":         test_safety();
+      "edges":          test_edges();
+      "random":         test_random();
+      "log":            test_log();
+      "apb_core_reset": test_apb_core_reset();
+      "bist_fault":     test_bist_fault();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
     wait_cycles(10);

@@ -893,6 +893,42 @@ package mfe_ref_pkg;
       endcase
     endfunction
 
+    // Offsets of the register map; any other completes with pslverr high
+    function bit register_listed(logic [11:0] offset);
+      logic [11:0] word_offset;
+      word_offset = {offset[11:2], 2'b00};
+      return word_offset <= REG_SAFETY || (word_offset >= REG_ECC_LOG0 && word_offset <= REG_ECC_COUNT)
+             || (word_offset >= REG_BIST_CTRL && word_offset <= REG_BIST_FAIL0 + 12'hC)
+             || word_offset == REG_PWR_STATUS || word_offset == REG_PWR_CTRL;
+    endfunction
+
+    // Writes that are refused unless the block is in a given state
+    function bit register_refusable(logic [11:0] offset);
+      logic [11:0] word_offset;
+      word_offset = {offset[11:2], 2'b00};
+      return word_offset == REG_HASH_FLASH || word_offset == REG_HASH_RAM
+             || word_offset == REG_BIST_CTRL || word_offset == REG_PWR_CTRL;
+    endfunction
+
+    // Read value of the registers that only APB writes and rst_n change
+    function bit register_settled(logic [11:0] offset, output logic [31:0] value);
+      bit exact;
+      case ({offset[11:2], 2'b00})
+        REG_ID, REG_HASH_FLASH, REG_HASH_RAM, REG_INJ_CTRL, REG_INJ_DATA, REG_INJ_CHECK: begin
+          value = register_value(offset, exact);
+          return exact;
+        end
+        REG_BIST_CTRL, REG_PWR_CTRL: begin
+          value = '0;
+          return 1;
+        end
+        default: begin
+          value = '0;
+          return 0;
+        end
+      endcase
+    endfunction
+
     // Effect of an accepted register write
     function void register_write(logic [11:0] offset, logic [31:0] value);
       case ({offset[11:2], 2'b00})
