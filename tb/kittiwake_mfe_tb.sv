@@ -1902,6 +1902,46 @@ module kittiwake_mfe_tb;
   // edges
   // ==========================================================================
 
+  // Requests of every length and direction start at the given double word and
+  // are held at the response port while both hash registers are written. A
+  // channel is busy exactly when a beat of the held request lies in its window.
+  task automatic hash_writes_beside(logic [31:0] first_beat);
+    for (int write = 0; write < 2; write++) begin
+      for (int length = 0; length < 4; length++) begin
+        mfe_request request;
+        logic [31:0] address;
+        address = first_beat | 32'($urandom_range(7));
+        request = new(address, write, length);
+        response_mode = RESPONSE_HOLD;
+        send(request);
+        wait_accepted(request.beats());
+
+        for (int w = 0; w < 2; w++) begin
+          logic [11:0] register;
+          logic [31:0] unused;
+          bit busy;
+          bit error;
+          bit abandoned;
+          busy = 0;
+          for (int k = 0; k <= length; k++) begin
+            if (window_of({first_beat[31:3], 3'b000} + 32'(8 * k)) == w) busy = 1;
+          end
+          register = (w == WINDOW_FLASH) ? REG_HASH_FLASH : REG_HASH_RAM;
+          apb_access(1, register, 32'h0, unused, error, abandoned);
+          if (abandoned || error != busy) begin
+            fail($sformatf("%s write with a %0d-beat %s at 0x%08h held: pslverr %0d, expected %0d",
+                           (w == WINDOW_FLASH) ? "HASH_FLASH" : "HASH_RAM", length + 1,
+                           write ? "write" : "read", address, error, busy));
+          end
+          if (!error) model.register_write(register, 32'h0);
+        end
+
+        response_mode = RESPONSE_READY;
+        wait_idle();
+      end
+    end
+  endtask
+
   // Function calls are kept out of constructor arguments, where one release
   // of the Verilator compiler was seen to drop their value.
   task automatic test_edges();
@@ -2144,6 +2184,29 @@ module kittiwake_mfe_tb;
       send_read(RAM_BASE + 32'h18, 1);
       ram_tail();
     end
+
+    // Requests just below a window, and controls around it
+    start_case("below_window");
+    for (int w = 0; w < 2; w++) begin
+      for (int offset = 32'h20; offset > 0; offset -= 8) hash_writes_beside(window_base(w) - 32'(offset));
+      hash_writes_beside(window_base(w) - 32'h40);
+      hash_writes_beside(window_base(w) + 32'h3FF8);
+      hash_writes_beside(window_base(w) + 32'h4000);
+    end
+    hash_writes_beside(32'h3000_0000);
+
+    // BIST_CTRL naming u_bank2 beside a held read just below the RAM window
+    response_mode = RESPONSE_HOLD;
+    send_read(RAM_BASE - 32'h8, 0);
+    wait_accepted(1);
+    fork
+      run_bist(4'b0100);
+      begin
+        while (!bist_active[2]) @(negedge clk);
+        response_mode = RESPONSE_READY;
+      end
+    join
+    wait_idle();
 
     start_case("bist_window");
     time_ram_closure(0);
