@@ -78,6 +78,7 @@ ci-function:
 ci-units:
 	$(MAKE) -f tests/bank/bank.mk bank-test
 	$(MAKE) -f tests/top/top.mk top-smoke
+	$(MAKE) -f tests/top/top.mk bridge-test
 	$(MAKE) tb-fault-simulator
 
 ci-bank: bank-ci

@@ -1,6 +1,6 @@
 # ============================================================================
 # top.mk
-# Smoke testbench of the top, built with Verilator
+# Smoke and APB bridge testbenches, built with Verilator
 # ============================================================================
 
 # Run from the repository root: make -f tests/top/top.mk top-smoke
@@ -38,3 +38,30 @@ top-smoke: $(TOP_SMOKE_DIR)/Vtop_smoke_tb
 	  cat $(TOP_SMOKE_DIR)/smoke.log; \
 	  test $$status -eq 0 && grep -qx "SMOKE PASS" $(TOP_SMOKE_DIR)/smoke.log && \
 	  ! grep -q "^ERROR\|SMOKE FAIL" $(TOP_SMOKE_DIR)/smoke.log
+
+# ----------------------------------------------------------------------------
+# APB bridge
+# ----------------------------------------------------------------------------
+# Run from the repository root: make -f tests/top/top.mk bridge-test. BRIDGE_RTL
+# names another copy of rtl/ to run the bench on.
+
+BRIDGE_DIR     ?= build/top_rtl/bridge
+BRIDGE_RTL     ?= rtl
+BRIDGE_SOURCES := $(BRIDGE_RTL)/common/mfe_sync.sv $(BRIDGE_RTL)/common/mfe_reset_sync.sv \
+                  $(BRIDGE_RTL)/top/mfe_apb_bridge.sv tests/top/bridge_tb.sv
+
+.PHONY: bridge-test bridge-build
+
+bridge-build: $(BRIDGE_DIR)/Vbridge_tb
+
+$(BRIDGE_DIR)/Vbridge_tb: $(BRIDGE_SOURCES)
+	mkdir -p $(BRIDGE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j $(TOP_SMOKE_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module bridge_tb --Mdir $(BRIDGE_DIR) -o Vbridge_tb $(BRIDGE_SOURCES) > $(BRIDGE_DIR).build.log
+
+# The run passes only when it prints BRIDGE PASS and no error line
+bridge-test: $(BRIDGE_DIR)/Vbridge_tb
+	$(BRIDGE_DIR)/Vbridge_tb +verilator+quiet > $(BRIDGE_DIR)/bridge.log 2>&1; status=$$?; \
+	  cat $(BRIDGE_DIR)/bridge.log; \
+	  test $$status -eq 0 && grep -qx "BRIDGE PASS" $(BRIDGE_DIR)/bridge.log && \
+	  ! grep -q "^ERROR\|BRIDGE FAIL" $(BRIDGE_DIR)/bridge.log
