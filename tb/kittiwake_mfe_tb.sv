@@ -613,6 +613,13 @@ module kittiwake_mfe_tb;
     end
   end
 
+  // One simulator widens a string literal in a conditional to the width of
+  // the longer arm, so names are chosen by if.
+  function automatic string direction_name(bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
   // Error and read data that the register map gives for every transfer.
   // Refused writes and the registers that traffic changes are left to the
   // caller.
@@ -621,12 +628,12 @@ module kittiwake_mfe_tb;
     if (!model.register_listed(address)) begin
       if (!error) begin
         fail($sformatf("APB %s of unlisted offset 0x%03h completed without pslverr (prdata 0x%08h)",
-                       write ? "write" : "read", address, value));
+                       direction_name(write), address, value));
       end
       return;
     end
     if (error && !(write && model.register_refusable(address))) begin
-      fail($sformatf("APB %s of 0x%03h completed with pslverr", write ? "write" : "read", address));
+      fail($sformatf("APB %s of 0x%03h completed with pslverr", direction_name(write), address));
     end
     if (!write && model.register_settled(address, expected_value) && value !== expected_value) begin
       fail($sformatf("APB read of 0x%03h gave 0x%08h, expected 0x%08h", address, value, expected_value));
@@ -1918,6 +1925,7 @@ module kittiwake_mfe_tb;
 
         for (int w = 0; w < 2; w++) begin
           logic [11:0] register;
+          string register_name;
           logic [31:0] unused;
           bit busy;
           bit error;
@@ -1926,12 +1934,16 @@ module kittiwake_mfe_tb;
           for (int k = 0; k <= length; k++) begin
             if (window_of({first_beat[31:3], 3'b000} + 32'(8 * k)) == w) busy = 1;
           end
-          register = (w == WINDOW_FLASH) ? REG_HASH_FLASH : REG_HASH_RAM;
+          register = REG_HASH_RAM;
+          register_name = "HASH_RAM";
+          if (w == WINDOW_FLASH) begin
+            register = REG_HASH_FLASH;
+            register_name = "HASH_FLASH";
+          end
           apb_access(1, register, 32'h0, unused, error, abandoned);
           if (abandoned || error != busy) begin
             fail($sformatf("%s write with a %0d-beat %s at 0x%08h held: pslverr %0d, expected %0d",
-                           (w == WINDOW_FLASH) ? "HASH_FLASH" : "HASH_RAM", length + 1,
-                           write ? "write" : "read", address, error, busy));
+                           register_name, length + 1, direction_name(write), address, error, busy));
           end
           if (!error) model.register_write(register, 32'h0);
         end
@@ -2990,7 +3002,7 @@ module kittiwake_mfe_tb;
         string name;
         int hold_cycles;
         hold_cycles = hold ? 2 : 8;
-        name = $sformatf("%s_reset_%0d", write ? "write" : "read", hold_cycles);
+        name = $sformatf("%s_reset_%0d", direction_name(write), hold_cycles);
         if (!case_selected(name)) continue;
         start_case(name);
         met_first = 0;
