@@ -29,19 +29,26 @@ Request driver     Sends reads and writes of one to four beats with random
                    the fields that the specification ignores
 Response sink      Drives ``rsp_ready`` high, at random, or held low for long
                    stretches, as each case selects
-APB master         Runs transfers on ``apb_pclk`` and checks each against the
-                   model
+APB master         Runs transfers on ``apb_pclk``, takes ``apb_pready`` just
+                   before each rising edge and checks each transfer against
+                   the model
 Checker            Compares every response beat, in order, with the model.
                    Checks that no port accepts a transfer while the logic
-                   behind it is in reset, that no control output is unknown
-                   after reset, that a first beat is accepted only while at
-                   most 12 response beats are held, that no more than 16 are
-                   held, and that no bank is sent more than ``HDR_DEPTH``
-                   (48) pieces without a response. It also holds the on
-                   sequence to exactly 22 cycles where its inputs were set
-                   just after a clock edge, holds the BIST run of each bank
-                   to its exact length (section 3), and fails on a mismatch
-                   output without an injection
+                   behind it is in reset, that ``apb_pready`` is low at every
+                   rising edge of ``apb_pclk`` from the fall of ``rst_n`` to
+                   the second ``clk`` edge after its release, that every APB
+                   transfer completes with the ``apb_pslverr`` that the
+                   register map gives (refused writes aside) and with the
+                   read data of ``ID``, the hash and injection registers and
+                   the write-only registers, that no control output is
+                   unknown after reset, that a first beat is accepted only
+                   while at most 12 response beats are held, that no more
+                   than 16 are held, and that no bank is sent more than
+                   ``HDR_DEPTH`` (48) pieces without a response. It also
+                   holds the on sequence to exactly 22 cycles where its
+                   inputs were set just after a clock edge, holds the BIST
+                   run of each bank to its exact length (section 3), and
+                   fails on a mismatch output without an injection
 Watchdog           Fails the run after 3,000 cycles without a response beat
                    while anything is owed, and after 150,000 cycles in all
 =================  ===========================================================
@@ -65,11 +72,12 @@ flatten the macro instance names. The run is listed in
 ``tb/fault_runs.txt``, outside the sign-off command's list. ``make
 tb-fault-verilator`` and ``make tb-fault-simulator`` run it.
 
-The nine runs are listed in ``tb/runs.txt``, and the design description
+The ten runs are listed in ``tb/runs.txt``, and the design description
 gives the sign-off command the same list. The run ``log`` came with Release
-1.4, and its figures stand in section 2.1. ``make tb-verilator`` and ``make
-tb-simulator`` run them in Verilator and in the four-state simulator, the
-latter with its seed 1. On the frozen RTL (204f1f2), with the testbench that
+1.4, and its figures stand in section 2.1. The run ``apb_core_reset`` came
+after it, and its figures stand in section 2.5. ``make tb-verilator`` and
+``make tb-simulator`` run them in Verilator and in the four-state simulator,
+the latter with its seed 1. On the frozen RTL (204f1f2), with the testbench that
 adds the cases ``core_short_pulse``, ``bank_event_after_reset``,
 ``high_rows`` and ``bist_repeat``, every run passed in both, with the cycle
 counts and wall-clock times listed below. Verilator built the bench in 149 s
@@ -105,130 +113,147 @@ frozen RTL with the testbench of section 1. The three cases of the fault
 run, the last rows below, passed in both simulators on the same RTL with the
 testbench of fceee31.
 
-==============  ===============================  =============================================
-Run             Case                             Checks
-==============  ===============================  =============================================
-``workload``    ``workload``                     Single-beat byte stores (RMW) spread over the
-                                                 four banks with ``rsp_ready`` high. Its
-                                                 activity gives the power
-``stream``      ``idle_read``                    A single read to an idle bank of each window
-``stream``      ``read_spread``                  Four-beat reads, one bank after another
-``stream``      ``word_stores``                  Byte stores to one word of one bank
-``resets``      ``reset_values``                 Register map after reset, write-only
-                                                 registers read as zero, unmapped offsets and
-                                                 ignored address bits
-``resets``      ``core_mid_traffic``             ``rst_n`` alone with writes in flight, then
-                                                 the memory contents
-``resets``      ``core_with_supply_on``          ``req_ready`` low until the on sequence ends
-``resets``      ``first_access``                 A request and an APB transfer in the first
-                                                 cycle after the core reset, then six more
-                                                 core resets at random points
-``resets``      ``core_short_pulse``             ``rst_n`` low for a quarter of a cycle
-                                                 between two edges, while write bursts to
-                                                 ``u_bank2`` keep its dispatch register
-                                                 loaded, then the memory contents
-``resets``      ``bank_event_after_reset``       Corrected events of ``u_bank0``, in data
-                                                 macro 1 before ``rst_n`` and in data macro
-                                                 0 in the first access after the on
-                                                 sequence, with ``ECC_LOG0`` and
-                                                 ``ECC_COUNT`` read back
-``resets``      ``apb_mid_traffic``              ``apb_presetn`` alone in mid-transfer, with
-                                                 request traffic going on
-``resets``      ``apb_first_access``             An APB read and write right after the APB
-                                                 reset
-``resets``      ``apb_first_write``              APB writes in the first three cycles after
-                                                 ``apb_presetn`` rises
-``resets``      ``core_while_off``               ``rst_n`` alone while VDD_SW is off, then the
-                                                 exact on sequence when the supply returns
-``power``       ``planned_off``                  Off sequence with traffic, requests accepted
-                                                 before it are completed
-``power``       ``closed_window``                DECERR on the flash-cache window while off,
-                                                 RAM traffic going on
-``power``       ``planned_on``                   On sequence of exactly 22 cycles, then BIST
-                                                 of both flash-cache banks with RAM traffic
-``power``       ``loss_mid_traffic``             Supply loss with pieces owed by a switched
-                                                 bank
-``power``       ``loss_flag``                    Window closed after the on sequence, flag
-                                                 clear refused before BIST and accepted after
-``power``       ``loss_during_drain``            Supply loss during the planned drain
-``power``       ``bist_with_requests``           BIST of every bank with requests to its
-                                                 channel meanwhile
-``power``       ``later_cycle``                  A later planned off and on sequence
-``power``       ``on_interrupted``               Supply drop within the on sequence, no loss
-                                                 flag, and the BIST passed bits of every bank
-                                                 cleared by the next on sequence
-``power``       ``off_withdrawn``                Off request withdrawn during the drain
-``power``       ``mt6_read_before_off``          MT6 of the ordering models
-``power``       ``mt7_read_behind_queue``        MT7
-``power``       ``mt10_off_between_beats``       MT10
-``power``       ``mt3_loss_split_write``         MT3
-``power``       ``mt8_one_cycle_loss``           MT8
-``power``       ``mt5_cut_write``                MT5, second beat while isolated
-``power``       ``mt4_loss_offsets``             MT4, a loss in each of 12 cycles
-``power``       ``mt5_cut_write_late``           MT5, second beat after the on sequence, which
-                                                 is dropped so that ``u_bank0`` serves the
-                                                 next write and read
-``safety``      ``single_flips``                 One flip in each of the 40 stored bits,
-                                                 corrected, with ``ECC_LOG`` read back
-``safety``      ``rmw_corrected``                A byte store to a granule with one flip
-                                                 writes it back corrected
-``safety``      ``double_flips``                 Two flips, uncorrectable
-``safety``      ``address_error``                Check byte computed with address bit 6
-                                                 inverted, read as an address error
-``safety``      ``wrong_hash``                   Data read back under another hash mask
-``safety``      ``decode_mismatch``              ``INJ_CTRL.DECODE`` pulses
-                                                 ``saf_decode_mismatch`` on every decoded
-                                                 beat, write bursts included
-``safety``      ``decoder_mismatch``             ``INJ_CTRL.DECODER`` pulses each bit of
-                                                 ``saf_bank_mismatch``
-``safety``      ``high_rows``                    Corrected events in rows 0x1FF, 0x155 and
-                                                 0x0AA of every bank, both data macros and
-                                                 both halves, with the row of each
-                                                 ``ECC_LOG`` read back
-``edges``       ``window_end``                   Bursts across a granule boundary and past
-                                                 the end of each window
-``edges``       ``unmapped``                     Reads and writes outside both windows
-``edges``       ``write_gaps``                   Write bursts with gaps between beats
-``edges``       ``hash_busy``                    Hash writes refused while the channel holds
-                                                 traffic, accepted beside the other channel's
-``edges``       ``hash_busy_slots``              Hash write refused with the held request in
-                                                 each of the 16 ROB slots
-``edges``       ``hash_map``                     Every mask maps the channel one to one
-``edges``       ``hash_change``                  Old data under a new mask
-``edges``       ``full_rob``                     Full ROB, then long stretches with
-                                                 ``rsp_ready`` low
-``edges``       ``rmw_then_full``                Byte store, then a full write of the same
-                                                 granule in the next slot
-``edges``       ``rmw_forward``                  Byte stores to one word back to back on
-                                                 every bank, with reads at once
-``edges``       ``rmw_uncorrectable``            Byte store to a granule with a double error,
-                                                 then accesses to it
-``edges``       ``partial_burst``                Four-beat partial-write bursts
-``edges``       ``mt1_read_write_order``         MT1
-``edges``       ``mt2_unmapped_write_gap``       MT2
-``edges``       ``mt9_split_write_completions``  MT9
-``edges``       ``bist_window``                  BIST of ``u_bank2`` alone with a read to
-                                                 ``u_bank3`` in every cycle: every read
-                                                 after the start gets DECERR until the
-                                                 window reopens once, and the closure is
-                                                 held to the run's length (section 3)
-``edges``       ``bist_repeat``                  A second BIST run of ``u_bank2``, with
-                                                 ``u_bank3``: done from the first run is
-                                                 clear while it runs, then full writes
-                                                 and reads of the RAM window
-``random``      ``random``                       Random mix over both windows with random
-                                                 back-pressure, hash and injection writes
-``bist_fault``  ``bist_fault``                   BIST of ``u_bank0`` and ``u_bank3`` with
-                                                 bit 5 of data macro 1 stuck at 1 in
-                                                 ``u_bank3`` and in word 0x0A5 alone in
-                                                 ``u_bank0``. Both banks end failed and not
-                                                 passed, with ``BIST_FAIL0`` 0x8000_30A5 and
-                                                 ``BIST_FAIL3`` 0x8000_3000
-``bist_fault``  ``bist_after_fault``             A second run without faults passes and
-                                                 clears the failed bits and both
-                                                 ``BIST_FAIL`` registers
-``bist_fault``  ``traffic_after_fault``          Full writes and reads of both windows
-==============  ===============================  =============================================
+==================  ===============================  =============================================
+Run                 Case                             Checks
+==================  ===============================  =============================================
+``workload``        ``workload``                     Single-beat byte stores (RMW) spread over the
+                                                     four banks with ``rsp_ready`` high. Its
+                                                     activity gives the power
+``stream``          ``idle_read``                    A single read to an idle bank of each window
+``stream``          ``read_spread``                  Four-beat reads, one bank after another
+``stream``          ``word_stores``                  Byte stores to one word of one bank
+``resets``          ``reset_values``                 Register map after reset, write-only
+                                                     registers read as zero, unmapped offsets and
+                                                     ignored address bits
+``resets``          ``core_mid_traffic``             ``rst_n`` alone with writes in flight, then
+                                                     the memory contents
+``resets``          ``core_with_supply_on``          ``req_ready`` low until the on sequence ends
+``resets``          ``first_access``                 A request and an APB transfer in the first
+                                                     cycle after the core reset, then six more
+                                                     core resets at random points
+``resets``          ``core_short_pulse``             ``rst_n`` low for a quarter of a cycle
+                                                     between two edges, while write bursts to
+                                                     ``u_bank2`` keep its dispatch register
+                                                     loaded, then the memory contents
+``resets``          ``bank_event_after_reset``       Corrected events of ``u_bank0``, in data
+                                                     macro 1 before ``rst_n`` and in data macro
+                                                     0 in the first access after the on
+                                                     sequence, with ``ECC_LOG0`` and
+                                                     ``ECC_COUNT`` read back
+``resets``          ``apb_mid_traffic``              ``apb_presetn`` alone in mid-transfer, with
+                                                     request traffic going on
+``resets``          ``apb_first_access``             An APB read and write right after the APB
+                                                     reset
+``resets``          ``apb_first_write``              APB writes in the first three cycles after
+                                                     ``apb_presetn`` rises
+``resets``          ``core_while_off``               ``rst_n`` alone while VDD_SW is off, then the
+                                                     exact on sequence when the supply returns
+``power``           ``planned_off``                  Off sequence with traffic, requests accepted
+                                                     before it are completed
+``power``           ``closed_window``                DECERR on the flash-cache window while off,
+                                                     RAM traffic going on
+``power``           ``planned_on``                   On sequence of exactly 22 cycles, then BIST
+                                                     of both flash-cache banks with RAM traffic
+``power``           ``loss_mid_traffic``             Supply loss with pieces owed by a switched
+                                                     bank
+``power``           ``loss_flag``                    Window closed after the on sequence, flag
+                                                     clear refused before BIST and accepted after
+``power``           ``loss_during_drain``            Supply loss during the planned drain
+``power``           ``bist_with_requests``           BIST of every bank with requests to its
+                                                     channel meanwhile
+``power``           ``later_cycle``                  A later planned off and on sequence
+``power``           ``on_interrupted``               Supply drop within the on sequence, no loss
+                                                     flag, and the BIST passed bits of every bank
+                                                     cleared by the next on sequence
+``power``           ``off_withdrawn``                Off request withdrawn during the drain
+``power``           ``mt6_read_before_off``          MT6 of the ordering models
+``power``           ``mt7_read_behind_queue``        MT7
+``power``           ``mt10_off_between_beats``       MT10
+``power``           ``mt3_loss_split_write``         MT3
+``power``           ``mt8_one_cycle_loss``           MT8
+``power``           ``mt5_cut_write``                MT5, second beat while isolated
+``power``           ``mt4_loss_offsets``             MT4, a loss in each of 12 cycles
+``power``           ``mt5_cut_write_late``           MT5, second beat after the on sequence, which
+                                                     is dropped so that ``u_bank0`` serves the
+                                                     next write and read
+``safety``          ``single_flips``                 One flip in each of the 40 stored bits,
+                                                     corrected, with ``ECC_LOG`` read back
+``safety``          ``rmw_corrected``                A byte store to a granule with one flip
+                                                     writes it back corrected
+``safety``          ``double_flips``                 Two flips, uncorrectable
+``safety``          ``address_error``                Check byte computed with address bit 6
+                                                     inverted, read as an address error
+``safety``          ``wrong_hash``                   Data read back under another hash mask
+``safety``          ``decode_mismatch``              ``INJ_CTRL.DECODE`` pulses
+                                                     ``saf_decode_mismatch`` on every decoded
+                                                     beat, write bursts included
+``safety``          ``decoder_mismatch``             ``INJ_CTRL.DECODER`` pulses each bit of
+                                                     ``saf_bank_mismatch``
+``safety``          ``high_rows``                    Corrected events in rows 0x1FF, 0x155 and
+                                                     0x0AA of every bank, both data macros and
+                                                     both halves, with the row of each
+                                                     ``ECC_LOG`` read back
+``edges``           ``window_end``                   Bursts across a granule boundary and past
+                                                     the end of each window
+``edges``           ``unmapped``                     Reads and writes outside both windows
+``edges``           ``write_gaps``                   Write bursts with gaps between beats
+``edges``           ``hash_busy``                    Hash writes refused while the channel holds
+                                                     traffic, accepted beside the other channel's
+``edges``           ``hash_busy_slots``              Hash write refused with the held request in
+                                                     each of the 16 ROB slots
+``edges``           ``hash_map``                     Every mask maps the channel one to one
+``edges``           ``hash_change``                  Old data under a new mask
+``edges``           ``full_rob``                     Full ROB, then long stretches with
+                                                     ``rsp_ready`` low
+``edges``           ``rmw_then_full``                Byte store, then a full write of the same
+                                                     granule in the next slot
+``edges``           ``rmw_forward``                  Byte stores to one word back to back on
+                                                     every bank, with reads at once
+``edges``           ``rmw_uncorrectable``            Byte store to a granule with a double error,
+                                                     then accesses to it
+``edges``           ``partial_burst``                Four-beat partial-write bursts
+``edges``           ``mt1_read_write_order``         MT1
+``edges``           ``mt2_unmapped_write_gap``       MT2
+``edges``           ``mt9_split_write_completions``  MT9
+``edges``           ``below_window``                 Requests of every length and direction
+                                                     whose first beat lies in the last 32 bytes
+                                                     below each window, held at the response
+                                                     port while both hash registers are written,
+                                                     with controls around each window (section
+                                                     2.3). Then ``BIST_CTRL`` starts ``u_bank2``
+                                                     beside a held read at 0x1FFF_FFF8
+``edges``           ``bist_window``                  BIST of ``u_bank2`` alone with a read to
+                                                     ``u_bank3`` in every cycle: every read
+                                                     after the start gets DECERR until the
+                                                     window reopens once, and the closure is
+                                                     held to the run's length (section 3)
+``edges``           ``bist_repeat``                  A second BIST run of ``u_bank2``, with
+                                                     ``u_bank3``: done from the first run is
+                                                     clear while it runs, then full writes
+                                                     and reads of the RAM window
+``random``          ``random``                       Random mix over both windows with random
+                                                     back-pressure, hash and injection writes
+``apb_core_reset``  ``read_reset_8``                 ``rst_n`` for 8 cycles at each eighth of an
+                                                     APB period through a read of ``ID`` and a
+                                                     read of 0x01C back to back (section 2.2)
+``apb_core_reset``  ``read_reset_2``                 As ``read_reset_8``, with ``rst_n`` held
+                                                     for 2 cycles
+``apb_core_reset``  ``write_reset_8``                As ``read_reset_8``, with a write to
+                                                     ``INJ_DATA`` first
+``apb_core_reset``  ``write_reset_2``                As ``write_reset_8``, with ``rst_n`` held
+                                                     for 2 cycles
+``apb_core_reset``  ``traffic_after``                Full writes and reads of both windows
+``bist_fault``      ``bist_fault``                   BIST of ``u_bank0`` and ``u_bank3`` with
+                                                     bit 5 of data macro 1 stuck at 1 in
+                                                     ``u_bank3`` and in word 0x0A5 alone in
+                                                     ``u_bank0``. Both banks end failed and not
+                                                     passed, with ``BIST_FAIL0`` 0x8000_30A5 and
+                                                     ``BIST_FAIL3`` 0x8000_3000
+``bist_fault``      ``bist_after_fault``             A second run without faults passes and
+                                                     clears the failed bits and both
+                                                     ``BIST_FAIL`` registers
+``bist_fault``      ``traffic_after_fault``          Full writes and reads of both windows
+==================  ===============================  =============================================
 
 ``mt5_cut_write_late`` has passed since the decode keeps a flash-cache
 request that a supply loss cut as cut until its last beat (commit 204f1f2).
@@ -470,6 +495,163 @@ No entry is held (the Release 1.3 load)     ``u_then_c_bank0``: ``reads 0xb80600
 Every log's clear decodes ``ECC_LOG0``      ``consecutive_bank1``: ``register 0x024 reads
                                             0xd802001b, expected 0xf8040085``
 ==========================================  ===================================================
+
+2.2 APB transfers met by a core reset
+-------------------------------------
+
+The run ``apb_core_reset`` checks the rule of Kittiwake-MFE Interface,
+sections 9 and 10, that an APB transfer waits with ``apb_pready`` low while
+the core domain is in reset and completes once the domain has left it. In
+this run ``apb_pclk`` is locked to three core periods (26.1 ns) and rises
+3/16 of a core period after a rising edge of ``clk``, so that every trial
+meets the same phase. No request traffic runs, and ``apb_presetn`` stays
+high.
+
+Each trial starts a transfer, a read of ``ID`` or a write to ``INJ_DATA``,
+and a read of the unlisted offset 0x01C follows it back to back. ``rst_n``
+is asserted k/8 + 1/32 of an APB period after the setup phase began, for
+every k from 0 to 104, so the trials run from the first setup phase to past
+the end of the second transfer. The added 1/32 keeps every assertion off the
+edges of both clocks. ``rst_n`` is held for 8 core cycles, or 2 in the cases
+``read_reset_2`` and ``write_reset_2``, and released 3/8 of a cycle after a
+rising edge of ``clk``. The checks of section 1 judge every trial.
+``apb_pready`` must be low at each ``apb_pclk`` edge until the second ``clk``
+edge after the release, the read of ``ID`` must return 0x4B57_0100 with
+``apb_pslverr`` low, and the read of 0x01C must end with ``apb_pslverr``
+high. The interface gives no read data for a refused transfer, so the data of
+that read is not checked. After a write, ``INJ_DATA`` must read the value
+written or zero, since a write that reached the register before the reset is
+cleared by it. It must read zero where the write completed before ``rst_n``
+fell. ``+case=NAME`` runs one case alone.
+
+On the RTL of 9d4c93d every case met the first transfer in 44 trials and
+the second in 48 of 105, and ``INJ_DATA`` held the value written after all 44
+writes that the reset met. On the Release 1.4 RTL (44eb323) each case fails
+at k = 20, 2.5 periods after the setup phase began, with the lines below,
+which were the same in both simulators. The whole run stops at the first.
+
+===================  ========================================================
+Case                 First failure on the Release 1.4 RTL
+===================  ========================================================
+``read_reset_8``     ``APB read of 0x000 gave 0x00000000, expected
+                     0x4b570100``
+``read_reset_2``     ``APB read of 0x000 gave 0x00000000, expected
+                     0x4b570100``
+``write_reset_8``    ``apb_pready 1 at an apb_pclk edge while the core domain
+                     is in reset (rst_n 1)``
+``write_reset_2``    ``APB read of unlisted offset 0x01c completed without
+                     pslverr (prdata 0x00000000)``
+===================  ========================================================
+
+2.3 Requests below a window
+---------------------------
+
+The case ``edges/below_window`` checks the refused writes of Kittiwake-MFE
+Interface, section 5.1, for requests that lie wholly outside both windows
+and so have no piece in either channel (sections 3.1 and 3.3). Both windows
+are open. Each request is held at the response port with ``rsp_ready`` low
+while zero is written to ``HASH_FLASH`` and to ``HASH_RAM``, and a write
+must be refused exactly when a beat of the held request lies in that
+channel's window. The first beats are the double words from 0x0FFF_FFE0 to
+0x0FFF_FFF8 and from 0x1FFF_FFE0 to 0x1FFF_FFF8, with random values in
+address bits 2:0, and each is sent as a read and a write of every length. A
+request that starts at 0x0FFF_FFF8 with two or more beats reaches the
+flash-cache window, so its ``HASH_FLASH`` write must be refused. The same
+requests are sent 0x40 below each window, at the last double word of each
+window and at its end, and at 0x3000_0000. Last, a read at 0x1FFF_FFF8 is
+held while ``BIST_CTRL`` is written with 0x4, which must start BIST on
+``u_bank2``.
+
+The case passes on the RTL of 9d4c93d. On the Release 1.4 RTL it fails at
+its first request in both simulators, with ``HASH_FLASH write with a 1-beat
+read at 0x0fffffe5 held: pslverr 1, expected 0`` in the four-state simulator
+(0x0fffffe3 in Verilator, which draws other random address bits). Two
+copies of the testbench, kept outside the repository, were run once in the
+four-state simulator. One sent only the requests below the RAM window and
+failed with ``HASH_RAM write with a 1-beat read at 0x1fffffe5 held: pslverr
+1, expected 0``. The other left out the requests below both windows, passed
+every control and failed at the start of BIST with ``APB write 0x00000004 to
+0x040: pslverr 1, expected 0``.
+
+2.4 APB bridge unit bench
+-------------------------
+
+The APB reset abandons a transfer, and its register write may or may not
+take effect (Kittiwake-MFE Interface, section 9). The synchronized copy of
+the reset that clears the core side of the handshake must not leave half a
+transfer (Kittiwake-MFE Specification, section 4.3), so the core side must
+take the whole transfer or none of it. In a zero-delay simulation of the top,
+a core side that samples fields already cleared by the APB reset takes a read
+of ``ID``, which shows at no port. The bench ``tests/top/bridge_tb.sv``
+therefore places ``mfe_apb_bridge`` alone, with a model of the top's two
+reset synchronizers, a stand-in register file that refuses words from 0x100
+up, and clocks of 8.695 ns and 25 ns.
+
+At every core-side access edge the bench checks that ``access_write``,
+``access_word`` and, for a write, ``access_wdata`` are exactly those of the
+oldest APB transfer that has had no access yet. Abandoned transfers may be
+passed over, because their access is free, but no transfer gets a second
+one, and every completed transfer must have had exactly one access and
+return its data and error. Each trial starts a transfer, asserts
+``apb_presetn`` for two APB periods and then reads a word, which must
+complete normally. In 48 trials the assertion falls 1/16 to 23/16 of a
+core period after ``access_valid`` rises, in steps of 1/8, and the first
+eight steps lie within the cycle before the access edge. The first trial
+writes 1 to ``PWR_CTRL`` (word 0x019). In 384 more it falls at each sixteenth of an APB period over the six
+periods after the access phase began. The bench fails if no access meets
+``apb_presetn``. ``make -f tests/top/top.mk bridge-test`` runs it in
+Verilator, CI runs it with the unit benches, and ``BRIDGE_RTL`` names another
+copy of ``rtl/``.
+
+On the bridge of 9d4c93d the 432 trials gave 819 accesses, 75 of them with
+``apb_presetn`` low at the access edge, and the bench printed ``BRIDGE
+PASS``. On the bridge of the Release 1.4 RTL each of those 75 accesses failed,
+the first in the first trial with the line below. The four-state simulator,
+run once by hand, gave the same counts on both bridges.
+
+::
+
+    ERROR cycle 90: core-side access with write 0 word 0x000 wdata 0x00000000,
+      which no APB transfer waiting for one carried (last transfer write 1
+      word 0x019 wdata 0x00000001)
+
+2.5 Results
+-----------
+
+Every run of ``tb/runs.txt`` passed on the RTL of 9d4c93d in Verilator
+(``make tb-verilator``) and in the four-state simulator with seed 1 (``make
+tb-simulator``), as listed below. The last column gives the outcome of the
+same testbench on the Release 1.4 RTL, built from a copy of its ``rtl/``
+with the file list of the design replaced (``TB_DESIGN``). Both simulators
+gave the same outcomes and lines there, apart from the random address bits
+of section 2.3. Verilator built the bench in about 44 minutes with two
+compile jobs, beside a second build and other work on the machine. The fault
+run of section 1 passed again in the four-state simulator.
+
+=====================  ==========  ==========  =========  =========  ====================
+Run                    Cycles,     Cycles,     Verilator  Simulator  Release 1.4 RTL
+                       Verilator   simulator   (s)        (s)
+=====================  ==========  ==========  =========  =========  ====================
+``workload``           1,857       1,857       0.08       0.71       Passes
+``stream``             2,148       2,148       0.07       0.56       Passes
+``resets``             8,169       8,614       0.23       0.63       Passes
+``power``              105,054     104,847     2.63       1.50       Passes
+``safety``             7,130       7,130       0.20       0.79       Passes
+``edges``              27,714      27,921      0.78       1.34       Fails in
+                                                                     ``below_window``
+``random`` seed 1      11,655      13,084      0.44       0.75       Passes
+``random`` seed 2      12,276      11,945      0.38       0.94       Passes
+``log``                38,095      38,095      1.01       1.31       Passes
+``apb_core_reset``     28,841      28,841      1.10       0.78       Fails in
+                                                                     ``read_reset_8``
+All                                            7.10       9.48
+=====================  ==========  ==========  =========  =========  ====================
+
+The case ``below_window`` adds 10,695 cycles to ``edges`` in Verilator and
+10,715 in the simulator, of which its BIST run takes about 5,300. The
+bridge's unit bench builds in about 7 s and runs in under 0.1 s. The general
+checks of section 1 found nothing else on either RTL, since the eight other
+runs pass on both.
 
 3. Figures
 ==========
@@ -1034,8 +1216,9 @@ Step                Content
 Function checks     The sign-off command on the bank and then on the top,
                     with the lock, design, testbench, coverage and mutant
                     checks, on eight jobs
-Unit benches        The bank's own bench and the top's smoke bench in
-                    Verilator
+Unit benches        The bank's own bench, the top's smoke bench and the APB
+                    bridge's bench (section 2.4) in Verilator, and the fault
+                    run in the four-state simulator
 Bank layout         The bank through placement with its stage gates, which
                     fail on an unconstrained endpoint, a constraint that
                     matches nothing, an illegal macro or an unconnected
