@@ -1282,6 +1282,49 @@ module kittiwake_mfe_tb;
     end
     apb_write(REG_INJ_DATA, 32'h0000_0000);
 
+    // A master in reset may drive the bus at once, so the data of an
+    // abandoned write leave the bus with the fall of apb_presetn while the
+    // core side may still take the write. INJ_DATA must then hold its old
+    // value or the value written, and the value written where the write
+    // completed.
+    start_case("apb_abandoned_write");
+    for (int eighths = 0; eighths < 96; eighths++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] unused;
+      bit exact;
+      bit write_abandoned;
+      old_value = model.register_value(REG_INJ_DATA, exact);
+      new_value = 32'h5A3C_0000 | 32'(eighths << 8) | 32'($urandom_range(255));
+      @(negedge apb_pclk);
+      fork
+        apb_access(1, REG_INJ_DATA, new_value, unused, error, write_abandoned, 1);
+        begin
+          #((eighths % 48) * apb_period_ns / 8.0 + apb_period_ns / 16.0);
+          apb_presetn = 1'b0;
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+          apb_pwrite = 1'($urandom);
+          apb_paddr = 12'($urandom);
+          apb_pwdata = ~new_value;
+          repeat (2) @(negedge apb_pclk);
+          #(apb_period_ns / 8.0);
+          apb_presetn = 1'b1;
+        end
+      join
+      repeat (2) @(negedge apb_pclk);
+      apb_access(0, REG_INJ_DATA, 32'h0, value, error, abandoned, 0, 0);
+      if (abandoned || error || (value !== new_value && (value !== old_value || !write_abandoned))) begin
+        string ending;
+        ending = "completed before apb_presetn";
+        if (write_abandoned) ending = "apb_presetn abandoned";
+        fail($sformatf("INJ_DATA reads 0x%08h after a write of 0x%08h over 0x%08h that %s", value,
+                       new_value, old_value, ending));
+      end
+      model.register_write(REG_INJ_DATA, value);
+    end
+    apb_write(REG_INJ_DATA, 32'h0000_0000);
+
     start_case("core_while_off");
     random_traffic(60, 50, 0);
     wait_accepted(10);

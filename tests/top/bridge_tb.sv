@@ -224,9 +224,15 @@ module bridge_tb;
   // Trials
   // ==========================================================================
 
-  // apb_presetn is held for two APB periods, then released
+  // apb_presetn is held for two APB periods, then released. A master in
+  // reset may drive the bus at once, so the transfer's fields leave it.
   task automatic apb_reset_pulse();
     apb_presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = ~apb_pwrite;
+    apb_paddr = ~apb_paddr;
+    apb_pwdata = ~apb_pwdata;
     repeat (2) @(negedge apb_pclk);
     #(ApbPeriod / 8.0);
     apb_presetn = 1'b1;
