@@ -146,6 +146,12 @@ Run                 Case                             Checks
                                                      reset
 ``resets``          ``apb_first_write``              APB writes in the first three cycles after
                                                      ``apb_presetn`` rises
+``resets``          ``apb_abandoned_write``          ``apb_presetn`` at each eighth of an APB
+                                                     period through a write to ``INJ_DATA``,
+                                                     with the bus changed at once. The
+                                                     register holds its old value or the value
+                                                     written, and the value written after a
+                                                     completed write
 ``resets``          ``core_while_off``               ``rst_n`` alone while VDD_SW is off, then the
                                                      exact on sequence when the supply returns
 ``power``           ``planned_off``                  Off sequence with traffic, requests accepted
@@ -594,7 +600,9 @@ passed over, because their access is free, but no transfer gets a second
 one, and every completed transfer must have had exactly one access and
 return its data and error. Each trial starts a transfer, asserts
 ``apb_presetn`` for two APB periods and then reads a word, which must
-complete normally. In 48 trials the assertion falls 1/16 to 23/16 of a
+complete normally. With the assertion the master drops ``apb_psel`` and
+inverts the address, direction and write data on the bus, as a master in
+reset may. In 48 trials the assertion falls 1/16 to 23/16 of a
 core period after ``access_valid`` rises, in steps of 1/8, and the first
 eight steps lie within the cycle before the access edge. The first trial
 writes 1 to ``PWR_CTRL`` (word 0x019). In 384 more it falls at each sixteenth of an APB period over the six
@@ -624,34 +632,37 @@ tb-simulator``), as listed below. The last column gives the outcome of the
 same testbench on the Release 1.4 RTL, built from a copy of its ``rtl/``
 with the file list of the design replaced (``TB_DESIGN``). Both simulators
 gave the same outcomes and lines there, apart from the random address bits
-of section 2.3. Verilator built the bench in about 44 minutes with two
-compile jobs, beside a second build and other work on the machine. The fault
-run of section 1 passed again in the four-state simulator.
+of section 2.3. The case ``resets/apb_abandoned_write`` came after the
+Verilator build of the Release 1.4 RTL, so on that RTL it ran in the
+four-state simulator alone. Verilator built the bench in about 40 minutes
+with three compile jobs, beside other work on the machine. The fault run of
+section 1 passed again in the four-state simulator.
 
 =====================  ==========  ==========  =========  =========  ====================
 Run                    Cycles,     Cycles,     Verilator  Simulator  Release 1.4 RTL
                        Verilator   simulator   (s)        (s)
 =====================  ==========  ==========  =========  =========  ====================
-``workload``           1,857       1,857       0.08       0.71       Passes
-``stream``             2,148       2,148       0.07       0.56       Passes
-``resets``             8,169       8,614       0.23       0.63       Passes
-``power``              105,054     104,847     2.63       1.50       Passes
-``safety``             7,130       7,130       0.20       0.79       Passes
-``edges``              27,714      27,921      0.78       1.34       Fails in
+``workload``           1,857       1,857       0.08       0.62       Passes
+``stream``             2,148       2,148       0.08       0.49       Passes
+``resets``             12,231      12,674      0.42       0.80       Passes
+``power``              105,054     104,847     2.38       1.37       Passes
+``safety``             7,130       7,130       0.16       0.40       Passes
+``edges``              27,714      27,921      0.63       0.63       Fails in
                                                                      ``below_window``
-``random`` seed 1      11,655      13,084      0.44       0.75       Passes
-``random`` seed 2      12,276      11,945      0.38       0.94       Passes
-``log``                38,095      38,095      1.01       1.31       Passes
-``apb_core_reset``     28,841      28,841      1.10       0.78       Fails in
+``random`` seed 1      11,655      13,084      0.28       0.60       Passes
+``random`` seed 2      12,276      11,945      0.29       0.53       Passes
+``log``                38,095      38,095      0.81       1.11       Passes
+``apb_core_reset``     28,841      28,841      0.64       0.62       Fails in
                                                                      ``read_reset_8``
-All                                            7.10       9.48
+All                                            5.92       7.31
 =====================  ==========  ==========  =========  =========  ====================
 
 The case ``below_window`` adds 10,695 cycles to ``edges`` in Verilator and
-10,715 in the simulator, of which its BIST run takes about 5,300. The
-bridge's unit bench builds in about 7 s and runs in under 0.1 s. The general
-checks of section 1 found nothing else on either RTL, since the eight other
-runs pass on both.
+10,715 in the simulator, of which its BIST run takes about 5,300, and
+``apb_abandoned_write`` adds about 4,060 to ``resets``. The bridge's unit
+bench builds in about 7 s and runs in under 0.1 s. The general checks of
+section 1 found nothing else on either RTL, since the eight other runs pass
+on both.
 
 3. Figures
 ==========
@@ -1051,6 +1062,37 @@ of the logs, which section 2.1 covers with changes made by hand instead.
 The same checks passed again on three jobs once the cases ``read_then_u``
 and ``read_then_clear`` were added, with the same figures and survivors and
 a mutant check of 531 s.
+
+On the RTL of 9d4c93d, with the testbench of sections 2.2 to 2.4 but
+without the case ``resets/apb_abandoned_write``, the same checks passed on
+four jobs in 544 s (testbench 332 s, coverage 337 s and mutants 543 s, run
+side by side). Coverage reached 98.4% of lines (896 of 911) and 97.7% of
+branches (379 of 388). The mutant run caught 28 of 30 mutants (93.3%) and
+17 of 20 control mutants (85.0%), with control mutant 107 proved equivalent.
+Its survivors were 23, 25, 92 and 94 of the tables above, and the control
+mutant 95 below, which is new with the bridge of 9d4c93d. The earlier
+survivor 110 (bit 1 of ``first_macro`` in ``u_bank3.u_bist``) is not in
+this draw, whose mutant 110 is another one and was caught.
+
+=======  ============================  ========================  ======================================
+Draw     Place                         Change                    Caught by
+=======  ============================  ========================  ======================================
+control  ``u_apb``, load of            ``start`` inverted, so    ``resets/apb_abandoned_write``, added
+         ``hold_wdata_q``              the held write data       after the run. A master in reset may
+                                       follow ``apb_pwdata``     change the bus at once, and the core
+                                       while no transfer starts  side can still take the abandoned
+                                                                 write, which must then carry its own
+                                                                 data (section 2)
+=======  ============================  ========================  ======================================
+
+The sign-off command was not run again. The sign-off's own build of the
+mutated design (its file list with the new testbench, compiled by hand)
+failed the run ``resets`` with mutant 95 on, with ``INJ_DATA reads
+0xa5c3eefc after a write of 0x5a3c1103 over 0x5a3c10cd that apb_presetn
+abandoned``, and passed it with no mutant on. By that run the figure would be
+18 of 20 control mutants, with 23, 25, 92 and 94 the survivors, whose reasons
+stand above. The bridge's unit bench, which changes the bus at the reset in
+the same way, failed on a copy of the bridge with the change at 14 accesses.
 
 Directed cases were added to the testbench for the survivors that were
 judged unobservable by reading, and for the two that only the bank's
