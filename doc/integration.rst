@@ -76,21 +76,22 @@ the block's edge, because the request channel's budget allows only 3.9 ns
 outside the block.
 
 The clock trees of the hand-off layout at the slow corner are listed below,
-as sign-off's clock check measured them on the top of Release 1.4 (run
-record Release 1.4, section 7). The top is timed with the bank's views, so
-these are estimates of that kind. The targets and their derivation are
-given in Kittiwake-MFE Specification, section 4.4.
+as sign-off's clock check measured them on the top of Release 1.5 (run
+record Release 1.5, section 6); the skew among all registers was read with
+OpenSTA on sign-off's database and parasitics. The top is timed with the
+bank's views, so these are estimates of that kind. The targets and their
+derivation are given in Kittiwake-MFE Specification, section 4.4.
 
 ======================================  =====================================
 Figure                                  Value
 ======================================  =====================================
-``clk`` insertion delay, from the pin   2.50 ns
+``clk`` insertion delay, from the pin   2.71 ns
 to the mean arrival at the port
 registers
-Port registers from that mean           220 ps
-Skew among all registers on ``clk``     910 ps
-``apb_pclk`` insertion delay            0.46 ns (Release 1.1 layout, not
-                                        measured since)
+Port registers from that mean           184 ps
+Skew among all registers on ``clk``     316 ps
+``apb_pclk`` insertion delay, to the    0.60 ns
+mean arrival at the port registers
 ======================================  =====================================
 
 The block's Liberty carries the insertion delay as ``max_clock_tree_path``
@@ -415,8 +416,8 @@ to the enable pin of each of the strategy's gates, and it is taken as the
 one net that reaches all those pins and is driven from that scope. ``make handoff-upf`` reads ``UPF_FILE`` against
 ``UPF_NETLIST`` without a set, and ``make handoff-upf-case`` runs broken
 copies of the UPF and netlist, each of which must fail for its own reason.
-The UPF passes on the synthesized and routed netlists of the Release 1.3
-and Release 1.4 tops, with all 234 outputs of ``u_bank0`` and ``u_bank1``
+The UPF passes on the synthesized and routed netlists of the Release 1.5
+top, with all 234 outputs of ``u_bank0`` and ``u_bank1``
 clamped by their own gates.
 
 Sign-off timed the standard cells with the cell Liberty that the flow's
@@ -429,9 +430,9 @@ read).
 ==========
 
 The figures that the chip needs are listed below, from the whole sign-off
-runs of both levels on the Release 1.3 layouts of the working checkout
-(RTL f748cee, run record Release 1.3, section 9), and the project's own
-checks on the same layouts. Figures of the top that rest on the bank's
+runs of both levels on the Release 1.5 layouts of the working checkout
+(run record Release 1.5, section 7; the bank is that of Release 1.3), and
+the project's own checks on the same layouts. Figures of the top that rest on the bank's
 timing views are marked as estimates; the flat timing of both final
 netlists is the figure without that estimate.
 
@@ -440,31 +441,31 @@ Figure                   Value
 =======================  ====================================================
 Outline                  4,113.60 um by 2,056.80 um (8.46 mm2); 4,191.36 um
                          by 2,095.68 um up to Release 1.2
-Cells                    15,792 placed in each bank and 28,849 at the top,
+Cells                    15,792 placed in each bank and 29,448 at the top,
                          fill left out, spare cells included
 Spare cells              132 in each bank and 154 at the top (Kittiwake-MFE
                          Specification, section 6.7)
 Scan                     11 inputs and 29 outputs, 6 chains a bank. Chain
                          lengths and shift cycles in section 7
-Power                    88.2 mW on the sustained RMW workload, 15.3 mW a
+Power                    87.5 mW on the sustained RMW workload, 15.3 mW a
                          bank (estimate: each bank counts with the power of
-                         its own run); 145.1 mW in Release 1.2
+                         its own run)
 Static IR drop           0.57% on VDD at the top, 0.08% in the bank
 Current density          Worst share of the technology LEF's limit at 1.25
-                         times the workload's power: 22.0% at the top
-                         (TopMetal2, middle south VSS strap, 35.15 mA), under
+                         times the workload's power: 21.7% at the top
+                         (TopMetal2, middle south VSS strap, 34.77 mA), under
                          4% in the bank
 Read latency             9 cycles to an idle bank (testbench run
                          ``stream``)
-Slack, sign-off          +0.778 ns setup at the slow corner and
-                         +0.130 ns hold at the fast corner at the top
+Slack, sign-off          +0.662 ns setup at the slow corner and
+                         +0.128 ns hold at the fast corner at the top
                          (estimates, timed with the bank's views); the bank
                          alone +0.697 ns and +0.068 ns
-Slack, flat              +0.615 ns setup at the slow corner and +0.098 ns
+Slack, flat              +0.591 ns setup at the slow corner and +0.098 ns
                          hold at the fast corner, both levels' final
                          netlists with their own parasitics
-Crosstalk bound          Met in every mode at both corners: flat +0.380 ns
-                         setup and +0.087 ns hold, bank +0.380 ns and
+Crosstalk bound          Met in every mode at both corners: flat +0.146 ns
+                         setup and +0.076 ns hold, bank +0.380 ns and
                          +0.091 ns
 Clock                    Insertion delay and skew of the hand-off layout
                          in section 3

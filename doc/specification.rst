@@ -559,18 +559,22 @@ the hand-off parasitics), the skew as the spread of the late arrival over
 the top's 2,560 registers on ``clk`` (2.595 to 2.926 ns). For Release 1.3 the
 insertion delay, the port registers and the skew are the sign-off command's
 clock check on the working checkout's layouts, and the bank pins are read on
-the final layout with the flow's extraction.
+the final layout with the flow's extraction. For Release 1.5 the insertion
+delay and the port registers come from the sign-off command's clock check,
+and the bank pins and the skew (the spread of the late arrival over the
+top's 2,560 registers on ``clk``, 2.728 to 3.044 ns) were read with OpenSTA
+on sign-off's database and slow parasitics.
 
-=========================  ========  ==================  ==================  ==================  ==================
-Figure                     Target    Release 1.0         Release 1.1         Release 1.2         Release 1.3
-                                     (``top_route_5``)   (``top_route_6``)   (release run)       (working
-                                                                                                 checkout)
-=========================  ========  ==================  ==================  ==================  ==================
-Bank pins, late arrival    1.75 ns   1.83 to 2.44 ns     1.37 to 1.55 ns     1.41 to 1.67 ns     1.05 to 1.25 ns
-Insertion delay            3.1 ns    3.33 ns             3.04 ns             2.68 ns             2.46 ns
-Skew among the registers   0.55 ns   0.62 ns             0.43 ns             0.33 ns             0.41 ns
-Port registers from mean   0.30 ns   0.33 ns             0.29 ns             0.11 ns             0.18 ns
-=========================  ========  ==================  ==================  ==================  ==================
+=========================  ========  ==================  ==================  ==================  ==================  ==================
+Figure                     Target    Release 1.0         Release 1.1         Release 1.2         Release 1.3         Release 1.5
+                                     (``top_route_5``)   (``top_route_6``)   (release run)       (working            (working
+                                                                                                 checkout)           checkout)
+=========================  ========  ==================  ==================  ==================  ==================  ==================
+Bank pins, late arrival    1.75 ns   1.83 to 2.44 ns     1.37 to 1.55 ns     1.41 to 1.67 ns     1.05 to 1.25 ns     1.29 to 1.38 ns
+Insertion delay            3.1 ns    3.33 ns             3.04 ns             2.68 ns             2.46 ns             2.71 ns
+Skew among the registers   0.55 ns   0.62 ns             0.43 ns             0.33 ns             0.41 ns             0.32 ns
+Port registers from mean   0.30 ns   0.33 ns             0.29 ns             0.11 ns             0.18 ns             0.18 ns
+=========================  ========  ==================  ==================  ==================  ==================  ==================
 
 4.5 Clock gating
 ----------------
@@ -1177,9 +1181,9 @@ two-input gates listed below.
 ==========================================  ===============================
 Part of the fix                             Two-input spares
 ==========================================  ===============================
-Held condition ``~ecc_log_q[32b+30] |       One where the log's hold gate
-clear`` from the clear decode at the hold   takes the inverted clear
-gate                                        (``u_bank1``), two elsewhere
+Held condition ``~ecc_log_q[32b+30]`` or    One where the log's hold gate
+``clear``, from the clear decode at the     takes the inverted clear
+hold gate                                   (``u_bank1``), two elsewhere
 Gate in the lowest tree net that feeds      One
 every log bit
 Own gated term for log bit 29, whose data   One

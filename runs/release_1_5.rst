@@ -90,7 +90,40 @@ top.
 5. Testbench
 ============
 
-TESTBENCH
+Each fault has a test in the project's testbench that fails on the Release
+1.4 RTL (44eb323) and passes on the mended RTL, in Verilator and in the
+four-state simulator (Verification, sections 2.2 to 2.5). Every run now
+also checks that ``apb_pready`` is low at each ``apb_pclk`` edge while the
+core domain is in reset, and that every APB transfer ends with the error
+and read data that the register map gives. The first failures on the
+Release 1.4 RTL are listed below.
+
+==========================================  ====================================================
+Test                                        First failure on the Release 1.4 RTL
+==========================================  ====================================================
+Run ``apb_core_reset``, ``read_reset_8``    ``APB read of 0x000 gave 0x00000000, expected
+                                            0x4b570100``
+Run ``apb_core_reset``, ``write_reset_8``   ``apb_pready 1 at an apb_pclk edge while the core
+                                            domain is in reset``
+Run ``apb_core_reset``, ``write_reset_2``   ``APB read of unlisted offset 0x01c completed
+                                            without pslverr``
+Case ``edges/below_window``                 ``HASH_FLASH write with a 1-beat read at 0x0fffffe5
+                                            held: pslverr 1, expected 0``
+Bridge unit bench (``bridge-test``)         ``core-side access with write 0 word 0x000 wdata
+                                            0x00000000, which no APB transfer waiting for one
+                                            carried`` (all 75 accesses with ``apb_presetn``
+                                            low at the edge)
+==========================================  ====================================================
+
+The function sign-off on the new bench left a new control mutant (95: the
+held write data loading while no transfer starts), which the case
+``resets/apb_abandoned_write`` was added to catch: a write of ``INJ_DATA``
+abandoned by ``apb_presetn``, with the bus changed at once, must leave the
+old value or the value written. Its outcome in the whole top sign-off is
+given in section 7. The ten runs take 5.9 s in Verilator and 7.3 s in the
+four-state simulator. The testbench does not check the read data of a
+refused transfer, which the interface does not give, nor which of the two
+values a write met by ``rst_n`` leaves.
 
 6. Layout
 =========
