@@ -450,7 +450,7 @@ Scan                     11 inputs and 29 outputs, 6 chains a bank. Chain
 Power                    87.5 mW on the sustained RMW workload, 15.3 mW a
                          bank (estimate: each bank counts with the power of
                          its own run)
-Static IR drop           0.57% on VDD at the top, 0.08% in the bank
+Static IR drop           0.64% on VDD at the top, 0.08% in the bank
 Current density          Worst share of the technology LEF's limit at 1.25
                          times the workload's power: 21.7% at the top
                          (TopMetal2, middle south VSS strap, 34.77 mA), under

@@ -171,9 +171,66 @@ late clock arrival over the top's 2,560 registers on ``clk`` (2.728 to
 7. Sign-off
 ===========
 
-SIGNOFF
+The bank was signed off first in this build folder: SIGNOFF PASS (30
+checks), its figures equal to those of Release 1.3. The first whole top run
+failed two checks::
+
+    FAIL  crossings    9 of 13 items passed, 210 s
+            fail unlisted/func: 2 crossings with no [[crossing]] entry: u_rst_core.stage2 (clk)
+                 to u_apb.u_link_rst.stage2 (apb_pclk)
+    FAIL  record       16 of 20 items passed, 0 s
+            fail cell_area_um2: 4.4627e+05, recorded as 3.9729e+05 (within 7.95e+03)
+            fail excepted_endpoints: 2570, recorded as 2552 (within 0.02)
+            fail setup_slack_ns: 0.66215, recorded as 1.0565 (within 0.174)
+            fail wire_length_um: 2.8193e+06, recorded as 2.6874e+06 (within 5.37e+04)
+    SIGNOFF FAIL kittiwake_mfe (not signed off): 30 passed; failed: crossings, record
+
+The new crossing's entry had named the ``rst_n`` port, while the crossing
+runs from the core domain's reset synchronizer; the entry now names
+``u_rst_core.stage2`` (crossings 13 of 13 in a run of that check alone).
+The record was renewed as section 6 says. The same run left a new control
+mutant in the bridge (95), which the case ``resets/apb_abandoned_write``
+was added for. The whole top run on the same layout then gave::
+
+    PASS  frozen       4 of 4 items passed, 134 s
+    PASS  crossings    13 of 13 items passed, 94 s
+    PASS  mutants      2 of 2 items passed, 1822 s
+    PASS  drc          3 of 3 items passed, 2250 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS kittiwake_mfe: 32 passed; not applicable: rebuilt, faults
+
+Coverage is 98.4% of lines and 97.7% of branches, and mutants 93.3% (28 of
+30) with 90.0% of the control mutants (18 of 20); the survivors are 23, 25,
+92 and 94, as in Release 1.3. Equivalence proved all 2,630 registers and
+117 outputs, the frozen check found no change of ports, pins, pin order or
+outline, static IR drop is 0.64% on VDD, and the workload draws 87.49 mW.
+
+The project's own checks passed on the final netlists and layouts, each
+with its broken case failing: scan shift through all 29 chains, reset in
+four states, isolation with RAM traffic, BIST after power returns, supply
+straps, floorplan, flat timing (+0.591 / +0.098 ns) and current density
+(at most 21.7% of the limit, the middle south VSS strap on TopMetal2).
+``make crosstalk`` met the bound in every mode at both corners, ``make
+top-abstract-compare`` found the abstract's size, pins and obstructions as
+in Release 1.3, and ``make handoff`` and ``make handoff-read`` passed on
+the new hand-off set (netlist within 3 ps of sign-off, models within 10 ps
+of the netlist in every mode and corner, UPF read passing), with every
+broken case of ``make handoff-read-case`` failing for its reason. CI
+(``.ci/run`` with an empty HOME) passed on a clean clone of 5ca3e9f in
+620 s.
 
 8. Not run
 ==========
 
-NOTRUN
+- ``make release`` on a clean checkout with an empty build folder, and
+  so the sign-off command's release bars, were not run; there is no
+  Release 1.5 commit.
+- ``make drc-full`` was not run on the new top; the sign-off command's deck
+  passed, and the bank's GDS is that of Release 1.3, whose full deck
+  passed.
+- ``make release-compare`` was not run.
+- The Release 1.4 register skew (910 ps) was not read again with the
+  method of section 6, so the two figures may differ in method as well.
+- ``scripts/log_cone.py``, which counted the spares for the Release 1.4
+  change on the Release 1.3 layout (run at 44eb323), stays in the tree,
+  outside the build and CI.
