@@ -134,7 +134,8 @@ failing.
 | Masks changed against Release 1.3 | | 16 of 18 (TopVia2 and TopMetal2 kept) |
 
 Release 1.4 had no release run and is superseded by Release 1.5, which
-also brings the register skew back within its target.
+reads its register skew within the target (316 ps, with OpenSTA on
+sign-off's database and parasitics).
 
 ## Release 1.3
 
