@@ -949,10 +949,16 @@ module kittiwake_mfe_tb;
     bist_write_setup = apb_setup_cycle;
     bist_write_end = cycle;
     bist_write_edge = apb_access_edge;
+    // The start is refused while the channel holds a request, and requests
+    // during the run get DECERR, so the contents after the run are set here
     for (int b = 0; b < 4; b++) begin
       if (banks[b]) begin
         bist_active[b] = 1;
-        model.forget_bank(b);
+        if (failing[b]) begin
+          model.forget_bank(b);
+        end else begin
+          model.bist_passed(b);
+        end
       end
     end
 
@@ -1735,6 +1741,7 @@ module kittiwake_mfe_tb;
 
   task automatic test_safety();
     logic [31:0] address;
+    logic [31:0] column_reads [$];
     int pairs [4][2];
     bring_up();
     for (int w = 0; w < 2; w++) initialize(window_base(w), 64);
@@ -1891,6 +1898,50 @@ module kittiwake_mfe_tb;
       check_log(address, KIND_CORRECTED, stored_column(2 * i + 1));
     end
     apb_write(REG_INJ_DATA, 32'h0);
+
+    // After BIST every granule holds data 0 and check byte 0, so the syndrome
+    // of a read is the exclusive OR of the columns of its own address bits.
+    // With one address bit set, u_bank2 shows each column alone. u_bank3 needs
+    // bit 5 as well under the reset hash. The lower granule is logged, except
+    // in the beat at 0x0, whose lower granule is clean.
+    start_case("address_columns");
+    run_bist(4'b1100);
+    apb_check(REG_ECC_LOG0 + 12'h8);
+    apb_check(REG_ECC_LOG0 + 12'hC);
+    clear_logs();
+    column_reads.delete();
+    for (int bank = 2; bank < 4; bank++) begin
+      for (int bit_index = 2; bit_index < 14; bit_index++) begin
+        logic [13:0] channel_address;
+        if (bank == 2 && bit_index == 5) continue;
+        if (bank == 3 && bit_index == 2) continue;
+        channel_address = (14'h1 << bit_index) | ((bank == 3) ? 14'h20 : 14'h0);
+        address = RAM_BASE + {18'h0, channel_address};
+        column_reads.push_back(address);
+        send_read(address);
+        wait_idle();
+        expect_pulses();
+        check_log(address, ($countones(channel_address[13:2]) == 1) ? KIND_ADDRESS : KIND_UNCORRECTABLE,
+                  check_byte(32'h0, channel_address));
+        apb_write(REG_ECC_LOG0 + 12'(4 * bank), 32'h0);
+      end
+    end
+    if (status_counts[UNCORRECTABLE] != column_reads.size()) begin
+      fail($sformatf("%0d of %0d reads after BIST returned UNCORRECTABLE", status_counts[UNCORRECTABLE],
+                     column_reads.size()));
+    end
+    apb_check(REG_ECC_COUNT);
+    apb_check(REG_SAFETY);
+    apb_write(REG_ECC_COUNT, 32'h0);
+    apb_write(REG_SAFETY, 32'h7F);
+
+    // Software writes the RAM window again after BIST
+    initialize(RAM_BASE, 64);
+    foreach (column_reads[i]) send_write(column_reads[i] & ~32'h7, 0);
+    wait_idle();
+    foreach (column_reads[i]) send_read(column_reads[i]);
+    wait_idle();
+    expect_pulses();
   endtask
 
   // BIST of u_bank2 alone closes the whole RAM window. A read a cycle to

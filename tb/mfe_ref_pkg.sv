@@ -417,6 +417,12 @@ package mfe_ref_pkg;
       for (int i = bank * 2048; i < (bank + 1) * 2048; i++) memory[i] = '0;
     endfunction
 
+    // March C- ends with w0 and r0 on all five macros, so a passing run
+    // leaves data 0 and check byte 0 in every granule of the bank
+    function void bist_passed(int bank);
+      for (int i = bank * 2048; i < (bank + 1) * 2048; i++) memory[i] = single_word(40'h0);
+    endfunction
+
     // Every response still owed by a switched bank may end as DECERR
     function void supply_lost();
       foreach (expected[i]) begin
