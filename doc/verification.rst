@@ -199,6 +199,11 @@ Run                 Case                             Checks
                                                      0x0AA of every bank, both data macros and
                                                      both halves, with the row of each
                                                      ``ECC_LOG`` read back
+``safety``          ``address_columns``              BIST of ``u_bank2`` and ``u_bank3``, then
+                                                     a read at every channel address with one
+                                                     bit set, bit 5 added in ``u_bank3``. Each
+                                                     logs the columns of its address bits as
+                                                     its syndrome (section 2.6)
 ``edges``           ``window_end``                   Bursts across a granule boundary and past
                                                      the end of each window
 ``edges``           ``unmapped``                     Reads and writes outside both windows
@@ -372,8 +377,9 @@ Nine orders               The nine orders of two events of one bank, in the
 ========================  ====================================================
 
 The ``safety`` run clears the logs ahead of ``address_error``,
-``wrong_hash`` and ``high_rows``, because a held entry from the case before
-would keep their new events out of the log.
+``wrong_hash`` and ``high_rows``, and ahead of every read of
+``address_columns``, because a held entry from the case or read before would
+keep their new events out of the log.
 
 On the Release 1.4 RTL (0ba6643), with the cases ``read_then_u`` and
 ``read_then_clear``, every run of ``tb/runs.txt`` passed in Verilator
@@ -662,7 +668,119 @@ The case ``below_window`` adds 10,695 cycles to ``edges`` in Verilator and
 ``apb_abandoned_write`` adds about 4,060 to ``resets``. The bridge's unit
 bench builds in about 7 s and runs in under 0.1 s. The general checks of
 section 1 found nothing else on either RTL, since the eight other runs pass
-on both.
+on both. The case ``safety/address_columns`` came after these runs, and its
+results stand in section 2.6.
+
+2.6 Address columns after BIST
+------------------------------
+
+The check byte of a granule covers channel address bits 13:2, which are not
+stored (Kittiwake-MFE Interface, section 4.3). The write encoder and the read
+decoder of a bank take their columns from one table, so a granule written and
+read at one address cancels its address term, and ordinary traffic never
+decodes an address column. Before this case a read could meet only two of
+them, 0x83 of bit 5 where data is read under another hash mask and 0x85 of
+bit 6 from ``INJ_CTRL.ADDR``. A copy of the RTL whose column of bit 10 was
+changed from 0x8C to 0x8D in the bank's code table passed every run.
+
+BIST gives every address a known content. March C- ends with r1,w0
+descending and r0, and the five macros of a bank run in step (Kittiwake-MFE
+Specification, section 3.1), so a passing run leaves data 0 and check byte 0
+in every granule. A granule read afterwards has as its syndrome the check
+byte of data 0 at its own address, which is the exclusive OR of the columns
+of its address bits that are 1 (Kittiwake-MFE Interface, section 4.4). The
+reference model
+now holds data 0 and check byte 0 in every granule of a bank whose run passes
+in ``run_bist``, where it held the contents as unknown before, and a failing
+bank stays unknown.
+
+The case ``safety/address_columns`` runs BIST on ``u_bank2`` and ``u_bank3``
+and checks that ``ECC_LOG2`` and ``ECC_LOG3`` kept their entries. It then
+reads one beat at every channel address with one bit of 13:3 set, and at 0x0,
+with the bank's log cleared after each read. Under the reset hash bit 5
+selects ``u_bank3``, so its reads carry bit 5 as well. Each log must hold the
+kind and syndrome that the table of Interface, section 4.3, gives for the
+logged granule, and every beat must return UNCORRECTABLE. The reads are listed
+below.
+
+===========  ======================================  =========  ==============
+Bank         Channel addresses                       Granule    Kind logged
+                                                     logged
+===========  ======================================  =========  ==============
+``u_bank2``  0x0000 (the upper granule has bit 2)    Upper      Address error
+``u_bank2``  0x0008 to 0x2000, one bit of 13:3       Lower      Address error
+             other than bit 5
+``u_bank3``  0x0020                                  Lower      Address error
+``u_bank3``  0x0028 to 0x2020, bit 5 and one more    Lower      Uncorrectable
+             bit of 13:3
+===========  ======================================  =========  ==============
+
+At every address but 0x0 the lower granule is logged, because the upper one
+adds column 0x64 of bit 2 and its syndrome is uncorrectable or corrected,
+which ranks below or equal to the lower one's. ``ECC_COUNT`` and ``SAFETY``
+are then read and cleared. Last, the case writes the 64 blocks that the run
+had written at its start and the 22 beats it read, all with full strobes, and
+reads the beats back with OKAY.
+
+Under the reset hash column 0x83 alone reaches only ``u_bank3`` and columns
+0x64, 0x68 and 0x70 alone only ``u_bank2``, so each of the 12 columns is
+logged alone in one of the two banks, which are instances of one module. The
+flash-cache banks are not read this way. The bank's own bench
+(``tests/bank/mfe_bank_tb.sv``) is a file that the specification fixes, so
+the case stands only in the top-level testbench, which is also the bank's
+sign-off testbench.
+
+The testbench passes on the RTL of f1f5aee (last changed in df1e46f) in
+Verilator and in the four-state simulator. The case adds 7,048 cycles to
+``safety`` in both, of which BIST takes about 5,300. Every other run of ``tb/runs.txt`` passes with the
+model's new content after BIST and keeps its cycle count. The run times of
+the testbench before and after the case are listed below, from one pair of
+runs on an idle machine. Repeated runs of all ten spread by up to 1 s in
+Verilator and 2 s in the simulator.
+
+=====================  ===========  =============  =============
+Run                    Cycles       Verilator (s)  Simulator (s)
+=====================  ===========  =============  =============
+``safety`` before      7,130        0.12           0.46
+``safety``             14,178       0.24           0.56
+All ten runs before                 5.70           6.82
+All ten runs                        5.52           6.84
+=====================  ===========  =============  =============
+
+The sign-off command's testbench check passed every run at both levels, and
+its simulation time, which is held to 40 s, is listed below.
+
+=====================  ==========  =================
+Level                  Before (s)  With the case (s)
+=====================  ==========  =================
+Top, ten runs          5.07        5.40
+Bank, eight runs       3.68        4.21
+=====================  ==========  =================
+
+These times spread by about 15% from run to run. In the bank's whole
+sign-off run on a2292c2 the eight runs took 3.68 s with the case.
+
+Two changes to copies of ``rtl/``, kept outside the repository, fail the
+case as listed below, with the same line at the same cycle in Verilator and
+in the four-state simulator. Every other run passes on both copies, as did
+every run before this case. The decoder matches the syndrome against the same
+changed table, so the read is still logged as an address error and its status
+stays UNCORRECTABLE. Only the logged syndrome differs.
+
+========================  ==============================================
+Column changed            First failing line of ``safety``
+========================  ==============================================
+Bit 10, 0x8C to 0x8D      ``case address_columns cycle 12911: register
+                          0x028 reads 0xe020008d, expected 0xe020008c``
+Bit 4, 0x70 to 0x71       ``case address_columns cycle 12623: register
+                          0x028 reads 0xe0010071, expected 0xe0010070``
+========================  ==============================================
+
+The model picks the logged granule of a beat by status alone, the lower one
+where both are UNCORRECTABLE, while the interface ranks an address error
+above an uncorrectable error. A beat with an uncorrectable lower granule and
+an address error in the upper one would therefore fail the testbench on a
+correct design. No case makes that beat, and the model is not changed.
 
 3. Figures
 ==========
@@ -1219,9 +1337,9 @@ The bank's survivor 8 (BIST address bit 4 of data macro 1) is of the same
 kind. By a reading, not a run, a cut run would also show 8 at the bank's
 ports, because data macro 1 then holds the partial pattern in other rows
 than data macro 0 and the check macro. Under the top only ``rst_n`` can end
-a run of ``u_bank2`` early, and the macros then hold no code words
-(Kittiwake-MFE Interface, section 8), so no test of the top can expect a
-value from them.
+a run of ``u_bank2`` early, and the interface fixes the macros' contents only
+after a run that completes (Kittiwake-MFE Interface, section 8), so no test
+of the top expects a value from them.
 
 The fault run (section 1) checks the failure report with forced macro
 faults. The sign-off command does not run it, so its mutant figures keep
