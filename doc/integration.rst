@@ -152,8 +152,9 @@ flag.
 5. Software duties
 ==================
 
-The block leaves several steps to software, because the memory contents are
-not code words after power-up, BIST or a supply loss. They are listed below.
+The block leaves several steps to software, because after power-up, BIST or
+a supply loss the memories do not hold the code words of written data. They
+are listed below.
 
 =======================  =====================================================
 Event                    Software must

@@ -328,9 +328,14 @@ written (its stored code word is left as it was), and the write's status is
 UNCORRECTABLE. If it had a single-bit
 error, the status is CORRECTED and the granule is written back corrected.
 
-BIST leaves patterns in the macros that are not code words. Software writes
-every granule of the RAM window with full 32-bit writes after BIST, and
-refills the flash cache with full lines.
+A BIST run that completes writes 0 last to every bit of the bank's five
+macros (Kittiwake-MFE Specification, section 3.1). A granule read afterwards
+has data 0 and check byte 0, so its syndrome is the exclusive OR of the
+columns of its own address bits 13:2 (section 4.3). Counted over that table,
+64 of the 4,096 granule addresses of a channel then read as OKAY, 192 as
+CORRECTED, 768 as address errors and 3,072 as other uncorrectable errors.
+Software writes every granule of the RAM window with full 32-bit writes after
+BIST, and refills the flash cache with full lines.
 
 5. Registers
 ============
@@ -616,8 +621,9 @@ until the run ends (section 3.6). A run takes 5,128 cycles of the core clock
 from the start (Kittiwake-MFE Specification, section 3.1). At its end
 ``BIST_STATUS`` shows done, and failed where any read disagreed, with the
 first failure in ``BIST_FAIL``. An isolation of ``u_bank0`` or ``u_bank1``
-ends its run at once, without done or passed. The contents of the bank's
-macros are not code words afterwards (section 4.4).
+ends its run at once, without done or passed. A run that completes leaves
+every bit of the bank's macros written to 0, which most granules read as an
+error (section 4.4).
 
 9. Resets
 =========

@@ -327,9 +327,9 @@ about 850 hold cells (869 in run ``bank_route_4``). Clocking the macros ahead of
 registers would take most of them away, but the read-modify-write path into
 the macros loses the same time, and it then misses the crosstalk bound (run
 record Release 1.1, section 3).
-BIST leaves patterns that
-are not code words, so the memories must be initialized by software after
-BIST (Kittiwake-MFE Interface, section 4.4).
+BIST leaves every bit
+at 0, which most granules read as an error, so the memories must be
+initialized by software after BIST (Kittiwake-MFE Interface, section 4.4).
 
 3.1 BIST run length
 -------------------
