@@ -234,3 +234,42 @@ broken case of ``make handoff-read-case`` failing for its reason. CI
 - ``scripts/log_cone.py``, which counted the spares for the Release 1.4
   change on the Release 1.3 layout (run at 44eb323), stays in the tree,
   outside the build and CI.
+
+9. Address columns after BIST
+=============================
+
+An RTL copy with the code column of address bit 10 changed from 0x8C to
+0x8D passed every run, because a granule written and read at one address
+cancels its address term and only columns 0x83 and 0x85 were ever decoded.
+The testbench case ``safety/address_columns`` (a2292c2) runs BIST on
+``u_bank2`` and ``u_bank3``, which leaves every macro bit at 0, and then
+reads every channel address with one address bit set, so each read logs the
+columns of its own address bits. The copy now fails::
+
+    BENCH FAIL test safety case address_columns cycle 12911: register 0x028 reads 0xe020008d, expected 0xe020008c
+
+A second copy with column 0x70 of bit 4 changed to 0x71 fails at cycle 12623
+in the same way (Kittiwake-MFE Test Plan, section 2.6). The RTL is unchanged.
+
+The machine had been replaced, so both levels were rebuilt from committed
+files before sign-off. The bank's DEF came out identical (md5
+``b6bdd139...``), the top's picture was unchanged, and both whole runs on
+52cb1b6 passed with the figures of section 7:
+
+.. code-block:: text
+
+    SIGNOFF PASS mfe_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kittiwake_mfe: 32 passed; not applicable: rebuilt, faults
+    coverage lines 98.353 % (at least 90), 896 of 911 covered
+    coverage branches 97.68 % (at least 90), 379 of 388 covered
+    mutants all 93.333 % (at least 85), 28 of 30 caught
+    mutants control 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+    figures: ... power_mw=87.494 setup_slack_ns=0.66215 hold_slack_ns=0.12802 excepted_endpoints=2570
+
+At the bank the top-level testbench alone reaches 97.3% of lines and 97.9%
+of branches and catches 96.7% and 75.0% of the mutants (survivors 8, 96 and
+98), as it does on f1f5aee without the case. The top's survivors are 23, 25,
+92 and 94 as before. The netlist simulations, supply straps, floorplan,
+flat timing and current density passed again with their broken cases
+failing. ``make crosstalk``, ``make handoff`` and ``make handoff-read`` were
+not run again, since no layout or constraint changed.

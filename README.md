@@ -45,6 +45,17 @@ pins, pin order and outline kept (sign-off's frozen check and `make
 top-abstract-compare`), and the bank is that of Release 1.3, rebuilt
 identical.
 
+The testbench case `safety/address_columns` reads every address column of
+the code as a syndrome. A completed BIST run leaves every macro bit at 0,
+so a read then logs the columns of its own address bits (Interface,
+section 4.4). Before it, only two of the twelve columns were ever decoded,
+and an RTL copy with the column of address bit 10 changed from 0x8C to
+0x8D passed every run; it now fails `safety` with `register 0x028 reads
+0xe020008d, expected 0xe020008c` (`doc/verification.rst`, section 2.6).
+The RTL did not change. The bank's own bench is a file that the
+specification fixes, so the case stands in the top-level testbench, which
+is also the bank's sign-off testbench.
+
 The figures below come from the whole sign-off runs in the working
 checkout, on layouts built from the files of df1e46f (later commits change
 documents, the testbench, sign-off's crossing entry and record, and the power intent read;
@@ -57,6 +68,14 @@ netlists and layouts with their broken cases failing, `make crosstalk` met
 the bound in every mode, and `make handoff` and `make handoff-read` passed
 on the new hand-off set. CI (`.ci/run`, empty HOME) passed on a clean clone
 of 5ca3e9f.
+
+With the new case (52cb1b6), both levels were rebuilt from committed files
+and signed off again in the working checkout: the bank layout came out
+identical (DEF md5 `b6bdd139...`) and the top gave the same picture, SIGNOFF
+PASS at the bank (30 checks) and at the top (32 checks) with the slack,
+area, power, coverage and mutant figures above, and the netlist simulations, supply
+straps, floorplan, flat timing and current density passed again with their
+broken cases failing (`runs/release_1_5.rst`, section 9).
 
 | Figure | Release 1.4 | Release 1.5 |
 |---|---|---|
@@ -78,6 +97,10 @@ Open items:
 - The testbench does not check the read data of a refused APB transfer,
   since the interface gives none, nor which value a write met by `rst_n`
   leaves.
+- The testbench's model picks the logged granule of a beat by status
+  alone, while the interface ranks an address error above an uncorrectable
+  error, so a beat with an uncorrectable lower granule and an address error
+  in the upper one would fail on a correct design. No case makes that beat.
 - `scripts/log_cone.py` (the spare count of Release 1.4, run at 44eb323)
   stays in the tree outside the build and CI.
 - DR-16, the top's register groups on the free clock, DR-7 and the mutant
